@@ -1,0 +1,424 @@
+Design specification
+====================
+
+The locator finds one taught part in every 640x480 frame of a 10-bit monochrome
+sensor running at 50 frames per second, with a generalized Hough transform that
+votes position, rotation and scale directly. It reports the best four candidates
+of each frame in one UDP packet within 4 ms of the frame's last pixel. The device
+is the LFE5U-85F, CABGA756, speed grade 8.
+
+Pixels cross from the sensor clock into the 90 MHz system clock, pass a Canny front
+end and are written to external SRAM as an image, an edge map, two one-bit edge
+maps and a list of edge pixels. An edge reader hands edges from the list to eight
+vote lanes. Each lane pairs its edge with every point of the active R-table and
+emits one vote per scale a clock. The votes are merged and routed into 36
+accumulator banks. When the frame's voting is done, a peak search picks the best
+four cells with pose-space suppression and clears the accumulator behind its last
+pass. The result formatter sends the peaks to the host.
+
+External behaviour (pins, registers, packets, SRAM map) is in the interface
+specification. This document fixes the arithmetic that the RTL and the model share,
+the units and their internal interfaces, and derives the main sizes and margins.
+
+Conventions
+-----------
+
+Image coordinates have x to the right (0 to 639) and y downward (0 to 479). A pixel
+index is ``y * 640 + x``. Angles are coded in 480 steps a turn, so one code is
+0.75 degrees, and they increase from +x towards +y (clockwise on a screen). All
+arithmetic is two's complement integer. ``>>>`` is an arithmetic right shift, which
+rounds towards minus infinity, and ``div`` and ``mod`` are floor division and its
+non-negative remainder.
+
+Clocks
+------
+
+============  ================================  ==========================================
+Clock         Source                            Logic
+============  ================================  ==========================================
+clk_pix       PIXCLK pin, 21 MHz (25 MHz max)   capture registers, write side of capture FIFO
+clk_sys       PLL from CLK25, 90 MHz            front end, writer, voting, scan, registers
+clk_mem       PLL from CLK25, 133.33 MHz        SRAM controller; a phase-shifted output captures read data
+clk_tx        PLL from CLK25, 125 MHz           MAC transmit; a 90-degree output drives TXC
+clk_rx        RXC pin, 125 MHz                  MAC receive
+============  ================================  ==========================================
+
+The clock and reset plan lists every crossing.
+
+Canny front end
+---------------
+
+The front end takes one pixel a clock at most and produces one result for every
+pixel of the frame, in raster order. Each stage only uses pixels inside the frame,
+so the valid area shrinks by one pixel a stage and no border rule is needed.
+Results outside the edge area are never edges.
+
+Smoothing (valid for 1 <= x <= W-2, 1 <= y <= H-2)::
+
+    s(x,y) = (sum over i,j in {-1,0,1} of w(i) w(j) p(x+i, y+j) + 2) >> 2
+    w(-1) = 1, w(0) = 2, w(1) = 1
+
+``s`` is 12 bits unsigned (at most 4092).
+
+Gradient (valid for 2 <= x <= W-3, 2 <= y <= H-3)::
+
+    gx = s(x+1,y-1) + 2 s(x+1,y) + s(x+1,y+1) - s(x-1,y-1) - 2 s(x-1,y) - s(x-1,y+1)
+    gy = s(x-1,y+1) + 2 s(x,y+1) + s(x+1,y+1) - s(x-1,y-1) - 2 s(x,y-1) - s(x+1,y-1)
+
+Both fit in 16 bits signed (at most 16,368 in magnitude).
+
+Magnitude and angle come from 12 iterations of CORDIC vectoring. We first fold the
+vector into the right half-plane, then add two guard bits::
+
+    if gx < 0:  x0 = -gx, y0 = -gy, base = 61440   (240 codes * 256)
+    else:       x0 =  gx, y0 =  gy, base = 0
+    x = x0 << 2,  y = y0 << 2,  z = 0
+    for i in 0..11:
+        if y >= 0:  x, y, z = x + (y >>> i), y - (x >>> i), z + A[i]
+        else:       x, y, z = x - (y >>> i), y + (x >>> i), z - A[i]
+    mag   = x >> 2                                   (16 bits unsigned)
+    angle = ((base + z + 128) >>> 8) mod 480
+
+The right-hand sides use the values from before the iteration. ``A[i]`` is
+``round(atan(2^-i) * 122880 / (2 pi))``, in units of 1/256 code:
+
+=====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+i      0      1      2      3      4      5      6      7      8      9      10     11
+A[i]   15360  9068   4791   2432   1221   611    306    153    76     38     19     10
+=====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+
+``x`` and ``y`` need 20 bits signed and ``z`` 17 bits signed. ``mag`` is the
+gradient magnitude scaled by the CORDIC gain of about 1.647. A zero gradient gives
+``mag = 0`` and an angle that is never used, since zero is never an edge.
+
+Non-maximum suppression (valid for 3 <= x <= W-4, 3 <= y <= H-4) compares the
+magnitude with its two neighbours across the edge. The direction is
+``d = ((angle + 30) div 60) mod 4``:
+
+===  ===================  ===================
+d    forward neighbour    backward neighbour
+===  ===================  ===================
+0    (x+1, y)             (x-1, y)
+1    (x+1, y+1)           (x-1, y-1)
+2    (x, y+1)             (x, y-1)
+3    (x-1, y+1)           (x+1, y-1)
+===  ===================  ===================
+
+A pixel is kept when ``mag > mag(forward)`` and ``mag >= mag(backward)``. The
+asymmetry breaks plateaus so that a flat ridge gives one line of edges. A kept
+pixel is strong when ``mag >= THRESH_HIGH`` and weak when
+``THRESH_LOW <= mag < THRESH_HIGH``.
+
+Hysteresis is a single local pass (valid for 4 <= x <= W-5, 4 <= y <= H-5). A pixel
+is an edge when it is strong, or weak with at least one strong pixel among its
+eight neighbours. Weak chains that reach a strong pixel only through other weak
+pixels are not followed, so the front end needs no frame store. The model does the
+same.
+
+The defaults are ``THRESH_LOW = 1200`` and ``THRESH_HIGH = 2400``. The register
+values are in ``mag`` units.
+
+Edge list
+---------
+
+Every edge pixel is appended to the frame's edge list in raster order, up to 32,768
+entries. An edge beyond that is not stored and the frame is flagged with edge
+overflow. The entry index in this list is the edge number that the result's voted
+count refers to.
+
+Voting
+------
+
+An R-table point holds a gradient angle ``a_p`` (0 to 479) and the offset
+``(dx, dy)`` from the edge point to the reference point in the taught pose, in 1/8
+pixel, each 12 bits signed. For edge ``e = (ex, ey, a_e)`` and point ``p``::
+
+    phi = (a_e - a_p) mod 480
+    rb  = phi div 20                                    (rotation bin, 0..23)
+    C   = COS[phi],  S = COS[(phi + 360) mod 480]       (S = sin)
+    u   = C * dx - S * dy                               (units 2^-17 px)
+    v   = S * dx + C * dy
+    u1  = (u + 1024) >>> 11                             (units 2^-6 px, 18 bits signed)
+    v1  = (v + 1024) >>> 11
+    for scale k in 0, 1, 2 with K = 14746, 16384, 18022:
+        X = ((ex << 20) + u1 * K + (1 << 19)) >>> 20
+        Y = ((ey << 20) + v1 * K + (1 << 19)) >>> 20
+        vote for (xc, yc, rb, k) = (X div 10, Y div 10, rb, k) if 0 <= X < 640 and 0 <= Y < 480
+
+``COS[n] = round(16384 * cos(2 pi n / 480))`` for n = 0 to 479, 16 bits signed.
+``K`` is the scale in units of 2^-14 (0.9, 1.0 and 1.1, rounded). Rounding ties of
+``round`` go away from zero. A vote outside the frame is dropped and counted
+nowhere. Each vote adds one to its cell, and a cell saturates at 4,095.
+
+Each lane holds a 512 x 36 copy of the active table and a dual-port cosine ROM, so
+that ``C`` and ``S`` are read in one clock. The lane uses eight multipliers: four
+for the rotation and four for the 0.9 and 1.1 scales (scale 1.0 is a shift).
+
+Accumulator layout
+------------------
+
+The accumulator has 64 x 48 position cells, 24 rotation bins and 3 scales, 221,184
+cells of 12 bits. Scale ``k`` is held by bank group ``k`` (banks ``12k`` to
+``12k+11``)::
+
+    bank  = 12 k + (xc mod 4) + 4 (yc mod 3)
+    word  = (xc div 4) + 16 (yc div 3) + 256 (rb div 3)       (0..2047)
+    field = rb mod 3                                           (bits 12 field + 11 .. 12 field)
+
+A bank holds 2,048 words of 36 bits in four EBR. Cells at word addresses that no
+vote can reach (``yc div 3 = 15`` with ``yc >= 48``) stay zero.
+
+A vote travels as an update ``(bank, word, w0, w1, w2)``, where ``wf`` is the weight
+for field ``f``. A single vote has weight one in its own field. Updates to the same
+word combine by adding their weights, and the bank adds the weights to the three
+fields with saturation at 4,095. Saturating addition of non-negative weights gives
+the same result in any order and grouping, so the final accumulator is a function of
+the voted edges alone. The RTL's merge points, FIFO depths and arbitration change
+when a vote lands, never what the cells hold.
+
+Peak search
+-----------
+
+The search runs four passes over the accumulator after voting. Each pass reads one
+word from each of the 12 banks of a group in a clock (36 cells, a 4 x 3 x 3 block
+of ``xc``, ``yc`` and ``rb``), group by group and word by word, 6,144 clocks a pass.
+Pass ``n`` picks the cell with the largest count among the cells that are not
+suppressed by peaks 0 to n-1. The fourth pass writes zero to every word behind its
+read, so the search also clears the accumulator.
+
+A cell ``(xc, yc, rb, k)`` is suppressed by peak ``(xp, yp, rp, kp)`` when::
+
+    |xc - xp| <= 2  and  |yc - yp| <= 2  and  min(|rb - rp|, 24 - |rb - rp|) <= 2
+
+for any scale. Bins 23 and 0 are neighbours. A cell with count zero is never
+picked, and a pass that finds no candidate leaves its peak invalid. Ties go to the
+smaller cell index ``((k * 24 + rb) * 48 + yc) * 64 + xc``. Since every pass looks
+at every cell, the result does not depend on the scan order.
+
+A single streaming list with replacement, as first planned, can lose a true peak:
+when the shoulder cells of a strong peak are scanned before the peak itself, each
+shoulder evicts an unrelated entry and the peak then replaces only one of them. The
+four-pass search costs 24,576 clocks instead of 18,432 and picks the greedy
+non-maximum-suppressed top four exactly.
+
+Frame sequence
+--------------
+
+A frame goes through these steps in clk_sys.
+
+1. The first pixel of a frame arrives. The frame's processing registers are
+   latched, the frame number is assigned and its exposure latch (encoder count and
+   trigger code) is attached to its descriptor.
+2. The table loader copies the selected slot into the eight lane copies (at most
+   384 SRAM reads) and checks its stored CRC. A pending table commit is written to
+   SRAM before the load.
+3. Voting starts when the table is loaded and the accumulator is clear. The edge
+   reader hands out edges from the list as the writer completes them.
+4. Voting ends when every edge of the frame has been handed out, or when the
+   voting deadline expires (``DEADLINE`` clk_sys cycles after the frame's last
+   pixel, 126,000 by default, 1.4 ms). At the deadline the reader stops handing out
+   edges and the lanes finish the edges that they hold, so the voted edges are
+   always the first ``voted`` entries of the list.
+5. The lanes, FIFOs and bank pipelines drain, and the peak search runs.
+6. The result formatter sends the result packet.
+
+A dropped frame still runs step 5, so its partial votes are cleared, but its peaks
+are discarded and its result carries the dropped flag.
+
+Units and internal interfaces
+-----------------------------
+
+Every unit runs in clk_sys unless its table says otherwise, with an active-high
+synchronous reset ``rst``. Streams use ``valid``/``ready``. A transfer happens on
+a clock edge where both are high, ``valid`` never waits for ``ready`` and data holds
+while ``valid`` is high and ``ready`` low.
+
+Capture and front end
+~~~~~~~~~~~~~~~~~~~~~
+
+``ght_frontend`` reads the capture FIFO, checks the geometry, runs Canny and
+produces two streams without backpressure (the writer must keep up with the pixel
+rate, and an overrun drops the frame).
+
+=================  =====  ==========================================================
+Signal             Dir    Meaning
+=================  =====  ==========================================================
+pix_valid          out    one raw pixel
+pix_x, pix_y       out    10 and 9 bits
+pix_value          out    10 bits
+res_valid          out    one front-end result, every pixel of the frame in raster order
+res_x, res_y       out    10 and 9 bits
+res_edge           out    the pixel is an edge
+res_angle          out    9 bits, 0..479
+frame_start        out    pulse before the first pixel of a frame
+frame_last_pixel   out    pulse when the frame's last pixel has arrived (deadline timer start)
+frame_done         out    pulse after the last result of a good frame
+frame_drop         out    pulse when the frame in progress is dropped, with ``drop_reason``
+=================  =====  ==========================================================
+
+``frame_done`` and ``frame_drop`` are exclusive, and exactly one of them follows
+every ``frame_start``.
+
+SRAM client port
+~~~~~~~~~~~~~~~~
+
+Each client of ``ght_sram_ctrl`` has a port in clk_sys. The controller is in
+clk_mem and crosses each port through its own asynchronous FIFOs.
+
+==============  =====  ==========================================================
+Signal          Dir    Meaning
+==============  =====  ==========================================================
+req_valid       in     request
+req_ready       out    low while the FIFO is full, the return FIFO lacks room or the controller is in reset
+req_write       in     write when high
+req_addr        in     19-bit word address
+req_wdata       in     36 bits
+rsp_valid       out    read data, in request order
+rsp_data        out    36 bits
+wr_done         out    pulse for each write that the SRAM has taken
+==============  =====  ==========================================================
+
+Reads are returned in order within a port. Requests of different ports are served
+by fixed priority: frame writer, refinement, edge reader, table store, readback. A
+client that needs its own write to be visible to another client waits for its
+``wr_done``.
+
+Vote path
+~~~~~~~~~
+
+The table loader broadcasts ``tbl_we``, ``tbl_addr`` (9 bits) and ``tbl_data``
+(36 bits) to all lane copies, then holds ``tbl_count`` (0 to 384) for the frame.
+The edge reader gives each lane ``edge_valid``, ``edge_x``, ``edge_y``,
+``edge_angle`` and takes ``edge_ready``.
+
+A lane presents up to three votes a clock, one per scale group:
+
+==================  =====  ======================================================
+Signal              Dir    Meaning
+==================  =====  ======================================================
+vote_valid[k]       out    vote for group k
+vote_bank[k]        out    4 bits, bank within the group (0..11)
+vote_word[k]        out    11 bits
+vote_field[k]       out    2 bits
+vote_ready          in     the accumulator takes all three this clock
+==================  =====  ======================================================
+
+``vote_ready`` depends on FIFO fill only, never on ``vote_valid``. The accumulator
+reports ``acc_idle`` when every FIFO is empty and every bank pipeline has written
+back, and takes ``scan_start`` to run the peak search. It returns ``scan_done`` with
+four peaks ``peak_valid``, ``peak_count`` (12 bits), ``peak_scale`` (2),
+``peak_rb`` (5), ``peak_yc`` (6) and ``peak_xc`` (6).
+
+Main sizes and margins
+----------------------
+
+Frame timeline
+~~~~~~~~~~~~~~
+
+=====================================================  ===========
+Event                                                  Time
+=====================================================  ===========
+Frame period, 800 x 525 at 21 MHz                      20.00 ms
+Line time, 800 clocks                                  38.10 us
+Active video, 480 lines                                18.29 ms
+Vertical blanking, 45 lines                            1.714 ms
+Voting deadline after the last pixel                   1.400 ms
+Peak search and clear, 24,576 clocks at 90 MHz         0.273 ms
+Refinement, four peaks                                 1.000 ms
+Result packet behind one 1,518-byte frame              0.013 ms
+Worst pose latency, 1.400 + 0.273 + 1.000 + 0.013      2.686 ms
+=====================================================  ===========
+
+The deadline leaves the clear inside vertical blanking with 41 us to spare
+(1.400 + 0.273 = 1.673 ms against 1.714 ms), so the next frame never waits for the
+accumulator. The latency target of 4 ms holds with 1.3 ms to spare.
+
+Vote rate
+~~~~~~~~~
+
+At 7% edge density a frame has 0.07 x 307,200 = 21,504 edges. With 384 table
+points that is 8,257,536 pairs and 24.8 M votes a frame, or 1.24 G votes a second.
+The edges arrive over the 18.29 ms of active video, and the eight lanes have
+8 x 90 MHz x 18.29 ms = 13.17 M pair slots in that time, so the lanes must accept
+0.63 pairs a clock on average. The design aims at 0.9. The vote-stream study gives
+the figures that the crossbar reaches on the model's streams.
+
+Edges that are never truncated
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Let ``a`` be the pairs that one lane accepts a clock and ``N(y)`` the number of
+edges in lines ``y`` to 479. The edges of lines ``y`` onward arrive no earlier than
+line ``y``, and the deadline comes 1.4 ms after line 479, so voting never truncates
+when, for every ``y``::
+
+    384 N(y) <= 8 a 90 MHz ((480 - y) 38.1 us + 1.4 ms)
+
+At ``a = 0.9`` the right-hand side is 24,689 pairs a line plus 907,200 pairs, which
+is 64.3 edges a line (10.0% of a line) plus 2,362 edges. A frame is therefore never
+truncated when every band of trailing lines has at most 10.0% density, with up to
+2,362 extra edges in the last band. A uniform 7% frame needs 44.8 edges a line and
+finishes with a tail of a few edges' work. The frame that the design review
+describes, 21,504 edges in the lower half, needs 8.26 M pairs but gets at most
+24,689 x 240 + 907,200 = 6.83 M, so it is truncated, and the result says so. At
+``a = 0.63`` the sustainable density falls to 7.0%.
+
+At the edge cap of 32,768 edges, 12.6 M pairs need 19.4 ms of all eight lanes at
+``a = 0.9``, more than the 18.29 + 1.4 ms available to edges that arrive late, so
+a frame at the cap always truncates unless its edges sit high in the frame.
+
+Accumulator cell width
+~~~~~~~~~~~~~~~~~~~~~~
+
+A fully visible part of about 600 edges, each pairing with about five table points
+whose votes land in the peak cell, puts about 3,000 votes into that cell. A 12-bit
+cell saturates at 4,095 and keeps the peaks ranked, where a 9-bit cell would
+saturate at 511. This costs four EBR a bank instead of three, 144 in all.
+
+SRAM traffic
+~~~~~~~~~~~~
+
+The SRAM runs at 133.33 MHz, and 70% of it is 93.3 M words a second. The limit is
+half of that, 46.7 K words in any 1 ms window and 933 K words a frame.
+
+=====================================  ===========  ===============
+Traffic                                Per frame    Peak per 1 ms
+=====================================  ===========  ===============
+Image, 214 words a line                102,720 W    5.6 K
+Edge map, 160 words a line             76,800 W     4.2 K
+One-bit maps                           17,600 W     1.0 K
+Edge list at 7% (cap 10.7%)            21,504 W     1.2 K (1.8 K)
+Edge reads by the lanes                21,504 R     1.9 K
+Table load                             384 R        0.4 K
+Refinement, rate-limited               28,000 R     26.0 K
+Image readback, rate-limited           102,720 R    5.2 K
+Total                                  371,232      45.5 K
+=====================================  ===========  ===============
+
+The frame total is 40% of the limit. The 1 ms figure assumes that refinement
+overlaps active video, which it does for the first lines of the next frame, and
+stays under the 46.7 K limit only because refinement and readback are
+rate-limited. The lanes' edge reads are bounded by their speed: eight lanes that
+each take a 384-point edge every 384 clocks read 1.9 M edges a second.
+
+Device budget
+~~~~~~~~~~~~~
+
+===================================  =======  =====  =====
+Unit                                 LUTs     EBR    Mults
+===================================  =======  =====  =====
+Sensor ingest and Canny              4,500    8      0
+Edge list and frame writer           1,200    4      0
+Template store and R-table           1,500    2      0
+Vote lane x8                         17,600   16     64
+Crossbar, merge, bank x36            12,000   144    0
+Peak search, clear, top four         2,500    0      0
+Local refinement                     5,000    10     8
+SRAM controller and arbiter          1,500    2      0
+Gigabit MAC, UDP, trigger timing     3,500    6      0
+Total                                49,300   192    72
+Device                               83,640   208    156
+===================================  =======  =====  =====
+
+Each lane takes two EBR, its table copy and its cosine ROM. The peak search reads
+through the bank ports and needs no RAM of its own. The CORDIC needs no
+multipliers.

@@ -1,0 +1,83 @@
+// Clock generation from CLK25: three PLLs and their lock-based resets
+`default_nettype none
+
+module ght_clocks #(
+    // Read capture phase of clk_mem_rd in VCO steps of 72 degrees plus eighths
+    parameter string MEM_READ_CPHASE = "3",
+    parameter string MEM_READ_FPHASE = "2"
+) (
+    input  wire logic clk25,
+    output logic      clk_sys,
+    output logic      clk_mem,
+    output logic      clk_mem_rd,
+    output logic      clk_tx,
+    output logic      clk_tx90,
+    output logic      sys_locked,
+    output logic      mem_locked,
+    output logic      tx_locked
+);
+
+    // 25 MHz / 5 * 18 = 90 MHz, VCO 630 MHz
+    (* FREQUENCY_PIN_CLKI = "25", FREQUENCY_PIN_CLKOP = "90" *)
+    EHXPLLL #(
+        .PLLRST_ENA("DISABLED"), .INTFB_WAKE("DISABLED"), .STDBY_ENABLE("DISABLED"),
+        .DPHASE_SOURCE("DISABLED"),
+        .OUTDIVIDER_MUXA("DIVA"), .OUTDIVIDER_MUXB("DIVB"),
+        .OUTDIVIDER_MUXC("DIVC"), .OUTDIVIDER_MUXD("DIVD"),
+        .CLKI_DIV("5"), .CLKFB_DIV("18"),
+        .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV("7"), .CLKOP_CPHASE("3"), .CLKOP_FPHASE("0"),
+        .FEEDBK_PATH("CLKOP")
+    ) pll_sys (
+        .CLKI(clk25), .CLKFB(clk_sys),
+        .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b1), .PHASESTEP(1'b1),
+        .PHASELOADREG(1'b1), .STDBY(1'b0), .PLLWAKESYNC(1'b0), .RST(1'b0),
+        .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
+        .CLKOP(clk_sys), .CLKOS(), .CLKOS2(), .CLKOS3(),
+        .LOCK(sys_locked), .INTLOCK(), .REFCLK(), .CLKINTFB()
+    );
+
+    // 25 MHz / 3 * 16 = 133.33 MHz, VCO 666.67 MHz, CLKOS shifted for read capture
+    (* FREQUENCY_PIN_CLKI = "25", FREQUENCY_PIN_CLKOP = "133.333", FREQUENCY_PIN_CLKOS = "133.333" *)
+    EHXPLLL #(
+        .PLLRST_ENA("DISABLED"), .INTFB_WAKE("DISABLED"), .STDBY_ENABLE("DISABLED"),
+        .DPHASE_SOURCE("DISABLED"),
+        .OUTDIVIDER_MUXA("DIVA"), .OUTDIVIDER_MUXB("DIVB"),
+        .OUTDIVIDER_MUXC("DIVC"), .OUTDIVIDER_MUXD("DIVD"),
+        .CLKI_DIV("3"), .CLKFB_DIV("16"),
+        .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV("5"), .CLKOP_CPHASE("2"), .CLKOP_FPHASE("0"),
+        .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV("5"),
+        .CLKOS_CPHASE(MEM_READ_CPHASE),
+        .CLKOS_FPHASE(MEM_READ_FPHASE),
+        .FEEDBK_PATH("CLKOP")
+    ) pll_mem (
+        .CLKI(clk25), .CLKFB(clk_mem),
+        .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b1), .PHASESTEP(1'b1),
+        .PHASELOADREG(1'b1), .STDBY(1'b0), .PLLWAKESYNC(1'b0), .RST(1'b0),
+        .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
+        .CLKOP(clk_mem), .CLKOS(clk_mem_rd), .CLKOS2(), .CLKOS3(),
+        .LOCK(mem_locked), .INTLOCK(), .REFCLK(), .CLKINTFB()
+    );
+
+    // 25 MHz * 5 = 125 MHz, VCO 625 MHz, CLKOS 90 degrees late for TXC
+    (* FREQUENCY_PIN_CLKI = "25", FREQUENCY_PIN_CLKOP = "125", FREQUENCY_PIN_CLKOS = "125" *)
+    EHXPLLL #(
+        .PLLRST_ENA("DISABLED"), .INTFB_WAKE("DISABLED"), .STDBY_ENABLE("DISABLED"),
+        .DPHASE_SOURCE("DISABLED"),
+        .OUTDIVIDER_MUXA("DIVA"), .OUTDIVIDER_MUXB("DIVB"),
+        .OUTDIVIDER_MUXC("DIVC"), .OUTDIVIDER_MUXD("DIVD"),
+        .CLKI_DIV("1"), .CLKFB_DIV("5"),
+        .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV("5"), .CLKOP_CPHASE("2"), .CLKOP_FPHASE("0"),
+        .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV("5"), .CLKOS_CPHASE("3"), .CLKOS_FPHASE("2"),
+        .FEEDBK_PATH("CLKOP")
+    ) pll_tx (
+        .CLKI(clk25), .CLKFB(clk_tx),
+        .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b1), .PHASESTEP(1'b1),
+        .PHASELOADREG(1'b1), .STDBY(1'b0), .PLLWAKESYNC(1'b0), .RST(1'b0),
+        .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
+        .CLKOP(clk_tx), .CLKOS(clk_tx90), .CLKOS2(), .CLKOS3(),
+        .LOCK(tx_locked), .INTLOCK(), .REFCLK(), .CLKINTFB()
+    );
+
+endmodule
+
+`default_nettype wire
