@@ -191,39 +191,39 @@ Registers marked "frame" are copied into the frame's own set when the frame
 starts, so a write during a frame takes effect with the next frame. Others take
 effect at once. Unlisted addresses are not mapped.
 
-=======  =================  ====  =========  =====================================================
-Address  Name               Type  Reset      Meaning
-=======  =================  ====  =========  =====================================================
-0x0000   ID                 RO    0x47485431  "GHT1"
+=======  =================  ====  ===========  ============================================================
+Address  Name               Type  Reset        Meaning
+=======  =================  ====  ===========  ============================================================
+0x0000   ID                 RO    0x47485431   "GHT1"
 0x0004   VERSION            RO    0x00010000
-0x0008   CONTROL            RW    0x00000003  bit 0 run, bit 1 results, bit 2 table from trigger, bit 3 refine
-0x000C   STATUS             RO    \-         bit 0 PIXCLK running, bit 1 sys PLL lock, bit 2 mem PLL lock, bit 3 tx PLL lock, bit 4 link up, bit 5 commit pending
-0x0010   FRAME_WIDTH        RW    640        frame; multiple of 4, 16 to 640
-0x0014   FRAME_HEIGHT       RW    480        frame; 16 to 480
-0x0018   THRESH_LOW         RW    1200       frame; Canny low threshold, ``mag`` units
-0x001C   THRESH_HIGH        RW    2400       frame; Canny high threshold
-0x0020   TABLE_SELECT       RW    0          frame; slot 0 to 15
-0x0024   DEADLINE           RW    126000     frame; clk_sys cycles from the last pixel
-0x0028   DETECT_THRESHOLD   RW    200        frame; score for found
-0x0030   LOCAL_MAC_HI       RW    0x0200     MAC bytes 0 and 1
-0x0034   LOCAL_MAC_LO       RW    0x47485401 MAC bytes 2 to 5
-0x0038   LOCAL_IP           RW    0xC0A80132 192.168.1.50
-0x003C   LOCAL_PORT         RW    18248      command port
+0x0008   CONTROL            RW    0x00000003   bit 0 run, bit 1 results, bit 2 table from trigger, bit 3 refine
+0x000C   STATUS             RO    \-           bit 0 PIXCLK running, bit 1 sys PLL lock, bit 2 mem PLL lock, bit 3 tx PLL lock, bit 4 link up, bit 5 commit pending
+0x0010   FRAME_WIDTH        RW    640          frame; multiple of 4, 16 to 640
+0x0014   FRAME_HEIGHT       RW    480          frame; 16 to 480
+0x0018   THRESH_LOW         RW    1200         frame; Canny low threshold, ``mag`` units
+0x001C   THRESH_HIGH        RW    2400         frame; Canny high threshold
+0x0020   TABLE_SELECT       RW    0            frame; slot 0 to 15
+0x0024   DEADLINE           RW    126000       frame; clk_sys cycles from the last pixel
+0x0028   DETECT_THRESHOLD   RW    200          frame; score for found
+0x0030   LOCAL_MAC_HI       RW    0x0200       MAC bytes 0 and 1
+0x0034   LOCAL_MAC_LO       RW    0x47485401   MAC bytes 2 to 5
+0x0038   LOCAL_IP           RW    0xC0A80132   192.168.1.50
+0x003C   LOCAL_PORT         RW    18248        command port
 0x0040   HOST_MAC_HI        RW    0xFFFF
 0x0044   HOST_MAC_LO        RW    0xFFFFFFFF
 0x0048   HOST_IP            RW    0xFFFFFFFF
 0x004C   HOST_PORT          RW    18249
-0x0050   FRAME_COUNT        RO    0          frames started
-0x0054   DROP_COUNT         RO    0          frames dropped
-0x0058   LAST_FLAGS         RO    0          flags of the last result
-0x005C   TABLE_VALID        RO    0          bit n set when slot n holds a committed table
-0x0060   ENCODER            RO    0          live encoder count
-0x0064   SETUP_COUNT        RW    0          sensor setup entries to replay, 0 to 64
-0x0068   SENSOR_ADDR        RW    0x48       7-bit I2C address of the sensor
-0x0070   MDIO_CMD           RW    0          bit 31 start, 30 read, 29:25 PHY, 24:20 register, 15:0 write data
-0x0074   MDIO_DATA          RO    0          bit 31 busy, 15:0 read data
-0x0100   SETUP[0..63]       RW    0          sensor setup list, bits 31:16 register, 15:0 value
-=======  =================  ====  =========  =====================================================
+0x0050   FRAME_COUNT        RO    0            frames started
+0x0054   DROP_COUNT         RO    0            frames dropped
+0x0058   LAST_FLAGS         RO    0            flags of the last result
+0x005C   TABLE_VALID        RO    0            bit n set when slot n holds a committed table
+0x0060   ENCODER            RO    0            live encoder count
+0x0064   SETUP_COUNT        RW    0            sensor setup entries to replay, 0 to 64
+0x0068   SENSOR_ADDR        RW    0x48         7-bit I2C address of the sensor
+0x0070   MDIO_CMD           RW    0            bit 31 start, 30 read, 29:25 PHY, 24:20 register, 15:0 write data
+0x0074   MDIO_DATA          RO    0            bit 31 busy, 15:0 read data
+0x0100   SETUP[0..63]       RW    0            sensor setup list, bits 31:16 register, 15:0 value
+=======  =================  ====  ===========  ============================================================
 
 R-table format
 --------------

@@ -165,6 +165,7 @@ def check(lpf_path, top_path, balls):
     errors = []
     located = {}
     standards = {}
+    frequencies = {}
     for line in open(lpf_path):
         line = line.strip()
         if not line or line.startswith("#"):
@@ -179,7 +180,9 @@ def check(lpf_path, top_path, balls):
         if match:
             standards[match.group(1)] = match.group(2)
             continue
-        if re.match(r"FREQUENCY PORT ", line):
+        match = re.match(r'FREQUENCY PORT "([^"]+)" ([0-9.]+) MHZ;', line)
+        if match:
+            frequencies[match.group(1)] = match.group(2)
             continue
         errors.append(f"unparsed LPF line: {line}")
 
@@ -206,6 +209,13 @@ def check(lpf_path, top_path, balls):
             ball = located.get(bit_names(port, width)[0])
             if ball and ball in balls and balls[ball][1] != function:
                 errors.append(f"{port}: needs {function}, ball {ball} is {balls[ball][1] or 'plain I/O'}")
+
+    for port, mhz in FREQUENCIES:
+        if frequencies.get(port) != mhz:
+            errors.append(f"{port}: clock constraint {frequencies.get(port)} MHz, plan says {mhz} MHz")
+    for port in frequencies:
+        if port not in dict(FREQUENCIES):
+            errors.append(f"{port}: clock constraint not in the plan")
 
     ports = top_ports(top_path)
     for name in ports:

@@ -1,0 +1,87 @@
+# paracas-ght flow: one target a step, all outputs under build/
+
+SHELL := /bin/bash
+.SHELLFLAGS := -euo pipefail -c
+.DEFAULT_GOAL := test
+
+RTL := $(shell find rtl -name '*.sv' | sort)
+SIM_PRIMITIVES := sim/ecp5/ecp5_sim.sv
+LPF := constraints/ght_top.lpf
+SEED ?= 1
+# Debian's interpreter, so CI does not depend on a per-user Python
+PYTHON := /usr/bin/python3
+JOBS ?= $(shell nproc)
+
+# Content stamps, so a stage reruns when its inputs change and not when dates do
+RTL_HASH := $(shell cat $(RTL) flow/synth.sh | sha256sum | cut -c1-16)
+SYNTH_DIR := build/synth/$(RTL_HASH)
+NETLIST := $(SYNTH_DIR)/ght_top.json
+PNR_HASH := $(shell cat $(LPF) flow/pnr.sh | sha256sum | cut -c1-16)
+PNR_DIR := build/pnr/$(RTL_HASH)-$(PNR_HASH)
+
+UNIT_TESTS := $(sort $(dir $(wildcard sim/unit/*/Makefile)))
+
+.PHONY: test docs lint pins units tb synth pack pnr seeds model model-lib accuracy accuracy-ci \
+        study full release clean
+
+# CI entry: everything that must pass on every landing
+test: docs pins lint model-test units tb synth pack
+
+docs:
+	$(PYTHON) tools/check_docs.py doc/*.rst
+
+pins:
+	$(PYTHON) tools/pinplan.py
+
+lint:
+	verilator --lint-only -Wall --timing rtl/lint.vlt $(RTL) --top-module ght_top \
+	    -Wno-DECLFILENAME $(SIM_PRIMITIVES)
+
+model-lib:
+	$(MAKE) -C model lib tools
+
+model-test:
+	$(MAKE) -C model test
+
+units: model-lib
+	@for unit in $(UNIT_TESTS); do echo "== $$unit"; $(MAKE) -C $$unit test; done
+
+tb: model-lib
+	$(MAKE) -C sim/tb ci
+
+$(NETLIST): $(RTL) flow/synth.sh
+	flow/synth.sh ght_top $(SYNTH_DIR) $(RTL)
+
+synth: $(NETLIST)
+
+pack: $(NETLIST)
+	mkdir -p $(PNR_DIR)/pack
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $(NETLIST) --lpf $(LPF) \
+	    --pack-only --log $(PNR_DIR)/pack/nextpnr.log -q
+	grep -E "Device utilisation" -A 30 $(PNR_DIR)/pack/nextpnr.log | grep -E "TRELLIS_COMB|DP16KD|MULT18X18D|EHXPLLL|TRELLIS_IO" || true
+
+pnr: $(NETLIST)
+	flow/pnr.sh $(NETLIST) $(LPF) $(PNR_DIR)/seed$(SEED) $(SEED)
+
+seeds: $(NETLIST)
+	for seed in 1 2 3 4; do flow/pnr.sh $(NETLIST) $(LPF) $(PNR_DIR)/seed$$seed $$seed & done; wait
+
+model:
+	$(MAKE) -C formal model
+
+study:
+	$(MAKE) -C study run
+
+accuracy:
+	$(MAKE) -C model accuracy
+
+accuracy-ci:
+	$(MAKE) -C model accuracy-ci
+
+full: model-lib
+	$(MAKE) -C sim/tb full
+
+release: test model accuracy study full seeds
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,361 @@
+// Frame sequencer
+//
+// Every frame that starts gets a record in a ring of four, indexed by frame
+// number. The capture side fills the record while the front end and the writer
+// run, and the vote side takes records in order: table load, voting with the
+// deadline, drain, peak search, then one result. A frame is stored only when no
+// unfinished frame holds the SRAM buffers of its parity; otherwise it is dropped
+// at once, so the sensor running fast can never overwrite a frame in use.
+`default_nettype none
+
+module ght_frame_ctrl (
+    input  wire logic        clk,
+    input  wire logic        rst,
+
+    // Registers
+    input  wire logic        cfg_run,
+    input  wire logic [3:0]  cfg_table_select,
+    input  wire logic        cfg_table_from_trigger,
+    input  wire logic [23:0] cfg_deadline,
+
+    // Front end
+    input  wire logic        frame_start,
+    input  wire logic        frame_last_pixel,
+    input  wire logic        frame_done,
+    input  wire logic        frame_drop,
+
+    // Exposure latch of the frame that starts
+    input  wire logic [31:0] latch_encoder,
+    input  wire logic [4:0]  latch_trigger,
+    input  wire logic        latch_unstable,
+    input  wire logic        latch_missing,
+
+    // Frame writer
+    output logic             writer_frame_start,
+    output logic             writer_start_parity,
+    output logic             writer_store,
+    input  wire logic [16:0] writer_edges_available,
+    input  wire logic [16:0] writer_edges_total,
+    input  wire logic        writer_edges_final,
+    input  wire logic        writer_overflow,
+    input  wire logic        writer_overrun,
+
+    // Template store
+    output logic             table_start,
+    output logic [4:0]       table_slot,
+    input  wire logic        table_load_done,
+    input  wire logic        table_load_bad,
+
+    // Edge reader
+    output logic             reader_start,
+    output logic             reader_parity,
+    output logic [16:0]      reader_edges_available,
+    output logic [16:0]      reader_edges_total,
+    output logic             reader_edges_final,
+    output logic             reader_deadline_hit,
+    input  wire logic        reader_vote_done,
+    input  wire logic [16:0] reader_edges_voted,
+
+    // Accumulator
+    input  wire logic        acc_idle,
+    output logic             scan_start,
+    input  wire logic        scan_done,
+
+    // SRAM domain reset seen in clk_sys
+    input  wire logic        mem_reset_event,
+
+    // Result
+    output logic             result_valid,
+    output logic [31:0]      result_frame,
+    output logic [31:0]      result_encoder,
+    output logic [4:0]       result_trigger,
+    output logic [4:0]       result_slot,
+    output logic [15:0]      result_flags,
+    output logic [16:0]      result_edges_found,
+    output logic [16:0]      result_edges_voted,
+    output logic             result_keep_peaks,
+
+    // Status
+    output logic [31:0]      frame_count,
+    output logic [31:0]      drop_count,
+    output logic [15:0]      last_flags,
+    output logic             frames_running
+);
+
+    // Result flags
+    localparam int FLAG_DROPPED    = 0;
+    localparam int FLAG_TRUNCATED  = 1;
+    localparam int FLAG_OVERFLOW   = 2;
+    localparam int FLAG_NO_EXPOSE  = 3;
+    localparam int FLAG_TRIGGER    = 4;
+    localparam int FLAG_BAD_TABLE  = 5;
+    localparam int FLAG_MEM_RESET  = 6;
+    localparam int FLAG_COARSE     = 7;
+
+    // Frame records
+    logic        rec_busy     [4];
+    logic        rec_stored   [4];
+    logic        rec_captured [4];
+    logic        rec_final    [4];
+    logic        rec_last_seen[4];
+    logic [31:0] rec_last_time[4];
+    logic [31:0] rec_number   [4];
+    logic [31:0] rec_encoder  [4];
+    logic [4:0]  rec_trigger  [4];
+    logic [4:0]  rec_slot     [4];
+    logic [23:0] rec_deadline [4];
+    logic [15:0] rec_flags    [4];
+    logic [16:0] rec_total    [4];
+
+    logic [31:0] now;
+    logic [31:0] next_number;
+    logic [1:0]  capture_index;
+    logic        capturing;
+    logic [1:0]  writer_index;
+    logic [1:0]  vote_index;
+
+    logic [1:0]  start_index;
+    logic        parity_in_use;
+
+    assign start_index = next_number[1:0];
+
+    assign writer_frame_start  = frame_start && cfg_run && !rec_busy[start_index] && !parity_in_use;
+    assign writer_start_parity = next_number[0];
+
+    // A stored frame of the same parity that has not finished voting blocks the buffers
+    always_comb begin
+        parity_in_use = 1'b0;
+        for (int i = 0; i < 4; i++)
+            if (rec_busy[i] && rec_stored[i] && rec_number[i][0] == next_number[0])
+                parity_in_use = 1'b1;
+    end
+
+    // Vote side states
+    typedef enum logic [2:0] {
+        VOTE_IDLE, VOTE_LOAD, VOTE_RUN, VOTE_DRAIN, VOTE_SCAN, VOTE_WAIT, VOTE_RESULT
+    } vote_state_t;
+    vote_state_t vote_state;
+
+    logic        vote_active;
+    logic        deadline_passed;
+    logic        stop_reader;
+    logic        truncated_by_deadline;
+    logic        scanned;
+
+    assign vote_active = (vote_state == VOTE_LOAD) || (vote_state == VOTE_RUN)
+                         || (vote_state == VOTE_DRAIN);
+
+    assign deadline_passed = rec_last_seen[vote_index]
+                             && (now - rec_last_time[vote_index] >= 32'(rec_deadline[vote_index]));
+
+    assign stop_reader = deadline_passed || rec_flags[vote_index][FLAG_DROPPED];
+
+    // Reader view of the voting frame's edge count
+    always_comb begin
+        if (capturing && vote_index == writer_index && !rec_final[vote_index]) begin
+            reader_edges_available = writer_edges_available;
+            reader_edges_total     = writer_edges_total;
+            reader_edges_final     = 1'b0;
+        end else begin
+            reader_edges_available = rec_total[vote_index];
+            reader_edges_total     = rec_total[vote_index];
+            reader_edges_final     = rec_final[vote_index];
+        end
+    end
+
+    assign reader_deadline_hit = (vote_state == VOTE_RUN) && stop_reader;
+    assign reader_parity       = rec_number[vote_index][0];
+    assign table_slot          = rec_slot[vote_index];
+    assign frames_running      = rec_busy[vote_index];
+
+    always_ff @(posedge clk) begin
+        table_start   <= 1'b0;
+        reader_start  <= 1'b0;
+        scan_start    <= 1'b0;
+        result_valid  <= 1'b0;
+
+        if (rst) begin
+            for (int i = 0; i < 4; i++) begin
+                rec_busy[i]      <= 1'b0;
+                rec_stored[i]    <= 1'b0;
+                rec_captured[i]  <= 1'b0;
+                rec_final[i]     <= 1'b0;
+                rec_last_seen[i] <= 1'b0;
+                rec_flags[i]     <= '0;
+                rec_total[i]     <= '0;
+            end
+            now           <= '0;
+            next_number   <= '0;
+            capture_index <= '0;
+            capturing     <= 1'b0;
+            writer_index  <= '0;
+            writer_store  <= 1'b0;
+            vote_index    <= '0;
+            vote_state    <= VOTE_IDLE;
+            truncated_by_deadline <= 1'b0;
+            scanned       <= 1'b0;
+            frame_count   <= '0;
+            drop_count    <= '0;
+            last_flags    <= '0;
+        end else begin
+            now <= now + 32'd1;
+
+            // Capture side: a new frame
+            if (frame_start) begin
+                writer_store <= 1'b0;
+                if (cfg_run && !rec_busy[start_index]) begin
+                    rec_busy[start_index]      <= 1'b1;
+                    rec_stored[start_index]    <= !parity_in_use;
+                    rec_captured[start_index]  <= 1'b0;
+                    rec_final[start_index]     <= 1'b0;
+                    rec_last_seen[start_index] <= 1'b0;
+                    rec_total[start_index]     <= '0;
+                    rec_number[start_index]    <= next_number;
+                    rec_encoder[start_index]   <= latch_encoder;
+                    rec_trigger[start_index]   <= latch_trigger;
+                    rec_slot[start_index]      <= cfg_table_from_trigger ? latch_trigger
+                                                                         : {1'b0, cfg_table_select};
+                    rec_deadline[start_index]  <= cfg_deadline;
+                    rec_flags[start_index]     <= '0;
+                    rec_flags[start_index][FLAG_NO_EXPOSE] <= latch_missing;
+                    rec_flags[start_index][FLAG_TRIGGER]   <= latch_unstable;
+                    rec_flags[start_index][FLAG_COARSE]    <= 1'b1;
+                    rec_flags[start_index][FLAG_DROPPED]   <= parity_in_use;
+                    capture_index <= start_index;
+                    capturing     <= 1'b1;
+                    if (!parity_in_use) begin
+                        writer_index  <= start_index;
+                        writer_store  <= 1'b1;
+                    end
+                    next_number <= next_number + 32'd1;
+                    frame_count <= frame_count + 32'd1;
+                end else if (cfg_run) begin
+                    // Ring full: the frame is not started and only counted
+                    frame_count <= frame_count + 32'd1;
+                    drop_count  <= drop_count + 32'd1;
+                    next_number <= next_number + 32'd1;
+                    capturing   <= 1'b0;
+                end else begin
+                    capturing <= 1'b0;
+                end
+            end
+
+            if (capturing && frame_last_pixel) begin
+                rec_last_seen[capture_index] <= 1'b1;
+                rec_last_time[capture_index] <= now;
+            end
+
+            if (capturing && frame_done) begin
+                rec_captured[capture_index] <= 1'b1;
+                capturing <= 1'b0;
+            end
+
+            if (capturing && (frame_drop || (writer_overrun && capture_index == writer_index))) begin
+                rec_captured[capture_index] <= 1'b1;
+                rec_flags[capture_index][FLAG_DROPPED] <= 1'b1;
+                capturing <= 1'b0;
+            end
+
+            // Writer totals belong to the last stored frame
+            if (rec_busy[writer_index] && rec_stored[writer_index] && !rec_final[writer_index]) begin
+                rec_total[writer_index] <= writer_edges_total;
+                if (writer_edges_final) begin
+                    rec_final[writer_index] <= 1'b1;
+                    rec_flags[writer_index][FLAG_OVERFLOW] <= writer_overflow;
+                end
+            end
+
+            // A memory reset drops every frame that has an SRAM client active
+            if (mem_reset_event) begin
+                if (vote_active) begin
+                    rec_flags[vote_index][FLAG_DROPPED]   <= 1'b1;
+                    rec_flags[vote_index][FLAG_MEM_RESET] <= 1'b1;
+                end
+                if (capturing && rec_stored[capture_index]) begin
+                    rec_flags[capture_index][FLAG_DROPPED]   <= 1'b1;
+                    rec_flags[capture_index][FLAG_MEM_RESET] <= 1'b1;
+                end
+            end
+
+            // Vote side
+            case (vote_state)
+                VOTE_IDLE: begin
+                    scanned <= 1'b0;
+                    truncated_by_deadline <= 1'b0;
+                    if (rec_busy[vote_index]) begin
+                        if (rec_stored[vote_index] && !rec_flags[vote_index][FLAG_DROPPED]) begin
+                            table_start <= 1'b1;
+                            vote_state  <= VOTE_LOAD;
+                        end else begin
+                            vote_state <= VOTE_WAIT;
+                        end
+                    end
+                end
+
+                VOTE_LOAD: begin
+                    if (table_load_bad) begin
+                        rec_flags[vote_index][FLAG_BAD_TABLE] <= 1'b1;
+                        vote_state <= VOTE_WAIT;
+                    end else if (table_load_done) begin
+                        reader_start <= 1'b1;
+                        vote_state   <= VOTE_RUN;
+                    end
+                end
+
+                VOTE_RUN: begin
+                    if (stop_reader && !rec_flags[vote_index][FLAG_DROPPED])
+                        truncated_by_deadline <= 1'b1;
+                    if (reader_vote_done && !reader_start) begin
+                        if (truncated_by_deadline
+                            && (!rec_final[vote_index] || reader_edges_voted < rec_total[vote_index]))
+                            rec_flags[vote_index][FLAG_TRUNCATED] <= 1'b1;
+                        vote_state <= VOTE_DRAIN;
+                    end
+                end
+
+                VOTE_DRAIN: begin
+                    if (acc_idle) begin
+                        scan_start <= 1'b1;
+                        vote_state <= VOTE_SCAN;
+                    end
+                end
+
+                VOTE_SCAN: begin
+                    if (scan_done && !scan_start) begin
+                        scanned    <= 1'b1;
+                        vote_state <= VOTE_WAIT;
+                    end
+                end
+
+                VOTE_WAIT: begin
+                    // The result waits for the capture to end and, when stored, for the final count
+                    if (rec_captured[vote_index]
+                        && (rec_final[vote_index] || !rec_stored[vote_index]
+                            || rec_flags[vote_index][FLAG_DROPPED]))
+                        vote_state <= VOTE_RESULT;
+                end
+
+                default: begin
+                    result_valid       <= 1'b1;
+                    result_frame       <= rec_number[vote_index];
+                    result_encoder     <= rec_encoder[vote_index];
+                    result_trigger     <= rec_trigger[vote_index];
+                    result_slot        <= rec_slot[vote_index];
+                    result_flags       <= rec_flags[vote_index];
+                    result_edges_found <= rec_total[vote_index];
+                    result_edges_voted <= scanned ? reader_edges_voted : 17'd0;
+                    result_keep_peaks  <= scanned && !rec_flags[vote_index][FLAG_DROPPED];
+                    last_flags         <= rec_flags[vote_index];
+                    if (rec_flags[vote_index][FLAG_DROPPED]) drop_count <= drop_count + 32'd1;
+                    rec_busy[vote_index]   <= 1'b0;
+                    rec_stored[vote_index] <= 1'b0;
+                    vote_index <= vote_index + 2'd1;
+                    vote_state <= VOTE_IDLE;
+                end
+            endcase
+        end
+    end
+
+endmodule
+
+`default_nettype wire
