@@ -1,0 +1,57 @@
+# Front-end unit tests and out-of-context timing
+ROOT := $(abspath ../../..)
+BUILD ?= $(ROOT)/build/unit/front
+MODEL_BUILD := $(BUILD)/model
+MODEL_LIB := $(MODEL_BUILD)/libghtmodel.a
+JOBS ?= $(shell nproc)
+
+COMMON := $(ROOT)/rtl/common/ght_sync.sv $(ROOT)/rtl/common/ght_reset_sync.sv \
+          $(ROOT)/rtl/common/ght_cdc_fifo.sv
+CANNY := $(ROOT)/rtl/front/ght_front_pkg.sv $(ROOT)/rtl/front/ght_line_buffer.sv \
+         $(ROOT)/rtl/front/ght_cordic.sv $(ROOT)/rtl/front/ght_canny.sv \
+         $(ROOT)/rtl/front/ght_frontend.sv
+FRONT := $(CANNY) $(ROOT)/rtl/front/ght_capture.sv $(ROOT)/rtl/front/ght_pix_monitor.sv
+I2C := $(ROOT)/rtl/front/ght_sensor_i2c.sv $(ROOT)/rtl/common/ght_sync.sv
+
+VERILATOR_FLAGS := --cc --exe --build -O2 -j $(JOBS) \
+                   -CFLAGS "-O2 -std=c++20 -I$(ROOT)/model/include"
+
+.PHONY: test test-short lint timing clean
+
+test: $(BUILD)/front/Vtb_front $(BUILD)/i2c/Vght_sensor_i2c
+	$(BUILD)/front/Vtb_front
+	$(BUILD)/i2c/Vght_sensor_i2c
+
+test-short: $(BUILD)/front/Vtb_front
+	$(BUILD)/front/Vtb_front --short
+
+$(MODEL_LIB): $(wildcard $(ROOT)/model/src/*.cpp $(ROOT)/model/include/ght/*.hpp)
+	$(MAKE) -C $(ROOT)/model lib BUILD=$(MODEL_BUILD)
+
+$(BUILD)/front/Vtb_front: tb_front.sv tb_front.cpp $(FRONT) $(COMMON) $(MODEL_LIB)
+	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/front --top-module tb_front \
+	    $(COMMON) $(FRONT) tb_front.sv tb_front.cpp -LDFLAGS $(MODEL_LIB)
+
+$(BUILD)/i2c/Vght_sensor_i2c: tb_i2c.cpp $(I2C)
+	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/i2c --top-module ght_sensor_i2c \
+	    -GQUARTER_CYCLES=8 -GRETRY_CYCLES=30000 -GSTRETCH_CYCLES=400 $(I2C) tb_i2c.cpp
+
+LINT := verilator --lint-only -Wall lint.vlt
+
+lint:
+	$(LINT) $(ROOT)/rtl/common/ght_sync.sv $(ROOT)/rtl/front/ght_pix_monitor.sv --top-module ght_pix_monitor
+	$(LINT) $(CANNY) --top-module ght_frontend
+	$(LINT) $(ROOT)/rtl/front/ght_front_pkg.sv $(COMMON) $(ROOT)/rtl/front/ght_capture.sv --top-module ght_capture
+	$(LINT) $(I2C) --top-module ght_sensor_i2c
+
+timing: $(BUILD)/synth/frontend.json
+	cd $(BUILD)/synth && nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
+	    --json frontend.json --freq 120 --report report.json --log pnr.log
+
+$(BUILD)/synth/frontend.json: $(CANNY)
+	mkdir -p $(BUILD)/synth
+	cd $(BUILD)/synth && TMPDIR=/tmp yosys -q -l synth.log -p "read_slang $(CANNY); \
+	    synth_ecp5 -nowidelut -top ght_frontend -json frontend.json; tee -o stat.txt stat"
+
+clean:
+	rm -rf $(BUILD)/front $(BUILD)/i2c $(BUILD)/synth $(MODEL_BUILD)
