@@ -1,0 +1,258 @@
+// Network side of the locator: RGMII, MACs, receive parser, commands, transmitter
+`default_nettype none
+
+module ght_net (
+    input  wire logic        clk_sys,
+    input  wire logic        rst_sys,
+    input  wire logic        clk_tx,
+    input  wire logic        clk_tx90,
+    input  wire logic        rst_tx,
+    input  wire logic        clk_rx,
+    input  wire logic        rst_rx,
+
+    // PHY
+    output logic             phy_txc,
+    output logic             phy_tx_ctl,
+    output logic [3:0]       phy_txd,
+    input  wire logic        phy_rx_ctl,
+    input  wire logic [3:0]  phy_rxd,
+    output logic             link_up,
+
+    // Addresses from the registers
+    input  wire logic [47:0] local_mac,
+    input  wire logic [31:0] local_ip,
+    input  wire logic [15:0] local_port,
+    input  wire logic [47:0] host_mac,
+    input  wire logic [31:0] host_ip,
+    input  wire logic [15:0] host_port,
+
+    // Register bus
+    input  wire logic        bus_ready,
+    output logic [15:0]      bus_addr,
+    output logic             bus_write,
+    output logic [31:0]      bus_wdata,
+    input  wire logic [31:0] bus_rdata,
+    input  wire logic        bus_mapped,
+
+    // Template store
+    output logic             stage_we,
+    output logic [8:0]       stage_index,
+    output logic [8:0]       stage_angle,
+    output logic [11:0]      stage_dx,
+    output logic [11:0]      stage_dy,
+    input  wire logic        stage_busy,
+    output logic             commit_valid,
+    output logic [4:0]       commit_slot,
+    output logic [8:0]       commit_points,
+    output logic [31:0]      commit_crc,
+    input  wire logic        commit_ack,
+    input  wire logic [7:0]  commit_status,
+
+    // Result formatter
+    input  wire logic        result_pending,
+    output logic             result_done,
+    output logic             result_read_enable,
+    output logic [5:0]       result_read_addr,
+    input  wire logic [15:0] result_read_data
+);
+
+    // Receive, clk_rx
+    logic [7:0]  rx_data;
+    logic        rx_dv;
+    logic        rx_er;
+    logic        rx_link;
+    logic [47:0] rx_local_mac;
+    logic        mac_valid;
+    logic        mac_ready;
+    logic [18:0] mac_word;
+
+    ght_rgmii_rx rgmii_rx (
+        .clk_rx     (clk_rx),
+        .rst        (rst_rx),
+        .phy_rx_ctl (phy_rx_ctl),
+        .phy_rxd    (phy_rxd),
+        .rx_data    (rx_data),
+        .rx_dv      (rx_dv),
+        .rx_er      (rx_er),
+        .link_up    (rx_link)
+    );
+
+    // LOCAL_MAC changes only by a register write, and a frame that meets
+    // the change half-way is at worst filtered wrongly once.
+    ght_sync #(.WIDTH(48)) local_mac_to_rx (
+        .clk (clk_rx),
+        .d   (local_mac),
+        .q   (rx_local_mac)
+    );
+
+    ght_sync link_to_sys (
+        .clk (clk_sys),
+        .d   (rx_link),
+        .q   (link_up)
+    );
+
+    ght_mac_rx mac_rx (
+        .clk       (clk_rx),
+        .rst       (rst_rx),
+        .rx_data   (rx_data),
+        .rx_dv     (rx_dv),
+        .rx_er     (rx_er),
+        .local_mac (rx_local_mac),
+        .out_valid (mac_valid),
+        .out_ready (mac_ready),
+        .out_word  (mac_word)
+    );
+
+    // Parser and commands, clk_sys
+    logic        arp_valid;
+    logic        arp_done;
+    logic [47:0] arp_mac;
+    logic [31:0] arp_ip;
+    logic        command_valid;
+    logic        command_done;
+    logic        command_slot;
+    logic [10:0] buffer_addr;
+    logic [15:0] buffer_data;
+
+    ght_net_rx net_rx (
+        .clk_rx         (clk_rx),
+        .rst_rx         (rst_rx),
+        .mac_valid      (mac_valid),
+        .mac_ready      (mac_ready),
+        .mac_word       (mac_word),
+        .clk            (clk_sys),
+        .rst            (rst_sys),
+        .local_ip       (local_ip),
+        .local_port     (local_port),
+        .arp_valid      (arp_valid),
+        .arp_done       (arp_done),
+        .arp_mac        (arp_mac),
+        .arp_ip         (arp_ip),
+        .command_valid  (command_valid),
+        .command_done   (command_done),
+        .command_slot   (command_slot),
+        .buffer_addr    (buffer_addr),
+        .buffer_data    (buffer_data)
+    );
+
+    logic        reply_valid;
+    logic        reply_done;
+    logic [10:0] reply_length;
+    logic [47:0] reply_mac;
+    logic [31:0] reply_ip;
+    logic [15:0] reply_port;
+    logic        reply_read_enable;
+    logic [9:0]  reply_read_addr;
+    logic [15:0] reply_read_data;
+
+    ght_cmd cmd (
+        .clk               (clk_sys),
+        .rst               (rst_sys),
+        .command_valid     (command_valid),
+        .command_done      (command_done),
+        .command_slot      (command_slot),
+        .buffer_addr       (buffer_addr),
+        .buffer_data       (buffer_data),
+        .bus_ready         (bus_ready),
+        .bus_addr          (bus_addr),
+        .bus_write         (bus_write),
+        .bus_wdata         (bus_wdata),
+        .bus_rdata         (bus_rdata),
+        .bus_mapped        (bus_mapped),
+        .stage_we          (stage_we),
+        .stage_index       (stage_index),
+        .stage_angle       (stage_angle),
+        .stage_dx          (stage_dx),
+        .stage_dy          (stage_dy),
+        .stage_busy        (stage_busy),
+        .commit_valid      (commit_valid),
+        .commit_slot       (commit_slot),
+        .commit_points     (commit_points),
+        .commit_crc        (commit_crc),
+        .commit_ack        (commit_ack),
+        .commit_status     (commit_status),
+        .reply_valid       (reply_valid),
+        .reply_done        (reply_done),
+        .reply_length      (reply_length),
+        .reply_mac         (reply_mac),
+        .reply_ip          (reply_ip),
+        .reply_port        (reply_port),
+        .reply_read_enable (reply_read_enable),
+        .reply_read_addr   (reply_read_addr),
+        .reply_read_data   (reply_read_data)
+    );
+
+    // Transmit
+    logic       tx_valid;
+    logic       tx_ready;
+    logic [7:0] tx_byte;
+    logic       tx_first;
+    logic       tx_last;
+    logic [7:0] tx_data;
+    logic       tx_en;
+    logic       tx_er;
+
+    ght_net_tx net_tx (
+        .clk                (clk_sys),
+        .rst                (rst_sys),
+        .local_mac          (local_mac),
+        .local_ip           (local_ip),
+        .local_port         (local_port),
+        .host_mac           (host_mac),
+        .host_ip            (host_ip),
+        .host_port          (host_port),
+        .result_valid       (result_pending),
+        .result_done        (result_done),
+        .result_read_enable (result_read_enable),
+        .result_read_addr   (result_read_addr),
+        .result_read_data   (result_read_data),
+        .arp_valid          (arp_valid),
+        .arp_done           (arp_done),
+        .arp_mac            (arp_mac),
+        .arp_ip             (arp_ip),
+        .reply_valid        (reply_valid),
+        .reply_done         (reply_done),
+        .reply_length       (reply_length),
+        .reply_mac          (reply_mac),
+        .reply_ip           (reply_ip),
+        .reply_port         (reply_port),
+        .reply_read_enable  (reply_read_enable),
+        .reply_read_addr    (reply_read_addr),
+        .reply_read_data    (reply_read_data),
+        .clk_tx             (clk_tx),
+        .rst_tx             (rst_tx),
+        .tx_valid           (tx_valid),
+        .tx_ready           (tx_ready),
+        .tx_data            (tx_byte),
+        .tx_first           (tx_first),
+        .tx_last            (tx_last)
+    );
+
+    ght_mac_tx mac_tx (
+        .clk      (clk_tx),
+        .rst      (rst_tx),
+        .in_valid (tx_valid),
+        .in_ready (tx_ready),
+        .in_data  (tx_byte),
+        .in_first (tx_first),
+        .in_last  (tx_last),
+        .tx_data  (tx_data),
+        .tx_en    (tx_en),
+        .tx_er    (tx_er)
+    );
+
+    ght_rgmii_tx rgmii_tx (
+        .clk_tx     (clk_tx),
+        .clk_tx90   (clk_tx90),
+        .rst        (rst_tx),
+        .tx_data    (tx_data),
+        .tx_en      (tx_en),
+        .tx_er      (tx_er),
+        .phy_txc    (phy_txc),
+        .phy_tx_ctl (phy_tx_ctl),
+        .phy_txd    (phy_txd)
+    );
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,214 @@
+// Result formatter
+//
+// On result_valid we take the frame descriptor and the four peaks and write
+// the 62 payload words into one of four queue entries in block RAM. The peaks
+// sit in a short shift register, so we only compute the coarse pose of the
+// one at its head. A result that finds the queue full, or that comes within
+// 64 clocks of the previous one, is lost.
+`default_nettype none
+
+module ght_result (
+    input  wire logic             clk,
+    input  wire logic             rst,
+    input  wire logic             results_enable,
+    input  wire logic [15:0]      detect_threshold,
+
+    // Frame descriptor and peaks
+    input  wire logic             result_valid,
+    input  wire logic [31:0]      frame_number,
+    input  wire logic [31:0]      encoder,
+    input  wire logic [4:0]       trigger,
+    input  wire logic [4:0]       slot,
+    input  wire logic [15:0]      flags,
+    input  wire logic [31:0]      edges_found,
+    input  wire logic [31:0]      edges_voted,
+    input  wire logic [3:0]       peak_valid,
+    input  wire logic [3:0][11:0] peak_count,
+    input  wire logic [3:0][1:0]  peak_scale,
+    input  wire logic [3:0][4:0]  peak_rb,
+    input  wire logic [3:0][5:0]  peak_yc,
+    input  wire logic [3:0][5:0]  peak_xc,
+    output logic [15:0]           last_flags,
+
+    // Payload towards the transmitter
+    output logic                  pending,
+    input  wire logic             result_done,
+    input  wire logic             read_enable,
+    input  wire logic [5:0]       read_addr,
+    output logic [15:0]           read_data
+);
+
+    localparam logic [5:0] FIRST_POSE_WORD = 6'd14;
+    localparam logic [5:0] LAST_WORD       = 6'd61;
+
+    // A peak with its found bit
+    typedef struct packed {
+        logic        valid;
+        logic        found;
+        logic [11:0] count;
+        logic [1:0]  scale;
+        logic [4:0]  rb;
+        logic [5:0]  yc;
+        logic [5:0]  xc;
+    } peak_t;
+
+    // Captured frame
+    logic [31:0] held_frame;
+    logic [31:0] held_encoder;
+    logic [4:0]  held_trigger;
+    logic [4:0]  held_slot;
+    logic [15:0] held_flags;
+    logic [31:0] held_found;
+    logic [31:0] held_voted;
+    peak_t [3:0] peaks;
+    peak_t [3:0] incoming;
+    logic [3:0]  detected;
+
+    always_comb begin
+        for (int peak = 0; peak < 4; peak++) begin
+            detected[peak] = peak_valid[peak] && {4'd0, peak_count[peak]} >= detect_threshold;
+            incoming[peak] = '{valid: peak_valid[peak], found: detected[peak],
+                               count: peak_count[peak], scale: peak_scale[peak],
+                               rb: peak_rb[peak], yc: peak_yc[peak], xc: peak_xc[peak]};
+        end
+    end
+
+    // Queue of four payloads
+    logic [15:0] queue [256];
+    logic [1:0]  head;
+    logic [1:0]  tail;
+    logic [2:0]  used;
+    logic        writing;
+    logic [5:0]  word_index;
+    logic [3:0]  field;
+    logic [15:0] word;
+
+    // Words are registered on their way into the queue
+    logic        store;
+    logic [7:0]  store_addr;
+    logic [15:0] store_word;
+
+    always_ff @(posedge clk) begin
+        store      <= writing;
+        store_addr <= {tail, word_index};
+        store_word <= word;
+        if (store) queue[store_addr] <= store_word;
+        if (read_enable) read_data <= queue[{head, read_addr}];
+    end
+
+    assign pending = used != 3'd0;
+
+    // Coarse pose of the head peak
+    peak_t       pose;
+    logic [9:0]  cell_x;
+    logic [9:0]  cell_y;
+    logic [15:0] rotation;
+    logic [15:0] scale_k;
+    logic [15:0] pose_word;
+
+    assign pose = peaks[0];
+
+    // Registered, since a new head peak needs them only four words later
+    always_ff @(posedge clk) begin
+        cell_x   <= 10'd10 * 10'(pose.xc) + 10'd5;
+        cell_y   <= 10'd10 * 10'(pose.yc) + 10'd5;
+        rotation <= (16'd20 * 16'(pose.rb) + 16'd10) << 7;
+        case (pose.scale)
+            2'd0:    scale_k <= 16'd14746;
+            2'd1:    scale_k <= 16'd16384;
+            2'd2:    scale_k <= 16'd18022;
+            default: scale_k <= 16'd0;
+        endcase
+    end
+
+    always_comb begin
+        case (field)
+            4'd0:    pose_word = {5'd0, pose.found, 2'b01, 6'd0, pose.scale};
+            4'd1:    pose_word = {3'd0, pose.rb, 8'd0};
+            4'd2:    pose_word = {2'd0, pose.xc, 2'd0, pose.yc};
+            4'd3:    pose_word = {4'd0, pose.count};
+            4'd4:    pose_word = {14'd0, cell_x[9:8]};
+            4'd5:    pose_word = {cell_x[7:0], 8'd0};
+            4'd6:    pose_word = {14'd0, cell_y[9:8]};
+            4'd7:    pose_word = {cell_y[7:0], 8'd0};
+            4'd8:    pose_word = rotation;
+            4'd9:    pose_word = scale_k;
+            4'd10:   pose_word = {4'd0, pose.count};
+            default: pose_word = 16'd0;
+        endcase
+        if (!pose.valid) pose_word = 16'd0;
+    end
+
+    // Frame words, then the poses
+    always_comb begin
+        case (word_index)
+            6'd0:    word = 16'h4748;
+            6'd1:    word = 16'h0110;
+            6'd2:    word = held_frame[15:0];
+            6'd3:    word = 16'd4;
+            6'd4:    word = held_frame[31:16];
+            6'd5:    word = held_frame[15:0];
+            6'd6:    word = held_encoder[31:16];
+            6'd7:    word = held_encoder[15:0];
+            6'd8:    word = {3'd0, held_trigger, 3'd0, held_slot};
+            6'd9:    word = held_flags;
+            6'd10:   word = held_found[31:16];
+            6'd11:   word = held_found[15:0];
+            6'd12:   word = held_voted[31:16];
+            6'd13:   word = held_voted[15:0];
+            default: word = pose_word;
+        endcase
+    end
+
+    // Capture and write
+    logic [15:0] frame_flags;
+
+    assign frame_flags = flags | 16'h0080 | ((detected != 4'd0) ? 16'h0100 : 16'h0000);
+
+    always_ff @(posedge clk) begin
+        if (result_valid && !writing && !store) begin
+            last_flags <= frame_flags;
+            if (results_enable && used != 3'd4) begin
+                held_frame   <= frame_number;
+                held_encoder <= encoder;
+                held_trigger <= trigger;
+                held_slot    <= slot;
+                held_flags   <= frame_flags;
+                held_found   <= edges_found;
+                held_voted   <= edges_voted;
+                peaks        <= incoming;
+                writing      <= 1'b1;
+                word_index   <= '0;
+                field        <= '0;
+            end
+        end
+
+        if (writing) begin
+            word_index <= word_index + 6'd1;
+            if (word_index >= FIRST_POSE_WORD) begin
+                field <= field + 4'd1;
+                if (field == 4'd11) begin
+                    field <= '0;
+                    peaks <= {peak_t'('0), peaks[3:1]};
+                end
+            end
+            if (word_index == LAST_WORD) writing <= 1'b0;
+        end
+
+        // Queue fill, an entry counts once its last word is stored
+        if (store && store_addr[5:0] == LAST_WORD) tail <= tail + 2'd1;
+        used <= used + 3'(store && store_addr[5:0] == LAST_WORD) - 3'(result_done);
+        if (result_done) head <= head + 2'd1;
+
+        if (rst) begin
+            writing    <= 1'b0;
+            head       <= '0;
+            tail       <= '0;
+            used       <= '0;
+            last_flags <= '0;
+        end
+    end
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,63 @@
+# Network units
+
+ROOT  := $(abspath ../../..)
+BUILD := $(ROOT)/build/unit/net
+MODEL := $(ROOT)/build/model/libghtmodel.a
+
+COMMON := $(ROOT)/rtl/common/ght_sync.sv $(ROOT)/rtl/common/ght_cdc_fifo.sv
+NET    := $(wildcard $(ROOT)/rtl/net/*.sv)
+PRIMS  := $(ROOT)/sim/ecp5/ecp5_sim.sv
+UNITS  := $(basename $(notdir $(NET)))
+TOPS   := ght_net ght_regs ght_result ght_trigger ght_mdio
+
+PLANTS := preamble fcs ipsum udp arp reply regvalue drop stage result order \
+          rxreset txreset underrun gap encoder strobe latch unstable missing mdio_write mdio_read
+
+.PHONY: all lint synth test plants mutants timing clean
+
+all: test
+
+lint:
+	@for unit in $(UNITS); do \
+	  verilator --lint-only --quiet -Wall lint.vlt $(PRIMS) $(COMMON) $(NET) --top-module $$unit || exit 1; \
+	  echo "lint $$unit clean"; \
+	done
+
+synth:
+	@mkdir -p $(BUILD)/synth
+	@for top in $(TOPS); do \
+	  TMPDIR=/tmp yosys -q -l $(BUILD)/synth/$$top.log -p "read_verilog -lib -specify +/ecp5/cells_sim.v +/ecp5/cells_bb.v; \
+	    read_slang $(COMMON) $(NET) --top $$top; synth_ecp5 -nowidelut -top $$top; stat" >/dev/null || exit 1; \
+	  echo "synth $$top ok"; \
+	done
+
+$(BUILD)/obj/Vtb_net: tb_net.sv tb_net.cpp lint.vlt $(NET) $(COMMON) $(PRIMS) $(MODEL)
+	@test -f $(MODEL) || { echo "missing $(MODEL)"; exit 1; }
+	verilator --cc --exe --build -j 4 -O2 --no-timing -Wno-fatal -Wall lint.vlt \
+	  --top-module tb_net -Mdir $(BUILD)/obj \
+	  -CFLAGS "-O2 -std=c++20 -I$(ROOT)/model/include" \
+	  $(PRIMS) $(COMMON) $(NET) tb_net.sv tb_net.cpp $(MODEL) >$(BUILD)/verilator.log 2>&1 \
+	  || { tail -30 $(BUILD)/verilator.log; exit 1; }
+
+test: $(BUILD)/obj/Vtb_net
+	$(BUILD)/obj/Vtb_net
+
+# Every planted fault must make the testbench fail
+plants: $(BUILD)/obj/Vtb_net
+	@bad=0; for fault in $(PLANTS); do \
+	  if $(BUILD)/obj/Vtb_net --plant=$$fault > $(BUILD)/plant_$$fault.log; then \
+	    echo "plant $$fault: NOT detected"; bad=1; \
+	  else \
+	    echo "plant $$fault: detected, $$(grep -c '^FAIL' $(BUILD)/plant_$$fault.log) failing checks, first: $$(grep -m1 '^FAIL' $(BUILD)/plant_$$fault.log)"; \
+	  fi; \
+	done; exit $$bad
+
+timing:
+	@BUILD=$(BUILD) ROOT=$(ROOT) sh timing.sh
+
+clean:
+	rm -rf $(BUILD)/obj $(BUILD)/synth $(BUILD)/timing $(BUILD)/*.log
+
+# Every fault planted in a copy of the RTL must make the testbench fail
+mutants:
+	python3 mutants.py

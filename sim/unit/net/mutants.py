@@ -1,0 +1,60 @@
+#!/usr/bin/env python3
+"""Build the testbench against RTL with one planted fault and expect it to fail."""
+import pathlib
+import shutil
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[3]
+BUILD = ROOT / "build/unit/net/mutants"
+
+# name: (file, original text, faulty text)
+MUTANTS = {
+    "fcs_ignored": ("ght_mac_rx.sv", "(crc == CRC_RESIDUE)", "1'b1"),
+    "options_taken": ("ght_net_rx.sv", "word[15:8] != 8'h45", "word[15:12] != 4'h4"),
+    "ip_checksum_ignored": ("ght_net_rx.sv", "sum_folded == 16'hFFFF", "1'b1"),
+    "arp_first": ("ght_net_tx.sv", "if (result_valid) begin", "if (result_valid && !arp_valid) begin"),
+    "short_padding": ("ght_mac_tx.sv", "(length < 6'd59) ? PAD : FCS", "(length < 6'd55) ? PAD : FCS"),
+    "write_unchecked": ("ght_cmd.sv", "resume <= CHECK_ADDRESS;\n                                state  <= FETCH;",
+                        "resume <= WRITE_ADDRESS;\n                                state  <= FETCH;"),
+    "short_gap": ("ght_mac_tx.sv", "if (count == 4'd11) state <= IDLE;", "if (count == 4'd8) state <= IDLE;"),
+    "coarse_flag_missing": ("ght_result.sv", "flags | 16'h0080 |", "flags |"),
+    "trigger_sampled_late": ("ght_trigger.sv", "edge_trigger <= history[7];", "edge_trigger <= trig_sync;"),
+    "width_reset": ("ght_regs.sv", "FRAME_WIDTH:      return 32'd640;", "FRAME_WIDTH:      return 32'd641;"),
+    "mdio_read_opcode": ("ght_mdio.sv", "command[30] ? 2'b10 : 2'b01", "command[30] ? 2'b11 : 2'b01"),
+}
+
+common = [ROOT / "rtl/common/ght_sync.sv", ROOT / "rtl/common/ght_cdc_fifo.sv"]
+model = ROOT / "build/model/libghtmodel.a"
+here = pathlib.Path(__file__).resolve().parent
+undetected = []
+
+for name, (file, original, faulty) in MUTANTS.items():
+    work = BUILD / name
+    shutil.rmtree(work, ignore_errors=True)
+    (work / "rtl").mkdir(parents=True)
+    for source in (ROOT / "rtl/net").glob("*.sv"):
+        text = source.read_text()
+        if source.name == file:
+            if original not in text:
+                sys.exit(f"{name}: text to replace not found in {file}")
+            text = text.replace(original, faulty, 1)
+        (work / "rtl" / source.name).write_text(text)
+    command = ["verilator", "--cc", "--exe", "--build", "-j", "4", "-O2", "--no-timing",
+               "-Wno-fatal", "--top-module", "tb_net", "-Mdir", str(work / "obj"),
+               "-CFLAGS", f"-O2 -std=c++20 -I{ROOT / 'model/include'}",
+               str(ROOT / "sim/ecp5/ecp5_sim.sv"), *map(str, common),
+               *sorted(str(p) for p in (work / "rtl").glob("*.sv")),
+               str(here / "tb_net.sv"), str(here / "tb_net.cpp"), str(model)]
+    built = subprocess.run(command, capture_output=True, text=True)
+    if built.returncode != 0:
+        sys.exit(f"{name}: build failed\n{built.stdout[-2000:]}{built.stderr[-2000:]}")
+    run = subprocess.run([str(work / "obj/Vtb_net")], capture_output=True, text=True)
+    failed = [line for line in run.stdout.splitlines() if line.startswith("FAIL")]
+    if run.returncode == 0:
+        undetected.append(name)
+        print(f"mutant {name}: NOT detected")
+    else:
+        print(f"mutant {name}: detected, {len(failed)} failing checks, first: {failed[0] if failed else run.stdout[-200:]}")
+
+sys.exit(1 if undetected else 0)

@@ -1,0 +1,55 @@
+# Vote lane, edge reader and deadline unit tests
+
+ROOT      := $(abspath ../../..)
+RTL_DIR   ?= $(ROOT)/rtl/vote
+BUILD     ?= $(ROOT)/build/unit/vote
+MODEL_LIB := $(ROOT)/build/model/libghtmodel.a
+VERILATE  := verilator --cc --exe --build -j 8 -Wall $(VERILATOR_EXTRA) -O2
+
+.PHONY: test lane reader lint synth timing faults
+
+test: lane reader
+
+lane: $(BUILD)/lane/tb_vote_lane
+	for seed in 1 2 3; do $< $(RTL_DIR)/ght_cos_table.hex $$seed || exit 1; done
+
+reader: $(BUILD)/reader/tb_edge_reader
+	for seed in $$(seq 1 20); do $< $$seed || exit 1; done
+
+# Built here only when missing, as in a fresh checkout
+$(MODEL_LIB):
+	$(MAKE) -C $(ROOT)/model lib
+
+$(BUILD)/lane/tb_vote_lane: $(RTL_DIR)/ght_vote_lane.sv tb_vote_lane.cpp $(MODEL_LIB)
+	mkdir -p $(BUILD)/lane
+	$(VERILATE) --Mdir $(BUILD)/lane --top-module ght_vote_lane \
+	    -CFLAGS "-O2 -std=c++20 -I$(ROOT)/model/include" -LDFLAGS "$(MODEL_LIB)" \
+	    -GCOS_FILE='"$(RTL_DIR)/ght_cos_table.hex"' \
+	    $(RTL_DIR)/ght_vote_lane.sv $(abspath tb_vote_lane.cpp) -o tb_vote_lane
+
+$(BUILD)/reader/tb_edge_reader: $(RTL_DIR)/ght_edge_reader.sv $(RTL_DIR)/ght_vote_deadline.sv \
+                                tb_edge_reader_top.sv tb_edge_reader.cpp
+	mkdir -p $(BUILD)/reader
+	$(VERILATE) --Mdir $(BUILD)/reader --top-module tb_edge_reader_top -CFLAGS "-O2 -std=c++20" \
+	    $(RTL_DIR)/ght_vote_deadline.sv $(RTL_DIR)/ght_edge_reader.sv \
+	    $(abspath tb_edge_reader_top.sv) $(abspath tb_edge_reader.cpp) -o tb_edge_reader
+
+lint:
+	for module in ght_vote_lane ght_edge_reader ght_vote_deadline; do \
+	    verilator --lint-only -Wall $(RTL_DIR)/$$module.sv || exit 1; \
+	    (cd $(ROOT) && TMPDIR=/tmp yosys -q -p "read_slang $(RTL_DIR)/$$module.sv; synth_ecp5 -top $$module") || exit 1; \
+	done
+
+# One lane alone, out of context, at 120 MHz
+timing:
+	mkdir -p $(BUILD)/synth
+	cd $(ROOT) && TMPDIR=/tmp yosys -p "read_slang rtl/vote/ght_vote_lane.sv; \
+	    synth_ecp5 -nowidelut -top ght_vote_lane -json $(BUILD)/synth/lane.json" \
+	    > $(BUILD)/synth/lane_yosys.log
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 120 --seed 1 \
+	    --json $(BUILD)/synth/lane.json --report $(BUILD)/synth/lane_report.json \
+	    > $(BUILD)/synth/lane_pnr.log 2>&1
+	grep -E "Max frequency|DP16KD:|MULT18X18D:|TRELLIS_COMB:|TRELLIS_FF:" $(BUILD)/synth/lane_pnr.log
+
+faults:
+	./plant_faults.sh $(BUILD)/faults

@@ -1,0 +1,57 @@
+#!/bin/bash
+# Plant one fault at a time in a copy of the RTL and check that a testbench catches it
+# Lint warnings are not fatal here because a planted fault often leaves a signal unused.
+
+work=$1
+here=$(cd "$(dirname "$0")" && pwd)
+rtl=$(cd "$here/../../../rtl/vote" && pwd)
+missed=0
+
+plant() {
+    name=$1 target=$2 file=$3 pattern=$4
+    mkdir -p "$work/$name"
+    cp "$rtl"/* "$work/$name/"
+    sed -i "$pattern" "$work/$name/$file"
+    if cmp -s "$rtl/$file" "$work/$name/$file"; then
+        echo "$name: the fault did not apply"
+        missed=1
+        return
+    fi
+    case $target in
+        lane)   binary=$work/$name/build/lane/tb_vote_lane ;;
+        reader) binary=$work/$name/build/reader/tb_edge_reader ;;
+    esac
+    if ! make -s -C "$here" RTL_DIR="$work/$name" BUILD="$work/$name/build" "$binary" \
+        VERILATOR_EXTRA=-Wno-fatal > "$work/$name/build.log" 2>&1; then
+        echo "$name: the testbench did not build"
+        missed=1
+        return
+    fi
+
+    # Only a testbench that ran and reported FAIL counts as a catch
+    make -s -C "$here" RTL_DIR="$work/$name" BUILD="$work/$name/build" "$target" \
+        > "$work/$name/run.log" 2>&1
+    status=$?
+    if [ $status -ne 0 ] && grep -q "^FAIL" "$work/$name/run.log"; then
+        echo "$name: caught, $(grep -m1 -E '^cycle|^FAIL' "$work/$name/run.log")"
+    else
+        echo "$name: MISSED (exit $status)"
+        missed=1
+    fi
+}
+
+plant no-rounding   lane   ght_vote_lane.sv     's/18.(s7_u\[10\])/18'"'"'(1'"'"'b0)/'
+plant phi-wrap      lane   ght_vote_lane.sv     's/s3_phi <= difference\[0\]\[11\] ? difference\[1\]\[8:0\] : /s3_phi <= /'
+plant frame-edge    lane   ght_vote_lane.sv     's/< 13.d640/< 13'"'"'d641/'
+plant last-point    lane   ght_vote_lane.sv     's/index + 9.d1 == tbl_count/index + 9'"'"'d2 == tbl_count/'
+plant stall-lost    lane   ght_vote_lane.sv     's/assign held_free  = !held_valid || vote_ready;/assign held_free  = 1'"'"'b1;/'
+plant rom-entry     lane   ght_cos_table.hex    's/^3fff  \/\/ 1$/3ffe  \/\/ 1/'
+plant after-dead    reader ght_edge_reader.sv   's/hand_valid \&\& !halt \&\& !start ? target/hand_valid \&\& !start ? target/'
+plant unwritten     reader ght_edge_reader.sv   's/request_index < edges_available/request_index <= edges_available/'
+plant parity        reader ght_edge_reader.sv   's/parity_held ? 19.h70000 : 19.h68000/parity_held ? 19'"'"'h68000 : 19'"'"'h70000/'
+plant no-discard    reader ght_edge_reader.sv   's/discard <= outstanding - count_t.(rsp_valid);/discard <= '"'"'0;/'
+plant busy-lanes    reader ght_edge_reader.sv   's/outstanding == .0 \&\& \&lane_idle/outstanding == '"'"'0/'
+plant start-offer   reader ght_edge_reader.sv   's/hand_valid \&\& !halt \&\& !start ? target/hand_valid \&\& !halt ? target/'
+plant late-timer    reader ght_vote_deadline.sv 's/remaining == 32.d1/remaining == 32'"'"'d0/'
+
+exit $missed

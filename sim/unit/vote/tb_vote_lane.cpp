@@ -1,0 +1,364 @@
+// Vote lane testbench, every vote compared in order with ght::pair_votes
+#include "Vght_vote_lane.h"
+#include "verilated.h"
+
+#include "ght/model.hpp"
+
+#include <cmath>
+#include <cstdio>
+#include <cstdlib>
+#include <deque>
+#include <fstream>
+#include <random>
+#include <set>
+#include <sstream>
+#include <string>
+#include <vector>
+
+namespace {
+
+struct VoteSet {
+    unsigned valid;
+    unsigned bank[3];
+    unsigned word[3];
+    unsigned field[3];
+};
+
+struct Scenario {
+    std::string name;
+    std::vector<ght::TablePoint> points;
+    std::vector<ght::Edge> edges;
+    double stall_rate;
+    double edge_gap_rate;
+};
+
+std::mt19937 rng(12345);
+Vght_vote_lane *lane;
+uint64_t cycle = 0;
+int errors = 0;
+
+int uniform(int low, int high) { return std::uniform_int_distribution<int>(low, high)(rng); }
+bool chance(double p) { return std::uniform_real_distribution<double>(0.0, 1.0)(rng) < p; }
+
+void fail(const std::string &message) {
+    if (errors < 20) std::printf("cycle %llu: %s\n", (unsigned long long)cycle, message.c_str());
+    ++errors;
+}
+
+void tick() {
+    lane->clk = 1;
+    lane->eval();
+    lane->clk = 0;
+    lane->eval();
+    ++cycle;
+}
+
+VoteSet read_outputs() {
+    VoteSet set{};
+    set.valid = lane->vote_valid;
+    for (int k = 0; k < 3; ++k) {
+        set.bank[k] = (lane->vote_bank >> (4 * k)) & 0xF;
+        set.word[k] = unsigned((lane->vote_word >> (11 * k)) & 0x7FF);
+        set.field[k] = (lane->vote_field >> (2 * k)) & 0x3;
+    }
+    return set;
+}
+
+bool same(const VoteSet &a, const VoteSet &b) {
+    if (a.valid != b.valid) return false;
+    for (int k = 0; k < 3; ++k)
+        if ((a.valid >> k) & 1)
+            if (a.bank[k] != b.bank[k] || a.word[k] != b.word[k] || a.field[k] != b.field[k])
+                return false;
+    return true;
+}
+
+std::string describe(const VoteSet &set) {
+    std::ostringstream text;
+    text << "valid " << set.valid;
+    for (int k = 0; k < 3; ++k)
+        if ((set.valid >> k) & 1)
+            text << " [" << k << ": bank " << set.bank[k] << " word " << set.word[k] << " field "
+                 << set.field[k] << "]";
+    return text.str();
+}
+
+// Coverage over the whole run
+std::set<int> phi_seen;
+uint64_t pairs_total = 0, pairs_wrapped = 0, votes_inside = 0, votes_outside = 0;
+uint64_t stall_cycles = 0;
+
+void expect_edge(const ght::Edge &edge, const std::vector<ght::TablePoint> &points,
+                 std::deque<VoteSet> &expected) {
+    for (const ght::TablePoint &point : points) {
+        std::array<ght::Vote, 3> votes;
+        std::array<bool, 3> valid;
+        ght::pair_votes(edge, point, votes, valid);
+
+        ++pairs_total;
+        if (edge.angle < point.angle) ++pairs_wrapped;
+        phi_seen.insert((int(edge.angle) - int(point.angle) + 480) % 480);
+
+        VoteSet set{};
+        for (int k = 0; k < 3; ++k) {
+            if (!valid[k]) {
+                ++votes_outside;
+                continue;
+            }
+            ++votes_inside;
+            set.valid |= 1u << k;
+            set.bank[k] = unsigned(ght::vote_bank(votes[k]) - 12 * k);
+            set.word[k] = unsigned(ght::vote_word(votes[k]));
+            set.field[k] = unsigned(ght::vote_field(votes[k]));
+        }
+        if (set.valid) expected.push_back(set);
+    }
+}
+
+void load_table(const std::vector<ght::TablePoint> &points) {
+    lane->tbl_count = 0;
+    for (size_t i = 0; i < points.size(); ++i) {
+        const ght::TablePoint &point = points[i];
+        uint64_t word = uint64_t(point.angle) | (uint64_t(point.dx & 0xFFF) << 9) |
+                        (uint64_t(point.dy & 0xFFF) << 21);
+        lane->tbl_we = 1;
+        lane->tbl_addr = unsigned(i);
+        lane->tbl_data = word;
+        tick();
+    }
+    lane->tbl_we = 0;
+    lane->tbl_count = unsigned(points.size());
+    tick();
+}
+
+void run(const Scenario &scenario) {
+    load_table(scenario.points);
+
+    std::deque<VoteSet> expected;
+    size_t next_edge = 0;
+    bool have_last = false;
+    VoteSet last{};
+    uint64_t start = cycle, idle_since = cycle;
+    uint64_t sets_before = 0;
+
+    while (true) {
+        // Inputs for this clock
+        bool offer = next_edge < scenario.edges.size() && !chance(scenario.edge_gap_rate);
+        if (offer) {
+            const ght::Edge &edge = scenario.edges[next_edge];
+            lane->edge_valid = 1;
+            lane->edge_x = edge.x;
+            lane->edge_y = edge.y;
+            lane->edge_angle = edge.angle;
+        } else {
+            lane->edge_valid = 0;
+            lane->edge_x = unsigned(uniform(0, 1023));
+            lane->edge_y = unsigned(uniform(0, 511));
+            lane->edge_angle = unsigned(uniform(0, 511));
+        }
+        bool ready = !chance(scenario.stall_rate);
+        lane->vote_ready = ready;
+        lane->eval();
+
+        // Outputs before the edge
+        VoteSet now = read_outputs();
+        if (have_last && !same(now, last))
+            fail("votes changed while stalled: " + describe(last) + " became " + describe(now));
+        have_last = now.valid && !ready;
+        last = now;
+        if (now.valid && !ready) ++stall_cycles;
+
+        if (now.valid && ready) {
+            if (expected.empty()) {
+                fail("unexpected votes " + describe(now));
+            } else {
+                if (!same(now, expected.front()))
+                    fail("pair " + std::to_string(sets_before) + " got " + describe(now) +
+                         ", expected " + describe(expected.front()));
+                expected.pop_front();
+            }
+            ++sets_before;
+        }
+
+        bool idle = lane->lane_idle;
+        if (idle && !expected.empty()) fail("lane_idle with votes still due");
+
+        bool taken = offer && lane->edge_ready;
+        if (taken) {
+            expect_edge(scenario.edges[next_edge], scenario.points, expected);
+            ++next_edge;
+        }
+
+        tick();
+
+        if (!idle || taken) idle_since = cycle;
+        if (next_edge == scenario.edges.size() && idle && cycle - idle_since > 4) break;
+        if (cycle - start > 20000000) {
+            fail("time-out in " + scenario.name);
+            break;
+        }
+        if (errors > 50) break;
+    }
+
+    if (!expected.empty())
+        fail(scenario.name + ": lane idle with " + std::to_string(expected.size()) +
+             " vote sets missing");
+    std::printf("%-12s %4zu points %5zu edges %8llu clocks %8llu vote sets\n", scenario.name.c_str(),
+                scenario.points.size(), scenario.edges.size(),
+                (unsigned long long)(cycle - start), (unsigned long long)sets_before);
+}
+
+ght::TablePoint random_point() {
+    return ght::TablePoint{uint16_t(uniform(0, 479)), int16_t(uniform(-2048, 2047)),
+                           int16_t(uniform(-2048, 2047))};
+}
+
+ght::Edge random_edge() {
+    return ght::Edge{uint16_t(uniform(0, 639)), uint16_t(uniform(0, 479)), uint16_t(uniform(0, 479))};
+}
+
+// ROM contents against the formula, ties away from zero
+int check_rom(const std::string &path) {
+    std::ifstream file(path);
+    if (!file) {
+        std::printf("cannot open %s\n", path.c_str());
+        return 1;
+    }
+    std::string line;
+    int n = 0, bad = 0;
+    while (std::getline(file, line)) {
+        if (line.rfind("//", 0) == 0 || line.empty()) continue;
+        int code = int(std::stoul(line.substr(0, line.find_first_of(" /")), nullptr, 16));
+        if (code >= 0x8000) code -= 0x10000;
+        long double value = 16384.0L * std::cos(2.0L * 3.14159265358979323846264338327950288L * n / 480);
+        if (code != int(std::llround(value))) ++bad;
+        ++n;
+    }
+    if (n != 480 || bad) {
+        std::printf("FAIL: cosine ROM has %d entries, %d wrong\n", n, bad);
+        return 1;
+    }
+    return 0;
+}
+
+}  // namespace
+
+int main(int argc, char **argv) {
+    Verilated::commandArgs(argc, argv);
+    if (argc < 2) {
+        std::printf("usage: %s cosine-rom-file [seed]\n", argv[0]);
+        return 2;
+    }
+    if (argc > 2) rng.seed(unsigned(std::stoul(argv[2])));
+    if (check_rom(argv[1])) return 1;
+
+    lane = new Vght_vote_lane;
+    lane->clk = 0;
+    lane->rst = 1;
+    lane->eval();
+    for (int i = 0; i < 4; ++i) tick();
+    lane->rst = 0;
+
+    std::vector<Scenario> scenarios;
+
+    // Full table with points at both ends of the offset range, every edge angle
+    {
+        Scenario s{"angles", {}, {}, 0.3, 0.2};
+        for (int i = 0; i < 384; ++i) s.points.push_back(random_point());
+        s.points[0] = {0, -2048, -2048};
+        s.points[1] = {479, 2047, 2047};
+        s.points[382] = {240, 2047, -2048};
+        s.points[383] = {479, -2048, 2047};
+        for (int a = 0; a < 480; ++a) {
+            ght::Edge edge = random_edge();
+            edge.angle = uint16_t(a);
+            s.edges.push_back(edge);
+        }
+        scenarios.push_back(s);
+    }
+
+    // Edges on the frame border, where many votes fall outside
+    {
+        Scenario s{"border", {}, {}, 0.5, 0.0};
+        for (int i = 0; i < 200; ++i) s.points.push_back(random_point());
+        for (int i = 0; i < 300; ++i) {
+            ght::Edge edge = random_edge();
+            switch (i % 4) {
+            case 0: edge.x = uint16_t(uniform(0, 3)); break;
+            case 1: edge.x = uint16_t(uniform(636, 639)); break;
+            case 2: edge.y = uint16_t(uniform(0, 3)); break;
+            default: edge.y = uint16_t(uniform(476, 479)); break;
+            }
+            s.edges.push_back(edge);
+        }
+        scenarios.push_back(s);
+    }
+
+    // Short tables, the walker turns round every clock or two
+    for (int count : {1, 2, 3}) {
+        Scenario s{"short" + std::to_string(count), {}, {}, 0.2, 0.1};
+        for (int i = 0; i < count; ++i) s.points.push_back(random_point());
+        for (int i = 0; i < 400; ++i) s.edges.push_back(random_edge());
+        scenarios.push_back(s);
+    }
+
+    // Sparse edges, so that a single pair is alone in the pipeline
+    {
+        Scenario s{"sparse", {{uint16_t(uniform(0, 479)), 40, -40}}, {}, 0.1, 0.95};
+        for (int i = 0; i < 100; ++i) {
+            ght::Edge edge = random_edge();
+            edge.x = uint16_t(uniform(20, 619));
+            edge.y = uint16_t(uniform(20, 459));
+            s.edges.push_back(edge);
+        }
+        scenarios.push_back(s);
+    }
+
+    // Empty table, edges are taken and give nothing
+    {
+        Scenario s{"empty", {}, {}, 0.2, 0.1};
+        for (int i = 0; i < 50; ++i) s.edges.push_back(random_edge());
+        scenarios.push_back(s);
+    }
+
+    // Small offsets, no stalls, for the rate
+    {
+        Scenario s{"rate", {}, {}, 0.0, 0.0};
+        for (int i = 0; i < 384; ++i)
+            s.points.push_back({uint16_t(uniform(0, 479)), int16_t(uniform(-400, 400)),
+                                int16_t(uniform(-400, 400))});
+        for (int i = 0; i < 40; ++i) {
+            ght::Edge edge = random_edge();
+            edge.x = uint16_t(uniform(100, 539));
+            edge.y = uint16_t(uniform(100, 379));
+            s.edges.push_back(edge);
+        }
+        scenarios.push_back(s);
+    }
+
+    // Long stalls
+    {
+        Scenario s{"stalls", {}, {}, 0.9, 0.5};
+        for (int i = 0; i < 64; ++i) s.points.push_back(random_point());
+        for (int i = 0; i < 60; ++i) s.edges.push_back(random_edge());
+        scenarios.push_back(s);
+    }
+
+    for (const Scenario &scenario : scenarios) {
+        if (errors) break;
+        run(scenario);
+    }
+
+    std::printf("pairs %llu, wrapped %llu, phi values %zu of 480, votes inside %llu, outside %llu, "
+                "stalled clocks %llu\n",
+                (unsigned long long)pairs_total, (unsigned long long)pairs_wrapped, phi_seen.size(),
+                (unsigned long long)votes_inside, (unsigned long long)votes_outside,
+                (unsigned long long)stall_cycles);
+    if (phi_seen.size() != 480) fail("not every phi was voted");
+    if (!pairs_wrapped || !votes_outside || !stall_cycles) fail("coverage incomplete");
+
+    lane->final();
+    delete lane;
+    std::printf("%s: %d errors\n", errors ? "FAIL" : "PASS", errors);
+    return errors ? 1 : 0;
+}
