@@ -1,0 +1,308 @@
+#include "vote_path.hpp"
+
+#include <algorithm>
+#include <fstream>
+#include <sstream>
+#include <stdexcept>
+
+namespace study {
+
+Placement place(Hash hash, int xc, int yc, int rb) {
+    int word = xc / 4 + 16 * (yc / 3) + 256 * (rb / 3);
+    int bank = xc % 4 + 4 * (yc % 3);
+    switch (hash) {
+    case Hash::Specification:
+        break;
+    case Hash::Diagonal:
+        bank = xc % 4 + 4 * ((yc % 3 + xc / 4) % 3);
+        break;
+    case Hash::RotationSkew:
+        bank = (bank + 5 * (rb / 3)) % kGroupBanks;
+        break;
+    }
+    return {bank, word, rb % 3};
+}
+
+const char *hash_name(Hash hash) {
+    switch (hash) {
+    case Hash::Specification: return "specification";
+    case Hash::Diagonal: return "diagonal";
+    case Hash::RotationSkew: return "rotation skew";
+    }
+    return "?";
+}
+
+VotePath::VotePath(const Config &config) : config_(config) {
+    if (config.depth < kWindow || config.depth > kMaxDepth)
+        throw std::runtime_error("FIFO depth must be 2 to 16");
+}
+
+bool VotePath::idle() const {
+    for (const auto &lane : fifo_)
+        for (const Fifo &fifo : lane)
+            if (fifo.count) return false;
+    for (const Bank &bank : bank_)
+        for (const Stage &stage : bank.stage)
+            if (stage.valid) return false;
+    return true;
+}
+
+void VotePath::arbitrate(int group, std::array<std::array<bool, kWindow>, kLanes> &taken,
+                         std::array<std::array<bool, kWindow>, kLanes> &seen_taken) {
+    // lanes with a window slot for each bank
+    std::array<uint32_t, kGroupBanks> requests{};
+    for (int lane = 0; lane < kLanes; ++lane) {
+        Fifo &fifo = fifo_[lane][group];
+        for (int slot = 0; slot < std::min(fifo.count, kWindow); ++slot)
+            requests[fifo.at(slot).bank] |= 1u << lane;
+    }
+
+    for (int b = 0; b < kGroupBanks; ++b) {
+        Bank &bank = bank_[group * kGroupBanks + b];
+        Stage &update = incoming_[group * kGroupBanks + b];
+        update = Stage();
+        if (!requests[b]) continue;
+
+        // round-robin over lanes, older slot first
+        int winner = 0;
+        for (int i = 0; i < kLanes; ++i) {
+            int lane = (bank.pointer + i) % kLanes;
+            if (requests[b] >> lane & 1) {
+                winner = lane;
+                break;
+            }
+        }
+        Fifo &fifo = fifo_[winner][group];
+        int slot = fifo.at(0).bank == b ? 0 : 1;
+        const Entry chosen = fifo.at(slot);
+        bank.pointer = (winner + 1) % kLanes;
+
+        update.valid = true;
+        update.word = chosen.word;
+        int slots = 0;
+        for (int lane = 0; lane < kLanes; ++lane) {
+            Fifo &other = fifo_[lane][group];
+            for (int s = 0; s < std::min(other.count, kWindow); ++s) {
+                const Entry &entry = other.at(s);
+                bool is_chosen = lane == winner && s == slot;
+                if (!is_chosen && !(config_.combine && entry.bank == b && entry.word == chosen.word))
+                    continue;
+                taken[lane][s] = true;
+                seen_taken[lane][s] = is_chosen || config_.fault != Fault::MergeBlindToCombine;
+                for (int f = 0; f < 3; ++f) update.weight[f] += entry.weight[f];
+                ++slots;
+            }
+        }
+        ++stats_.updates;
+        stats_.combined_slots += slots - 1;
+        for (int f = 0; f < 3; ++f) {
+            stats_.max_update_weight = std::max(stats_.max_update_weight, update.weight[f]);
+            if (update.weight[f] > config_.update_weight_max) {
+                ++stats_.heavy_updates;
+                update.weight[f] &= config_.update_weight_max;
+            }
+        }
+    }
+}
+
+void VotePath::clock_banks() {
+    auto saturate = [](int value) { return std::min(value, kCellMax); };
+    for (int index = 0; index < kGroups * kGroupBanks; ++index) {
+        Bank &bank = bank_[index];
+        auto &s = bank.stage;
+        auto matches = [&](const Stage &a, const Stage &b) {
+            return a.valid && b.valid && a.word == b.word;
+        };
+
+        // add, with the write stage forwarded over the read data
+        Stage added;
+        if (s[3].valid) {
+            added = s[3];
+            std::array<int, 3> base = s[3].data;
+            if (matches(s[4], s[3])) {
+                ++stats_.forwards[1];
+                if (config_.fault != Fault::NoAddForward) base = s[4].data;
+            }
+            for (int f = 0; f < 3; ++f) added.data[f] = saturate(base[f] + s[3].weight[f]);
+        }
+
+        Stage registered = s[2];
+        if (matches(s[4], s[2])) {
+            ++stats_.forwards[2];
+            registered.data = s[4].data;
+        }
+
+        Stage read = s[1];
+        if (matches(s[4], s[1])) {
+            ++stats_.forwards[3];
+            read.data = s[4].data;
+        }
+
+        // The EBR read meets the write of the same word on this edge, so its data is
+        // undefined and only the forward gives the value.
+        Stage address = s[0];
+        if (s[0].valid) {
+            if (matches(s[4], s[0])) {
+                ++stats_.forwards[4];
+                address.data = s[4].data;
+            } else {
+                const auto &word = bank.memory[s[0].word];
+                address.data = {word[0], word[1], word[2]};
+            }
+        }
+
+        if (s[4].valid)
+            for (int f = 0; f < 3; ++f) bank.memory[s[4].word][f] = uint16_t(s[4].data[f]);
+
+        s[4] = added;
+        s[3] = registered;
+        s[2] = read;
+        s[1] = address;
+        s[0] = incoming_[index];
+    }
+}
+
+void VotePath::accept(
+    int lane, const Offer &offer,
+    const std::array<std::array<std::array<bool, kWindow>, kLanes>, kGroups> &taken,
+    const std::array<std::array<std::array<bool, kWindow>, kLanes>, kGroups> &seen_taken) {
+    for (int g = 0; g < kGroups; ++g) {
+        if (!offer.valid[g]) continue;
+        ++stats_.votes;
+        Fifo &fifo = fifo_[lane][g];
+        const Placement &target = offer.target[g];
+
+        if (config_.tail_merge && fifo.count > 0) {
+            int newest = fifo.count - 1;
+            Entry &entry = fifo.at(newest);
+            bool leaving = newest < kWindow && seen_taken[g][lane][newest];
+            if (!leaving && entry.bank == target.bank && entry.word == target.word &&
+                entry.weight[target.field] < kMergeLimit) {
+                ++stats_.merges;
+                if (!(newest < kWindow && taken[g][lane][newest])) ++entry.weight[target.field];
+                continue;
+            }
+        }
+
+        Entry entry{uint16_t(target.bank), uint16_t(target.word), {0, 0, 0}};
+        entry.weight[target.field] = 1;
+        fifo.at(fifo.count) = entry;
+        ++fifo.count;
+        ++stats_.pushes;
+    }
+}
+
+void VotePath::run(Source &source) {
+    std::array<bool, kLanes> busy{};
+    std::array<Offer, kLanes> offer;
+    for (int lane = 0; lane < kLanes; ++lane) busy[lane] = source.next(lane, offer[lane]);
+
+    using Taken = std::array<std::array<std::array<bool, kWindow>, kLanes>, kGroups>;
+    uint64_t window_start_pairs = 0, window_start_busy = 0;
+    while (std::any_of(busy.begin(), busy.end(), [](bool b) { return b; }) || !idle()) {
+        ++stats_.clocks;
+
+        // crossbars and banks
+        Taken taken{}, seen_taken{};
+        for (int g = 0; g < kGroups; ++g) arbitrate(g, taken[g], seen_taken[g]);
+        clock_banks();
+
+        // Ready follows the fill at the start of the clock, before the window is taken.
+        std::array<bool, kLanes> ready{};
+        for (int lane = 0; lane < kLanes; ++lane) {
+            ready[lane] = true;
+            for (int g = 0; g < kGroups; ++g)
+                if (fifo_[lane][g].count >= config_.depth) ready[lane] = false;
+        }
+
+        // lanes offer, merge or push
+        for (int lane = 0; lane < kLanes; ++lane) {
+            if (!busy[lane]) continue;
+            ++stats_.busy_lane_clocks;
+            bool any = offer[lane].valid[0] || offer[lane].valid[1] || offer[lane].valid[2];
+            if (any && !ready[lane]) {
+                ++stats_.stalled_lane_clocks;
+                continue;
+            }
+            accept(lane, offer[lane], taken, seen_taken);
+            ++stats_.pairs;
+            busy[lane] = source.next(lane, offer[lane]);
+        }
+
+        // take the window slots that went to the banks
+        for (int lane = 0; lane < kLanes; ++lane)
+            for (int g = 0; g < kGroups; ++g) {
+                Fifo &fifo = fifo_[lane][g];
+                if (taken[g][lane][0] && taken[g][lane][1]) {
+                    fifo.head = (fifo.head + 2) % kMaxDepth;
+                    fifo.count -= 2;
+                } else if (taken[g][lane][0]) {
+                    fifo.head = (fifo.head + 1) % kMaxDepth;
+                    fifo.count -= 1;
+                } else if (taken[g][lane][1]) {
+                    fifo.at(1) = fifo.at(0);
+                    fifo.head = (fifo.head + 1) % kMaxDepth;
+                    fifo.count -= 1;
+                }
+            }
+
+        if (stats_.clocks % kWindowClocks == 0) {
+            uint64_t busy_clocks = stats_.busy_lane_clocks - window_start_busy;
+            if (busy_clocks == uint64_t(kLanes) * kWindowClocks)
+                stats_.worst_window = std::min(
+                    stats_.worst_window, double(stats_.pairs - window_start_pairs) / busy_clocks);
+            window_start_pairs = stats_.pairs;
+            window_start_busy = stats_.busy_lane_clocks;
+        }
+    }
+}
+
+int VotePath::cell(int group, const Placement &placement) const {
+    return bank_[group * kGroupBanks + placement.bank].memory[placement.word][placement.field];
+}
+
+DirectedCase read_case(const std::string &path) {
+    std::ifstream in(path);
+    if (!in) throw std::runtime_error(path + ": cannot open");
+    DirectedCase directed;
+    directed.name = path.substr(path.find_last_of('/') + 1);
+    std::string line;
+    int number = 0;
+    while (std::getline(in, line)) {
+        ++number;
+        size_t start = line.find_first_not_of(" \t");
+        if (start == std::string::npos) continue;
+        if (line[start] == '#') {
+            if (directed.hazard.empty()) directed.hazard = line.substr(line.find_first_not_of("# \t", start));
+            continue;
+        }
+        std::istringstream words(line);
+        DirectedVote vote;
+        std::string rest;
+        if (!(words >> vote.lane >> vote.group >> vote.target.bank >> vote.target.word >> vote.target.field) ||
+            (words >> rest) || vote.lane < 0 || vote.lane >= kLanes || vote.group < 0 ||
+            vote.group >= kGroups || vote.target.bank < 0 || vote.target.bank >= kGroupBanks ||
+            vote.target.word < 0 || vote.target.word >= kBankWords || vote.target.field < 0 ||
+            vote.target.field > 2)
+            throw std::runtime_error(path + ":" + std::to_string(number) + ": bad vote line");
+        directed.votes.push_back(vote);
+    }
+    if (directed.hazard.empty()) throw std::runtime_error(path + ": no comment naming the hazard");
+    if (directed.votes.empty()) throw std::runtime_error(path + ": no votes");
+    return directed;
+}
+
+CaseSource::CaseSource(const DirectedCase &directed) {
+    for (const DirectedVote &vote : directed.votes) queue_[vote.lane].push_back(vote);
+}
+
+bool CaseSource::next(int lane, Offer &offer) {
+    if (position_[lane] >= queue_[lane].size()) return false;
+    const DirectedVote &vote = queue_[lane][position_[lane]++];
+    offer = Offer();
+    offer.valid[vote.group] = true;
+    offer.target[vote.group] = vote.target;
+    return true;
+}
+
+}  // namespace study

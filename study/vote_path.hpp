@@ -1,0 +1,158 @@
+// Cycle model of the vote path: lane FIFOs, crossbars and bank pipelines
+#pragma once
+
+#include <array>
+#include <cstdint>
+#include <string>
+#include <vector>
+
+namespace study {
+
+constexpr int kLanes = 8;
+constexpr int kGroups = 3;
+constexpr int kGroupBanks = 12;
+constexpr int kBankWords = 2048;
+constexpr int kWindow = 2;
+constexpr int kMaxDepth = 16;
+constexpr int kMergeLimit = 31;
+constexpr int kUpdateWeightMax = 511;
+constexpr int kCellMax = 4095;
+constexpr int kStages = 5;
+constexpr int kWindowClocks = 4096;
+
+// Cell to bank mapping within a scale group
+enum class Hash { Specification, Diagonal, RotationSkew };
+
+struct Placement {
+    int bank;   // 0..11 within the group
+    int word;   // 0..2047
+    int field;  // 0..2
+};
+
+Placement place(Hash hash, int xc, int yc, int rb);
+const char *hash_name(Hash hash);
+
+// Planted faults for the negative check
+enum class Fault { None, NoAddForward, MergeBlindToCombine };
+
+struct Config {
+    int depth = 4;
+    bool tail_merge = true;
+    bool combine = true;
+    Hash hash = Hash::Specification;
+    int update_weight_max = kUpdateWeightMax;  // 9-bit update weights
+    Fault fault = Fault::None;
+};
+
+// One lane's offer for one clock, one vote per group
+struct Offer {
+    std::array<bool, kGroups> valid{};
+    std::array<Placement, kGroups> target{};
+};
+
+// Supplies each lane with its next offer, or false when the lane has no more work
+class Source {
+public:
+    virtual ~Source() = default;
+    virtual bool next(int lane, Offer &offer) = 0;
+};
+
+struct Stats {
+    uint64_t clocks = 0;
+    uint64_t busy_lane_clocks = 0;
+    uint64_t pairs = 0;
+    uint64_t votes = 0;
+    uint64_t pushes = 0;
+    uint64_t merges = 0;
+    uint64_t updates = 0;
+    uint64_t combined_slots = 0;
+    uint64_t stalled_lane_clocks = 0;
+    uint64_t heavy_updates = 0;  // a field weight wider than the update
+    int max_update_weight = 0;
+    std::array<uint64_t, kStages> forwards{};  // by distance to the older update, 1..4
+    double worst_window = 1;  // lowest acceptance over 4,096 clocks with every lane busy
+
+    double acceptance() const { return busy_lane_clocks ? double(pairs) / busy_lane_clocks : 0; }
+};
+
+class VotePath {
+public:
+    explicit VotePath(const Config &config);
+
+    // Runs until every lane is out of work and the path has drained
+    void run(Source &source);
+
+    // Cell value as held by the banks, 0 to 4,095
+    int cell(int group, const Placement &placement) const;
+    const Stats &stats() const { return stats_; }
+
+private:
+    struct Entry {
+        uint16_t bank;
+        uint16_t word;
+        std::array<uint16_t, 3> weight;
+    };
+
+    struct Fifo {
+        std::array<Entry, kMaxDepth> entries;
+        int head = 0;
+        int count = 0;
+        Entry &at(int i) { return entries[(head + i) % kMaxDepth]; }
+    };
+
+    struct Stage {
+        bool valid = false;
+        uint16_t word = 0;
+        std::array<int, 3> weight{};
+        std::array<int, 3> data{};
+    };
+
+    struct Bank {
+        std::array<Stage, kStages> stage;
+        std::vector<std::array<uint16_t, 3>> memory =
+            std::vector<std::array<uint16_t, 3>>(kBankWords, {0, 0, 0});
+        int pointer = 0;
+    };
+
+    bool idle() const;
+    void clock_banks();
+    void arbitrate(int group, std::array<std::array<bool, kWindow>, kLanes> &taken,
+                   std::array<std::array<bool, kWindow>, kLanes> &seen_taken);
+    void accept(int lane, const Offer &offer,
+                const std::array<std::array<std::array<bool, kWindow>, kLanes>, kGroups> &taken,
+                const std::array<std::array<std::array<bool, kWindow>, kLanes>, kGroups> &seen_taken);
+
+    Config config_;
+    Stats stats_;
+    std::array<std::array<Fifo, kGroups>, kLanes> fifo_;
+    std::array<Bank, kGroups * kGroupBanks> bank_;
+    std::array<Stage, kGroups * kGroupBanks> incoming_;
+};
+
+// Directed vote case: one vote a line, "lane group bank word field", # comments
+struct DirectedVote {
+    int lane;
+    int group;
+    Placement target;
+};
+
+struct DirectedCase {
+    std::string name;
+    std::string hazard;
+    std::vector<DirectedVote> votes;
+};
+
+DirectedCase read_case(const std::string &path);
+
+// Each lane presents its own lines in file order, one vote a clock
+class CaseSource : public Source {
+public:
+    explicit CaseSource(const DirectedCase &directed);
+    bool next(int lane, Offer &offer) override;
+
+private:
+    std::array<std::vector<DirectedVote>, kLanes> queue_;
+    std::array<size_t, kLanes> position_{};
+};
+
+}  // namespace study

@@ -1,0 +1,319 @@
+// Vote-stream study and check of the vote path cycle model
+#include "scenes.hpp"
+#include "vote_path.hpp"
+
+#include <algorithm>
+#include <atomic>
+#include <cstdio>
+#include <dirent.h>
+#include <fstream>
+#include <functional>
+#include <iostream>
+#include <map>
+#include <mutex>
+#include <sstream>
+#include <stdexcept>
+#include <thread>
+
+using namespace study;
+
+namespace {
+
+struct Arguments {
+    std::string mode;
+    int scenes = 6;
+    int threads = 0;
+    int edges = 0;  // 0 for every edge of the scene
+    int weight_bits = 9;
+    std::string cases;
+    std::string csv;
+    Fault fault = Fault::None;
+};
+
+Arguments parse(int argc, char **argv) {
+    Arguments arguments;
+    if (argc < 2) throw std::runtime_error("usage: votestream run|check|replay [options] [cases]");
+    arguments.mode = argv[1];
+    for (int i = 2; i < argc; ++i) {
+        std::string option = argv[i];
+        auto value = [&]() -> std::string {
+            if (i + 1 >= argc) throw std::runtime_error(option + " needs a value");
+            return argv[++i];
+        };
+        if (option == "--scenes") arguments.scenes = std::stoi(value());
+        else if (option == "--threads") arguments.threads = std::stoi(value());
+        else if (option == "--edges") arguments.edges = std::stoi(value());
+        else if (option == "--weight-bits") arguments.weight_bits = std::stoi(value());
+        else if (option == "--cases") arguments.cases = value();
+        else if (option == "--csv") arguments.csv = value();
+        else if (option == "--fault") {
+            std::string name = value();
+            if (name == "no-add-forward") arguments.fault = Fault::NoAddForward;
+            else if (name == "merge-blind") arguments.fault = Fault::MergeBlindToCombine;
+            else throw std::runtime_error("unknown fault " + name);
+        } else throw std::runtime_error("unknown option " + option);
+    }
+    if (arguments.weight_bits < 8 || arguments.weight_bits > 12)
+        throw std::runtime_error("--weight-bits must be 8 to 12");
+    return arguments;
+}
+
+std::vector<uint64_t> seeds(const std::string &name, int count) {
+    std::vector<uint64_t> all = ght::read_seeds(ght::default_scene_dir() + "/" + name);
+    if (int(all.size()) < count) throw std::runtime_error(name + ": too few seeds");
+    all.resize(size_t(count));
+    return all;
+}
+
+std::string describe(const Config &config) {
+    std::ostringstream text;
+    text << "depth " << config.depth << ", merge " << (config.tail_merge ? "on" : "off")
+         << ", combine " << (config.combine ? "on" : "off") << ", " << hash_name(config.hash);
+    return text.str();
+}
+
+// Replays every case and checks that each listed cell holds its number of lines
+int replay(const std::vector<std::string> &paths, const Config &config, bool verbose,
+           int &passes) {
+    int failures = 0;
+    for (const std::string &path : paths) {
+        DirectedCase directed = read_case(path);
+        VotePath vote_path(config);
+        CaseSource source(directed);
+        vote_path.run(source);
+
+        std::map<std::tuple<int, int, int, int>, int> expected;
+        for (const DirectedVote &vote : directed.votes)
+            ++expected[{vote.group, vote.target.bank, vote.target.word, vote.target.field}];
+        int wrong = 0;
+        for (const auto &[key, count] : expected) {
+            auto [group, bank, word, field] = key;
+            if (vote_path.cell(group, {bank, word, field}) != std::min(count, kCellMax)) ++wrong;
+        }
+        const Stats &stats = vote_path.stats();
+        bool pass = wrong == 0 && stats.heavy_updates == 0;
+        if (pass) ++passes;
+        else ++failures;
+        if (verbose || !pass)
+            std::printf("%-34s %s  votes %llu, clocks %llu, updates %llu, max weight %d, "
+                        "forwards d1 %llu d2 %llu d3 %llu d4 %llu, wrong cells %d\n",
+                        directed.name.c_str(), pass ? "pass" : "FAIL",
+                        (unsigned long long)stats.votes, (unsigned long long)stats.clocks,
+                        (unsigned long long)stats.updates, stats.max_update_weight,
+                        (unsigned long long)stats.forwards[1], (unsigned long long)stats.forwards[2],
+                        (unsigned long long)stats.forwards[3], (unsigned long long)stats.forwards[4],
+                        wrong);
+    }
+    return failures;
+}
+
+std::vector<std::string> case_files(const std::string &folder) {
+    std::vector<std::string> paths;
+    DIR *dir = opendir(folder.c_str());
+    if (!dir) throw std::runtime_error(folder + ": cannot open");
+    while (dirent *entry = readdir(dir)) {
+        std::string name = entry->d_name;
+        if (name.size() > 4 && name.substr(name.size() - 4) == ".txt") paths.push_back(folder + "/" + name);
+    }
+    closedir(dir);
+    std::sort(paths.begin(), paths.end());
+    if (paths.empty()) throw std::runtime_error(folder + ": no vote cases");
+    return paths;
+}
+
+struct Result {
+    SceneKind kind;
+    std::string scene;
+    double density;
+    size_t config;
+    Stats stats;
+    uint64_t mismatches;
+};
+
+int run_study(const Arguments &arguments) {
+    ght::Part part = ght::load_part(ght::default_part_path());
+    ght::RTable table = ght::teach(part, ght::FrameConfig());
+    std::printf("table: %zu points\n", table.points.size());
+
+    std::vector<Config> configs;
+    for (int depth : {4, 8, 16})
+        for (bool merge : {true, false})
+            for (bool combine : {true, false}) {
+                Config config;
+                config.depth = depth;
+                config.tail_merge = merge;
+                config.combine = combine;
+                configs.push_back(config);
+            }
+    for (Hash hash : {Hash::Diagonal, Hash::RotationSkew})
+        for (int depth : {4, 8, 16}) {
+            Config config;
+            config.depth = depth;
+            config.hash = hash;
+            configs.push_back(config);
+        }
+    for (Config &config : configs) {
+        config.update_weight_max = (1 << arguments.weight_bits) - 1;
+        config.fault = arguments.fault;
+    }
+
+    // scenes first, then every configuration on every scene
+    std::vector<std::pair<SceneKind, uint64_t>> wanted;
+    for (uint64_t seed : seeds("part.seeds", arguments.scenes)) wanted.push_back({SceneKind::Part, seed});
+    for (uint64_t seed : seeds("empty.seeds", arguments.scenes)) wanted.push_back({SceneKind::Empty, seed});
+    for (uint64_t seed : seeds("empty.seeds", arguments.scenes)) wanted.push_back({SceneKind::Bars, seed});
+    std::vector<SceneEdges> scenes(wanted.size());
+
+    int threads = arguments.threads > 0 ? arguments.threads : int(std::thread::hardware_concurrency());
+    auto parallel = [threads](size_t jobs, const std::function<void(size_t)> &work) {
+        std::atomic<size_t> next{0};
+        std::vector<std::thread> pool;
+        for (int t = 0; t < threads; ++t)
+            pool.emplace_back([&] {
+                for (size_t job; (job = next++) < jobs;) work(job);
+            });
+        for (std::thread &thread : pool) thread.join();
+    };
+
+    ght::Part shared_part = part;
+    parallel(scenes.size(), [&](size_t i) {
+        scenes[i] = make_scene(wanted[i].first, wanted[i].second, shared_part);
+    });
+
+    std::vector<Result> results(scenes.size() * configs.size());
+    std::mutex print;
+    parallel(results.size(), [&](size_t job) {
+        size_t s = job / configs.size(), c = job % configs.size();
+        const SceneEdges &scene = scenes[s];
+        size_t count = arguments.edges > 0 ? size_t(arguments.edges) : scene.edges.size();
+        VotePath vote_path(configs[c]);
+        EdgeSource source(scene.edges, count, table, configs[c].hash);
+        vote_path.run(source);
+        Result &result = results[job];
+        result = {wanted[s].first, scene.name, scene.density, c, vote_path.stats(),
+                  compare_with_model(vote_path, configs[c].hash, scene.edges, count, table)};
+        std::lock_guard<std::mutex> lock(print);
+        std::fprintf(stderr, "%s (%.2f%%), %s: %.3f%s\n", scene.name.c_str(), 100 * scene.density,
+                     describe(configs[c]).c_str(), result.stats.acceptance(),
+                     result.mismatches ? "  MISMATCH" : "");
+    });
+
+    if (!arguments.csv.empty()) {
+        std::ofstream csv(arguments.csv);
+        csv << "scene,density,depth,merge,combine,hash,clocks,busy_lane_clocks,pairs,votes,pushes,"
+               "merges,updates,combined_slots,stalled_lane_clocks,max_update_weight,heavy_updates,"
+               "forward_d1,forward_d2,forward_d3,forward_d4,acceptance,worst_window,mismatches\n";
+        for (const Result &r : results) {
+            const Config &c = configs[r.config];
+            const Stats &s = r.stats;
+            csv << r.scene << ',' << r.density << ',' << c.depth << ',' << c.tail_merge << ','
+                << c.combine << ',' << hash_name(c.hash) << ',' << s.clocks << ','
+                << s.busy_lane_clocks << ',' << s.pairs << ',' << s.votes << ',' << s.pushes << ','
+                << s.merges << ',' << s.updates << ',' << s.combined_slots << ','
+                << s.stalled_lane_clocks << ',' << s.max_update_weight << ',' << s.heavy_updates
+                << ',' << s.forwards[1] << ',' << s.forwards[2] << ',' << s.forwards[3] << ','
+                << s.forwards[4] << ',' << s.acceptance() << ',' << s.worst_window << ',' << r.mismatches << '\n';
+        }
+    }
+
+    // densities
+    for (SceneKind kind : {SceneKind::Part, SceneKind::Empty, SceneKind::Bars}) {
+        double low = 1, high = 0, sum = 0;
+        int n = 0;
+        for (size_t s = 0; s < scenes.size(); ++s)
+            if (wanted[s].first == kind) {
+                low = std::min(low, scenes[s].density);
+                high = std::max(high, scenes[s].density);
+                sum += scenes[s].density;
+                ++n;
+            }
+        std::printf("%s scenes: %d, edge density mean %.2f%%, %.2f%% to %.2f%%\n", kind_name(kind), n,
+                    100 * sum / n, 100 * low, 100 * high);
+    }
+
+    // acceptance table, mean and min over the scenes of each kind
+    std::printf("\nacceptance per scene kind: mean, lowest scene, lowest %d-clock window\n",
+                kWindowClocks);
+    std::printf("%-44s %-19s %-19s %-19s %s\n", "configuration", "part", "empty", "bars",
+                "max weight");
+    uint64_t mismatches = 0, heavy = 0;
+    for (size_t c = 0; c < configs.size(); ++c) {
+        std::printf("%-44s", describe(configs[c]).c_str());
+        int max_weight = 0;
+        for (SceneKind kind : {SceneKind::Part, SceneKind::Empty, SceneKind::Bars}) {
+            double low = 10, sum = 0, window = 10;
+            int n = 0;
+            for (const Result &r : results)
+                if (r.config == c && r.kind == kind) {
+                    low = std::min(low, r.stats.acceptance());
+                    window = std::min(window, r.stats.worst_window);
+                    sum += r.stats.acceptance();
+                    ++n;
+                    max_weight = std::max(max_weight, r.stats.max_update_weight);
+                    mismatches += r.mismatches;
+                    heavy += r.stats.heavy_updates;
+                }
+            std::printf(" %.3f %.3f %.3f  ", sum / n, low, window);
+        }
+        std::printf(" %d\n", max_weight);
+    }
+    std::printf("\ncell mismatches against ght::vote: %llu, updates over %d bits: %llu\n",
+                (unsigned long long)mismatches, arguments.weight_bits, (unsigned long long)heavy);
+    return mismatches || heavy ? 1 : 0;
+}
+
+// One part scene, cut to its first edges, and the directed vote cases
+int run_check(const Arguments &arguments) {
+    ght::Part part = ght::load_part(ght::default_part_path());
+    ght::RTable table = ght::teach(part, ght::FrameConfig());
+    SceneEdges scene = make_scene(SceneKind::Part, 1000, part);
+    size_t count = arguments.edges > 0 ? size_t(arguments.edges) : 2000;
+
+    std::vector<Config> configs(3);
+    configs[1].depth = 16;
+    configs[1].tail_merge = false;
+    configs[1].combine = false;
+    configs[2].hash = Hash::Diagonal;
+    int failures = 0, passes = 0;
+    for (Config &config : configs) {
+        config.update_weight_max = (1 << arguments.weight_bits) - 1;
+        config.fault = arguments.fault;
+        VotePath vote_path(config);
+        EdgeSource source(scene.edges, count, table, config.hash);
+        vote_path.run(source);
+        uint64_t mismatches = compare_with_model(vote_path, config.hash, scene.edges, count, table);
+        const Stats &stats = vote_path.stats();
+        bool pass = mismatches == 0 && stats.heavy_updates == 0 && stats.pairs == count * table.points.size();
+        if (pass) ++passes;
+        else ++failures;
+        std::printf("%s, first %zu edges, %s: %s, pairs %llu, acceptance %.3f, mismatched cells %llu\n",
+                    scene.name.c_str(), count, describe(config).c_str(), pass ? "pass" : "FAIL",
+                    (unsigned long long)stats.pairs, stats.acceptance(),
+                    (unsigned long long)mismatches);
+    }
+
+    Config config;
+    config.update_weight_max = (1 << arguments.weight_bits) - 1;
+    config.fault = arguments.fault;
+    for (int depth : {4, 8, 16}) {
+        config.depth = depth;
+        std::printf("vote cases, depth %d:\n", depth);
+        failures += replay(case_files(arguments.cases), config, true, passes);
+    }
+    std::printf("%d passed, %d failed\n", passes, failures);
+    return failures ? 1 : 0;
+}
+
+}  // namespace
+
+int main(int argc, char **argv) {
+    try {
+        Arguments arguments = parse(argc, argv);
+        if (arguments.mode == "run") return run_study(arguments);
+        if (arguments.mode == "check") return run_check(arguments);
+        throw std::runtime_error("unknown mode " + arguments.mode);
+    } catch (const std::exception &error) {
+        std::cerr << "votestream: " << error.what() << '\n';
+        return 2;
+    }
+}
