@@ -34,8 +34,7 @@ pins:
 	$(PYTHON) tools/pinplan.py
 
 lint:
-	verilator --lint-only -Wall --timing rtl/lint.vlt $(RTL) --top-module ght_top \
-	    -Wno-DECLFILENAME $(SIM_PRIMITIVES)
+	verilator --lint-only -Wall --timing rtl/lint.vlt $(RTL) $(SIM_PRIMITIVES) --top-module ght_top
 
 model-lib:
 	$(MAKE) -C model lib tools

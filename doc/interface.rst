@@ -293,8 +293,9 @@ Readback and buffer swap
   A READBACK is bound to the last completed frame's buffer when it is accepted.
   While it runs, a frame that would write that image buffer does not store its
   image and carries the image-not-stored flag. The edge map is always stored,
-  since refinement needs it. A READBACK received while one is running is refused
-  with status 5.
+  since refinement needs it, so an edge-map readback that is still running when
+  the next frame of its parity starts can return that frame's edges in its later
+  lines. A READBACK received while one is running is refused with status 5.
 
 Transmit order
   The transmitter chooses at packet boundaries, in this order: result packet,

@@ -225,6 +225,21 @@ A frame goes through these steps in clk_sys.
 A dropped frame still runs step 5, so its partial votes are cleared, but its peaks
 are discarded and its result carries the dropped flag.
 
+Frames overlap: frame N votes and scans while frame N+1 is captured and written.
+The sequencer keeps a record for each frame in a ring of four, takes them for
+voting in frame order and sends their results in the same order. A frame is
+stored only when no unfinished stored frame uses the SRAM buffers of its parity
+(even or odd frame number). Otherwise it is dropped at its start and reported, so a
+sensor running faster than the specification can never overwrite a frame that is
+still voting. With the sensor's timing this never happens, because each frame's
+scan ends within vertical blanking. A frame that would find all four records busy
+is not started and is counted in ``DROP_COUNT`` without a result packet.
+
+A memory reset during voting also resets the edge reader, since its outstanding
+reads would never return. The lanes finish the edges they hold, the accumulator is
+drained and cleared by a discarded scan, and the frame is reported with the dropped
+and memory-reset flags.
+
 Units and internal interfaces
 -----------------------------
 

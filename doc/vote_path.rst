@@ -164,11 +164,15 @@ Every run also compared its final accumulator with ``ght::vote`` over the same e
 and all 432 runs matched cell for cell. The run was ``make -C study run``, and the
 table is in ``build/study/study.txt`` with every run in ``build/study/study.csv``.
 
-We chose a FIFO depth of 4 and the specification's bank mapping. With tail merge and
-combine, depth 4 accepts 0.999 pairs a clock on every kind of scene and never less
-than 0.997 in a window, far above the aim of 0.9, and deeper FIFOs add at most 0.003.
-The other mappings differ from the specification's by at most 0.001, so nothing
-calls for a change of the accumulator layout or of the search's 4 x 3 x 3 block.
+We chose tail merge without combine, a FIFO depth of 8 and the specification's
+bank mapping. That configuration accepts 1.000 pairs a clock on every kind of scene
+and never less than 0.998 in a window, far above the aim of 0.9. Combine would add
+at most 0.002 at this depth, but the first synthesis of one bank group with combine
+took 17,177 LUT4, against a budget of 4,000 a group, because every bank compares its
+chosen word with all 16 window slots of its group and adds up to 16 weights a field.
+Without combine a bank takes one window slot a clock. The other mappings differ from
+the specification's by at most 0.001, so nothing calls for a change of the
+accumulator layout or of the search's 4 x 3 x 3 block.
 
 Tail merge carries the figure. Without it the lowest windows fall to between 0.78
 and 0.90 even with combine, and without both the means drop to between 0.70 and 0.82

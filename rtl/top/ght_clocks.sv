@@ -1,20 +1,16 @@
 // Clock generation from CLK25: three PLLs and their lock-based resets
 `default_nettype none
 
-module ght_clocks #(
-    // Read capture phase of clk_mem_rd in VCO steps of 72 degrees plus eighths
-    parameter string MEM_READ_CPHASE = "3",
-    parameter string MEM_READ_FPHASE = "2"
-) (
-    input  wire logic clk25,
-    output logic      clk_sys,
-    output logic      clk_mem,
-    output logic      clk_mem_rd,
-    output logic      clk_tx,
-    output logic      clk_tx90,
-    output logic      sys_locked,
-    output logic      mem_locked,
-    output logic      tx_locked
+module ght_clocks (
+    input  logic clk25,
+    output logic clk_sys,
+    output logic clk_mem,
+    output logic clk_mem_rd,
+    output logic clk_tx,
+    output logic clk_tx90,
+    output logic sys_locked,
+    output logic mem_locked,
+    output logic tx_locked
 );
 
     // 25 MHz / 5 * 18 = 90 MHz, VCO 630 MHz
@@ -24,8 +20,8 @@ module ght_clocks #(
         .DPHASE_SOURCE("DISABLED"),
         .OUTDIVIDER_MUXA("DIVA"), .OUTDIVIDER_MUXB("DIVB"),
         .OUTDIVIDER_MUXC("DIVC"), .OUTDIVIDER_MUXD("DIVD"),
-        .CLKI_DIV("5"), .CLKFB_DIV("18"),
-        .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV("7"), .CLKOP_CPHASE("3"), .CLKOP_FPHASE("0"),
+        .CLKI_DIV(5), .CLKFB_DIV(18),
+        .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(7), .CLKOP_CPHASE(3), .CLKOP_FPHASE(0),
         .FEEDBK_PATH("CLKOP")
     ) pll_sys (
         .CLKI(clk25), .CLKFB(clk_sys),
@@ -36,18 +32,19 @@ module ght_clocks #(
         .LOCK(sys_locked), .INTLOCK(), .REFCLK(), .CLKINTFB()
     );
 
-    // 25 MHz / 3 * 16 = 133.33 MHz, VCO 666.67 MHz, CLKOS shifted for read capture
+    // 25 MHz / 3 * 16 = 133.33 MHz, VCO 666.67 MHz. CLKOS captures SRAM read
+    // data 18/40 of a period after CLKOP, 2.25 VCO cycles after its phase of 2
+    // (CPHASE 4, FPHASE 2); ght_top passes the same 18 steps to the controller.
     (* FREQUENCY_PIN_CLKI = "25", FREQUENCY_PIN_CLKOP = "133.333", FREQUENCY_PIN_CLKOS = "133.333" *)
     EHXPLLL #(
         .PLLRST_ENA("DISABLED"), .INTFB_WAKE("DISABLED"), .STDBY_ENABLE("DISABLED"),
         .DPHASE_SOURCE("DISABLED"),
         .OUTDIVIDER_MUXA("DIVA"), .OUTDIVIDER_MUXB("DIVB"),
         .OUTDIVIDER_MUXC("DIVC"), .OUTDIVIDER_MUXD("DIVD"),
-        .CLKI_DIV("3"), .CLKFB_DIV("16"),
-        .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV("5"), .CLKOP_CPHASE("2"), .CLKOP_FPHASE("0"),
-        .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV("5"),
-        .CLKOS_CPHASE(MEM_READ_CPHASE),
-        .CLKOS_FPHASE(MEM_READ_FPHASE),
+        .CLKI_DIV(3), .CLKFB_DIV(16),
+        .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(5), .CLKOP_CPHASE(2), .CLKOP_FPHASE(0),
+        .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(5),
+        .CLKOS_CPHASE(4), .CLKOS_FPHASE(2),
         .FEEDBK_PATH("CLKOP")
     ) pll_mem (
         .CLKI(clk25), .CLKFB(clk_mem),
@@ -65,9 +62,9 @@ module ght_clocks #(
         .DPHASE_SOURCE("DISABLED"),
         .OUTDIVIDER_MUXA("DIVA"), .OUTDIVIDER_MUXB("DIVB"),
         .OUTDIVIDER_MUXC("DIVC"), .OUTDIVIDER_MUXD("DIVD"),
-        .CLKI_DIV("1"), .CLKFB_DIV("5"),
-        .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV("5"), .CLKOP_CPHASE("2"), .CLKOP_FPHASE("0"),
-        .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV("5"), .CLKOS_CPHASE("3"), .CLKOS_FPHASE("2"),
+        .CLKI_DIV(1), .CLKFB_DIV(5),
+        .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(5), .CLKOP_CPHASE(2), .CLKOP_FPHASE(0),
+        .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(5), .CLKOS_CPHASE(3), .CLKOS_FPHASE(2),
         .FEEDBK_PATH("CLKOP")
     ) pll_tx (
         .CLKI(clk25), .CLKFB(clk_tx),

@@ -16,7 +16,7 @@ module ght_frame_ctrl (
     input  wire logic        cfg_run,
     input  wire logic [3:0]  cfg_table_select,
     input  wire logic        cfg_table_from_trigger,
-    input  wire logic [23:0] cfg_deadline,
+    input  wire logic [31:0] cfg_deadline,
 
     // Front end
     input  wire logic        frame_start,
@@ -34,8 +34,8 @@ module ght_frame_ctrl (
     output logic             writer_frame_start,
     output logic             writer_start_parity,
     output logic             writer_store,
-    input  wire logic [16:0] writer_edges_available,
-    input  wire logic [16:0] writer_edges_total,
+    input  wire logic [15:0] writer_edges_available,
+    input  wire logic [15:0] writer_edges_total,
     input  wire logic        writer_edges_final,
     input  wire logic        writer_overflow,
     input  wire logic        writer_overrun,
@@ -49,12 +49,13 @@ module ght_frame_ctrl (
     // Edge reader
     output logic             reader_start,
     output logic             reader_parity,
-    output logic [16:0]      reader_edges_available,
-    output logic [16:0]      reader_edges_total,
+    output logic [15:0]      reader_edges_available,
+    output logic [15:0]      reader_edges_total,
     output logic             reader_edges_final,
     output logic             reader_deadline_hit,
     input  wire logic        reader_vote_done,
-    input  wire logic [16:0] reader_edges_voted,
+    input  wire logic [15:0] reader_edges_voted,
+    input  wire logic        lanes_idle,
 
     // Accumulator
     input  wire logic        acc_idle,
@@ -71,8 +72,8 @@ module ght_frame_ctrl (
     output logic [4:0]       result_trigger,
     output logic [4:0]       result_slot,
     output logic [15:0]      result_flags,
-    output logic [16:0]      result_edges_found,
-    output logic [16:0]      result_edges_voted,
+    output logic [15:0]      result_edges_found,
+    output logic [15:0]      result_edges_voted,
     output logic             result_keep_peaks,
 
     // Status
@@ -103,9 +104,9 @@ module ght_frame_ctrl (
     logic [31:0] rec_encoder  [4];
     logic [4:0]  rec_trigger  [4];
     logic [4:0]  rec_slot     [4];
-    logic [23:0] rec_deadline [4];
+    logic [31:0] rec_deadline [4];
     logic [15:0] rec_flags    [4];
-    logic [16:0] rec_total    [4];
+    logic [15:0] rec_total    [4];
 
     logic [31:0] now;
     logic [31:0] next_number;
@@ -141,12 +142,15 @@ module ght_frame_ctrl (
     logic        stop_reader;
     logic        truncated_by_deadline;
     logic        scanned;
+    logic [6:0]  result_spacing;
+    logic        reader_aborted;
+    logic [15:0] voted_count;
 
     assign vote_active = (vote_state == VOTE_LOAD) || (vote_state == VOTE_RUN)
                          || (vote_state == VOTE_DRAIN);
 
     assign deadline_passed = rec_last_seen[vote_index]
-                             && (now - rec_last_time[vote_index] >= 32'(rec_deadline[vote_index]));
+                             && (now - rec_last_time[vote_index] >= rec_deadline[vote_index]);
 
     assign stop_reader = deadline_passed || rec_flags[vote_index][FLAG_DROPPED];
 
@@ -194,11 +198,15 @@ module ght_frame_ctrl (
             vote_state    <= VOTE_IDLE;
             truncated_by_deadline <= 1'b0;
             scanned       <= 1'b0;
+            reader_aborted <= 1'b0;
+            voted_count   <= '0;
+            result_spacing <= '0;
             frame_count   <= '0;
             drop_count    <= '0;
             last_flags    <= '0;
         end else begin
             now <= now + 32'd1;
+            if (result_spacing != '0) result_spacing <= result_spacing - 7'd1;
 
             // Capture side: a new frame
             if (frame_start) begin
@@ -281,6 +289,7 @@ module ght_frame_ctrl (
             case (vote_state)
                 VOTE_IDLE: begin
                     scanned <= 1'b0;
+                    reader_aborted <= 1'b0;
                     truncated_by_deadline <= 1'b0;
                     if (rec_busy[vote_index]) begin
                         if (rec_stored[vote_index] && !rec_flags[vote_index][FLAG_DROPPED]) begin
@@ -302,10 +311,19 @@ module ght_frame_ctrl (
                     end
                 end
 
+                // A memory reset also resets the edge reader, whose reads
+                // would never return; the lanes then finish what they hold.
                 VOTE_RUN: begin
                     if (stop_reader && !rec_flags[vote_index][FLAG_DROPPED])
                         truncated_by_deadline <= 1'b1;
-                    if (reader_vote_done && !reader_start) begin
+                    if (mem_reset_event) begin
+                        reader_aborted <= 1'b1;
+                        voted_count    <= reader_edges_voted;
+                    end
+                    if (reader_aborted && lanes_idle) begin
+                        vote_state <= VOTE_DRAIN;
+                    end else if (reader_vote_done && !reader_start && !reader_aborted) begin
+                        voted_count <= reader_edges_voted;
                         if (truncated_by_deadline
                             && (!rec_final[vote_index] || reader_edges_voted < rec_total[vote_index]))
                             rec_flags[vote_index][FLAG_TRUNCATED] <= 1'b1;
@@ -335,7 +353,9 @@ module ght_frame_ctrl (
                         vote_state <= VOTE_RESULT;
                 end
 
-                default: begin
+                // The result formatter needs 64 clocks to store a result
+                default: if (result_spacing == '0) begin
+                    result_spacing     <= 7'd80;
                     result_valid       <= 1'b1;
                     result_frame       <= rec_number[vote_index];
                     result_encoder     <= rec_encoder[vote_index];
@@ -343,7 +363,7 @@ module ght_frame_ctrl (
                     result_slot        <= rec_slot[vote_index];
                     result_flags       <= rec_flags[vote_index];
                     result_edges_found <= rec_total[vote_index];
-                    result_edges_voted <= scanned ? reader_edges_voted : 17'd0;
+                    result_edges_voted <= scanned ? voted_count : 16'd0;
                     result_keep_peaks  <= scanned && !rec_flags[vote_index][FLAG_DROPPED];
                     last_flags         <= rec_flags[vote_index];
                     if (rec_flags[vote_index][FLAG_DROPPED]) drop_count <= drop_count + 32'd1;

@@ -6,24 +6,24 @@
 // divider and phase settings, with feedback taken from CLKOP. Set
 // `unlock_request` from a testbench to drop LOCK while it is high.
 module EHXPLLL #(
-    parameter string CLKI_DIV = "1",
-    parameter string CLKFB_DIV = "1",
-    parameter string CLKOP_DIV = "8",
-    parameter string CLKOS_DIV = "8",
-    parameter string CLKOS2_DIV = "8",
-    parameter string CLKOS3_DIV = "8",
+    parameter int CLKI_DIV = 1,
+    parameter int CLKFB_DIV = 1,
+    parameter int CLKOP_DIV = 8,
+    parameter int CLKOS_DIV = 8,
+    parameter int CLKOS2_DIV = 8,
+    parameter int CLKOS3_DIV = 8,
     parameter string CLKOP_ENABLE = "ENABLED",
     parameter string CLKOS_ENABLE = "DISABLED",
     parameter string CLKOS2_ENABLE = "DISABLED",
     parameter string CLKOS3_ENABLE = "DISABLED",
-    parameter string CLKOP_CPHASE = "0",
-    parameter string CLKOS_CPHASE = "0",
-    parameter string CLKOS2_CPHASE = "0",
-    parameter string CLKOS3_CPHASE = "0",
-    parameter string CLKOP_FPHASE = "0",
-    parameter string CLKOS_FPHASE = "0",
-    parameter string CLKOS2_FPHASE = "0",
-    parameter string CLKOS3_FPHASE = "0",
+    parameter int CLKOP_CPHASE = 0,
+    parameter int CLKOS_CPHASE = 0,
+    parameter int CLKOS2_CPHASE = 0,
+    parameter int CLKOS3_CPHASE = 0,
+    parameter int CLKOP_FPHASE = 0,
+    parameter int CLKOS_FPHASE = 0,
+    parameter int CLKOS2_FPHASE = 0,
+    parameter int CLKOS3_FPHASE = 0,
     parameter string FEEDBK_PATH = "CLKOP",
     parameter string CLKOP_TRIM_POL = "RISING",
     parameter string CLKOP_TRIM_DELAY = "0",
@@ -67,12 +67,6 @@ module EHXPLLL #(
     output logic CLKINTFB
 );
 
-    function automatic int to_int(input string text);
-        int value = 0;
-        for (int i = 0; i < text.len(); i++) value = value * 10 + int'(text[i]) - 48;
-        return value;
-    endfunction
-
     logic unlock_request = 1'b0;
     realtime input_period = 0;
     realtime last_edge = 0;
@@ -98,7 +92,7 @@ module EHXPLLL #(
 
     // VCO period from CLKOP = CLKI * CLKFB_DIV / CLKI_DIV
     function automatic realtime vco_period();
-        return input_period * to_int(CLKI_DIV) / to_int(CLKFB_DIV) / to_int(CLKOP_DIV);
+        return input_period * CLKI_DIV / CLKFB_DIV / CLKOP_DIV;
     endfunction
 
     task automatic run_output(input int divider, input int cphase, input int fphase,
@@ -107,7 +101,7 @@ module EHXPLLL #(
         realtime offset;
         wait (edges >= 3);
         half = vco_period() * divider / 2.0;
-        offset = vco_period() * ((cphase - to_int(CLKOP_CPHASE)) + (fphase - to_int(CLKOP_FPHASE)) / 8.0);
+        offset = vco_period() * ((cphase - CLKOP_CPHASE) + (fphase - CLKOP_FPHASE) / 8.0);
         while (offset < 0) offset = offset + 2.0 * half;
         #(offset);
         forever begin
@@ -128,13 +122,13 @@ module EHXPLLL #(
         end
     endtask
 
-    initial run_output(to_int(CLKOP_DIV), to_int(CLKOP_CPHASE), to_int(CLKOP_FPHASE), 0);
+    initial run_output(CLKOP_DIV, CLKOP_CPHASE, CLKOP_FPHASE, 0);
     initial if (CLKOS_ENABLE == "ENABLED")
-        run_output(to_int(CLKOS_DIV), to_int(CLKOS_CPHASE), to_int(CLKOS_FPHASE), 1);
+        run_output(CLKOS_DIV, CLKOS_CPHASE, CLKOS_FPHASE, 1);
     initial if (CLKOS2_ENABLE == "ENABLED")
-        run_output(to_int(CLKOS2_DIV), to_int(CLKOS2_CPHASE), to_int(CLKOS2_FPHASE), 2);
+        run_output(CLKOS2_DIV, CLKOS2_CPHASE, CLKOS2_FPHASE, 2);
     initial if (CLKOS3_ENABLE == "ENABLED")
-        run_output(to_int(CLKOS3_DIV), to_int(CLKOS3_CPHASE), to_int(CLKOS3_FPHASE), 3);
+        run_output(CLKOS3_DIV, CLKOS3_CPHASE, CLKOS3_FPHASE, 3);
 
     // Lock after 64 output cycles, lost while unlock_request or RST is high
     int lock_count = 0;
