@@ -41,6 +41,15 @@ module ght_cmd (
     input  wire logic        commit_ack,
     input  wire logic [7:0]  commit_status,
 
+    // Readback request, answered like a commit
+    output logic             readback_valid,
+    output logic [7:0]       readback_buffer,
+    output logic [15:0]      readback_first,
+    output logic [15:0]      readback_lines,
+    output logic [15:0]      readback_sequence,
+    input  wire logic        readback_ack,
+    input  wire logic [7:0]  readback_status,
+
     // Reply to the transmitter
     output logic             reply_valid,
     input  wire logic        reply_done,
@@ -100,6 +109,12 @@ module ght_cmd (
     logic [11:0] dx;
 
     assign buffer_addr = {slot, read_index};
+
+    // READBACK reuses the commit path, its line numbers land in commit_crc
+    assign readback_buffer   = value[7:0];
+    assign readback_first    = commit_crc[31:16];
+    assign readback_lines    = commit_crc[15:0];
+    assign readback_sequence = sequence_number;
 
     // Expected length, an 11-bit length only matches a count below 1024
     logic [12:0] expected_length;
@@ -306,6 +321,13 @@ module ght_cmd (
                                 state  <= FETCH;
                             end
                         end
+                        8'h05: begin
+                            if (length != 11'd14 || count != 16'd0) status <= STATUS_LENGTH;
+                            else begin
+                                resume <= COMMIT_SLOT;
+                                state  <= FETCH;
+                            end
+                        end
                         default: status <= STATUS_OPCODE;
                     endcase
                 end
@@ -465,11 +487,11 @@ module ght_cmd (
                 end
             end
 
-            // TABLE_COMMIT
+            // TABLE_COMMIT and READBACK, the latter skips the points word
             COMMIT_SLOT: begin
                 value[7:0] <= buffer_data[15:8];
-                read_index <= BODY + 10'd5;
-                resume     <= COMMIT_POINTS;
+                read_index <= read_index + 10'd1;
+                resume     <= opcode[0] ? COMMIT_CRC_HIGH : COMMIT_POINTS;
                 state      <= FETCH;
             end
 
@@ -483,7 +505,7 @@ module ght_cmd (
 
             COMMIT_CRC_HIGH: begin
                 commit_crc[31:16] <= buffer_data;
-                read_index        <= BODY + 10'd7;
+                read_index        <= read_index + 10'd1;
                 resume            <= COMMIT_CRC_LOW;
                 state             <= FETCH;
             end
@@ -492,7 +514,10 @@ module ght_cmd (
                 commit_crc[15:0] <= buffer_data;
                 commit_slot      <= value[4:0];
                 commit_points    <= point_index[8:0];
-                if (value[7:0] >= 8'd32) begin
+                if (opcode[0]) begin
+                    readback_valid <= 1'b1;
+                    state          <= COMMIT_WAIT;
+                end else if (value[7:0] >= 8'd32) begin
                     status <= STATUS_RANGE;
                     state  <= REPLY;
                 end else if (points_bad) begin
@@ -505,10 +530,11 @@ module ght_cmd (
             end
 
             COMMIT_WAIT: begin
-                if (commit_ack) begin
-                    commit_valid <= 1'b0;
-                    status       <= commit_status;
-                    state        <= REPLY;
+                if (commit_ack || readback_ack) begin
+                    commit_valid   <= 1'b0;
+                    readback_valid <= 1'b0;
+                    status         <= readback_ack ? readback_status : commit_status;
+                    state          <= REPLY;
                 end
             end
 
@@ -536,12 +562,13 @@ module ght_cmd (
         if (reply_done) reply_valid <= 1'b0;
 
         if (rst) begin
-            state        <= IDLE;
-            reply_valid  <= 1'b0;
-            commit_valid <= 1'b0;
-            command_done <= 1'b0;
-            bus_write    <= 1'b0;
-            stage_we     <= 1'b0;
+            state          <= IDLE;
+            reply_valid    <= 1'b0;
+            commit_valid   <= 1'b0;
+            readback_valid <= 1'b0;
+            command_done   <= 1'b0;
+            bus_write      <= 1'b0;
+            stage_we       <= 1'b0;
         end
     end
 

@@ -1,4 +1,4 @@
-// Network side of the locator: RGMII, MACs, receive parser, commands, transmitter
+// Network side of the locator: RGMII, MACs, receive parser, commands, readback, transmitter
 `default_nettype none
 
 module ght_net (
@@ -53,7 +53,21 @@ module ght_net (
     output logic             result_done,
     output logic             result_read_enable,
     output logic [5:0]       result_read_addr,
-    input  wire logic [15:0] result_read_data
+    input  wire logic [15:0] result_read_data,
+
+    // Readback, SRAM client port 4 and the frame sequencer
+    output logic             mem_req_valid,
+    input  wire logic        mem_req_ready,
+    output logic             mem_req_write,
+    output logic [18:0]      mem_req_addr,
+    output logic [35:0]      mem_req_wdata,
+    input  wire logic        mem_rsp_valid,
+    input  wire logic [35:0] mem_rsp_data,
+    input  wire logic        mem_reset_event,
+    input  wire logic        last_done_valid,
+    input  wire logic        last_done_parity,
+    output logic             readback_active,
+    output logic             readback_parity
 );
 
     // Receive, clk_rx
@@ -144,6 +158,13 @@ module ght_net (
     logic        reply_read_enable;
     logic [9:0]  reply_read_addr;
     logic [15:0] reply_read_data;
+    logic        readback_valid;
+    logic [7:0]  readback_buffer;
+    logic [15:0] readback_first;
+    logic [15:0] readback_lines;
+    logic [15:0] readback_sequence;
+    logic        readback_ack;
+    logic [7:0]  readback_status;
 
     ght_cmd cmd (
         .clk               (clk_sys),
@@ -171,6 +192,13 @@ module ght_net (
         .commit_crc        (commit_crc),
         .commit_ack        (commit_ack),
         .commit_status     (commit_status),
+        .readback_valid    (readback_valid),
+        .readback_buffer   (readback_buffer),
+        .readback_first    (readback_first),
+        .readback_lines    (readback_lines),
+        .readback_sequence (readback_sequence),
+        .readback_ack      (readback_ack),
+        .readback_status   (readback_status),
         .reply_valid       (reply_valid),
         .reply_done        (reply_done),
         .reply_length      (reply_length),
@@ -180,6 +208,51 @@ module ght_net (
         .reply_read_enable (reply_read_enable),
         .reply_read_addr   (reply_read_addr),
         .reply_read_data   (reply_read_data)
+    );
+
+    // Readback lines
+    logic        line_valid;
+    logic        line_done;
+    logic [47:0] line_mac;
+    logic [31:0] line_ip;
+    logic [15:0] line_port;
+    logic        line_read_enable;
+    logic [9:0]  line_read_addr;
+    logic [15:0] line_read_data;
+
+    ght_readback readback (
+        .clk              (clk_sys),
+        .rst              (rst_sys),
+        .request_valid    (readback_valid),
+        .request_ack      (readback_ack),
+        .request_status   (readback_status),
+        .request_buffer   (readback_buffer),
+        .request_first    (readback_first),
+        .request_lines    (readback_lines),
+        .request_sequence (readback_sequence),
+        .request_mac      (reply_mac),
+        .request_ip       (reply_ip),
+        .request_port     (reply_port),
+        .last_done_valid  (last_done_valid),
+        .last_done_parity (last_done_parity),
+        .readback_active  (readback_active),
+        .readback_parity  (readback_parity),
+        .mem_req_valid    (mem_req_valid),
+        .mem_req_ready    (mem_req_ready),
+        .mem_req_write    (mem_req_write),
+        .mem_req_addr     (mem_req_addr),
+        .mem_req_wdata    (mem_req_wdata),
+        .mem_rsp_valid    (mem_rsp_valid),
+        .mem_rsp_data     (mem_rsp_data),
+        .mem_reset_event  (mem_reset_event),
+        .line_valid       (line_valid),
+        .line_done        (line_done),
+        .line_mac         (line_mac),
+        .line_ip          (line_ip),
+        .line_port        (line_port),
+        .line_read_enable (line_read_enable),
+        .line_read_addr   (line_read_addr),
+        .line_read_data   (line_read_data)
     );
 
     // Transmit
@@ -219,6 +292,14 @@ module ght_net (
         .reply_read_enable  (reply_read_enable),
         .reply_read_addr    (reply_read_addr),
         .reply_read_data    (reply_read_data),
+        .line_valid         (line_valid),
+        .line_done          (line_done),
+        .line_mac           (line_mac),
+        .line_ip            (line_ip),
+        .line_port          (line_port),
+        .line_read_enable   (line_read_enable),
+        .line_read_addr     (line_read_addr),
+        .line_read_data     (line_read_data),
         .clk_tx             (clk_tx),
         .rst_tx             (rst_tx),
         .tx_valid           (tx_valid),

@@ -1,8 +1,8 @@
 // Packet builder in clk_sys and byte source in clk_tx
 //
 // At a packet boundary we pick the next packet in the order result, ARP
-// reply, command reply, sum the IPv4 header, then stream 16-bit words (21
-// header words and the payload) into the clk_tx FIFO. ARP and reply
+// reply, command reply, readback line, sum the IPv4 header, then stream 16-bit words (21
+// header words and the payload) into the clk_tx FIFO. ARP, reply and line
 // addresses are read in place, since their sources hold them until done. Each word carries first,
 // last and single-byte marks. On the clk_tx side the words are split into
 // bytes for the MAC, which needs one byte a clock once it has started.
@@ -42,6 +42,16 @@ module ght_net_tx (
     output logic [9:0]       reply_read_addr,
     input  wire logic [15:0] reply_read_data,
 
+    // Readback line, 644 payload words
+    input  wire logic        line_valid,
+    output logic             line_done,
+    input  wire logic [47:0] line_mac,
+    input  wire logic [31:0] line_ip,
+    input  wire logic [15:0] line_port,
+    output logic             line_read_enable,
+    output logic [9:0]       line_read_addr,
+    input  wire logic [15:0] line_read_data,
+
     // Bytes for the MAC
     input  wire logic        clk_tx,
     input  wire logic        rst_tx,
@@ -54,9 +64,10 @@ module ght_net_tx (
 
     localparam int HEADER_WORDS = 21;
     localparam logic [10:0] RESULT_BYTES = 11'd124;
+    localparam logic [10:0] LINE_BYTES   = 11'd1288;
 
     typedef enum logic [2:0] {IDLE, SUM, FOLD, COMPLEMENT, SEND, FINISH, RELEASE} state_t;
-    typedef enum logic [1:0] {RESULT, ARP, REPLY} packet_t;
+    typedef enum logic [1:0] {RESULT, ARP, REPLY, LINE} packet_t;
 
     state_t      state;
     packet_t     packet;
@@ -80,8 +91,12 @@ module ght_net_tx (
     // Header words
     logic [4:0]  header_index;
     logic [15:0] header_word;
+    logic [10:0] payload_bytes;
     logic [15:0] ip_length;
     logic [15:0] udp_length;
+
+    assign ip_length  = 16'(payload_bytes) + 16'd28;
+    assign udp_length = 16'(payload_bytes) + 16'd8;
 
     // Header words are an AND-OR of the fields under a one-hot word select,
     // which maps to about half the LUTs of a case statement.
@@ -89,10 +104,12 @@ module ght_net_tx (
     logic        result_packet;
     logic        arp_packet;
     logic        reply_packet;
+    logic        line_packet;
 
     assign result_packet = packet == RESULT;
     assign arp_packet    = packet == ARP;
     assign reply_packet  = packet == REPLY;
+    assign line_packet   = packet == LINE;
 
     always_comb begin
         word_select = '0;
@@ -107,6 +124,9 @@ module ght_net_tx (
                     | ({16{word_select[0] && reply_packet}} & reply_mac[47:32])
                     | ({16{word_select[1] && reply_packet}} & reply_mac[31:16])
                     | ({16{word_select[2] && reply_packet}} & reply_mac[15:0])
+                    | ({16{word_select[0] && line_packet}} & line_mac[47:32])
+                    | ({16{word_select[1] && line_packet}} & line_mac[31:16])
+                    | ({16{word_select[2] && line_packet}} & line_mac[15:0])
                     | ({16{(word_select[0] || word_select[16]) && arp_packet}} & arp_mac[47:32])
                     | ({16{(word_select[1] || word_select[17]) && arp_packet}} & arp_mac[31:16])
                     | ({16{(word_select[2] || word_select[18]) && arp_packet}} & arp_mac[15:0])
@@ -126,11 +146,14 @@ module ght_net_tx (
                     | ({16{result_packet && word_select[16]}} & result_ip[15:0])
                     | ({16{reply_packet && word_select[15]}} & reply_ip[31:16])
                     | ({16{reply_packet && word_select[16]}} & reply_ip[15:0])
+                    | ({16{line_packet && word_select[15]}} & line_ip[31:16])
+                    | ({16{line_packet && word_select[16]}} & line_ip[15:0])
                     | ({16{arp_packet && word_select[19]}} & arp_ip[31:16])
                     | ({16{arp_packet && word_select[20]}} & arp_ip[15:0])
                     | ({16{!arp_packet && word_select[17]}} & source_port)
                     | ({16{result_packet && word_select[18]}} & result_port)
                     | ({16{reply_packet && word_select[18]}} & reply_port)
+                    | ({16{line_packet && word_select[18]}} & line_port)
                     | ({16{!arp_packet && word_select[19]}} & udp_length);
     end
 
@@ -150,12 +173,15 @@ module ght_net_tx (
     assign payload_read = state == SEND && advance && words_left != 10'd0
                           && position == 5'(HEADER_WORDS);
     assign out_word     = out_header ? out_header_word
-                        : (packet == RESULT) ? result_read_data : reply_read_data;
+                        : result_packet ? result_read_data
+                        : line_packet ? line_read_data : reply_read_data;
 
     assign result_read_enable = payload_read && packet == RESULT;
     assign result_read_addr   = payload_address[5:0];
     assign reply_read_enable  = payload_read && packet == REPLY;
     assign reply_read_addr    = payload_address;
+    assign line_read_enable   = payload_read && packet == LINE;
+    assign line_read_addr     = payload_address;
 
     always_comb begin
         header_index = (state == SEND) ? position : sum_index;
@@ -165,6 +191,7 @@ module ght_net_tx (
         result_done <= 1'b0;
         arp_done    <= 1'b0;
         reply_done  <= 1'b0;
+        line_done   <= 1'b0;
 
         if (advance) out_valid <= 1'b0;
 
@@ -184,29 +211,29 @@ module ght_net_tx (
                 position        <= '0;
                 payload_address <= '0;
                 if (result_valid) begin
-                    packet           <= RESULT;
-                    odd_payload      <= 1'b0;
-                    ip_length        <= 16'(RESULT_BYTES) + 16'd28;
-                    udp_length       <= 16'(RESULT_BYTES) + 16'd8;
-                    words_left       <= 10'(HEADER_WORDS) + 10'(RESULT_BYTES >> 1);
-                    state            <= SUM;
+                    packet        <= RESULT;
+                    payload_bytes <= RESULT_BYTES;
+                    state         <= SUM;
                 end else if (arp_valid) begin
-                    packet          <= ARP;
-                    odd_payload     <= 1'b0;
-                    words_left      <= 10'(HEADER_WORDS);
-                    state           <= SEND;
+                    packet        <= ARP;
+                    odd_payload   <= 1'b0;
+                    words_left    <= 10'(HEADER_WORDS);
+                    state         <= SEND;
                 end else if (reply_valid) begin
-                    packet           <= REPLY;
-                    odd_payload      <= reply_length[0];
-                    ip_length        <= 16'(reply_length) + 16'd28;
-                    udp_length       <= 16'(reply_length) + 16'd8;
-                    words_left       <= 10'(HEADER_WORDS) + 10'((reply_length + 11'd1) >> 1);
-                    state            <= SUM;
+                    packet        <= REPLY;
+                    payload_bytes <= reply_length;
+                    state         <= SUM;
+                end else if (line_valid) begin
+                    packet        <= LINE;
+                    payload_bytes <= LINE_BYTES;
+                    state         <= SUM;
                 end
             end
 
             // IPv4 header checksum, one clock behind the header word
             SUM: begin
+                odd_payload <= payload_bytes[0];
+                words_left  <= 10'(HEADER_WORDS) + 10'((payload_bytes + 11'd1) >> 1);
                 sum_word  <= header_word;
                 sum       <= sum + 20'(sum_word);
                 sum_index <= sum_index + 5'd1;
@@ -247,6 +274,7 @@ module ght_net_tx (
                 result_done <= packet == RESULT;
                 arp_done    <= packet == ARP;
                 reply_done  <= packet == REPLY;
+                line_done   <= packet == LINE;
                 state       <= RELEASE;
             end
 
@@ -263,6 +291,7 @@ module ght_net_tx (
             result_done    <= 1'b0;
             arp_done       <= 1'b0;
             reply_done     <= 1'b0;
+            line_done      <= 1'b0;
         end
     end
 
@@ -292,9 +321,11 @@ module ght_net_tx (
     assign tx_last  = fifo_word[17] && (half || fifo_word[16]);
     assign fifo_pop = tx_ready && (half || (fifo_word[17] && fifo_word[16]));
 
+    // A sys reset empties the FIFO under a half-sent word, so the half mark
+    // must clear with it or the next packet loses its first mark.
     always_ff @(posedge clk_tx) begin
         if (tx_valid && tx_ready) half <= !fifo_pop;
-        if (rst_tx) half <= 1'b0;
+        if (rst_tx || !fifo_valid) half <= 1'b0;
     end
 
 endmodule

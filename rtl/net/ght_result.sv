@@ -2,9 +2,9 @@
 //
 // On result_valid we take the frame descriptor and the four peaks and write
 // the 62 payload words into one of four queue entries in block RAM. The peaks
-// sit in a short shift register, so we only compute the coarse pose of the
-// one at its head. A result that finds the queue full, or that comes within
-// 64 clocks of the previous one, is lost.
+// stay as captured and an index picks the one whose coarse pose is being
+// written, which costs far fewer LUTs than shifting them. A result that finds
+// the queue full, or that comes within 64 clocks of the previous one, is lost.
 `default_nettype none
 
 module ght_result (
@@ -98,21 +98,23 @@ module ght_result (
 
     assign pending = used != 3'd0;
 
-    // Coarse pose of the head peak
+    // Coarse pose of the indexed peak
     peak_t       pose;
+    logic [1:0]  pose_index;
     logic [9:0]  cell_x;
     logic [9:0]  cell_y;
     logic [15:0] rotation;
     logic [15:0] scale_k;
     logic [15:0] pose_word;
 
-    assign pose = peaks[0];
+    assign pose = peaks[pose_index];
 
-    // Registered, since a new head peak needs them only four words later
+    // Registered, since a new peak needs them only four words later. The
+    // products are shifts and adds to keep them out of the DSP blocks.
     always_ff @(posedge clk) begin
-        cell_x   <= 10'd10 * 10'(pose.xc) + 10'd5;
-        cell_y   <= 10'd10 * 10'(pose.yc) + 10'd5;
-        rotation <= (16'd20 * 16'(pose.rb) + 16'd10) << 7;
+        cell_x   <= 10'({pose.xc, 3'd0}) + 10'({pose.xc, 1'b0}) + 10'd5;
+        cell_y   <= 10'({pose.yc, 3'd0}) + 10'({pose.yc, 1'b0}) + 10'd5;
+        rotation <= (16'({pose.rb, 4'd0}) + 16'({pose.rb, 2'd0}) + 16'd10) << 7;
         case (pose.scale)
             2'd0:    scale_k <= 16'd14746;
             2'd1:    scale_k <= 16'd16384;
@@ -180,6 +182,7 @@ module ght_result (
                 writing      <= 1'b1;
                 word_index   <= '0;
                 field        <= '0;
+                pose_index   <= '0;
             end
         end
 
@@ -188,8 +191,8 @@ module ght_result (
             if (word_index >= FIRST_POSE_WORD) begin
                 field <= field + 4'd1;
                 if (field == 4'd11) begin
-                    field <= '0;
-                    peaks <= {peak_t'('0), peaks[3:1]};
+                    field      <= '0;
+                    pose_index <= pose_index + 2'd1;
                 end
             end
             if (word_index == LAST_WORD) writing <= 1'b0;

@@ -33,6 +33,7 @@ module ght_frame_ctrl (
     // Frame writer
     output logic             writer_frame_start,
     output logic             writer_start_parity,
+    output logic             writer_store_image,
     output logic             writer_store,
     input  wire logic [15:0] writer_edges_available,
     input  wire logic [15:0] writer_edges_total,
@@ -65,6 +66,12 @@ module ght_frame_ctrl (
     // SRAM domain reset seen in clk_sys
     input  wire logic        mem_reset_event,
 
+    // Image readback holding one image buffer
+    input  wire logic        readback_active,
+    input  wire logic        readback_parity,
+    output logic             last_done_valid,
+    output logic             last_done_parity,
+
     // Result
     output logic             result_valid,
     output logic [31:0]      result_frame,
@@ -92,6 +99,7 @@ module ght_frame_ctrl (
     localparam int FLAG_BAD_TABLE  = 5;
     localparam int FLAG_MEM_RESET  = 6;
     localparam int FLAG_COARSE     = 7;
+    localparam int FLAG_NO_IMAGE   = 9;
 
     // Frame records
     logic        rec_busy     [4];
@@ -122,6 +130,7 @@ module ght_frame_ctrl (
 
     assign writer_frame_start  = frame_start && cfg_run && !rec_busy[start_index] && !parity_in_use;
     assign writer_start_parity = next_number[0];
+    assign writer_store_image  = !(readback_active && readback_parity == next_number[0]);
 
     // A stored frame of the same parity that has not finished voting blocks the buffers
     always_comb begin
@@ -204,6 +213,8 @@ module ght_frame_ctrl (
             frame_count   <= '0;
             drop_count    <= '0;
             last_flags    <= '0;
+            last_done_valid  <= 1'b0;
+            last_done_parity <= 1'b0;
         end else begin
             now <= now + 32'd1;
             if (result_spacing != '0) result_spacing <= result_spacing - 7'd1;
@@ -229,6 +240,7 @@ module ght_frame_ctrl (
                     rec_flags[start_index][FLAG_TRIGGER]   <= latch_unstable;
                     rec_flags[start_index][FLAG_COARSE]    <= 1'b1;
                     rec_flags[start_index][FLAG_DROPPED]   <= parity_in_use;
+                    rec_flags[start_index][FLAG_NO_IMAGE]  <= !parity_in_use && !writer_store_image;
                     capture_index <= start_index;
                     capturing     <= 1'b1;
                     if (!parity_in_use) begin
@@ -367,6 +379,10 @@ module ght_frame_ctrl (
                     result_keep_peaks  <= scanned && !rec_flags[vote_index][FLAG_DROPPED];
                     last_flags         <= rec_flags[vote_index];
                     if (rec_flags[vote_index][FLAG_DROPPED]) drop_count <= drop_count + 32'd1;
+                    if (rec_stored[vote_index] && !rec_flags[vote_index][FLAG_DROPPED]) begin
+                        last_done_valid  <= 1'b1;
+                        last_done_parity <= rec_number[vote_index][0];
+                    end
                     rec_busy[vote_index]   <= 1'b0;
                     rec_stored[vote_index] <= 1'b0;
                     vote_index <= vote_index + 2'd1;

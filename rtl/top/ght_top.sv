@@ -322,18 +322,15 @@ module ght_top #(
     assign sram_dq = dq_oe ? dq_out : 36'bz;
     assign dq_in   = sram_dq;
 
-    // Refinement and readback ports are not built yet
-    assign mem_req_valid[PORT_REFINE]   = 1'b0;
-    assign mem_req_write[PORT_REFINE]   = 1'b0;
-    assign mem_req_addr[PORT_REFINE]    = '0;
-    assign mem_req_wdata[PORT_REFINE]   = '0;
-    assign mem_req_valid[PORT_READBACK] = 1'b0;
-    assign mem_req_write[PORT_READBACK] = 1'b0;
-    assign mem_req_addr[PORT_READBACK]  = '0;
-    assign mem_req_wdata[PORT_READBACK] = '0;
+    // Refinement port, not built yet
+    assign mem_req_valid[PORT_REFINE] = 1'b0;
+    assign mem_req_write[PORT_REFINE] = 1'b0;
+    assign mem_req_addr[PORT_REFINE]  = '0;
+    assign mem_req_wdata[PORT_REFINE] = '0;
 
     // Frame sequencer
-    logic        writer_frame_start, writer_start_parity, writer_store;
+    logic        writer_frame_start, writer_start_parity, writer_store, writer_store_image;
+    logic        readback_active, readback_parity, last_done_valid, last_done_parity;
     logic [15:0] writer_edges_available, writer_edges_total;
     logic        writer_edges_final, writer_overflow, writer_overrun;
     logic        table_start, table_load_done, table_load_bad;
@@ -365,6 +362,7 @@ module ght_top #(
         .latch_missing          (latch_missing),
         .writer_frame_start     (writer_frame_start),
         .writer_start_parity    (writer_start_parity),
+        .writer_store_image     (writer_store_image),
         .writer_store           (writer_store),
         .writer_edges_available (writer_edges_available),
         .writer_edges_total     (writer_edges_total),
@@ -388,6 +386,10 @@ module ght_top #(
         .scan_start             (scan_start),
         .scan_done              (scan_done),
         .mem_reset_event        (mem_reset_event),
+        .readback_active        (readback_active),
+        .readback_parity        (readback_parity),
+        .last_done_valid        (last_done_valid),
+        .last_done_parity       (last_done_parity),
         .result_valid           (result_valid),
         .result_frame           (result_frame),
         .result_encoder         (result_encoder),
@@ -411,7 +413,7 @@ module ght_top #(
         .frame_done      (frame_done && writer_store),
         .frame_drop      (frame_drop && writer_store),
         .parity          (writer_start_parity),
-        .store_image     (1'b1),
+        .store_image     (writer_store_image),
         .mem_reset_event (mem_reset_event),
         .pix_valid       (pix_valid && writer_store),
         .pix_x           (pix_x),
@@ -658,7 +660,19 @@ module ght_top #(
         .result_done        (result_done),
         .result_read_enable (result_read_enable),
         .result_read_addr   (result_read_addr),
-        .result_read_data   (result_read_data)
+        .result_read_data   (result_read_data),
+        .mem_req_valid      (mem_req_valid[PORT_READBACK]),
+        .mem_req_ready      (mem_req_ready[PORT_READBACK]),
+        .mem_req_write      (mem_req_write[PORT_READBACK]),
+        .mem_req_addr       (mem_req_addr[PORT_READBACK]),
+        .mem_req_wdata      (mem_req_wdata[PORT_READBACK]),
+        .mem_rsp_valid      (mem_rsp_valid[PORT_READBACK]),
+        .mem_rsp_data       (mem_rsp_data[PORT_READBACK]),
+        .mem_reset_event    (mem_reset_event),
+        .last_done_valid    (last_done_valid),
+        .last_done_parity   (last_done_parity),
+        .readback_active    (readback_active),
+        .readback_parity    (readback_parity)
     );
 
     // MDIO

@@ -5,13 +5,14 @@ BUILD := $(ROOT)/build/unit/net
 MODEL := $(ROOT)/build/model/libghtmodel.a
 
 COMMON := $(ROOT)/rtl/common/ght_sync.sv $(ROOT)/rtl/common/ght_cdc_fifo.sv
-NET    := $(wildcard $(ROOT)/rtl/net/*.sv)
+NET    := $(wildcard $(ROOT)/rtl/net/*.sv) $(wildcard $(ROOT)/rtl/readback/*.sv)
 PRIMS  := $(ROOT)/sim/ecp5/ecp5_sim.sv
 UNITS  := $(basename $(notdir $(NET)))
 TOPS   := ght_net ght_regs ght_result ght_trigger ght_mdio
 
 PLANTS := preamble fcs ipsum udp arp reply regvalue drop stage result order \
-          rxreset txreset underrun gap encoder strobe latch unstable missing mdio_write mdio_read
+          rxreset txreset underrun gap encoder strobe latch unstable missing mdio_write mdio_read \
+          sram_data readback_data binding readback_rate
 
 .PHONY: all lint synth test plants mutants timing clean
 

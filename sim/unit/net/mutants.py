@@ -22,6 +22,15 @@ MUTANTS = {
     "trigger_sampled_late": ("ght_trigger.sv", "edge_trigger <= history[7];", "edge_trigger <= trig_sync;"),
     "width_reset": ("ght_regs.sv", "FRAME_WIDTH:      return 32'd640;", "FRAME_WIDTH:      return 32'd641;"),
     "mdio_read_opcode": ("ght_mdio.sv", "command[30] ? 2'b10 : 2'b01", "command[30] ? 2'b11 : 2'b01"),
+    "half_mark_kept": ("ght_net_tx.sv", "if (rst_tx || !fifo_valid) half <= 1'b0;", "if (rst_tx) half <= 1'b0;"),
+    "line_before_result": ("ght_net_tx.sv", "if (result_valid) begin", "if (result_valid && !line_valid) begin"),
+    "readback_fast_refill": ("ght_readback.sv", "REFILL_CYCLES = 18", "REFILL_CYCLES = 17"),
+    "readback_busy_ignored": ("ght_readback.sv", "if (state != IDLE || !last_done_valid)", "if (!last_done_valid)"),
+    "readback_parity_base": ("ght_readback.sv", "2'b01:   buffer_base = 19'h1A000;", "2'b01:   buffer_base = 19'h00000;"),
+    "readback_no_restart": ("ght_readback.sv", "if (restart) begin", "if (1'b0) begin"),
+    "result_cell_x": ("ght_result.sv", "10'({pose.xc, 1'b0}) + 10'd5", "10'({pose.xc, 1'b0}) + 10'd4"),
+    "result_pose_stuck": ("ght_result.sv", "pose_index <= pose_index + 2'd1;", "pose_index <= pose_index;"),
+    "readback_short_line": ("ght_readback.sv", "LAST_PIXEL  = 10'd643", "LAST_PIXEL  = 10'd642"),
 }
 
 common = [ROOT / "rtl/common/ght_sync.sv", ROOT / "rtl/common/ght_cdc_fifo.sv"]
@@ -33,7 +42,7 @@ for name, (file, original, faulty) in MUTANTS.items():
     work = BUILD / name
     shutil.rmtree(work, ignore_errors=True)
     (work / "rtl").mkdir(parents=True)
-    for source in (ROOT / "rtl/net").glob("*.sv"):
+    for source in [*(ROOT / "rtl/net").glob("*.sv"), *(ROOT / "rtl/readback").glob("*.sv")]:
         text = source.read_text()
         if source.name == file:
             if original not in text:
@@ -49,7 +58,11 @@ for name, (file, original, faulty) in MUTANTS.items():
     built = subprocess.run(command, capture_output=True, text=True)
     if built.returncode != 0:
         sys.exit(f"{name}: build failed\n{built.stdout[-2000:]}{built.stderr[-2000:]}")
-    run = subprocess.run([str(work / "obj/Vtb_net")], capture_output=True, text=True)
+    try:
+        run = subprocess.run([str(work / "obj/Vtb_net")], capture_output=True, text=True, timeout=600)
+    except subprocess.TimeoutExpired:
+        print(f"mutant {name}: detected, testbench timed out")
+        continue
     failed = [line for line in run.stdout.splitlines() if line.startswith("FAIL")]
     if run.returncode == 0:
         undetected.append(name)

@@ -1,4 +1,5 @@
 // Verilator testbench for the network units
+#include <algorithm>
 #include <cstdint>
 #include <cstdio>
 #include <cstdlib>
@@ -132,6 +133,43 @@ Bytes command(uint8_t opcode, uint16_t sequence, uint16_t count, const Bytes &bo
     return payload;
 }
 
+// Frame contents behind the readback port, different for each parity
+uint16_t image_pixel(int parity, int y, int x) {
+    return uint16_t((x * 7 + y * 13 + parity * 300 + (x * y) % 97) & 0x3FF);
+}
+
+uint16_t edge_value(int parity, int y, int x) {
+    if ((x + 3 * y + 7 * parity) % 5 == 0) return 0x1FF;
+    return uint16_t((x * 5 + y * 7 + parity * 50) % 480);
+}
+
+uint16_t readback_value(int buffer, int parity, int y, int x) {
+    return buffer == 0 ? image_pixel(parity, y, x) : edge_value(parity, y, x);
+}
+
+// SRAM word at an address of the image or edge-map regions
+bool sram_word(uint32_t address, uint64_t &word) {
+    word = 0;
+    for (int parity = 0; parity < 2; ++parity) {
+        uint32_t image = parity ? 0x1A000 : 0x00000;
+        if (address >= image && address < image + 102720) {
+            uint32_t offset = address - image;
+            int y = int(offset / 214), w = int(offset % 214);
+            for (int k = 0; k < 3; ++k)
+                if (3 * w + k < 640) word |= uint64_t(image_pixel(parity, y, 3 * w + k)) << (10 * k);
+            return true;
+        }
+        uint32_t edge = parity ? 0x47000 : 0x34000;
+        if (address >= edge && address < edge + 76800) {
+            uint32_t offset = address - edge;
+            int y = int(offset / 160), w = int(offset % 160);
+            for (int k = 0; k < 4; ++k) word |= uint64_t(edge_value(parity, y, 4 * w + k)) << (9 * k);
+            return true;
+        }
+    }
+    return false;
+}
+
 struct Point {
     uint16_t angle;
     int16_t dx;
@@ -187,6 +225,22 @@ struct Bench {
 
     // Result inputs, pulsed for one clk_sys cycle
     bool result_request = false;
+
+    // Readback SRAM client: in-order returns after 6 to 15 clocks, at most 16
+    // reads outstanding, and random stalls of the request side
+    struct SramRead {
+        uint32_t address;
+        uint64_t due;
+    };
+    std::deque<SramRead> sram_reads;
+    std::vector<uint64_t> sram_request_cycles;
+    uint32_t sram_random = 12345;
+    bool sram_hold = false;
+    bool sram_bad_address = false;
+    bool sram_write = false;
+    int sram_reset_after = -1;
+    uint64_t sram_reset_until = 0;
+    bool sram_reset_pulse = false;
 
     // MDIO PHY model
     bool mdc_last = false;
@@ -246,9 +300,40 @@ struct Bench {
             }
         }
 
+        // Readback port, requests taken on this edge
+        if (top.mem_req_valid && top.mem_req_ready) {
+            uint64_t due = sys_cycles + 6 + sram_next() % 10;
+            if (!sram_reads.empty()) due = std::max(due, sram_reads.back().due + 1);
+            sram_reads.push_back({top.mem_req_addr, due});
+            sram_request_cycles.push_back(sys_cycles);
+            sram_write = sram_write || top.mem_req_write;
+            if (sram_reset_after > 0 && --sram_reset_after == 0) {
+                // Controller reset: reads in flight are lost and the port is closed for a while
+                sram_reads.clear();
+                sram_reset_until = sys_cycles + 100;
+                sram_reset_pulse = true;
+            }
+        }
+
         top.clk_sys = 1;
         top.eval();
         ++sys_cycles;
+
+        top.mem_reset_event = sram_reset_pulse;
+        sram_reset_pulse = false;
+        top.mem_rsp_valid = 0;
+        if (!sram_hold && !sram_reads.empty() && sram_reads.front().due <= sys_cycles &&
+            sys_cycles >= sram_reset_until) {
+            uint64_t word;
+            if (!sram_word(sram_reads.front().address, word)) sram_bad_address = true;
+            if (plant == "sram_data" && sram_reads.front().address == 0x1A000 + 214 * 11 + 100)
+                word ^= 1u << 12;
+            top.mem_rsp_valid = 1;
+            top.mem_rsp_data = word;
+            sram_reads.pop_front();
+        }
+        top.mem_req_ready = sram_reads.size() < 16 && sram_next() % 8 != 0 &&
+                            sys_cycles >= sram_reset_until;
 
         top.commit_ack = ack;
         top.commit_status = status;
@@ -258,6 +343,11 @@ struct Bench {
         mdio_step();
         if (on_sys_cycle) on_sys_cycle(sys_cycles);
         top.eval();
+    }
+
+    uint32_t sram_next() {
+        sram_random = sram_random * 1103515245u + 12345u;
+        return sram_random >> 16;
     }
 
     void mdio_step() {
@@ -578,8 +668,6 @@ void test_registers(Bench &bench) {
     reply(bench, 0x09, 8, 1, payload, "unknown opcode gives status 1");
     bench.send(udp_frame(command(0x01, 9, 1, Bytes{0, 0}, 2)));
     reply(bench, 0x01, 9, 1, payload, "version 2 gives status 1");
-    bench.send(udp_frame(command(0x05, 10, 0, Bytes{0, 0, 0, 0, 0, 1})));
-    reply(bench, 0x05, 10, 1, payload, "READBACK not built gives status 1");
 }
 
 void test_drops(Bench &bench) {
@@ -840,6 +928,209 @@ void test_order(Bench &bench) {
     check(shortest_gap >= 12 * 8000, "inter-frame gap of 12 bytes");
 }
 
+Bytes readback_command(uint16_t sequence, uint8_t buffer, uint16_t first, uint16_t lines) {
+    Bytes body;
+    put(body, buffer, 1);
+    put(body, 0, 1);
+    put(body, first, 2);
+    put(body, lines, 2);
+    return command(0x05, sequence, 0, body);
+}
+
+// Frames sent while a readback runs, sorted into line packets and the rest
+struct Collected {
+    std::vector<Bytes> lines;
+    std::vector<Bytes> replies;
+    std::vector<std::string> order;
+    int other = 0;
+};
+
+void collect(Bench &bench, Collected &out, size_t lines, size_t replies, uint64_t timeout_ns) {
+    while ((out.lines.size() < lines || out.replies.size() < replies) && bench.wait_frame(timeout_ns)) {
+        Bench::TxFrame frame = bench.take_frame();
+        Bytes eth;
+        if (!unwrap(frame, eth)) continue;
+        if (get(eth, 12, 2) == 0x0806) {
+            out.order.push_back("arp");
+            continue;
+        }
+        if (get(eth, 36, 2) == 0x1234) {
+            out.order.push_back("result");
+            continue;
+        }
+        Bytes payload;
+        if (!unwrap_udp(frame, payload, kHostMac, kHostIp, kHostPort)) continue;
+        if (payload.size() == 1288 && payload[3] == 0x85) {
+            if (plant == "readback_data" && out.lines.size() == 2) payload[900] ^= 0x01;
+            out.order.push_back("line" + std::to_string(get(payload, 6, 2)));
+            out.lines.push_back(payload);
+        } else if (payload.size() >= 9) {
+            out.order.push_back("reply" + std::to_string(get(payload, 4, 2)));
+            out.replies.push_back(payload);
+        } else {
+            ++out.other;
+        }
+    }
+}
+
+// A line packet must equal the header and the 640 values of its line
+bool check_line(const Bytes &payload, int buffer, int parity, int line, uint16_t sequence) {
+    Bytes expected;
+    put(expected, 0x4748, 2);
+    put(expected, 1, 1);
+    put(expected, 0x85, 1);
+    put(expected, sequence, 2);
+    put(expected, line, 2);
+    for (int x = 0; x < 640; ++x) put(expected, readback_value(buffer, parity, line, x), 2);
+    if (payload == expected) return true;
+    std::printf("  line %d of buffer %d, parity %d differs (%zu bytes)\n", line, buffer, parity,
+                payload.size());
+    for (size_t i = 0, shown = 0; i < std::min(payload.size(), expected.size()) && shown < 4; ++i)
+        if (payload[i] != expected[i]) {
+            std::printf("    byte %zu: %02x expected %02x\n", i, payload[i], expected[i]);
+            ++shown;
+        }
+    return false;
+}
+
+bool check_lines(const Collected &got, int buffer, int parity, int first, int count,
+                 uint16_t sequence) {
+    bool same = int(got.lines.size()) == count;
+    for (int i = 0; i < int(got.lines.size()) && i < count; ++i)
+        same = check_line(got.lines[i], buffer, parity, first + i, sequence) && same;
+    return same;
+}
+
+void wait_idle(Bench &bench, uint64_t timeout_ns) {
+    uint64_t end = bench.now + timeout_ns * 1000;
+    while (bench.top.readback_busy && bench.now < end) bench.step();
+}
+
+// Most reads in any 90,000 clk_sys cycles
+size_t busiest_window(const std::vector<uint64_t> &cycles) {
+    size_t most = 0;
+    for (size_t i = 0, j = 0; i < cycles.size(); ++i) {
+        while (cycles[i] - cycles[j] >= 90000) ++j;
+        most = std::max(most, i - j + 1);
+    }
+    return most;
+}
+
+void test_readback(Bench &bench) {
+    std::printf("readback\n");
+    Vtb_net &t = bench.top;
+    Bytes payload;
+
+    // Refusals
+    t.last_done_valid = 0;
+    bench.send(udp_frame(readback_command(120, 0, 0, 1)));
+    reply(bench, 0x05, 120, 5, payload, "READBACK before any completed frame gives status 5");
+    t.last_done_valid = 1;
+    t.last_done_parity = 1;
+    bench.send(udp_frame(command(0x05, 121, 1, Bytes{0, 0, 0, 0, 0, 1})));
+    reply(bench, 0x05, 121, 2, payload, "READBACK with count 1 gives status 2");
+    bench.send(udp_frame(readback_command(122, 2, 0, 1)));
+    reply(bench, 0x05, 122, 6, payload, "buffer 2 gives status 6");
+    bench.send(udp_frame(readback_command(123, 0, 479, 2)));
+    reply(bench, 0x05, 123, 6, payload, "lines beyond 479 give status 6");
+    bench.send(udp_frame(readback_command(124, 1, 0, 0)));
+    reply(bench, 0x05, 124, 6, payload, "zero lines gives status 6");
+    no_frame(bench, 20000, "no line packets after refusals");
+    check(!t.readback_busy && bench.sram_request_cycles.empty(), "refused READBACK reads nothing");
+
+    // Image lines 10 to 13, bound to frame parity 1 while the next frame completes
+    bench.send(udp_frame(readback_command(130, 0, 10, 4)));
+    reply(bench, 0x05, 130, 0, payload, "READBACK accepted");
+    bool bound = t.readback_active && t.readback_parity == 1;
+    if (plant == "binding") bound = !bound;
+    check(bound, "readback active and bound to parity 1");
+    t.last_done_parity = 0;
+    bench.send(udp_frame(readback_command(131, 1, 0, 1)));
+    Collected got;
+    collect(bench, got, 4, 1, 100000);
+    check(got.replies.size() == 1 && get(got.replies[0], 4, 2) == 131 && got.replies[0][8] == 5,
+          "READBACK while one runs gives status 5");
+    check(check_lines(got, 0, 1, 10, 4, 130), "image lines 10 to 13 of parity 1, byte for byte");
+    wait_idle(bench, 20000);
+    check(!t.readback_busy && !t.readback_active, "readback ends after its last line");
+    no_frame(bench, 20000, "nothing after the last line");
+
+    // Edge map of the new frame, last ten lines
+    bench.send(udp_frame(readback_command(132, 1, 470, 10)));
+    reply(bench, 0x05, 132, 0, payload, "edge-map READBACK accepted");
+    check(t.readback_busy && t.readback_parity == 0, "edge-map readback bound to parity 0");
+    check(!t.readback_active, "edge-map readback leaves the image buffers free");
+    got = Collected();
+    collect(bench, got, 10, 0, 100000);
+    check(check_lines(got, 1, 0, 470, 10, 132), "edge-map lines 470 to 479 of parity 0, byte for byte");
+    wait_idle(bench, 20000);
+
+    // Memory reset after 50 reads of the second line
+    bench.sram_reset_after = 214 + 50;
+    t.last_done_parity = 1;
+    bench.send(udp_frame(readback_command(133, 0, 200, 3)));
+    reply(bench, 0x05, 133, 0, payload, "READBACK accepted before a memory reset");
+    got = Collected();
+    collect(bench, got, 3, 0, 200000);
+    check(bench.sram_reset_after == 0, "memory reset came during the readback");
+    check(check_lines(got, 0, 1, 200, 3, 133), "lines after a memory reset, byte for byte");
+    wait_idle(bench, 20000);
+
+    // Transmit order: a long reply holds the transmitter while a result, an ARP
+    // reply and a line queue up behind it
+    bench.sram_hold = true;
+    bench.send(udp_frame(readback_command(140, 0, 100, 2)));
+    reply(bench, 0x05, 140, 0, payload, "READBACK accepted with the SRAM held");
+    std::vector<uint16_t> many(200, 0x0000);
+    Bytes body;
+    for (uint16_t a : many) put(body, a, 2);
+    bench.send(udp_frame(command(0x01, 141, 200, body)));
+    uint64_t give_up = bench.now + 100000ull * 1000;
+    while (!bench.tx_in_frame && bench.now < give_up) bench.step();
+    ResultCase result = make_result(4000, 9);
+    drive_result(bench, result);
+    bench.send(arp_request(kLocalIp));
+    bench.sram_hold = false;
+    bool line_waited = false;
+    while (bench.tx_in_frame) {
+        bench.step();
+        line_waited = line_waited || t.line_waiting;
+    }
+    check(line_waited, "a line was waiting behind the long reply");
+    got = Collected();
+    collect(bench, got, 2, 1, 100000);
+    if (plant == "order" && got.order.size() > 3) std::swap(got.order[2], got.order[3]);
+    std::vector<std::string> expected = {"reply141", "result", "arp", "line100", "line101"};
+    std::string seen;
+    for (auto &s : got.order) seen += s + " ";
+    std::printf("  order: %s\n", seen.c_str());
+    check(got.order == expected, "transmit order result, ARP, reply, line");
+    check(check_lines(got, 0, 1, 100, 2, 140), "lines after the order test, byte for byte");
+    wait_idle(bench, 20000);
+
+    // Whole image of parity 0, with the rate measured over the run
+    t.last_done_parity = 0;
+    bench.sram_request_cycles.clear();
+    bench.send(udp_frame(readback_command(150, 0, 0, 480)));
+    reply(bench, 0x05, 150, 0, payload, "whole-image READBACK accepted");
+    uint64_t start = bench.sys_cycles;
+    got = Collected();
+    collect(bench, got, 480, 0, 200000);
+    uint64_t cycles = bench.sys_cycles - start;
+    check(check_lines(got, 0, 0, 0, 480, 150), "all 480 image lines of parity 0, byte for byte");
+    size_t most = busiest_window(bench.sram_request_cycles);
+    if (plant == "readback_rate") most += 1000;
+    std::printf("  %zu reads in %llu cycles, busiest 90,000-cycle window %zu reads\n",
+                bench.sram_request_cycles.size(), (unsigned long long)cycles, most);
+    check(bench.sram_request_cycles.size() == 480 * 214, "one read per image word");
+    check(most <= 5200, "at most 5,200 reads in any 1 ms");
+    check(most >= 5000, "readback keeps to the rate it is allowed");
+    wait_idle(bench, 20000);
+    check(!t.readback_busy && !t.readback_active, "readback idle at the end");
+    check(!bench.sram_bad_address, "reads only inside the image and edge-map regions");
+    check(!bench.sram_write, "readback never writes");
+}
+
 void test_rx_reset(Bench &bench) {
     std::printf("rx reset\n");
     Bytes body;
@@ -1012,13 +1303,15 @@ void test_mdio(Bench &bench) {
     check(value == 0x0141, "MDIO read data and not busy");
 }
 
-void test_sys_reset(Bench &bench) {
-    std::printf("sys reset\n");
+// The reset lands once after an even and once after an odd byte, so that it
+// catches the transmitter both between and inside a 16-bit word
+void test_sys_reset(Bench &bench, size_t cut_at, uint16_t sequence) {
+    std::printf("sys reset after %zu bytes\n", cut_at);
     std::vector<uint16_t> many(200, 0x0000);
     Bytes body;
     for (uint16_t a : many) put(body, a, 2);
-    bench.send(udp_frame(command(0x01, 110, 200, body)));
-    while (bench.tx_bytes.size() < 300) bench.step();
+    bench.send(udp_frame(command(0x01, sequence, 200, body)));
+    while (bench.tx_bytes.size() < cut_at) bench.step();
 
     // The tx side runs dry in mid-frame and must mark the byte with TX_ER
     bench.top.rst_sys = 1;
@@ -1032,7 +1325,7 @@ void test_sys_reset(Bench &bench) {
     }
     no_frame(bench, 20000, "nothing more from before the sys reset");
 
-    auto values = read_registers(bench, {0x0028, 0x004C, 0x0104}, 111);
+    auto values = read_registers(bench, {0x0028, 0x004C, 0x0104}, sequence + 1);
     check(values == std::vector<uint32_t>({200, 18249, 0}), "reset values after a sys reset");
 }
 
@@ -1057,11 +1350,13 @@ int main(int argc, char **argv) {
     test_table(bench);
     test_results(bench);
     test_order(bench);
+    test_readback(bench);
     test_rx_reset(bench);
     test_tx_reset(bench);
     test_trigger(bench);
     test_mdio(bench);
-    test_sys_reset(bench);
+    test_sys_reset(bench, 300, 110);
+    test_sys_reset(bench, 301, 112);
 
     std::printf("%d checks, %d failed%s%s\n", checks, failures, plant.empty() ? "" : ", planted fault ",
                 plant.c_str());

@@ -70,8 +70,28 @@ module tb_net (
     input  wire logic [5:0]       setup_addr,
     output logic [31:0]           setup_data,
     output logic [3:0]            control,
-    output logic [15:0]           detect_threshold
+    output logic [15:0]           detect_threshold,
+
+    // Readback SRAM client and frame sequencer
+    output logic                  mem_req_valid,
+    input  wire logic             mem_req_ready,
+    output logic                  mem_req_write,
+    output logic [18:0]           mem_req_addr,
+    output logic [35:0]           mem_req_wdata,
+    input  wire logic             mem_rsp_valid,
+    input  wire logic [35:0]      mem_rsp_data,
+    input  wire logic             mem_reset_event,
+    input  wire logic             last_done_valid,
+    input  wire logic             last_done_parity,
+    output logic                  readback_active,
+    output logic                  readback_parity,
+    output logic                  line_waiting,
+    output logic                  readback_busy
 );
+
+    // Probes for the transmit order checks and the end of a readback
+    assign line_waiting  = net.line_valid;
+    assign readback_busy = net.readback.state != net.readback.IDLE;
 
     logic        bus_ready;
     logic [15:0] bus_addr;
@@ -180,7 +200,19 @@ module tb_net (
         .result_done        (result_done),
         .result_read_enable (result_read_enable),
         .result_read_addr   (result_read_addr),
-        .result_read_data   (result_read_data)
+        .result_read_data   (result_read_data),
+        .mem_req_valid      (mem_req_valid),
+        .mem_req_ready      (mem_req_ready),
+        .mem_req_write      (mem_req_write),
+        .mem_req_addr       (mem_req_addr),
+        .mem_req_wdata      (mem_req_wdata),
+        .mem_rsp_valid      (mem_rsp_valid),
+        .mem_rsp_data       (mem_rsp_data),
+        .mem_reset_event    (mem_reset_event),
+        .last_done_valid    (last_done_valid),
+        .last_done_parity   (last_done_parity),
+        .readback_active    (readback_active),
+        .readback_parity    (readback_parity)
     );
 
     ght_result result (

@@ -7,7 +7,7 @@ OUT=$BUILD/timing
 mkdir -p "$OUT"
 
 COMMON="$ROOT/rtl/common/ght_sync.sv $ROOT/rtl/common/ght_cdc_fifo.sv"
-NET=$(echo "$ROOT"/rtl/net/*.sv)
+NET=$(echo "$ROOT"/rtl/net/*.sv "$ROOT"/rtl/readback/*.sv)
 
 run() {
     top=$1
@@ -31,6 +31,7 @@ ctx.addClock('clk', 120)"
 run ght_net_tx "ctx.addClock('clk_tx', 167)
 ctx.addClock('clk', 120)"
 run ght_cmd "ctx.addClock('clk', 120)"
+run ght_readback "ctx.addClock('clk', 120)"
 run ght_regs "ctx.addClock('clk', 120)"
 run ght_result "ctx.addClock('clk', 120)"
 run ght_trigger "ctx.addClock('clk', 120)"
