@@ -115,8 +115,30 @@ int vote_field(const Vote &vote);  // 0..2
 // Canny front end, exactly as the RTL computes it
 FrontEnd canny(const Image &image, const FrameConfig &config);
 
+// Per-pixel values of every Canny stage, zero outside each stage's valid area
+struct CannyStages {
+    std::vector<int32_t> smooth, gx, gy, magnitude, angle;
+    std::vector<uint8_t> level;  // after NMS: 0 none, 1 weak, 2 strong
+};
+
+CannyStages canny_stages(const Image &image, const FrameConfig &config);
+
 // CORDIC magnitude and angle of one gradient
 void cordic(int gx, int gy, int &magnitude, int &angle);
+
+// CORDIC before scaling: x keeps the gain and two guard bits, z is base + z in 1/256 code
+void cordic_vector(int gx, int gy, int32_t &x, int32_t &z);
+
+// Intermediate values of one pair, X and Y before the frame check
+struct PairTrace {
+    int phi = 0;
+    int rb = 0;
+    int32_t cos = 0, sin = 0;
+    int32_t u = 0, v = 0, u1 = 0, v1 = 0;
+    std::array<int64_t, 3> x{}, y{};
+};
+
+PairTrace pair_trace(const Edge &edge, const TablePoint &point);
 
 // Votes of one edge against one table point, in scale order; false where dropped
 int pair_votes(const Edge &edge, const TablePoint &point, std::array<Vote, 3> &votes,
@@ -136,11 +158,6 @@ std::array<Pose, 4> refine(const std::array<Peak, 4> &peaks, const FrontEnd &fro
 // Coarse poses from peaks, as sent before refinement runs
 std::array<Pose, 4> coarse_poses(const std::array<Peak, 4> &peaks);
 
-
-// UDP payload of the result packet
-std::vector<uint8_t> result_payload(const FrameDescriptor &descriptor,
-                                    const std::array<Pose, 4> &poses);
-
 struct FrameDescriptor {
     uint32_t frame_number = 0;
     int32_t encoder = 0;
@@ -151,11 +168,15 @@ struct FrameDescriptor {
     uint32_t edges_voted = 0;
 };
 
+// UDP payload of the result packet
+std::vector<uint8_t> result_payload(const FrameDescriptor &descriptor,
+                                    const std::array<Pose, 4> &poses);
+
 // Refinement settings and what one run of it cost
 struct RefineSettings {
-    std::vector<int> windows = {24, 8, 4, 3};  // search half-width per iteration, px
-    std::vector<int> angle_tolerance = {16, 10, 8, 8};  // codes per iteration
-    int candidates = 2;                          // angle checks per search
+    std::vector<int> windows = {24, 8, 4, 1};           // search half-width per iteration, px
+    std::vector<int> angle_tolerance = {16, 10, 10, 12};  // codes per iteration
+    std::vector<int> candidates = {2, 2, 2, 2};         // angle checks per search
 };
 
 struct RefineStats {
