@@ -1,0 +1,128 @@
+SRAM interface timing
+=====================
+
+The SRAM runs from clk_mem at 133.33 MHz (T = 7.5 ns). We forward the clock
+through an ODDRX1F with D0 = 1 and D1 = 0, so ``sram_clk`` leaves the pad like any
+other output of the bank. Every other output (address, control, write data and
+``sram_oe_n``) also leaves from an ODDRX1F, but with D0 holding the value already on
+the pin and D1 the new one. The pins therefore change on the falling edge of
+clk_mem, and each SRAM clock edge lands in the middle of a half-period-wide window
+on either side. Because clock and data take the same path out of the device, only
+the pin-to-pin skew of the bank enters the write budget.
+
+Read data is captured by IDDRX1F cells on clk_mem_rd, a copy of clk_mem from the
+same PLL that trails it by ``READ_PHASE_STEPS`` fortieths of a period (18, which is
+162 degrees or 3.375 ns). The next rising edge of clk_mem takes the word into the
+fabric, so a read returns six clk_mem clocks after it is issued.
+
+The data pads are split in the controller into ``dq_out``, ``dq_oe`` and ``dq_in``,
+and the top level holds the BB cells. ``dq_oe`` comes from a fabric flop on the
+falling edge, since only the data path has an I/O register here. The top must place
+that flop next to the data pads.
+
+Assumed figures
+---------------
+
+None of these figures comes from a datasheet at hand. The SRAM figures are typical
+of 133 MHz pipelined ZBT parts, and the ECP5 figures are our estimates for speed
+grade 8 with LVCMOS33 outputs. All of them must be checked against the chosen part
+and the ECP5 data sheet before the board is released.
+
+=================================================  ==========  ==========
+Parameter (assumed)                                Min (ns)    Max (ns)
+=================================================  ==========  ==========
+SRAM clock to output valid (tKQ)                               4.2
+SRAM output hold after clock (tKQX)                1.5
+SRAM clock to output on (tKQLZ)                    1.0
+SRAM clock to output off (tKQHZ)                               3.0
+SRAM setup of address, control and data (tS)       1.5
+SRAM hold of address, control and data (tH)        0.5
+ECP5 ODDRX1F clock to pad (tCO)                    2.5         4.0
+ECP5 skew between two ODDRX1F pads of a bank                   0.3
+ECP5 ``dq_oe`` flop to pad enable, against tCO                 0.5
+ECP5 IDDRX1F setup at the pad                      0.5
+ECP5 IDDRX1F hold at the pad                       0.5
+Board trace, each way                              0.5         0.5
+=================================================  ==========  ==========
+
+Write direction
+---------------
+
+Address, control and write data change half a period after the forwarded clock
+edge that they follow, and the SRAM samples them half a period later. With the bank
+skew against us in both directions:
+
+==============================  ===========================  ==========
+Check                           Sum                          Margin
+==============================  ===========================  ==========
+Setup at the SRAM               3.75 - 0.3 - 1.5             1.95 ns
+Hold at the SRAM                3.75 - 0.3 - 0.5             2.95 ns
+Setup, first write after idle   3.75 - 0.5 - 1.5             1.75 ns
+==============================  ===========================  ==========
+
+The last row covers a write whose data pins have to be switched on by ``dq_oe``,
+so the enable flop is in the path instead of the data cell.
+
+Read direction
+--------------
+
+Take the clk_mem edge E that makes the SRAM edge after the read's address edge.
+The SRAM drives the word from that edge on, and the word is seen at the FPGA pads
+from E + 4.0 + 0.5 + 4.2 + 0.5 = E + 9.2 ns (slow clock out, slow data) until
+E + 7.5 + 2.5 + 0.5 + 1.5 + 0.5 = E + 12.5 ns (fast clock out, next edge's output
+hold). The window is 3.3 ns wide. clk_mem_rd captures at E + 7.5 + 3.375 =
+E + 10.875 ns.
+
+==============================  ===========================  ==========
+Check                           Sum                          Margin
+==============================  ===========================  ==========
+IDDRX1F setup                   10.875 - 9.2 - 0.5           1.18 ns
+IDDRX1F hold                    12.5 - 10.875 - 0.5          1.13 ns
+clk_mem_rd to clk_mem transfer  7.5 - 3.375                  4.13 ns
+==============================  ===========================  ==========
+
+The transfer row is the time from the IDDRX1F output update to the next clk_mem
+edge. The out-of-context run, with a fabric flop standing in for the IDDRX1F,
+routes that path in 1.1 ns, but nextpnr does not time it against the phase, so it
+is checked here only. One phase step (9 degrees,
+0.1875 ns) moves the capture point by a sixth of the smaller margin. With the PLL's
+666.67 MHz VCO, 3.375 ns is two VCO periods and two eighths after clk_mem, so
+``CLKOS_CPHASE`` is ``CLKOP_CPHASE`` + 2 and ``CLKOS_FPHASE`` is 2.
+
+Bus turnaround
+--------------
+
+The part needs no idle cycle between reads and writes, but our falling-edge launch
+puts the write data on the bus until 3.75 ns after the SRAM edge that takes it. The
+SRAM's read data turns on 1.0 ns after an edge, so a read issued on the clock after
+a write would meet our drivers for up to 2.75 ns. The arbiter holds such a read
+back by one clock, which leaves 4.25 ns between our drivers turning off and the
+SRAM turning on.
+
+The other order needs no gap. The SRAM turns off at most 3.0 ns after the edge
+that ends its read data, and our write data for the next address turns on 3.75 ns
+after that edge, less 0.5 ns for the enable flop. That leaves 0.25 ns.
+``sram_oe_n`` is high only while we drive write data, as an extra guard.
+
+The gap costs one clock for each read that follows a write. At the worst mix of
+alternating single writes and reads, that is 67% of the raw rate, which is still
+well above the traffic of the specification.
+
+Reset and start-up
+------------------
+
+The output cells come out of configuration at zero, so ``sram_ce_n`` and
+``sram_we_n`` would look like a write. We keep the forwarded clock low until the
+first memory reset has ended, by which time both pins are high. A later memory
+reset stops the issue stage only, and accesses already on their way to the SRAM
+run to the end, so a write never completes with an undriven bus.
+
+Verification
+------------
+
+The testbench drives the controller against a ZBT model with the figures of the
+table above. It checks setup and hold of every sampled input, that write data is
+driven across exactly the second edge after its address and at no other edge, and
+that the controller and the SRAM never drive the bus at once. The read return
+delay outside the SRAM (clock out, both traces and the input pad) is simulated at
+3.5 ns and 5.0 ns, the two ends of the budget above.

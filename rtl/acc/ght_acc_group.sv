@@ -1,0 +1,94 @@
+`default_nettype none
+
+// One scale group: eight lane FIFOs, the 8-by-12 crossbar and 12 banks
+module ght_acc_group #(
+    parameter int FIFO_DEPTH = 8
+) (
+    input  logic                  clk,
+    input  logic                  rst,
+
+    input  logic [7:0]            push_valid,
+    input  logic [7:0][3:0]       push_bank,
+    input  logic [7:0][10:0]      push_word,
+    input  logic [7:0][1:0]       push_field,
+    output logic [7:0]            lane_ready,
+
+    input  logic                  scan_busy,
+    input  logic                  scan_read,
+    input  logic [10:0]           scan_word,
+    input  logic                  clear_valid,
+    input  logic [10:0]           clear_word,
+    output logic [11:0][35:0]     read_data,
+
+    output logic                  idle
+);
+
+    logic [7:0]                 fifo_empty;
+    logic [7:0][1:0]            slot_valid, slot_take;
+    logic [7:0][1:0][3:0]       slot_bank;
+    logic [7:0][1:0][10:0]      slot_word;
+    logic [7:0][1:0][2:0][4:0]  slot_weight;
+
+    for (genvar l = 0; l < 8; l++) begin : g_lane
+        ght_lane_fifo #(
+            .DEPTH(FIFO_DEPTH)
+        ) u_fifo (
+            .clk,
+            .rst,
+            .push_valid  (push_valid[l]),
+            .push_bank   (push_bank[l]),
+            .push_word   (push_word[l]),
+            .push_field  (push_field[l]),
+            .ready       (lane_ready[l]),
+            .empty       (fifo_empty[l]),
+            .slot_valid  (slot_valid[l]),
+            .slot_bank   (slot_bank[l]),
+            .slot_word   (slot_word[l]),
+            .slot_weight (slot_weight[l]),
+            .slot_take   (slot_take[l])
+        );
+    end
+
+    logic [11:0]           update_valid;
+    logic [11:0][10:0]     update_word;
+    logic [11:0][2:0][8:0] update_weight;
+    logic                  crossbar_busy;
+
+    ght_crossbar u_crossbar (
+        .clk,
+        .rst,
+        .enable        (!scan_busy),
+        .slot_valid,
+        .slot_bank,
+        .slot_word,
+        .slot_weight,
+        .slot_take,
+        .update_valid,
+        .update_word,
+        .update_weight,
+        .busy          (crossbar_busy)
+    );
+
+    logic [11:0] bank_busy;
+
+    for (genvar b = 0; b < 12; b++) begin : g_bank
+        ght_bank u_bank (
+            .clk,
+            .rst,
+            .update_valid  (update_valid[b]),
+            .update_word   (update_word[b]),
+            .update_weight (update_weight[b]),
+            .scan_read,
+            .scan_word,
+            .clear_valid,
+            .clear_word,
+            .read_data     (read_data[b]),
+            .busy          (bank_busy[b])
+        );
+    end
+
+    assign idle = &fifo_empty && !crossbar_busy && !(|bank_busy);
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,2 @@
+# file: ght_peak_search.sv
+s/return right.count > left.count ? right : left;/return right.count >= left.count ? right : left;/

@@ -1,0 +1,43 @@
+# Frame sequencer (Verilator, SV testbench with --timing)
+
+SHELL   := /bin/bash
+ROOT    := $(abspath ../../..)
+RTL_DIR ?= $(ROOT)/rtl/top
+BUILD   ?= $(ROOT)/build/unit/ctrl
+FRAMES  ?= 300
+
+VERILATE := verilator --binary --timing -O2 -j 8 \
+            -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD
+
+# seed:store_levels:crowded, where store_levels=1 is the ght_table_store behaviour
+RUNS := 1:1:0 2:1:0 1:0:0 1:1:1
+
+.PHONY: test build lint faults clean
+
+test: build
+	@rm -f $(BUILD)/results.txt
+	@for run in $(RUNS); do \
+	    IFS=: read seed levels crowded <<< "$$run"; \
+	    ../common/run.sh "frame_ctrl seed=$$seed store_levels=$$levels crowded=$$crowded" \
+	        $(BUILD)/frame_ctrl_$${seed}_$${levels}_$${crowded}.log \
+	        $(BUILD)/sim/Vtb_frame_ctrl +seed=$$seed +store_levels=$$levels +crowded=$$crowded +frames=$(FRAMES); \
+	done | tee -a $(BUILD)/results.txt
+	@passed=$$(grep -c '^PASS' $(BUILD)/results.txt); failed=$$(grep -c '^FAIL' $(BUILD)/results.txt); \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0 -a $$passed -gt 0
+
+build: $(BUILD)/sim/Vtb_frame_ctrl
+
+$(BUILD)/sim/Vtb_frame_ctrl: tb_frame_ctrl.sv $(RTL_DIR)/ght_frame_ctrl.sv
+	mkdir -p $(@D)
+	$(VERILATE) --Mdir $(@D) --top-module tb_frame_ctrl \
+	    $(RTL_DIR)/ght_frame_ctrl.sv tb_frame_ctrl.sv > $(BUILD)/build.log 2>&1
+
+lint:
+	verilator --lint-only -Wall $(ROOT)/rtl/lint.vlt $(ROOT)/rtl/top/ght_frame_ctrl.sv --top-module ght_frame_ctrl
+
+faults:
+	./plant_faults.py $(BUILD)/faults
+
+clean:
+	rm -rf $(BUILD)/sim $(BUILD)/*.log $(BUILD)/results.txt

@@ -1,0 +1,949 @@
+// ght_frame_ctrl against behavioural front end, writer, template store, edge reader and accumulator
+`timescale 1ns/1ps
+`default_nettype none
+
+module tb_frame_ctrl;
+
+    localparam int FLAG_DROPPED   = 0;
+    localparam int FLAG_TRUNCATED = 1;
+    localparam int FLAG_OVERFLOW  = 2;
+    localparam int FLAG_NO_EXPOSE = 3;
+    localparam int FLAG_TRIGGER   = 4;
+    localparam int FLAG_BAD_TABLE = 5;
+    localparam int FLAG_MEM_RESET = 6;
+    localparam int FLAG_NO_IMAGE  = 9;
+
+    logic        clk = 1'b0;
+    logic        rst = 1'b1;
+
+    logic        cfg_run = 1'b1;
+    logic [3:0]  cfg_table_select = '0;
+    logic        cfg_table_from_trigger = 1'b0;
+    logic [31:0] cfg_deadline = 32'd2000;
+
+    logic        frame_start = 1'b0;
+    logic        frame_last_pixel = 1'b0;
+    logic        frame_done = 1'b0;
+    logic        frame_drop = 1'b0;
+
+    logic [31:0] latch_encoder = '0;
+    logic [4:0]  latch_trigger = '0;
+    logic        latch_unstable = 1'b0;
+    logic        latch_missing = 1'b0;
+
+    logic        writer_frame_start;
+    logic        writer_start_parity;
+    logic        writer_store_image;
+    logic        writer_store;
+    logic [15:0] writer_edges_available = '0;
+    logic [15:0] writer_edges_total = '0;
+    logic        writer_edges_final = 1'b0;
+    logic        writer_overflow = 1'b0;
+    logic        writer_overrun = 1'b0;
+
+    logic        table_start;
+    logic [4:0]  table_slot;
+    logic        table_load_done = 1'b0;
+    logic        table_load_bad = 1'b0;
+
+    logic        reader_start;
+    logic        reader_parity;
+    logic [15:0] reader_edges_available;
+    logic [15:0] reader_edges_total;
+    logic        reader_edges_final;
+    logic        reader_deadline_hit;
+    logic        reader_vote_done = 1'b0;
+    logic [15:0] reader_edges_voted = '0;
+    logic        lanes_idle = 1'b1;
+
+    logic        acc_idle = 1'b0;
+    logic        scan_start;
+    logic        scan_done = 1'b0;
+
+    logic        mem_reset_event = 1'b0;
+
+    logic        readback_active = 1'b0;
+    logic        readback_parity = 1'b0;
+    logic        last_done_valid;
+    logic        last_done_parity;
+
+    logic        result_valid;
+    logic [31:0] result_frame;
+    logic [31:0] result_encoder;
+    logic [4:0]  result_trigger;
+    logic [4:0]  result_slot;
+    logic [15:0] result_flags;
+    logic [15:0] result_edges_found;
+    logic [15:0] result_edges_voted;
+    logic        result_keep_peaks;
+
+    logic [31:0] frame_count;
+    logic [31:0] drop_count;
+    logic [15:0] last_flags;
+    logic        frames_running;
+
+    ght_frame_ctrl dut (.*);
+
+    always #5.555 clk = ~clk;
+
+    // Run settings
+    int seed = 1;
+    int frames_target = 300;
+    bit store_levels = 1'b1;
+    bit crowded = 1'b0;
+    longint trace_frame = -1;
+
+    logic [63:0] random_state = 64'h9E37_79B9_7F4A_7C15;
+
+    function automatic int random_below(int limit);
+        random_state ^= random_state << 13;
+        random_state ^= random_state >> 7;
+        random_state ^= random_state << 17;
+        return int'(random_state[62:31] % 32'(limit));
+    endfunction
+
+    function automatic bit chance(int percent);
+        return random_below(100) < percent;
+    endfunction
+
+    // Errors by kind, with the first few printed
+    int errors = 0;
+    int error_kinds[string];
+
+    function automatic void fail(string kind, string message);
+        errors++;
+        if (!error_kinds.exists(kind)) error_kinds[kind] = 0;
+        error_kinds[kind]++;
+        if (error_kinds[kind] <= 3) $display("ERROR cycle %0d: %s: %s", cycle, kind, message);
+    endfunction
+
+    // Frames as the testbench sees them
+    typedef struct {
+        longint number;
+        bit          stored;
+        logic [31:0] encoder;
+        logic [4:0]  trigger;
+        logic [4:0]  slot;
+        longint      deadline;
+        bit          missing;
+        bit          unstable;
+        bit          drop_expected;
+        bit          memory_must;
+        bit          memory_may;
+        bit          parity_conflict;
+        bit          image_blocked;
+        bit          reader_aborted;
+        longint      t_start;
+        longint      t_last_pixel;
+        longint      t_capture_end;
+        longint      t_table_start;
+        longint      t_load_end;
+        longint      t_reader_start;
+        longint      t_vote_done;
+        longint      t_scan_start;
+        longint      t_scan_done;
+        bit          load_bad;
+        bit          overflow;
+        int          total;
+        int          available;
+        bit          final_count;
+        int          voted;
+    } frame_t;
+
+    frame_t frames[longint];
+    longint next_number = 0;
+    longint oldest = 0;
+    longint cycle = 0;
+
+    function automatic frame_t new_frame(longint number);
+        frame_t frame;
+        frame.number = number;
+        frame.stored = 1'b0;
+        frame.drop_expected = 1'b0;
+        frame.memory_must = 1'b0;
+        frame.memory_may = 1'b0;
+        frame.parity_conflict = 1'b0;
+        frame.image_blocked = 1'b0;
+        frame.reader_aborted = 1'b0;
+        frame.t_start = cycle;
+        frame.t_last_pixel = -1;
+        frame.t_capture_end = -1;
+        frame.t_table_start = -1;
+        frame.t_load_end = -1;
+        frame.t_reader_start = -1;
+        frame.t_vote_done = -1;
+        frame.t_scan_start = -1;
+        frame.t_scan_done = -1;
+        frame.load_bad = 1'b0;
+        frame.overflow = 1'b0;
+        frame.total = 0;
+        frame.available = 0;
+        frame.final_count = 1'b0;
+        frame.voted = 0;
+        return frame;
+    endfunction
+
+    // Coverage
+    int results = 0;
+    int dropped_in_capture = 0;
+    int dropped_by_overrun = 0;
+    int parity_conflicts = 0;
+    int memory_drops = 0;
+    int truncated = 0;
+    int bad_tables = 0;
+    int frames_without_run = 0;
+    int overflows = 0;
+    int dropped_and_scanned = 0;
+    int kept = 0;
+    int dropped_results = 0;
+    int images_blocked = 0;
+    int aborted_readers = 0;
+    int readbacks = 0;
+    longint readback_until = 0;
+    int missing_results = 0;
+
+    // Front end
+    typedef enum {FRONT_BLANK, FRONT_ACTIVE, FRONT_TAIL} front_state_t;
+    front_state_t front_state = FRONT_BLANK;
+    int     front_timer = 50;
+    longint front_frame = -1;
+    int     drop_timer = -1;
+    int     overrun_timer = -1;
+    int     edge_percent = 5;
+    int     active_cycles = 3000;
+
+    // Writer
+    longint writer_frame = -1;
+    bit     writer_active = 1'b0;
+    int     writer_cap = 30000;
+    longint completions[$];
+
+    // Template store
+    bit     store_loading = 1'b0;
+    int     store_timer = 0;
+    bit     store_memory_hit = 1'b0;
+    bit     store_complete = 1'b0;
+    bit     store_bad = 1'b0;
+    longint store_frame = -1;
+    logic [4:0] store_slot = '0;
+    bit     store_clear_bad = 1'b0;
+    bit     bad_slots[32];
+
+    // Edge reader
+    bit     reader_running = 1'b0;
+    bit     reader_halted = 1'b0;
+    bit     reader_list_done = 1'b0;
+    longint lanes_busy_until = 0;
+    int     reader_percent = 50;
+    longint reader_frame = -1;
+
+    // Accumulator
+    bit     acc_dirty = 1'b0;
+    longint acc_busy_until = 0;
+    bit     scan_active = 1'b0;
+    int     scan_timer = 0;
+    longint scan_frame = -1;
+
+    // The vote side works on the oldest frame without a result
+    function automatic longint first_frame();
+        longint number;
+        if (frames.first(number) == 0) return -1;
+        return number;
+    endfunction
+
+    function automatic bit acc_quiet();
+        return cycle > acc_busy_until && !scan_active;
+    endfunction
+
+    function automatic bit unfinished_stored_of_parity(bit parity);
+        foreach (frames[n])
+            if (frames[n].stored && n[0] == parity) return 1'b1;
+        return 1'b0;
+    endfunction
+
+    // The sequencer keeps four records, one for each value of the frame number modulo four
+    function automatic bit ring_slot_taken(longint number);
+        foreach (frames[n])
+            if (n[1:0] == number[1:0]) return 1'b1;
+        return 1'b0;
+    endfunction
+
+    // Result check against the frame's history
+    function automatic void check_result();
+        frame_t frame;
+        bit     dropped;
+        bit     voted;
+        bit     scanned;
+
+        oldest = first_frame();
+        while (oldest >= 0 && oldest < longint'(result_frame)) begin
+            fail("missing result", $sformatf("frame %0d started but has no result", oldest));
+            missing_results++;
+            frames.delete(oldest);
+            oldest = first_frame();
+        end
+        if (oldest != longint'(result_frame)) begin
+            fail("result order", $sformatf("result for frame %0d, expected frame %0d", result_frame, oldest));
+            return;
+        end
+
+        frame   = frames[oldest];
+        dropped = result_flags[FLAG_DROPPED];
+        voted   = frame.t_reader_start >= 0;
+        scanned = frame.t_scan_done >= 0;
+        results++;
+
+        if (result_encoder != frame.encoder || result_trigger != frame.trigger)
+            fail("exposure latch", $sformatf("frame %0d encoder %h trigger %h, expected %h %h", frame.number,
+                                             result_encoder, result_trigger, frame.encoder, frame.trigger));
+        if (result_slot != frame.slot)
+            fail("slot", $sformatf("frame %0d slot %0d, expected %0d", frame.number, result_slot, frame.slot));
+        if (result_flags[FLAG_NO_EXPOSE] != frame.missing || result_flags[FLAG_TRIGGER] != frame.unstable)
+            fail("exposure flags", $sformatf("frame %0d flags %h, latch missing %0d unstable %0d",
+                                             frame.number, result_flags, frame.missing, frame.unstable));
+
+        // Drops
+        if ((frame.drop_expected || frame.memory_must) && !dropped)
+            fail("dropped flag", $sformatf("frame %0d not flagged dropped (front or overrun %0d, parity %0d, memory reset %0d)",
+                                           frame.number, frame.drop_expected, frame.parity_conflict, frame.memory_must));
+        if (!frame.drop_expected && !frame.memory_must && !frame.memory_may && dropped)
+            fail("dropped flag", $sformatf("frame %0d flagged dropped for no reason", frame.number));
+        if (frame.memory_must && !result_flags[FLAG_MEM_RESET])
+            fail("memory reset flag", $sformatf("frame %0d used the SRAM during a memory reset but has no flag", frame.number));
+        if (!frame.memory_must && !frame.memory_may && result_flags[FLAG_MEM_RESET])
+            fail("memory reset flag", $sformatf("frame %0d has the memory-reset flag but used no SRAM then", frame.number));
+        if (result_flags[FLAG_MEM_RESET] && !dropped)
+            fail("memory reset flag", $sformatf("frame %0d has the memory-reset flag but is not dropped", frame.number));
+
+        // Storage and voting
+        if (frame.parity_conflict && (voted || frame.t_table_start >= 0))
+            fail("parity conflict", $sformatf("frame %0d was not stored but was loaded or voted", frame.number));
+        // A dropped frame may report before the writer has seen its last edges
+        if (dropped ? result_flags[FLAG_OVERFLOW] && !frame.overflow
+                    : result_flags[FLAG_OVERFLOW] != (frame.stored && frame.overflow))
+            fail("overflow flag", $sformatf("frame %0d overflow flag %0d, writer said %0d",
+                                            frame.number, result_flags[FLAG_OVERFLOW], frame.overflow));
+        if (result_flags[FLAG_BAD_TABLE] != (frame.t_load_end >= 0 && frame.load_bad))
+            fail("bad table flag", $sformatf("frame %0d bad-table flag %0d, load ended %0d bad %0d", frame.number,
+                                             result_flags[FLAG_BAD_TABLE], frame.t_load_end >= 0, frame.load_bad));
+        if (dropped ? 32'(result_edges_found) > 32'(frame.stored ? frame.total : 0)
+                    : result_edges_found != 16'(frame.stored ? frame.total : 0))
+            fail("edges found", $sformatf("frame %0d edges found %0d, writer stored %0d",
+                                          frame.number, result_edges_found, frame.stored ? frame.total : 0));
+        if (result_edges_voted != 16'(voted ? frame.voted : 0))
+            fail("edges voted", $sformatf("frame %0d edges voted %0d, reader voted %0d",
+                                          frame.number, result_edges_voted, voted ? frame.voted : 0));
+        if (voted && !scanned)
+            fail("scan", $sformatf("frame %0d voted but its result came before a peak search", frame.number));
+        if (result_keep_peaks != (voted && scanned && !dropped))
+            fail("keep peaks", $sformatf("frame %0d keep_peaks %0d (voted %0d, scanned %0d, dropped %0d)",
+                                         frame.number, result_keep_peaks, voted, scanned, dropped));
+        if (!dropped && voted && result_flags[FLAG_TRUNCATED] != (frame.voted < frame.total))
+            fail("truncated flag", $sformatf("frame %0d truncated flag %0d with %0d of %0d edges voted",
+                                             frame.number, result_flags[FLAG_TRUNCATED], frame.voted, frame.total));
+        if (!voted && result_flags[FLAG_TRUNCATED])
+            fail("truncated flag", $sformatf("frame %0d truncated but never voted", frame.number));
+
+        if (dropped && frame.drop_expected && !frame.parity_conflict) begin
+            if (frame.t_capture_end >= 0) dropped_in_capture++;
+        end
+        if (result_flags[FLAG_NO_IMAGE] != frame.image_blocked)
+            fail("image flag", $sformatf("frame %0d image-not-stored flag %0d, expected %0d",
+                                         frame.number, result_flags[FLAG_NO_IMAGE], frame.image_blocked));
+        if (dropped) dropped_results++;
+        if (frame.reader_aborted) aborted_readers++;
+        if (result_flags[FLAG_TRUNCATED]) truncated++;
+        if (result_flags[FLAG_BAD_TABLE]) bad_tables++;
+        if (result_flags[FLAG_MEM_RESET]) memory_drops++;
+        if (result_flags[FLAG_OVERFLOW]) overflows++;
+        if (dropped && voted && scanned) dropped_and_scanned++;
+        if (result_keep_peaks) kept++;
+
+        frames.delete(oldest);
+        oldest = first_frame();
+    endfunction
+
+    // A memory reset event against every frame in flight
+    function automatic void classify_memory_reset();
+        foreach (frames[n]) begin
+            bit     must = 1'b0;
+            bit     may = 1'b0;
+            longint vote_end;
+
+            // Writer
+            if (frames[n].stored && frames[n].t_start < cycle) begin
+                if (frames[n].drop_expected) may = 1'b1;
+                else if (frames[n].t_capture_end < 0 || cycle < frames[n].t_capture_end) must = 1'b1;
+                else if (frames[n].available < frames[n].total || cycle <= frames[n].t_capture_end + 1) may = 1'b1;
+            end
+            if (frames[n].t_start == cycle) may = 1'b1;
+
+            // Template store and edge reader, with the drain counted as either
+            if (frames[n].t_table_start >= 0) begin
+                vote_end = frames[n].t_load_end >= 0 && frames[n].load_bad ? frames[n].t_load_end
+                         : frames[n].t_vote_done;
+                if (vote_end < 0 || cycle < vote_end) must = 1'b1;
+                else if (frames[n].t_scan_start < 0 || cycle <= frames[n].t_scan_start + 1) may = 1'b1;
+            end
+
+            if (must) frames[n].memory_must = 1'b1;
+            if (may) frames[n].memory_may = 1'b1;
+        end
+    endfunction
+
+    // Inputs for the next cycle, chosen at the sampling edge
+    bit          next_frame_start;
+    bit          next_last_pixel;
+    bit          next_done;
+    bit          next_drop;
+    bit          next_scan_done;
+    bit          next_memory_reset;
+    bit          front_edge;
+    longint      memory_reset_at = 5000;
+    longint      run_low_until = -1;
+    int          frames_begun = 0;
+
+    // Model outputs for the next cycle
+    logic [15:0] writer_edges_total_next;
+    logic [15:0] writer_edges_available_next;
+    logic        writer_edges_final_next;
+    logic        writer_overflow_next;
+    logic        writer_overrun_next;
+    logic        table_load_done_next;
+    logic        table_load_bad_next;
+    logic        reader_vote_done_next;
+    logic        lanes_idle_next;
+    logic        readback_active_next;
+    logic        readback_parity_next;
+    logic [15:0] reader_edges_voted_next;
+    logic        acc_idle_next;
+    logic        scan_done_next;
+
+    frame_t frame;
+    frame_t deadline_frame;
+    logic   traced_final, traced_overflow, traced_load_done, traced_vote_done, traced_hit;
+
+    // Per-cycle checks and models
+    always @(posedge clk) begin
+        if (!rst) begin
+            cycle++;
+            writer_edges_total_next = writer_edges_total;
+            writer_edges_available_next = writer_edges_available;
+            writer_edges_final_next = writer_edges_final;
+            writer_overflow_next = writer_overflow;
+            writer_overrun_next = writer_overrun;
+            table_load_done_next = table_load_done;
+            table_load_bad_next = table_load_bad;
+            reader_vote_done_next = reader_vote_done;
+            lanes_idle_next = lanes_idle;
+            readback_active_next = readback_active;
+            readback_parity_next = readback_parity;
+            reader_edges_voted_next = reader_edges_voted;
+            acc_idle_next = acc_idle;
+            scan_done_next = scan_done;
+
+            // Trace of one frame's interfaces
+            if (trace_frame >= 0 && (front_frame == trace_frame || writer_frame == trace_frame
+                                     || oldest == trace_frame)
+                && (frame_start || frame_last_pixel || frame_done || frame_drop || writer_frame_start
+                    || table_start || reader_start || scan_start || scan_done || result_valid || mem_reset_event
+                    || writer_edges_final != traced_final || writer_overflow != traced_overflow
+                    || table_load_done != traced_load_done || reader_vote_done != traced_vote_done
+                    || reader_deadline_hit != traced_hit))
+                $display("TRACE %0d: start %b last %b done %b drop %b | writer start %b store %b avail %0d total %0d final %b ovf %b ovr %b | table %b done %b bad %b | reader start %b avail %0d total %0d final %b hit %b done %b voted %0d | scan %b done %b | mem %b | result %b frame %0d flags %h found %0d voted %0d",
+                         cycle, frame_start, frame_last_pixel, frame_done, frame_drop, writer_frame_start, writer_store,
+                         writer_edges_available, writer_edges_total, writer_edges_final, writer_overflow, writer_overrun,
+                         table_start, table_load_done, table_load_bad, reader_start, reader_edges_available,
+                         reader_edges_total, reader_edges_final, reader_deadline_hit, reader_vote_done, reader_edges_voted,
+                         scan_start, scan_done, mem_reset_event, result_valid, result_frame, result_flags,
+                         result_edges_found, result_edges_voted);
+
+            traced_final = writer_edges_final;
+            traced_overflow = writer_overflow;
+            traced_load_done = table_load_done;
+            traced_vote_done = reader_vote_done;
+            traced_hit = reader_deadline_hit;
+
+            // Results and status
+            oldest = first_frame();
+            if (result_valid) check_result();
+            if (frame_count != 32'(next_number) && !frame_start)
+                fail("frame count", $sformatf("FRAME_COUNT %0d, %0d frames started", frame_count, next_number));
+
+            // Template store
+            if (table_start) begin
+                if (!frames.exists(oldest)) begin
+                    fail("table load", "table load with no frame in flight");
+                end else begin
+                    if (!frames[oldest].stored)
+                        fail("table load", $sformatf("table load for frame %0d, which was not stored", oldest));
+                    if (table_slot != frames[oldest].slot)
+                        fail("table load", $sformatf("frame %0d loads slot %0d, expected %0d", oldest, table_slot, frames[oldest].slot));
+                    if (frames[oldest].t_table_start >= 0)
+                        fail("table load", $sformatf("second table load for frame %0d", oldest));
+                    frames[oldest].t_table_start = cycle;
+                end
+                if (store_loading) fail("table load", "table load started while one is running");
+                if (reader_running) fail("table load", "table load started while the reader runs");
+                store_loading = 1'b1;
+                store_complete = 1'b0;
+                store_memory_hit = 1'b0;
+                store_frame = oldest;
+                store_slot = table_slot;
+                if (store_levels) begin
+                    table_load_done_next = 1'b0;
+                    store_clear_bad = 1'b1;
+                end
+                store_timer = crowded ? 200 + random_below(6000)
+                            : chance(4) ? 3000 + random_below(3000) : 20 + random_below(400);
+            end
+
+            // Edge reader start
+            if (reader_start) begin
+                if (!frames.exists(oldest)) begin
+                    fail("reader start", "reader start with no frame in flight");
+                end else begin
+                    if (store_frame != oldest || !store_complete)
+                        fail("reader start", $sformatf("frame %0d: reader started before its table load finished", oldest));
+                    else if (store_bad)
+                        fail("reader start", $sformatf("frame %0d: reader started after a bad table load", oldest));
+                    if (acc_dirty)
+                        fail("reader start", $sformatf("frame %0d: reader started with the accumulator not cleared", oldest));
+                    if (reader_parity != oldest[0])
+                        fail("reader start", $sformatf("frame %0d: reader parity %0d", oldest, reader_parity));
+                    if (frames[oldest].t_reader_start >= 0)
+                        fail("reader start", $sformatf("second reader start for frame %0d", oldest));
+                    frames[oldest].t_reader_start = cycle;
+                end
+                if (reader_running) fail("reader start", "reader started while running");
+                reader_running = 1'b1;
+                reader_halted = 1'b0;
+                reader_list_done = 1'b0;
+                reader_frame = oldest;
+                reader_percent = crowded || chance(30) ? 1 + random_below(4) : 1 + random_below(60);
+            end
+
+            // Peak search start
+            if (scan_start) begin
+                if (!acc_quiet())
+                    fail("scan start", "peak search started while the accumulator was busy");
+                if (reader_running || cycle <= lanes_busy_until)
+                    fail("scan start", "peak search started before the reader and lanes were done");
+                if (frames.exists(oldest)) begin
+                    if (frames[oldest].t_reader_start < 0)
+                        fail("scan start", $sformatf("peak search for frame %0d, which never voted", oldest));
+                    frames[oldest].t_scan_start = cycle;
+                end
+                scan_active = 1'b1;
+                scan_timer = 50 + random_below(300);
+                scan_frame = oldest;
+            end
+
+            // Deadline
+            if (reader_deadline_hit && frames.exists(oldest) && reader_frame == oldest) begin
+                deadline_frame = frames[oldest];
+                if (!deadline_frame.drop_expected && !deadline_frame.memory_must && !deadline_frame.memory_may
+                    && (deadline_frame.t_last_pixel < 0 || cycle < deadline_frame.t_last_pixel + deadline_frame.deadline))
+                    fail("deadline", $sformatf("frame %0d: reader stopped %0d cycles after the last pixel, deadline %0d",
+                                               oldest, deadline_frame.t_last_pixel < 0 ? -1 : cycle - deadline_frame.t_last_pixel,
+                                               deadline_frame.deadline));
+            end
+            // A read of a missing key adds it in this simulator, so every lookup sits behind exists()
+            if (reader_running && !reader_halted && !reader_deadline_hit && !reader_list_done
+                && frames.exists(reader_frame)) begin
+                deadline_frame = frames[reader_frame];
+                if (deadline_frame.t_last_pixel >= 0 && deadline_frame.t_reader_start < cycle
+                    && cycle > deadline_frame.t_last_pixel + deadline_frame.deadline + 1)
+                    fail("deadline", $sformatf("frame %0d: reader still running %0d cycles after the last pixel, deadline %0d",
+                                               reader_frame, cycle - deadline_frame.t_last_pixel, deadline_frame.deadline));
+            end
+
+            // Reader view of the edge list
+            if (reader_running && frames.exists(reader_frame)) begin
+                if (32'(reader_edges_available) > 32'(frames[reader_frame].available))
+                    fail("reader edges", $sformatf("frame %0d: reader offered %0d edges, the writer completed %0d",
+                                                   reader_frame, reader_edges_available, frames[reader_frame].available));
+                if (reader_edges_final && (!frames[reader_frame].final_count
+                                           || 32'(reader_edges_total) != 32'(frames[reader_frame].total)))
+                    fail("reader edges", $sformatf("frame %0d: final count %0d offered, the writer has %0d (final %0d)",
+                                                   reader_frame, reader_edges_total, frames[reader_frame].total,
+                                                   frames[reader_frame].final_count));
+            end
+
+            // Memory reset
+            if (mem_reset_event) begin
+                classify_memory_reset();
+                if (store_loading && !table_start) begin
+                    store_memory_hit = 1'b1;
+                    store_timer = 0;
+                end
+            end
+
+            // New frame
+            if (frame_start) begin
+                if (cfg_run && ring_slot_taken(next_number)) begin
+                    fail("ring full", $sformatf("frame %0d started with four frames unfinished, and it gets no result",
+                                                next_number));
+                    if (writer_frame_start) fail("storage", "writer started with the ring full");
+                    missing_results++;
+                    front_frame = -1;
+                    next_number++;
+                end else if (cfg_run) begin
+                    frame = new_frame(next_number);
+                    frame.parity_conflict = unfinished_stored_of_parity(next_number[0]);
+                    frame.stored   = !frame.parity_conflict;
+                    frame.drop_expected = frame.parity_conflict;
+                    frame.encoder  = latch_encoder;
+                    frame.trigger  = latch_trigger;
+                    frame.slot     = cfg_table_from_trigger ? latch_trigger : {1'b0, cfg_table_select};
+                    frame.deadline = longint'(cfg_deadline);
+                    frame.missing  = latch_missing;
+                    frame.unstable = latch_unstable;
+                    frame.image_blocked = frame.stored && readback_active && readback_parity == next_number[0];
+                    if (frame.parity_conflict) parity_conflicts++;
+                    if (frame.image_blocked) images_blocked++;
+                    if (writer_frame_start && writer_store_image == frame.image_blocked)
+                        fail("readback", $sformatf("frame %0d writer_store_image %0d with a readback of parity %0d running %0d",
+                                                   next_number, writer_store_image, readback_parity, readback_active));
+                    if (writer_frame_start != frame.stored)
+                        fail("storage", $sformatf("frame %0d writer_frame_start %0d, expected %0d (parity conflict %0d)",
+                                                  next_number, writer_frame_start, frame.stored, frame.parity_conflict));
+                    if (writer_frame_start && writer_start_parity != next_number[0])
+                        fail("storage", $sformatf("frame %0d written with parity %0d", next_number, writer_start_parity));
+                    frames[next_number] = frame;
+                    front_frame = next_number;
+                    next_number++;
+                end else begin
+                    frames_without_run++;
+                    front_frame = -1;
+                    if (writer_frame_start) fail("run", "writer started with CONTROL.run low");
+                end
+            end else if (writer_frame_start) begin
+                fail("storage", "writer_frame_start without frame_start");
+            end
+
+            // Front-end events of this cycle
+            if (frame_last_pixel && frames.exists(front_frame)) frames[front_frame].t_last_pixel = cycle;
+            if ((frame_done || frame_drop) && frames.exists(front_frame)) begin
+                frames[front_frame].t_capture_end = cycle;
+                if (frame_drop) frames[front_frame].drop_expected = 1'b1;
+            end
+
+            // Writer model
+            if (writer_frame_start) begin
+                writer_frame = next_number - 1;
+                writer_active = 1'b1;
+                writer_cap = chance(10) ? random_below(40) : 30000;
+                completions.delete();
+                writer_edges_total_next = '0;
+                writer_edges_available_next = '0;
+                writer_edges_final_next = 1'b0;
+                writer_overflow_next = 1'b0;
+                writer_overrun_next = 1'b0;
+            end else begin
+                if (writer_active && front_edge && writer_store) begin
+                    if (int'(writer_edges_total_next) < writer_cap) begin
+                        writer_edges_total_next = writer_edges_total_next + 16'd1;
+                        completions.push_back(cycle + 3 + random_below(30));
+                        if (frames.exists(writer_frame)) frames[writer_frame].total++;
+                    end else begin
+                        writer_overflow_next = 1'b1;
+                        if (frames.exists(writer_frame)) frames[writer_frame].overflow = 1'b1;
+                    end
+                end
+                if (completions.size() > 0 && completions[0] <= cycle) begin
+                    void'(completions.pop_front());
+                    writer_edges_available_next = writer_edges_available_next + 16'd1;
+                    if (frames.exists(writer_frame)) frames[writer_frame].available++;
+                end
+                if (writer_active && (frame_done || frame_drop)) begin
+                    writer_active = 1'b0;
+                    writer_edges_final_next = 1'b1;
+                    if (frames.exists(writer_frame)) frames[writer_frame].final_count = 1'b1;
+                end
+                if (writer_active && overrun_timer == 0 && front_frame == writer_frame) begin
+                    writer_overrun_next = 1'b1;
+                    if (frames.exists(writer_frame)) begin
+                        frames[writer_frame].drop_expected = 1'b1;
+                        dropped_by_overrun++;
+                    end
+                end
+            end
+
+            // Template store model
+            if (!store_levels) begin
+                table_load_done_next = 1'b0;
+                table_load_bad_next = 1'b0;
+            end
+            // As in ght_table_store, bad drops one cycle after done, when the load leaves IDLE
+            if (store_clear_bad && !table_start) begin
+                table_load_bad_next = 1'b0;
+                store_clear_bad = 1'b0;
+            end
+            if (store_loading && !table_start) begin
+                if (store_timer == 0) begin
+                    store_loading = 1'b0;
+                    store_complete = 1'b1;
+                    store_bad = bad_slots[store_slot] || store_memory_hit;
+                    if (frames.exists(store_frame)) begin
+                        frames[store_frame].t_load_end = cycle;
+                        frames[store_frame].load_bad = store_bad;
+                    end
+                    table_load_done_next = 1'b1;
+                    table_load_bad_next = store_bad;
+                end else begin
+                    store_timer--;
+                end
+            end
+
+            // Edge reader and lanes, the reader being reset with the memory domain
+            if (mem_reset_event && reader_running && !reader_start) begin
+                reader_running = 1'b0;
+                reader_vote_done_next = 1'b0;
+                if (frames.exists(reader_frame)) begin
+                    frames[reader_frame].reader_aborted = 1'b1;
+                    frames[reader_frame].t_vote_done = cycle + 1;
+                end
+            end else if (reader_running && !reader_start) begin
+                reader_vote_done_next = 1'b0;
+                if (reader_deadline_hit) reader_halted = 1'b1;
+                if (reader_edges_final && reader_edges_voted == reader_edges_total) reader_list_done = 1'b1;
+                if (!reader_halted && !reader_list_done && reader_edges_voted_next < reader_edges_available
+                    && chance(reader_percent)) begin
+                    reader_edges_voted_next = reader_edges_voted_next + 16'd1;
+                    if (frames.exists(reader_frame)) frames[reader_frame].voted++;
+                    acc_dirty = 1'b1;
+                    lanes_busy_until = lanes_busy_until > cycle + 25 ? lanes_busy_until : cycle + 5 + random_below(20);
+                    acc_busy_until = lanes_busy_until + 3 + random_below(20);
+                end
+                if ((reader_halted || reader_list_done) && cycle > lanes_busy_until) begin
+                    reader_running = 1'b0;
+                    reader_vote_done_next = 1'b1;
+                    if (frames.exists(reader_frame)) frames[reader_frame].t_vote_done = cycle + 1;
+                end
+            end else if (reader_start) begin
+                reader_edges_voted_next = '0;
+                reader_vote_done_next = 1'b0;
+            end
+            lanes_idle_next = cycle >= lanes_busy_until;
+
+            // Accumulator model
+            next_scan_done = 1'b0;
+            if (scan_active && !scan_start) begin
+                if (scan_timer == 0) begin
+                    scan_active = 1'b0;
+                    acc_dirty = 1'b0;
+                    next_scan_done = 1'b1;
+                    if (frames.exists(scan_frame)) frames[scan_frame].t_scan_done = cycle + 1;
+                end else begin
+                    scan_timer--;
+                end
+            end
+            acc_idle_next = acc_quiet();
+            scan_done_next = next_scan_done;
+
+            // Front end model
+            next_frame_start = 1'b0;
+            next_last_pixel = 1'b0;
+            next_done = 1'b0;
+            next_drop = 1'b0;
+            front_edge = 1'b0;
+            if (overrun_timer >= 0) overrun_timer--;
+            case (front_state)
+                FRONT_BLANK: begin
+                    if (front_timer == 0 && frames_begun < frames_target) begin
+                        next_frame_start = 1'b1;
+                        frames_begun++;
+                        front_state = FRONT_ACTIVE;
+                        active_cycles = crowded ? 800 + random_below(1500) : 2000 + random_below(3000);
+                        front_timer = active_cycles;
+                        edge_percent = random_below(8);
+                        drop_timer = chance(8) ? 1 + random_below(active_cycles + 50) : -1;
+                        overrun_timer = chance(5) ? 1 + random_below(active_cycles) : -1;
+                    end else if (front_timer > 0) begin
+                        front_timer--;
+                    end
+                end
+                FRONT_ACTIVE: begin
+                    front_edge = chance(edge_percent);
+                    if (front_timer == 0) begin
+                        next_last_pixel = 1'b1;
+                        front_state = FRONT_TAIL;
+                        front_timer = 5 + random_below(60);
+                    end else begin
+                        front_timer--;
+                    end
+                end
+                default: begin
+                    front_edge = chance(edge_percent);
+                    if (front_timer == 0) begin
+                        next_done = 1'b1;
+                        front_state = FRONT_BLANK;
+                        front_timer = crowded ? 100 + random_below(500) : 300 + random_below(1500);
+                    end else begin
+                        front_timer--;
+                    end
+                end
+            endcase
+            if (front_state != FRONT_BLANK && !next_frame_start) begin
+                if (drop_timer == 0) begin
+                    next_drop = 1'b1;
+                    next_last_pixel = 1'b0;
+                    next_done = 1'b0;
+                    front_state = FRONT_BLANK;
+                    front_timer = 300 + random_below(1500);
+                end
+                if (drop_timer >= 0) drop_timer--;
+            end
+
+            // Readback of the last completed frame
+            if (readback_active && cycle >= readback_until) begin
+                readback_active_next = 1'b0;
+            end else if (!readback_active && last_done_valid && random_below(8000) == 0) begin
+                readback_active_next = 1'b1;
+                readback_parity_next = last_done_parity;
+                readback_until = cycle + 1000 + random_below(20000);
+                readbacks++;
+            end
+
+            // Memory reset events
+            next_memory_reset = 1'b0;
+            if (cycle == memory_reset_at) begin
+                next_memory_reset = 1'b1;
+                memory_reset_at = cycle + (chance(20) ? 2 + random_below(200) : 2000 + random_below(60000));
+            end
+
+            // Drive the next cycle away from the sampling edge
+            #1;
+            writer_edges_total = writer_edges_total_next;
+            writer_edges_available = writer_edges_available_next;
+            writer_edges_final = writer_edges_final_next;
+            writer_overflow = writer_overflow_next;
+            writer_overrun = writer_overrun_next;
+            table_load_done = table_load_done_next;
+            table_load_bad = table_load_bad_next;
+            reader_vote_done = reader_vote_done_next;
+            lanes_idle = lanes_idle_next;
+            readback_active = readback_active_next;
+            readback_parity = readback_parity_next;
+            reader_edges_voted = reader_edges_voted_next;
+            acc_idle = acc_idle_next;
+            scan_done = scan_done_next;
+            frame_start = next_frame_start;
+            frame_last_pixel = next_last_pixel;
+            frame_done = next_done;
+            frame_drop = next_drop;
+            mem_reset_event = next_memory_reset;
+
+            // Registers and exposure latch move at random
+            if (chance(1)) begin
+                cfg_table_select = 4'(random_below(16));
+                cfg_table_from_trigger = chance(30);
+                cfg_deadline = chance(10) ? 32'(random_below(20))
+                             : 32'(random_below(crowded || chance(20) ? 12000 : 5000));
+            end
+            if (chance(2)) begin
+                latch_encoder = 32'(random_below(1 << 30)) ^ {random_below(4) == 0, 31'd0};
+                latch_trigger = 5'(random_below(32));
+                latch_unstable = chance(10);
+                latch_missing = chance(10);
+            end
+            if (run_low_until < cycle) begin
+                cfg_run = 1'b1;
+                if (random_below(60000) == 0) run_low_until = cycle + 2000 + random_below(12000);
+            end else begin
+                cfg_run = 1'b0;
+            end
+        end
+    end
+
+    // Registers change in the cycle after a frame start too, to check that the frame keeps its copy
+    always @(posedge clk) begin
+        if (!rst && frame_start) begin
+            #2;
+            if (chance(50)) begin
+                cfg_table_select = 4'(random_below(16));
+                cfg_table_from_trigger = chance(30);
+                cfg_deadline = 32'(random_below(7000));
+                latch_encoder = 32'(random_below(1 << 30));
+                latch_trigger = 5'(random_below(32));
+                latch_unstable = chance(10);
+                latch_missing = chance(10);
+            end
+        end
+    end
+
+    // Status after a result
+    logic [15:0] last_result_flags;
+    bit          last_result_completed;
+    bit          last_result_parity;
+
+    always @(posedge clk) begin
+        if (!rst && result_valid) begin
+            last_result_flags = result_flags;
+            last_result_completed = !result_flags[FLAG_DROPPED] && result_edges_found != 0;
+            last_result_parity = result_frame[0];
+            @(posedge clk);
+            if (last_flags != last_result_flags)
+                fail("last flags", $sformatf("LAST_FLAGS %h after a result with %h", last_flags, last_result_flags));
+            if (last_result_completed && (!last_done_valid || last_done_parity != last_result_parity))
+                fail("last done", $sformatf("last completed frame valid %0d parity %0d after a good frame of parity %0d",
+                                            last_done_valid, last_done_parity, last_result_parity));
+        end
+    end
+
+    // Scenario
+
+    initial begin
+        void'($value$plusargs("seed=%d", seed));
+        void'($value$plusargs("frames=%d", frames_target));
+        void'($value$plusargs("store_levels=%d", store_levels));
+        void'($value$plusargs("crowded=%d", crowded));
+        void'($value$plusargs("trace_frame=%d", trace_frame));
+        random_state ^= 64'(seed);
+        foreach (bad_slots[i]) bad_slots[i] = chance(15);
+
+        repeat (5) @(posedge clk);
+        #1 rst = 1'b0;
+
+        wait (frames_begun == frames_target && front_state == FRONT_BLANK);
+        cfg_run = 1'b1;
+        repeat (200000) begin
+            @(posedge clk);
+            if (frames.num() == 0) break;
+        end
+        repeat (100) @(posedge clk);
+
+        if (frames.num() != 0) begin
+            foreach (frames[n]) fail("missing result", $sformatf("frame %0d has no result at the end", n));
+        end
+        if (drop_count != 32'(dropped_results + missing_results))
+            fail("drop count", $sformatf("DROP_COUNT %0d, %0d dropped results and %0d frames without a result",
+                                         drop_count, dropped_results, missing_results));
+
+        $display("frames %0d, results %0d, without run %0d, drops in capture %0d, of them by overrun %0d, parity conflicts %0d, memory-reset drops %0d, truncated %0d, bad tables %0d, overflows %0d, dropped after voting %0d, peaks kept %0d",
+                 next_number, results, frames_without_run, dropped_in_capture, dropped_by_overrun, parity_conflicts,
+                 memory_drops, truncated, bad_tables, overflows, dropped_and_scanned, kept);
+        $display("readbacks %0d, frames without their image %0d, readers stopped by a memory reset %0d",
+                 readbacks, images_blocked, aborted_readers);
+        if (results < frames_target / 2 || frames_without_run == 0 || dropped_in_capture == 0 || parity_conflicts == 0
+            || memory_drops == 0 || truncated == 0 || bad_tables == 0 || overflows == 0 || dropped_and_scanned == 0
+            || kept == 0 || images_blocked == 0 || aborted_readers == 0)
+            fail("coverage", "a case above was never reached");
+
+        foreach (error_kinds[kind]) $display("  %0d errors of kind '%s'", error_kinds[kind], kind);
+        if (errors == 0) $display("PASS frame_ctrl seed=%0d store_levels=%0d crowded=%0d", seed, store_levels, crowded);
+        else             $display("FAIL frame_ctrl seed=%0d store_levels=%0d crowded=%0d: %0d errors", seed, store_levels, crowded, errors);
+        $finish;
+    end
+
+    // Watchdog
+    initial begin
+        #(64'd200_000_000);
+        $display("FAIL frame_ctrl: watchdog at cycle %0d", cycle);
+        $finish;
+    end
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,50 @@
+# Memory unit testbenches (Verilator)
+
+ROOT  := ../../..
+BUILD := $(ROOT)/build/unit/mem
+CTRL  := $(ROOT)/rtl/common/ght_sync.sv $(ROOT)/rtl/common/ght_cdc_fifo.sv \
+         $(ROOT)/rtl/mem/ght_sram_ctrl.sv
+WRITER := $(CTRL) $(ROOT)/rtl/mem/ght_sync_fifo.sv $(ROOT)/rtl/mem/ght_frame_writer.sv
+STORE  := $(CTRL) $(ROOT)/rtl/mem/ght_sync_fifo.sv $(ROOT)/rtl/mem/ght_table_store.sv
+MODEL := $(ROOT)/sim/ecp5/ecp5_sim.sv zbt_sram_model.sv sram_system.sv
+VFLAGS := --binary --timing -O2 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
+          -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN --x-assign unique --x-initial unique
+SEED ?= 1
+
+.PHONY: test sram_ctrl frame_writer table_store faults timing clean
+
+test: sram_ctrl frame_writer table_store
+
+# Read return delay corners from the timing budget
+sram_ctrl: $(BUILD)/sram_ctrl_early/Vtb_sram_ctrl $(BUILD)/sram_ctrl_late/Vtb_sram_ctrl
+	$(BUILD)/sram_ctrl_early/Vtb_sram_ctrl +seed=$(SEED)
+	$(BUILD)/sram_ctrl_late/Vtb_sram_ctrl +seed=$(SEED)
+
+frame_writer: $(BUILD)/frame_writer/Vtb_frame_writer
+	$(BUILD)/frame_writer/Vtb_frame_writer +seed=$(SEED)
+
+table_store: $(BUILD)/table_store/Vtb_table_store
+	$(BUILD)/table_store/Vtb_table_store +seed=$(SEED)
+
+$(BUILD)/sram_ctrl_early/Vtb_sram_ctrl: $(CTRL) $(MODEL) tb_sram_ctrl.sv
+	verilator $(VFLAGS) -DRETURN_PS=3500 --Mdir $(@D) --top-module tb_sram_ctrl $(CTRL) $(MODEL) tb_sram_ctrl.sv
+
+$(BUILD)/sram_ctrl_late/Vtb_sram_ctrl: $(CTRL) $(MODEL) tb_sram_ctrl.sv
+	verilator $(VFLAGS) -DRETURN_PS=5000 --Mdir $(@D) --top-module tb_sram_ctrl $(CTRL) $(MODEL) tb_sram_ctrl.sv
+
+$(BUILD)/frame_writer/Vtb_frame_writer: $(WRITER) $(MODEL) tb_frame_writer.sv
+	verilator $(VFLAGS) --Mdir $(@D) --top-module tb_frame_writer $(WRITER) $(MODEL) tb_frame_writer.sv
+
+$(BUILD)/table_store/Vtb_table_store: $(STORE) $(MODEL) tb_table_store.sv
+	verilator $(VFLAGS) --Mdir $(@D) --top-module tb_table_store $(STORE) $(MODEL) tb_table_store.sv
+
+# Each testbench once more with a planted RTL fault, all must fail
+faults:
+	./planted_faults.sh
+
+# Synthesis of the three units and out-of-context place and route
+timing:
+	./timing.sh
+
+clean:
+	rm -rf $(BUILD)/sram_ctrl_early $(BUILD)/sram_ctrl_late $(BUILD)/frame_writer $(BUILD)/table_store
