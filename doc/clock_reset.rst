@@ -15,16 +15,15 @@ Clock       Source                          Frequency  Notes
 clk_pix     sen_pixclk on PCLKT0_0          21 MHz     constrained at 25 MHz
 clk_sys     pll_sys CLKOP                   90 MHz     25 / 5 x 18, VCO 630 MHz, CLKOP divider 7
 clk_mem     pll_mem CLKOP                   133.33     25 / 3 x 16, VCO 666.67 MHz, CLKOP divider 5
-clk_mem_rd  pll_mem CLKOS                   133.33     read capture, phase set in the SRAM timing budget
 clk_tx      pll_tx CLKOP                    125 MHz    25 x 5, VCO 625 MHz, CLKOP divider 5
 clk_tx90    pll_tx CLKOS                    125 MHz    90 degrees after clk_tx, drives TXC only
 clk_rx      phy_rxc on PCLKT2_0             125 MHz    delayed by the PHY
 ==========  ==============================  =========  ===============================================
 
-The PLL settings were computed with ecppll. clk_mem_rd and clk_tx90 come from the
-same PLL as their base clock, so their phase to it is fixed. The only logic on
-clk_mem_rd is the input DDR registers of the SRAM data and one register stage
-behind them, and the transfer into clk_mem is a same-PLL path that nextpnr times.
+The PLL settings were computed with ecppll. clk_tx90 comes from the same PLL as
+clk_tx, so its phase to it is fixed, and it drives only the ODDRX1F that makes TXC.
+SRAM read data is captured on the falling edge of clk_mem, as the SRAM timing
+budget explains.
 
 Resets
 ------

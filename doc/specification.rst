@@ -232,8 +232,18 @@ stored only when no unfinished stored frame uses the SRAM buffers of its parity
 (even or odd frame number). Otherwise it is dropped at its start and reported, so a
 sensor running faster than the specification can never overwrite a frame that is
 still voting. With the sensor's timing this never happens, because each frame's
-scan ends within vertical blanking. A frame that would find all four records busy
-is not started and is counted in ``DROP_COUNT`` without a result packet.
+scan ends within vertical blanking. A frame that finds all four records busy, or
+that starts while such a frame still waits, is numbered and dropped at its start.
+It takes the record of its number as soon as that frees, so its result (dropped
+flag, encoder and trigger zero) still leaves in frame order.
+
+The template store reports the end of a load with levels that still describe the
+previous load for two clocks after a new load starts, so the sequencer ignores
+them in those clocks. The edge reader sees the writer's count of completed edge
+writes until every edge write of its frame has completed, never the frame's total
+before that. The truncated flag is decided against the frame's final edge count,
+so a deadline that passes before the front end has finished does not flag a frame
+whose edges were all voted.
 
 A memory reset during voting also resets the edge reader, since its outstanding
 reads would never return. The lanes finish the edges they hold, the accumulator is

@@ -10,10 +10,13 @@ clk_mem, and each SRAM clock edge lands in the middle of a half-period-wide wind
 on either side. Because clock and data take the same path out of the device, only
 the pin-to-pin skew of the bank enters the write budget.
 
-Read data is captured by IDDRX1F cells on clk_mem_rd, a copy of clk_mem from the
-same PLL that trails it by ``READ_PHASE_STEPS`` fortieths of a period (18, which is
-162 degrees or 3.375 ns). The next rising edge of clk_mem takes the word into the
-fabric, so a read returns six clk_mem clocks after it is issued.
+Read data is captured by IDDRX1F cells on clk_mem, which take the falling-edge
+sample, half a period (3.75 ns) after the rising edge. An ECP5 I/O cell has a
+single clock for its input and output registers, and the data pins already launch
+write data from ODDRX1F cells on clk_mem, so a separate phase-shifted capture clock
+cannot be used on the same pins (nextpnr refuses the packing with "conflicting
+clocks"). The next rising edge of clk_mem takes the word into the fabric, so a
+read returns six clk_mem clocks after it is issued.
 
 The data pads are split in the controller into ``dq_out``, ``dq_oe`` and ``dq_in``,
 and the top level holds the BB cells. ``dq_oe`` comes from a fabric flop on the
@@ -70,24 +73,19 @@ Take the clk_mem edge E that makes the SRAM edge after the read's address edge.
 The SRAM drives the word from that edge on, and the word is seen at the FPGA pads
 from E + 4.0 + 0.5 + 4.2 + 0.5 = E + 9.2 ns (slow clock out, slow data) until
 E + 7.5 + 2.5 + 0.5 + 1.5 + 0.5 = E + 12.5 ns (fast clock out, next edge's output
-hold). The window is 3.3 ns wide. clk_mem_rd captures at E + 7.5 + 3.375 =
-E + 10.875 ns.
+hold). The window is 3.3 ns wide. The falling edge of clk_mem captures at
+E + 7.5 + 3.75 = E + 11.25 ns.
 
 ==============================  ===========================  ==========
 Check                           Sum                          Margin
 ==============================  ===========================  ==========
-IDDRX1F setup                   10.875 - 9.2 - 0.5           1.18 ns
-IDDRX1F hold                    12.5 - 10.875 - 0.5          1.13 ns
-clk_mem_rd to clk_mem transfer  7.5 - 3.375                  4.13 ns
+IDDRX1F setup                   11.25 - 9.2 - 0.5            1.55 ns
+IDDRX1F hold                    12.5 - 11.25 - 0.5           0.75 ns
+IDDRX1F output to fabric        one clk_mem period           timed by nextpnr
 ==============================  ===========================  ==========
 
-The transfer row is the time from the IDDRX1F output update to the next clk_mem
-edge. The out-of-context run, with a fabric flop standing in for the IDDRX1F,
-routes that path in 1.1 ns, but nextpnr does not time it against the phase, so it
-is checked here only. One phase step (9 degrees,
-0.1875 ns) moves the capture point by a sixth of the smaller margin. With the PLL's
-666.67 MHz VCO, 3.375 ns is two VCO periods and two eighths after clk_mem, so
-``CLKOS_CPHASE`` is ``CLKOP_CPHASE`` + 2 and ``CLKOS_FPHASE`` is 2.
+The hold margin is the smaller one. A capture point that is not a clock edge would
+need a delay cell (DELAYF) on every data input, which we have not tried.
 
 Bus turnaround
 --------------

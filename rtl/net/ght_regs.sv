@@ -113,7 +113,7 @@ module ght_regs (
             THRESH_LOW:       return 32'd1200;
             THRESH_HIGH:      return 32'd2400;
             DEADLINE:         return 32'd126000;
-            DETECT_THRESHOLD: return 32'd200;
+            DETECT_THRESHOLD: return 32'd130;
             LOCAL_MAC_HI:     return 32'h0000_0200;
             LOCAL_MAC_LO:     return 32'h4748_5401;
             LOCAL_IP:         return 32'hC0A8_0132;
@@ -218,7 +218,7 @@ module ght_regs (
             thresh_high      <= 16'd2400;
             table_select     <= '0;
             deadline         <= 32'd126000;
-            detect_threshold <= 16'd200;
+            detect_threshold <= 16'd130;
             local_mac        <= 48'h0200_4748_5401;
             local_ip         <= 32'hC0A8_0132;
             local_port       <= 16'd18248;

@@ -5,7 +5,6 @@ module ght_clocks (
     input  logic clk25,
     output logic clk_sys,
     output logic clk_mem,
-    output logic clk_mem_rd,
     output logic clk_tx,
     output logic clk_tx90,
     output logic sys_locked,
@@ -32,10 +31,8 @@ module ght_clocks (
         .LOCK(sys_locked), .INTLOCK(), .REFCLK(), .CLKINTFB()
     );
 
-    // 25 MHz / 3 * 16 = 133.33 MHz, VCO 666.67 MHz. CLKOS captures SRAM read
-    // data 18/40 of a period after CLKOP, 2.25 VCO cycles after its phase of 2
-    // (CPHASE 4, FPHASE 2); ght_top passes the same 18 steps to the controller.
-    (* FREQUENCY_PIN_CLKI = "25", FREQUENCY_PIN_CLKOP = "133.333", FREQUENCY_PIN_CLKOS = "133.333" *)
+    // 25 MHz / 3 * 16 = 133.33 MHz, VCO 666.67 MHz
+    (* FREQUENCY_PIN_CLKI = "25", FREQUENCY_PIN_CLKOP = "133.333" *)
     EHXPLLL #(
         .PLLRST_ENA("DISABLED"), .INTFB_WAKE("DISABLED"), .STDBY_ENABLE("DISABLED"),
         .DPHASE_SOURCE("DISABLED"),
@@ -43,15 +40,13 @@ module ght_clocks (
         .OUTDIVIDER_MUXC("DIVC"), .OUTDIVIDER_MUXD("DIVD"),
         .CLKI_DIV(3), .CLKFB_DIV(16),
         .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(5), .CLKOP_CPHASE(2), .CLKOP_FPHASE(0),
-        .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(5),
-        .CLKOS_CPHASE(4), .CLKOS_FPHASE(2),
         .FEEDBK_PATH("CLKOP")
     ) pll_mem (
         .CLKI(clk25), .CLKFB(clk_mem),
         .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b1), .PHASESTEP(1'b1),
         .PHASELOADREG(1'b1), .STDBY(1'b0), .PLLWAKESYNC(1'b0), .RST(1'b0),
         .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
-        .CLKOP(clk_mem), .CLKOS(clk_mem_rd), .CLKOS2(), .CLKOS3(),
+        .CLKOP(clk_mem), .CLKOS(), .CLKOS2(), .CLKOS3(),
         .LOCK(mem_locked), .INTLOCK(), .REFCLK(), .CLKINTFB()
     );
 

@@ -125,10 +125,16 @@ module ght_frame_ctrl (
 
     logic [1:0]  start_index;
     logic        parity_in_use;
+    logic        ring_full;
+
+    // Frames that started while the ring was full, waiting for a record in order
+    logic [31:0] overflow_number;
+    logic [7:0]  overflow_count;
 
     assign start_index = next_number[1:0];
 
-    assign writer_frame_start  = frame_start && cfg_run && !rec_busy[start_index] && !parity_in_use;
+    assign ring_full           = rec_busy[start_index] || overflow_count != '0;
+    assign writer_frame_start  = frame_start && cfg_run && !ring_full && !parity_in_use;
     assign writer_start_parity = next_number[0];
     assign writer_store_image  = !(readback_active && readback_parity == next_number[0]);
 
@@ -165,7 +171,8 @@ module ght_frame_ctrl (
 
     // Reader view of the voting frame's edge count
     always_comb begin
-        if (capturing && vote_index == writer_index && !rec_final[vote_index]) begin
+        if (vote_index == writer_index && rec_busy[vote_index] && rec_stored[vote_index]
+            && (!rec_final[vote_index] || writer_edges_available != writer_edges_total)) begin
             reader_edges_available = writer_edges_available;
             reader_edges_total     = writer_edges_total;
             reader_edges_final     = 1'b0;
@@ -180,6 +187,12 @@ module ght_frame_ctrl (
     assign reader_parity       = rec_number[vote_index][0];
     assign table_slot          = rec_slot[vote_index];
     assign frames_running      = rec_busy[vote_index];
+
+    // The store's done and bad outputs are levels that still describe the last
+    // load in the two clocks after table_start
+    logic table_start_last;
+
+    always_ff @(posedge clk) table_start_last <= table_start;
 
     always_ff @(posedge clk) begin
         table_start   <= 1'b0;
@@ -199,6 +212,8 @@ module ght_frame_ctrl (
             end
             now           <= '0;
             next_number   <= '0;
+            overflow_number <= '0;
+            overflow_count  <= '0;
             capture_index <= '0;
             capturing     <= 1'b0;
             writer_index  <= '0;
@@ -222,7 +237,7 @@ module ght_frame_ctrl (
             // Capture side: a new frame
             if (frame_start) begin
                 writer_store <= 1'b0;
-                if (cfg_run && !rec_busy[start_index]) begin
+                if (cfg_run && !ring_full) begin
                     rec_busy[start_index]      <= 1'b1;
                     rec_stored[start_index]    <= !parity_in_use;
                     rec_captured[start_index]  <= 1'b0;
@@ -244,16 +259,24 @@ module ght_frame_ctrl (
                     capture_index <= start_index;
                     capturing     <= 1'b1;
                     if (!parity_in_use) begin
+                        // The writer restarts its counts, so a frame whose edge
+                        // writes have not all completed can no longer be voted
+                        if (rec_busy[writer_index] && rec_stored[writer_index]
+                            && writer_edges_available != writer_edges_total)
+                            rec_flags[writer_index][FLAG_DROPPED] <= 1'b1;
                         writer_index  <= start_index;
                         writer_store  <= 1'b1;
                     end
                     next_number <= next_number + 32'd1;
                     frame_count <= frame_count + 32'd1;
                 end else if (cfg_run) begin
-                    // Ring full: the frame is not started and only counted
-                    frame_count <= frame_count + 32'd1;
-                    drop_count  <= drop_count + 32'd1;
+                    // Ring full: the frame is numbered and dropped, and gets its
+                    // record when the slot of its number frees, so results stay
+                    // in frame order
+                    if (overflow_count == '0) overflow_number <= next_number;
+                    if (overflow_count != '1) overflow_count <= overflow_count + 8'd1;
                     next_number <= next_number + 32'd1;
+                    frame_count <= frame_count + 32'd1;
                     capturing   <= 1'b0;
                 end else begin
                     capturing <= 1'b0;
@@ -314,10 +337,10 @@ module ght_frame_ctrl (
                 end
 
                 VOTE_LOAD: begin
-                    if (table_load_bad) begin
+                    if (table_load_bad && !table_start && !table_start_last) begin
                         rec_flags[vote_index][FLAG_BAD_TABLE] <= 1'b1;
                         vote_state <= VOTE_WAIT;
-                    end else if (table_load_done) begin
+                    end else if (table_load_done && !table_start && !table_start_last) begin
                         reader_start <= 1'b1;
                         vote_state   <= VOTE_RUN;
                     end
@@ -336,9 +359,6 @@ module ght_frame_ctrl (
                         vote_state <= VOTE_DRAIN;
                     end else if (reader_vote_done && !reader_start && !reader_aborted) begin
                         voted_count <= reader_edges_voted;
-                        if (truncated_by_deadline
-                            && (!rec_final[vote_index] || reader_edges_voted < rec_total[vote_index]))
-                            rec_flags[vote_index][FLAG_TRUNCATED] <= 1'b1;
                         vote_state <= VOTE_DRAIN;
                     end
                 end
@@ -361,8 +381,11 @@ module ght_frame_ctrl (
                     // The result waits for the capture to end and, when stored, for the final count
                     if (rec_captured[vote_index]
                         && (rec_final[vote_index] || !rec_stored[vote_index]
-                            || rec_flags[vote_index][FLAG_DROPPED]))
+                            || rec_flags[vote_index][FLAG_DROPPED])) begin
+                        if (truncated_by_deadline && voted_count < rec_total[vote_index])
+                            rec_flags[vote_index][FLAG_TRUNCATED] <= 1'b1;
                         vote_state <= VOTE_RESULT;
+                    end
                 end
 
                 // The result formatter needs 64 clocks to store a result
@@ -385,6 +408,20 @@ module ght_frame_ctrl (
                     end
                     rec_busy[vote_index]   <= 1'b0;
                     rec_stored[vote_index] <= 1'b0;
+                    if (overflow_count != '0 && overflow_number[1:0] == vote_index) begin
+                        rec_busy[vote_index]      <= 1'b1;
+                        rec_captured[vote_index]  <= 1'b1;
+                        rec_final[vote_index]     <= 1'b0;
+                        rec_last_seen[vote_index] <= 1'b0;
+                        rec_total[vote_index]     <= '0;
+                        rec_number[vote_index]    <= overflow_number;
+                        rec_encoder[vote_index]   <= '0;
+                        rec_trigger[vote_index]   <= '0;
+                        rec_slot[vote_index]      <= '0;
+                        rec_flags[vote_index]     <= 16'h0081;
+                        overflow_number <= overflow_number + 32'd1;
+                        overflow_count  <= overflow_count - 8'd1;
+                    end
                     vote_index <= vote_index + 2'd1;
                     vote_state <= VOTE_IDLE;
                 end

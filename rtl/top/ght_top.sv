@@ -47,17 +47,13 @@ module ght_top #(
 );
 
     // Clocks
-    logic clk_sys, clk_mem, clk_mem_rd, clk_tx, clk_tx90;
+    logic clk_sys, clk_mem, clk_tx, clk_tx90;
     logic sys_locked, mem_locked, tx_locked;
-
-    // SRAM read capture phase in 1/40 of a clk_mem period, as set in ght_clocks
-    localparam int MEM_READ_STEPS = 18;
 
     ght_clocks clocks (
         .clk25      (clk25),
         .clk_sys    (clk_sys),
         .clk_mem    (clk_mem),
-        .clk_mem_rd (clk_mem_rd),
         .clk_tx     (clk_tx),
         .clk_tx90   (clk_tx90),
         .sys_locked (sys_locked),
@@ -288,13 +284,10 @@ module ght_top #(
     logic [35:0]       dq_out, dq_in;
     logic              dq_oe;
 
-    ght_sram_ctrl #(
-        .READ_PHASE_STEPS (MEM_READ_STEPS)
-    ) sram_ctrl (
+    ght_sram_ctrl sram_ctrl (
         .clk_sys         (clk_sys),
         .rst             (rst_sys),
         .clk_mem         (clk_mem),
-        .clk_mem_rd      (clk_mem_rd),
         .mem_rst         (rst_mem),
         .req_valid       (mem_req_valid),
         .req_ready       (mem_req_ready),

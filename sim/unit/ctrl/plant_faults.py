@@ -10,39 +10,6 @@ root = pathlib.Path(__file__).resolve().parents[3]
 work = pathlib.Path(sys.argv[1] if len(sys.argv) > 1 else root / "build/unit/ctrl/faults")
 source = (root / "rtl/top/ght_frame_ctrl.sv").read_text()
 
-# The repairs remove the failures that the unchanged RTL shows, so that each planted fault
-# is seen against a passing run.
-repairs = [
-    ("edges offered before their writes completed",
-     "if (capturing && vote_index == writer_index && !rec_final[vote_index]) begin",
-     "if (vote_index == writer_index && rec_busy[vote_index] && rec_stored[vote_index]\n"
-     "            && (!rec_final[vote_index] || writer_edges_available != writer_edges_total)) begin"),
-    ("stale table status in the first load cycles",
-     "    assign frames_running      = rec_busy[vote_index];\n",
-     "    assign frames_running      = rec_busy[vote_index];\n\n"
-     "    logic table_start_last;\n"
-     "    always_ff @(posedge clk) table_start_last <= table_start;\n"),
-    ("stale table status in the first load cycles",
-     "if (table_load_bad) begin",
-     "if (table_load_bad && !table_start && !table_start_last) begin"),
-    ("stale table status in the first load cycles",
-     "end else if (table_load_done) begin",
-     "end else if (table_load_done && !table_start && !table_start_last) begin"),
-    ("truncated decided before the final count",
-     "if (truncated_by_deadline\n"
-     "                            && (!rec_final[vote_index] || reader_edges_voted < rec_total[vote_index]))\n"
-     "                            rec_flags[vote_index][FLAG_TRUNCATED] <= 1'b1;",
-     ""),
-    ("truncated decided before the final count",
-     "                            || rec_flags[vote_index][FLAG_DROPPED]))\n"
-     "                        vote_state <= VOTE_RESULT;",
-     "                            || rec_flags[vote_index][FLAG_DROPPED])) begin\n"
-     "                        if (truncated_by_deadline && voted_count < rec_total[vote_index])\n"
-     "                            rec_flags[vote_index][FLAG_TRUNCATED] <= 1'b1;\n"
-     "                        vote_state <= VOTE_RESULT;\n"
-     "                    end"),
-]
-
 faults = [
     ("reader started without waiting for the table",
      "end else if (table_load_done && !table_start && !table_start_last) begin", "end else begin"),
@@ -87,7 +54,7 @@ def run(name, text, runs):
 
 
 shutil.rmtree(work, ignore_errors=True)
-repaired = apply(source, repairs)
+repaired = source
 status, summary, errors = run("repaired", repaired, "1:1:0 2:1:0 1:0:0")
 print(f"repaired copy: {summary}")
 for line in errors[:3]:

@@ -185,6 +185,7 @@ module tb_frame_ctrl;
 
     // Coverage
     int results = 0;
+    int ring_full_frames = 0;
     int dropped_in_capture = 0;
     int dropped_by_overrun = 0;
     int parity_conflicts = 0;
@@ -582,10 +583,18 @@ module tb_frame_ctrl;
             // New frame
             if (frame_start) begin
                 if (cfg_run && ring_slot_taken(next_number)) begin
-                    fail("ring full", $sformatf("frame %0d started with four frames unfinished, and it gets no result",
-                                                next_number));
+                    // Dropped at its start, with a result in order and no exposure latch
+                    frame = new_frame(next_number);
+                    frame.drop_expected = 1'b1;
+                    frame.encoder  = '0;
+                    frame.trigger  = '0;
+                    frame.slot     = '0;
+                    frame.missing  = 1'b0;
+                    frame.unstable = 1'b0;
+                    frame.t_capture_end = cycle;
                     if (writer_frame_start) fail("storage", "writer started with the ring full");
-                    missing_results++;
+                    frames[next_number] = frame;
+                    ring_full_frames++;
                     front_frame = -1;
                     next_number++;
                 end else if (cfg_run) begin
@@ -924,6 +933,7 @@ module tb_frame_ctrl;
         $display("frames %0d, results %0d, without run %0d, drops in capture %0d, of them by overrun %0d, parity conflicts %0d, memory-reset drops %0d, truncated %0d, bad tables %0d, overflows %0d, dropped after voting %0d, peaks kept %0d",
                  next_number, results, frames_without_run, dropped_in_capture, dropped_by_overrun, parity_conflicts,
                  memory_drops, truncated, bad_tables, overflows, dropped_and_scanned, kept);
+        $display("frames dropped with the ring full %0d", ring_full_frames);
         $display("readbacks %0d, frames without their image %0d, readers stopped by a memory reset %0d",
                  readbacks, images_blocked, aborted_readers);
         if (results < frames_target / 2 || frames_without_run == 0 || dropped_in_capture == 0 || parity_conflicts == 0

@@ -1326,7 +1326,7 @@ void test_sys_reset(Bench &bench, size_t cut_at, uint16_t sequence) {
     no_frame(bench, 20000, "nothing more from before the sys reset");
 
     auto values = read_registers(bench, {0x0028, 0x004C, 0x0104}, sequence + 1);
-    check(values == std::vector<uint32_t>({200, 18249, 0}), "reset values after a sys reset");
+    check(values == std::vector<uint32_t>({130, 18249, 0}), "reset values after a sys reset");
 }
 
 }  // namespace

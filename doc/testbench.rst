@@ -1,0 +1,245 @@
+Top-level testbench
+===================
+
+The testbench runs ``ght_top`` in Verilator and talks to it only through its pins.
+Models of the sensor, the SRAM, the PHY, the encoder and the trigger lines sit on
+those pins, and every expected value comes from the interface specification or from
+the bit-exact model's tools. The PLLs are the behavioural EHXPLLL models of
+``sim/ecp5``, so the testbench drives only ``clk25``, ``sen_pixclk`` and ``phy_rxc``,
+and the design makes its own clk_sys, clk_mem and clk_tx.
+
+Structure
+---------
+
+The top module ``tb_top`` is SystemVerilog and is built with ``--timing``. We chose
+an SV top with delays over a C++ clock loop because the PLL models already make
+their clocks with delays, and because the inout pins (``sram_dq``, ``sen_sda``,
+``sen_scl``, ``phy_mdio``) resolve naturally with tristate drivers and pull-ups in SV.
+The scenario is a sequence of SV tasks. Packet building, packet decoding, golden
+files and the check list live in C++ (``tb_support.cpp``) behind DPI-C, and the SRAM
+array is read from C++ through one exported function.
+
+==================  ======================================================================
+File                Contents
+==================  ======================================================================
+tb_top.sv           clocks, ``ght_top``, models, scenario of the ``ci`` and ``full`` runs
+tb_sensor.sv        PIXCLK, FRAME_VALID, LINE_VALID, pixel data, EXPOSURE
+tb_zbt_sram.sv      512K x 36 pipelined no-turnaround SRAM and its protocol checker
+tb_rgmii_source.sv  PHY receive side (``phy_rxc``, ``phy_rx_ctl``, ``phy_rxd``)
+tb_rgmii_sink.sv    PHY transmit side (``phy_txc``, ``phy_tx_ctl``, ``phy_txd``)
+tb_i2c_slave.sv     sensor I2C slave that records setup writes
+tb_pkg.sv           DPI-C imports of the support library
+tb_support.cpp      checks, CRC and checksums, packets, golden files, SRAM comparison
+tb_main.cpp         simulation loop with the wall-clock limit
+tb_loopback.sv      self-test of the models: PHY source into PHY sink, scripted SRAM and I2C masters
+clocks_instance.pl  finds the ``ght_clocks`` instance in ``ght_top`` for the PLL lock checks
+==================  ======================================================================
+
+Models
+------
+
+Sensor
+~~~~~~
+
+PIXCLK runs at 21 MHz and wanders as a random walk of its period, clamped to
+3% either side, so the capture FIFO sees a clock that is never quite the
+nominal one. Data, FV and LV change on the falling edge. A frame raises FV four
+clocks before the first line, and lines are separated by 16 clocks of horizontal
+blanking (160 in the full run). Pixels come from a 16-bit PGM rendered by
+``ght_render`` at the frame size. EXPOSURE is a 3 us pulse about 2 us before FV
+rises, and the trigger lines are set 2 us before EXPOSURE and inverted 2 us after
+it, so the latch must take the code at the edge.
+
+Faults are made by the same task: a line 4 pixels short, FV falling 8 lines early,
+3 lines too many, and PIXCLK held low for 200 us, either in blanking or in the
+middle of a frame. After a stop in blanking the clock runs 1,000 cycles before the
+next frame. After a stop in a frame the sensor ends that frame, and the next FV
+rises after 800 cycles, one nominal line.
+
+SRAM
+~~~~
+
+An access is a rising ``sram_clk`` with ``sram_ce_n`` and ``sram_adv_ld_n`` low.
+The model takes every input as it was 1 ns before the edge, because the design's
+output cells switch in the same time step as the forwarded clock and show a
+zero-width glitch there that a real part never sees. Write data is taken at the
+second rising edge after the address. Read data of an address taken at edge ``t``
+is valid from 4.2 ns after edge ``t+1`` until 1.5 ns after edge ``t+2``, the
+clock-to-output and output hold of a 133 MHz pipelined part. Between those two times
+the pins carry the inverted word, so a capture outside the valid window reads
+garbage instead of a plausible stale value. ``+sram_tco_ns=`` and ``+sram_toh_ns=``
+change the two figures, and ``+sram_trace=N`` prints the first N accesses. A read
+sees a write that completes at the same edge. The array powers up with a pattern of
+the address, so stale words never look like a zero the design meant to write.
+
+The checker flags these, and ``sram_protocol`` fails on the first:
+
+* ``sram_cen_n``, ``sram_bw_n`` or ``sram_zz`` not held low,
+* ``sram_adv_ld_n`` high right after an access (a burst continue),
+* ``sram_oe_n`` low at the data edge of a write, or high at the data edge of a read,
+* ``sram_oe_n`` high at an edge that carries no write data,
+* ``sram_dq`` different from the model's read data at its data edge (the controller
+  driving into a read).
+
+PHY
+~~~
+
+The source sends frames at 125 MHz, low nibble on the rising edge of its internal
+clock, with ``phy_rxc`` delayed 2 ns so that it sits in the middle of the data. Between
+frames it sends the in-band status for link up, 1000 Mb/s, full duplex, and keeps a
+12-byte gap. The sink decodes both edges of ``phy_txc`` and checks, for every frame,
+the 7-byte preamble and SFD, TX_ER, the 12-byte gap, the length, the FCS, then for
+IPv4 the header (version 4, no options, no fragment, non-zero TTL, UDP), its checksum,
+the UDP length and a zero UDP checksum, and the addresses. Replies must go to the
+host's MAC, IP and command port and results to ``HOST_MAC``, ``HOST_IP`` and
+``HOST_PORT``, both from ``LOCAL_MAC``, ``LOCAL_IP`` and ``LOCAL_PORT``. A frame that
+fails any of these fails ``rgmii_integrity``, except during the tx reset, where
+the cut frame is expected.
+
+The host is 02:00:00:00:00:10 at 192.168.1.10, sends commands from port 50000 and
+takes results on port 18300.
+
+Encoder, triggers and I2C
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The encoder moves by -4 to +8 counts before each exposure, one count every 500 ns.
+The testbench counts up when A leads B and counts every edge. The I2C slave ACKs
+address 0x48 and every byte after it, records 5-byte writes as register and value,
+and counts the SCL pulses with SDA released before each START.
+
+Golden values
+-------------
+
+``ght_teach`` makes the table, which is downloaded in two TABLE_DATA packets and
+committed with its CRC. For a good frame, the testbench waits for the result packet,
+reads the voted count from it and runs::
+
+    ght_locate --image scene.pgm --table part.rtab --voted N --frame F \
+               --encoder E --trigger T --slot S --flags X --out build/tb/golden/NAME
+
+``F``, ``E``, ``T`` and ``S`` are what the testbench drove: the frame number, the
+encoder count at the last EXPOSURE edge, the trigger code at that edge and the
+selected slot. ``X`` holds the flags that the testbench caused (no exposure, dropped,
+memory reset). The model adds truncated, overflow, bad table, coarse and found
+itself. Then the whole 124-byte payload must equal ``NAME.pkt``, the edge list in
+SRAM must equal ``NAME.edges``, and the image, edge map and both bit maps of the
+frame's buffer must equal the scene and the edges. The SRAM comparisons start once
+the design has written nothing for 20 us (at most 2 ms after the packet), since the
+last map words of a frame may follow its result packet. A missing tool, scene or
+golden file fails the check that needs it.
+
+A dropped frame has no golden. Its packet must carry the dropped flag (and the
+memory-reset flag where the memory domain was reset), the frame number, the latched
+encoder count and trigger code, the slot, no found flag and four all-zero poses.
+
+Running
+-------
+
+==========================  ===========================================================
+Command                     Does
+==========================  ===========================================================
+make -C sim/tb ci           short frames (64x48, 96x64) with drift, stalls, errors and resets
+make -C sim/tb full         one 640x480 scene end to end, with frame time and latency
+make -C sim/tb selftest     the models against each other, no design needed
+make -C sim/tb              builds ``build/tb/tb_sim`` only
+==========================  ===========================================================
+
+``make -C sim/tb selftest-negative`` flips one bit of golden byte 17 and passes only
+when the packet check fails on exactly that byte. Every target first runs ``make -C
+model lib tools``, renders the scenes listed in ``tests/cases/tb/*.scenes`` into
+``build/tb/scenes`` and teaches the table into ``build/tb/part.rtab``. All outputs,
+logs and golden files go to ``build/tb``.
+
+The simulators take these plusargs, which the make targets set where needed.
+
+=====================  ===================================================================
+Plusarg                Effect
+=====================  ===================================================================
++mode=ci, +mode=full   scenario to run
++corrupt=N             flips bit 0 of golden packet byte N before comparing
++corrupt=edgeN         flips bit 0 of the angle of golden edge N before comparing
++sim_limit_ms=T        simulated-time limit
++wall_limit_s=T        wall-clock limit
++sram_tco_ns=T         SRAM clock-to-output (4.2)
++sram_toh_ns=T         SRAM output hold (1.5)
++sram_trace=N          prints the first N SRAM accesses
++trace                 prints every frame sent and received
+=====================  ===================================================================
+
+Each check prints one line, ``PASS name: detail`` or ``FAIL name: detail``, and the
+run ends with ``N passed, N failed`` and a non-zero exit on any failure. Every check is
+planned at the start, so a check that is never reached fails with the reason (the
+simulated-time limit, the wall-clock limit or an early end). The ``ci`` run stops at
+80 ms of simulated time or 420 s of wall-clock time.
+
+Checks of the ci run
+--------------------
+
+===================================  ===============================================================
+Check                                Passes when
+===================================  ===============================================================
+startup                              a REG_READ of ID is answered within 1 ms of ``reset_n`` rising
+arp_reply                            the ARP reply to a request for ``LOCAL_IP`` is right byte for byte, padding zero
+arp_other_ip_ignored                 a request for another address gets no reply, the next one for ``LOCAL_IP`` does
+reg_read_reset_values                one REG_READ of 17 registers returns their reset values
+reg_write_reply, reg_write_readback  a four-register REG_WRITE returns status 0 and reads back
+register_access                      every routine register access of the run returns status 0
+bad_opcode, bad_version              status 1
+bad_length                           status 2 for a count of 3 with two addresses
+unmapped_write_refused               status 3 for a packet with 0x002C in it
+unmapped_write_writes_nothing        the valid write in that packet did not happen
+drop_bad_fcs and four more           a bad FCS, bad IPv4 checksum, IPv4 options, a fragment or another UDP port get no reply, while the next good command does
+table_download                       TABLE_DATA and TABLE_COMMIT return status 0
+table_point_out_of_range             status 6 for point 384
+table_commit_bad_crc, _bad_count     status 4
+table_commit_busy, table_data_busy   status 5 while a commit is pending
+commit_pending_status                ``STATUS`` bit 5 is set while a commit is pending
+table_valid, table_slot_contents     ``TABLE_VALID`` bit 0 and the 386 words of slot 0 after the first frame
+frame ... packet                     the result payload equals the model's, byte for byte
+frame ... edge list                  the edge-list buffer of the frame's parity equals the model's edges
+frame ... maps                       image, edge map, row map and column map of the frame's buffers
+drop short line (and two more)       the error frame's packet as described for dropped frames
+recovery after ...                   the next full frame is good in all three checks
+last_flags_register                  ``LAST_FLAGS`` bit 0 after a dropped frame
+drop_count_register                  ``DROP_COUNT`` equals the dropped frames made
+sensor_setup_replay                  the I2C slave recorded the two setup entries, after nine free clocks
+no_exposure_flag                     a frame without EXPOSURE has flag 3 and the previous latch
+trigger_unstable                     a code change 20 ns after the EXPOSURE edge sets flag 4, and the latched code is the old or the new one
+encoder_register                     ``ENCODER`` equals the testbench's count
+frame_count_register                 ``FRAME_COUNT`` equals the frames started
+result_sequence                      one result per frame, numbered from 0 in order
+pix_reset ...                        PIXCLK stops 200 us in line 20: dropped, then the frame 800 clocks later is good
+rx_reset ...                         RXC stops 400 ns into a packet for 20 us: the command queued before is answered, the cut one is not, the one sent as RXC returns is answered or dropped whole, and the next is answered
+tx_reset ...                         tx PLL unlocked 300 ns into a reply for 2 us: the reply is cut on the wire, the next command and the next result are right
+mem_reset ...                        mem PLL unlocked for 2 us during the commit copy at frame start: the frame is dropped with flag 6, slot 1 is then complete and valid, the next frame uses it and is good
+sys_reset ...                        ``reset_n`` low for 1 us in line 24: reset values, then after setup the next frame is good
+strobe_follows_exposure              STROBE rises and falls within 1 us of EXPOSURE, once per pulse
+sram_protocol                        no protocol violation in the whole run, with reads and writes seen
+rgmii_integrity                      every frame received was well formed, outside the tx reset
+===================================  ===============================================================
+
+The full run checks one 640x480 frame the same way and prints the time from the
+first to the last pixel, the time from the last pixel to the result packet, the
+edges found and voted and the voted pairs. The pins do not show when voting ends,
+so the pairs per lane and clock that it prints is a lower bound, taken over the time
+from the first pixel to the result packet less one peak search.
+
+Decisions
+---------
+
+The specification leaves a few things open, and the testbench takes them as follows.
+
+* The first frame after a sys reset has number 0, and the edge-list, image and map
+  buffers are chosen by the parity of the frame number.
+* The count field of a reply repeats the count of the command, including 0 for
+  TABLE_COMMIT.
+* The encoder counts up when A leads B, four counts a cycle.
+* A PIXCLK stop of 200 us counts as a loss, since it is many line times long. The
+  testbench does not try shorter stops, whose outcome the interface specification
+  does not give.
+* A packet that starts in the first RXC cycle after the rx reset may be dropped,
+  because no port accepts a transfer while its logic is in reset, but it must never
+  be answered wrongly.
+* The ARP reply is padded with zeros to 60 bytes.
+* The SRAM's clock-to-output time is 4.2 ns and its output hold 1.5 ns, the
+  figures of a 133 MHz pipelined ZBT part, until the SRAM timing budget gives others.
