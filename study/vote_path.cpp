@@ -35,6 +35,12 @@ const char *hash_name(Hash hash) {
 VotePath::VotePath(const Config &config) : config_(config) {
     if (config.depth < kWindow || config.depth > kMaxDepth)
         throw std::runtime_error("FIFO depth must be 2 to 16");
+    if (config.window < 1 || config.window > kWindow ||
+        (config.window < kWindow && config.architecture != Architecture::Second))
+        throw std::runtime_error("a window of one slot needs the second architecture");
+    if (config.architecture == Architecture::Second && config.combine)
+        throw std::runtime_error("the second architecture has no combine");
+    ready_.fill(true);
 }
 
 bool VotePath::idle() const {
@@ -192,59 +198,206 @@ void VotePath::accept(
     }
 }
 
+void VotePath::clock_first(std::array<bool, kLanes> &busy, std::array<Offer, kLanes> &offer,
+                           Source &source) {
+    // crossbars and banks
+    Taken taken{}, seen_taken{};
+    for (int g = 0; g < kGroups; ++g) arbitrate(g, taken[g], seen_taken[g]);
+    clock_banks();
+
+    // Ready follows the fill at the start of the clock, before the window is taken.
+    std::array<bool, kLanes> ready{};
+    for (int lane = 0; lane < kLanes; ++lane) {
+        ready[lane] = true;
+        for (int g = 0; g < kGroups; ++g)
+            if (fifo_[lane][g].count >= config_.depth) ready[lane] = false;
+    }
+
+    // lanes offer, merge or push
+    for (int lane = 0; lane < kLanes; ++lane) {
+        if (!busy[lane]) continue;
+        ++stats_.busy_lane_clocks;
+        bool any = offer[lane].valid[0] || offer[lane].valid[1] || offer[lane].valid[2];
+        if (any && !ready[lane]) {
+            ++stats_.stalled_lane_clocks;
+            continue;
+        }
+        accept(lane, offer[lane], taken, seen_taken);
+        ++stats_.pairs;
+        busy[lane] = source.next(lane, offer[lane]);
+    }
+
+    // take the window slots that went to the banks
+    for (int lane = 0; lane < kLanes; ++lane)
+        for (int g = 0; g < kGroups; ++g) {
+            Fifo &fifo = fifo_[lane][g];
+            if (taken[g][lane][0] && taken[g][lane][1]) {
+                fifo.head = (fifo.head + 2) % kMaxDepth;
+                fifo.count -= 2;
+            } else if (taken[g][lane][0]) {
+                fifo.head = (fifo.head + 1) % kMaxDepth;
+                fifo.count -= 1;
+            } else if (taken[g][lane][1]) {
+                fifo.at(1) = fifo.at(0);
+                fifo.head = (fifo.head + 1) % kMaxDepth;
+                fifo.count -= 1;
+            }
+        }
+}
+
+void VotePath::grant(int group, std::array<std::array<bool, kWindow>, kLanes> &granted) {
+    std::array<uint32_t, kGroupBanks> requests{};
+    for (int lane = 0; lane < kLanes; ++lane) {
+        Fifo &fifo = fifo_[lane][group];
+        for (int slot = 0; slot < std::min(fifo.count, config_.window); ++slot)
+            if (!fifo.at(slot).in_flight) requests[fifo.at(slot).bank] |= 1u << lane;
+    }
+
+    for (int b = 0; b < kGroupBanks; ++b) {
+        if (!requests[b]) continue;
+        Bank &bank = bank_[group * kGroupBanks + b];
+        int winner = 0;
+        for (int i = 0; i < kLanes; ++i) {
+            int lane = (bank.pointer + i) % kLanes;
+            if (requests[b] >> lane & 1) {
+                winner = lane;
+                break;
+            }
+        }
+        bank.pointer = (winner + 1) % kLanes;
+
+        Fifo &fifo = fifo_[winner][group];
+        int slot = !fifo.at(0).in_flight && fifo.at(0).bank == b ? 0 : 1;
+        fifo.at(slot).granted = true;
+        granted[winner][slot] = true;
+    }
+}
+
+void VotePath::merge_or_push(int lane, const Offer &offer) {
+    for (int g = 0; g < kGroups; ++g) {
+        if (!offer.valid[g]) continue;
+        ++stats_.votes;
+        Fifo &fifo = fifo_[lane][g];
+        const Placement &target = offer.target[g];
+
+        if (config_.tail_merge && fifo.count > 0) {
+            Entry &entry = fifo.at(fifo.count - 1);
+            bool blocked = entry.in_flight && config_.fault != Fault::MergeIntoInFlight;
+            if (!blocked && entry.bank == target.bank && entry.word == target.word &&
+                entry.weight[target.field] < kMergeLimit) {
+                ++stats_.merges;
+                ++entry.weight[target.field];
+                continue;
+            }
+        }
+
+        if (fifo.count >= config_.depth) {
+            ++stats_.overflows;
+            continue;
+        }
+        Entry entry{uint16_t(target.bank), uint16_t(target.word), {0, 0, 0}};
+        entry.weight[target.field] = 1;
+        fifo.at(fifo.count) = entry;
+        ++fifo.count;
+        ++stats_.pushes;
+    }
+}
+
+void VotePath::clock_second(std::array<bool, kLanes> &busy, std::array<Offer, kLanes> &offer,
+                            Source &source) {
+    // grants from registered state
+    Taken granted{};
+    for (int g = 0; g < kGroups; ++g) grant(g, granted[g]);
+
+    // The fault copies the granted entry before a vote merges into it in the same clock.
+    std::array<Entry, kGroups * kGroupBanks> early{};
+    if (config_.fault == Fault::GrantBeforeMerge)
+        for (int lane = 0; lane < kLanes; ++lane)
+            for (int g = 0; g < kGroups; ++g)
+                for (int slot = 0; slot < config_.window; ++slot)
+                    if (granted[g][lane][slot]) {
+                        const Entry &entry = fifo_[lane][g].at(slot);
+                        early[g * kGroupBanks + entry.bank] = entry;
+                    }
+
+    // next vote_ready, from the fill at the start of the clock
+    int margin = config_.fault == Fault::ReadyMarginOne ? 1 : kReadyMargin;
+    std::array<bool, kLanes> ready_next{};
+    for (int lane = 0; lane < kLanes; ++lane) {
+        ready_next[lane] = true;
+        for (int g = 0; g < kGroups; ++g)
+            if (fifo_[lane][g].count > config_.depth - margin) ready_next[lane] = false;
+    }
+
+    // lanes offer, merge or push
+    for (int lane = 0; lane < kLanes; ++lane) {
+        if (!busy[lane]) continue;
+        ++stats_.busy_lane_clocks;
+        bool any = offer[lane].valid[0] || offer[lane].valid[1] || offer[lane].valid[2];
+        if (any && !ready_[lane]) {
+            ++stats_.stalled_lane_clocks;
+            continue;
+        }
+        merge_or_push(lane, offer[lane]);
+        ++stats_.pairs;
+        busy[lane] = source.next(lane, offer[lane]);
+    }
+    ready_ = ready_next;
+
+    // The update register takes the granted entry with any vote merged into it this clock.
+    for (Stage &update : incoming_) update = Stage();
+    for (int lane = 0; lane < kLanes; ++lane)
+        for (int g = 0; g < kGroups; ++g)
+            for (int slot = 0; slot < config_.window; ++slot) {
+                if (!granted[g][lane][slot]) continue;
+                Entry entry = fifo_[lane][g].at(slot);
+                if (config_.fault == Fault::GrantBeforeMerge) entry = early[g * kGroupBanks + entry.bank];
+                Stage &update = incoming_[g * kGroupBanks + entry.bank];
+                update.valid = true;
+                update.word = entry.word;
+                for (int f = 0; f < 3; ++f) {
+                    update.weight[f] = entry.weight[f];
+                    stats_.max_update_weight = std::max(stats_.max_update_weight, update.weight[f]);
+                }
+                ++stats_.updates;
+            }
+    clock_banks();
+
+    // in-flight slots leave, granted slots go in flight
+    for (int lane = 0; lane < kLanes; ++lane)
+        for (int g = 0; g < kGroups; ++g) {
+            Fifo &fifo = fifo_[lane][g];
+            bool first = fifo.count > 0 && fifo.at(0).in_flight;
+            bool second = fifo.count > 1 && fifo.at(1).in_flight;
+            if (first && second) {
+                fifo.head = (fifo.head + 2) % kMaxDepth;
+                fifo.count -= 2;
+            } else if (first) {
+                fifo.head = (fifo.head + 1) % kMaxDepth;
+                fifo.count -= 1;
+            } else if (second) {
+                fifo.at(1) = fifo.at(0);
+                fifo.head = (fifo.head + 1) % kMaxDepth;
+                fifo.count -= 1;
+            }
+            for (int slot = 0; slot < std::min(fifo.count, kWindow); ++slot) {
+                Entry &entry = fifo.at(slot);
+                entry.in_flight = entry.granted;
+                entry.granted = false;
+            }
+        }
+}
+
 void VotePath::run(Source &source) {
     std::array<bool, kLanes> busy{};
     std::array<Offer, kLanes> offer;
     for (int lane = 0; lane < kLanes; ++lane) busy[lane] = source.next(lane, offer[lane]);
 
-    using Taken = std::array<std::array<std::array<bool, kWindow>, kLanes>, kGroups>;
     uint64_t window_start_pairs = 0, window_start_busy = 0;
     while (std::any_of(busy.begin(), busy.end(), [](bool b) { return b; }) || !idle()) {
         ++stats_.clocks;
-
-        // crossbars and banks
-        Taken taken{}, seen_taken{};
-        for (int g = 0; g < kGroups; ++g) arbitrate(g, taken[g], seen_taken[g]);
-        clock_banks();
-
-        // Ready follows the fill at the start of the clock, before the window is taken.
-        std::array<bool, kLanes> ready{};
-        for (int lane = 0; lane < kLanes; ++lane) {
-            ready[lane] = true;
-            for (int g = 0; g < kGroups; ++g)
-                if (fifo_[lane][g].count >= config_.depth) ready[lane] = false;
-        }
-
-        // lanes offer, merge or push
-        for (int lane = 0; lane < kLanes; ++lane) {
-            if (!busy[lane]) continue;
-            ++stats_.busy_lane_clocks;
-            bool any = offer[lane].valid[0] || offer[lane].valid[1] || offer[lane].valid[2];
-            if (any && !ready[lane]) {
-                ++stats_.stalled_lane_clocks;
-                continue;
-            }
-            accept(lane, offer[lane], taken, seen_taken);
-            ++stats_.pairs;
-            busy[lane] = source.next(lane, offer[lane]);
-        }
-
-        // take the window slots that went to the banks
-        for (int lane = 0; lane < kLanes; ++lane)
-            for (int g = 0; g < kGroups; ++g) {
-                Fifo &fifo = fifo_[lane][g];
-                if (taken[g][lane][0] && taken[g][lane][1]) {
-                    fifo.head = (fifo.head + 2) % kMaxDepth;
-                    fifo.count -= 2;
-                } else if (taken[g][lane][0]) {
-                    fifo.head = (fifo.head + 1) % kMaxDepth;
-                    fifo.count -= 1;
-                } else if (taken[g][lane][1]) {
-                    fifo.at(1) = fifo.at(0);
-                    fifo.head = (fifo.head + 1) % kMaxDepth;
-                    fifo.count -= 1;
-                }
-            }
+        if (config_.architecture == Architecture::First) clock_first(busy, offer, source);
+        else clock_second(busy, offer, source);
 
         if (stats_.clocks % kWindowClocks == 0) {
             uint64_t busy_clocks = stats_.busy_lane_clocks - window_start_busy;

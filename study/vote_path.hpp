@@ -33,16 +33,32 @@ Placement place(Hash hash, int xc, int yc, int rb);
 const char *hash_name(Hash hash);
 
 // Planted faults for the negative check
-enum class Fault { None, NoAddForward, MergeBlindToCombine };
+enum class Fault {
+    None,
+    NoAddForward,
+    MergeBlindToCombine,
+    GrantBeforeMerge,
+    MergeIntoInFlight,
+    ReadyMarginOne
+};
+
+// First: grant and take in one clock, with combine. Second: registered requests, a
+// granted slot in flight for one clock, no combine, registered vote_ready.
+enum class Architecture { First, Second };
 
 struct Config {
+    Architecture architecture = Architecture::First;
     int depth = 4;
+    int window = kWindow;  // 1 for a head-only window, second architecture only
     bool tail_merge = true;
     bool combine = true;
     Hash hash = Hash::Specification;
     int update_weight_max = kUpdateWeightMax;  // 9-bit update weights
     Fault fault = Fault::None;
 };
+
+// Room that vote_ready keeps in every FIFO of the second architecture
+constexpr int kReadyMargin = 2;
 
 // One lane's offer for one clock, one vote per group
 struct Offer {
@@ -68,6 +84,7 @@ struct Stats {
     uint64_t combined_slots = 0;
     uint64_t stalled_lane_clocks = 0;
     uint64_t heavy_updates = 0;  // a field weight wider than the update
+    uint64_t overflows = 0;      // votes dropped at a full lane FIFO
     int max_update_weight = 0;
     std::array<uint64_t, kStages> forwards{};  // by distance to the older update, 1..4
     double worst_window = 1;  // lowest acceptance over 4,096 clocks with every lane busy
@@ -91,6 +108,8 @@ private:
         uint16_t bank;
         uint16_t word;
         std::array<uint16_t, 3> weight;
+        bool granted = false;    // chosen by its bank this clock
+        bool in_flight = false;  // copied to the bank last clock, leaves at the end of this one
     };
 
     struct Fifo {
@@ -114,7 +133,13 @@ private:
         int pointer = 0;
     };
 
+    using Taken = std::array<std::array<std::array<bool, kWindow>, kLanes>, kGroups>;
+
     bool idle() const;
+    void clock_first(std::array<bool, kLanes> &busy, std::array<Offer, kLanes> &offer, Source &source);
+    void clock_second(std::array<bool, kLanes> &busy, std::array<Offer, kLanes> &offer, Source &source);
+    void grant(int group, std::array<std::array<bool, kWindow>, kLanes> &granted);
+    void merge_or_push(int lane, const Offer &offer);
     void clock_banks();
     void arbitrate(int group, std::array<std::array<bool, kWindow>, kLanes> &taken,
                    std::array<std::array<bool, kWindow>, kLanes> &seen_taken);
@@ -127,6 +152,7 @@ private:
     std::array<std::array<Fifo, kGroups>, kLanes> fifo_;
     std::array<Bank, kGroups * kGroupBanks> bank_;
     std::array<Stage, kGroups * kGroupBanks> incoming_;
+    std::array<bool, kLanes> ready_;
 };
 
 // Directed vote case: one vote a line, "lane group bank word field", # comments

@@ -27,6 +27,7 @@ struct Arguments {
     int weight_bits = 9;
     std::string cases;
     std::string csv;
+    std::string configs = "all";
     Fault fault = Fault::None;
 };
 
@@ -46,13 +47,19 @@ Arguments parse(int argc, char **argv) {
         else if (option == "--weight-bits") arguments.weight_bits = std::stoi(value());
         else if (option == "--cases") arguments.cases = value();
         else if (option == "--csv") arguments.csv = value();
+        else if (option == "--configs") arguments.configs = value();
         else if (option == "--fault") {
             std::string name = value();
             if (name == "no-add-forward") arguments.fault = Fault::NoAddForward;
             else if (name == "merge-blind") arguments.fault = Fault::MergeBlindToCombine;
+            else if (name == "grant-before-merge") arguments.fault = Fault::GrantBeforeMerge;
+            else if (name == "merge-in-flight") arguments.fault = Fault::MergeIntoInFlight;
+            else if (name == "ready-margin-1") arguments.fault = Fault::ReadyMarginOne;
             else throw std::runtime_error("unknown fault " + name);
         } else throw std::runtime_error("unknown option " + option);
     }
+    if (arguments.configs != "all" && arguments.configs != "second")
+        throw std::runtime_error("--configs must be all or second");
     if (arguments.weight_bits < 8 || arguments.weight_bits > 12)
         throw std::runtime_error("--weight-bits must be 8 to 12");
     return arguments;
@@ -67,6 +74,11 @@ std::vector<uint64_t> seeds(const std::string &name, int count) {
 
 std::string describe(const Config &config) {
     std::ostringstream text;
+    if (config.architecture == Architecture::Second) {
+        text << "second, depth " << config.depth << ", window " << config.window << ", "
+             << hash_name(config.hash);
+        return text.str();
+    }
     text << "depth " << config.depth << ", merge " << (config.tail_merge ? "on" : "off")
          << ", combine " << (config.combine ? "on" : "off") << ", " << hash_name(config.hash);
     return text.str();
@@ -91,18 +103,18 @@ int replay(const std::vector<std::string> &paths, const Config &config, bool ver
             if (vote_path.cell(group, {bank, word, field}) != std::min(count, kCellMax)) ++wrong;
         }
         const Stats &stats = vote_path.stats();
-        bool pass = wrong == 0 && stats.heavy_updates == 0;
+        bool pass = wrong == 0 && stats.heavy_updates == 0 && stats.overflows == 0;
         if (pass) ++passes;
         else ++failures;
         if (verbose || !pass)
             std::printf("%-34s %s  votes %llu, clocks %llu, updates %llu, max weight %d, "
-                        "forwards d1 %llu d2 %llu d3 %llu d4 %llu, wrong cells %d\n",
+                        "forwards d1 %llu d2 %llu d3 %llu d4 %llu, overflows %llu, wrong cells %d\n",
                         directed.name.c_str(), pass ? "pass" : "FAIL",
                         (unsigned long long)stats.votes, (unsigned long long)stats.clocks,
                         (unsigned long long)stats.updates, stats.max_update_weight,
                         (unsigned long long)stats.forwards[1], (unsigned long long)stats.forwards[2],
                         (unsigned long long)stats.forwards[3], (unsigned long long)stats.forwards[4],
-                        wrong);
+                        (unsigned long long)stats.overflows, wrong);
     }
     return failures;
 }
@@ -136,20 +148,31 @@ int run_study(const Arguments &arguments) {
     std::printf("table: %zu points\n", table.points.size());
 
     std::vector<Config> configs;
-    for (int depth : {4, 8, 16})
-        for (bool merge : {true, false})
-            for (bool combine : {true, false}) {
+    if (arguments.configs == "all") {
+        for (int depth : {4, 8, 16})
+            for (bool merge : {true, false})
+                for (bool combine : {true, false}) {
+                    Config config;
+                    config.depth = depth;
+                    config.tail_merge = merge;
+                    config.combine = combine;
+                    configs.push_back(config);
+                }
+        for (Hash hash : {Hash::Diagonal, Hash::RotationSkew})
+            for (int depth : {4, 8, 16}) {
                 Config config;
                 config.depth = depth;
-                config.tail_merge = merge;
-                config.combine = combine;
+                config.hash = hash;
                 configs.push_back(config);
             }
-    for (Hash hash : {Hash::Diagonal, Hash::RotationSkew})
+    }
+    for (int window : {2, 1})
         for (int depth : {4, 8, 16}) {
             Config config;
+            config.architecture = Architecture::Second;
             config.depth = depth;
-            config.hash = hash;
+            config.window = window;
+            config.combine = false;
             configs.push_back(config);
         }
     for (Config &config : configs) {
@@ -200,19 +223,21 @@ int run_study(const Arguments &arguments) {
 
     if (!arguments.csv.empty()) {
         std::ofstream csv(arguments.csv);
-        csv << "scene,density,depth,merge,combine,hash,clocks,busy_lane_clocks,pairs,votes,pushes,"
+        csv << "scene,density,architecture,depth,window,merge,combine,hash,clocks,busy_lane_clocks,pairs,votes,pushes,"
                "merges,updates,combined_slots,stalled_lane_clocks,max_update_weight,heavy_updates,"
-               "forward_d1,forward_d2,forward_d3,forward_d4,acceptance,worst_window,mismatches\n";
+               "forward_d1,forward_d2,forward_d3,forward_d4,overflows,acceptance,worst_window,mismatches\n";
         for (const Result &r : results) {
             const Config &c = configs[r.config];
             const Stats &s = r.stats;
-            csv << r.scene << ',' << r.density << ',' << c.depth << ',' << c.tail_merge << ','
+            csv << r.scene << ',' << r.density << ','
+                << (c.architecture == Architecture::Second ? "second" : "first") << ',' << c.depth
+                << ',' << c.window << ',' << c.tail_merge << ','
                 << c.combine << ',' << hash_name(c.hash) << ',' << s.clocks << ','
                 << s.busy_lane_clocks << ',' << s.pairs << ',' << s.votes << ',' << s.pushes << ','
                 << s.merges << ',' << s.updates << ',' << s.combined_slots << ','
                 << s.stalled_lane_clocks << ',' << s.max_update_weight << ',' << s.heavy_updates
                 << ',' << s.forwards[1] << ',' << s.forwards[2] << ',' << s.forwards[3] << ','
-                << s.forwards[4] << ',' << s.acceptance() << ',' << s.worst_window << ',' << r.mismatches << '\n';
+                << s.forwards[4] << ',' << s.overflows << ',' << s.acceptance() << ',' << s.worst_window << ',' << r.mismatches << '\n';
         }
     }
 
@@ -236,7 +261,7 @@ int run_study(const Arguments &arguments) {
                 kWindowClocks);
     std::printf("%-44s %-19s %-19s %-19s %s\n", "configuration", "part", "empty", "bars",
                 "max weight");
-    uint64_t mismatches = 0, heavy = 0;
+    uint64_t mismatches = 0, heavy = 0, overflows = 0;
     for (size_t c = 0; c < configs.size(); ++c) {
         std::printf("%-44s", describe(configs[c]).c_str());
         int max_weight = 0;
@@ -252,14 +277,17 @@ int run_study(const Arguments &arguments) {
                     max_weight = std::max(max_weight, r.stats.max_update_weight);
                     mismatches += r.mismatches;
                     heavy += r.stats.heavy_updates;
+                    overflows += r.stats.overflows;
                 }
             std::printf(" %.3f %.3f %.3f  ", sum / n, low, window);
         }
         std::printf(" %d\n", max_weight);
     }
-    std::printf("\ncell mismatches against ght::vote: %llu, updates over %d bits: %llu\n",
-                (unsigned long long)mismatches, arguments.weight_bits, (unsigned long long)heavy);
-    return mismatches || heavy ? 1 : 0;
+    std::printf("\ncell mismatches against ght::vote: %llu, updates over %d bits: %llu, "
+                "FIFO overflows: %llu\n",
+                (unsigned long long)mismatches, arguments.weight_bits, (unsigned long long)heavy,
+                (unsigned long long)overflows);
+    return mismatches || heavy || overflows ? 1 : 0;
 }
 
 // One part scene, cut to its first edges, and the directed vote cases
@@ -269,11 +297,17 @@ int run_check(const Arguments &arguments) {
     SceneEdges scene = make_scene(SceneKind::Part, 1000, part);
     size_t count = arguments.edges > 0 ? size_t(arguments.edges) : 2000;
 
-    std::vector<Config> configs(3);
+    std::vector<Config> configs(5);
     configs[1].depth = 16;
     configs[1].tail_merge = false;
     configs[1].combine = false;
     configs[2].hash = Hash::Diagonal;
+    for (int i : {3, 4}) {
+        configs[i].architecture = Architecture::Second;
+        configs[i].depth = 8;
+        configs[i].combine = false;
+    }
+    configs[4].window = 1;
     int failures = 0, passes = 0;
     for (Config &config : configs) {
         config.update_weight_max = (1 << arguments.weight_bits) - 1;
@@ -283,21 +317,34 @@ int run_check(const Arguments &arguments) {
         vote_path.run(source);
         uint64_t mismatches = compare_with_model(vote_path, config.hash, scene.edges, count, table);
         const Stats &stats = vote_path.stats();
-        bool pass = mismatches == 0 && stats.heavy_updates == 0 && stats.pairs == count * table.points.size();
+        bool pass = mismatches == 0 && stats.heavy_updates == 0 && stats.overflows == 0 &&
+                    stats.pairs == count * table.points.size();
         if (pass) ++passes;
         else ++failures;
-        std::printf("%s, first %zu edges, %s: %s, pairs %llu, acceptance %.3f, mismatched cells %llu\n",
+        std::printf("%s, first %zu edges, %s: %s, pairs %llu, acceptance %.3f, overflows %llu, "
+                    "mismatched cells %llu\n",
                     scene.name.c_str(), count, describe(config).c_str(), pass ? "pass" : "FAIL",
                     (unsigned long long)stats.pairs, stats.acceptance(),
-                    (unsigned long long)mismatches);
+                    (unsigned long long)stats.overflows, (unsigned long long)mismatches);
     }
 
-    Config config;
-    config.update_weight_max = (1 << arguments.weight_bits) - 1;
-    config.fault = arguments.fault;
-    for (int depth : {4, 8, 16}) {
-        config.depth = depth;
-        std::printf("vote cases, depth %d:\n", depth);
+    struct Replay {
+        Architecture architecture;
+        int depth;
+        int window;
+    };
+    for (Replay chosen : {Replay{Architecture::First, 4, 2}, Replay{Architecture::First, 8, 2},
+                          Replay{Architecture::First, 16, 2}, Replay{Architecture::Second, 4, 2},
+                          Replay{Architecture::Second, 8, 2}, Replay{Architecture::Second, 16, 2},
+                          Replay{Architecture::Second, 8, 1}}) {
+        Config config;
+        config.architecture = chosen.architecture;
+        config.combine = chosen.architecture == Architecture::First;
+        config.depth = chosen.depth;
+        config.window = chosen.window;
+        config.update_weight_max = (1 << arguments.weight_bits) - 1;
+        config.fault = arguments.fault;
+        std::printf("vote cases, %s:\n", describe(config).c_str());
         failures += replay(case_files(arguments.cases), config, true, passes);
     }
     std::printf("%d passed, %d failed\n", passes, failures);
