@@ -11,7 +11,7 @@ import subprocess
 import sys
 
 TABLE = "tests/mutations/table.csv"
-FIELDS = ["id", "file", "anchor", "occurrence", "operator", "check"]
+FIELDS = ["id", "file", "anchor", "occurrence", "operator", "check", "status"]
 
 # Fault operators: name -> (pattern, replacement)
 OPERATORS = {
@@ -106,7 +106,8 @@ def draw(args):
         number, operator = generator.choice(candidates)
         anchor, occurrence = anchor_of(lines, number)
         rows.append({"id": f"M{next_id:02d}", "file": path, "anchor": anchor,
-                     "occurrence": occurrence, "operator": operator, "check": check})
+                     "occurrence": occurrence, "operator": operator, "check": check,
+                     "status": "live"})
         next_id += 1
     write_table(rows)
 
@@ -118,8 +119,14 @@ def run(args):
         return 1
     caught = 0
     missed = []
+    equivalent = 0
     for row in rows:
         if args.only and row["id"] not in args.only:
+            continue
+        # A fault argued equivalent stays in the table with its reason and is not run
+        if row.get("status", "live") != "live":
+            equivalent += 1
+            print(f"mutate: {row['id']} not run: {row['status']}")
             continue
         work = os.path.join(args.work, row["id"])
         shutil.rmtree(work, ignore_errors=True)
@@ -134,15 +141,28 @@ def run(args):
         with open(target, "w") as handle:
             handle.write(mutated)
         print(f"mutate: {row['id']} {row['file']}: {before}  ->  {after}")
+        setup = subprocess.run(["make", "-C", "model", "lib", "tools"], cwd=work,
+                               capture_output=True, text=True, timeout=args.timeout)
+        if setup.returncode != 0:
+            print(setup.stdout[-2000:] + setup.stderr[-2000:])
+            raise RuntimeError(f"{row['id']}: the model library did not build in the copy")
         result = subprocess.run(["bash", "-c", row["check"]], cwd=work,
                                 capture_output=True, text=True, timeout=args.timeout)
-        if result.returncode != 0:
+        output = result.stdout + result.stderr
+        with open(os.path.join(args.work, row["id"] + ".log"), "w") as handle:
+            handle.write(output)
+        # A mutant counts as caught only when a check ran and reported a failure,
+        # never when the copy failed to build.
+        reported = re.search(r"\b[1-9]\d* failed|\bFAIL\b|\b[1-9]\d* errors", output)
+        if result.returncode != 0 and reported:
             caught += 1
-            print(f"mutate: {row['id']} caught by `{row['check']}`")
+            print(f"mutate: {row['id']} caught by `{row['check']}`: {reported.group(0)}")
         else:
             missed.append(row["id"])
-            print(f"mutate: {row['id']} MISSED by `{row['check']}`")
-            print(result.stdout[-2000:])
+            state = "exit 0" if result.returncode == 0 else "failed without a test failure"
+            print(f"mutate: {row['id']} MISSED by `{row['check']}` ({state})")
+            print(output[-2000:])
+    print(f"mutate: {equivalent} listed as equivalent")
     print(f"mutate: {caught} passed, {len(missed)} failed")
     return 0 if not missed else 1
 

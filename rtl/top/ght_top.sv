@@ -321,6 +321,18 @@ module ght_top #(
     assign mem_req_addr[PORT_REFINE]  = '0;
     assign mem_req_wdata[PORT_REFINE] = '0;
 
+    // Vote path signals
+    localparam int LANES = 8;
+
+    logic [LANES-1:0]            edge_valid, edge_ready, lane_idle;
+    logic [9:0]                  edge_x;
+    logic [8:0]                  edge_y, edge_angle;
+    logic [LANES-1:0][2:0]       vote_valid;
+    logic [LANES-1:0][2:0][3:0]  vote_bank;
+    logic [LANES-1:0][2:0][10:0] vote_word;
+    logic [LANES-1:0][2:0][1:0]  vote_field;
+    logic [LANES-1:0]            vote_ready;
+
     // Frame sequencer
     logic        writer_frame_start, writer_start_parity, writer_store, writer_store_image;
     logic        readback_active, readback_parity, last_done_valid, last_done_parity;
@@ -482,16 +494,6 @@ module ght_top #(
     );
 
     // Edge reader and vote lanes
-    localparam int LANES = 8;
-
-    logic [LANES-1:0]            edge_valid, edge_ready, lane_idle;
-    logic [9:0]                  edge_x;
-    logic [8:0]                  edge_y, edge_angle;
-    logic [LANES-1:0][2:0]       vote_valid;
-    logic [LANES-1:0][2:0][3:0]  vote_bank;
-    logic [LANES-1:0][2:0][10:0] vote_word;
-    logic [LANES-1:0][2:0][1:0]  vote_field;
-    logic [LANES-1:0]            vote_ready;
 
     ght_edge_reader #(
         .LANES (LANES)

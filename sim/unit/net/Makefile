@@ -34,6 +34,7 @@ synth:
 
 $(BUILD)/obj/Vtb_net: tb_net.sv tb_net.cpp lint.vlt $(NET) $(COMMON) $(PRIMS) $(MODEL)
 	@test -f $(MODEL) || { echo "missing $(MODEL)"; exit 1; }
+	@mkdir -p $(BUILD)
 	verilator --cc --exe --build -j 4 -O2 --no-timing -Wno-fatal -Wall lint.vlt \
 	  --top-module tb_net -Mdir $(BUILD)/obj \
 	  -CFLAGS "-O2 -std=c++20 -I$(ROOT)/model/include" \
