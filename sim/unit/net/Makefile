@@ -41,8 +41,16 @@ $(BUILD)/obj/Vtb_net: tb_net.sv tb_net.cpp lint.vlt $(NET) $(COMMON) $(PRIMS) $(
 	  $(PRIMS) $(COMMON) $(NET) tb_net.sv tb_net.cpp $(MODEL) >$(BUILD)/verilator.log 2>&1 \
 	  || { tail -30 $(BUILD)/verilator.log; exit 1; }
 
-test: $(BUILD)/obj/Vtb_net
+$(BUILD)/mac_tx/Vtb_mac_tx: tb_mac_tx.sv $(ROOT)/rtl/net/ght_mac_tx.sv $(ROOT)/rtl/net/ght_crc32.sv
+	@mkdir -p $(BUILD)/mac_tx
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_mac_tx \
+	  -Mdir $(BUILD)/mac_tx -o Vtb_mac_tx tb_mac_tx.sv $(ROOT)/rtl/net/ght_mac_tx.sv \
+	  $(ROOT)/rtl/net/ght_crc32.sv >$(BUILD)/mac_tx/verilator.log 2>&1 \
+	  || { tail -30 $(BUILD)/mac_tx/verilator.log; exit 1; }
+
+test: $(BUILD)/obj/Vtb_net $(BUILD)/mac_tx/Vtb_mac_tx
 	$(BUILD)/obj/Vtb_net
+	$(BUILD)/mac_tx/Vtb_mac_tx
 
 # Every planted fault must make the testbench fail
 plants: $(BUILD)/obj/Vtb_net
