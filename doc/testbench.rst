@@ -64,12 +64,15 @@ The model takes every input as it was 1 ns before the edge, because the design's
 output cells switch in the same time step as the forwarded clock and show a
 zero-width glitch there that a real part never sees. Write data is taken at the
 second rising edge after the address. Read data of an address taken at edge ``t``
-is valid from 4.2 ns after edge ``t+1`` until 1.5 ns after edge ``t+2``, the
-clock-to-output and output hold of a 133 MHz pipelined part. Between those two times
-the pins carry the inverted word, so a capture outside the valid window reads
-garbage instead of a plausible stale value. ``+sram_tco_ns=`` and ``+sram_toh_ns=``
-change the two figures, and ``+sram_trace=N`` prints the first N accesses. A read
-sees a write that completes at the same edge. The array powers up with a pattern of
+is valid from 4.2 ns after edge ``t+1`` until 1.5 ns after edge ``t+2`` at the SRAM
+(the tKQ and tKQX of the SRAM timing budget). The simulated pads have no delay, so
+the model adds the whole round trip (clock out through its ODDRX1F and the board,
+data back over the board) to its output, 4.25 ns by default, the middle of the
+3.5 to 5.0 ns in the budget. Between hold and valid the pins carry the inverted
+word, so a capture outside the valid window reads garbage instead of a plausible
+stale value. ``+sram_tco_ns=``, ``+sram_toh_ns=`` and ``+sram_board_ns=`` change the
+figures, and ``+sram_trace=N`` prints the first N accesses. A read sees a write
+that completes at the same edge. The array powers up with a pattern of
 the address, so stale words never look like a zero the design meant to write.
 
 The checker flags these, and ``sram_protocol`` fails on the first:
@@ -78,8 +81,9 @@ The checker flags these, and ``sram_protocol`` fails on the first:
 * ``sram_adv_ld_n`` high right after an access (a burst continue),
 * ``sram_oe_n`` low at the data edge of a write, or high at the data edge of a read,
 * ``sram_oe_n`` high at an edge that carries no write data,
-* ``sram_dq`` different from the model's read data at its data edge (the controller
-  driving into a read).
+* ``sram_dq`` different from the model's read data in the middle of its valid window
+  (the controller driving into a read). The turnaround at the ends of the window is
+  left to the timing budget, because the design's pads have no delay here.
 
 PHY
 ~~~
@@ -115,11 +119,12 @@ committed with its CRC. For a good frame, the testbench waits for the result pac
 reads the voted count from it and runs::
 
     ght_locate --image scene.pgm --table part.rtab --voted N --frame F \
-               --encoder E --trigger T --slot S --flags X --out build/tb/golden/NAME
+               --encoder E --trigger T --slot S --flags X --detect D \
+               --thresh-low 1200 --thresh-high 2400 --out build/tb/golden/NAME
 
 ``F``, ``E``, ``T`` and ``S`` are what the testbench drove: the frame number, the
 encoder count at the last EXPOSURE edge, the trigger code at that edge and the
-selected slot. ``X`` holds the flags that the testbench caused (no exposure, dropped,
+selected slot, and ``D`` is the programmed ``DETECT_THRESHOLD``. ``X`` holds the flags that the testbench caused (no exposure, dropped,
 memory reset). The model adds truncated, overflow, bad table, coarse and found
 itself. Then the whole 124-byte payload must equal ``NAME.pkt``, the edge list in
 SRAM must equal ``NAME.edges``, and the image, edge map and both bit maps of the
@@ -162,6 +167,7 @@ Plusarg                Effect
 +wall_limit_s=T        wall-clock limit
 +sram_tco_ns=T         SRAM clock-to-output (4.2)
 +sram_toh_ns=T         SRAM output hold (1.5)
++sram_board_ns=T       round trip outside the SRAM (4.25)
 +sram_trace=N          prints the first N SRAM accesses
 +trace                 prints every frame sent and received
 =====================  ===================================================================
@@ -241,5 +247,5 @@ The specification leaves a few things open, and the testbench takes them as foll
   because no port accepts a transfer while its logic is in reset, but it must never
   be answered wrongly.
 * The ARP reply is padded with zeros to 60 bytes.
-* The SRAM's clock-to-output time is 4.2 ns and its output hold 1.5 ns, the
-  figures of a 133 MHz pipelined ZBT part, until the SRAM timing budget gives others.
+* The SRAM figures and the 4.25 ns round trip are taken from the assumed figures of
+  the SRAM timing budget.

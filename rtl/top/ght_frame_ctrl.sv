@@ -159,6 +159,9 @@ module ght_frame_ctrl (
     logic        scanned;
     logic [6:0]  result_spacing;
     logic        reader_aborted;
+    logic        latch_pending;
+    logic [1:0]  latch_index;
+    logic        slot_from_trigger;
     logic [15:0] voted_count;
 
     assign vote_active = (vote_state == VOTE_LOAD) || (vote_state == VOTE_RUN)
@@ -223,6 +226,7 @@ module ght_frame_ctrl (
             truncated_by_deadline <= 1'b0;
             scanned       <= 1'b0;
             reader_aborted <= 1'b0;
+            latch_pending <= 1'b0;
             voted_count   <= '0;
             result_spacing <= '0;
             frame_count   <= '0;
@@ -245,14 +249,12 @@ module ght_frame_ctrl (
                     rec_last_seen[start_index] <= 1'b0;
                     rec_total[start_index]     <= '0;
                     rec_number[start_index]    <= next_number;
-                    rec_encoder[start_index]   <= latch_encoder;
-                    rec_trigger[start_index]   <= latch_trigger;
-                    rec_slot[start_index]      <= cfg_table_from_trigger ? latch_trigger
-                                                                         : {1'b0, cfg_table_select};
+                    rec_slot[start_index]      <= {1'b0, cfg_table_select};
+                    slot_from_trigger          <= cfg_table_from_trigger;
+                    latch_pending              <= 1'b1;
+                    latch_index                <= start_index;
                     rec_deadline[start_index]  <= cfg_deadline;
                     rec_flags[start_index]     <= '0;
-                    rec_flags[start_index][FLAG_NO_EXPOSE] <= latch_missing;
-                    rec_flags[start_index][FLAG_TRIGGER]   <= latch_unstable;
                     rec_flags[start_index][FLAG_COARSE]    <= 1'b1;
                     rec_flags[start_index][FLAG_DROPPED]   <= parity_in_use;
                     rec_flags[start_index][FLAG_NO_IMAGE]  <= !parity_in_use && !writer_store_image;
@@ -281,6 +283,17 @@ module ght_frame_ctrl (
                 end else begin
                     capturing <= 1'b0;
                 end
+            end
+
+            // The exposure latch takes frame_start itself, so its values for
+            // this frame are there one clock later
+            if (latch_pending) begin
+                latch_pending <= 1'b0;
+                rec_encoder[latch_index] <= latch_encoder;
+                rec_trigger[latch_index] <= latch_trigger;
+                rec_flags[latch_index][FLAG_NO_EXPOSE] <= latch_missing;
+                rec_flags[latch_index][FLAG_TRIGGER]   <= latch_unstable;
+                if (slot_from_trigger) rec_slot[latch_index] <= latch_trigger;
             end
 
             if (capturing && frame_last_pixel) begin
@@ -326,7 +339,7 @@ module ght_frame_ctrl (
                     scanned <= 1'b0;
                     reader_aborted <= 1'b0;
                     truncated_by_deadline <= 1'b0;
-                    if (rec_busy[vote_index]) begin
+                    if (rec_busy[vote_index] && !latch_pending) begin
                         if (rec_stored[vote_index] && !rec_flags[vote_index][FLAG_DROPPED]) begin
                             table_start <= 1'b1;
                             vote_state  <= VOTE_LOAD;

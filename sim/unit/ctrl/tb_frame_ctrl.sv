@@ -31,6 +31,22 @@ module tb_frame_ctrl;
     logic        latch_unstable = 1'b0;
     logic        latch_missing = 1'b0;
 
+    // Exposure seen since the last frame start; like ght_trigger, the latch
+    // outputs take it on the frame_start clock edge and show it one clock later
+    logic [31:0] pending_encoder = '0;
+    logic [4:0]  pending_trigger = '0;
+    logic        pending_unstable = 1'b0;
+    logic        pending_missing = 1'b0;
+
+    always @(posedge clk) begin
+        if (frame_start) begin
+            latch_encoder  <= pending_encoder;
+            latch_trigger  <= pending_trigger;
+            latch_unstable <= pending_unstable;
+            latch_missing  <= pending_missing;
+        end
+    end
+
     logic        writer_frame_start;
     logic        writer_start_parity;
     logic        writer_store_image;
@@ -602,12 +618,12 @@ module tb_frame_ctrl;
                     frame.parity_conflict = unfinished_stored_of_parity(next_number[0]);
                     frame.stored   = !frame.parity_conflict;
                     frame.drop_expected = frame.parity_conflict;
-                    frame.encoder  = latch_encoder;
-                    frame.trigger  = latch_trigger;
-                    frame.slot     = cfg_table_from_trigger ? latch_trigger : {1'b0, cfg_table_select};
+                    frame.encoder  = pending_encoder;
+                    frame.trigger  = pending_trigger;
+                    frame.slot     = cfg_table_from_trigger ? pending_trigger : {1'b0, cfg_table_select};
                     frame.deadline = longint'(cfg_deadline);
-                    frame.missing  = latch_missing;
-                    frame.unstable = latch_unstable;
+                    frame.missing  = pending_missing;
+                    frame.unstable = pending_unstable;
                     frame.image_blocked = frame.stored && readback_active && readback_parity == next_number[0];
                     if (frame.parity_conflict) parity_conflicts++;
                     if (frame.image_blocked) images_blocked++;
@@ -852,10 +868,10 @@ module tb_frame_ctrl;
                              : 32'(random_below(crowded || chance(20) ? 12000 : 5000));
             end
             if (chance(2)) begin
-                latch_encoder = 32'(random_below(1 << 30)) ^ {random_below(4) == 0, 31'd0};
-                latch_trigger = 5'(random_below(32));
-                latch_unstable = chance(10);
-                latch_missing = chance(10);
+                pending_encoder = 32'(random_below(1 << 30)) ^ {random_below(4) == 0, 31'd0};
+                pending_trigger = 5'(random_below(32));
+                pending_unstable = chance(10);
+                pending_missing = chance(10);
             end
             if (run_low_until < cycle) begin
                 cfg_run = 1'b1;
@@ -874,10 +890,10 @@ module tb_frame_ctrl;
                 cfg_table_select = 4'(random_below(16));
                 cfg_table_from_trigger = chance(30);
                 cfg_deadline = 32'(random_below(7000));
-                latch_encoder = 32'(random_below(1 << 30));
-                latch_trigger = 5'(random_below(32));
-                latch_unstable = chance(10);
-                latch_missing = chance(10);
+                pending_encoder = 32'(random_below(1 << 30));
+                pending_trigger = 5'(random_below(32));
+                pending_unstable = chance(10);
+                pending_missing = chance(10);
             end
         end
     end

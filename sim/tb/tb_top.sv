@@ -1,0 +1,1016 @@
+// Top-level testbench: ght_top on its pins, with sensor, SRAM, PHY and machine models
+`timescale 1ns / 1ps
+
+module tb_top;
+    import tb_pkg::*;
+
+    // Pins
+    logic clk25 = 1'b0;
+    logic reset_n = 1'b0;
+    wire [1:0] led;
+    wire [9:0] sen_d;
+    wire sen_pixclk, sen_fv, sen_lv, sen_exposure;
+    wire sen_scl, sen_sda;
+    wire phy_txc, phy_tx_ctl;
+    wire [3:0] phy_txd;
+    wire phy_rxc, phy_rx_ctl;
+    wire [3:0] phy_rxd;
+    wire phy_mdc, phy_mdio, phy_reset_n;
+    wire sram_clk;
+    wire [18:0] sram_a;
+    wire [35:0] sram_dq;
+    wire sram_cen_n, sram_ce_n, sram_we_n, sram_oe_n, sram_adv_ld_n, sram_zz;
+    wire [3:0] sram_bw_n;
+    logic enc_a = 1'b0, enc_b = 1'b0;
+    logic [4:0] trig = '0;
+    wire strobe;
+
+    pullup (sen_scl);
+    pullup (sen_sda);
+    pullup (phy_mdio);
+
+    always #20 clk25 = ~clk25;
+
+    ght_top dut (.*);
+
+    tb_sensor sensor (.pixclk(sen_pixclk), .fv(sen_fv), .lv(sen_lv), .d(sen_d),
+                      .exposure(sen_exposure));
+
+    tb_zbt_sram sram (.clk(sram_clk), .a(sram_a), .dq(sram_dq), .cen_n(sram_cen_n),
+                      .ce_n(sram_ce_n), .we_n(sram_we_n), .oe_n(sram_oe_n),
+                      .adv_ld_n(sram_adv_ld_n), .bw_n(sram_bw_n), .zz(sram_zz));
+
+    tb_rgmii_source phy_rx (.rxc(phy_rxc), .rx_ctl(phy_rx_ctl), .rxd(phy_rxd));
+    tb_rgmii_sink phy_tx (.txc(phy_txc), .tx_ctl(phy_tx_ctl), .txd(phy_txd));
+    tb_i2c_slave camera_i2c (.scl(sen_scl), .sda(sen_sda));
+
+    export "DPI-C" tb_sram_peek_export = function tb_sram_peek;
+    function longint tb_sram_peek(input int address);
+        return longint'(sram.memory[address[18:0]]);
+    endfunction
+
+    // Run settings
+    string mode = "ci";
+    string model_path = "build/model";
+    string output_path = "build/tb";
+    string table_path;
+    string corrupt = "";
+    int table_points = 0;
+
+    // Locator identity and result target
+    localparam int LOCAL_IP = 32'hC0A80132;
+    localparam int RESULT_PORT = 18300;
+
+    // Registers
+    localparam int REG_ID = 'h0000, REG_VERSION = 'h0004, REG_CONTROL = 'h0008,
+                   REG_STATUS = 'h000C, REG_FRAME_WIDTH = 'h0010, REG_FRAME_HEIGHT = 'h0014,
+                   REG_THRESH_LOW = 'h0018, REG_THRESH_HIGH = 'h001C, REG_TABLE_SELECT = 'h0020,
+                   REG_DEADLINE = 'h0024, REG_DETECT = 'h0028, REG_LOCAL_MAC_HI = 'h0030,
+                   REG_LOCAL_MAC_LO = 'h0034, REG_LOCAL_IP = 'h0038, REG_LOCAL_PORT = 'h003C,
+                   REG_HOST_MAC_HI = 'h0040, REG_HOST_MAC_LO = 'h0044, REG_HOST_IP = 'h0048,
+                   REG_HOST_PORT = 'h004C, REG_FRAME_COUNT = 'h0050, REG_DROP_COUNT = 'h0054,
+                   REG_LAST_FLAGS = 'h0058, REG_TABLE_VALID = 'h005C, REG_ENCODER = 'h0060,
+                   REG_SETUP_COUNT = 'h0064, REG_SENSOR_ADDR = 'h0068, REG_SETUP = 'h0100;
+
+    localparam int FLAG_DROPPED = 1 << 0, FLAG_NO_EXPOSURE = 1 << 3,
+                   FLAG_TRIGGER_UNSTABLE = 1 << 4, FLAG_MEMORY_RESET = 1 << 6,
+                   FLAG_FOUND = 1 << 8;
+
+    // Scenario state
+    int sequence_number = 1;
+    int frames_started = 0;
+    int result_next = 0;
+    int drops_expected = 0;
+    int encoder_count = 0;
+    int encoder_phase = 0;
+    int latched_encoder = 0;
+    int latched_trigger = 0;
+    int frame_width = 640;
+    int frame_height = 480;
+    int table_slot = 0;
+    int detect_threshold = 130;
+    int hblank = 16;
+    logic [31:0] setup_list[2] = '{32'h3012_0280, 32'h301A_10D8};
+
+    function automatic int next_sequence();
+        sequence_number = (sequence_number + 1) & 16'hFFFF;
+        return sequence_number;
+    endfunction
+
+    function automatic string scene_file(input string name);
+        return {output_path, "/scenes/", name, ".pgm"};
+    endfunction
+
+    // Encoder, A leads B when counting up
+    task automatic encoder_move(input int steps);
+        for (int i = 0; i < (steps < 0 ? -steps : steps); i++) begin
+            encoder_phase = (encoder_phase + (steps < 0 ? 3 : 1)) % 4;
+            enc_a = (encoder_phase == 1 || encoder_phase == 2);
+            enc_b = (encoder_phase == 2 || encoder_phase == 3);
+            encoder_count += (steps < 0) ? -1 : 1;
+            #500;
+        end
+    endtask
+
+    // Strobe monitor
+    realtime exposure_rise = 0, exposure_fall = 0;
+    int exposure_pulses = 0, strobe_pulses = 0, strobe_errors = 0;
+    string strobe_error = "";
+
+    always @(posedge sen_exposure) begin
+        exposure_rise = $realtime;
+        exposure_pulses++;
+    end
+
+    always @(negedge sen_exposure) exposure_fall = $realtime;
+
+    always @(posedge strobe) begin
+        strobe_pulses++;
+        if ($realtime - exposure_rise > 1000.0 || !sen_exposure) begin
+            if (strobe_errors == 0) strobe_error = $sformatf("strobe rose %0.1f ns after exposure",
+                                                             $realtime - exposure_rise);
+            strobe_errors++;
+        end
+    end
+
+    always @(negedge strobe) begin
+        if (sen_exposure || $realtime - exposure_fall > 1000.0) begin
+            if (strobe_errors == 0) strobe_error = "strobe fell early or late";
+            strobe_errors++;
+        end
+    end
+
+    // Commands
+
+    task automatic wait_reply(input int which, input realtime limit, output bit present);
+        realtime start;
+        start = $realtime;
+        present = 1'b0;
+        while ($realtime - start < limit) begin
+            #200;
+            if (tb_reply_present(which) != 0) begin
+                present = 1'b1;
+                break;
+            end
+        end
+    endtask
+
+    task automatic reg_write(input int address, input int value);
+        int which;
+        bit present;
+        which = next_sequence();
+        tb_payload_begin('h02, which, 1);
+        tb_payload_u16(address);
+        tb_payload_u32(value);
+        tb_send_command(0);
+        wait_reply(which, 100_000, present);
+        tb_expect_begin('h82, which, 1, 0);
+        void'(tb_expect_check("register_access", which));
+    endtask
+
+    task automatic reg_read(input int address, output int value);
+        int which;
+        bit present;
+        which = next_sequence();
+        tb_payload_begin('h01, which, 1);
+        tb_payload_u16(address);
+        tb_send_command(0);
+        wait_reply(which, 100_000, present);
+        value = tb_reply_u32(which, 11);
+        tb_expect_begin('h81, which, 1, 0);
+        tb_expect_u16(address);
+        tb_expect_u32(value);
+        void'(tb_expect_check("register_access", which));
+    endtask
+
+    task automatic reg_expect(input string name, input int address, input int want);
+        int value;
+        reg_read(address, value);
+        tb_report(name, value == want ? 1 : 0,
+                  $sformatf("register 0x%04x = 0x%08x, expected 0x%08x", address, value, want));
+    endtask
+
+    // Liveness witness for the checks that expect silence: a REG_READ of ID must be answered
+    task automatic control_read(output bit answered);
+        int which;
+        bit present;
+        which = next_sequence();
+        tb_payload_begin('h01, which, 1);
+        tb_payload_u16(REG_ID);
+        tb_send_command(0);
+        wait_reply(which, 100_000, present);
+        answered = present && tb_reply_u32(which, 11) == 'h47485431;
+    endtask
+
+    // The locator must answer a REG_READ within 1 ms of reset_n rising
+    task automatic wait_ready(input string name);
+        realtime start;
+        bit present;
+        int which;
+        start = $realtime;
+        present = 1'b0;
+        while (!present && $realtime - start < 1_000_000.0) begin
+            #20_000;
+            which = next_sequence();
+            tb_payload_begin('h01, which, 1);
+            tb_payload_u16(REG_ID);
+            tb_send_command(0);
+            wait_reply(which, 20_000, present);
+        end
+        tb_reply_flush();
+        tb_report(name, present ? 1 : 0,
+                  present ? $sformatf("first reply %0.1f us after reset",
+                                      ($realtime - start) / 1000.0)
+                          : "no reply within 1 ms of reset");
+    endtask
+
+    // A command that must be dropped: no reply within 50 us, while a good one is answered
+    task automatic expect_silence(input string name, input int which, input string what);
+        bit present, answered;
+        wait_reply(which, 50_000, present);
+        control_read(answered);
+        tb_report(name, (!present && answered) ? 1 : 0,
+                  present ? {what, " was answered"}
+                          : answered ? {what, " dropped, control command answered"}
+                                     : "control command not answered either");
+        tb_reply_flush();
+    endtask
+
+    task automatic expect_status(input string name, input int which, input int opcode,
+                                 input int count, input int status);
+        bit present;
+        wait_reply(which, 100_000, present);
+        tb_expect_begin(opcode | 'h80, which, count, status);
+        void'(tb_expect_check(name, which));
+    endtask
+
+    task automatic set_result_target();
+        reg_write(REG_HOST_MAC_HI, int'(tb_host_mac() >> 32));
+        reg_write(REG_HOST_MAC_LO, int'(tb_host_mac()));
+        reg_write(REG_HOST_IP, tb_host_ip());
+        reg_write(REG_HOST_PORT, RESULT_PORT);
+        tb_set_result_target(tb_host_mac(), tb_host_ip(), RESULT_PORT);
+    endtask
+
+    task automatic set_geometry(input int width, input int height);
+        reg_write(REG_FRAME_WIDTH, width);
+        reg_write(REG_FRAME_HEIGHT, height);
+        frame_width = width;
+        frame_height = height;
+    endtask
+
+    // Table download in two packets, then commit
+    task automatic download_table(input string name, input int slot);
+        int which, half;
+        half = (table_points + 1) / 2;
+        which = next_sequence();
+        tb_send_table_data(which, 0, half);
+        expect_status(name, which, 'h03, half, 0);
+        which = next_sequence();
+        tb_send_table_data(which, half, table_points - half);
+        expect_status(name, which, 'h03, table_points - half, 0);
+        which = next_sequence();
+        tb_payload_begin('h04, which, 0);
+        tb_payload_u8(slot);
+        tb_payload_u8(0);
+        tb_payload_u16(table_points);
+        tb_payload_u32(tb_table_crc());
+        tb_send_command(0);
+        expect_status(name, which, 'h04, 0, 0);
+    endtask
+
+    task automatic check_table_slot(input string name, input int slot);
+        int bad;
+        longint word;
+        bad = 0;
+        for (int i = 0; i < table_points; i++)
+            if (tb_sram_peek('h78000 + 512 * slot + i) != tb_table_word(i)) bad++;
+        word = tb_sram_peek('h78000 + 512 * slot + 510);
+        if (word != longint'(table_points)) bad++;
+        word = tb_sram_peek('h78000 + 512 * slot + 511);
+        if (word != longint'(unsigned'(tb_table_crc()))) bad++;
+        tb_report(name, bad == 0 ? 1 : 0,
+                  $sformatf("slot %0d: %0d of %0d words wrong", slot, bad, table_points + 2));
+    endtask
+
+    // One frame from the sensor, with its exposure
+    task automatic expose_and_send(input string scene, input int lines, input int short_line,
+                                   input int short_width, input bit with_exposure,
+                                   input int trigger_code);
+        if (tb_scene_load(scene_file(scene)) == 0)
+            tb_report({"scene ", scene}, 0, "scene file missing");
+        encoder_move(int'($urandom_range(0, 12)) - 4);
+        trig = 5'(trigger_code);
+        #2000;
+        if (with_exposure) begin
+            latched_encoder = encoder_count;
+            latched_trigger = trigger_code;
+            sensor.expose(3000);
+        end
+        #2000;
+        trig = ~trig;
+        sensor.send_frame(frame_width, lines, short_line, short_width, hblank);
+        frames_started++;
+    endtask
+
+    // Frame start right away, keeping the previous exposure latch
+    task automatic send_without_exposure(input string scene);
+        if (tb_scene_load(scene_file(scene)) == 0)
+            tb_report({"scene ", scene}, 0, "scene file missing");
+        sensor.send_frame(frame_width, frame_height, -1, 0, hblank);
+        frames_started++;
+    endtask
+
+    task automatic wait_result(output bit present);
+        realtime start;
+        start = $realtime;
+        present = 1'b0;
+        while ($realtime - start < 4_000_000.0) begin
+            sensor.idle(20);
+            if (tb_result_count() > result_next) begin
+                present = 1'b1;
+                break;
+            end
+        end
+    endtask
+
+    // The result packet may leave before the last map words are written, so the SRAM
+    // checks wait for 20 us without writes, at most 2 ms
+    task automatic wait_sram_quiet();
+        realtime start;
+        start = $realtime;
+        while ($realtime - sram.last_write_time < 20_000.0 && $realtime - start < 2_000_000.0)
+            #1000;
+    endtask
+
+    // A good frame: the whole payload, the edge list and the maps against the model
+    task automatic check_good_frame(input string name, input string scene, input int tb_flags);
+        bit present;
+        int frame, voted;
+        wait_result(present);
+        if (!present) begin
+            tb_report({name, " packet"}, 0, "no result packet within 4 ms of the last pixel");
+            tb_report({name, " edge list"}, 0, "no result packet");
+            tb_report({name, " maps"}, 0, "no result packet");
+            return;
+        end
+        frame = tb_result_u32(result_next, 8);
+        voted = tb_result_u32(result_next, 24);
+        wait_sram_quiet();
+        void'(tb_golden(name, scene_file(scene), table_path, voted, frames_started - 1,
+                        latched_encoder, latched_trigger, table_slot, tb_flags,
+                        detect_threshold, 1200, 2400));
+        void'(tb_check_result_packet({name, " packet"}, result_next));
+        void'(tb_check_edge_list({name, " edge list"}, frames_started - 1));
+        void'(tb_check_maps({name, " maps"}, frames_started - 1, frame_width, frame_height));
+        if (frame != frames_started - 1)
+            tb_report({name, " packet"}, 0, $sformatf("frame number %0d, expected %0d", frame,
+                                                       frames_started - 1));
+        result_next++;
+    endtask
+
+    // A dropped frame: flags, descriptor and empty poses. `later` counts the frames
+    // already started after it.
+    task automatic check_dropped_frame(input string name, input int extra_flags,
+                                       input int later = 0);
+        bit present;
+        int flags, bad_pose;
+        string problem;
+        drops_expected++;
+        wait_result(present);
+        if (!present) begin
+            tb_report(name, 0, "no result packet within 4 ms of the last pixel");
+            return;
+        end
+        flags = tb_result_u16(result_next, 18);
+        bad_pose = 0;
+        for (int i = 28; i < 124; i++) if (tb_result_u8(result_next, i) != 0) bad_pose++;
+        problem = "";
+        if ((flags & (FLAG_DROPPED | extra_flags)) != (FLAG_DROPPED | extra_flags))
+            problem = $sformatf("flags 0x%04x lack 0x%04x", flags, FLAG_DROPPED | extra_flags);
+        else if (flags & FLAG_FOUND) problem = $sformatf("flags 0x%04x with found", flags);
+        else if (tb_result_u32(result_next, 8) != frames_started - 1 - later)
+            problem = $sformatf("frame number %0d, expected %0d", tb_result_u32(result_next, 8),
+                                frames_started - 1 - later);
+        else if (tb_result_u32(result_next, 12) != latched_encoder)
+            problem = $sformatf("encoder %0d, expected %0d", tb_result_u32(result_next, 12),
+                                latched_encoder);
+        else if (tb_result_u8(result_next, 16) != latched_trigger)
+            problem = $sformatf("trigger %0d", tb_result_u8(result_next, 16));
+        else if (tb_result_u8(result_next, 17) != table_slot)
+            problem = $sformatf("slot %0d", tb_result_u8(result_next, 17));
+        else if (bad_pose != 0) problem = $sformatf("%0d non-zero pose bytes", bad_pose);
+        tb_report(name, problem == "" ? 1 : 0,
+                  problem == "" ? $sformatf("dropped, flags 0x%04x", flags) : problem);
+        result_next++;
+    endtask
+
+    task automatic good_frame(input string name, input string scene);
+        expose_and_send(scene, frame_height, -1, 0, 1'b1, int'($urandom_range(0, 31)));
+        check_good_frame(name, scene, 0);
+        sensor.idle(200);
+    endtask
+
+    // Checks of each mode, so that a check never reached still fails
+    string planned_ci[] = '{
+        "startup", "arp_reply", "arp_other_ip_ignored", "reg_read_reset_values", "reg_write_reply",
+        "reg_write_readback", "register_access", "bad_opcode", "bad_version", "bad_length",
+        "unmapped_write_refused", "unmapped_write_writes_nothing", "drop_bad_fcs",
+        "drop_bad_ip_checksum", "drop_ip_options", "drop_fragment", "drop_other_port",
+        "table_download", "table_point_out_of_range", "table_commit_bad_crc",
+        "table_commit_bad_count", "table_commit_busy", "table_data_busy", "commit_pending_status",
+        "table_valid", "table_slot_contents",
+        "frame 64x48 a packet", "frame 64x48 a edge list", "frame 64x48 a maps",
+        "frame 64x48 b packet", "frame 64x48 b edge list", "frame 64x48 b maps",
+        "drop short line", "recovery after short line packet",
+        "recovery after short line edge list", "recovery after short line maps",
+        "drop early frame end", "recovery after early frame end packet",
+        "recovery after early frame end edge list", "recovery after early frame end maps",
+        "drop extra lines", "recovery after extra lines packet",
+        "recovery after extra lines edge list", "recovery after extra lines maps",
+        "drop_count_register", "last_flags_register", "frame_count_register",
+        "sensor_setup_replay", "frame 96x64 packet", "frame 96x64 edge list", "frame 96x64 maps",
+        "no_exposure_flag packet", "no_exposure_flag edge list",
+        "no_exposure_flag maps", "trigger_unstable code", "trigger_unstable packet",
+        "trigger_unstable edge list", "trigger_unstable maps", "encoder_register",
+        "result_sequence",
+        "pix_reset dropped frame", "pix_reset first frame packet",
+        "pix_reset first frame edge list", "pix_reset first frame maps",
+        "rx_reset queued command kept", "rx_reset packet in progress dropped",
+        "rx_reset first packet", "rx_reset next command",
+        "tx_reset packet cut", "tx_reset first command", "tx_reset next result packet",
+        "tx_reset next result edge list", "tx_reset next result maps",
+        "mem_reset dropped frame", "mem_reset commit restarted", "mem_reset first frame packet",
+        "mem_reset first frame edge list", "mem_reset first frame maps",
+        "sys_reset first command", "sys_reset register values", "sys_reset first frame packet",
+        "sys_reset first frame edge list", "sys_reset first frame maps",
+        "strobe_follows_exposure", "sram_protocol", "rgmii_integrity"};
+
+    string planned_full[] = '{
+        "startup", "frame 640x480 packet", "frame 640x480 edge list", "frame 640x480 maps",
+        "register_access", "table_download", "sram_protocol", "rgmii_integrity"};
+
+    // Watchdog in simulated time
+    initial begin
+        realtime limit_ms;
+        limit_ms = 60.0;
+        if ($value$plusargs("sim_limit_ms=%f", limit_ms)) ;
+        #(limit_ms * 1.0e6);
+        void'(tb_summary($sformatf("simulation time limit of %0.1f ms", limit_ms)));
+        $finish;
+    end
+
+    initial begin
+        if ($value$plusargs("mode=%s", mode)) ;
+        if ($value$plusargs("model=%s", model_path)) ;
+        if ($value$plusargs("out=%s", output_path)) ;
+        if ($value$plusargs("corrupt=%s", corrupt)) ;
+        table_path = {output_path, "/part.rtab"};
+        tb_setup($sformatf("%m"), model_path, output_path, corrupt);
+        tb_trace($test$plusargs("trace") ? 1 : 0);
+        if (mode == "full") foreach (planned_full[i]) tb_plan(planned_full[i]);
+        else foreach (planned_ci[i]) tb_plan(planned_ci[i]);
+        table_points = tb_table_load(table_path);
+        if (table_points <= 0) begin
+            tb_report("table_download", 0, {"cannot read ", table_path});
+            void'(tb_summary("no R-table"));
+            $finish;
+        end
+
+        #1000;
+        reset_n = 1'b1;
+        wait_ready("startup");
+
+        if (mode == "full") run_full();
+        else run_ci();
+
+        sram_and_link_checks();
+        void'(tb_summary("scenario ended early"));
+        $finish;
+    end
+
+    task automatic sram_and_link_checks();
+        tb_report("sram_protocol", (sram.errors == 0 && sram.reads > 0 && sram.writes > 0) ? 1 : 0,
+                  sram.errors == 0 ? $sformatf("%0d reads, %0d writes, no violation", sram.reads,
+                                               sram.writes)
+                                   : $sformatf("%0d violations, first %s", sram.errors,
+                                               sram.first_error));
+        tb_receive_integrity("rgmii_integrity");
+    endtask
+
+    // Network, registers and table
+
+    task automatic network_checks();
+        int which, value;
+        bit present;
+
+        tb_send_arp_request(LOCAL_IP);
+        #30_000;
+        void'(tb_arp_check("arp_reply"));
+        tb_send_arp_request(LOCAL_IP + 1);
+        #30_000;
+        value = tb_arp_count();
+        tb_send_arp_request(LOCAL_IP);
+        #30_000;
+        tb_report("arp_other_ip_ignored", (value == 0 && tb_arp_count() == 1) ? 1 : 0,
+                  $sformatf("%0d replies for another address, %0d for the own address after it",
+                            value, tb_arp_count() - value));
+        while (tb_arp_count() > 0) void'(tb_arp_check("arp_reply"));
+
+        // Reset values
+        which = next_sequence();
+        tb_payload_begin('h01, which, 17);
+        tb_expect_begin('h81, which, 17, 0);
+        begin
+            int addresses[17] = '{REG_ID, REG_VERSION, REG_CONTROL, REG_FRAME_WIDTH,
+                                  REG_FRAME_HEIGHT, REG_THRESH_LOW, REG_THRESH_HIGH,
+                                  REG_TABLE_SELECT, REG_DEADLINE, REG_DETECT, REG_LOCAL_MAC_HI,
+                                  REG_LOCAL_MAC_LO, REG_LOCAL_IP, REG_LOCAL_PORT, REG_HOST_PORT,
+                                  REG_TABLE_VALID, REG_SENSOR_ADDR};
+            int values[17] = '{'h47485431, 'h00010000, 'h3, 640, 480, 1200, 2400, 0, 126000,
+                               130, 'h0200, 'h47485401, 'hC0A80132, 18248, 18249, 0, 'h48};
+            for (int i = 0; i < 17; i++) begin
+                tb_payload_u16(addresses[i]);
+                tb_expect_u16(addresses[i]);
+                tb_expect_u32(values[i]);
+            end
+        end
+        tb_send_command(0);
+        wait_reply(which, 100_000, present);
+        void'(tb_expect_check("reg_read_reset_values", which));
+
+        // Writes in one packet, then read back
+        which = next_sequence();
+        tb_payload_begin('h02, which, 4);
+        tb_payload_u16(REG_SETUP);
+        tb_payload_u32(setup_list[0]);
+        tb_payload_u16(REG_SETUP + 4);
+        tb_payload_u32(setup_list[1]);
+        tb_payload_u16(REG_SETUP_COUNT);
+        tb_payload_u32(2);
+        tb_payload_u16(REG_DETECT);
+        tb_payload_u32(150);
+        tb_send_command(0);
+        expect_status("reg_write_reply", which, 'h02, 4, 0);
+        which = next_sequence();
+        tb_payload_begin('h01, which, 4);
+        tb_expect_begin('h81, which, 4, 0);
+        foreach (setup_list[i]) begin
+            tb_payload_u16(REG_SETUP + 4 * i);
+            tb_expect_u16(REG_SETUP + 4 * i);
+            tb_expect_u32(setup_list[i]);
+        end
+        tb_payload_u16(REG_SETUP_COUNT);
+        tb_expect_u16(REG_SETUP_COUNT);
+        tb_expect_u32(2);
+        tb_payload_u16(REG_DETECT);
+        tb_expect_u16(REG_DETECT);
+        tb_expect_u32(150);
+        tb_send_command(0);
+        wait_reply(which, 100_000, present);
+        void'(tb_expect_check("reg_write_readback", which));
+        reg_write(REG_DETECT, detect_threshold);
+        set_result_target();
+
+        // Refused commands
+        which = next_sequence();
+        tb_payload_begin('h7E, which, 0);
+        tb_send_command(0);
+        expect_status("bad_opcode", which, 'h7E, 0, 1);
+        which = next_sequence();
+        tb_payload_begin('h01, which, 1);
+        tb_payload_u16(REG_ID);
+        tb_payload_set_version(2);
+        tb_send_command(0);
+        expect_status("bad_version", which, 'h01, 1, 1);
+        which = next_sequence();
+        tb_payload_begin('h01, which, 3);
+        tb_payload_u16(REG_ID);
+        tb_payload_u16(REG_VERSION);
+        tb_send_command(0);
+        expect_status("bad_length", which, 'h01, 3, 2);
+        which = next_sequence();
+        tb_payload_begin('h02, which, 2);
+        tb_payload_u16(REG_THRESH_LOW);
+        tb_payload_u32(1100);
+        tb_payload_u16('h002C);
+        tb_payload_u32(1);
+        tb_send_command(0);
+        expect_status("unmapped_write_refused", which, 'h02, 2, 3);
+        reg_expect("unmapped_write_writes_nothing", REG_THRESH_LOW, 1200);
+
+        // Frames that must be dropped without a reply
+        begin
+            int faults[5] = '{FAULT_FCS, FAULT_IP_CHECKSUM, FAULT_IP_OPTIONS, FAULT_FRAGMENT,
+                              FAULT_PORT};
+            string names[5] = '{"drop_bad_fcs", "drop_bad_ip_checksum", "drop_ip_options",
+                                "drop_fragment", "drop_other_port"};
+            for (int i = 0; i < 5; i++) begin
+                which = next_sequence();
+                tb_payload_begin('h01, which, 1);
+                tb_payload_u16(REG_ID);
+                tb_send_command(faults[i]);
+                expect_silence(names[i], which, "REG_READ");
+            end
+        end
+    endtask
+
+    // Refusals, run while no commit is pending
+    task automatic commit_checks();
+        int which;
+        which = next_sequence();
+        tb_send_table_data(which, 384, 1);
+        expect_status("table_point_out_of_range", which, 'h03, 1, 6);
+
+        which = next_sequence();
+        tb_payload_begin('h04, which, 0);
+        tb_payload_u8(2);
+        tb_payload_u8(0);
+        tb_payload_u16(table_points);
+        tb_payload_u32(tb_table_crc() ^ 1);
+        tb_send_command(0);
+        expect_status("table_commit_bad_crc", which, 'h04, 0, 4);
+
+        which = next_sequence();
+        tb_payload_begin('h04, which, 0);
+        tb_payload_u8(2);
+        tb_payload_u8(0);
+        tb_payload_u16(table_points - 1);
+        tb_payload_u32(tb_table_crc());
+        tb_send_command(0);
+        expect_status("table_commit_bad_count", which, 'h04, 0, 4);
+    endtask
+
+    // Geometry errors, each followed by a full frame
+
+    task automatic geometry_checks();
+        int value;
+
+        expose_and_send("ci_64x48_a", frame_height, 10, frame_width - 4, 1'b1, 5);
+        check_dropped_frame("drop short line", 0);
+        reg_read(REG_LAST_FLAGS, value);
+        tb_report("last_flags_register", (value & FLAG_DROPPED) ? 1 : 0,
+                  $sformatf("LAST_FLAGS 0x%08x after a dropped frame", value));
+        sensor.idle(200);
+
+        // Setup replay follows the first dropped frame
+        #3_000_000;
+        begin
+            int good;
+            good = (camera_i2c.writes.size() >= 2 && camera_i2c.writes[0] == setup_list[0] &&
+                    camera_i2c.writes[1] == setup_list[1] &&
+                    camera_i2c.starts_after_nine > 0) ? 1 : 0;
+            tb_report("sensor_setup_replay", good,
+                      $sformatf("%0d writes recorded (first 0x%08x), %0d starts after nine clocks",
+                                camera_i2c.writes.size(),
+                                camera_i2c.writes.size() > 0 ? camera_i2c.writes[0] : 0,
+                                camera_i2c.starts_after_nine));
+        end
+
+        good_frame("recovery after short line", "ci_64x48_b");
+
+        expose_and_send("ci_64x48_a", frame_height - 8, -1, 0, 1'b1, 6);
+        check_dropped_frame("drop early frame end", 0);
+        sensor.idle(200);
+        good_frame("recovery after early frame end", "ci_64x48_a");
+
+        expose_and_send("ci_64x48_b", frame_height + 3, -1, 0, 1'b1, 7);
+        check_dropped_frame("drop extra lines", 0);
+        sensor.idle(200);
+        good_frame("recovery after extra lines", "ci_64x48_b");
+
+        reg_expect("drop_count_register", REG_DROP_COUNT, drops_expected);
+    endtask
+
+    task automatic run_ci();
+        int value;
+
+        network_checks();
+        download_table("table_download", 0);
+
+        set_geometry(64, 48);
+        reg_write(REG_CONTROL, 'h3);
+        good_frame("frame 64x48 a", "ci_64x48_a");
+        reg_read(REG_TABLE_VALID, value);
+        tb_report("table_valid", value == 1 ? 1 : 0, $sformatf("TABLE_VALID 0x%08x", value));
+        check_table_slot("table_slot_contents", 0);
+        commit_checks();
+
+        // Stall in blanking, then a frame after a full line of PIXCLK
+        sensor.running = 1'b0;
+        #200_000;
+        sensor.running = 1'b1;
+        sensor.idle(1000);
+        good_frame("frame 64x48 b", "ci_64x48_b");
+
+        geometry_checks();
+
+        set_geometry(96, 64);
+        good_frame("frame 96x64", "ci_96x64");
+
+        // No exposure: the previous latch and the flag
+        expose_and_send("ci_96x64", frame_height, -1, 0, 1'b0, 0);
+        check_good_frame("no_exposure_flag", "ci_96x64", FLAG_NO_EXPOSURE);
+        sensor.idle(200);
+
+        // Trigger code changes 20 ns after the EXPOSURE edge, inside the sampling window
+        if (tb_scene_load(scene_file("ci_96x64")) == 0) tb_report("scene ci_96x64", 0, "missing");
+        trig = 5'h0F;
+        #2000;
+        latched_encoder = encoder_count;
+        fork
+            sensor.expose(3000);
+            #20 trig = 5'h10;
+        join
+        #2000;
+        sensor.send_frame(frame_width, frame_height, -1, 0, hblank);
+        frames_started++;
+        begin
+            bit present;
+            wait_result(present);
+            latched_trigger = tb_result_u8(result_next, 16);
+            tb_report("trigger_unstable code", (present && (latched_trigger == 'h0F ||
+                      latched_trigger == 'h10)) ? 1 : 0,
+                      $sformatf("latched code 0x%02x, driven 0x0f then 0x10", latched_trigger));
+            check_good_frame("trigger_unstable", "ci_96x64", FLAG_TRIGGER_UNSTABLE);
+        end
+        sensor.idle(200);
+
+        reg_expect("encoder_register", REG_ENCODER, encoder_count);
+        reg_expect("frame_count_register", REG_FRAME_COUNT, frames_started);
+        begin
+            int bad;
+            bad = 0;
+            for (int i = 0; i < result_next; i++)
+                if (tb_result_u32(i, 8) != i) bad++;
+            tb_report("result_sequence", (bad == 0 && tb_result_count() == frames_started) ? 1 : 0,
+                      $sformatf("%0d results for %0d frames, %0d out of sequence",
+                                tb_result_count(), frames_started, bad));
+        end
+
+        reset_checks();
+
+        tb_report("strobe_follows_exposure",
+                  (strobe_errors == 0 && strobe_pulses == exposure_pulses) ? 1 : 0,
+                  $sformatf("%0d exposures, %0d strobes, %0d errors %s", exposure_pulses,
+                            strobe_pulses, strobe_errors, strobe_error));
+    endtask
+
+    // Domain resets in mid-traffic
+
+    // The PLL models drop LOCK while unlock_request is high. The make file finds the
+    // ght_clocks instance in ght_top and defines TB_CLOCKS, so that a renamed instance
+    // fails these checks instead of the whole build.
+    task automatic pll_unlock(input string domain, input logic value);
+`ifdef TB_CLOCKS
+        if (domain == "tx") `TB_CLOCKS.pll_tx.unlock_request = value;
+        else `TB_CLOCKS.pll_mem.unlock_request = value;
+`else
+        tb_report({domain, "_reset pll"}, 0, "no ght_clocks instance in ght_top to unlock");
+`endif
+    endtask
+
+    task automatic reset_checks();
+        int which, value;
+        bit present;
+
+        set_geometry(64, 48);
+
+        // pix: PIXCLK stops in the middle of a frame
+        fork
+            expose_and_send("ci_64x48_a", frame_height, -1, 0, 1'b1, 9);
+            begin
+                wait (sensor.line == 20);
+                sensor.running = 1'b0;
+                #200_000;
+                sensor.abort = 1'b1;
+                sensor.running = 1'b1;
+            end
+        join
+        sensor.idle(800);
+        send_without_exposure("ci_64x48_b");
+        check_dropped_frame("pix_reset dropped frame", 0, 1);
+        check_good_frame("pix_reset first frame", "ci_64x48_b", FLAG_NO_EXPOSURE);
+        sensor.idle(200);
+
+        // rx: RXC stops while a packet arrives, one command already queued
+        begin
+            int first, lost, after;
+            bit answered;
+            longint sent_before;
+            sent_before = phy_rx.frames_sent;
+            first = next_sequence();
+            tb_payload_begin('h01, first, 1);
+            tb_payload_u16(REG_ID);
+            tb_send_command(0);
+            lost = next_sequence();
+            tb_payload_begin('h01, lost, 100);
+            for (int i = 0; i < 100; i++) tb_payload_u16(REG_ID);
+            tb_send_command(0);
+            wait (phy_rx.frames_sent == sent_before + 1 && phy_rx.sending);
+            #400;
+            phy_rx.running = 1'b0;
+            #20_000;
+            after = next_sequence();
+            tb_payload_begin('h01, after, 1);
+            tb_payload_u16(REG_VERSION);
+            tb_send_command(0);
+            phy_rx.running = 1'b1;
+            wait_reply(first, 100_000, present);
+            tb_expect_begin('h81, first, 1, 0);
+            tb_expect_u16(REG_ID);
+            tb_expect_u32('h47485431);
+            void'(tb_expect_check("rx_reset queued command kept", first));
+            wait_reply(after, 100_000, present);
+            control_read(answered);
+            if (present) begin
+                tb_expect_begin('h81, after, 1, 0);
+                tb_expect_u16(REG_VERSION);
+                tb_expect_u32('h00010000);
+                void'(tb_expect_check("rx_reset first packet", after));
+            end else begin
+                tb_report("rx_reset first packet", answered ? 1 : 0,
+                          answered ? "refused while the domain left reset, next one answered"
+                                   : "no reply, and the next command was not answered either");
+            end
+            tb_report("rx_reset packet in progress dropped",
+                      (!tb_reply_present(lost) && answered) ? 1 : 0,
+                      tb_reply_present(lost) ? "cut packet was answered"
+                                             : answered ? "no reply, next command answered"
+                                                        : "no reply, but the locator is silent");
+            tb_report("rx_reset next command", answered ? 1 : 0,
+                      answered ? "REG_READ of ID answered" : "REG_READ of ID not answered");
+        end
+
+        // tx: transmit PLL loses lock while a reply is on the wire
+        begin
+            int big, cut_before;
+            big = next_sequence();
+            tb_payload_begin('h01, big, 200);
+            for (int i = 0; i < 200; i++) tb_payload_u16(REG_DEADLINE);
+            tb_send_command(0);
+            fork
+                begin : wait_frame
+                    wait (phy_tx.in_frame);
+                end
+                begin
+                    #200_000;
+                end
+            join_any
+            disable fork;
+            cut_before = tb_bad_frames_allowed();
+            tb_allow_bad_frames(1);
+            #300;
+            pll_unlock("tx", 1'b1);
+            #2000;
+            pll_unlock("tx", 1'b0);
+            #2000;
+            tb_allow_bad_frames(0);
+            tb_report("tx_reset packet cut",
+                      (!tb_reply_present(big) && tb_bad_frames_allowed() > cut_before) ? 1 : 0,
+                      tb_reply_present(big) ? "reply in progress was completed"
+                      : tb_bad_frames_allowed() > cut_before
+                          ? "reply in progress was cut on the wire"
+                          : "no frame was on the wire to cut");
+            which = next_sequence();
+            tb_payload_begin('h01, which, 1);
+            tb_payload_u16(REG_ID);
+            tb_send_command(0);
+            wait_reply(which, 100_000, present);
+            tb_expect_begin('h81, which, 1, 0);
+            tb_expect_u16(REG_ID);
+            tb_expect_u32('h47485431);
+            void'(tb_expect_check("tx_reset first command", which));
+            good_frame("tx_reset next result", "ci_64x48_a");
+        end
+
+        // mem: memory PLL loses lock while a commit to slot 1 is copied at frame start
+        reg_write(REG_TABLE_SELECT, 1);
+        download_table("table_download", 1);
+        reg_read(REG_STATUS, value);
+        tb_report("commit_pending_status", (value & 32) ? 1 : 0,
+                  $sformatf("STATUS 0x%08x with a commit pending", value));
+        which = next_sequence();
+        tb_payload_begin('h04, which, 0);
+        tb_payload_u8(1);
+        tb_payload_u8(0);
+        tb_payload_u16(table_points);
+        tb_payload_u32(tb_table_crc());
+        tb_send_command(0);
+        expect_status("table_commit_busy", which, 'h04, 0, 5);
+        which = next_sequence();
+        tb_send_table_data(which, 0, 1);
+        expect_status("table_data_busy", which, 'h03, 1, 5);
+        fork
+            expose_and_send("ci_64x48_b", frame_height, -1, 0, 1'b1, 11);
+            begin
+                wait (sensor.line == 0 && sen_lv);
+                #300;
+                pll_unlock("mem", 1'b1);
+                #2000;
+                pll_unlock("mem", 1'b0);
+            end
+        join
+        table_slot = 1;
+        check_dropped_frame("mem_reset dropped frame", FLAG_MEMORY_RESET);
+        reg_read(REG_TABLE_VALID, value);
+        check_table_slot("mem_reset commit restarted", 1);
+        if (value != 3)
+            tb_report("mem_reset commit restarted", 0, $sformatf("TABLE_VALID 0x%08x", value));
+        sensor.idle(200);
+        good_frame("mem_reset first frame", "ci_64x48_a");
+
+        // sys: reset_n in the middle of a frame
+        fork
+            expose_and_send("ci_64x48_b", frame_height, -1, 0, 1'b1, 12);
+            begin
+                wait (sensor.line == 24);
+                reset_n = 1'b0;
+                #1000;
+                which = next_sequence();
+                tb_payload_begin('h01, which, 1);
+                tb_payload_u16(REG_ID);
+                tb_send_command(0);
+                reset_n = 1'b1;
+            end
+        join
+        tb_set_result_target(48'hFFFFFFFFFFFF, 32'hFFFFFFFF, 18249);
+        wait_reply(which, 100_000, present);
+        if (present) begin
+            tb_expect_begin('h81, which, 1, 0);
+            tb_expect_u16(REG_ID);
+            tb_expect_u32('h47485431);
+            void'(tb_expect_check("sys_reset first command", which));
+        end else begin
+            bit answered;
+            control_read(answered);
+            tb_report("sys_reset first command", answered ? 1 : 0,
+                      answered ? "refused while the domain left reset, next one answered"
+                               : "no reply, and the next command was not answered either");
+        end
+        begin
+            int which_values;
+            which_values = next_sequence();
+            tb_payload_begin('h01, which_values, 5);
+            tb_expect_begin('h81, which_values, 5, 0);
+            begin
+                int addresses[5] = '{REG_CONTROL, REG_FRAME_WIDTH, REG_HOST_IP, REG_TABLE_VALID,
+                                     REG_FRAME_COUNT};
+                int values[5] = '{3, 640, -1, 0, 0};
+                for (int i = 0; i < 5; i++) begin
+                    tb_payload_u16(addresses[i]);
+                    tb_expect_u16(addresses[i]);
+                    tb_expect_u32(values[i]);
+                end
+            end
+            tb_send_command(0);
+            wait_reply(which_values, 100_000, present);
+            void'(tb_expect_check("sys_reset register values", which_values));
+        end
+        frames_started = 0;
+        result_next = tb_result_count();
+        table_slot = 0;
+        set_result_target();
+        set_geometry(64, 48);
+        download_table("table_download", 0);
+        sensor.idle(200);
+        good_frame("sys_reset first frame", "ci_64x48_a");
+    endtask
+
+    // One full-size frame, with its timing
+
+    task automatic run_full();
+        realtime first_pixel, last_pixel, packet_time;
+        int voted, found;
+
+        set_result_target();
+        download_table("table_download", 0);
+        set_geometry(640, 480);
+        hblank = 160;
+        sensor.drift_limit = 0.0;
+        sensor.drift = 0.0;
+        sensor.idle(200);
+
+        fork
+            expose_and_send("full_640x480", frame_height, -1, 0, 1'b1, 3);
+            begin
+                wait (sen_lv);
+                first_pixel = $realtime;
+            end
+        join
+        last_pixel = sensor.last_pixel_time;
+        check_good_frame("frame 640x480", "full_640x480", 0);
+        packet_time = tb_result_time(result_next - 1);
+        voted = tb_result_u32(result_next - 1, 24);
+        found = tb_result_u32(result_next - 1, 20);
+        $display("full: pixels %0.3f ms, last pixel to result packet %0.3f ms",
+                 (last_pixel - first_pixel) / 1.0e6, (packet_time - last_pixel) / 1.0e6);
+        $display("full: edges found %0d (%0.2f%% density), voted %0d, flags 0x%04x, pairs %0d",
+                 found, 100.0 * found / (640.0 * 480.0), voted,
+                 tb_result_u16(result_next - 1, 18), voted * table_points);
+        $display("full: pairs per lane per clock at least %0.3f over first pixel to voting end",
+                 real'(voted) * table_points /
+                 (8.0 * (packet_time - first_pixel - 24576.0 * 11.111) / 11.111));
+    endtask
+
+endmodule
