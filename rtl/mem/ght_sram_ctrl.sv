@@ -147,18 +147,22 @@ module ght_sram_ctrl (
     end
 
     // Arbitration
-    // A read is held back for one clock after a write, and a lower port's write
-    // may go first meanwhile. The write data is driven across the SRAM edge,
-    // and without the gap it would meet the SRAM's read data turning on 1 ns
-    // after the next edge.
+    // A read is held back for one clock after a write, and a write for one clock
+    // after a read, while a request of the same kind from a lower port may go
+    // first. The write data is driven across the SRAM edge, so without the gap
+    // it would meet the SRAM's read data turning on 1 ns after the next edge.
+    // In the other order our write drivers would turn on at the falling edge
+    // that captures the read.
     logic [PORTS-1:0] eligible;
     logic [2:0]       winner;
     logic             winner_write;
     logic             issue;
     logic             last_write = 1'b0;
+    logic             last_read = 1'b0;
 
     always_comb begin
-        for (int p = 0; p < PORTS; p++) eligible[p] = waiting[p] && (request[p][55] || !last_write);
+        for (int p = 0; p < PORTS; p++)
+            eligible[p] = waiting[p] && (request[p][55] ? !last_read : !last_write);
         winner = 3'd0;
         for (int p = PORTS - 1; p >= 0; p--) begin
             if (eligible[p]) winner = 3'(p);
@@ -181,10 +185,12 @@ module ght_sram_ctrl (
             cmd_valid  <= 1'b0;
             cmd_write  <= 1'b0;
             last_write <= 1'b0;
+            last_read  <= 1'b0;
         end else begin
             cmd_valid  <= issue;
             cmd_write  <= issue && winner_write;
             last_write <= issue && winner_write;
+            last_read  <= issue && !winner_write;
         end
         cmd_addr  <= request[winner][54:36];
         cmd_wdata <= request[winner][35:0];

@@ -345,7 +345,9 @@ module ght_table_store (
                 end
             end
             LOAD_END: begin
-                if (!buffer_valid && crc_phase == 2'd0 && !request_valid) begin
+                // The buffer's head register fills a clock after a push, so the
+                // level must be empty too before the CRC is final
+                if (!buffer_valid && buffer_level == '0 && crc_phase == 2'd0 && !request_valid) begin
                     if (!bad && ~crc != stored_crc) bad <= 1'b1;
                     if (bad || ~crc != stored_crc) count <= '0;
                     loaded <= 1'b1;
@@ -356,8 +358,11 @@ module ght_table_store (
             default: state <= IDLE;
         endcase
 
-        // A new frame takes the last one's table away at once
-        if (frame_start) loaded <= 1'b0;
+        // A new frame takes the last one's table and verdict away at once
+        if (frame_start) begin
+            loaded <= 1'b0;
+            bad    <= 1'b0;
+        end
 
         // A memory reset restarts a copy from its first word and ends a load as bad
         if (mem_reset_event) begin

@@ -926,6 +926,8 @@ module tb_top;
             begin
                 wait (sensor.line == 24);
                 reset_n = 1'b0;
+                // ENCODER restarts from its reset value of zero
+                encoder_count = 0;
                 #1000;
                 which = next_sequence();
                 tb_payload_begin('h01, which, 1);
