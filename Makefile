@@ -21,11 +21,11 @@ PNR_DIR := build/pnr/$(RTL_HASH)-$(PNR_HASH)
 
 UNIT_TESTS := $(sort $(dir $(wildcard sim/unit/*/Makefile)))
 
-.PHONY: test docs lint pins units tb synth pack pnr seeds model model-lib accuracy accuracy-ci \
+.PHONY: test docs mutants lint pins units tb synth pack pnr seeds model model-lib accuracy accuracy-ci \
         study full release clean
 
 # CI entry: everything that must pass on every landing
-test: docs pins lint model-test units tb synth pack
+test: docs pins lint model-test units tb synth pack mutants
 
 docs:
 	$(PYTHON) tools/check_docs.py doc/*.rst
@@ -64,6 +64,10 @@ pnr: $(NETLIST)
 
 seeds: $(NETLIST)
 	for seed in 1 2 3 4; do flow/pnr.sh $(NETLIST) $(LPF) $(PNR_DIR)/seed$$seed $$seed & done; wait
+
+# Each planted fault of tests/mutations/table.csv must fail its check
+mutants:
+	$(PYTHON) tools/mutate.py run
 
 model:
 	$(MAKE) -C formal model

@@ -97,14 +97,18 @@ a write would meet our drivers for up to 2.75 ns. The arbiter holds such a read
 back by one clock, which leaves 4.25 ns between our drivers turning off and the
 SRAM turning on.
 
-The other order needs no gap. The SRAM turns off at most 3.0 ns after the edge
-that ends its read data, and our write data for the next address turns on 3.75 ns
-after that edge, less 0.5 ns for the enable flop. That leaves 0.25 ns.
-``sram_oe_n`` is high only while we drive write data, as an extra guard.
+The other order needs a gap too. Our write data turns on at a falling edge of
+clk_mem, which is also the edge that captures a read, so a write issued right after
+a read would drive the bus while the read is being taken. The top-level testbench
+showed it: about one read in twenty came back as an undriven bus. The arbiter holds
+a write back by one clock after a read as well, which moves our drivers a full
+period past the capture. ``sram_oe_n`` is high only while we drive write data, as
+an extra guard.
 
-The gap costs one clock for each read that follows a write. At the worst mix of
-alternating single writes and reads, that is 67% of the raw rate, which is still
-well above the traffic of the specification.
+The gap costs one clock at each change between reads and writes. At the worst mix
+of alternating single writes and reads that is half the raw rate, 66.7 M words a
+second, still above the 93.3 M / 2 = 46.7 M words a second that the specification
+allows itself.
 
 Reset and start-up
 ------------------
