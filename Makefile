@@ -57,7 +57,7 @@ pack: $(NETLIST)
 	mkdir -p $(PNR_DIR)/pack
 	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $(NETLIST) --lpf $(LPF) \
 	    --pack-only --log $(PNR_DIR)/pack/nextpnr.log -q
-	grep -E "Device utilisation" -A 30 $(PNR_DIR)/pack/nextpnr.log | grep -E "TRELLIS_COMB|DP16KD|MULT18X18D|EHXPLLL|TRELLIS_IO" || true
+	$(PYTHON) tools/check_utilisation.py $(PNR_DIR)/pack/nextpnr.log
 
 pnr: $(NETLIST)
 	flow/pnr.sh $(NETLIST) $(LPF) $(PNR_DIR)/seed$(SEED) $(SEED)
