@@ -49,14 +49,13 @@ $(BUILD)/tb_loopback: $(MODELS) tb_loopback.sv $(SUPPORT) Makefile
 	    $(MODELS) tb_loopback.sv $(abspath $(SUPPORT)) -o $@ > $(BUILD)/build_loopback.log 2>&1 \
 	    || { tail -30 $(BUILD)/build_loopback.log; exit 1; }
 
-# Model tools, scenes and the taught table. A missing tool is not fatal here, because
-# the checks that need it then fail one by one in the simulation.
+# Model tools, scenes and the taught table; a tool that fails stops the run
 model:
-	-$(MAKE) -C $(ROOT)/model lib tools
+	$(MAKE) -C $(ROOT)/model lib tools
 
 $(BUILD)/part.rtab: model
 	mkdir -p $(BUILD)
-	-$(MODEL_BUILD)/ght_teach --out $@
+	$(MODEL_BUILD)/ght_teach --out $@
 
 define render
 	mkdir -p $(BUILD)/scenes
@@ -65,7 +64,7 @@ define render
 	    extra=""; [ "$$kind" = empty ] && extra="--empty"; \
 	    $(MODEL_BUILD)/ght_render --seed $$seed --width $$width --height $$height $$extra \
 	        --out $(BUILD)/scenes/$$name.pgm --truth $(BUILD)/scenes/$$name.truth \
-	        || echo "note: ght_render failed for $$name"; \
+	        || exit 1; \
 	done
 endef
 
