@@ -1,6 +1,6 @@
 # Memory unit testbenches (Verilator)
 
-ROOT  := ../../..
+ROOT  := $(abspath ../../..)
 BUILD := $(ROOT)/build/unit/mem
 CTRL  := $(ROOT)/rtl/common/ght_sync.sv $(ROOT)/rtl/common/ght_cdc_fifo.sv \
          $(ROOT)/rtl/mem/ght_sram_ctrl.sv
@@ -27,15 +27,19 @@ table_store: $(BUILD)/table_store/Vtb_table_store
 	$(BUILD)/table_store/Vtb_table_store +seed=$(SEED)
 
 $(BUILD)/sram_ctrl_early/Vtb_sram_ctrl: $(CTRL) $(MODEL) tb_sram_ctrl.sv
+	@mkdir -p $(@D)
 	verilator $(VFLAGS) -DRETURN_PS=3500 --Mdir $(@D) --top-module tb_sram_ctrl $(CTRL) $(MODEL) tb_sram_ctrl.sv
 
 $(BUILD)/sram_ctrl_late/Vtb_sram_ctrl: $(CTRL) $(MODEL) tb_sram_ctrl.sv
+	@mkdir -p $(@D)
 	verilator $(VFLAGS) -DRETURN_PS=5000 --Mdir $(@D) --top-module tb_sram_ctrl $(CTRL) $(MODEL) tb_sram_ctrl.sv
 
 $(BUILD)/frame_writer/Vtb_frame_writer: $(WRITER) $(MODEL) tb_frame_writer.sv
+	@mkdir -p $(@D)
 	verilator $(VFLAGS) --Mdir $(@D) --top-module tb_frame_writer $(WRITER) $(MODEL) tb_frame_writer.sv
 
 $(BUILD)/table_store/Vtb_table_store: $(STORE) $(MODEL) tb_table_store.sv
+	@mkdir -p $(@D)
 	verilator $(VFLAGS) --Mdir $(@D) --top-module tb_table_store $(STORE) $(MODEL) tb_table_store.sv
 
 # Each testbench once more with a planted RTL fault, all must fail
