@@ -11,21 +11,20 @@ module ght_acc_group #(
     input  logic [7:0][3:0]       push_bank,
     input  logic [7:0][10:0]      push_word,
     input  logic [7:0][1:0]       push_field,
-    output logic [7:0]            lane_ready,
+    output logic [7:0]            lane_room,
 
     input  logic                  scan_busy,
     input  logic                  scan_read,
+    input  logic                  scan_clear,
     input  logic [10:0]           scan_word,
-    input  logic                  clear_valid,
-    input  logic [10:0]           clear_word,
     output logic [11:0][35:0]     read_data,
 
     output logic                  idle
 );
 
     logic [7:0]                 fifo_empty;
-    logic [7:0][1:0]            slot_valid, slot_take;
-    logic [7:0][1:0][3:0]       slot_bank;
+    logic [7:0][1:0]            slot_leave;
+    logic [7:0][1:0][11:0]      slot_request;
     logic [7:0][1:0][10:0]      slot_word;
     logic [7:0][1:0][2:0][4:0]  slot_weight;
 
@@ -35,38 +34,34 @@ module ght_acc_group #(
         ) u_fifo (
             .clk,
             .rst,
-            .push_valid  (push_valid[l]),
-            .push_bank   (push_bank[l]),
-            .push_word   (push_word[l]),
-            .push_field  (push_field[l]),
-            .ready       (lane_ready[l]),
-            .empty       (fifo_empty[l]),
-            .slot_valid  (slot_valid[l]),
-            .slot_bank   (slot_bank[l]),
-            .slot_word   (slot_word[l]),
-            .slot_weight (slot_weight[l]),
-            .slot_take   (slot_take[l])
+            .push_valid   (push_valid[l]),
+            .push_bank    (push_bank[l]),
+            .push_word    (push_word[l]),
+            .push_field   (push_field[l]),
+            .room         (lane_room[l]),
+            .empty        (fifo_empty[l]),
+            .slot_request (slot_request[l]),
+            .slot_word    (slot_word[l]),
+            .slot_weight  (slot_weight[l]),
+            .slot_leave   (slot_leave[l])
         );
     end
 
     logic [11:0]           update_valid;
     logic [11:0][10:0]     update_word;
-    logic [11:0][2:0][8:0] update_weight;
-    logic                  crossbar_busy;
+    logic [11:0][2:0][4:0] update_weight;
 
     ght_crossbar u_crossbar (
         .clk,
         .rst,
         .enable        (!scan_busy),
-        .slot_valid,
-        .slot_bank,
+        .slot_request,
         .slot_word,
         .slot_weight,
-        .slot_take,
+        .slot_leave,
         .update_valid,
         .update_word,
-        .update_weight,
-        .busy          (crossbar_busy)
+        .update_weight
     );
 
     logic [11:0] bank_busy;
@@ -79,15 +74,14 @@ module ght_acc_group #(
             .update_word   (update_word[b]),
             .update_weight (update_weight[b]),
             .scan_read,
+            .scan_clear,
             .scan_word,
-            .clear_valid,
-            .clear_word,
             .read_data     (read_data[b]),
             .busy          (bank_busy[b])
         );
     end
 
-    assign idle = &fifo_empty && !crossbar_busy && !(|bank_busy);
+    assign idle = &fifo_empty && !(|bank_busy);
 
 endmodule
 

@@ -3,7 +3,8 @@
 // Vote accumulator of the three scale groups and the peak search that reads and
 // finally clears it. Lane inputs are packed arrays indexed [lane][group], so the
 // word of lane l, group k is vote_word[l][k], bits 11 (3 l + k) to 11 (3 l + k) + 10
-// of the flat vector, and vote_ready[l] takes all three votes of lane l. Peak
+// of the flat vector, and vote_ready[l] takes all three votes of lane l. It is a
+// register that looks at FIFO fill alone, so it never depends on vote_valid. Peak
 // outputs are indexed [peak] with peak 0 the first pick. The debug_scan outputs
 // show every word that the search reads (banks 12 k to 12 k + 11 for group k) and
 // are left open in the design.
@@ -37,19 +38,20 @@ module ght_accumulator #(
     output logic [11:0][35:0]       debug_scan_data
 );
 
-    logic [2:0][7:0]        lane_ready;
+    logic [2:0][7:0]        lane_room;
     logic [2:0]             group_idle;
     logic [2:0][11:0][35:0] group_data;
     logic [11:0][35:0]      read_data;
 
     logic        scan_busy;
-    logic        read_valid, clear_valid;
-    logic [1:0]  read_group, clear_group;
-    logic [10:0] read_word, clear_word;
+    logic        read_valid, read_clear;
+    logic [1:0]  read_group;
+    logic [10:0] read_word;
 
-    always_comb begin
+    always_ff @(posedge clk) begin
         for (int l = 0; l < 8; l++)
-            vote_ready[l] = lane_ready[0][l] && lane_ready[1][l] && lane_ready[2][l];
+            vote_ready[l] <= lane_room[0][l] && lane_room[1][l] && lane_room[2][l];
+        if (rst) vote_ready <= '0;
     end
 
     for (genvar k = 0; k < 3; k++) begin : g_group
@@ -76,12 +78,11 @@ module ght_accumulator #(
             .push_bank,
             .push_word,
             .push_field,
-            .lane_ready  (lane_ready[k]),
+            .lane_room   (lane_room[k]),
             .scan_busy,
             .scan_read   (read_valid && read_group == 2'(k)),
+            .scan_clear  (read_clear && read_group == 2'(k)),
             .scan_word   (read_word),
-            .clear_valid (clear_valid && clear_group == 2'(k)),
-            .clear_word,
             .read_data   (group_data[k]),
             .idle        (group_idle[k])
         );
@@ -113,11 +114,9 @@ module ght_accumulator #(
         .busy        (scan_busy),
         .done        (scan_done),
         .read_valid,
+        .read_clear,
         .read_group,
         .read_word,
-        .clear_valid,
-        .clear_group,
-        .clear_word,
         .read_data,
         .data_valid  (debug_scan_valid),
         .data_pass   (debug_scan_pass),

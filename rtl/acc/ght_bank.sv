@@ -1,22 +1,22 @@
 `default_nettype none
 
 // One accumulator bank: 2,048 words of three 12-bit cells with a read-modify-write
-// pipeline that takes one update a clock. The stages are S0 (update register),
-// S1 (EBR read), S2 (EBR output register), S3 (saturating add) and S4 (write).
-// An update whose word is still in flight is never stalled: every stage snoops
-// the write stage and keeps the newest value of its word.
+// pipeline that takes one update a clock and never stalls. The stages are S0 (update
+// register), S1 (EBR read), S2 (EBR output register), S3 (saturating add) and S4
+// (write). While an update sits in S0 we compare its word with the four updates ahead
+// of it and decide once where its old value will come from: the newest matching
+// write, caught from S4 in the stage where it goes by, or else the EBR.
 module ght_bank (
     input  logic                 clk,
     input  logic                 rst,
 
     input  logic                 update_valid,
     input  logic [10:0]          update_word,
-    input  logic [2:0][8:0]      update_weight,
+    input  logic [2:0][4:0]      update_weight,
 
     input  logic                 scan_read,
+    input  logic                 scan_clear,
     input  logic [10:0]          scan_word,
-    input  logic                 clear_valid,
-    input  logic [10:0]          clear_word,
     output logic [35:0]          read_data,
 
     output logic                 busy
@@ -31,101 +31,135 @@ module ght_bank (
         for (int i = 0; i < 2048; i++) memory[i] = '0;
     end
 
-    // Stage registers
-    logic            s0_valid, s1_valid, s2_valid, s3_valid, s4_valid;
+    // Stage registers. The write flag marks updates and clears, the read flag
+    // everything that needs the EBR data.
+    logic            s0_write, s1_write, s2_write, s3_write, s4_write;
+    logic            s0_read, s1_read;
+    logic            s0_clear, s1_clear, s2_clear;
     logic [10:0]     s0_word, s1_word, s2_word, s3_word, s4_word;
-    logic [2:0][8:0] s0_weight, s1_weight, s2_weight, s3_weight;
-    logic            s1_forwarded, s2_forwarded;
-    logic [35:0]     s1_forward, s2_forward, s3_data, s4_data;
-    logic            s1_keep;
-    logic [35:0]     ram_q, s2_ram;
+    logic [2:0][4:0] s1_weight, s2_weight, s3_weight;
+    logic [35:0]     s4_data;
 
-    // Write stage match per stage
-    logic s0_hit, s1_hit, s2_hit, s3_hit;
+    // S0 update register. The crossbar drives a zero word when it has no update,
+    // and it is idle during the search.
+    logic [2:0][4:0] s0_weight;
+
+    always_ff @(posedge clk) begin
+        s0_write  <= update_valid || scan_clear;
+        s0_read   <= update_valid || scan_read;
+        s0_clear  <= scan_clear;
+        s0_word   <= update_word | (scan_read ? scan_word : 11'd0);
+        s0_weight <= update_weight;
+        if (rst) begin
+            s0_write <= 1'b0;
+            s0_read  <= 1'b0;
+            s0_clear <= 1'b0;
+        end
+    end
+
+    // Forward source, newest write first
+    logic [4:1] match;
+    logic       from_s4_at_s3, from_s4_at_s2, from_s4_at_s1, from_s4_at_s0, from_ram;
 
     always_comb begin
-        s0_hit = s4_valid && s4_word == s0_word;
-        s1_hit = s4_valid && s4_word == s1_word;
-        s2_hit = s4_valid && s4_word == s2_word;
-        s3_hit = s4_valid && s4_word == s3_word;
+        match[1] = s1_write && s1_word == s0_word;
+        match[2] = s2_write && s2_word == s0_word;
+        match[3] = s3_write && s3_word == s0_word;
+        match[4] = s4_write && s4_word == s0_word;
+
+        from_s4_at_s3 = match[1];
+        from_s4_at_s2 = match[2] && !match[1];
+        from_s4_at_s1 = match[3] && !match[2] && !match[1];
+        from_s4_at_s0 = match[4] && !match[3] && !match[2] && !match[1];
+        from_ram      = s0_read && match == 4'b0000;
     end
 
-    // S0 update register
-    always_ff @(posedge clk) begin
-        s0_valid  <= update_valid;
-        s0_word   <= update_word;
-        s0_weight <= update_weight;
-        if (rst) s0_valid <= 1'b0;
-    end
-
-    // S1 EBR read
-    logic [10:0] read_address;
-
-    assign read_address = scan_read ? scan_word : s0_word;
+    // S1 EBR read. A write of the same word on this edge leaves the read data
+    // undefined, which is why the distance-4 value is caught here.
+    logic [35:0] ram_q;
+    logic        s1_from_ram, s1_from_s4_at_s1, s1_from_s4_at_s2, s1_from_s4_at_s3;
+    logic [35:0] s1_forward;
 
     always_ff @(posedge clk) begin
-        ram_q <= memory[read_address];
+        ram_q <= memory[s0_word];
     end
 
     always_ff @(posedge clk) begin
-        s1_valid     <= s0_valid;
-        s1_word      <= s0_word;
-        s1_weight    <= s0_weight;
-        s1_forwarded <= s0_hit;
-        s1_forward   <= s4_data;
-        s1_keep      <= s0_valid || scan_read;
-        if (rst) s1_valid <= 1'b0;
+        s1_write         <= s0_write;
+        s1_read          <= s0_read;
+        s1_clear         <= s0_clear;
+        s1_word          <= s0_word;
+        s1_weight        <= s0_weight;
+        s1_from_ram      <= from_ram;
+        s1_from_s4_at_s1 <= from_s4_at_s1;
+        s1_from_s4_at_s2 <= from_s4_at_s2;
+        s1_from_s4_at_s3 <= from_s4_at_s3;
+        s1_forward       <= from_s4_at_s0 ? s4_data : '0;
+        if (rst) begin
+            s1_write <= 1'b0;
+            s1_read  <= 1'b0;
+        end
     end
 
-    // S2 EBR output register
+    // S2 EBR output register, zero unless the EBR data is the one wanted. Every
+    // source but one is zero from here on, so the stages below only OR them.
+    logic [35:0] s2_ram, s2_forward_early, s2_forward_late;
+    logic        s2_from_s4_at_s2, s2_from_s4_at_s3;
+
     always_ff @(posedge clk) begin
-        s2_valid     <= s1_valid;
-        s2_word      <= s1_word;
-        s2_weight    <= s1_weight;
-        s2_forwarded <= s1_forwarded || s1_hit;
-        s2_forward   <= s1_hit ? s4_data : s1_forward;
-        s2_ram       <= s1_keep ? ram_q : '0;
-        if (rst) s2_valid <= 1'b0;
+        s2_write         <= s1_write;
+        s2_clear         <= s1_clear;
+        s2_word          <= s1_word;
+        s2_weight        <= s1_weight;
+        s2_from_s4_at_s2 <= s1_from_s4_at_s2;
+        s2_from_s4_at_s3 <= s1_from_s4_at_s3;
+        s2_ram           <= s1_read && s1_from_ram ? ram_q : '0;
+        s2_forward_early <= s1_forward;
+        s2_forward_late  <= s1_from_s4_at_s1 ? s4_data : '0;
+        if (rst) s2_write <= 1'b0;
     end
 
     assign read_data = s2_ram;
 
     // S3 old value
+    logic [35:0] s3_base, s3_forward;
+    logic        s3_from_s4;
+
     always_ff @(posedge clk) begin
-        s3_valid  <= s2_valid;
-        s3_word   <= s2_word;
-        s3_weight <= s2_weight;
-        if (s2_hit) s3_data <= s4_data;
-        else if (s2_forwarded) s3_data <= s2_forward;
-        else s3_data <= s2_ram;
-        if (rst) s3_valid <= 1'b0;
+        s3_write   <= s2_write;
+        s3_word    <= s2_word;
+        s3_weight  <= s2_weight;
+        s3_from_s4 <= s2_from_s4_at_s3;
+        s3_base    <= s2_clear ? '0 : s2_ram | s2_forward_early | s2_forward_late;
+        s3_forward <= s2_from_s4_at_s2 ? s4_data : '0;
+        if (rst) s3_write <= 1'b0;
     end
 
     // S3 saturating add
     logic [35:0] s3_old, s3_sum;
 
     always_comb begin
-        s3_old = s3_hit ? s4_data : s3_data;
+        s3_old = s3_base | s3_forward | (s3_from_s4 ? s4_data : '0);
         for (int f = 0; f < 3; f++) begin
             logic [12:0] total;
             total = {1'b0, s3_old[12*f +: 12]} + 13'(s3_weight[f]);
-            s3_sum[12*f +: 12] = total > 13'(CellMax) ? 12'(CellMax) : total[11:0];
+            s3_sum[12*f +: 12] = total[12] ? 12'(CellMax) : total[11:0];
         end
     end
 
-    // S4 write, shared with the scan clear
+    // S4 write
     always_ff @(posedge clk) begin
-        s4_valid <= s3_valid || clear_valid;
-        s4_word  <= clear_valid ? clear_word : s3_word;
-        s4_data  <= clear_valid ? '0 : s3_sum;
-        if (rst) s4_valid <= 1'b0;
+        s4_write <= s3_write;
+        s4_word  <= s3_word;
+        s4_data  <= s3_sum;
+        if (rst) s4_write <= 1'b0;
     end
 
     always_ff @(posedge clk) begin
-        if (s4_valid) memory[s4_word] <= s4_data;
+        if (s4_write) memory[s4_word] <= s4_data;
     end
 
-    assign busy = s0_valid || s1_valid || s2_valid || s3_valid || s4_valid;
+    assign busy = s0_read || s0_write || s1_read || s1_write || s2_write || s3_write || s4_write;
 
 endmodule
 

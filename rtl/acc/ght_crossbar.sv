@@ -1,81 +1,68 @@
 `default_nettype none
 
-// Crossbar of one scale group, from the 16 window slots of the eight lane FIFOs
-// to the 12 banks. Each bank grants one lane round-robin (older slot first) and
-// every slot holding the granted bank and word is taken with it. The taken slots
-// are registered, and their weights are summed into the bank updates a clock later.
+// Crossbar of one scale group, from the 16 window slots of the eight lane FIFOs to
+// the 12 banks. Each bank grants one free slot a clock, round-robin over the lanes
+// and older slot first, and only registered state feeds the requests. The grant is
+// registered, and in the next clock the granted slot is in flight and is read into
+// the bank's S0 register while it can no longer change.
 module ght_crossbar (
     input  logic                      clk,
     input  logic                      rst,
     input  logic                      enable,
 
-    input  logic [7:0][1:0]           slot_valid,
-    input  logic [7:0][1:0][3:0]      slot_bank,
+    input  logic [7:0][1:0][11:0]     slot_request,
     input  logic [7:0][1:0][10:0]     slot_word,
     input  logic [7:0][1:0][2:0][4:0] slot_weight,
-    output logic [7:0][1:0]           slot_take,
+    output logic [7:0][1:0]           slot_leave,
 
     output logic [11:0]               update_valid,
     output logic [11:0][10:0]         update_word,
-    output logic [11:0][2:0][8:0]     update_weight,
-
-    output logic                      busy
+    output logic [11:0][2:0][4:0]     update_weight
 );
 
     localparam int Lanes = 8;
-    localparam int Slots = 16;
     localparam int Banks = 12;
 
-    // Flatten lane and slot into one index, slot 0 of lane l at 2 l
-    logic [Slots-1:0]       valid;
-    logic [Slots-1:0][3:0]  bank;
-    logic [Slots-1:0][10:0] word;
+    // Grant register, which also marks the slots in flight. Only the bank that
+    // granted a slot could grant it again, so each bank masks its own grants and the
+    // requests need no in-flight flag from the FIFOs.
+    logic [Banks-1:0][Lanes-1:0][1:0] select, select_q;
 
     always_comb begin
         for (int l = 0; l < Lanes; l++)
             for (int s = 0; s < 2; s++) begin
-                valid[2*l+s] = slot_valid[l][s] && enable;
-                bank[2*l+s]  = slot_bank[l][s];
-                word[2*l+s]  = slot_word[l][s];
+                slot_leave[l][s] = 1'b0;
+                for (int b = 0; b < Banks; b++)
+                    slot_leave[l][s] = slot_leave[l][s] || select_q[b][l][s];
             end
     end
 
-    // Same bank and word for every pair of slots
-    logic [Slots-1:0][Slots-1:0] same;
+    // Requests
+    logic [Banks-1:0][Lanes-1:0] first_slot, request;
 
     always_comb begin
-        for (int a = 0; a < Slots; a++) begin
-            same[a][a] = 1'b1;
-            for (int b = a + 1; b < Slots; b++) begin
-                same[a][b] = bank[a] == bank[b] && word[a] == word[b];
-                same[b][a] = same[a][b];
+        for (int b = 0; b < Banks; b++)
+            for (int l = 0; l < Lanes; l++) begin
+                first_slot[b][l] = slot_request[l][0][b] && !select_q[b][l][0];
+                request[b][l]    = enable && (first_slot[b][l] ||
+                                              (slot_request[l][1][b] && !select_q[b][l][1]));
             end
-        end
     end
 
-    // Round-robin grant per bank, in matrix form. Lanes at or above the pointer
-    // (mask bit set) come first, then the lower lanes, each in lane order.
-    logic [Banks-1:0][Lanes-1:0] priority_mask;
-    logic [Banks-1:0][Lanes-1:0] request, first_slot, grant;
+    // Round-robin grant per bank. The mask holds the lanes after the one granted
+    // last, and the lowest of those that request wins, else the lowest of all.
+    logic [Banks-1:0][Lanes-1:0] priority_mask, grant;
 
     always_comb begin
         for (int b = 0; b < Banks; b++) begin
+            logic [Lanes-1:0] masked, source;
+            logic             seen;
+            masked = request[b] & priority_mask[b];
+            source = |masked ? masked : request[b];
+            seen   = 1'b0;
             for (int l = 0; l < Lanes; l++) begin
-                first_slot[b][l] = valid[2*l] && bank[2*l] == 4'(b);
-                request[b][l]    = first_slot[b][l] || (valid[2*l+1] && bank[2*l+1] == 4'(b));
-            end
-
-            for (int l = 0; l < Lanes; l++) begin
-                logic beaten;
-                beaten = 1'b0;
-                for (int j = 0; j < Lanes; j++)
-                    if (j != l) begin
-                        logic ahead;
-                        ahead  = priority_mask[b][j] == priority_mask[b][l] ? j < l
-                                                                             : priority_mask[b][j];
-                        beaten = beaten || (request[b][j] && ahead);
-                    end
-                grant[b][l] = request[b][l] && !beaten;
+                grant[b][l] = source[l] && !seen;
+                seen        = seen || source[l];
             end
         end
     end
@@ -88,84 +75,37 @@ module ght_crossbar (
         if (rst) priority_mask <= '1;
     end
 
-    // Chosen slot of each bank, then every slot that matches it
-    logic [Slots-1:0] chosen, take;
-
+    // A slot 1 granted while slot 0 leaves has moved down to slot 0 by the next clock
     always_comb begin
-        for (int l = 0; l < Lanes; l++) begin
-            chosen[2*l]   = 1'b0;
-            chosen[2*l+1] = 1'b0;
-            for (int b = 0; b < Banks; b++) begin
-                chosen[2*l]   = chosen[2*l] || (grant[b][l] && first_slot[b][l]);
-                chosen[2*l+1] = chosen[2*l+1] || (grant[b][l] && !first_slot[b][l]);
+        for (int b = 0; b < Banks; b++)
+            for (int l = 0; l < Lanes; l++) begin
+                select[b][l][0] = grant[b][l] && first_slot[b][l];
+                select[b][l][1] = grant[b][l] && !first_slot[b][l];
             end
-        end
-
-        for (int a = 0; a < Slots; a++)
-            take[a] = valid[a] && |(chosen & same[a]);
-
-        for (int l = 0; l < Lanes; l++)
-            slot_take[l] = take[2*l +: 2];
     end
-
-    // Taken slots
-    logic [Slots-1:0]           taken_q;
-    logic [Slots-1:0][3:0]      bank_q;
-    logic [Slots-1:0][10:0]     word_q;
-    logic [Slots-1:0][2:0][4:0] weight_q;
 
     always_ff @(posedge clk) begin
-        taken_q <= take;
-        for (int l = 0; l < Lanes; l++)
-            for (int s = 0; s < 2; s++) begin
-                bank_q[2*l+s]   <= slot_bank[l][s];
-                word_q[2*l+s]   <= slot_word[l][s];
-                weight_q[2*l+s] <= slot_weight[l][s];
+        for (int b = 0; b < Banks; b++)
+            for (int l = 0; l < Lanes; l++) begin
+                select_q[b][l][0] <= select[b][l][0] || (select[b][l][1] && slot_leave[l][0]);
+                select_q[b][l][1] <= select[b][l][1] && !slot_leave[l][0];
             end
-        if (rst) taken_q <= '0;
+        if (rst) select_q <= '0;
     end
 
-    assign busy = |taken_q;
-
-    // Combine into bank updates. Both slots of a lane can only join the same bank
-    // with the same word, so their weights are summed once per lane and each bank
-    // picks one of the lane's three candidates.
-    logic [Lanes-1:0][2:0][5:0] lane_sum;
-
-    always_comb begin
-        for (int l = 0; l < Lanes; l++)
-            for (int f = 0; f < 3; f++)
-                lane_sum[l][f] = 6'(weight_q[2*l][f]) + 6'(weight_q[2*l+1][f]);
-    end
-
-    logic [Banks-1:0][2:0][Lanes-1:0][5:0] part;
-    logic [Banks-1:0][2:0][3:0][6:0]       level1;
-    logic [Banks-1:0][2:0][1:0][7:0]       level2;
-
+    // Granted entry, zero when there is none
     always_comb begin
         for (int b = 0; b < Banks; b++) begin
-            logic [Slots-1:0] select;
-            for (int a = 0; a < Slots; a++) select[a] = taken_q[a] && bank_q[a] == 4'(b);
-
-            update_valid[b] = |select;
-            update_word[b]  = '0;
-            for (int a = 0; a < Slots; a++)
-                update_word[b] = update_word[b] | (select[a] ? word_q[a] : 11'd0);
-
-            for (int f = 0; f < 3; f++) begin
-                for (int l = 0; l < Lanes; l++)
-                    case (select[2*l +: 2])
-                        2'b01:   part[b][f][l] = 6'(weight_q[2*l][f]);
-                        2'b10:   part[b][f][l] = 6'(weight_q[2*l+1][f]);
-                        2'b11:   part[b][f][l] = lane_sum[l][f];
-                        default: part[b][f][l] = 6'd0;
-                    endcase
-                for (int i = 0; i < 4; i++)
-                    level1[b][f][i] = 7'(part[b][f][2*i]) + 7'(part[b][f][2*i+1]);
-                for (int i = 0; i < 2; i++)
-                    level2[b][f][i] = 8'(level1[b][f][2*i]) + 8'(level1[b][f][2*i+1]);
-                update_weight[b][f] = 9'(level2[b][f][0]) + 9'(level2[b][f][1]);
-            end
+            update_valid[b]  = |select_q[b];
+            update_word[b]   = '0;
+            update_weight[b] = '0;
+            for (int l = 0; l < Lanes; l++)
+                for (int s = 0; s < 2; s++) begin
+                    update_word[b]   = update_word[b] |
+                                       (select_q[b][l][s] ? slot_word[l][s] : 11'd0);
+                    update_weight[b] = update_weight[b] |
+                                       (select_q[b][l][s] ? slot_weight[l][s] : 15'd0);
+                end
         end
     end
 

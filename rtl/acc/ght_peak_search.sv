@@ -3,7 +3,8 @@
 // Four-pass peak search over the 36 banks. Each pass reads the 12 banks of a
 // group at one word a clock, masks the cells that earlier peaks suppress, picks
 // the largest of the 36 counts (the lower cell index on a tie) and keeps the
-// best of the pass. The fourth pass writes zero behind its read.
+// best of the pass. Reads enter the bank pipelines at S0, and those of the fourth
+// pass also write zero there.
 module ght_peak_search (
     input  logic                 clk,
     input  logic                 rst,
@@ -13,11 +14,9 @@ module ght_peak_search (
     output logic                 done,
 
     output logic                 read_valid,
+    output logic                 read_clear,
     output logic [1:0]           read_group,
     output logic [10:0]          read_word,
-    output logic                 clear_valid,
-    output logic [1:0]           clear_group,
-    output logic [10:0]          clear_word,
     input  logic [11:0][35:0]    read_data,
 
     output logic                 data_valid,
@@ -45,8 +44,8 @@ module ght_peak_search (
         logic [5:0]  code;
     } cell_t;
 
-    // Data at stage 2, one register after each of the six tree levels
-    localparam int TagStages = 8;
+    // Data at stage 3, one register after each of the six tree levels
+    localparam int TagStages = 9;
 
     typedef enum logic [1:0] {
         Idle,
@@ -73,15 +72,26 @@ module ght_peak_search (
     // Read issue
     assign busy       = state != Idle;
     assign read_valid = state == Read;
+    assign read_clear = read_valid && pass == 2'd3;
     assign read_group = group;
     assign read_word  = word;
 
     // Pass control
+    // The best cell is kept as word and code bits, which sort like the cell index
+    // because every word holds three steps of rb and yc and four of xc.
+    typedef struct packed {
+        logic [1:0] group;
+        logic [2:0] rb_word;
+        logic [1:0] field;
+        logic [3:0] yc_word;
+        logic [1:0] row;
+        logic [3:0] xc_word;
+        logic [1:0] column;
+    } key_t;
+
     logic        best_valid;
     logic [11:0] best_count;
-    logic [1:0]  best_scale;
-    logic [4:0]  best_rb;
-    logic [5:0]  best_yc, best_xc;
+    key_t        best;
     logic        restart;
 
     always_ff @(posedge clk) begin
@@ -107,10 +117,10 @@ module ght_peak_search (
                 if (pipeline_empty) begin
                     peak_valid[pass] <= best_valid;
                     peak_count[pass] <= best_count;
-                    peak_scale[pass] <= best_scale;
-                    peak_rb[pass]    <= best_rb;
-                    peak_yc[pass]    <= best_yc;
-                    peak_xc[pass]    <= best_xc;
+                    peak_scale[pass] <= best.group;
+                    peak_rb[pass]    <= 5'({best.rb_word, 1'b0}) + 5'(best.rb_word) + 5'(best.field);
+                    peak_yc[pass]    <= 6'({best.yc_word, 1'b0}) + 6'(best.yc_word) + 6'(best.row);
+                    peak_xc[pass]    <= {best.xc_word, best.column};
                     restart          <= 1'b1;
                     group            <= 2'd0;
                     word             <= '0;
@@ -139,16 +149,12 @@ module ght_peak_search (
             for (int n = 1; n <= TagStages; n++) tag[n].valid <= 1'b0;
     end
 
-    assign clear_valid = tag[1].valid && tag[1].pass == 2'd3;
-    assign clear_group = tag[1].group;
-    assign clear_word  = tag[1].word;
+    assign data_valid = tag[3].valid;
+    assign data_pass  = tag[3].pass;
+    assign data_group = tag[3].group;
+    assign data_word  = tag[3].word;
 
-    assign data_valid = tag[2].valid;
-    assign data_pass  = tag[2].pass;
-    assign data_group = tag[2].group;
-    assign data_word  = tag[2].word;
-
-    // Suppression windows of the earlier peaks for the word in stage 1
+    // Suppression windows of the earlier peaks for the word in stage 2
     function automatic logic within_two(logic [7:0] difference);
         return difference[7:2] == 6'b000000 ? difference[1:0] != 2'd3
                                             : difference[7:2] == 6'b111111 && difference[1];
@@ -162,32 +168,32 @@ module ght_peak_search (
             logic [3:0] near_x;
             logic [2:0] near_y;
             for (int m = 0; m < 4; m++)
-                near_x[m] = within_two(8'({tag[1].word[3:0], 2'(m)}) - 8'(peak_xc[p]));
+                near_x[m] = within_two(8'({tag[2].word[3:0], 2'(m)}) - 8'(peak_xc[p]));
             for (int m = 0; m < 3; m++)
-                near_y[m] = within_two(8'({tag[1].word[7:4], 1'b0}) + 8'(tag[1].word[7:4]) +
+                near_y[m] = within_two(8'({tag[2].word[7:4], 1'b0}) + 8'(tag[2].word[7:4]) +
                                        8'(m) - 8'(peak_yc[p]));
             for (int b = 0; b < 12; b++)
                 near_xy[p][b] <= peak_valid[p] && near_x[b % 4] && near_y[b / 4];
 
             for (int f = 0; f < 3; f++) begin
                 logic [7:0] dr;
-                dr = 8'({tag[1].word[10:8], 1'b0}) + 8'(tag[1].word[10:8]) + 8'(f) - 8'(peak_rb[p]);
+                dr = 8'({tag[2].word[10:8], 1'b0}) + 8'(tag[2].word[10:8]) + 8'(f) - 8'(peak_rb[p]);
                 near_rb[p][f] <= within_two(dr) || within_two(dr - 8'd24) || within_two(dr + 8'd24);
             end
         end
     end
 
-    // Masked counts in cell index order within the word
+    // Cells in index order within the word
     cell_t [35:0] leaf;
+    logic [35:0]  suppressed;
 
     always_comb begin
         for (int f = 0; f < 3; f++)
             for (int b = 0; b < 12; b++) begin
-                logic suppressed;
-                suppressed = 1'b0;
+                suppressed[12*f+b] = 1'b0;
                 for (int p = 0; p < 3; p++)
-                    suppressed = suppressed || (near_xy[p][b] && near_rb[p][f]);
-                leaf[12*f+b].count = suppressed ? 12'd0 : read_data[b][12*f +: 12];
+                    suppressed[12*f+b] = suppressed[12*f+b] || (near_xy[p][b] && near_rb[p][f]);
+                leaf[12*f+b].count = read_data[b][12*f +: 12];
                 leaf[12*f+b].code  = {2'(f), 2'(b / 4), 2'(b % 4)};
             end
     end
@@ -204,8 +210,16 @@ module ght_peak_search (
     cell_t [1:0]  level5;
     cell_t        winner;
 
+    // A suppressed cell counts as zero. Its count is not masked but kept out of the
+    // first compare, and a pair that is suppressed on both sides is reset to zero.
     always_ff @(posedge clk) begin
-        for (int i = 0; i < 18; i++) level1[i] <= larger(leaf[2*i], leaf[2*i+1]);
+        for (int i = 0; i < 18; i++) begin
+            logic take_right;
+            take_right = !suppressed[2*i+1] &&
+                         (suppressed[2*i] || leaf[2*i+1].count > leaf[2*i].count);
+            level1[i] <= take_right ? leaf[2*i+1] : leaf[2*i];
+            if (suppressed[2*i] && suppressed[2*i+1]) level1[i].count <= '0;
+        end
         for (int i = 0; i < 9; i++) level2[i] <= larger(level1[2*i], level1[2*i+1]);
         for (int i = 0; i < 4; i++) level3[i] <= larger(level2[2*i], level2[2*i+1]);
         level3[4] <= level2[8];
@@ -221,19 +235,16 @@ module ght_peak_search (
     /* verilator lint_off UNUSEDSIGNAL */
     tag_t        last;
     /* verilator lint_on UNUSEDSIGNAL */
-    logic [4:0]  winner_rb;
-    logic [5:0]  winner_yc, winner_xc;
+    key_t        key;
     logic        better;
 
     always_comb begin
-        last      = tag[TagStages];
-        winner_rb = 5'({last.word[10:8], 1'b0}) + 5'(last.word[10:8]) + 5'(winner.code[5:4]);
-        winner_yc = 6'({last.word[7:4], 1'b0}) + 6'(last.word[7:4]) + 6'(winner.code[3:2]);
-        winner_xc = {last.word[3:0], winner.code[1:0]};
-        better    = winner.count > best_count ||
-                    (winner.count == best_count && winner.count != 12'd0 &&
-                     {last.group, winner_rb, winner_yc, winner_xc} <
-                     {best_scale, best_rb, best_yc, best_xc});
+        last   = tag[TagStages];
+        key    = '{group: last.group, rb_word: last.word[10:8], field: winner.code[5:4],
+                   yc_word: last.word[7:4], row: winner.code[3:2],
+                   xc_word: last.word[3:0], column: winner.code[1:0]};
+        better = winner.count > best_count ||
+                 (winner.count == best_count && winner.count != 12'd0 && key < best);
     end
 
     always_ff @(posedge clk) begin
@@ -243,10 +254,7 @@ module ght_peak_search (
         end else if (last.valid && better) begin
             best_valid <= 1'b1;
             best_count <= winner.count;
-            best_scale <= last.group;
-            best_rb    <= winner_rb;
-            best_yc    <= winner_yc;
-            best_xc    <= winner_xc;
+            best       <= key;
         end
     end
 

@@ -357,8 +357,10 @@ Case tail_merge_case(std::mt19937 &random) {
     return test;
 }
 
-Case combine_case(std::mt19937 &random) {
-    Case test{"combine eight lanes", {}, 0.0, {}};
+// All eight lanes send the same short list of words, so every bank sees the same word
+// from several lanes in a row and must add each entry on its own.
+Case same_word_case(std::mt19937 &random) {
+    Case test{"same word eight lanes", {}, 0.0, {}};
     std::vector<Pair> shared;
     for (int i = 0; i < 400; ++i) {
         Pair pair;
@@ -532,7 +534,7 @@ int main(int argc, char **argv) {
     std::vector<Case> cases;
     cases.push_back(random_case(random));
     cases.push_back(tail_merge_case(random));
-    cases.push_back(combine_case(random));
+    cases.push_back(same_word_case(random));
     cases.push_back(saturation_case());
     cases.push_back(merge_limit_case());
     cases.push_back(back_to_back_case(random));
@@ -541,7 +543,10 @@ int main(int argc, char **argv) {
     cases.push_back(wrap_case());
     cases.push_back(tie_case(random));
     std::vector<Case> replays = replay_cases(votes_folder);
-    if (replays.empty()) std::printf("no vote files in '%s'\n", votes_folder.c_str());
+    if (replays.empty()) {
+        std::printf("no vote files in '%s'\n", votes_folder.c_str());
+        return 1;
+    }
     cases.insert(cases.end(), replays.begin(), replays.end());
 
     Bench bench(seed);

@@ -1,2 +1,2 @@
 # file: ght_bank.sv
-s/s0_hit = s4_valid && s4_word == s0_word;/s0_hit = 1'b0;/
+s/from_s4_at_s0 = match\[4\] \&\& !match\[3\] \&\& !match\[2\] \&\& !match\[1\];/from_s4_at_s0 = 1'b0;/

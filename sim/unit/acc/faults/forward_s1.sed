@@ -1,2 +1,2 @@
 # file: ght_bank.sv
-s/s1_hit = s4_valid && s4_word == s1_word;/s1_hit = 1'b0;/
+s/from_s4_at_s1 = match\[3\] \&\& !match\[2\] \&\& !match\[1\];/from_s4_at_s1 = 1'b0;/

@@ -1,2 +1,2 @@
 # file: ght_bank.sv
-s/s2_hit = s4_valid && s4_word == s2_word;/s2_hit = 1'b0;/
+s/from_s4_at_s2 = match\[2\] \&\& !match\[1\];/from_s4_at_s2 = 1'b0;/

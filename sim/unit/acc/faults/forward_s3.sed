@@ -1,2 +1,2 @@
 # file: ght_bank.sv
-s/s3_hit = s4_valid && s4_word == s3_word;/s3_hit = 1'b0;/
+s/from_s4_at_s3 = match\[1\];/from_s4_at_s3 = 1'b0;/

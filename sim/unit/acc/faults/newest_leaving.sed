@@ -1,0 +1,2 @@
+# file: ght_lane_fifo.sv
+s/            newest <= window\[0\];/            newest <= newest;/
