@@ -50,6 +50,10 @@ blanking (160 in the full run). Pixels come from a 16-bit PGM rendered by
 rises, and the trigger lines are set 2 us before EXPOSURE and inverted 2 us after
 it, so the latch must take the code at the edge.
 
+In the ``ci`` run the sensor starts in standby (``+sensor_standby=2``). PIXCLK stays
+off from power-up until the I2C slave has taken two setup writes, and then runs for
+the rest of the run.
+
 Faults are made by the same task: a line 4 pixels short, FV falling 8 lines early,
 3 lines too many, and PIXCLK held low for 200 us, either in blanking or in the
 middle of a frame. After a stop in blanking the clock runs 1,000 cycles before the
@@ -109,7 +113,14 @@ Encoder, triggers and I2C
 The encoder moves by -4 to +8 counts before each exposure, one count every 500 ns.
 The testbench counts up when A leads B and counts every edge. The I2C slave ACKs
 address 0x48 and every byte after it, records 5-byte writes as register and value,
-and counts the SCL pulses with SDA released before each START.
+and counts the SCL pulses with SDA released before each START. With
+``+sensor_standby=N`` it holds the sensor in standby until the STOP of its Nth
+recorded write, and ``tb_top`` starts PIXCLK when standby falls.
+
+The 100 ms setup retry of ``ght_top`` would make the standby case far too long, so
+the make file builds ``tb_sim`` with ``-GSETUP_RETRY_CYCLES=450000`` (5 ms). ``tb_top``
+passes the parameter on to ``ght_top``, and ``make SETUP_RETRY_CYCLES=N`` changes it.
+The ``full`` run uses the same binary, where the setup list is empty.
 
 Golden values
 -------------
@@ -124,8 +135,9 @@ reads the voted count from it and runs::
 
 ``F``, ``E``, ``T`` and ``S`` are what the testbench drove: the frame number, the
 encoder count at the last EXPOSURE edge, the trigger code at that edge and the
-selected slot, and ``D`` is the programmed ``DETECT_THRESHOLD``. ``X`` holds the flags that the testbench caused (no exposure, dropped,
-memory reset). The model adds truncated, overflow, bad table, coarse and found
+selected slot, and ``D`` is the programmed ``DETECT_THRESHOLD``. The thresholds and
+the table are the ones that the frame started with. ``X`` holds the flags that the
+testbench caused (no exposure, dropped, memory reset). The model adds truncated, overflow, bad table, coarse and found
 itself. Then the whole 124-byte payload must equal ``NAME.pkt``, the edge list in
 SRAM must equal ``NAME.edges``, and the image, edge map and both bit maps of the
 frame's buffer must equal the scene and the edges. The SRAM comparisons start once
@@ -137,22 +149,31 @@ A dropped frame has no golden. Its packet must carry the dropped flag (and the
 memory-reset flag where the memory domain was reset), the frame number, the latched
 encoder count and trigger code, the slot, no found flag and four all-zero poses.
 
+Two directed cases need inputs of their own. Slot 2 gets the first 192 points of
+the staged table, committed with their own CRC, and the testbench writes that half
+table to ``build/tb/part_half.rtab`` for the model. The truncated frame must outrun
+the lanes, which take about 10 edges a line at 96x64, while the rendered scenes have
+about 5% edges (5 a line). The testbench therefore writes a scene of uniform 10-bit
+noise (``build/tb/scenes/ci_noise_96x64.pgm``, 1,993 edges or 31%) for it.
+
 Running
 -------
 
 ==========================  ===========================================================
 Command                     Does
 ==========================  ===========================================================
-make -C sim/tb ci           short frames (64x48, 96x64) with drift, stalls, errors and resets
+make -C sim/tb ci           short frames (64x48, 96x64) with drift, stalls, errors, resets and mid-frame writes
 make -C sim/tb full         one 640x480 scene end to end, with frame time and latency
 make -C sim/tb selftest     the models against each other, no design needed
 make -C sim/tb              builds ``build/tb/tb_sim`` only
 ==========================  ===========================================================
 
 ``make -C sim/tb selftest-negative`` flips one bit of golden byte 17 and passes only
-when the packet check fails on exactly that byte. Every target first runs ``make -C
-model lib tools``, renders the scenes listed in ``tests/cases/tb/*.scenes`` into
-``build/tb/scenes`` and teaches the table into ``build/tb/part.rtab``. All outputs,
+when the packet check fails on exactly that byte. ``make -C sim/tb ci-planted`` runs
+the ``ci`` scenario with ``+plant=all``, which gives every directed case below a wrong
+expectation, and passes only when each of their checks fails. Every target first
+runs ``make -C model lib tools``, renders the scenes listed in
+``tests/cases/tb/*.scenes`` into ``build/tb/scenes`` and teaches the table into ``build/tb/part.rtab``. All outputs,
 logs and golden files go to ``build/tb``.
 
 The simulators take these plusargs, which the make targets set where needed.
@@ -170,13 +191,17 @@ Plusarg                Effect
 +sram_board_ns=T       round trip outside the SRAM (4.25)
 +sram_trace=N          prints the first N SRAM accesses
 +trace                 prints every frame sent and received
++sensor_standby=N      sensor starts in standby and wakes after N setup writes
++plant=NAME            wrong expectation for a directed case (``standby``, ``truncated``,
+                       ``recovery``, ``thresh``, ``select``) or ``all``
 =====================  ===================================================================
 
 Each check prints one line, ``PASS name: detail`` or ``FAIL name: detail``, and the
 run ends with ``N passed, N failed`` and a non-zero exit on any failure. Every check is
 planned at the start, so a check that is never reached fails with the reason (the
 simulated-time limit, the wall-clock limit or an early end). The ``ci`` run stops at
-80 ms of simulated time or 420 s of wall-clock time.
+80 ms of simulated time or 420 s of wall-clock time. It takes about 23 ms of
+simulated time and 2 minutes here, plus 70 s to build.
 
 Checks of the ci run
 --------------------
@@ -185,6 +210,7 @@ Checks of the ci run
 Check                                Passes when
 ===================================  ===============================================================
 startup                              a REG_READ of ID is answered within 1 ms of ``reset_n`` rising
+sensor_standby                       with PIXCLK off since power-up, ``STATUS`` bit 0 is clear, and once the host has written the list and ``SETUP_COUNT`` the slave records exactly the two entries within two retry periods plus 2 ms, after nine free clocks. Frame 64x48 a is the first frame after it
 arp_reply                            the ARP reply to a request for ``LOCAL_IP`` is right byte for byte, padding zero
 arp_other_ip_ignored                 a request for another address gets no reply, the next one for ``LOCAL_IP`` does
 reg_read_reset_values                one REG_READ of 17 registers returns their reset values
@@ -208,9 +234,15 @@ drop short line (and two more)       the error frame's packet as described for d
 recovery after ...                   the next full frame is good in all three checks
 last_flags_register                  ``LAST_FLAGS`` bit 0 after a dropped frame
 drop_count_register                  ``DROP_COUNT`` equals the dropped frames made
-sensor_setup_replay                  the I2C slave recorded the two setup entries, after nine free clocks
+sensor_setup_replay                  the first writes after the short-line drop are the two setup entries
 no_exposure_flag                     a frame without EXPOSURE has flag 3 and the previous latch
 trigger_unstable                     a code change 20 ns after the EXPOSURE edge sets flag 4, and the latched code is the old or the new one
+truncated_frame counts               the noise frame with ``DEADLINE`` 2000 has edges voted below edges found and flag 1
+truncated_frame packet ...           its payload equals ``ght_locate --voted N`` with N from the packet, and its edge list and maps are complete
+deadline_recovery counts             the next noise frame, with ``DEADLINE`` 126000, has every edge voted and no flag 1
+deadline_recovery packet ...         the same three checks for it
+thresh_high_mid_frame ...            ``THRESH_HIGH`` set to 3000 in line 16 of a 96x64 frame, after which that frame equals the model at 2400, the next one at 3000 (273 edges instead of 287)
+table_select_mid_frame ...           ``TABLE_SELECT`` set from 1 to 2 in line 20, after which that frame equals the model with slot 1 and the whole table, the next one with slot 2 and the half table
 encoder_register                     ``ENCODER`` equals the testbench's count
 frame_count_register                 ``FRAME_COUNT`` equals the frames started
 result_sequence                      one result per frame, numbered from 0 in order
@@ -249,3 +281,11 @@ The specification leaves a few things open, and the testbench takes them as foll
 * The ARP reply is padded with zeros to 60 bytes.
 * The SRAM figures and the 4.25 ns round trip are taken from the assumed figures of
   the SRAM timing budget.
+* ``STATUS`` bit 0 (PIXCLK running) must be clear while the sensor has never run
+  PIXCLK.
+* The truncated flag and the voted count are not separate golden inputs. The model
+  sets flag 1 from ``--voted``, so the counts checks also require voted below found
+  for the short deadline and equal to found for the default one, because a packet
+  check alone would pass a frame truncated by mistake.
+* A mid-frame register write counts only when its reply has arrived while the frame
+  is still being sent. Otherwise the running frame's checks fail.

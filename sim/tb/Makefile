@@ -7,6 +7,10 @@ VERILATOR ?= verilator
 JOBS ?= $(shell nproc)
 CI_WALL_LIMIT ?= 420
 
+# Sensor setup retry of ght_top, 5 ms instead of 100 ms, so that the standby case of the
+# ci run waits a few milliseconds of simulated time
+SETUP_RETRY_CYCLES ?= 450000
+
 RTL_PACKAGES := $(sort $(shell find $(ROOT)/rtl -name '*_pkg.sv'))
 RTL_SOURCES := $(RTL_PACKAGES) $(sort $(filter-out $(RTL_PACKAGES),$(shell find $(ROOT)/rtl -name '*.sv')))
 RTL_DIRECTORIES := $(sort $(dir $(RTL_SOURCES)))
@@ -23,7 +27,7 @@ TOP_DEFINES := $(if $(CLOCKS_INSTANCE),+define+TB_CLOCKS=dut.$(CLOCKS_INSTANCE))
 VERILATOR_FLAGS := --cc --exe --build --timing -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
                    -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD -CFLAGS -O2 -CFLAGS -std=c++20
 
-.PHONY: all sim loopback model scenes-ci scenes-full ci full selftest selftest-negative clean
+.PHONY: all sim loopback model scenes-ci scenes-full ci ci-planted full selftest selftest-negative clean
 
 all: sim
 
@@ -33,6 +37,7 @@ sim: $(BUILD)/tb_sim
 $(BUILD)/tb_sim: $(RTL_SOURCES) $(ROOT)/sim/ecp5/ecp5_sim.sv $(MODELS) tb_top.sv $(SUPPORT) Makefile
 	mkdir -p $(BUILD)
 	$(VERILATOR) $(VERILATOR_FLAGS) --top-module tb_top --Mdir $(BUILD)/obj_top \
+	    -GSETUP_RETRY_CYCLES=$(SETUP_RETRY_CYCLES) \
 	    -CFLAGS '-DVTOP=Vtb_top -DVTOP_HEADER=\"Vtb_top.h\"' $(RTL_SEARCH) $(TOP_DEFINES) \
 	    $(ROOT)/rtl/lint.vlt $(ROOT)/sim/ecp5/ecp5_sim.sv $(RTL_PACKAGES) $(ROOT)/rtl/top/ght_top.sv \
 	    $(MODELS) tb_top.sv \
@@ -77,7 +82,24 @@ scenes-full: model
 # Runs
 ci: sim scenes-ci $(BUILD)/part.rtab
 	cd $(ROOT) && set -o pipefail && $(BUILD)/tb_sim +mode=ci +model=$(MODEL_BUILD) +out=$(BUILD) \
-	    +sim_limit_ms=80 +wall_limit_s=$(CI_WALL_LIMIT) | tee $(BUILD)/ci.log
+	    +sensor_standby=2 +sim_limit_ms=80 +wall_limit_s=$(CI_WALL_LIMIT) | tee $(BUILD)/ci.log
+
+# Directed cases with wrong expectations, whose checks must all fail. A dot in a name
+# stands for a space, since grep takes it as any character.
+PLANTED_CHECKS := sensor_standby truncated_frame.counts truncated_frame.packet \
+    deadline_recovery.counts deadline_recovery.packet \
+    thresh_high_mid_frame.running.frame.edge.list thresh_high_mid_frame.next.frame.edge.list \
+    table_select_mid_frame.running.frame.packet table_select_mid_frame.next.frame.packet
+
+ci-planted: sim scenes-ci $(BUILD)/part.rtab
+	cd $(ROOT) && $(BUILD)/tb_sim +mode=ci +model=$(MODEL_BUILD) +out=$(BUILD) \
+	    +sensor_standby=2 +plant=all +sim_limit_ms=80 +wall_limit_s=$(CI_WALL_LIMIT) \
+	    > $(BUILD)/ci-planted.log; cat $(BUILD)/ci-planted.log; missed=0; \
+	for check in $(PLANTED_CHECKS); do \
+	    grep -q "^FAIL $$check: " $(BUILD)/ci-planted.log \
+	        && echo "ci-planted: $$check fails as planted" \
+	        || { echo "ci-planted: $$check did NOT fail"; missed=1; }; \
+	done; exit $$missed
 
 full: sim scenes-full $(BUILD)/part.rtab
 	cd $(ROOT) && set -o pipefail && $(BUILD)/tb_sim +mode=full +model=$(MODEL_BUILD) +out=$(BUILD) \

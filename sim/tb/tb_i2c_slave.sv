@@ -23,6 +23,16 @@ module tb_i2c_slave (
     int starts = 0;
     logic [31:0] writes[$];
 
+    // Sensor standby: with +sensor_standby=N the sensor keeps PIXCLK off until N setup
+    // writes have been taken, and tb_top starts the clock when standby falls
+    int wake_writes = 0;
+    logic standby = 1'b0;
+    realtime wake_time = 0;
+
+    initial begin
+        if ($value$plusargs("sensor_standby=%d", wake_writes) && wake_writes > 0) standby = 1'b1;
+    end
+
     always @(negedge sda) begin
         if (scl === 1'b1) begin
             starts++;
@@ -44,6 +54,10 @@ module tb_i2c_slave (
             else if (addressed)
                 bad_transfers++;
             transfers++;
+            if (standby && writes.size() >= wake_writes) begin
+                standby = 1'b0;
+                wake_time = $realtime;
+            end
         end
     end
 

@@ -24,6 +24,7 @@ package tb_pkg;
     import "DPI-C" function int tb_table_load(input string path);
     import "DPI-C" function int tb_table_crc();
     import "DPI-C" function longint tb_table_word(input int index);
+    import "DPI-C" function int tb_table_prefix(input string path, input int count);
     import "DPI-C" function void tb_send_table_data(input int sequence_number, input int first,
                                                     input int count);
 
@@ -54,6 +55,8 @@ package tb_pkg;
     import "DPI-C" function real tb_result_time(input int index);
 
     import "DPI-C" function int tb_scene_load(input string path);
+    import "DPI-C" function int tb_scene_noise(input string path, input int width,
+                                              input int height, input int seed);
     import "DPI-C" function int tb_scene_pixel(input int x, input int y);
 
     import "DPI-C" function int tb_golden(input string name, input string scene_path,
@@ -61,6 +64,7 @@ package tb_pkg;
                                           input int frame, input int encoder, input int trigger,
                                           input int slot, input int flags, input int detect,
                                           input int thresh_low, input int thresh_high);
+    import "DPI-C" function int tb_golden_found();
     import "DPI-C" function int tb_check_result_packet(input string name, input int index);
     import "DPI-C" function int tb_check_edge_list(input string name, input int frame);
     import "DPI-C" function int tb_check_maps(input string name, input int frame, input int width,

@@ -32,8 +32,10 @@ module tb_sensor (
         exposure = 1'b0;
     end
 
-    // Drifting PIXCLK, a random walk of the period clamped to the drift limit
+    // Drifting PIXCLK, a random walk of the period clamped to the drift limit. A sensor
+    // in standby starts with the clock off, and tb_top turns it on.
     initial begin
+        if ($test$plusargs("sensor_standby")) running = 1'b0;
         forever begin
             if (running) begin
                 realtime half;

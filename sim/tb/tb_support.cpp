@@ -526,6 +526,23 @@ long long tb_table_word(int index) {
            ((long long)(p.dy & 0xFFF) << 21);
 }
 
+// A table of the first `count` points, written for the model; returns its CRC
+int tb_table_prefix(const char *path, int count) {
+    Bytes records;
+    for (int i = 0; i < count && i < int(table.size()); i++) {
+        put16(records, table[i].angle);
+        put16(records, table[i].dx & 0xFFFF);
+        put16(records, table[i].dy & 0xFFFF);
+    }
+    uint32_t crc = crc32(records.data(), records.size());
+    std::ofstream file(path);
+    file << format("rtable %d %08x\n", count, crc);
+    for (int i = 0; i < count && i < int(table.size()); i++)
+        file << table[i].angle << ' ' << table[i].dx << ' ' << table[i].dy << '\n';
+    if (!file) std::printf("note: cannot write %s\n", path);
+    return crc;
+}
+
 void tb_send_table_data(int sequence, int first, int count) {
     tb_payload_begin(0x03, sequence, count);
     put16(payload_build, first);
@@ -693,6 +710,22 @@ int tb_scene_load(const char *path) {
     return 1;
 }
 
+// Uniform 10-bit noise, about 30% edges, for frames that must outrun the lanes
+int tb_scene_noise(const char *path, int width, int height, int seed) {
+    uint32_t state = 2463534242u ^ uint32_t(seed);
+    std::ofstream file(path, std::ios::binary);
+    file << "P5\n" << width << ' ' << height << "\n1023\n";
+    for (int i = 0; i < width * height; i++) {
+        state ^= state << 13;
+        state ^= state >> 17;
+        state ^= state << 5;
+        uint32_t pixel = state % 1024;
+        file.put(char(pixel >> 8));
+        file.put(char(pixel & 0xFF));
+    }
+    return file ? 1 : 0;
+}
+
 int tb_scene_pixel(int x, int y) {
     if (scene.width == 0) return 0;
     if (x >= scene.width) x = scene.width - 1;
@@ -736,6 +769,8 @@ int tb_golden(const char *name, const char *scene_path, const char *table_path, 
     }
     return 1;
 }
+
+int tb_golden_found() { return golden.loaded ? int(golden.found) : -1; }
 
 int tb_check_result_packet(const char *name, int index) {
     if (!golden.loaded) {

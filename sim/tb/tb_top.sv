@@ -1,7 +1,10 @@
 // Top-level testbench: ght_top on its pins, with sensor, SRAM, PHY and machine models
 `timescale 1ns / 1ps
 
-module tb_top;
+module tb_top #(
+    // Sensor setup retry period of ght_top, shortened by the make file with -G
+    parameter int SETUP_RETRY_CYCLES = 9_000_000
+);
     import tb_pkg::*;
 
     // Pins
@@ -31,7 +34,7 @@ module tb_top;
 
     always #20 clk25 = ~clk25;
 
-    ght_top dut (.*);
+    ght_top #(.SETUP_RETRY_CYCLES(SETUP_RETRY_CYCLES)) dut (.*);
 
     tb_sensor sensor (.pixclk(sen_pixclk), .fv(sen_fv), .lv(sen_lv), .d(sen_d),
                       .exposure(sen_exposure));
@@ -44,6 +47,8 @@ module tb_top;
     tb_rgmii_sink phy_tx (.txc(phy_txc), .tx_ctl(phy_tx_ctl), .txd(phy_txd));
     tb_i2c_slave camera_i2c (.scl(sen_scl), .sda(sen_sda));
 
+    always @(negedge camera_i2c.standby) sensor.running = 1'b1;
+
     export "DPI-C" tb_sram_peek_export = function tb_sram_peek;
     function longint tb_sram_peek(input int address);
         return longint'(sram.memory[address[18:0]]);
@@ -55,6 +60,7 @@ module tb_top;
     string output_path = "build/tb";
     string table_path;
     string corrupt = "";
+    string plant = "";
     int table_points = 0;
 
     // Locator identity and result target
@@ -74,7 +80,7 @@ module tb_top;
 
     localparam int FLAG_DROPPED = 1 << 0, FLAG_NO_EXPOSURE = 1 << 3,
                    FLAG_TRIGGER_UNSTABLE = 1 << 4, FLAG_MEMORY_RESET = 1 << 6,
-                   FLAG_FOUND = 1 << 8;
+                   FLAG_FOUND = 1 << 8, FLAG_TRUNCATED = 1 << 1;
 
     // Scenario state
     int sequence_number = 1;
@@ -90,11 +96,18 @@ module tb_top;
     int table_slot = 0;
     int detect_threshold = 130;
     int hblank = 16;
+    int thresh_low = 1200;
+    int thresh_high = 2400;
     logic [31:0] setup_list[2] = '{32'h3012_0280, 32'h301A_10D8};
 
     function automatic int next_sequence();
         sequence_number = (sequence_number + 1) & 16'hFFFF;
         return sequence_number;
+    endfunction
+
+    // Planted expectation faults, to show that the checks of the directed cases can fail
+    function automatic bit planted(input string name);
+        return plant == "all" || plant == name;
     endfunction
 
     function automatic string scene_file(input string name);
@@ -344,7 +357,8 @@ module tb_top;
     endtask
 
     // A good frame: the whole payload, the edge list and the maps against the model
-    task automatic check_good_frame(input string name, input string scene, input int tb_flags);
+    task automatic check_good_frame(input string name, input string scene, input int tb_flags,
+                                    input int golden_voted = -1);
         bit present;
         int frame, voted;
         wait_result(present);
@@ -355,11 +369,11 @@ module tb_top;
             return;
         end
         frame = tb_result_u32(result_next, 8);
-        voted = tb_result_u32(result_next, 24);
+        voted = golden_voted >= 0 ? golden_voted : tb_result_u32(result_next, 24);
         wait_sram_quiet();
         void'(tb_golden(name, scene_file(scene), table_path, voted, frames_started - 1,
                         latched_encoder, latched_trigger, table_slot, tb_flags,
-                        detect_threshold, 1200, 2400));
+                        detect_threshold, thresh_low, thresh_high));
         void'(tb_check_result_packet({name, " packet"}, result_next));
         void'(tb_check_edge_list({name, " edge list"}, frames_started - 1));
         void'(tb_check_maps({name, " maps"}, frames_started - 1, frame_width, frame_height));
@@ -419,7 +433,7 @@ module tb_top;
         "drop_bad_ip_checksum", "drop_ip_options", "drop_fragment", "drop_other_port",
         "table_download", "table_point_out_of_range", "table_commit_bad_crc",
         "table_commit_bad_count", "table_commit_busy", "table_data_busy", "commit_pending_status",
-        "table_valid", "table_slot_contents",
+        "table_valid", "table_slot_contents", "sensor_standby",
         "frame 64x48 a packet", "frame 64x48 a edge list", "frame 64x48 a maps",
         "frame 64x48 b packet", "frame 64x48 b edge list", "frame 64x48 b maps",
         "drop short line", "recovery after short line packet",
@@ -432,7 +446,15 @@ module tb_top;
         "sensor_setup_replay", "frame 96x64 packet", "frame 96x64 edge list", "frame 96x64 maps",
         "no_exposure_flag packet", "no_exposure_flag edge list",
         "no_exposure_flag maps", "trigger_unstable code", "trigger_unstable packet",
-        "trigger_unstable edge list", "trigger_unstable maps", "encoder_register",
+        "trigger_unstable edge list", "trigger_unstable maps",
+        "truncated_frame counts", "truncated_frame packet", "truncated_frame edge list",
+        "truncated_frame maps", "deadline_recovery counts", "deadline_recovery packet",
+        "deadline_recovery edge list", "deadline_recovery maps",
+        "thresh_high_mid_frame running frame packet",
+        "thresh_high_mid_frame running frame edge list",
+        "thresh_high_mid_frame running frame maps", "thresh_high_mid_frame next frame packet",
+        "thresh_high_mid_frame next frame edge list", "thresh_high_mid_frame next frame maps",
+        "encoder_register",
         "result_sequence",
         "pix_reset dropped frame", "pix_reset first frame packet",
         "pix_reset first frame edge list", "pix_reset first frame maps",
@@ -442,6 +464,10 @@ module tb_top;
         "tx_reset next result edge list", "tx_reset next result maps",
         "mem_reset dropped frame", "mem_reset commit restarted", "mem_reset first frame packet",
         "mem_reset first frame edge list", "mem_reset first frame maps",
+        "table_select_mid_frame running frame packet",
+        "table_select_mid_frame running frame edge list",
+        "table_select_mid_frame running frame maps", "table_select_mid_frame next frame packet",
+        "table_select_mid_frame next frame edge list", "table_select_mid_frame next frame maps",
         "sys_reset first command", "sys_reset register values", "sys_reset first frame packet",
         "sys_reset first frame edge list", "sys_reset first frame maps",
         "strobe_follows_exposure", "sram_protocol", "rgmii_integrity"};
@@ -465,6 +491,7 @@ module tb_top;
         if ($value$plusargs("model=%s", model_path)) ;
         if ($value$plusargs("out=%s", output_path)) ;
         if ($value$plusargs("corrupt=%s", corrupt)) ;
+        if ($value$plusargs("plant=%s", plant)) ;
         table_path = {output_path, "/part.rtab"};
         tb_setup($sformatf("%m"), model_path, output_path, corrupt);
         tb_trace($test$plusargs("trace") ? 1 : 0);
@@ -644,8 +671,9 @@ module tb_top;
     // Geometry errors, each followed by a full frame
 
     task automatic geometry_checks();
-        int value;
+        int value, writes_before;
 
+        writes_before = camera_i2c.writes.size();
         expose_and_send("ci_64x48_a", frame_height, 10, frame_width - 4, 1'b1, 5);
         check_dropped_frame("drop short line", 0);
         reg_read(REG_LAST_FLAGS, value);
@@ -657,14 +685,16 @@ module tb_top;
         #3_000_000;
         begin
             int good;
-            good = (camera_i2c.writes.size() >= 2 && camera_i2c.writes[0] == setup_list[0] &&
-                    camera_i2c.writes[1] == setup_list[1] &&
+            good = (camera_i2c.writes.size() >= writes_before + 2 &&
+                    camera_i2c.writes[writes_before] == setup_list[0] &&
+                    camera_i2c.writes[writes_before + 1] == setup_list[1] &&
                     camera_i2c.starts_after_nine > 0) ? 1 : 0;
             tb_report("sensor_setup_replay", good,
-                      $sformatf("%0d writes recorded (first 0x%08x), %0d starts after nine clocks",
-                                camera_i2c.writes.size(),
-                                camera_i2c.writes.size() > 0 ? camera_i2c.writes[0] : 0,
-                                camera_i2c.starts_after_nine));
+                      $sformatf("%0d writes after the drop (first 0x%08x), %0d starts after %s",
+                                camera_i2c.writes.size() - writes_before,
+                                camera_i2c.writes.size() > writes_before
+                                    ? camera_i2c.writes[writes_before] : 0,
+                                camera_i2c.starts_after_nine, "nine clocks"));
         end
 
         good_frame("recovery after short line", "ci_64x48_b");
@@ -682,11 +712,165 @@ module tb_top;
         reg_expect("drop_count_register", REG_DROP_COUNT, drops_expected);
     endtask
 
+    // The sensor starts in standby and needs the setup list before it runs PIXCLK. The
+    // host only programs the list, so the writes must come from the retry timer.
+    task automatic standby_checks();
+        int status;
+        bit in_standby;
+        realtime start, limit;
+        logic [31:0] expected[2];
+
+        in_standby = camera_i2c.standby && sensor.clocks == 0;
+        reg_read(REG_STATUS, status);
+        network_checks();
+        download_table("table_download", 0);
+
+        limit = 2.0 * SETUP_RETRY_CYCLES * 11.111 + 2_000_000.0;
+        start = $realtime;
+        while (camera_i2c.standby && $realtime - start < limit) #10_000;
+
+        expected = setup_list;
+        if (planted("standby")) expected[1] = expected[1] + 1;
+        if (!in_standby)
+            tb_report("sensor_standby", 0,
+                      "sensor was not in standby at reset (+sensor_standby=2)");
+        else if (camera_i2c.standby)
+            tb_report("sensor_standby", 0,
+                      $sformatf("no setup list within %0.1f ms, %0d writes recorded", limit / 1.0e6,
+                                camera_i2c.writes.size()));
+        else
+            tb_report("sensor_standby",
+                      (status[0] == 1'b0 && camera_i2c.writes.size() == 2 &&
+                       camera_i2c.writes[0] == expected[0] && camera_i2c.writes[1] == expected[1] &&
+                       camera_i2c.starts_after_nine > 0) ? 1 : 0,
+                      {$sformatf("STATUS 0x%08x in standby, writes 0x%08x 0x%08x ", status,
+                                 camera_i2c.writes[0], camera_i2c.writes[1]),
+                       $sformatf("(expected 0x%08x 0x%08x), PIXCLK on at %0.3f ms", expected[0],
+                                 expected[1], camera_i2c.wake_time / 1.0e6)});
+        sensor.running = 1'b1;
+        sensor.idle(1000);
+    endtask
+
+    // Voting deadline. The noise scene has about three times the edges a line that the
+    // lanes take, so they are far behind at the last pixel. A short DEADLINE truncates
+    // the frame, and the default one after it votes every edge.
+    task automatic deadline_checks();
+        int found, voted, flags;
+        bit present, good;
+
+        if (tb_scene_noise(scene_file("ci_noise_96x64"), 96, 64, 7) == 0)
+            tb_report("truncated_frame packet", 0, "cannot write the noise scene");
+        reg_write(REG_DEADLINE, 2000);
+        expose_and_send("ci_noise_96x64", frame_height, -1, 0, 1'b1, 13);
+        wait_result(present);
+        found = tb_result_u32(result_next, 20);
+        voted = tb_result_u32(result_next, 24);
+        flags = tb_result_u16(result_next, 18);
+        good = present && voted < found && (flags & FLAG_TRUNCATED) != 0;
+        if (planted("truncated")) good = present && voted == found;
+        tb_report("truncated_frame counts", good ? 1 : 0,
+                  $sformatf("DEADLINE 2000: found %0d, voted %0d, flags 0x%04x", found, voted,
+                            flags));
+        check_good_frame("truncated_frame", "ci_noise_96x64", 0, planted("truncated") ? found : -1);
+        sensor.idle(200);
+
+        reg_write(REG_DEADLINE, 126000);
+        expose_and_send("ci_noise_96x64", frame_height, -1, 0, 1'b1, 14);
+        wait_result(present);
+        found = tb_result_u32(result_next, 20);
+        voted = tb_result_u32(result_next, 24);
+        flags = tb_result_u16(result_next, 18);
+        good = present && voted == found && (flags & FLAG_TRUNCATED) == 0;
+        if (planted("recovery")) good = present && voted < found;
+        tb_report("deadline_recovery counts", good ? 1 : 0,
+                  $sformatf("DEADLINE 126000: found %0d, voted %0d, flags 0x%04x", found, voted,
+                            flags));
+        check_good_frame("deadline_recovery", "ci_noise_96x64", 0,
+                         planted("recovery") ? voted - 1 : -1);
+        sensor.idle(200);
+    endtask
+
+    // THRESH_HIGH written in line 16: the running frame keeps 2400, the next one uses 3000
+    task automatic thresh_mid_frame_checks();
+        int line_at_write, old_found;
+        string name;
+
+        name = "thresh_high_mid_frame running frame";
+        fork
+            expose_and_send("ci_96x64", frame_height, -1, 0, 1'b1, 16);
+            begin
+                wait (sensor.line == 16);
+                reg_write(REG_THRESH_HIGH, 3000);
+                line_at_write = sensor.line;
+            end
+        join
+        if (line_at_write < 0)
+            tb_report({name, " edge list"}, 0, "THRESH_HIGH write answered after the frame ended");
+        if (planted("thresh")) thresh_high = 3000;
+        check_good_frame(name, "ci_96x64", 0);
+        old_found = tb_golden_found();
+        thresh_high = planted("thresh") ? 2400 : 3000;
+        sensor.idle(200);
+
+        name = "thresh_high_mid_frame next frame";
+        good_frame(name, "ci_96x64");
+        if (tb_golden_found() == old_found)
+            tb_report({name, " edge list"}, 0,
+                      $sformatf("%0d edges at both thresholds, the scene cannot tell them apart",
+                                old_found));
+        reg_write(REG_THRESH_HIGH, 2400);
+        thresh_high = 2400;
+    endtask
+
+    // TABLE_SELECT written in line 20: the running frame keeps slot 1, the next one uses
+    // slot 2, which holds the first half of the table
+    task automatic table_select_checks();
+        int which, half_points, half_crc, line_at_write;
+        string full_table, half_table, name;
+
+        full_table = table_path;
+        half_table = {output_path, "/part_half.rtab"};
+        half_points = table_points / 2;
+        half_crc = tb_table_prefix(half_table, half_points);
+        which = next_sequence();
+        tb_payload_begin('h04, which, 0);
+        tb_payload_u8(2);
+        tb_payload_u8(0);
+        tb_payload_u16(half_points);
+        tb_payload_u32(half_crc);
+        tb_send_command(0);
+        expect_status("table_download", which, 'h04, 0, 0);
+
+        name = "table_select_mid_frame running frame";
+        fork
+            expose_and_send("ci_64x48_b", frame_height, -1, 0, 1'b1, 17);
+            begin
+                wait (sensor.line == 20);
+                reg_write(REG_TABLE_SELECT, 2);
+                line_at_write = sensor.line;
+            end
+        join
+        if (line_at_write < 0)
+            tb_report({name, " packet"}, 0, "TABLE_SELECT write answered after the frame ended");
+        if (planted("select")) begin
+            table_slot = 2;
+            table_path = half_table;
+        end
+        check_good_frame(name, "ci_64x48_b", 0);
+        table_slot = planted("select") ? 1 : 2;
+        table_path = planted("select") ? full_table : half_table;
+        sensor.idle(200);
+
+        good_frame("table_select_mid_frame next frame", "ci_64x48_b");
+        table_slot = 1;
+        table_path = full_table;
+        reg_write(REG_TABLE_SELECT, 1);
+    endtask
+
     task automatic run_ci();
         int value;
 
-        network_checks();
-        download_table("table_download", 0);
+        standby_checks();
 
         set_geometry(64, 48);
         reg_write(REG_CONTROL, 'h3);
@@ -735,6 +919,9 @@ module tb_top;
             check_good_frame("trigger_unstable", "ci_96x64", FLAG_TRIGGER_UNSTABLE);
         end
         sensor.idle(200);
+
+        deadline_checks();
+        thresh_mid_frame_checks();
 
         reg_expect("encoder_register", REG_ENCODER, encoder_count);
         reg_expect("frame_count_register", REG_FRAME_COUNT, frames_started);
@@ -919,6 +1106,8 @@ module tb_top;
             tb_report("mem_reset commit restarted", 0, $sformatf("TABLE_VALID 0x%08x", value));
         sensor.idle(200);
         good_frame("mem_reset first frame", "ci_64x48_a");
+
+        table_select_checks();
 
         // sys: reset_n in the middle of a frame
         fork
