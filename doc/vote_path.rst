@@ -9,10 +9,9 @@ a cell ends up holding. We built this path as a cycle model in ``study/`` to mea
 how many pairs the lanes get rid of on real vote streams, and we checked the bank
 pipeline and the frame handover in Murphi (``formal/``).
 
-This page describes the second version of the path, which the RTL implements at a
-FIFO depth of 8. The first version had same-word combine and took a granted entry out
-of its FIFO in the same clock. The cycle model keeps both, and the first version is
-described at the end of the crossbar section.
+The RTL implements the second version of the path at a FIFO depth of 8. An update
+carries exactly one FIFO entry, grants and requests are registered, and a granted
+slot stays in its FIFO for one more clock (in flight) before it leaves.
 
 Lane FIFOs
 ----------
@@ -33,9 +32,14 @@ slot 1 the newer, and the rest queue behind them. The depth counts the two slots
 
 A new vote is added to the FIFO's newest entry (tail merge) when that entry has the
 same bank and word, is not in flight (see the crossbar) and its weight in the vote's
-field is below 31. Otherwise the vote is pushed as a new entry of weight one. A vote
-may merge into an entry that its bank grants in the same clock, and the bank's update
-register must then take the entry with that vote added, or the vote is lost.
+field is below 31. Otherwise the vote is pushed as a new entry of weight one. A copy
+of the newest entry is kept in its own register, so the merge compare does not have
+to find the entry among the slots and the queue. When the newest entry leaves from
+slot 1 while slot 0 stays, the copy is reloaded from slot 0.
+
+A vote may merge into an entry in the clock in which its bank grants it. This is
+safe because the bank's update register takes the entry one clock later, at the end
+of the in-flight clock, when it can no longer change.
 
 A lane that walks an edge against consecutive table points often stays on one word
 for several clocks. For example five votes in a row for bank 5, word 300, field 1
@@ -60,21 +64,26 @@ The 16 window slots of a group request the group's 12 banks. In each clock each 
 grants at most one slot that targets it and is not in flight, by round-robin over the
 lanes starting after the lane it granted last, and takes the older slot first when
 both of a lane's slots target it. Requests and round-robin pointers come from
-registered state only. The granted entry is loaded into the bank's update register
-at the end of the clock. The slot is then in flight for one clock, in which it can be
-neither granted nor merged into, and it leaves the window at the end of that clock.
-The window refills from the queue on the same edge.
+registered state only. The grant is registered, and the registered grant marks the
+slot as in flight for the next clock. In that clock the slot can be neither granted
+nor merged into, the crossbar hands its entry to the bank, and the bank's update
+register (S0) takes it at the end of the clock. The slot leaves the window on the
+same edge, and the window refills from the queue.
+
+Each bank masks only its own registered grants. That is enough, because no other
+bank can be requested by the slot. A slot 1 that is granted while slot 0 leaves has
+moved down to slot 0 by its in-flight clock, and its grant bit moves with it.
 
 Take lane 3's FIFO for group 0 holding A (bank 2), B (bank 5) and C (bank 2), with
 both banks free:
 
-=====  ===========  ===========  ==============================================
-Clock  Slot 0       Slot 1       Crossbar
-=====  ===========  ===========  ==============================================
+=====  ===========  ===========  ==============================================  =======
+Clock  Slot 0       Slot 1       Crossbar                                        Bank S0
+=====  ===========  ===========  ==============================================  =======
 1      A            B            bank 2 grants A, bank 5 grants B
-2      A in flight  B in flight  nothing from this FIFO, A and B leave at the end
-3      C                         bank 2 can grant C
-=====  ===========  ===========  ==============================================
+2      A in flight  B in flight  A and B go to their banks and leave at the end
+3      C                         bank 2 can grant C                              A and B
+=====  ===========  ===========  ==============================================  =======
 
 A FIFO can therefore hand out at most two entries every two clocks, one a clock on
 average. With a single slot (head only) it hands out at most one entry every two
@@ -83,16 +92,6 @@ clocks, and tail merge has to absorb the rest.
 An update carries one entry's word and its three 5-bit weights. Nothing else is added
 to it, so two lanes voting for one word send two updates, and the bank pipeline adds
 them one after the other.
-
-The first version took a granted slot out of the window in the clock of the grant,
-refilled it in the same clock and added every other window slot of the group with
-the same bank and word into the update (combine). Its ``vote_ready`` was
-combinational and high while each FIFO held fewer entries than the depth. A field
-could then collect 31 from each of 16 slots, so the update weights had to be 9 bits
-wide, and the directed case ``update_weight_overflow.txt`` builds a weight of 344.
-One group of that version routed at 55.9 MHz out of context and took 17,177 LUT4
-against about 4,000, because of the combine logic and the one-clock take and refill
-loop. The in-flight clock breaks that loop.
 
 Bank pipeline
 -------------
@@ -111,45 +110,65 @@ S4     write of the three cells
 =====  =============================================================
 
 The read in S1 cannot see the results of the four updates ahead of it, so those are
-forwarded. Every clock, S4 compares its word with the update entering S1, the ones
-in S1 and S2, and the one at the adder input in S3, and replaces their read data
-with its own value when the words match. An update that is ``d`` clocks behind an
-older one to the same word picks up the older value as follows:
+forwarded. While an update sits in S0 we compare its word with the writes in S1 to
+S4 and pick the nearest match, which holds the newest value of the word. The choice
+travels with the update as a flag, and the value is caught from S4 in the stage
+where the matching write passes through it. An update that is ``d`` clocks behind
+the newest older write to the same word picks up its value as follows:
 
 =========  ===========================================================
-Distance   Where the value is forwarded
+Distance   Where the value is caught from S4
 =========  ===========================================================
-1          into the adder input of S3
-2          from S2 into S3
-3          from S1 into S2
+1          at the adder input in S3
+2          on the edge from S2 into S3
+3          on the edge from S1 into S2
 4          on the read edge into S1, where the DP16KD's read data is undefined
+none       the EBR read data, taken into the S2 output register
 =========  ===========================================================
 
-Later writes overwrite earlier forwards, so the newest value always wins. A single
-compare while the word is being read is not enough. At that moment the update one
-ahead is still in S2 without its sum, and the update four ahead is written on the
-same edge as the read.
+The value cannot simply be read from the matching stage in S0, because the update
+one ahead is still without its sum until S3, and the update four ahead is written
+on the same edge as the read. All sources but the chosen one are zero, so S3 ORs
+them before the add.
 
 Frame handover
 --------------
 
-``acc_idle`` is high when every FIFO is empty and no bank pipeline stage holds an
-update. An entry in flight still counts as a FIFO entry. The peak search is started
-with ``scan_start`` only when the edge reader has handed out its last edge, every
-lane has finished its edge and ``acc_idle`` is high. ``acc_idle`` alone is not
-enough, because a lane whose votes fall outside the frame for a few points leaves
-its FIFOs empty in the middle of an edge.
+``acc_idle`` is a register that is high when every FIFO is empty, no bank pipeline
+stage holds an update and no search is running or waiting. An entry in flight still
+counts as a FIFO entry. The peak search is started with ``scan_start`` only when the
+edge reader has handed out its last edge, every lane has finished its edge and
+``acc_idle`` is high. ``acc_idle`` alone is not enough, because a lane whose votes
+fall outside the frame for a few points leaves its FIFOs empty in the middle of an
+edge. The accumulator keeps ``scan_start`` pending and starts the search in a clock
+in which all three groups are idle.
 
-The search enters its reads into S0 like updates of weight zero, so they take part
-in the forwarding, and the fourth pass writes zero in S4. ``scan_done`` is given
-when the last zero write has left S4. The next frame starts voting only after
-``scan_done``.
+The search enters its reads into S0 with weight zero, and those of the fourth pass
+are also writes that put zero into S4. The crossbar is held off while the search
+runs, so no update enters a bank until ``scan_done``. The search takes its data from
+the S2 output register, which holds the EBR read data only. A read whose word matched
+a write ahead of it would see zero there, so the search must never start while an
+update is in a bank pipeline, and ``acc_idle`` includes the pipeline for that reason.
+Between passes the search waits until its reads have left the banks. ``scan_done``
+is given after the last zero write has left S4, and the next frame starts voting
+only after ``scan_done``.
 
 Acceptance study
 ----------------
 
-The cycle model runs the vote streams of whole frames through the path above. A
-frame's edges come from ``ght::canny`` on a model scene, the table is the part's
+The cycle model runs the vote streams of whole frames through the path. Its version 1
+took a granted slot out of the window in the clock of the grant, refilled it in the
+same clock and added every other window slot of the group with the same bank and
+word into the update (combine). Its ``vote_ready`` was combinational and high while
+each FIFO held fewer entries than the depth. A field could collect 31 from each of
+16 slots there, so its update weights were 9 bits wide. One group of version 1
+routed at 55.9 MHz out of context and took 17,177 LUT4 against about 4,000. Version
+2 is the path described above, except that its update register takes the entry at
+the end of the grant clock rather than at the end of the in-flight clock. That
+delays every update by a clock but frees the slots in the same clocks, so the
+acceptance figures hold for the RTL.
+
+A frame's edges come from ``ght::canny`` on a model scene, the table is the part's
 384-point table from ``ght::teach`` and each pair's votes come from
 ``ght::pair_votes``. Edges are handed to free lanes in edge-list order, and we assume
 that the edge reader always has the next edge ready. Acceptance is the number of
@@ -242,87 +261,118 @@ take the distance-1 forward falls from a third to 5%.
 Model checking
 --------------
 
-We wrote two Murphi models and checked them with rumur. In both, a ghost count of
-the votes issued per word is compared with the cell once the path is idle, and every
-order the arbitration and the environment allow is explored, so a result that
+We checked the path with two Murphi models and rumur. In both, a ghost count of the
+votes issued per word is compared with the cell once the path is idle, and every
+order that the arbitration and the environment allow is explored, so a result that
 depended on the order would show up as a mismatch.
 
-======================  ===========================================  =============  ========
-Model                   Contents                                     States         Time
-======================  ===========================================  =============  ========
-``bank_pipeline.m``     two lanes with 3-entry FIFOs, tail merge,    572,395        64 s
-                        one bank with combine, S0 to S4 with
-                        forwarding, two words
-``scan_handover.m``     frame N votes, four search passes over two   88,164         1 s
-                        words with the last one clearing, frame N+1
-                        votes
-======================  ===========================================  =============  ========
+``bank_pipeline.m`` follows the RTL clock by clock. It has two lane FIFOs of depth 4
+(the smallest the RTL accepts) with their two window slots, tail merge and the
+newest-entry register, the registered ``vote_ready``, the crossbar's grant register
+and in-flight clock, and one bank with S0 to S4 and the forward choice made in S0.
+Words 0 and 1 belong to that bank. A third target stands for all other banks of the
+group. It grants whichever of its slots it likes in each clock, since the lanes
+that compete for it are not modelled, and it counts what it is handed. Without it a
+lane could never have slot 1 in flight alone or both slots in flight at once. Runs
+start from reset or with a lane FIFO holding two single votes and ``vote_ready``
+still high, which is the fullest state from which the two pushes after the sample
+can fill it. They then push at most four more votes.
 
-The bank model also checks that the path always drains to idle (a rumur liveness
-property), which covers a lane FIFO that stays full, and it covers a full FIFO with
-a waiting vote, back-to-back updates, a read meeting a write and a saturated cell.
-The handover model asserts that each search read sees exactly frame N's count, and
-that the cells hold exactly frame N+1's votes at the end.
+``scan_handover.m`` runs frame N's votes, the four search passes over two words with
+the last one clearing, and frame N+1's votes on one bank. The lanes and FIFOs are
+folded into one 3-entry queue, since only their emptiness matters here.
 
-The bank model was written for version 1, with combine and the take in the clock of
-the grant. Its bank pipeline and forwarding hold unchanged for version 2, but the
-in-flight clock and the registered ``vote_ready`` are covered only by the cycle model
-(see below).
+=============================  ================================================  =========  ======
+Run                            Properties                                        States     Time
+=============================  ================================================  =========  ======
+``bank_pipeline``              every vote counted once, no FIFO overflow         6,329,879  99 s
+``bank_pipeline_drain``        drains to idle, with at most two more votes       222,964    36 s
+``scan_handover``              search reads frame N's counts, frame N+1 keeps    170,935    2 s
+                               exactly its own votes, frame N+1 finishes
+=============================  ================================================  =========  ======
 
-Each model keeps planted faults that ``make -C formal model-negative`` must see fail:
+The drain check is a rumur liveness property, which says that the idle state can be
+reached from every state. Its proof took 275 s with three votes, against 18 s for
+the same states without it, so it runs with two. The bank model also has covers for
+a full FIFO, a merge in the clock of the grant, a merge refused because the newest
+entry is in flight, both slots in flight, back-to-back updates, a read meeting a
+write and a saturated cell, and every one of them is hit.
 
-================================  ==========================================================
-Fault                             Result
-================================  ==========================================================
-no forward into the add           vote lost on back-to-back updates
-tail merge blind to combine       vote merged into an entry that is leaving is lost
-forward only during the read      vote lost when the update ahead is still in S2
-search started on acc_idle alone  a late vote of frame N is missed by the first pass
-next frame at scan_start          with updates given the bank port, the search reads them
-search reads the EBR directly     with ``acc_idle`` blind to the pipeline, a stale read
-================================  ==========================================================
+The models found no fault in the RTL's behaviour. They showed one dependency that
+the description above relies on. The search sees only the EBR output register, so
+a search that started with an update still in a bank pipeline would read zero for
+that word. With ``acc_idle`` blind to the pipeline the handover model fails, and we
+keep that as a planted fault.
 
-The findings that shaped the description above are the forward from S4 into every
-stage, the leaving rule for tail merge, the 9-bit update weights of version 1 and the
-``scan_start`` condition. The model also shows that the write-back term of
-``acc_idle`` is needed only by a search that reads the EBR outside the forward path,
-since with the search in the pipeline a start with updates in flight still passed.
+``make -C formal model-negative`` must see every planted fault fail:
 
-The bank model leaves out the other 11 banks and two groups, six lanes, and two of
-the three fields, which share the word compare. It scales the 5-bit entry weight
-down to a merge limit of 2 and the 12-bit cell to a maximum of 3, so that merge
-refusal and saturation are reached, and it does not model the update weight width.
-Runs start from reset or with a lane FIFO already full, and then offer at most four
-more votes. The handover model folds the lanes and FIFOs into one 3-entry queue,
-offers five votes a frame, and checks the values the search reads rather than its
-choice of peaks.
+===========================  ==========================================================
+Fault                        Result
+===========================  ==========================================================
+``merge_in_flight``          the merged weight is written where the newest entry will
+                             be, so the vote is lost or lands on another entry
+``no_add_forward``           vote lost on back-to-back updates
+``no_read_forward``          undefined read data when the read meets the write
+``entry_at_grant``           update register misses a vote merged in the grant clock
+``ready_margin_1``           FIFO overflows (assertion)
+``grant_in_flight``          slot 1 granted again in its in-flight clock, which then
+                             points at another entry (assertion)
+``newest_leaving``           vote for a word that has just left merges into slot 0
+``early_start``              search started on ``acc_idle`` alone misses a late vote
+``early_next_frame``         with updates given the bank port, the search reads them
+``idle_blind``               search started with an update in the pipeline reads zero
+===========================  ==========================================================
+
+The bank model leaves out the other 11 banks as banks, six lanes, the other two
+groups, and two of the three fields, which share the word compare. The other groups
+can only hold ``vote_ready`` low for longer, which the FIFO side does not depend on.
+It scales the 5-bit entry weight down to a merge limit of 2 and the 12-bit cell to
+a maximum of 3, so that merge refusal and saturation are reached. It keeps the FIFO
+as an ordered list of entries and does not model the queue RAM's pointers or the
+request vectors, which the unit testbench covers. Nor does it model the update
+weight width, which can no longer overflow because an update is one entry. The
+newest-entry register is cleared when its FIFO empties, where the RTL keeps a stale
+copy that is never used. The handover model offers five votes a frame, waits for
+the search's reads to leave the bank instead of counting the RTL's nine tag stages,
+and checks the values the search reads rather than its choice of peaks.
 
 Directed vote cases
 -------------------
 
 Each hazard found by the models and the study is kept as a vote sequence in
-``tests/cases/votes``.
+``tests/cases/votes``, and ``make -C sim/unit/acc test`` and ``make -C study check``
+replay all of them.
 A line is ``lane group bank word field`` and the first comment line names the
 hazard. To replay a case, every lane presents its own lines in file order, one a
-clock while ``vote_ready`` is high, with all lanes starting in the same clock. After
-the path is idle, every listed cell must hold its number of lines. The handover
-faults depend on when the search starts rather than on the votes, so only
-``drain_before_scan.txt`` stands for them here.
+clock while ``vote_ready`` is high, with all lanes starting in the same clock. A
+line for another group stands for a clock in which the lane sends nothing to the
+group under test. After the path is idle, every listed cell must hold its number of
+lines. The handover faults depend on when the search starts rather than on the
+votes, so only ``drain_before_scan.txt`` stands for them here.
 
-================================  =================================================
-Case                              Hazard
-================================  =================================================
-forward_back_to_back.txt          one word updated in consecutive clocks
-forward_distance_2_to_4.txt       one word updated 2, 3 and 4 clocks apart
-combine_versus_tail_merge.txt     tail merge into an entry taken by combine
-update_weight_overflow.txt        combined weight of 344 in version 1 at depth 8
-drain_before_scan.txt             last updates of a frame in flight as the FIFOs empty
-================================  =================================================
+================================  ====================================================  ========================
+Case                              Hazard in the RTL                                     Unit fault that fails it
+================================  ====================================================  ========================
+combine_versus_tail_merge.txt     merge in the grant clock, then updates of two lanes   ``forward_s3``
+                                  to one word back to back (distance 1)
+forward_back_to_back.txt          one lane on one word, updates two clocks apart        ``merge_in_flight``,
+                                                                                        ``forward_s2``
+forward_distance_2_to_4.txt       one word updated 2, 3 and 4 clocks apart              ``forward_s0``
+update_weight_overflow.txt        entries merged to 31, then back-to-back updates       ``merge_in_flight``,
+                                                                                        ``forward_s3``
+drain_before_scan.txt             last updates of a frame in flight as the FIFOs empty  ``forward_s3``
+merge_into_in_flight.txt          vote for an entry in its in-flight clock              ``merge_in_flight``
+slot_one_in_flight.txt            slot 1 in flight while slot 0 waits                   ``grant_in_flight``,
+                                                                                        ``weight_shift``
+newest_after_slot_one_leaves.txt  newest entry leaves from slot 1, then a vote for      ``newest_leaving``,
+                                  its word                                              ``grant_in_flight``
+fifo_full_one_bank.txt            eight lanes on one bank fill every FIFO               ``ready_margin``
+================================  ====================================================  ========================
 
-The cases were written against version 1. In version 2 a lane that votes one word
-back to back merges into its entry instead, so ``forward_back_to_back.txt`` gives no
-distance-1 forward there. ``update_weight_overflow.txt`` still reaches every
-distance (25 distance-1 forwards at depth 8), and its largest update weight is 31.
+The names of the first and fourth case come from version 1, where they built a
+combine and a combined weight of 344. The last four come from the bank model's
+counterexamples for ``merge_in_flight``, ``grant_in_flight``, ``newest_leaving`` and
+``ready_margin_1``.
 
 Cycle model checks
 ------------------

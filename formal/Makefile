@@ -8,16 +8,20 @@ CHECK := sh check.sh
 
 model:
 	$(CHECK) pass bank_pipeline bank_pipeline.m
+	$(CHECK) pass bank_pipeline_drain bank_pipeline.m CHECK_DRAIN=true VOTES=2
 	$(CHECK) pass scan_handover scan_handover.m
-	$(CHECK) pass scan_handover_idle_blind scan_handover.m IDLE_SEES_PIPELINE=false
 
 model-negative:
-	$(CHECK) fail bank_pipeline_no_add_forward bank_pipeline.m FAULT=1
-	$(CHECK) fail bank_pipeline_merge_blind bank_pipeline.m FAULT=2
-	$(CHECK) fail bank_pipeline_read_forward_only bank_pipeline.m FAULT=3
+	$(CHECK) fail bank_pipeline_merge_in_flight bank_pipeline.m FAULT=1
+	$(CHECK) fail bank_pipeline_no_add_forward bank_pipeline.m FAULT=2
+	$(CHECK) fail bank_pipeline_no_read_forward bank_pipeline.m FAULT=3
+	$(CHECK) fail bank_pipeline_entry_at_grant bank_pipeline.m FAULT=4
+	$(CHECK) fail bank_pipeline_ready_margin_1 bank_pipeline.m FAULT=5
+	$(CHECK) fail bank_pipeline_grant_in_flight bank_pipeline.m FAULT=6
+	$(CHECK) fail bank_pipeline_newest_leaving bank_pipeline.m FAULT=7
 	$(CHECK) fail scan_handover_early_start scan_handover.m FAULT=1
 	$(CHECK) fail scan_handover_early_next_frame scan_handover.m FAULT=2
-	$(CHECK) fail scan_handover_direct_read scan_handover.m FAULT=3 IDLE_SEES_PIPELINE=false
+	$(CHECK) fail scan_handover_idle_blind scan_handover.m IDLE_SEES_PIPELINE=false
 
 clean:
 	rm -rf $(BUILD)

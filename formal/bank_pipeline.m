@@ -1,74 +1,97 @@
--- Lane FIFOs with tail merge, one crossbar bank with same-word combine and the
--- five-stage bank pipeline with forwarding. One rule firing is one clock of the path.
+-- Lane FIFOs, crossbar grant register and bank pipeline, one rule firing a clock
 
 const
   LANES: 2;
-  DEPTH: 3;
+  DEPTH: 4;
   WORDS: 2;
-  WINDOW: 2;
 
-  -- MERGE_LIMIT stands for the 5-bit FIFO field (31) and CELL_MAX for the 12-bit cell
-  -- (4,095). They are kept small so that merge refusal and saturation are reached.
+  -- MERGE_LIMIT stands for the 5-bit entry weight (31) and CELL_MAX for the 12-bit
+  -- cell (4,095). They are kept small so that merge refusal and saturation are reached.
   MERGE_LIMIT: 2;
   CELL_MAX: 3;
 
-  -- Runs start from reset or with either lane FIFO already full of single votes, so
-  -- that backpressure is reached with few votes. VOTES bounds the votes offered after.
+  -- Runs start from reset or with a lane FIFO holding DEPTH - 2 single votes and
+  -- vote_ready still high, the fullest state that lets two more pushes through.
+  -- VOTES bounds the votes pushed after the start.
   VOTES: 4;
-  PATTERNS: 8;
 
   -- planted faults for the negative check
-  --   1  no forward from the write stage into the add
-  --   2  tail merge sees only the chosen slot as taken, not the combined ones
-  --   3  forward only while the word is being read
+  --   1  tail merge into an entry that is in flight
+  --   2  no forward from S4 into the add (distance 1)
+  --   3  no forward on the read edge (distance 4), the read meets the write
+  --   4  update register loaded with the entry as it was at the grant
+  --   5  vote_ready set while a FIFO holds DEPTH - 1 entries
+  --   6  crossbar grants a slot 1 that is already in flight
+  --   7  newest entry register kept when that entry leaves
   FAULT: 0;
+
+  -- The drain check is a liveness property, whose proof takes far longer than the
+  -- search, so it is switched on only for a run with fewer votes.
+  CHECK_DRAIN: false;
 
 type
   lane_t: 0..LANES-1;
-  slot_t: 0..DEPTH-1;
+  index_t: 0..DEPTH-1;
   fill_t: 0..DEPTH;
+  slot_t: 0..1;
   word_t: 0..WORDS-1;
+  -- Target WORDS stands for every other bank of the group. Those banks grant when
+  -- they like, because the lanes that compete for them are not modelled, and they
+  -- only count what they are handed.
+  target_t: 0..WORDS;
+  weight_t: 1..MERGE_LIMIT;
   cell_t: 0..CELL_MAX;
-  entry_weight_t: 1..MERGE_LIMIT;
-  update_weight_t: 1..LANES*WINDOW*MERGE_LIMIT;
   count_t: 0..VOTES;
-  ghost_t: 0..LANES*DEPTH + VOTES;
-  pattern_t: 0..PATTERNS;
-  choice_t: 0..WORDS;
+  ghost_t: 0..LANES*(DEPTH-2) + VOTES;
+  pattern_t: 0..(WORDS+1)*(WORDS+1);
+  -- WORDS + 1 is no vote
+  choice_t: 0..WORDS+1;
+  -- LANES is no grant by the other banks
+  other_t: 0..LANES;
+  source_t: enum { FROM_RAM, AT_S0, AT_S1, AT_S2, AT_S3 };
 
   entry_t: record
-    word: word_t;
-    weight: entry_weight_t;
+    target: target_t;
+    weight: weight_t;
   end;
 
-  offer_t: record
+  -- one bank's row of the crossbar grant register; the slot is the one the entry
+  -- occupies in the clock it is in flight
+  grant_t: record
     valid: boolean;
-    word: word_t;
+    lane: lane_t;
+    slot: slot_t;
+    entry: entry_t;
   end;
 
-  -- An empty stage is all undefined. In S1 to S3 data is the read value, in S4 the
-  -- value being written.
+  -- An empty stage is all undefined. data is the old value caught so far, and in
+  -- S4 the value being written.
   stage_t: record
     word: word_t;
-    weight: update_weight_t;
+    weight: weight_t;
+    source: source_t;
     data: cell_t;
   end;
 
 var
-  fifo: array[lane_t] of array[slot_t] of entry_t;
+  fifo: array[lane_t] of array[index_t] of entry_t;
   fill: array[lane_t] of fill_t;
-  offer: array[lane_t] of offer_t;
-  pointer: lane_t;
+  newest: array[lane_t] of entry_t;
+  ready: array[lane_t] of boolean;
+  grant_bank: grant_t;
+  grant_other: grant_t;
+  last_lane: lane_t;
   s0: stage_t;
   s1: stage_t;
   s2: stage_t;
   s3: stage_t;
   s4: stage_t;
   mem: array[word_t] of cell_t;
-  ghost: array[word_t] of ghost_t;
-  offered: count_t;
+  other_count: ghost_t;
+  ghost: array[target_t] of ghost_t;
+  pushed: count_t;
 
-function saturate(a: 0..CELL_MAX + LANES*WINDOW*MERGE_LIMIT + LANES*DEPTH + VOTES): cell_t;
+function saturate(a: 0..CELL_MAX + MERGE_LIMIT + LANES*(DEPTH-2) + VOTES): cell_t;
 begin
   if a > CELL_MAX then return CELL_MAX; else return a; endif;
 end;
@@ -83,154 +106,279 @@ begin
   return busy(s) & busy(t) & s.word = t.word;
 end;
 
+function holds(g: grant_t; l: lane_t; s: slot_t): boolean;
+begin
+  return g.valid & g.lane = l & g.slot = s;
+end;
+
 function quiescent(): boolean;
 begin
   for l: lane_t do
-    if fill[l] != 0 | offer[l].valid then return false; endif;
+    if fill[l] != 0 then return false; endif;
   endfor;
-  return !busy(s0) & !busy(s1) & !busy(s2) & !busy(s3) & !busy(s4);
+  return !grant_bank.valid & !grant_other.valid
+       & !busy(s0) & !busy(s1) & !busy(s2) & !busy(s3) & !busy(s4);
 end;
 
-function new_offers(a: choice_t; b: choice_t): 0..2;
+function votes_in(a: choice_t; b: choice_t): 0..2;
 var n: 0..2;
 begin
   n := 0;
-  if a != WORDS then n := n + 1; endif;
-  if b != WORDS then n := n + 1; endif;
+  if a <= WORDS then n := n + 1; endif;
+  if b <= WORDS then n := n + 1; endif;
   return n;
 end;
 
--- pattern 0 is an empty FIFO, pattern p > 0 a full one whose slot i holds word bit i
--- of p - 1
+-- slot s of lane l holds an entry for the modelled bank, or for the others
+function requests(l: lane_t; s: slot_t; other_side: boolean): boolean;
+var wanted: boolean;
+begin
+  if fill[l] <= s then return false; endif;
+  if other_side then
+    wanted := fifo[l][s].target = WORDS;
+  else
+    wanted := fifo[l][s].target < WORDS;
+  endif;
+  return wanted;
+end;
+
+function clear_grant(): grant_t;
+var g: grant_t;
+begin
+  undefine g;
+  g.valid := false;
+  return g;
+end;
+
+-- pattern 0 is an empty FIFO, pattern p > 0 a FIFO of two single votes whose
+-- targets are the digits of p - 1 in base WORDS + 1
 ruleset pattern0: pattern_t; pattern1: pattern_t do
 startstate "reset"
 var pattern: pattern_t;
+    code: 0..(WORDS+1)*(WORDS+1);
 begin
-  for w: word_t do mem[w] := 0; ghost[w] := 0; endfor;
+  for t: target_t do ghost[t] := 0; endfor;
+  for w: word_t do mem[w] := 0; endfor;
   for l: lane_t do
     if l = 0 then pattern := pattern0; else pattern := pattern1; endif;
-    for i: slot_t do undefine fifo[l][i]; endfor;
+    for i: index_t do undefine fifo[l][i]; endfor;
+    undefine newest[l];
     fill[l] := 0;
     if pattern > 0 then
-      for i: slot_t do
-        fifo[l][i].word := ((pattern - 1) >> i) & 1;
+      code := pattern - 1;
+      for i := 0 to DEPTH - 3 do
+        fifo[l][i].target := code % (WORDS + 1);
         fifo[l][i].weight := 1;
-        ghost[fifo[l][i].word] := ghost[fifo[l][i].word] + 1;
+        ghost[fifo[l][i].target] := ghost[fifo[l][i].target] + 1;
+        code := code / (WORDS + 1);
       endfor;
-      fill[l] := DEPTH;
+      fill[l] := DEPTH - 2;
+      newest[l] := fifo[l][DEPTH - 3];
     endif;
-    offer[l].valid := false;
-    undefine offer[l].word;
+    ready[l] := true;
   endfor;
-  pointer := 0;
+  grant_bank := clear_grant();
+  grant_other := clear_grant();
+  last_lane := LANES - 1;
   undefine s0; undefine s1; undefine s2; undefine s3; undefine s4;
-  offered := 0;
+  other_count := 0;
+  pushed := 0;
 end;
 endruleset;
 
--- next0 and next1 are the votes the lanes offer from the next clock (WORDS for none).
--- junk is the EBR read data when the read meets a write to the same word, which the
--- DP16KD leaves undefined.
-ruleset next0: choice_t; next1: choice_t; junk: cell_t do
+-- vote0 and vote1 are the votes pushed by the lanes in this clock. other is the lane
+-- that the other banks grant. junk is the EBR read data when the read meets a write
+-- of the same word, which the DP16KD leaves undefined.
+ruleset vote0: choice_t; vote1: choice_t; other: other_t; junk: cell_t do
 rule "clock"
   (junk = 0 | same_word(s0, s4))
-  & (next0 = WORDS | !offer[0].valid | fill[0] < DEPTH)
-  & (next1 = WORDS | !offer[1].valid | fill[1] < DEPTH)
-  & offered + new_offers(next0, next1) <= VOTES
+  & (vote0 = WORDS + 1 | ready[0])
+  & (vote1 = WORDS + 1 | ready[1])
+  & pushed + votes_in(vote0, vote1) <= VOTES
+  & (other = LANES
+     | (requests(other, 0, true) & !holds(grant_other, other, 0))
+     | (requests(other, 1, true) & !holds(grant_other, other, 1)))
 ==>
 var
-  taken: array[lane_t] of array[slot_t] of boolean;
-  seen_taken: array[lane_t] of array[slot_t] of boolean;
-  found: boolean;
-  chosen_lane: lane_t;
-  chosen_word: word_t;
-  weight: 0..LANES*WINDOW*MERGE_LIMIT;
+  in_flight: array[lane_t] of array[slot_t] of boolean;
   update: stage_t;
+  entry: entry_t;
+  first: array[lane_t] of boolean;
+  wants: array[lane_t] of boolean;
+  found: boolean;
+  chosen: lane_t;
+  slot: slot_t;
+  next_bank: grant_t;
+  next_other: grant_t;
+  granted: array[lane_t] of array[slot_t] of boolean;
+  vote: choice_t;
+  newest_in_flight: boolean;
+  merge: boolean;
+  kept: fill_t;
+  queue: array[index_t] of entry_t;
   next_s1: stage_t;
   next_s2: stage_t;
   next_s3: stage_t;
   next_s4: stage_t;
-  base: cell_t;
-  accepted: boolean;
-  merged: boolean;
-  newest: slot_t;
-  kept: fill_t;
-  queue: array[slot_t] of entry_t;
+  old: cell_t;
   l: lane_t;
-  choice: choice_t;
 begin
-  -- arbitration and combine
+  -- slots in flight
   for m: lane_t do
-    for i: slot_t do taken[m][i] := false; seen_taken[m][i] := false; endfor;
+    for s: slot_t do
+      in_flight[m][s] := holds(grant_bank, m, s) | holds(grant_other, m, s);
+    endfor;
   endfor;
-  found := false;
-  for k := 0 to LANES - 1 do
-    l := (pointer + k) % LANES;
-    if !found & fill[l] > 0 then
-      found := true;
-      chosen_lane := l;
-      chosen_word := fifo[l][0].word;
-    endif;
-  endfor;
+
+  -- In flight the entry can no longer change, so the update register takes it here.
   undefine update;
-  if found then
-    weight := 0;
-    for m: lane_t do
-      for i := 0 to WINDOW - 1 do
-        if i < fill[m] then
-          if fifo[m][i].word = chosen_word then
-            taken[m][i] := true;
-            weight := weight + fifo[m][i].weight;
-          endif;
-        endif;
-      endfor;
-    endfor;
-    for m: lane_t do
-      for i: slot_t do
-        if FAULT = 2 then
-          seen_taken[m][i] := m = chosen_lane & i = 0;
-        else
-          seen_taken[m][i] := taken[m][i];
-        endif;
-      endfor;
-    endfor;
-    update.word := chosen_word;
-    update.weight := weight;
-    pointer := (chosen_lane + 1) % LANES;
+  if grant_bank.valid then
+    if FAULT = 4 then
+      entry := grant_bank.entry;
+    else
+      entry := fifo[grant_bank.lane][grant_bank.slot];
+    endif;
+    assert entry.target < WORDS "granted entry belongs to the bank";
+    update.word := entry.target;
+    update.weight := entry.weight;
+  endif;
+  if grant_other.valid then
+    entry := fifo[grant_other.lane][grant_other.slot];
+    assert entry.target = WORDS "granted entry belongs to the other banks";
+    other_count := other_count + entry.weight;
   endif;
 
-  -- bank pipeline
+  -- bank grant, round-robin from the lane after the last one granted
+  for m: lane_t do
+    first[m] := requests(m, 0, false) & !holds(grant_bank, m, 0);
+    wants[m] := first[m] | (requests(m, 1, false) & (FAULT = 6 | !holds(grant_bank, m, 1)));
+  endfor;
+  for m: lane_t do
+    for s: slot_t do granted[m][s] := false; endfor;
+  endfor;
+  found := false;
+  for k := 1 to LANES do
+    l := (last_lane + k) % LANES;
+    if !found & wants[l] then
+      found := true;
+      chosen := l;
+    endif;
+  endfor;
+
+  -- A slot 1 granted while slot 0 leaves is slot 0 in its in-flight clock.
+  next_bank := clear_grant();
+  if found then
+    if first[chosen] then slot := 0; else slot := 1; endif;
+    granted[chosen][slot] := true;
+    next_bank.valid := true;
+    next_bank.lane := chosen;
+    if slot = 1 & !in_flight[chosen][0] then next_bank.slot := 1; else next_bank.slot := 0; endif;
+    if FAULT = 4 then next_bank.entry := fifo[chosen][slot]; endif;
+    last_lane := chosen;
+  endif;
+
+  next_other := clear_grant();
+  if other != LANES then
+    if requests(other, 0, true) & !holds(grant_other, other, 0) then slot := 0; else slot := 1; endif;
+    granted[other][slot] := true;
+    next_other.valid := true;
+    next_other.lane := other;
+    if slot = 1 & !in_flight[other][0] then next_other.slot := 1; else next_other.slot := 0; endif;
+  endif;
+
+  -- lane FIFOs: in-flight slots leave, then the vote merges into the newest entry
+  -- or is appended
+  for m: lane_t do
+    if m = 0 then vote := vote0; else vote := vote1; endif;
+
+    newest_in_flight := (fill[m] = 1 & in_flight[m][0]) | (fill[m] = 2 & in_flight[m][1]);
+    if FAULT = 1 then newest_in_flight := false; endif;
+    merge := vote <= WORDS & fill[m] > 0 & !newest_in_flight
+             & newest[m].target = vote & newest[m].weight < MERGE_LIMIT;
+    cover "merge refused, newest entry in flight"
+      vote <= WORDS & newest_in_flight & newest[m].target = vote & newest[m].weight < MERGE_LIMIT;
+    cover "merge into an entry granted in this clock"
+      merge & fill[m] <= 2 & granted[m][fill[m] - 1];
+
+    kept := 0;
+    for i: index_t do undefine queue[i]; endfor;
+    for i: index_t do
+      if i < fill[m] then
+        if !(i <= 1 & in_flight[m][i]) then
+          queue[kept] := fifo[m][i];
+          kept := kept + 1;
+        endif;
+      endif;
+    endfor;
+
+    if vote <= WORDS then
+      ghost[vote] := ghost[vote] + 1;
+      pushed := pushed + 1;
+    endif;
+    -- The merged weight is written where the newest entry will be, so with fault 1
+    -- it is lost or lands on another entry.
+    if merge then
+      if kept > 0 then queue[kept - 1].weight := newest[m].weight + 1; endif;
+      newest[m].weight := newest[m].weight + 1;
+    elsif vote <= WORDS then
+      assert kept < DEPTH "lane FIFO never overflows";
+      queue[kept].target := vote;
+      queue[kept].weight := 1;
+      kept := kept + 1;
+      newest[m] := queue[kept - 1];
+    elsif newest_in_flight & FAULT != 7 then
+      newest[m] := fifo[m][0];
+    endif;
+
+    -- vote_ready is registered from the fill at the start of the clock
+    if FAULT = 5 then
+      ready[m] := fill[m] <= DEPTH - 1;
+    else
+      ready[m] := fill[m] <= DEPTH - 2;
+    endif;
+
+    fifo[m] := queue;
+    fill[m] := kept;
+    if kept = 0 then undefine newest[m]; endif;
+  endfor;
+
+  -- bank pipeline, S4 write and add
   undefine next_s4;
   if busy(s3) then
-    base := s3.data;
-    if FAULT != 1 & FAULT != 3 & same_word(s4, s3) then base := s4.data; endif;
+    old := s3.data;
+    if s3.source = AT_S3 & FAULT != 2 then old := s4.data; endif;
     next_s4.word := s3.word;
-    next_s4.data := saturate(base + s3.weight);
+    next_s4.data := saturate(old + s3.weight);
   endif;
 
   next_s3 := s2;
-  if FAULT != 3 & same_word(s4, s2) then next_s3.data := s4.data; endif;
+  if busy(s2) & s2.source = AT_S2 then next_s3.data := s4.data; endif;
 
   next_s2 := s1;
-  if FAULT != 3 & same_word(s4, s1) then next_s2.data := s4.data; endif;
+  if busy(s1) & s1.source = AT_S1 then next_s2.data := s4.data; endif;
 
-  -- In fault 3 the stages behind the read are compared once, while the word is read,
-  -- and the add result of S3 is taken over the value in S4.
-  if FAULT = 3 & busy(s1) then
-    if same_word(s4, s1) then next_s2.data := s4.data; endif;
-    if same_word(s3, s1) then
-      base := s3.data;
-      next_s2.data := saturate(base + s3.weight);
-    endif;
-  endif;
-
+  -- S0 decides the source once, newest matching write first
   next_s1 := s0;
   if busy(s0) then
-    if same_word(s4, s0) then
-      if FAULT = 3 then next_s1.data := junk; else next_s1.data := s4.data; endif;
+    if same_word(s0, s1) then
+      next_s1.source := AT_S3;
+    elsif same_word(s0, s2) then
+      next_s1.source := AT_S2;
+    elsif same_word(s0, s3) then
+      next_s1.source := AT_S1;
+    elsif same_word(s0, s4) & FAULT != 3 then
+      next_s1.source := AT_S0;
     else
-      next_s1.data := mem[s0.word];
+      next_s1.source := FROM_RAM;
     endif;
+    switch next_s1.source
+    case FROM_RAM:
+      if same_word(s0, s4) then next_s1.data := junk; else next_s1.data := mem[s0.word]; endif;
+    case AT_S0:
+      next_s1.data := s4.data;
+    else
+      next_s1.data := 0;
+    endswitch;
   endif;
 
   if busy(s4) then mem[s4.word] := s4.data; endif;
@@ -239,62 +387,21 @@ begin
   s2 := next_s2;
   s1 := next_s1;
   s0 := update;
-
-  -- lane FIFOs: take from the window, then merge or push the offered vote
-  for m: lane_t do
-    accepted := offer[m].valid & fill[m] < DEPTH;
-    merged := false;
-    if accepted then
-      ghost[offer[m].word] := ghost[offer[m].word] + 1;
-      if fill[m] > 0 then
-        newest := fill[m] - 1;
-        if fifo[m][newest].word = offer[m].word & !seen_taken[m][newest]
-           & fifo[m][newest].weight < MERGE_LIMIT then
-          merged := true;
-          if !taken[m][newest] then
-            fifo[m][newest].weight := fifo[m][newest].weight + 1;
-          endif;
-        endif;
-      endif;
-    endif;
-
-    kept := 0;
-    for i: slot_t do undefine queue[i]; endfor;
-    for i: slot_t do
-      if i < fill[m] & !taken[m][i] then
-        queue[kept] := fifo[m][i];
-        kept := kept + 1;
-      endif;
-    endfor;
-    if accepted & !merged then
-      queue[kept].word := offer[m].word;
-      queue[kept].weight := 1;
-      kept := kept + 1;
-    endif;
-    fifo[m] := queue;
-    fill[m] := kept;
-
-    if m = 0 then choice := next0; else choice := next1; endif;
-    if accepted | !offer[m].valid then
-      if choice = WORDS then
-        offer[m].valid := false;
-        undefine offer[m].word;
-      else
-        offer[m].valid := true;
-        offer[m].word := choice;
-        offered := offered + 1;
-      endif;
-    endif;
-  endfor;
+  grant_bank := next_bank;
+  grant_other := next_other;
 end;
 endruleset;
 
 invariant "every vote counted exactly once"
-  quiescent() -> forall w: word_t do mem[w] = saturate(ghost[w]) endforall;
+  quiescent() ->
+    (forall w: word_t do mem[w] = saturate(ghost[w]) endforall
+     & other_count = ghost[WORDS]);
 
-liveness "drains to idle" quiescent();
+liveness "drains to idle" !CHECK_DRAIN | quiescent();
 
-cover "lane FIFO full with a vote waiting" fill[0] = DEPTH & offer[0].valid;
+cover "lane FIFO full" fill[0] = DEPTH;
+cover "both window slots in flight" grant_bank.valid & grant_other.valid
+  & grant_bank.lane = grant_other.lane;
 cover "back-to-back updates to one word" same_word(s3, s4);
 cover "read meets write to the same word" same_word(s0, s4);
 cover "cell saturated" mem[0] = CELL_MAX;

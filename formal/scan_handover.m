@@ -1,6 +1,4 @@
--- Handover between frame N's voting, the four-pass peak search with its clearing pass,
--- and frame N+1's voting, on one bank with two words. Search reads and clears travel
--- the bank pipeline like updates and take part in the forwarding.
+-- Frame N votes, the four-pass peak search and frame N+1 votes on one bank
 
 const
   WORDS: 2;
@@ -9,15 +7,14 @@ const
   CELL_MAX: 3;
   VOTES: 5;
 
-  -- false lets the search start with updates still in the bank pipeline
+  -- false lets the search start with updates still in the bank pipeline, which is
+  -- kept as a planted fault
   IDLE_SEES_PIPELINE: true;
 
   -- planted faults for the negative check
   --   1  scan_start on acc_idle alone, while a lane may still hold votes of frame N
   --   2  frame N+1 starts voting at scan_start, and updates win the bank port over
   --      the search
-  --   3  the search reads the EBR directly, outside the forward compare (fails only
-  --      with IDLE_SEES_PIPELINE false)
   FAULT: 0;
 
 type
@@ -28,12 +25,15 @@ type
   pass_t: 0..PASSES-1;
   index_t: 0..WORDS;
   kind_t: enum { UPDATE, SEARCH, SEARCH_ZERO };
+  source_t: enum { FROM_RAM, AT_S0, AT_S1, AT_S2, AT_S3 };
   choice_t: 0..WORDS+1;
 
-  -- an empty stage is all undefined, and data holds the written value in S4
+  -- An empty stage is all undefined. data is the old value caught so far, and in S4
+  -- the value being written.
   stage_t: record
     kind: kind_t;
     word: word_t;
+    source: source_t;
     data: cell_t;
   end;
 
@@ -69,6 +69,17 @@ end;
 function same_word(s: stage_t; t: stage_t): boolean;
 begin
   return busy(s) & busy(t) & s.word = t.word;
+end;
+
+-- updates and clears write in S4, plain search reads do not
+function writes(s: stage_t): boolean;
+begin
+  return busy(s) & s.kind != SEARCH;
+end;
+
+function same_written_word(s: stage_t; t: stage_t): boolean;
+begin
+  return writes(t) & same_word(s, t);
 end;
 
 function pipeline_empty(): boolean;
@@ -113,10 +124,9 @@ end;
 
 -- choice: a vote for word choice, WORDS for no vote this clock, WORDS + 1 for the lanes
 -- of the current frame finishing their edges
-ruleset choice: choice_t; junk: cell_t do
+ruleset choice: choice_t do
 rule "clock"
-  (junk = 0 | (FAULT = 3 & same_word(s0, s4) & s0.kind != UPDATE))
-  & (choice = WORDS | !lanes_done | (FAULT = 1 & frame = 0 & scanning & !late_votes))
+  (choice = WORDS | !lanes_done | (FAULT = 1 & frame = 0 & scanning & !late_votes))
   & (choice >= WORDS | (fill < QUEUE & voted[frame] < VOTES))
 ==>
 var
@@ -124,69 +134,81 @@ var
   next_s2: stage_t;
   next_s3: stage_t;
   next_s4: stage_t;
-  base: cell_t;
+  old: cell_t;
   source_frame: frame_t;
   op: stage_t;
 begin
-  -- bank pipeline
+  -- The search takes the EBR output register, which is zero when the old value
+  -- comes from a forward.
+  if busy(s2) & s2.kind != UPDATE then
+    if s2.source = FROM_RAM then old := s2.data; else old := 0; endif;
+    assert old = saturate(ghost[0][s2.word]) "search reads exactly frame N's count";
+  endif;
+
+  -- bank pipeline. A clear zeroes the EBR and early forward values in S2, while the
+  -- forwards caught in S2 and S3 still reach the add.
   undefine next_s4;
   if busy(s3) then
-    base := s3.data;
-    if same_word(s4, s3) then base := s4.data; endif;
+    old := s3.data;
+    if s3.source = AT_S3 then old := s4.data; endif;
     next_s4.kind := s3.kind;
     next_s4.word := s3.word;
     switch s3.kind
     case UPDATE:
-      next_s4.data := saturate(base + 1);
+      next_s4.data := saturate(old + 1);
     case SEARCH:
-      assert base = saturate(ghost[0][s3.word]) "search reads exactly frame N's count";
-      next_s4.data := base;
+      next_s4.data := old;
     case SEARCH_ZERO:
-      assert base = saturate(ghost[0][s3.word]) "search reads exactly frame N's count";
-      next_s4.data := 0;
+      next_s4.data := old;
     endswitch;
   endif;
 
   next_s3 := s2;
-  if same_word(s4, s2) then next_s3.data := s4.data; endif;
+  if busy(s2) then
+    if s2.kind = SEARCH_ZERO then next_s3.data := 0; endif;
+    if s2.source = AT_S2 then next_s3.data := s4.data; endif;
+  endif;
 
   next_s2 := s1;
-  if same_word(s4, s1) & !(FAULT = 3 & s1.kind != UPDATE) then
-    next_s2.data := s4.data;
-  endif;
+  if busy(s1) & s1.source = AT_S1 then next_s2.data := s4.data; endif;
 
   next_s1 := s0;
   if busy(s0) then
-    if same_word(s4, s0) then
-      if FAULT = 3 & s0.kind != UPDATE then
-        next_s1.data := junk;
-      else
-        next_s1.data := s4.data;
-      endif;
+    if same_written_word(s0, s1) then
+      next_s1.source := AT_S3;
+    elsif same_written_word(s0, s2) then
+      next_s1.source := AT_S2;
+    elsif same_written_word(s0, s3) then
+      next_s1.source := AT_S1;
+    elsif same_written_word(s0, s4) then
+      next_s1.source := AT_S0;
     else
-      next_s1.data := mem[s0.word];
+      next_s1.source := FROM_RAM;
     endif;
+    switch next_s1.source
+    case FROM_RAM:
+      next_s1.data := mem[s0.word];
+    case AT_S0:
+      next_s1.data := s4.data;
+    else
+      next_s1.data := 0;
+    endswitch;
   endif;
 
-  -- A search read does not write, so S4 writes only updates and clears.
-  if busy(s4) & s4.kind != SEARCH then mem[s4.word] := s4.data; endif;
+  if writes(s4) then mem[s4.word] := s4.data; endif;
   s4 := next_s4;
   s3 := next_s3;
   s2 := next_s2;
   s1 := next_s1;
 
-  -- bank port: the search has it while scanning, otherwise the oldest queued update
+  -- Bank port. The crossbar is held off for the whole search, and the search
+  -- waits for its reads to leave the pipeline before the next pass.
   undefine op;
   if scanning & index < WORDS & !(FAULT = 2 & fill > 0) then
     op.word := index;
     if pass = PASSES - 1 then op.kind := SEARCH_ZERO; else op.kind := SEARCH; endif;
-    if index = WORDS - 1 & pass < PASSES - 1 then
-      pass := pass + 1;
-      index := 0;
-    else
-      index := index + 1;
-    endif;
-  elsif fill > 0 then
+    index := index + 1;
+  elsif (!scanning | FAULT = 2) & fill > 0 then
     op.kind := UPDATE;
     op.word := queue[0];
     for i := 0 to QUEUE - 2 do
@@ -194,11 +216,14 @@ begin
     endfor;
     undefine queue[QUEUE - 1];
     fill := fill - 1;
+  elsif scanning & index = WORDS & pass < PASSES - 1 & !search_active() then
+    pass := pass + 1;
+    index := 0;
   endif;
   s0 := op;
 
   -- frame sequence
-  if scanning & index = WORDS & !search_active() then
+  if scanning & index = WORDS & pass = PASSES - 1 & !search_active() then
     scanning := false;
     scan_done := true;
   endif;
