@@ -17,8 +17,8 @@ def main():
     args = parser.parse_args()
 
     report = json.load(open(args.report))
-    if "critical_paths" not in report or "fmax" not in report:
-        sys.exit("cdc_report: the report has no critical_paths or fmax section")
+    if not report.get("critical_paths") or not report.get("fmax"):
+        sys.exit("cdc_report: the report has no critical paths or clock figures (a run without routing has none)")
     constraint = {name: entry["constraint"] for name, entry in report["fmax"].items()}
 
     passed = failed = 0

@@ -16,8 +16,8 @@ def main():
 
     report = json.load(open(args.report))
     for section in ("utilization", "fmax"):
-        if section not in report:
-            sys.exit(f"pnr_summary: the report has no {section} section")
+        if not report.get(section):
+            sys.exit(f"pnr_summary: the report has no {section} figures (a run without routing has none)")
 
     print("| Resource | Used | Available |")
     print("| --- | --- | --- |")
