@@ -47,25 +47,36 @@ by hand; it is never committed.
 
 ## Status
 
-Figures below name the commit or run record they come from.
+Figures below name the commit or run record they come from. The RTL figures are
+from commit a6a31e3 unless a row says otherwise.
 
 | Item | Figure | Source |
 | --- | --- | --- |
 | Model accuracy, 1,000 part scenes | 98.1% within 1 px, 1 degree, 1% scale (target 97%) | runs/accuracy-05.md |
 | Model false reports, 1,000 empty scenes | 0.1% (target at most 1%) | runs/accuracy-05.md |
 | Mean edge density of the scenes | 7.06% | runs/accuracy-05.md |
-| Refinement SRAM words, four peaks | at most 18,380 (budget 28,000) | runs/accuracy-05.md |
-| Vote path acceptance, FIFO depth 8, model scenes | 0.999 to 1.000 pairs per lane per clock, lowest window 0.977 | runs/votestream-v2.md |
-| Murphi, bank pipeline and scan handover | pass, every planted fault caught | runs/murphi-vote-path.md |
-| Top-level testbench, short frames | 86 passed, 0 failed | commit a261e3b |
+| Refinement SRAM words, four peaks (model) | at most 18,380 (budget 28,000) | runs/accuracy-05.md |
+| Vote path acceptance, FIFO depth 8, model scenes | 0.999 to 1.000 pairs per lane per clock, lowest window 0.977 (aim 0.9) | runs/votestream-v2.md |
+| Murphi, bank pipeline and scan handover | pass, 6,329,879 and 170,935 states, ten planted faults caught | runs/murphi-vote-path-v2.md |
+| Top-level testbench, short frames | 107 passed, 0 failed | commit 59e9559 |
+| Full 640x480 scene in Verilator | result packet equal to the model's, 18.278 ms of pixels, 0.321 ms from last pixel to packet | runs/fullsim-01.md |
+| Whole-design synthesis and pack | 58,922 of 83,640 logic cells, 180 of 208 EBR, 64 of 156 multipliers | runs/synth-02.md |
+| Place and route | all four seeds place; routing did not converge | runs/pnr-01 |
+| Out-of-context Fmax (120 MHz target for clk_sys units) | front end 159.4, lane 170.0, accumulator group 111.6, peak search 142.9, SRAM controller 203.4 (clk_mem), network units 129.5 and up | unit reports in the commit messages |
+| CI rehearsal in a fresh clone | `.ci/run` passed in 432 s | commit a866933 |
 
 ### Known issues
 
 | Item | Reason |
 | --- | --- |
-| Whole design does not fit yet | with the first accumulator, packing needs 83,909 of 83,640 logic cells; the accumulator is being reworked without the crossbar's same-word combine |
-| Not placed and routed yet | waits for the design to fit |
+| Routing does not converge, so no clock is met on the device | the three accumulator crossbars congest the device; clk_sys is estimated at 48 to 57 MHz after placement (runs/pnr-01) |
+| Routed clock-crossing delays not bounded | `tools/cdc_report.py` needs a routed report |
+| Accumulator group misses its out-of-context target | 111.6 MHz against the 120 MHz that leaves a third for the full device |
+| Design is above the LUT estimate | about 58,900 logic cells against 49,300; the accumulator groups take 30,600 LUT4 against 12,000 |
+| Frame writer and SRAM controller above their LUT budgets | about 1,630 against 1,200 and 1,640 against 1,500 logic cells out of context |
 | Refinement RTL not built | the result packet carries coarse peaks and says so (flag 7) |
-| Routed clock-crossing delays not yet bounded | `tools/cdc_report.py` runs on a routed design, which does not exist yet |
-| SRAM and RGMII timing figures are assumed | no datasheet figures were at hand; doc/sram_timing.rst marks each one |
+| Readback unit has no budget row | 566 LUT4 beside the network units |
+| SRAM and RGMII timing figures are assumed | no datasheet figures were at hand; doc/sram_timing.rst marks each one, and the RGMII budget is not written |
+| Release checks not run | hold on every seed, netlist smoke test, four-state run, line coverage |
 | 32-table mode | not built |
+| Planted fault M03 is listed as equivalent | argued in tests/mutations/table.csv, not proved |
