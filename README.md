@@ -62,7 +62,7 @@ from commit a6a31e3 unless a row says otherwise.
 | Full 640x480 scene in Verilator | result packet equal to the model's, 18.278 ms of pixels, 0.321 ms from last pixel to packet | runs/fullsim-01.md |
 | Whole-design synthesis and pack | 58,922 of 83,640 logic cells, 180 of 208 EBR, 64 of 156 multipliers | runs/synth-02.md |
 | Place and route | all four seeds place; routing did not converge | runs/pnr-01 |
-| Out-of-context Fmax (120 MHz target for clk_sys units) | front end 159.4, lane 170.0, accumulator group 111.6, peak search 142.9, SRAM controller 203.4 (clk_mem), network units 129.5 and up | unit reports in the commit messages |
+| Out-of-context Fmax (120 MHz target for clk_sys units) | front end 159.4, lane 170.0, accumulator group 111.6, peak search 142.9, SRAM controller 203.4 (clk_mem), network units 129.5 and up | runs/ooc-01.md |
 | CI rehearsal in a fresh clone | `.ci/run` passed in 432 s | commit a866933 |
 
 ### Known issues
