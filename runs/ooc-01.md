@@ -25,12 +25,14 @@ RGMII cells.
 | ght_regs | 204 | 120 | 474 LUT4 | 2 | 0 |
 | ght_result | 196 to 208 (four seeds) | 120 | 503 LUT4 | 1 | 0 |
 | ght_readback | 180.6 | 120 | 566 LUT4 | 1 | 0 |
+| ght_trigger | 278 | 120 | 90 LUT4 | 0 | 0 |
+| ght_mdio | 199 | 120 | 68 LUT4 | 0 | 0 |
+| ght_mac_tx, ght_mac_rx | 279, 225 | 167 | 133, 200 LUT4 | 0 | 0 |
 
 The accumulator group's worst path (8.96 ns, 6.84 ns of it routing) runs from a
 bank's S0 word through the four forwarding compares to the S1 forward register. The
 first version of the group, with the crossbar's same-word combine, reached 55.9 MHz
 in 19,419 cells; the rework without combine is the row above.
 
-Not run: the sensor capture, pixel monitor and I2C master, the trigger and MDIO
-units were synthesized but not timed alone; all of them are small and run at 90 MHz
-or below.
+Not run: the sensor capture, the pixel monitor and the I2C master were synthesized
+but not timed alone.
