@@ -29,7 +29,7 @@ struct FrameConfig {
     int height = kHeight;
     int thresh_low = 1200;
     int thresh_high = 2400;
-    int detect_threshold = 200;
+    int detect_threshold = 130;  // DETECT_THRESHOLD reset value
 };
 
 // 10-bit image, row-major, width * height pixels
