@@ -15,6 +15,7 @@ gigabit Ethernet within 4 ms of the frame's last pixel. All RTL is SystemVerilog
 | doc/clock_reset.rst | clocks, resets and every clock crossing |
 | doc/pins.rst | pin and bank plan, with the ball table generated from the Trellis database |
 | doc/sram_timing.rst | SRAM interface timing budget, assumed figures marked |
+| doc/rgmii_timing.rst | RGMII interface timing budget, assumed figures marked |
 | doc/vote_path.rst | lane FIFOs, crossbar and bank pipeline, acceptance study, model checking |
 | doc/model.rst | the bit-exact model, its file formats, renderer, teach tool and refinement |
 | doc/testbench.rst | the top-level testbench |
@@ -76,7 +77,8 @@ from commit a6a31e3 unless a row says otherwise.
 | Frame writer and SRAM controller above their LUT budgets | about 1,630 against 1,200 and 1,640 against 1,500 logic cells out of context |
 | Refinement RTL not built | the result packet carries coarse peaks and says so (flag 7) |
 | Readback unit has no budget row | 566 LUT4 beside the network units |
-| SRAM and RGMII timing figures are assumed | no datasheet figures were at hand; doc/sram_timing.rst marks each one, and the RGMII budget is not written |
+| SRAM and RGMII timing figures are assumed | no datasheet figures were at hand; doc/sram_timing.rst and doc/rgmii_timing.rst mark each one |
+| RGMII receive hold fails in its budget | RXC reaches the input cells through the clock network 1.2 to 2.6 ns later than the data (assumed); a matching data delay (DELAYG) or the PHY's receive delay off is needed, and neither is built |
 | Release checks not run | hold on every seed, netlist smoke test, four-state run, line coverage |
 | 32-table mode | not built |
 | Planted fault M03 is listed as equivalent | argued in tests/mutations/table.csv, not proved |
