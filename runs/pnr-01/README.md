@@ -47,17 +47,20 @@ Neither router had finished when this record was written, and the runs were stop
 
 | Run | Arcs | Progress when recorded |
 | --- | --- | --- |
-| router1, seed 1 | 257,863 | 179,961 arcs left after 2,688 s |
-| router1, seed 2 | 257,863 | 178,749 left after 2,712 s |
-| router2, seed 1 | | iteration 6, 55,660 wires overused (120,452 at iteration 1) |
-| router2, seed 2 | | iteration 7, 55,528 wires overused |
+| router1, seed 1 | 257,863 | 162,736 arcs left after 4,340 s |
+| router1, seed 2 | 257,863 | 159,674 left after 4,405 s |
+| router2, seed 1 | | iteration 8, 64,015 wires overused (120,452 at iteration 1, 52,624 at iteration 4) |
+| router2, seed 2 | | iteration 9, 63,618 wires overused |
+
+router2's overuse fell for four iterations and then grew again, so it was not
+converging; router1 was routing about 1,000 arcs a minute with 160,000 left.
 
 ## Cause and next step
 
 The design is congested rather than full: 70% of the logic cells, but the three
 accumulator groups (about 30,600 LUT4, 2.5 times their budget) spread over most of
 the device, and each group's crossbar moves 26-bit entries from 16 window slots to
-12 banks every clock. router2's overuse stopped falling near 55,000 wires. The
+12 banks every clock. router2's overuse stopped falling near 53,000 wires. The
 clk_sys estimate of 48 to 57 MHz against 90 MHz comes from the same spread: one
 group alone routed at 111.6 MHz out of context. The rx estimate (97 MHz against
 125 MHz) is in the receive path out of the RGMII input cells and was 226 MHz out of
