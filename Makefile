@@ -22,7 +22,7 @@ PNR_DIR := build/pnr/$(RTL_HASH)-$(PNR_HASH)
 UNIT_TESTS := $(sort $(dir $(wildcard sim/unit/*/Makefile)))
 
 .PHONY: test docs mutants lint pins units tb synth pack pnr seeds model model-lib accuracy accuracy-ci \
-        study full release clean
+        study full xcheck coverage release clean
 
 # CI entry: everything that must pass on every landing
 test: docs pins lint model-test units tb synth pack mutants
@@ -84,7 +84,14 @@ accuracy-ci:
 full: model-lib
 	$(MAKE) -C sim/tb full
 
-release: test model accuracy study full seeds
+# Four-state reset run in Icarus and line coverage of the top-level testbench
+xcheck:
+	$(MAKE) -C sim/xcheck run
+
+coverage: model-lib
+	$(MAKE) -C sim/coverage run
+
+release: test model accuracy study full xcheck coverage seeds
 
 clean:
 	rm -rf build/*

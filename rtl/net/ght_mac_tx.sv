@@ -49,8 +49,9 @@ module ght_mac_tx (
     always_ff @(posedge clk) begin
         case (state)
             IDLE: begin
-                tx_en <= 1'b0;
-                tx_er <= 1'b0;
+                tx_en   <= 1'b0;
+                tx_er   <= 1'b0;
+                tx_data <= 8'h00;
                 if (in_valid && in_first) begin
                     state <= PREAMBLE;
                     count <= '0;

@@ -40,7 +40,8 @@ Other targets: `make pnr SEED=n` and `make seeds` (place and route with
 `--placer static`), `make model` (Murphi models of the bank pipeline and the scan
 handover), `make accuracy` (1,000 part and 1,000 empty scenes), `make study` (vote
 streams through the cycle model of the vote path), `make full` (one 640x480 frame
-end to end in Verilator), and `make release`, which rebuilds every result from
+end to end in Verilator), `make xcheck` (four-state reset run in Icarus), `make coverage`
+(line coverage of the CI testbench), and `make release`, which rebuilds every result from
 committed files.
 
 `build/` is where every output goes. Make it a link to a folder under /var/cache
@@ -65,6 +66,8 @@ from commit a6a31e3 unless a row says otherwise.
 | Place and route | all four seeds place; routing did not converge | runs/pnr-01 |
 | Out-of-context Fmax (120 MHz target for clk_sys units) | front end 159.4, lane 170.0, accumulator group 111.6, peak search 142.9, SRAM controller 203.4 (clk_mem), network units 129.5 and up | runs/ooc-01.md |
 | CI rehearsal in a fresh clone | `.ci/run` passed in 432 s | commit a866933 |
+| Four-state reset run (Icarus) | no unknown control output after reset, 8 passed, after the MAC fix | runs/xcheck-01.md |
+| Line coverage of the RTL by `make -C sim/tb ci` | 91.8% (target 90%); readback 42.6%, network 88.2% | runs/coverage-01.md |
 
 ### Known issues
 
@@ -79,6 +82,7 @@ from commit a6a31e3 unless a row says otherwise.
 | Readback unit has no budget row | 566 LUT4 beside the network units |
 | SRAM and RGMII timing figures are assumed | no datasheet figures were at hand; doc/sram_timing.rst and doc/rgmii_timing.rst mark each one |
 | RGMII receive hold fails in its budget | RXC reaches the input cells through the clock network 1.2 to 2.6 ns later than the data (assumed); a matching data delay (DELAYG) or the PHY's receive delay off is needed, and neither is built |
-| Release checks not run | hold on every seed, netlist smoke test, four-state run, line coverage |
+| Release checks not run | hold on every seed, netlist smoke test |
+| Icarus needs rewritten copies of 14 RTL files | Icarus 13 rejects several SystemVerilog constructs; sim/xcheck/icarus_compat.py rewrites them by exact text, and the copies are not proved equal to the RTL |
 | 32-table mode | not built |
 | Planted fault M03 is listed as equivalent | argued in tests/mutations/table.csv, not proved |
