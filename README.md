@@ -65,7 +65,7 @@ from commit a6a31e3 unless a row says otherwise.
 | Whole-design synthesis and pack | 58,922 of 83,640 logic cells, 180 of 208 EBR, 64 of 156 multipliers | runs/synth-02.md |
 | Place and route | all four seeds place; routing did not converge | runs/pnr-01 |
 | Out-of-context Fmax (120 MHz target for clk_sys units) | front end 159.4, lane 170.0, accumulator group 111.6, peak search 142.9, SRAM controller 203.4 (clk_mem), network units 129.5 and up | runs/ooc-01.md |
-| CI rehearsal in a fresh clone | `.ci/run` passed in 432 s | commit a866933 |
+| CI rehearsal in a fresh clone, empty HOME | `.ci/run` passed in 376 s | commit a6f813d |
 | Four-state reset run (Icarus) | no unknown control output after reset, 8 passed, after the MAC fix | runs/xcheck-01.md |
 | Line coverage of the RTL by `make -C sim/tb ci` | 91.8% (target 90%); readback 42.6%, network 88.2% | runs/coverage-01.md |
 
