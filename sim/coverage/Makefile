@@ -16,8 +16,8 @@ RTL_DIRECTORIES := $(sort $(dir $(RTL_SOURCES)))
 RTL_SEARCH := $(addprefix -y ,$(RTL_DIRECTORIES)) $(addprefix -I,$(RTL_DIRECTORIES)) +libext+.sv
 MODELS := $(addprefix $(TB)/,tb_pkg.sv tb_sensor.sv tb_zbt_sram.sv tb_rgmii_source.sv tb_rgmii_sink.sv tb_i2c_slave.sv)
 
-# tb_main.cpp never writes the coverage file, so we build with our own copy of it
-SUPPORT := $(abspath coverage_main.cpp) $(TB)/tb_support.cpp
+# tb_main.cpp writes the coverage file when Verilator builds with coverage
+SUPPORT := $(TB)/tb_main.cpp $(TB)/tb_support.cpp
 
 CLOCKS_INSTANCE := $(shell perl $(TB)/clocks_instance.pl $(ROOT)/rtl/top/ght_top.sv)
 TOP_DEFINES := $(if $(CLOCKS_INSTANCE),+define+TB_CLOCKS=dut.$(CLOCKS_INSTANCE))

@@ -5,6 +5,9 @@
 #include <memory>
 
 #include "verilated.h"
+#if VM_COVERAGE
+#include "verilated_cov.h"
+#endif
 
 #include VTOP_HEADER
 
@@ -42,6 +45,9 @@ int main(int argc, char **argv) {
     if (stalled) tb_summary("no more events");
     if (context->gotError()) tb_summary("simulation error");
     top->final();
+#if VM_COVERAGE
+    context->coveragep()->write(context->coveragep()->defaultFilename());
+#endif
     std::printf("simulated %.3f ms in %.0f s\n", context->time() / 1.0e9, tb_wall_seconds());
     return tb_exit_code();
 }

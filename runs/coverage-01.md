@@ -11,9 +11,9 @@ is that of a good run.
 simulated 22.667 ms in 164 s
 ```
 
-`sim/tb/tb_main.cpp` never writes the coverage file, so `sim/coverage` builds with
-its own copy of it (`coverage_main.cpp`), which adds the write after `final()`. The
-rest of the build command is copied from `sim/tb/Makefile`, and the model tools,
+`sim/tb/tb_main.cpp` writes the coverage file after `final()` when Verilator builds
+with coverage (it first ran from a copy of that file; the figures did not change when
+the copy was folded back, 91.8% again). The rest of the build command is copied from `sim/tb/Makefile`, and the model tools,
 scenes and table are built under `build/coverage`. `summarize.py` reads the output of
 `verilator_coverage --write-info` and counts the lines of every file under `rtl/`.
 
