@@ -1,4 +1,4 @@
-# Vote lane, edge reader and deadline unit tests
+# Vote lane and edge reader unit tests
 
 ROOT      := $(abspath ../../..)
 RTL_DIR   ?= $(ROOT)/rtl/vote
@@ -27,15 +27,13 @@ $(BUILD)/lane/tb_vote_lane: $(RTL_DIR)/ght_vote_lane.sv tb_vote_lane.cpp $(MODEL
 	    -GCOS_FILE='"$(RTL_DIR)/ght_cos_table.hex"' \
 	    $(RTL_DIR)/ght_vote_lane.sv $(abspath tb_vote_lane.cpp) -o tb_vote_lane
 
-$(BUILD)/reader/tb_edge_reader: $(RTL_DIR)/ght_edge_reader.sv $(RTL_DIR)/ght_vote_deadline.sv \
-                                tb_edge_reader_top.sv tb_edge_reader.cpp
+$(BUILD)/reader/tb_edge_reader: $(RTL_DIR)/ght_edge_reader.sv tb_edge_reader.cpp
 	mkdir -p $(BUILD)/reader
-	$(VERILATE) --Mdir $(BUILD)/reader --top-module tb_edge_reader_top -CFLAGS "-O2 -std=c++20" \
-	    $(RTL_DIR)/ght_vote_deadline.sv $(RTL_DIR)/ght_edge_reader.sv \
-	    $(abspath tb_edge_reader_top.sv) $(abspath tb_edge_reader.cpp) -o tb_edge_reader
+	$(VERILATE) --Mdir $(BUILD)/reader --top-module ght_edge_reader -CFLAGS "-O2 -std=c++20" \
+	    $(RTL_DIR)/ght_edge_reader.sv $(abspath tb_edge_reader.cpp) -o tb_edge_reader
 
 lint:
-	for module in ght_vote_lane ght_edge_reader ght_vote_deadline; do \
+	for module in ght_vote_lane ght_edge_reader; do \
 	    verilator --lint-only -Wall $(RTL_DIR)/$$module.sv || exit 1; \
 	    (cd $(ROOT) && TMPDIR=/tmp yosys -q -p "read_slang $(RTL_DIR)/$$module.sv; synth_ecp5 -top $$module") || exit 1; \
 	done

@@ -1,7 +1,9 @@
-// Edge reader and deadline testbench with a random-latency SRAM port and random lanes
-#include "Vtb_edge_reader_top.h"
+// Edge reader testbench with a random-latency SRAM port, random lanes and a driven deadline
+#include "Vght_edge_reader.h"
 #include "verilated.h"
 
+#include <algorithm>
+#include <cstdint>
 #include <cstdio>
 #include <cstdlib>
 #include <deque>
@@ -13,17 +15,30 @@
 namespace {
 
 constexpr int kLanes = 8;
+constexpr int kFifoDepth = 16;
+
+enum class Anchor { kNever, kStart, kFinal, kLastEdge };
+enum class Shape { kLevel, kPulse };
+
+// deadline_hit rises offset clocks after the anchor. A level stays high until vote_done,
+// as the frame controller drives it, and a pulse lasts one clock.
+struct Deadline {
+    Anchor anchor = Anchor::kNever;
+    int offset = 0;
+    int offset_max = 0;  // upper end of the random offset after the first round
+    Shape shape = Shape::kLevel;
+};
 
 struct Frame {
     std::string name;
     int total;
-    uint32_t deadline;
     double writer_rate;     // entries completed a clock
     double sram_ready_rate;
     int latency_max;
     double lane_ready_rate; // 1.0 gives lanes that stay ready until they get an edge
     int lane_busy_max;
     int abort_after;        // start the next frame this many clocks in, 0 for never
+    Deadline deadline;
     int clock_limit = 0;    // clocks to vote_done when the list is read at full speed
 };
 
@@ -33,7 +48,7 @@ struct Read {
 };
 
 std::mt19937 rng(777);
-Vtb_edge_reader_top *top;
+Vght_edge_reader *top;
 uint64_t cycle = 0;
 int errors = 0;
 std::unordered_map<uint32_t, uint64_t> sram;
@@ -63,6 +78,7 @@ uint64_t pack(uint32_t x, uint32_t y, uint32_t angle) {
 // Totals over the run
 uint64_t frames_truncated = 0, frames_complete = 0, frames_aborted = 0, edges_handed_total = 0;
 uint64_t offers_withdrawn = 0, lane_wait_clocks = 0;
+uint64_t pulses_truncating = 0, deadlines_before_first = 0, deadlines_in_tail = 0;
 
 void run(const Frame &frame, int parity) {
     uint32_t base = parity ? 0x70000 : 0x68000;
@@ -73,22 +89,26 @@ void run(const Frame &frame, int parity) {
         sram[base + n] = word;
     }
 
+    const Deadline &deadline = frame.deadline;
     uint64_t start_cycle = cycle;
     double available = 0;
-    bool final_sent = false, last_pixel_sent = false;
-    int last_pixel_delay = uniform(0, 40);
-    uint64_t last_pixel_cycle = 0;
-    bool hit_model = false, hit_seen = false;
+    bool final_sent = false;
+    int64_t final_clock = -1, last_edge_clock = -1, deadline_clock = -1;
+    bool lanes_busy_at_deadline = false;
     size_t handed = 0;
     unsigned previous_available = 0;
     bool previous_pending = false, previous_accepted = false;
     unsigned previous_valid = 0, previous_taken = 0, previous_ready = 0, previous_data = 0;
     bool done = false;
 
+    // Accepted reads return within latency_max plus one a clock, a held request
+    // waits for a random req_ready, and a lane may still be busy for lane_busy_max.
+    int64_t drain_limit = kFifoDepth + frame.latency_max + frame.lane_busy_max + 100;
+
     for (int i = 0; i < kLanes; ++i) lane_busy[i] = 0;
 
     while (true) {
-        uint64_t clock = cycle - start_cycle;
+        int64_t clock = int64_t(cycle - start_cycle);
 
         // Frame writer
         top->start = clock == 0;
@@ -99,21 +119,28 @@ void run(const Frame &frame, int parity) {
         }
         unsigned available_now = unsigned(available);
         top->edges_available = available_now;
-        if (!final_sent && available_now == unsigned(frame.total) && clock > 2) final_sent = true;
+        if (!final_sent && available_now == unsigned(frame.total) && clock > 2) {
+            final_sent = true;
+            final_clock = clock;
+        }
         top->frame_edges_final = final_sent;
         top->edges_total = final_sent ? frame.total : uniform(0, 65535);
 
-        // Last pixel and deadline
-        bool pulse = false;
-        if (final_sent && !last_pixel_sent) {
-            if (last_pixel_delay-- == 0) {
-                pulse = true;
-                last_pixel_sent = true;
-                last_pixel_cycle = cycle;
+        // Deadline
+        if (deadline_clock < 0) {
+            bool due = false;
+            switch (deadline.anchor) {
+            case Anchor::kStart: due = clock >= deadline.offset; break;
+            case Anchor::kFinal: due = final_clock >= 0 && clock >= final_clock + deadline.offset; break;
+            case Anchor::kLastEdge:
+                due = last_edge_clock >= 0 && clock >= last_edge_clock + deadline.offset;
+                break;
+            case Anchor::kNever: break;
             }
+            if (due) deadline_clock = clock;
         }
-        top->frame_last_pixel = pulse;
-        top->cfg_deadline = frame.deadline;
+        bool halted = deadline_clock >= 0;
+        top->deadline_hit = halted && (deadline.shape == Shape::kLevel || clock == deadline_clock);
 
         // SRAM port
         top->req_ready = chance(frame.sram_ready_rate);
@@ -133,14 +160,7 @@ void run(const Frame &frame, int parity) {
         top->lane_idle = idle;
         top->eval();
 
-        // Deadline timer
-        // The clock of start may still show the previous frame's deadline
-        uint64_t wait = frame.deadline < 1 ? 1 : frame.deadline;
-        hit_model = last_pixel_sent && cycle >= last_pixel_cycle + wait;
-        if (clock > 0 && bool(top->deadline_hit) != hit_model)
-            fail(frame.name + ": deadline_hit " + std::to_string(top->deadline_hit) + ", expected " +
-                 std::to_string(hit_model));
-        if (clock > 0 && top->deadline_hit) hit_seen = true;
+        if (clock == deadline_clock) lanes_busy_at_deadline = idle != 0xFF;
 
         // Requests
         bool accepted = top->req_valid && top->req_ready;
@@ -151,6 +171,10 @@ void run(const Frame &frame, int parity) {
             else if (index >= previous_available)
                 fail("entry " + std::to_string(index) + " read with " +
                      std::to_string(previous_available) + " available");
+            // A read issued in the clock before the deadline shows up in the deadline clock
+            if (halted && clock > deadline_clock)
+                fail(frame.name + ": read of entry " + std::to_string(index) + " " +
+                     std::to_string(clock - deadline_clock) + " clocks after the deadline");
         }
         if (accepted) reads.push_back({std::max(reads.empty() ? 0 : reads.back().due + 1,
                                                 cycle + uint64_t(uniform(3, frame.latency_max))),
@@ -167,11 +191,12 @@ void run(const Frame &frame, int parity) {
         if (valid & ~ready & 0xFF) ++lane_wait_clocks;
         for (int i = 0; i < kLanes; ++i) {
             unsigned bit = 1u << i;
-            if ((previous_valid & bit) && !(previous_ready & bit) && !top->deadline_hit) {
+            bool waiting = (previous_valid & bit) && !(previous_ready & bit);
+            if (waiting && !halted) {
                 if (!(valid & bit)) fail("offer to lane " + std::to_string(i) + " withdrawn");
                 else if (data != previous_data) fail("offer changed while waiting");
             }
-            if ((previous_valid & bit) && !(previous_ready & bit) && !(valid & bit)) ++offers_withdrawn;
+            if (waiting && halted && !(valid & bit)) ++offers_withdrawn;
         }
         unsigned taken = valid & ready;
 
@@ -183,12 +208,17 @@ void run(const Frame &frame, int parity) {
                      std::to_string(candidates) + " ready");
         }
         if (taken) {
-            if (top->deadline_hit || hit_seen) fail("edge handed out after the deadline");
+            if (halted)
+                fail(frame.name + ": edge " + std::to_string(handed) + " handed out " +
+                     (clock == deadline_clock ? std::string("in the deadline clock")
+                                              : std::to_string(clock - deadline_clock) +
+                                                    " clocks after the deadline"));
             if (handed >= list.size())
                 fail("more edges handed out than the list holds");
             else if (data != list[handed])
                 fail("edge " + std::to_string(handed) + " is not the list entry");
             ++handed;
+            if (handed == list.size()) last_edge_clock = clock + 1;
             for (int i = 0; i < kLanes; ++i)
                 if (taken & (1u << i)) lane_busy[i] = uniform(1, frame.lane_busy_max);
         }
@@ -200,11 +230,11 @@ void run(const Frame &frame, int parity) {
         // Completion
         if (top->vote_done && clock > 1) {
             if (top->edges_voted != handed)
-                fail("edges_voted " + std::to_string(top->edges_voted) + ", handed out " +
-                     std::to_string(handed));
+                fail(frame.name + ": edges_voted " + std::to_string(top->edges_voted) +
+                     ", handed out " + std::to_string(handed));
             if (idle != 0xFF) fail("vote_done with a lane busy");
             if (!reads.empty()) fail("vote_done with reads outstanding");
-            if (!hit_seen && handed != list.size())
+            if (!halted && handed != list.size())
                 fail("finished early: " + std::to_string(handed) + " of " +
                      std::to_string(list.size()));
             if (taken) fail("hand-out in the vote_done clock");
@@ -216,7 +246,12 @@ void run(const Frame &frame, int parity) {
         tick();
 
         if (done) break;
-        if (frame.abort_after && clock >= uint64_t(frame.abort_after)) {
+        if (halted && clock - deadline_clock > drain_limit) {
+            fail(frame.name + ": no vote_done " + std::to_string(clock - deadline_clock) +
+                 " clocks after the deadline, " + std::to_string(handed) + " handed out");
+            break;
+        }
+        if (frame.abort_after && clock >= frame.abort_after) {
             ++frames_aborted;
             break;
         }
@@ -229,13 +264,23 @@ void run(const Frame &frame, int parity) {
     if (frame.clock_limit && cycle - start_cycle > uint64_t(frame.clock_limit))
         fail(frame.name + ": " + std::to_string(cycle - start_cycle) + " clocks, limit " +
              std::to_string(frame.clock_limit));
+    bool hit = deadline_clock >= 0;
     if (done) {
-        if (hit_seen && handed < list.size()) ++frames_truncated;
-        else ++frames_complete;
+        if (hit && handed < list.size()) {
+            ++frames_truncated;
+            if (deadline.shape == Shape::kPulse) ++pulses_truncating;
+            if (handed == 0) ++deadlines_before_first;
+        } else {
+            ++frames_complete;
+        }
+        if (hit && last_edge_clock >= 0 && deadline_clock >= last_edge_clock && lanes_busy_at_deadline)
+            ++deadlines_in_tail;
     }
     edges_handed_total += handed;
-    std::printf("%-10s parity %d  %5d edges  %5zu handed  deadline %s  %7llu clocks\n", frame.name.c_str(),
-                parity, frame.total, handed, hit_seen ? "hit " : "none",
+    std::string at = !hit ? "none" : std::to_string(deadline_clock) +
+                                         (deadline.shape == Shape::kPulse ? " pulse" : " level");
+    std::printf("%-10s parity %d  %5d edges  %5zu handed  deadline %-12s %7llu clocks\n",
+                frame.name.c_str(), parity, frame.total, handed, at.c_str(),
                 (unsigned long long)(cycle - start_cycle));
 }
 
@@ -244,7 +289,7 @@ void run(const Frame &frame, int parity) {
 int main(int argc, char **argv) {
     Verilated::commandArgs(argc, argv);
     if (argc > 1 && argv[1][0] != '+') rng.seed(unsigned(std::stoul(argv[1])));
-    top = new Vtb_edge_reader_top;
+    top = new Vght_edge_reader;
     top->clk = 0;
     top->rst = 1;
     top->eval();
@@ -252,33 +297,50 @@ int main(int argc, char **argv) {
     top->rst = 0;
     tick();
 
+    const Deadline never;
     std::vector<Frame> frames = {
-        {"full", 2000, 1000000, 0.5, 0.7, 30, 1.0, 60, 0},
-        {"deadline", 3000, 300, 0.8, 0.5, 40, 1.0, 200, 0},
-        {"empty", 0, 1000, 1.0, 0.7, 10, 1.0, 20, 0},
-        {"one", 1, 1000, 1.0, 0.7, 10, 1.0, 20, 0},
-        {"at-pixel", 500, 1, 0.3, 0.9, 20, 1.0, 40, 0},
-        {"flaky", 1500, 1000000, 1.0, 0.3, 60, 0.3, 30, 0},
-        {"flaky-late", 3000, 200, 2.0, 0.5, 60, 0.1, 30, 0},
-        {"abort", 4000, 1000000, 0.5, 0.6, 50, 1.0, 100, 700},
-        {"after", 800, 1000000, 2.0, 0.8, 30, 1.0, 30, 0},
-        {"slow", 1000, 2000, 0.05, 0.8, 30, 0.6, 10, 0},
-        {"fast", 2000, 1000000, 4.0, 1.0, 3, 1.0, 2, 0, 2100},
+        {"full", 2000, 0.5, 0.7, 30, 1.0, 60, 0, never},
+        {"deadline", 3000, 0.8, 0.5, 40, 1.0, 200, 0, {Anchor::kStart, 4000, 8000, Shape::kLevel}},
+        {"empty", 0, 1.0, 0.7, 10, 1.0, 20, 0, {Anchor::kFinal, 0, 3, Shape::kLevel}},
+        {"one", 1, 1.0, 0.7, 10, 1.0, 20, 0, never},
+        {"at-start", 500, 0.3, 0.9, 20, 1.0, 40, 0, {Anchor::kStart, 0, 3, Shape::kLevel}},
+        {"at-final", 500, 0.3, 0.9, 20, 1.0, 40, 0, {Anchor::kFinal, 1, 50, Shape::kLevel}},
+        {"flaky", 1500, 1.0, 0.3, 60, 0.3, 30, 0, never},
+        {"flaky-late", 3000, 2.0, 0.5, 60, 0.1, 30, 0, {Anchor::kStart, 1500, 3000, Shape::kPulse}},
+        {"withdrawn", 1000, 2.0, 0.9, 10, 0.05, 1, 0, {Anchor::kStart, 300, 600, Shape::kLevel}},
+        {"tail", 64, 4.0, 1.0, 10, 1.0, 300, 0, {Anchor::kLastEdge, 20, 150, Shape::kLevel}},
+        {"abort", 4000, 0.5, 0.6, 50, 1.0, 100, 700, never},
+        {"after", 800, 2.0, 0.8, 30, 1.0, 30, 0, never},
+        {"slow", 1000, 0.05, 0.8, 30, 0.6, 10, 0, {Anchor::kStart, 2000, 19000, Shape::kPulse}},
+        {"fast", 2000, 4.0, 1.0, 3, 1.0, 2, 0, never, 2100},
     };
     for (int round = 0; round < 3 && !errors; ++round)
         for (size_t i = 0; i < frames.size() && !errors; ++i) {
             Frame frame = frames[i];
-            if (round > 0 && frame.deadline > 1 && frame.deadline < 1000000)
-                frame.deadline = uint32_t(uniform(50, 3000));
+            Deadline &deadline = frame.deadline;
+            if (round > 0 && deadline.anchor != Anchor::kNever) {
+                deadline.offset = uniform(0, deadline.offset_max);
+                deadline.shape = chance(0.5) ? Shape::kPulse : Shape::kLevel;
+            }
+            // The reader ignores deadline_hit in the start clock, which the frame controller
+            // only drives as a level that is still high in the next clock.
+            if (deadline.anchor == Anchor::kStart && deadline.shape == Shape::kPulse)
+                deadline.offset = std::max(deadline.offset, 1);
             run(frame, int((round * frames.size() + i) & 1));
         }
 
     std::printf("frames complete %llu, truncated %llu, aborted %llu, edges handed out %llu, "
-                "offers withdrawn at a deadline %llu, clocks an offer waited %llu\n",
+                "clocks an offer waited %llu\n",
                 (unsigned long long)frames_complete, (unsigned long long)frames_truncated,
                 (unsigned long long)frames_aborted, (unsigned long long)edges_handed_total,
-                (unsigned long long)offers_withdrawn, (unsigned long long)lane_wait_clocks);
-    if (!frames_truncated || !frames_aborted || !offers_withdrawn) fail("coverage incomplete");
+                (unsigned long long)lane_wait_clocks);
+    std::printf("offers withdrawn at a deadline %llu, frames truncated by a pulse %llu, "
+                "with nothing voted %llu, deadlines while lanes finished %llu\n",
+                (unsigned long long)offers_withdrawn, (unsigned long long)pulses_truncating,
+                (unsigned long long)deadlines_before_first, (unsigned long long)deadlines_in_tail);
+    if (!errors && (!frames_truncated || !frames_aborted || !offers_withdrawn || !pulses_truncating ||
+                    !deadlines_before_first || !deadlines_in_tail))
+        fail("coverage incomplete");
 
     top->final();
     delete top;
