@@ -6,6 +6,9 @@ import sys
 import docutils.core
 import docutils.utils
 
+if len(sys.argv) < 2:
+    sys.exit("check_docs: no documents given")
+
 failures = 0
 for path in sys.argv[1:]:
     try:
