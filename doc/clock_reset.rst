@@ -17,7 +17,7 @@ clk_sys     pll_sys CLKOP                   90 MHz     25 / 5 x 18, VCO 630 MHz,
 clk_mem     pll_mem CLKOP                   133.33     25 / 3 x 16, VCO 666.67 MHz, CLKOP divider 5
 clk_tx      pll_tx CLKOP                    125 MHz    25 x 5, VCO 625 MHz, CLKOP divider 5
 clk_tx90    pll_tx CLKOS                    125 MHz    90 degrees after clk_tx, drives TXC only
-clk_rx      phy_rxc on PCLKT2_0             125 MHz    delayed by the PHY
+clk_rx      phy_rxc on PCLKT2_0             125 MHz    edges with the data (PHY receive delay off)
 ==========  ==============================  =========  ===============================================
 
 The PLL settings were computed with ecppll. clk_tx90 comes from the same PLL as

@@ -28,7 +28,7 @@ sen_sda             inout   LVCMOS18     I2C data, open drain
 phy_txc             out     LVCMOS25     RGMII transmit clock, 125 MHz, 90 degrees after data
 phy_tx_ctl          out     LVCMOS25     RGMII TX_EN / TX_ER, both edges
 phy_txd[3:0]        out     LVCMOS25     RGMII transmit data, both edges
-phy_rxc             in      LVCMOS25     RGMII receive clock, delayed by the PHY
+phy_rxc             in      LVCMOS25     RGMII receive clock, edges with the data
 phy_rx_ctl          in      LVCMOS25     RGMII RX_DV / RX_ER, both edges
 phy_rxd[3:0]        in      LVCMOS25     RGMII receive data, both edges
 phy_mdc             out     LVCMOS25     MDIO clock, 2.5 MHz
@@ -57,7 +57,8 @@ controller keeps ``sram_oe_n`` low except in the cycles where it drives write da
 Network
 -------
 
-The PHY runs 1000BASE-T in RGMII mode. The locator answers ARP requests for
+The PHY runs 1000BASE-T in RGMII mode with its transmit and receive delays off, set
+by the board's straps (doc/rgmii_timing.rst gives the reason). The locator answers ARP requests for
 ``LOCAL_IP`` and takes IPv4 UDP packets to ``LOCAL_IP`` and ``LOCAL_PORT``. Packets
 with IPv4 options, fragments, a bad IPv4 header checksum or a bad frame check
 sequence are dropped. The UDP checksum of received packets is not checked, and sent

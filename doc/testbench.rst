@@ -93,7 +93,8 @@ PHY
 ~~~
 
 The source sends frames at 125 MHz, low nibble on the rising edge of its internal
-clock, with ``phy_rxc`` delayed 2 ns so that it sits in the middle of the data. Between
+clock. The PHY's receive delay is off, and ``phy_rxc`` is driven 2 ns after the data
+to stand for the clock network's insertion delay, which the cell models do not have. Between
 frames it sends the in-band status for link up, 1000 Mb/s, full duplex, and keeps a
 12-byte gap. The sink decodes both edges of ``phy_txc`` and checks, for every frame,
 the 7-byte preamble and SFD, TX_ER, the 12-byte gap, the length, the FCS, then for

@@ -1,4 +1,4 @@
-// RGMII receive side of the PHY: frames from the support library, RXC centred in the data
+// RGMII receive side of the PHY: frames from the support library, receive delay off
 `timescale 1ns / 1ps
 
 module tb_rgmii_source (
@@ -25,7 +25,8 @@ module tb_rgmii_source (
 
     always #4 clock = ~clock;
 
-    // The PHY delays RXC by 2 ns, a quarter period
+    // RXC leaves the PHY with the data. The 2 ns stands for the clock network's
+    // insertion delay in front of the IDDRX1F cells, which the cell models lack.
     always @(clock) begin
         logic level;
         level = clock;
