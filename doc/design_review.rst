@@ -4,7 +4,8 @@ Design review
 The plan was read before design work by reviewers who had no part in it and saw
 only the requirements and the plan. Each finding below was shown with a concrete
 failing case and changed the plan. A second reading of the plan later added S1 to
-S3. The last column names the test or run that covers the finding, and says so
+S3, and a reading of two later changes (the accumulator's third version and the RGMII
+receive timing) added S4 to S6. The last column names the test or run that covers the finding, and says so
 where that test does not exist yet.
 
 .. list-table::
@@ -91,6 +92,21 @@ where that test does not exist yet.
      - serious
      - The staged table is kept until the copy completes, and the copy restarts after a memory reset. The slot's valid bit is cleared before the copy and set after it, its CRC is stored and checked at every load, and a bad table is flagged
      - Template store unit testbench, memory reset during the copy; top-level testbench, memory reset during a commit (0 of 386 slot words wrong)
+   * - S4
+     - With the PHY's receive delay on, RXC arrives centred in the data and the clock network adds 2.0 to 3.0 ns, so the IDDRX1F hold margin is -1.9 ns
+     - serious
+     - The PHY's receive delay is off (board strap), and the clock network's insertion delay places the capture edge in the nibble
+     - RGMII timing budget (doc/rgmii_timing.rst); the testbench cannot show pad or network delays
+   * - S5
+     - RGMII allows 45 to 55% duty, so one nibble lasts 3.6 ns. With the clock insertion at 3.0 ns and the pad delay at 0.4 ns the receive hold margin is -0.1 ns, and no capture point passes
+     - serious
+     - The budget takes clock and pad delays at the same corner, since they share the die, and checks both edges at 3.6 ns (setup 0.5 ns, hold 0.3 ns). A DELAYF trim on the data inputs is not built
+     - RGMII timing budget, receive section
+   * - S6
+     - A head-only lane FIFO window hands out one entry every other clock. On a plate with a 120 x 30 px slot the table alternates between features 75 px apart, tail merge finds only 1.41 votes an entry, and the lanes accept 0.71 pairs a clock on average and 0.53 in the lowest window (0.58 and 0.41 with three slots, below the need of 0.63)
+     - serious
+     - The entry behind the head requests a bank while the head is in flight (third version), so a FIFO hands out one entry a clock and the crossbar still reads heads only. The plate parts join the acceptance study
+     - Vote-stream study, table-shape runs; Murphi bank model of the third version
 
 The SRAM and RGMII interface timing at speed grade 8 had no budget when the plan
 was read. Those budgets are written in doc/sram_timing.rst and doc/clock_reset.rst

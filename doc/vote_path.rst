@@ -9,9 +9,16 @@ a cell ends up holding. We built this path as a cycle model in ``study/`` to mea
 how many pairs the lanes get rid of on real vote streams, and we checked the bank
 pipeline and the frame handover in Murphi (``formal/``).
 
-The RTL implements the second version of the path at a FIFO depth of 8. An update
-carries exactly one FIFO entry, grants and requests are registered, and a granted
-slot stays in its FIFO for one more clock (in flight) before it leaves.
+The RTL implements the third version of the path. An update carries exactly one FIFO
+entry, grants and requests are registered, and a granted entry stays in its FIFO for
+one more clock (in flight) before it leaves. Each FIFO keeps its two oldest entries
+in registers, but the crossbar only ever takes data from the oldest one (the head).
+The entry behind the head requests a bank only in the clock in which the head is in
+flight, and by its own in-flight clock it has become the head. The second version let
+either entry be granted at any time, and its three crossbars multiplexed 16 entries
+into each bank, about 13,000 LUT4 that kept the design from routing
+(``runs/pnr-01``). The third version halves those multiplexers and still lets a FIFO
+hand out one entry a clock.
 
 Lane FIFOs
 ----------
@@ -27,15 +34,15 @@ word     11     word in the bank, 0 to 2,047
 w0..w2   5 x 3  weight for fields 0 to 2, 0 to 31
 =======  =====  ==========================================
 
-The two oldest entries sit in two registered window slots, slot 0 the older and
-slot 1 the newer, and the rest queue behind them. The depth counts the two slots.
+The two oldest entries sit in two registered window slots with their one-hot bank
+requests, slot 0 (the head) and slot 1 behind it, and the rest queue behind them in
+distributed RAM. The depth counts the two slots.
 
 A new vote is added to the FIFO's newest entry (tail merge) when that entry has the
 same bank and word, is not in flight (see the crossbar) and its weight in the vote's
 field is below 31. Otherwise the vote is pushed as a new entry of weight one. A copy
 of the newest entry is kept in its own register, so the merge compare does not have
-to find the entry among the slots and the queue. When the newest entry leaves from
-slot 1 while slot 0 stays, the copy is reloaded from slot 0.
+to find the entry among the slots and the queue.
 
 A vote may merge into an entry in the clock in which its bank grants it. This is
 safe because the bank's update register takes the entry one clock later, at the end
@@ -45,49 +52,55 @@ A lane that walks an edge against consecutive table points often stays on one wo
 for several clocks. For example five votes in a row for bank 5, word 300, field 1
 give one entry with ``w1 = 5`` while the entry waits for its bank. Once the bank has
 granted it, the entry is in flight for a clock and the next vote for that word starts
-a new entry. At depth 8, 40% of the votes in the study's scenes merge.
+a new entry.
 
 ``vote_ready`` is a register and looks at FIFO fill only. At the end of each clock it
 is set when each of the lane's three FIFOs held at most ``FIFO_DEPTH - 2`` entries at
 the start of that clock. The lane sees the result one clock later, so a FIFO can
 receive two more entries after the count was taken: one in the clock of the sample
-and one in the clock in which ``vote_ready`` shows it. At depth 8 a FIFO with six
-entries keeps ``vote_ready`` high, and the two pushes that can follow fill it to
-eight. A margin of one entry overflows on real streams. While ``vote_ready`` is low
+and one in the clock in which ``vote_ready`` shows it. At the RTL's depth of 16 a
+FIFO with 14 entries keeps ``vote_ready`` high, and the two pushes that can follow
+fill it to 16. A margin of one entry overflows on real streams. While ``vote_ready`` is low
 the lane keeps its set in its two-entry output buffer. A pair whose three votes all
 fall outside the frame moves on without ``vote_ready``, since nothing is transferred.
 
 Crossbar
 --------
 
-The 16 window slots of a group request the group's 12 banks. In each clock each bank
-grants at most one slot that targets it and is not in flight, by round-robin over the
-lanes starting after the lane it granted last, and takes the older slot first when
-both of a lane's slots target it. Requests and round-robin pointers come from
-registered state only. The grant is registered, and the registered grant marks the
-slot as in flight for the next clock. In that clock the slot can be neither granted
-nor merged into, the crossbar hands its entry to the bank, and the bank's update
-register (S0) takes it at the end of the clock. The slot leaves the window on the
-same edge, and the window refills from the queue.
+Each lane FIFO of a group requests at most one of the group's 12 banks in a clock.
+It requests with its head while the head is not in flight, and with slot 1 while the
+head is in flight. In each clock each bank grants at most one requesting lane, by
+round-robin over the lanes starting after the lane it granted last. Requests and
+round-robin pointers come from registered state only. The grant is registered, and
+the registered grant marks the lane's head as in flight for the next clock. A head
+granted in its own slot stays there. A slot 1 granted while the head is in flight
+moves to the head on the same edge, as the old head leaves. Either way the granted
+entry is the head in its in-flight clock. In that clock it can be neither granted nor
+merged into, the crossbar hands its entry to the bank, and the bank's update
+register (S0) takes it at the end of the clock. The head leaves on the same edge,
+and the window refills from the queue.
 
-Each bank masks only its own registered grants. That is enough, because no other
-bank can be requested by the slot. A slot 1 that is granted while slot 0 leaves has
-moved down to slot 0 by its in-flight clock, and its grant bit moves with it.
+A head in flight makes no request, so no bank can grant it again. Its slot 1 may be
+granted in that clock by any bank, the one that is taking the head included, which
+then receives two updates of one lane in consecutive clocks.
 
 Take lane 3's FIFO for group 0 holding A (bank 2), B (bank 5) and C (bank 2), with
 both banks free:
 
-=====  ===========  ===========  ==============================================  =======
-Clock  Slot 0       Slot 1       Crossbar                                        Bank S0
-=====  ===========  ===========  ==============================================  =======
-1      A            B            bank 2 grants A, bank 5 grants B
-2      A in flight  B in flight  A and B go to their banks and leave at the end
-3      C                         bank 2 can grant C                              A and B
-=====  ===========  ===========  ==============================================  =======
+=====  ===========  ======  ==============================================  =======
+Clock  Head         Slot 1  Crossbar                                        Bank S0
+=====  ===========  ======  ==============================================  =======
+1      A            B       bank 2 grants A
+2      A in flight  B       A goes to bank 2, bank 5 grants B
+3      B in flight  C       B goes to bank 5, bank 2 grants C               A
+4      C in flight          C goes to bank 2                                B
+5                                                                           C
+=====  ===========  ======  ==============================================  =======
 
-A FIFO can therefore hand out at most two entries every two clocks, one a clock on
-average. With a single slot (head only) it hands out at most one entry every two
-clocks, and tail merge has to absorb the rest.
+A FIFO therefore hands out one entry a clock while its banks are free. The second
+version could also grant slot 1 while the head waited for a busy bank, and the third
+gives that up, so an entry behind a blocked head waits. The acceptance study
+measures what it costs.
 
 An update carries one entry's word and its three 5-bit weights. Nothing else is added
 to it, so two lanes voting for one word send two updates, and the bank pipeline adds
@@ -162,11 +175,17 @@ same clock and added every other window slot of the group with the same bank and
 word into the update (combine). Its ``vote_ready`` was combinational and high while
 each FIFO held fewer entries than the depth. A field could collect 31 from each of
 16 slots there, so its update weights were 9 bits wide. One group of version 1
-routed at 55.9 MHz out of context and took 17,177 LUT4 against about 4,000. Version
-2 is the path described above, except that its update register takes the entry at
-the end of the grant clock rather than at the end of the in-flight clock. That
-delays every update by a clock but frees the slots in the same clocks, so the
-acceptance figures hold for the RTL.
+routed at 55.9 MHz out of context and took 17,177 LUT4 against about 4,000.
+
+Version 2 has the registered grant, the in-flight clock and the registered
+``vote_ready`` of the path described above, but a bank could grant either window slot
+of a lane while that slot was not in flight, so slot 1 could leave ahead of a head
+that waited for a busy bank. Its update register takes the entry at the end of the
+grant clock rather than at the end of the in-flight clock. That shifts every update
+by a clock but frees the slots in the same clocks, so acceptance does not change.
+Version 2 also runs with the head alone in the window (window 1). Version 3 is the
+path described above, clock by clock, and its update register takes the head at the
+end of the in-flight clock.
 
 A frame's edges come from ``ght::canny`` on a model scene, the table is the part's
 384-point table from ``ght::teach`` and each pair's votes come from
@@ -180,42 +199,62 @@ are the empty scenes with 32 bright bars drawn over them, half horizontal (380 t
 600 px long) and half vertical (280 to 440 px), 6 to 14 px wide. They cover most of
 the frame, and in scene 500001 74% of the edges lie within 7.5 degrees of an axis.
 
+The part is the hexagonal plate of ``tests/cases/part.txt`` unless the table's plate
+column says otherwise. The two other plates are 190 x 120 px rectangles, one with a
+120 x 30 px slot (``tests/cases/part_slot.txt``) and one with three 120 x 12 px
+slots (``tests/cases/part_three_slots.txt``). For them the study is run with
+``--part``, which renders the part scenes with that plate in place of the hexagon and
+teaches the table from the same file. The empty and bars scenes hold no part, so
+only their table changes.
+
 The edge density of the scenes is 6.9% on average for the part scenes (4.1% to 8.7%),
 7.0% for the empty scenes (5.1% to 10.6%) and 9.0% for the bars scenes (7.8% to
-10.7%, where one scene reaches the 32,768-edge cap). In the table, each scene kind has
-the mean over its eight scenes, the lowest scene and the lowest window. The last
-column is the largest field weight seen in an update. Version 1 always has two window
-slots.
+10.7%, where one scene reaches the 32,768-edge cap). The part scenes hold 7.0% (4.3%
+to 8.6%) with the one-slot plate and 7.2% (4.3% to 9.0%) with the three-slot plate.
+In the table, each scene kind has the mean over its eight scenes, the lowest scene
+and the lowest window. The last column is the largest field weight seen in an
+update. Version 1 always has two window slots, and so does version 3, whose slot 1
+can only be granted while the head is in flight.
 
-=======  =====  ======  =====  =======  =============  =====  =====  =====  =====  =====  =====  =====  =====  =====  ======
-Version  Depth  Window  Merge  Combine  Hash           Part                 Empty                Bars                 Max
-                                                       mean   scene  win    mean   scene  win    mean   scene  win    weight
-=======  =====  ======  =====  =======  =============  =====  =====  =====  =====  =====  =====  =====  =====  =====  ======
-1        4      2       on     on       specification  0.998  0.998  0.994  0.998  0.998  0.995  0.998  0.997  0.992  24
-1        4      2       on     off      specification  0.996  0.996  0.971  0.997  0.996  0.968  0.995  0.994  0.950  8
-1        4      2       off    on       specification  0.939  0.935  0.879  0.940  0.936  0.902  0.937  0.932  0.878  15
-1        4      2       off    off      specification  0.743  0.735  0.622  0.747  0.738  0.637  0.734  0.724  0.614  1
-1        8      2       on     on       specification  1.000  1.000  1.000  1.000  1.000  0.999  1.000  1.000  0.999  25
-1        8      2       on     off      specification  1.000  1.000  0.986  1.000  1.000  0.992  1.000  0.999  0.983  9
-1        8      2       off    on       specification  0.990  0.989  0.962  0.990  0.989  0.965  0.986  0.984  0.952  15
-1        8      2       off    off      specification  0.790  0.781  0.646  0.794  0.785  0.663  0.776  0.765  0.648  1
-1        16     2       on     on       specification  1.000  1.000  1.000  1.000  1.000  1.000  1.000  1.000  1.000  25
-1        16     2       on     off      specification  1.000  1.000  0.997  1.000  1.000  0.999  1.000  1.000  0.998  9
-1        16     2       off    on       specification  1.000  0.999  0.990  1.000  0.999  0.994  0.998  0.998  0.983  16
-1        16     2       off    off      specification  0.818  0.809  0.662  0.823  0.813  0.686  0.804  0.794  0.651  1
-1        4      2       on     on       diagonal       0.998  0.998  0.996  0.998  0.998  0.996  0.998  0.998  0.995  21
-1        8      2       on     on       diagonal       1.000  1.000  1.000  1.000  1.000  0.999  1.000  1.000  1.000  25
-1        16     2       on     on       diagonal       1.000  1.000  1.000  1.000  1.000  1.000  1.000  1.000  1.000  24
-1        4      2       on     on       rotation skew  0.999  0.998  0.996  0.999  0.998  0.995  0.998  0.998  0.996  22
-1        8      2       on     on       rotation skew  1.000  1.000  1.000  1.000  1.000  0.999  1.000  1.000  0.999  24
-1        16     2       on     on       rotation skew  1.000  1.000  1.000  1.000  1.000  1.000  1.000  1.000  1.000  24
-2        4      2       on     off      specification  0.945  0.942  0.902  0.946  0.942  0.897  0.945  0.942  0.886  10
-2        8      2       on     off      specification  1.000  0.999  0.981  1.000  1.000  0.990  0.999  0.999  0.977  9
-2        16     2       on     off      specification  1.000  1.000  0.997  1.000  1.000  0.998  1.000  1.000  0.998  9
-2        4      1       on     off      specification  0.843  0.837  0.795  0.845  0.838  0.788  0.845  0.838  0.780  8
-2        8      1       on     off      specification  0.959  0.956  0.918  0.959  0.956  0.926  0.958  0.955  0.898  10
-2        16     1       on     off      specification  0.999  0.999  0.987  0.999  0.999  0.988  0.999  0.999  0.985  10
-=======  =====  ======  =====  =======  =============  =====  =====  =====  =====  =====  =====  =====  =====  =====  ======
+=======  =====  ======  =====  =======  =============  =======  =====  =====  =====  =====  =====  =====  =====  =====  =====  ======
+Version  Depth  Window  Merge  Combine  Hash           Plate    Part                 Empty                Bars                 Max
+                                                                mean   scene  win    mean   scene  win    mean   scene  win    weight
+=======  =====  ======  =====  =======  =============  =======  =====  =====  =====  =====  =====  =====  =====  =====  =====  ======
+1        4      2       on     on       specification  hexagon  0.998  0.998  0.994  0.998  0.998  0.995  0.998  0.997  0.992  24
+1        4      2       on     off      specification  hexagon  0.996  0.996  0.971  0.997  0.996  0.968  0.995  0.994  0.950  8
+1        4      2       off    on       specification  hexagon  0.939  0.935  0.879  0.940  0.936  0.902  0.937  0.932  0.878  15
+1        4      2       off    off      specification  hexagon  0.743  0.735  0.622  0.747  0.738  0.637  0.734  0.724  0.614  1
+1        8      2       on     on       specification  hexagon  1.000  1.000  1.000  1.000  1.000  0.999  1.000  1.000  0.999  25
+1        8      2       on     off      specification  hexagon  1.000  1.000  0.986  1.000  1.000  0.992  1.000  0.999  0.983  9
+1        8      2       off    on       specification  hexagon  0.990  0.989  0.962  0.990  0.989  0.965  0.986  0.984  0.952  15
+1        8      2       off    off      specification  hexagon  0.790  0.781  0.646  0.794  0.785  0.663  0.776  0.765  0.648  1
+1        16     2       on     on       specification  hexagon  1.000  1.000  1.000  1.000  1.000  1.000  1.000  1.000  1.000  25
+1        16     2       on     off      specification  hexagon  1.000  1.000  0.997  1.000  1.000  0.999  1.000  1.000  0.998  9
+1        16     2       off    on       specification  hexagon  1.000  0.999  0.990  1.000  0.999  0.994  0.998  0.998  0.983  16
+1        16     2       off    off      specification  hexagon  0.818  0.809  0.662  0.823  0.813  0.686  0.804  0.794  0.651  1
+1        4      2       on     on       diagonal       hexagon  0.998  0.998  0.996  0.998  0.998  0.996  0.998  0.998  0.995  21
+1        8      2       on     on       diagonal       hexagon  1.000  1.000  1.000  1.000  1.000  0.999  1.000  1.000  1.000  25
+1        16     2       on     on       diagonal       hexagon  1.000  1.000  1.000  1.000  1.000  1.000  1.000  1.000  1.000  24
+1        4      2       on     on       rotation skew  hexagon  0.999  0.998  0.996  0.999  0.998  0.995  0.998  0.998  0.996  22
+1        8      2       on     on       rotation skew  hexagon  1.000  1.000  1.000  1.000  1.000  0.999  1.000  1.000  0.999  24
+1        16     2       on     on       rotation skew  hexagon  1.000  1.000  1.000  1.000  1.000  1.000  1.000  1.000  1.000  24
+2        4      2       on     off      specification  hexagon  0.945  0.942  0.902  0.946  0.942  0.897  0.945  0.942  0.886  10
+2        8      2       on     off      specification  hexagon  1.000  0.999  0.981  1.000  1.000  0.990  0.999  0.999  0.977  9
+2        16     2       on     off      specification  hexagon  1.000  1.000  0.997  1.000  1.000  0.998  1.000  1.000  0.998  9
+2        4      1       on     off      specification  hexagon  0.843  0.837  0.795  0.845  0.838  0.788  0.845  0.838  0.780  8
+2        8      1       on     off      specification  hexagon  0.959  0.956  0.918  0.959  0.956  0.926  0.958  0.955  0.898  10
+2        16     1       on     off      specification  hexagon  0.999  0.999  0.987  0.999  0.999  0.988  0.999  0.999  0.985  10
+3        8      2       on     off      specification  hexagon  0.998  0.997  0.975  0.998  0.998  0.982  0.996  0.995  0.962  9
+3        16     2       on     off      specification  hexagon  1.000  1.000  0.994  1.000  1.000  0.998  1.000  1.000  0.996  10
+2        8      2       on     off      specification  slot     0.889  0.882  0.667  0.892  0.886  0.656  0.853  0.835  0.583  7
+2        16     1       on     off      specification  slot     0.714  0.706  0.580  0.717  0.707  0.584  0.706  0.698  0.534  7
+3        8      2       on     off      specification  slot     0.827  0.819  0.574  0.829  0.821  0.564  0.784  0.764  0.515  7
+3        16     2       on     off      specification  slot     0.866  0.858  0.607  0.869  0.861  0.590  0.822  0.801  0.552  7
+2        8      2       on     off      specification  3 slots  0.836  0.805  0.464  0.854  0.842  0.492  0.749  0.728  0.477  5
+2        16     1       on     off      specification  3 slots  0.583  0.572  0.412  0.591  0.578  0.423  0.566  0.555  0.409  5
+3        8      2       on     off      specification  3 slots  0.752  0.725  0.429  0.768  0.756  0.446  0.668  0.648  0.427  5
+3        16     2       on     off      specification  3 slots  0.782  0.752  0.444  0.799  0.787  0.449  0.692  0.670  0.430  5
+=======  =====  ======  =====  =======  =============  =======  =====  =====  =====  =====  =====  =====  =====  =====  =====  ======
 
 Two other bank mappings were run against the specification's
 ``bank = (xc mod 4) + 4 (yc mod 3)``:
@@ -227,24 +266,67 @@ Both keep the word and field of every cell, so they only move the 36 cells of a 
 between the 12 banks.
 
 Every run also compared its final accumulator with ``ght::vote`` over the same edges.
-All 576 runs matched cell for cell, and no lane FIFO overflowed. The run was
-``make -C study run``, and the table is in ``build/study/study.txt`` with every run in
-``build/study/study.csv``.
+All 672 runs of ``make -C study run`` and the 288 of ``make -C study run-plates``
+matched cell for cell, and no lane FIFO overflowed. The tables are in
+``build/study/study.txt``, ``plate_slot.txt`` and ``plate_three_slots.txt``, with
+every run in the ``.csv`` file of the same name.
 
-The RTL uses version 2 at a FIFO depth of 8. It accepts 0.999 to 1.000 pairs a clock
-on average for every scene kind, and its lowest windows are 0.981 (part), 0.990
-(empty) and 0.977 (bars), so it stays above the aim of 0.9 on every scene. The
-in-flight clock costs a little against version 1 without combine at the same depth
-(0.983 in the lowest bars window), and it shows at depth 4, where version 2 falls to
-0.886 in the bars scenes and 0.897 in the empty scenes, below the aim. A depth of 8
-is therefore the smallest that holds the aim, and depth 16 raises the lowest window
-to 0.997.
+With two window slots, version 2 at a FIFO depth of 8 accepts 0.999 to 1.000 pairs a
+clock on average for every scene kind, and its lowest windows are 0.981 (part), 0.990
+(empty) and 0.977 (bars). The in-flight clock costs a little against version 1
+without combine at the same depth (0.983 in the lowest bars window), and it shows at
+depth 4, where version 2 falls to 0.886 in the bars scenes and 0.897 in the empty
+scenes, below the aim.
 
-The second window slot is what lets depth 8 hold. With the head only, version 2 at
-depth 8 accepts 0.958 on average in the bars scenes and falls to 0.898 in their
-lowest window, below the aim, and it takes depth 16 to bring it back to 0.985. The
-second slot lets a FIFO hand out a new entry every clock rather than every other
-clock.
+With the head only, version 2 at depth 8 accepts 0.958 on average in the bars scenes
+and falls to 0.898 in their lowest window, below the aim. At depth 16 it accepts
+0.999 on the hexagon, where tail merge finds 2.10 votes an entry and so makes up for
+a FIFO that hands out one entry every other clock. The plates take that away. Their
+tables are sorted by angle and then by offset, so the points of two sides that face
+the same way, such as the plate's lower side and the slot's upper side, interleave.
+Of the 383 steps between consecutive points, 208 (one slot) and 280 (three slots)
+are 10 px or longer, against 70 on the hexagon. Tail merge then finds only 1.41 and
+1.16 votes an entry, and the head-only window at depth 16 falls to 0.71 and 0.58 on
+average and to 0.53 and 0.41 in the lowest window. That is why version 3 keeps slot 1.
+
+Version 3 holds the aim on the hexagon. At depth 8 it accepts 0.996 to 0.998 on
+average with lowest windows of 0.975 (part), 0.982 (empty) and 0.962 (bars), and at
+depth 16 it accepts 1.000 with lowest windows of 0.994 and above. On the plates it
+stays below version 2. At depth 16 it accepts 0.866 (part), 0.869 (empty) and 0.822
+(bars) on the one-slot plate, where version 2 gives 0.889, 0.892 and 0.853 at depth
+8, and 0.782, 0.799 and 0.692 on the three-slot plate against 0.836, 0.854 and 0.749.
+Depth 8 costs version 3 another 0.02 to 0.04. The loss against version 2 is the one
+that the crossbar section names, since an entry behind a waiting head now waits too.
+
+So the aim of 0.9 is met only on the hexagon, by version 3 at both depths. The need
+of 0.63 is met on every part, in the mean and in the lowest scene of every scene kind
+(0.648 at the least, bars on the three-slot plate at depth 8). The lowest windows on
+the plates fall below it, to 0.552 (one slot) and 0.430 (three slots) at depth 16,
+and version 2 at depth 8 does little better there (0.583 and 0.464). A dense band of
+such edges is voted slower than it arrives, and the frame needs the sparser rest of
+its edges to catch up before the deadline.
+
+The rows above let each bank mask the lane that it granted in the last clock, so a
+slot 1 that wants the bank of its head in flight waits a clock. The mask only costs
+acceptance, since the head in flight makes no request, and the bank model passes
+without it (see below). The RTL has no mask, and these are its figures:
+
+=====  =======  =====  =====  =====  =====  =====  =====  =====  =====  =====
+Depth  Plate    Part                 Empty                Bars
+                mean   scene  win    mean   scene  win    mean   scene  win
+=====  =======  =====  =====  =====  =====  =====  =====  =====  =====  =====
+8      hexagon  0.998  0.998  0.971  0.999  0.998  0.974  0.997  0.996  0.966
+16     hexagon  1.000  1.000  0.994  1.000  1.000  0.996  1.000  1.000  0.996
+8      slot     0.855  0.847  0.621  0.859  0.852  0.618  0.823  0.806  0.541
+16     slot     0.895  0.887  0.641  0.899  0.892  0.693  0.861  0.843  0.575
+8      3 slots  0.788  0.762  0.449  0.805  0.793  0.469  0.713  0.694  0.453
+16     3 slots  0.818  0.791  0.469  0.837  0.825  0.479  0.738  0.717  0.459
+=====  =======  =====  =====  =====  =====  =====  =====  =====  =====  =====
+
+Dropping the mask gains 0.03 to 0.05 in the means on both plates. That brings
+version 3 at depth 16 to 0.895 and 0.899 in the one-slot plate's part and empty
+scenes, close to the aim but still below it. On the hexagon it moves the means by
+0.001 at most and the lowest windows by 0.008 at most.
 
 The other mappings differ from the specification's by at most 0.001 in the mean and
 0.004 in the lowest window, so nothing calls for a change of the accumulator layout
@@ -266,17 +348,22 @@ votes issued per word is compared with the cell once the path is idle, and every
 order that the arbitration and the environment allow is explored, so a result that
 depended on the order would show up as a mismatch.
 
-``bank_pipeline.m`` follows the RTL clock by clock. It has two lane FIFOs of depth 4
-(the smallest the RTL accepts) with their two window slots, tail merge and the
-newest-entry register, the registered ``vote_ready``, the crossbar's grant register
-and in-flight clock, and one bank with S0 to S4 and the forward choice made in S0.
-Words 0 and 1 belong to that bank. A third target stands for all other banks of the
-group. It grants whichever of its slots it likes in each clock, since the lanes
-that compete for it are not modelled, and it counts what it is handed. Without it a
-lane could never have slot 1 in flight alone or both slots in flight at once. Runs
-start from reset or with a lane FIFO holding two single votes and ``vote_ready``
-still high, which is the fullest state from which the two pushes after the sample
-can fill it. They then push at most four more votes.
+``bank_pipeline.m`` follows the third version clock by clock. It has two lane FIFOs
+of depth 4 (the smallest the RTL accepts), each an ordered list whose first two
+entries are the head and slot 1. It has tail merge with the newest-entry copy and
+its unusable mark, the registered ``vote_ready``, the crossbar's grant register, the
+request with slot 1 while the head is in flight and the bank's mask of the lane it
+granted last. The bank has S0 to S4 and the forward choice made in S0, and the
+in-flight clock hands it the head of the lane its grant register points at. Words 0
+and 1 belong to that bank. A third target stands for all other banks of the group.
+In each clock it grants whichever lane requests it by the same rule, head or slot 1,
+since the lanes that compete for it are not modelled, and it counts what it is
+handed. It does not mask the lane it granted last, because that lane's slot 1 may
+want another of the banks it stands for. Without it every entry would wait for the
+one bank, and slot 1 could never be granted behind a head in flight for another
+bank. Runs start from reset or with a lane FIFO holding two single votes and
+``vote_ready`` still high, which is the fullest state from which the two pushes after
+the sample can fill it. They then push at most four more votes.
 
 ``scan_handover.m`` runs frame N's votes, the four search passes over two words with
 the last one clearing, and frame N+1's votes on one bank. The lanes and FIFOs are
@@ -285,56 +372,80 @@ folded into one 3-entry queue, since only their emptiness matters here.
 =============================  ================================================  =========  ======
 Run                            Properties                                        States     Time
 =============================  ================================================  =========  ======
-``bank_pipeline``              every vote counted once, no FIFO overflow         6,329,879  99 s
-``bank_pipeline_drain``        drains to idle, with at most two more votes       222,964    36 s
-``scan_handover``              search reads frame N's counts, frame N+1 keeps    170,935    2 s
+``bank_pipeline``              every vote counted once, no FIFO overflow         8,383,218  74 s
+``bank_pipeline_drain``        drains to idle, with at most two more votes       328,769    50 s
+``bank_pipeline_no_mask``      as ``bank_pipeline``, with the bank's mask off    8,103,921  67 s
+``scan_handover``              search reads frame N's counts, frame N+1 keeps    170,935    1 s
                                exactly its own votes, frame N+1 finishes
 =============================  ================================================  =========  ======
 
+The times are rumur's own for the search on 15 threads, and the whole of
+``make -C formal model`` took 203 s with compilation. They depend on the load of the
+machine, and an earlier run of the same target took 237 s.
+
 The drain check is a rumur liveness property, which says that the idle state can be
-reached from every state. Its proof took 275 s with three votes, against 18 s for
-the same states without it, so it runs with two. The bank model also has covers for
-a full FIFO, a merge in the clock of the grant, a merge refused because the newest
-entry is in flight, both slots in flight, back-to-back updates, a read meeting a
-write and a saturated cell, and every one of them is hit.
+reached from every state. With three votes it took 360 s for 1,859,655 states, of
+which 16 s went to the search, so it runs with two. The bank model also has covers
+for a full FIFO, a merge in the clock of the grant, a merge into a slot 1 granted
+behind the head in flight, a merge refused because the newest entry is in flight, a
+merge behind a head in flight, slot 1 granted while the head is in flight, slot 1
+wanting the bank of its head in flight, back-to-back updates, a read meeting a write
+and a saturated cell, and every one of them is hit. An assertion checks at every
+merge that the copy equals the entry it merges into, except in the two runs whose
+planted fault is in the copy, and another that no lane holds two grants.
 
-The models found no fault in the RTL's behaviour. They showed one dependency that
-the description above relies on. The search sees only the EBR output register, so
-a search that started with an update still in a bank pipeline would read zero for
-that word. With ``acc_idle`` blind to the pipeline the handover model fails, and we
-keep that as a planted fault.
+The main run keeps the bank's mask of the lane it granted last, and
+``bank_pipeline_no_mask`` is the RTL's rule without it. The bank model found no fault
+in the rules of the third version, with the mask or without it. The models showed one dependency that the description above relies on.
+The search sees only the EBR output register, so a search that started with an
+update still in a bank pipeline would read zero for that word. With ``acc_idle``
+blind to the pipeline the handover model fails, and we keep that as a planted fault.
 
-``make -C formal model-negative`` must see every planted fault fail:
+``make -C formal model-negative`` must see every planted fault fail. All eleven did,
+and the run took 145 s. The threads race to the first error, so a run can report
+another of the assertions listed for a fault:
 
 ===========================  ==========================================================
 Fault                        Result
 ===========================  ==========================================================
-``merge_in_flight``          the merged weight is written where the newest entry will
-                             be, so the vote is lost or lands on another entry
+``merge_in_flight``          newest-entry copy marked unusable only when its entry
+                             leaves, so a vote merges into the in-flight head and is
+                             lost with it
 ``no_add_forward``           vote lost on back-to-back updates
 ``no_read_forward``          undefined read data when the read meets the write
 ``entry_at_grant``           update register misses a vote merged in the grant clock
 ``ready_margin_1``           FIFO overflows (assertion)
-``grant_in_flight``          slot 1 granted again in its in-flight clock, which then
-                             points at another entry (assertion)
-``newest_leaving``           vote for a word that has just left merges into slot 0
+``grant_in_flight``          in-flight head keeps requesting and is granted again, so
+                             the grant then points at the next entry, which belongs to
+                             another bank or leaves with its copy still in use
+                             (assertion)
+``newest_leaving``           newest-entry copy usable again once its entry has left,
+                             so a vote merges into an empty FIFO and is lost
+``slot_one_waiting``         slot 1 also requests while the head waits, as in the
+                             second version, so a head and its slot 1 are granted in
+                             one clock and both banks read the head (assertion)
 ``early_start``              search started on ``acc_idle`` alone misses a late vote
 ``early_next_frame``         with updates given the bank port, the search reads them
 ``idle_blind``               search started with an update in the pipeline reads zero
 ===========================  ==========================================================
+
+The two faults of the newest-entry copy split what the second version's
+``newest_leaving`` covered. A wrong copy can only be used in the in-flight clock or
+after the entry has left, because the newest entry leaves only as the head.
 
 The bank model leaves out the other 11 banks as banks, six lanes, the other two
 groups, and two of the three fields, which share the word compare. The other groups
 can only hold ``vote_ready`` low for longer, which the FIFO side does not depend on.
 It scales the 5-bit entry weight down to a merge limit of 2 and the 12-bit cell to
 a maximum of 3, so that merge refusal and saturation are reached. It keeps the FIFO
-as an ordered list of entries and does not model the queue RAM's pointers or the
-request vectors, which the unit testbench covers. Nor does it model the update
+as an ordered list and does not model the queue RAM's pointers, the slot registers
+or the request vector, which the unit testbench covers. Nor does it model the update
 weight width, which can no longer overflow because an update is one entry. The
-newest-entry register is cleared when its FIFO empties, where the RTL keeps a stale
-copy that is never used. The handover model offers five votes a frame, waits for
-the search's reads to leave the bank instead of counting the RTL's nine tag stages,
-and checks the values the search reads rather than its choice of peaks.
+newest-entry copy is cleared while it is marked unusable, where the RTL keeps a stale
+copy that is never used. Only the ``newest_leaving`` run keeps it. The handover
+model offers five votes a frame, waits for the search's reads to leave the bank
+instead of counting the RTL's nine tag stages, and checks the values the search
+reads rather than its choice of peaks.
 
 Directed vote cases
 -------------------
@@ -347,53 +458,119 @@ hazard. To replay a case, every lane presents its own lines in file order, one a
 clock while ``vote_ready`` is high, with all lanes starting in the same clock. A
 line for another group stands for a clock in which the lane sends nothing to the
 group under test. After the path is idle, every listed cell must hold its number of
-lines. The handover faults depend on when the search starts rather than on the
-votes, so only ``drain_before_scan.txt`` stands for them here.
+lines, and the study also checks that every other cell is still zero. The handover
+faults depend on when the search starts rather than on the votes, so only
+``drain_before_scan.txt`` stands for them here.
 
-================================  ====================================================  ========================
-Case                              Hazard in the RTL                                     Unit fault that fails it
-================================  ====================================================  ========================
-combine_versus_tail_merge.txt     merge in the grant clock, then updates of two lanes   ``forward_s3``
-                                  to one word back to back (distance 1)
-forward_back_to_back.txt          one lane on one word, updates two clocks apart        ``merge_in_flight``,
-                                                                                        ``forward_s2``
-forward_distance_2_to_4.txt       one word updated 2, 3 and 4 clocks apart              ``forward_s0``
-update_weight_overflow.txt        entries merged to 31, then back-to-back updates       ``merge_in_flight``,
-                                                                                        ``forward_s3``
-drain_before_scan.txt             last updates of a frame in flight as the FIFOs empty  ``forward_s3``
-merge_into_in_flight.txt          vote for an entry in its in-flight clock              ``merge_in_flight``
-slot_one_in_flight.txt            slot 1 in flight while slot 0 waits                   ``grant_in_flight``,
-                                                                                        ``weight_shift``
-newest_after_slot_one_leaves.txt  newest entry leaves from slot 1, then a vote for      ``newest_leaving``,
-                                  its word                                              ``grant_in_flight``
-fifo_full_one_bank.txt            eight lanes on one bank fill every FIFO               ``ready_margin``
-================================  ====================================================  ========================
+Every case describes a hazard that the third version can meet. The last column gives
+the cycle model faults (see below) that fail the case in version 3 at depth 16.
+``grant-in-flight`` fails every case, because every case has a head in flight, so it
+is listed only for the case made for it. The unit testbench has its own planted
+faults in ``sim/unit/acc/faults``.
 
-The names of the first and fourth case come from version 1, where they built a
-combine and a combined weight of 344. The last four come from the bank model's
-counterexamples for ``merge_in_flight``, ``grant_in_flight``, ``newest_leaving`` and
-``ready_margin_1``.
+=================================  ====================================================  ========================
+Case                               Hazard in the RTL                                     Cycle model faults
+=================================  ====================================================  ========================
+combine_versus_tail_merge.txt      merge in the grant clock, then updates of two lanes   ``no-add-forward``,
+                                   to one word back to back (distance 1)                 ``grant-before-merge``
+forward_back_to_back.txt           one lane on one word, updates two clocks apart        ``merge-in-flight``,
+                                                                                         ``grant-before-merge``
+forward_distance_2_to_4.txt        one word updated 2, 3 and 4 clocks apart              ``no-read-forward``,
+                                                                                         ``no-add-forward``
+update_weight_overflow.txt         entries merged to 31, then back-to-back updates       ``merge-in-flight``,
+                                                                                         ``no-add-forward``,
+                                                                                         ``grant-before-merge``
+drain_before_scan.txt              last updates of a frame in flight as the FIFOs empty  ``no-add-forward``,
+                                                                                         ``grant-before-merge``
+merge_into_in_flight.txt           vote for the head's word in its in-flight clock       ``merge-in-flight``
+head_in_flight_next_entry.txt      head in flight with an entry for another bank         ``grant-in-flight``
+                                   behind it, which that bank grants as slot 1
+newest_after_head_leaves.txt       the newest entry leaves as the head, then a vote      ``newest-leaving``,
+                                   for its word                                          ``grant-before-merge``
+fifo_full_one_bank.txt             eight lanes on one bank fill every FIFO               ``ready-margin-1``
+slot_one_while_head_waits.txt      head waiting for a busy bank with an entry for        ``slot-one-waiting``,
+                                   another bank behind it                                ``no-add-forward``
+merge_into_slot_one_at_grant.txt   vote merged into slot 1 in its grant clock, behind    ``grant-before-merge``
+                                   the head in flight
+=================================  ====================================================  ========================
+
+The names of the first and fourth case come from version 1, where they built a combine
+and a combined weight of 344. Four cases come from the bank model's counterexamples
+for ``merge_in_flight``, ``grant_in_flight``, ``newest_leaving`` and
+``ready_margin_1``, and ``slot_one_while_head_waits.txt`` from the one for
+``slot_one_waiting``. There, lane 1's head waits a clock while bank 5 serves lane 0.
+Its slot 1 for bank 6 must not request in the next clock, in which bank 5 grants the
+head, or both banks would read the head.
+``merge_into_slot_one_at_grant.txt`` follows the bank model's cover for a merge into
+a slot 1 granted behind the head in flight. The update must carry the merged weight
+one clock later, when the entry has become the head.
+
+With the bank's mask one lane's updates to a bank are at least two clocks apart. Lane 0 of
+``forward_distance_2_to_4.txt`` alone therefore does not reach distance 3, and lanes
+1 to 3 take turns on bank 8 of the same group. In version 3 at depth 16 the case
+takes the forward at distances 2, 3 and 4. ``fifo_full_one_bank.txt`` has 40 votes a
+lane, which fills FIFOs of 16.
 
 Cycle model checks
 ------------------
 
 ``make -C study check`` runs the first 2,000 edges of part scene 1000 against
-``ght::vote`` in five configurations (version 1 at depth 4 with merge and combine, at
-depth 16 without either and at depth 4 with the diagonal mapping, and version 2 at
-depth 8 with two slots and with one), then replays the vote cases at depths 4, 8 and 16 in both versions
-and at depth 8 with one slot. A run passes when every cell matches, no update weight
-is wider than its field and no FIFO overflows. ``make -C study check-negative`` must
-see every planted fault fail:
+``ght::vote`` in eight configurations. They are version 1 at depth 4 with merge and
+combine, at depth 16 without either and at depth 4 with the diagonal mapping,
+version 2 at depth 8 with two slots and at depth 16 with one, and version 3 at
+depths 8 and 16 and at depth 16 without the mask. It then replays the vote cases at
+depths 4, 8 and 16 in version 1, in version 2 with two slots and in version 3, at
+depths 4 and 16 in version 2 with one slot, and at depth 16 in version 3 without the
+mask. A run passes when every cell matches, no update weight is wider than its field
+and no FIFO overflows. All 140 runs passed in 4 s.
 
-=========================  =======  ========================================================
-Fault                      Version  Result
-=========================  =======  ========================================================
-``no-add-forward``         both     vote lost on back-to-back updates
-``merge-blind``            1        vote merged into an entry taken by combine is lost
-``grant-before-merge``     2        update register takes the entry without the vote that
-                                    merged in the clock of the grant
-``merge-in-flight``        2        vote merged into an in-flight entry is lost, since the
-                                    entry has already gone to the bank
-``ready-margin-1``         2        FIFO overflows and votes are dropped
-``--weight-bits 8``        1        ``update_weight_overflow.txt`` needs 9 bits
-=========================  =======  ========================================================
+In version 3 the model keeps a grant register for each bank, and in the in-flight
+clock the bank takes the head of the lane it points at, as the crossbar does. The
+lane requests with its head or with slot 1 by the rule above, and the bank masks the
+lane it granted last. The model keeps the newest-entry copy, merges against it and
+marks it unusable when the newest entry is granted without a push in the same clock.
+It refuses a merge while the copy is unusable and takes ``vote_ready`` from the fill
+at the start of the clock with a margin of two. Without a planted fault the model
+checks at every vote that the copy is usable exactly when the FIFO's newest entry
+exists and is not in flight and that a usable copy equals that entry. In every clock
+it checks that each bank's grant register points at a head of that bank in its
+in-flight clock and that a granted slot 1 has moved into the head. A run that breaks
+a check stops with an error. The copy check fires on a model that leaves the copy
+usable at the grant, and the grant check on one that keeps the old head when slot 1
+is granted behind it. The head-only window of version 2 uses the same copy and
+passes the same check in every run of ``make -C study run``. Version 2, with one
+slot or two, still takes the entry into the update register at the end of the grant
+clock.
+
+``make -C study check-negative`` must see every planted fault fail. It runs each
+fault over all configurations, then each fault of the head-only window over its
+configurations alone and each fault of version 3 over version 3's alone. All 22
+runs failed, and the target took 47 s. The last column gives the cells that
+differ from ``ght::vote`` on the part scene in version 3 at depth 16:
+
+=========================  ==========  ================================================  ==========
+Fault                      Version     Result                                            Version 3
+=========================  ==========  ================================================  ==========
+``no-add-forward``         all         vote lost on back-to-back updates                 25,007
+``no-read-forward``        all         read that meets the write of its word takes the   14,743
+                                       old value
+``merge-blind``            1           vote merged into an entry taken by combine is
+                                       lost
+``grant-before-merge``     2, 3        update register takes the entry without the vote  43,407
+                                       that merged in the clock of the grant
+``merge-in-flight``        2, 3        vote merged into the in-flight entry is lost,     39,304
+                                       since the update has taken the entry without it
+``ready-margin-1``         2, 3        FIFO overflows and votes are dropped              2
+``grant-in-flight``        2 (head     the in-flight head is granted again, so the next  53,224
+                           only), 3    entry goes to that bank
+``newest-leaving``         2 (head     vote merged into the copy of an entry that has    3,807
+                           only), 3    left is lost
+``slot-one-waiting``       3           slot 1 also requests while the head waits, and    47,148
+                                       the bank that grants it takes the head
+``--weight-bits 8``        1           ``update_weight_overflow.txt`` needs 9 bits
+=========================  ==========  ================================================  ==========
+
+In the head-only window and in version 3, ``merge-in-flight`` marks the copy only
+when its entry leaves, as the bank model's fault does. In version 3,
+``grant-in-flight`` keeps the in-flight head's request and drops the bank's mask,
+since either alone leaves the path correct.

@@ -9,6 +9,7 @@ CHECK := sh check.sh
 model:
 	$(CHECK) pass bank_pipeline bank_pipeline.m
 	$(CHECK) pass bank_pipeline_drain bank_pipeline.m CHECK_DRAIN=true VOTES=2
+	$(CHECK) pass bank_pipeline_no_mask bank_pipeline.m MASK_OWN_GRANT=false
 	$(CHECK) pass scan_handover scan_handover.m
 
 model-negative:
@@ -19,6 +20,7 @@ model-negative:
 	$(CHECK) fail bank_pipeline_ready_margin_1 bank_pipeline.m FAULT=5
 	$(CHECK) fail bank_pipeline_grant_in_flight bank_pipeline.m FAULT=6
 	$(CHECK) fail bank_pipeline_newest_leaving bank_pipeline.m FAULT=7
+	$(CHECK) fail bank_pipeline_slot_one_waiting bank_pipeline.m FAULT=8
 	$(CHECK) fail scan_handover_early_start scan_handover.m FAULT=1
 	$(CHECK) fail scan_handover_early_next_frame scan_handover.m FAULT=2
 	$(CHECK) fail scan_handover_idle_blind scan_handover.m IDLE_SEES_PIPELINE=false

@@ -16,14 +16,21 @@ const
   VOTES: 4;
 
   -- planted faults for the negative check
-  --   1  tail merge into an entry that is in flight
+  --   1  newest-entry copy marked unusable when its entry leaves, not when it goes
+  --      in flight, so a vote merges into the in-flight head
   --   2  no forward from S4 into the add (distance 1)
   --   3  no forward on the read edge (distance 4), the read meets the write
   --   4  update register loaded with the entry as it was at the grant
   --   5  vote_ready set while a FIFO holds DEPTH - 1 entries
-  --   6  crossbar grants a slot 1 that is already in flight
-  --   7  newest entry register kept when that entry leaves
+  --   6  the in-flight head keeps requesting and its bank grants it again
+  --   7  newest-entry copy usable again once its entry has left
+  --   8  slot 1 also requests while the head waits, as in the second version, but
+  --      the crossbar still reads the head
   FAULT: 0;
+
+  -- The bank masks the lane it granted in the last clock. Slot 1 of that lane then
+  -- waits a clock when it wants the same bank.
+  MASK_OWN_GRANT: true;
 
   -- The drain check is a liveness property, whose proof takes far longer than the
   -- search, so it is switched on only for a run with fewer votes.
@@ -33,7 +40,6 @@ type
   lane_t: 0..LANES-1;
   index_t: 0..DEPTH-1;
   fill_t: 0..DEPTH;
-  slot_t: 0..1;
   word_t: 0..WORDS-1;
   -- Target WORDS stands for every other bank of the group. Those banks grant when
   -- they like, because the lanes that compete for them are not modelled, and they
@@ -48,6 +54,8 @@ type
   choice_t: 0..WORDS+1;
   -- LANES is no grant by the other banks
   other_t: 0..LANES;
+  -- a lane's requesting slot, 2 for none
+  slot_t: 0..2;
   source_t: enum { FROM_RAM, AT_S0, AT_S1, AT_S2, AT_S3 };
 
   entry_t: record
@@ -55,12 +63,11 @@ type
     weight: weight_t;
   end;
 
-  -- one bank's row of the crossbar grant register; the slot is the one the entry
-  -- occupies in the clock it is in flight
+  -- One bank's row of the crossbar grant register. The granted entry is the lane's
+  -- head in its in-flight clock, whichever slot it was granted in.
   grant_t: record
     valid: boolean;
     lane: lane_t;
-    slot: slot_t;
     entry: entry_t;
   end;
 
@@ -77,6 +84,7 @@ var
   fifo: array[lane_t] of array[index_t] of entry_t;
   fill: array[lane_t] of fill_t;
   newest: array[lane_t] of entry_t;
+  usable: array[lane_t] of boolean;
   ready: array[lane_t] of boolean;
   grant_bank: grant_t;
   grant_other: grant_t;
@@ -106,9 +114,9 @@ begin
   return busy(s) & busy(t) & s.word = t.word;
 end;
 
-function holds(g: grant_t; l: lane_t; s: slot_t): boolean;
+function holds(g: grant_t; l: lane_t): boolean;
 begin
-  return g.valid & g.lane = l & g.slot = s;
+  return g.valid & g.lane = l;
 end;
 
 function quiescent(): boolean;
@@ -129,17 +137,37 @@ begin
   return n;
 end;
 
--- slot s of lane l holds an entry for the modelled bank, or for the others
-function requests(l: lane_t; s: slot_t; other_side: boolean): boolean;
-var wanted: boolean;
+function flying(l: lane_t): boolean;
 begin
-  if fill[l] <= s then return false; endif;
+  return holds(grant_bank, l) | holds(grant_other, l);
+end;
+
+function on_side(e: entry_t; other_side: boolean): boolean;
+begin
   if other_side then
-    wanted := fifo[l][s].target = WORDS;
+    return e.target = WORDS;
   else
-    wanted := fifo[l][s].target < WORDS;
+    return e.target < WORDS;
   endif;
-  return wanted;
+end;
+
+-- Slot with which lane l requests the modelled bank or the others: the head while it
+-- is not in flight, slot 1 while it is
+function requested(l: lane_t; other_side: boolean): slot_t;
+var s: slot_t;
+begin
+  s := 2;
+  if fill[l] = 0 then return s; endif;
+  if !flying(l) | FAULT = 6 then
+    if on_side(fifo[l][0], other_side) then
+      s := 0;
+    elsif FAULT = 8 & fill[l] >= 2 then
+      if on_side(fifo[l][1], other_side) then s := 1; endif;
+    endif;
+  elsif fill[l] >= 2 then
+    if on_side(fifo[l][1], other_side) then s := 1; endif;
+  endif;
+  return s;
 end;
 
 function clear_grant(): grant_t;
@@ -163,6 +191,7 @@ begin
     if l = 0 then pattern := pattern0; else pattern := pattern1; endif;
     for i: index_t do undefine fifo[l][i]; endfor;
     undefine newest[l];
+    usable[l] := false;
     fill[l] := 0;
     if pattern > 0 then
       code := pattern - 1;
@@ -174,6 +203,7 @@ begin
       endfor;
       fill[l] := DEPTH - 2;
       newest[l] := fifo[l][DEPTH - 3];
+      usable[l] := true;
     endif;
     ready[l] := true;
   endfor;
@@ -187,32 +217,30 @@ end;
 endruleset;
 
 -- vote0 and vote1 are the votes pushed by the lanes in this clock. other is the lane
--- that the other banks grant. junk is the EBR read data when the read meets a write
--- of the same word, which the DP16KD leaves undefined.
+-- that the other banks grant. They stand for several banks, so they do not mask the
+-- lane they granted last. junk is the EBR read data when the read meets a write of
+-- the same word, which the DP16KD leaves undefined.
 ruleset vote0: choice_t; vote1: choice_t; other: other_t; junk: cell_t do
 rule "clock"
   (junk = 0 | same_word(s0, s4))
   & (vote0 = WORDS + 1 | ready[0])
   & (vote1 = WORDS + 1 | ready[1])
   & pushed + votes_in(vote0, vote1) <= VOTES
-  & (other = LANES
-     | (requests(other, 0, true) & !holds(grant_other, other, 0))
-     | (requests(other, 1, true) & !holds(grant_other, other, 1)))
+  & (other = LANES | requested(other, true) != 2)
 ==>
 var
-  in_flight: array[lane_t] of array[slot_t] of boolean;
+  in_flight: array[lane_t] of boolean;
   update: stage_t;
   entry: entry_t;
-  first: array[lane_t] of boolean;
-  wants: array[lane_t] of boolean;
+  wants: array[lane_t] of slot_t;
   found: boolean;
   chosen: lane_t;
-  slot: slot_t;
   next_bank: grant_t;
   next_other: grant_t;
-  granted: array[lane_t] of array[slot_t] of boolean;
+  granted_bank: array[lane_t] of slot_t;
+  granted_other: array[lane_t] of slot_t;
+  granted_newest: boolean;
   vote: choice_t;
-  newest_in_flight: boolean;
   merge: boolean;
   kept: fill_t;
   queue: array[index_t] of entry_t;
@@ -223,11 +251,13 @@ var
   old: cell_t;
   l: lane_t;
 begin
-  -- slots in flight
+  -- heads in flight
   for m: lane_t do
-    for s: slot_t do
-      in_flight[m][s] := holds(grant_bank, m, s) | holds(grant_other, m, s);
-    endfor;
+    assert !(holds(grant_bank, m) & holds(grant_other, m)) "one grant per head";
+    in_flight[m] := holds(grant_bank, m) | holds(grant_other, m);
+    if in_flight[m] then
+      assert fill[m] > 0 "head in flight holds an entry";
+    endif;
   endfor;
 
   -- In flight the entry can no longer change, so the update register takes it here.
@@ -236,75 +266,78 @@ begin
     if FAULT = 4 then
       entry := grant_bank.entry;
     else
-      entry := fifo[grant_bank.lane][grant_bank.slot];
+      entry := fifo[grant_bank.lane][0];
     endif;
     assert entry.target < WORDS "granted entry belongs to the bank";
     update.word := entry.target;
     update.weight := entry.weight;
   endif;
   if grant_other.valid then
-    entry := fifo[grant_other.lane][grant_other.slot];
+    entry := fifo[grant_other.lane][0];
     assert entry.target = WORDS "granted entry belongs to the other banks";
     other_count := other_count + entry.weight;
   endif;
 
-  -- bank grant, round-robin from the lane after the last one granted
+  -- bank grant, round-robin from the lane after the last one granted, which is masked
   for m: lane_t do
-    first[m] := requests(m, 0, false) & !holds(grant_bank, m, 0);
-    wants[m] := first[m] | (requests(m, 1, false) & (FAULT = 6 | !holds(grant_bank, m, 1)));
+    wants[m] := requested(m, false);
+    if holds(grant_bank, m) & MASK_OWN_GRANT & FAULT != 6 then wants[m] := 2; endif;
+    granted_bank[m] := 2;
+    granted_other[m] := 2;
   endfor;
-  for m: lane_t do
-    for s: slot_t do granted[m][s] := false; endfor;
-  endfor;
+  cover "slot 1 wants the bank of its head in flight"
+    grant_bank.valid & requested(grant_bank.lane, false) = 1;
   found := false;
   for k := 1 to LANES do
     l := (last_lane + k) % LANES;
-    if !found & wants[l] then
+    if !found & wants[l] != 2 then
       found := true;
       chosen := l;
     endif;
   endfor;
 
-  -- A slot 1 granted while slot 0 leaves is slot 0 in its in-flight clock.
   next_bank := clear_grant();
   if found then
-    if first[chosen] then slot := 0; else slot := 1; endif;
-    granted[chosen][slot] := true;
+    granted_bank[chosen] := wants[chosen];
     next_bank.valid := true;
     next_bank.lane := chosen;
-    if slot = 1 & !in_flight[chosen][0] then next_bank.slot := 1; else next_bank.slot := 0; endif;
-    if FAULT = 4 then next_bank.entry := fifo[chosen][slot]; endif;
+    if FAULT = 4 then next_bank.entry := fifo[chosen][wants[chosen]]; endif;
     last_lane := chosen;
   endif;
+  cover "slot 1 granted while the head is in flight"
+    found & wants[chosen] = 1 & in_flight[chosen];
 
   next_other := clear_grant();
   if other != LANES then
-    if requests(other, 0, true) & !holds(grant_other, other, 0) then slot := 0; else slot := 1; endif;
-    granted[other][slot] := true;
+    granted_other[other] := requested(other, true);
     next_other.valid := true;
     next_other.lane := other;
-    if slot = 1 & !in_flight[other][0] then next_other.slot := 1; else next_other.slot := 0; endif;
   endif;
 
-  -- lane FIFOs: in-flight slots leave, then the vote merges into the newest entry
+  -- lane FIFOs: an in-flight head leaves, then the vote merges into the newest entry
   -- or is appended
   for m: lane_t do
     if m = 0 then vote := vote0; else vote := vote1; endif;
 
-    newest_in_flight := (fill[m] = 1 & in_flight[m][0]) | (fill[m] = 2 & in_flight[m][1]);
-    if FAULT = 1 then newest_in_flight := false; endif;
-    merge := vote <= WORDS & fill[m] > 0 & !newest_in_flight
+    merge := vote <= WORDS & usable[m]
              & newest[m].target = vote & newest[m].weight < MERGE_LIMIT;
     cover "merge refused, newest entry in flight"
-      vote <= WORDS & newest_in_flight & newest[m].target = vote & newest[m].weight < MERGE_LIMIT;
+      vote <= WORDS & fill[m] = 1 & in_flight[m]
+      & fifo[m][0].target = vote & fifo[m][0].weight < MERGE_LIMIT;
+    granted_newest := fill[m] > 0
+                      & (granted_bank[m] = fill[m] - 1 | granted_other[m] = fill[m] - 1);
     cover "merge into an entry granted in this clock"
-      merge & fill[m] <= 2 & granted[m][fill[m] - 1];
+      merge & granted_newest;
+    cover "merge into a slot 1 granted behind the head in flight"
+      merge & granted_newest & fill[m] = 2 & in_flight[m];
+    cover "merge behind a head in flight"
+      merge & fill[m] >= 2 & in_flight[m];
 
     kept := 0;
     for i: index_t do undefine queue[i]; endfor;
     for i: index_t do
       if i < fill[m] then
-        if !(i <= 1 & in_flight[m][i]) then
+        if !(i = 0 & in_flight[m]) then
           queue[kept] := fifo[m][i];
           kept := kept + 1;
         endif;
@@ -316,7 +349,11 @@ begin
       pushed := pushed + 1;
     endif;
     -- The merged weight is written where the newest entry will be, so with fault 1
-    -- it is lost or lands on another entry.
+    -- or 7 it is lost with the entry that has gone.
+    if merge & FAULT != 1 & FAULT != 7 then
+      assert kept > 0 & queue[kept - 1].target = newest[m].target
+             & queue[kept - 1].weight = newest[m].weight "copy matches the newest entry";
+    endif;
     if merge then
       if kept > 0 then queue[kept - 1].weight := newest[m].weight + 1; endif;
       newest[m].weight := newest[m].weight + 1;
@@ -326,9 +363,24 @@ begin
       queue[kept].weight := 1;
       kept := kept + 1;
       newest[m] := queue[kept - 1];
-    elsif newest_in_flight & FAULT != 7 then
-      newest[m] := fifo[m][0];
+      usable[m] := true;
     endif;
+
+    -- The copy is marked when the newest entry is granted, since that entry is in
+    -- flight in the next clock. With a push in this clock the newest entry is the
+    -- new one.
+    if merge | vote > WORDS then
+      if FAULT = 1 then
+        if fill[m] = 1 & in_flight[m] then usable[m] := false; endif;
+      elsif granted_newest then
+        usable[m] := false;
+      elsif FAULT = 7 & fill[m] = 1 & in_flight[m] then
+        usable[m] := true;
+      endif;
+    endif;
+    -- The RTL keeps the stale copy. Only fault 7 reads it, so it is cleared otherwise
+    -- to save states.
+    if !usable[m] & FAULT != 7 then undefine newest[m]; endif;
 
     -- vote_ready is registered from the fill at the start of the clock
     if FAULT = 5 then
@@ -339,7 +391,6 @@ begin
 
     fifo[m] := queue;
     fill[m] := kept;
-    if kept = 0 then undefine newest[m]; endif;
   endfor;
 
   -- bank pipeline, S4 write and add
@@ -400,8 +451,6 @@ invariant "every vote counted exactly once"
 liveness "drains to idle" !CHECK_DRAIN | quiescent();
 
 cover "lane FIFO full" fill[0] = DEPTH;
-cover "both window slots in flight" grant_bank.valid & grant_other.valid
-  & grant_bank.lane = grant_other.lane;
 cover "back-to-back updates to one word" same_word(s3, s4);
 cover "read meets write to the same word" same_word(s0, s4);
 cover "cell saturated" mem[0] = CELL_MAX;

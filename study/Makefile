@@ -10,7 +10,7 @@ SOURCES := votestream.cpp vote_path.cpp scenes.cpp
 HEADERS := vote_path.hpp scenes.hpp
 TOOL := $(BUILD)/votestream
 
-.PHONY: run run-second check check-negative clean FORCE
+.PHONY: run run-second run-plates check check-negative clean FORCE
 
 $(MODEL_LIB): FORCE
 	$(MAKE) -C ../model BUILD=$(MODEL_BUILD) lib
@@ -27,18 +27,48 @@ run-second: $(TOOL)
 	$(TOOL) run --scenes 8 --configs second --csv $(BUILD)/second.csv >$(BUILD)/second.txt \
 	    2>$(BUILD)/second.log; status=$$?; cat $(BUILD)/second.txt; exit $$status
 
+# The same scenes with the plates' tables, where consecutive points alternate
+# between distant features
+run-plates: $(TOOL)
+	for part in slot three_slots; do \
+	    $(TOOL) run --scenes 8 --configs plates --part ../tests/cases/part_$$part.txt \
+	        --csv $(BUILD)/plate_$$part.csv >$(BUILD)/plate_$$part.txt 2>$(BUILD)/plate_$$part.log \
+	        || exit 1; \
+	    cat $(BUILD)/plate_$$part.txt; \
+	done
+
 check: $(TOOL)
 	timeout 120 $(TOOL) check --cases $(CASES)
 
 # Every planted fault and the 8-bit update weight must make the check report a
 # mismatch or an overflow (exit 1). A crash or a time-out exits otherwise and fails here.
+# The second and third groups run the one-slot and the third version's configurations
+# alone, so each fault has to show there by itself.
 check-negative: $(TOOL)
 	timeout 120 $(TOOL) check --cases $(CASES) --fault no-add-forward; test $$? -eq 1
+	timeout 120 $(TOOL) check --cases $(CASES) --fault no-read-forward; test $$? -eq 1
 	timeout 120 $(TOOL) check --cases $(CASES) --fault merge-blind; test $$? -eq 1
 	timeout 120 $(TOOL) check --cases $(CASES) --fault grant-before-merge; test $$? -eq 1
 	timeout 120 $(TOOL) check --cases $(CASES) --fault merge-in-flight; test $$? -eq 1
 	timeout 120 $(TOOL) check --cases $(CASES) --fault ready-margin-1; test $$? -eq 1
 	timeout 120 $(TOOL) check --cases $(CASES) --weight-bits 8; test $$? -eq 1
+
+	timeout 120 $(TOOL) check --cases $(CASES) --window 1 --fault merge-in-flight; test $$? -eq 1
+	timeout 120 $(TOOL) check --cases $(CASES) --window 1 --fault newest-leaving; test $$? -eq 1
+	timeout 120 $(TOOL) check --cases $(CASES) --window 1 --fault grant-in-flight; test $$? -eq 1
+	timeout 120 $(TOOL) check --cases $(CASES) --window 1 --fault grant-before-merge; test $$? -eq 1
+	timeout 120 $(TOOL) check --cases $(CASES) --window 1 --fault ready-margin-1; test $$? -eq 1
+	timeout 120 $(TOOL) check --cases $(CASES) --window 1 --fault no-add-forward; test $$? -eq 1
+	timeout 120 $(TOOL) check --cases $(CASES) --window 1 --fault no-read-forward; test $$? -eq 1
+
+	timeout 120 $(TOOL) check --cases $(CASES) --version 3 --fault slot-one-waiting; test $$? -eq 1
+	timeout 120 $(TOOL) check --cases $(CASES) --version 3 --fault merge-in-flight; test $$? -eq 1
+	timeout 120 $(TOOL) check --cases $(CASES) --version 3 --fault newest-leaving; test $$? -eq 1
+	timeout 120 $(TOOL) check --cases $(CASES) --version 3 --fault grant-in-flight; test $$? -eq 1
+	timeout 120 $(TOOL) check --cases $(CASES) --version 3 --fault grant-before-merge; test $$? -eq 1
+	timeout 120 $(TOOL) check --cases $(CASES) --version 3 --fault ready-margin-1; test $$? -eq 1
+	timeout 120 $(TOOL) check --cases $(CASES) --version 3 --fault no-add-forward; test $$? -eq 1
+	timeout 120 $(TOOL) check --cases $(CASES) --version 3 --fault no-read-forward; test $$? -eq 1
 
 clean:
 	rm -rf $(BUILD)

@@ -38,18 +38,25 @@ VotePath::VotePath(const Config &config) : config_(config) {
     if (config.window < 1 || config.window > kWindow ||
         (config.window < kWindow && config.architecture != Architecture::Second))
         throw std::runtime_error("a window of one slot needs the second architecture");
-    if (config.architecture == Architecture::Second && config.combine)
-        throw std::runtime_error("the second architecture has no combine");
+    if (config.architecture != Architecture::First && config.combine)
+        throw std::runtime_error("only the first architecture has combine");
     ready_.fill(true);
+}
+
+bool VotePath::uses_copy() const {
+    return config_.architecture == Architecture::Third ||
+           (config_.architecture == Architecture::Second && config_.window == 1);
 }
 
 bool VotePath::idle() const {
     for (const auto &lane : fifo_)
         for (const Fifo &fifo : lane)
             if (fifo.count) return false;
-    for (const Bank &bank : bank_)
+    for (const Bank &bank : bank_) {
+        if (bank.granted_lane >= 0) return false;
         for (const Stage &stage : bank.stage)
             if (stage.valid) return false;
+    }
     return true;
 }
 
@@ -145,10 +152,10 @@ void VotePath::clock_banks() {
         }
 
         // The EBR read meets the write of the same word on this edge, so its data is
-        // undefined and only the forward gives the value.
+        // undefined and only the forward gives the value. The fault reads the old value.
         Stage address = s[0];
         if (s[0].valid) {
-            if (matches(s[4], s[0])) {
+            if (matches(s[4], s[0]) && config_.fault != Fault::NoReadForward) {
                 ++stats_.forwards[4];
                 address.data = s[4].data;
             } else {
@@ -246,11 +253,12 @@ void VotePath::clock_first(std::array<bool, kLanes> &busy, std::array<Offer, kLa
 }
 
 void VotePath::grant(int group, std::array<std::array<bool, kWindow>, kLanes> &granted) {
+    bool regrant = config_.fault == Fault::GrantInFlight && config_.window == 1;
     std::array<uint32_t, kGroupBanks> requests{};
     for (int lane = 0; lane < kLanes; ++lane) {
         Fifo &fifo = fifo_[lane][group];
         for (int slot = 0; slot < std::min(fifo.count, config_.window); ++slot)
-            if (!fifo.at(slot).in_flight) requests[fifo.at(slot).bank] |= 1u << lane;
+            if (!fifo.at(slot).in_flight || regrant) requests[fifo.at(slot).bank] |= 1u << lane;
     }
 
     for (int b = 0; b < kGroupBanks; ++b) {
@@ -267,6 +275,10 @@ void VotePath::grant(int group, std::array<std::array<bool, kWindow>, kLanes> &g
         bank.pointer = (winner + 1) % kLanes;
 
         Fifo &fifo = fifo_[winner][group];
+        if (regrant && fifo.at(0).in_flight) {
+            fifo.regranted = true;
+            continue;
+        }
         int slot = !fifo.at(0).in_flight && fifo.at(0).bank == b ? 0 : 1;
         fifo.at(slot).granted = true;
         granted[winner][slot] = true;
@@ -280,7 +292,28 @@ void VotePath::merge_or_push(int lane, const Offer &offer) {
         Fifo &fifo = fifo_[lane][g];
         const Placement &target = offer.target[g];
 
-        if (config_.tail_merge && fifo.count > 0) {
+        // The one-slot window and the third version compare with the newest-entry copy.
+        // A merge changes the copy and the entry at the tail, which is lost if that
+        // entry has already gone.
+        if (config_.tail_merge && uses_copy()) {
+            Entry &newest = fifo.newest;
+            if (config_.fault == Fault::None && fifo.count > 0) {
+                const Entry &entry = fifo.at(fifo.count - 1);
+                bool same = entry.bank == newest.bank && entry.word == newest.word &&
+                            entry.weight == newest.weight;
+                if (fifo.usable != !entry.in_flight || (fifo.usable && !same))
+                    throw std::logic_error("newest-entry copy differs from the newest entry");
+            } else if (config_.fault == Fault::None && fifo.usable) {
+                throw std::logic_error("newest-entry copy usable in an empty FIFO");
+            }
+            if (fifo.usable && newest.bank == target.bank && newest.word == target.word &&
+                newest.weight[target.field] < kMergeLimit) {
+                ++stats_.merges;
+                ++newest.weight[target.field];
+                if (fifo.count > 0) ++fifo.at(fifo.count - 1).weight[target.field];
+                continue;
+            }
+        } else if (config_.tail_merge && fifo.count > 0) {
             Entry &entry = fifo.at(fifo.count - 1);
             bool blocked = entry.in_flight && config_.fault != Fault::MergeIntoInFlight;
             if (!blocked && entry.bank == target.bank && entry.word == target.word &&
@@ -300,6 +333,9 @@ void VotePath::merge_or_push(int lane, const Offer &offer) {
         fifo.at(fifo.count) = entry;
         ++fifo.count;
         ++stats_.pushes;
+        fifo.newest = entry;
+        fifo.usable = true;
+        fifo.pushed = true;
     }
 }
 
@@ -361,6 +397,20 @@ void VotePath::clock_second(std::array<bool, kLanes> &busy, std::array<Offer, kL
                 }
                 ++stats_.updates;
             }
+
+    // The fault's grant register points at the lane's next head, or at the stale head
+    // register when nothing follows.
+    for (int lane = 0; lane < kLanes; ++lane)
+        for (int g = 0; g < kGroups; ++g) {
+            Fifo &fifo = fifo_[lane][g];
+            if (!fifo.regranted) continue;
+            const Entry &entry = fifo.count > 1 ? fifo.at(1) : fifo.at(0);
+            Stage &update = incoming_[g * kGroupBanks + fifo.at(0).bank];
+            update.valid = true;
+            update.word = entry.word;
+            update.weight = {entry.weight[0], entry.weight[1], entry.weight[2]};
+            ++stats_.updates;
+        }
     clock_banks();
 
     // in-flight slots leave, granted slots go in flight
@@ -369,6 +419,21 @@ void VotePath::clock_second(std::array<bool, kLanes> &busy, std::array<Offer, kL
             Fifo &fifo = fifo_[lane][g];
             bool first = fifo.count > 0 && fifo.at(0).in_flight;
             bool second = fifo.count > 1 && fifo.at(1).in_flight;
+
+            // The copy is marked unusable when the head is the newest entry and goes in
+            // flight, unless this clock pushed a newer one.
+            int start = fifo.count - (fifo.pushed ? 1 : 0);
+            if (config_.window == 1 && !fifo.pushed && start == 1) {
+                bool granted_head = fifo.at(0).granted;
+                if (config_.fault == Fault::MergeIntoInFlight) {
+                    if (first) fifo.usable = false;
+                } else if (granted_head) {
+                    fifo.usable = false;
+                } else if (config_.fault == Fault::NewestLeaving && first) {
+                    fifo.usable = true;
+                }
+            }
+
             if (first && second) {
                 fifo.head = (fifo.head + 2) % kMaxDepth;
                 fifo.count -= 2;
@@ -385,7 +450,148 @@ void VotePath::clock_second(std::array<bool, kLanes> &busy, std::array<Offer, kL
                 entry.in_flight = entry.granted;
                 entry.granted = false;
             }
+            if (fifo.regranted && fifo.count > 0) fifo.at(0).in_flight = true;
+            fifo.regranted = false;
+            fifo.pushed = false;
         }
+}
+
+void VotePath::clock_third(std::array<bool, kLanes> &busy, std::array<Offer, kLanes> &offer,
+                           Source &source) {
+    // The update register takes the in-flight head at the end of this clock, so a vote
+    // merged into it now would be lost.
+    for (int g = 0; g < kGroups; ++g)
+        for (int b = 0; b < kGroupBanks; ++b) {
+            Bank &bank = bank_[g * kGroupBanks + b];
+            Stage &update = incoming_[g * kGroupBanks + b];
+            update = Stage();
+            if (bank.granted_lane < 0) continue;
+            Fifo &fifo = fifo_[bank.granted_lane][g];
+            Entry entry = fifo.count > 0 ? fifo.at(0) : fifo.stale;
+            if (config_.fault == Fault::None && (fifo.count == 0 || entry.bank != b))
+                throw std::logic_error("granted entry is not the head in its in-flight clock");
+            if (config_.fault == Fault::GrantBeforeMerge) entry.weight = entry.at_grant;
+            update.valid = true;
+            update.word = entry.word;
+            for (int f = 0; f < 3; ++f) {
+                update.weight[f] = entry.weight[f];
+                stats_.max_update_weight = std::max(stats_.max_update_weight, update.weight[f]);
+            }
+            ++stats_.updates;
+        }
+
+    // A lane requests with its head while the head is not in flight and with slot 1
+    // while it is. Each bank masks the lane it granted last clock.
+    std::array<std::array<int, kGroupBanks>, kGroups> next_grant;
+    for (int g = 0; g < kGroups; ++g) {
+        std::array<uint32_t, kGroupBanks> requests{};
+        std::array<std::array<int, kLanes>, kGroupBanks> slot{};
+        auto ask = [&](int lane, int s, int bank) {
+            if (requests[bank] >> lane & 1) return;
+            requests[bank] |= 1u << lane;
+            slot[bank][lane] = s;
+        };
+        for (int lane = 0; lane < kLanes; ++lane) {
+            Fifo &fifo = fifo_[lane][g];
+            if (fifo.count == 0) continue;
+            bool flying = fifo.at(0).in_flight;
+            if (config_.fault == Fault::GrantInFlight || !flying) ask(lane, 0, fifo.at(0).bank);
+            else if (fifo.count > 1) ask(lane, 1, fifo.at(1).bank);
+            if (config_.fault == Fault::SlotOneWaiting && !flying && fifo.count > 1)
+                ask(lane, 1, fifo.at(1).bank);
+        }
+
+        for (int b = 0; b < kGroupBanks; ++b) {
+            Bank &bank = bank_[g * kGroupBanks + b];
+            uint32_t open = requests[b];
+            if (config_.mask_own_grant && config_.fault != Fault::GrantInFlight && bank.granted_lane >= 0)
+                open &= ~(1u << bank.granted_lane);
+            next_grant[g][b] = -1;
+            if (!open) continue;
+            int winner = 0;
+            for (int i = 0; i < kLanes; ++i) {
+                int lane = (bank.pointer + i) % kLanes;
+                if (open >> lane & 1) {
+                    winner = lane;
+                    break;
+                }
+            }
+            bank.pointer = (winner + 1) % kLanes;
+            next_grant[g][b] = winner;
+            Entry &entry = fifo_[winner][g].at(slot[b][winner]);
+            entry.granted = true;
+            entry.at_grant = entry.weight;
+        }
+    }
+
+    // next vote_ready, from the fill at the start of the clock
+    int margin = config_.fault == Fault::ReadyMarginOne ? 1 : kReadyMargin;
+    std::array<bool, kLanes> ready_next{};
+    for (int lane = 0; lane < kLanes; ++lane) {
+        ready_next[lane] = true;
+        for (int g = 0; g < kGroups; ++g)
+            if (fifo_[lane][g].count > config_.depth - margin) ready_next[lane] = false;
+    }
+
+    // lanes offer, merge or push
+    for (int lane = 0; lane < kLanes; ++lane) {
+        if (!busy[lane]) continue;
+        ++stats_.busy_lane_clocks;
+        bool any = offer[lane].valid[0] || offer[lane].valid[1] || offer[lane].valid[2];
+        if (any && !ready_[lane]) {
+            ++stats_.stalled_lane_clocks;
+            continue;
+        }
+        merge_or_push(lane, offer[lane]);
+        ++stats_.pairs;
+        busy[lane] = source.next(lane, offer[lane]);
+    }
+    ready_ = ready_next;
+
+    clock_banks();
+
+    // in-flight heads leave, and whatever a bank granted is the head in the next clock
+    for (int g = 0; g < kGroups; ++g) {
+        std::array<bool, kLanes> granted_now{};
+        for (int b = 0; b < kGroupBanks; ++b) {
+            Bank &bank = bank_[g * kGroupBanks + b];
+            bank.granted_lane = next_grant[g][b];
+            if (bank.granted_lane >= 0) granted_now[bank.granted_lane] = true;
+        }
+        for (int lane = 0; lane < kLanes; ++lane) {
+            Fifo &fifo = fifo_[lane][g];
+            bool flying = fifo.count > 0 && fifo.at(0).in_flight;
+
+            // The copy is marked unusable when the newest entry is granted, unless this
+            // clock pushed a newer one.
+            int start = fifo.count - (fifo.pushed ? 1 : 0);
+            if (!fifo.pushed && start > 0) {
+                bool granted_newest = fifo.at(start - 1).granted;
+                bool leaving_newest = flying && start == 1;
+                if (config_.fault == Fault::MergeIntoInFlight) {
+                    if (leaving_newest) fifo.usable = false;
+                } else if (granted_newest) {
+                    fifo.usable = false;
+                } else if (config_.fault == Fault::NewestLeaving && leaving_newest) {
+                    fifo.usable = true;
+                }
+            }
+
+            if (flying) {
+                fifo.stale = fifo.at(0);
+                fifo.head = (fifo.head + 1) % kMaxDepth;
+                fifo.count -= 1;
+            }
+            if (config_.fault == Fault::None && fifo.count > 1 && fifo.at(1).granted)
+                throw std::logic_error("granted slot 1 did not move into the head");
+            for (int slot = 0; slot < std::min(fifo.count, kWindow); ++slot) {
+                Entry &entry = fifo.at(slot);
+                entry.in_flight = slot == 0 && granted_now[lane];
+                entry.granted = false;
+            }
+            fifo.pushed = false;
+        }
+    }
 }
 
 void VotePath::run(Source &source) {
@@ -397,7 +603,8 @@ void VotePath::run(Source &source) {
     while (std::any_of(busy.begin(), busy.end(), [](bool b) { return b; }) || !idle()) {
         ++stats_.clocks;
         if (config_.architecture == Architecture::First) clock_first(busy, offer, source);
-        else clock_second(busy, offer, source);
+        else if (config_.architecture == Architecture::Second) clock_second(busy, offer, source);
+        else clock_third(busy, offer, source);
 
         if (stats_.clocks % kWindowClocks == 0) {
             uint64_t busy_clocks = stats_.busy_lane_clocks - window_start_busy;

@@ -36,20 +36,27 @@ const char *hash_name(Hash hash);
 enum class Fault {
     None,
     NoAddForward,
+    NoReadForward,
     MergeBlindToCombine,
     GrantBeforeMerge,
     MergeIntoInFlight,
-    ReadyMarginOne
+    ReadyMarginOne,
+    GrantInFlight,   // one slot and third
+    NewestLeaving,   // one slot and third
+    SlotOneWaiting   // third only
 };
 
 // First: grant and take in one clock, with combine. Second: registered requests, a
-// granted slot in flight for one clock, no combine, registered vote_ready.
-enum class Architecture { First, Second };
+// granted slot in flight for one clock, no combine, registered vote_ready. Third: the
+// second's two slots, but slot 1 requests only while the head is in flight and the
+// crossbar reads heads only.
+enum class Architecture { First, Second, Third };
 
 struct Config {
     Architecture architecture = Architecture::First;
     int depth = 4;
     int window = kWindow;  // 1 for a head-only window, second architecture only
+    bool mask_own_grant = true;  // third only
     bool tail_merge = true;
     bool combine = true;
     Hash hash = Hash::Specification;
@@ -110,6 +117,7 @@ private:
         std::array<uint16_t, 3> weight;
         bool granted = false;    // chosen by its bank this clock
         bool in_flight = false;  // copied to the bank last clock, leaves at the end of this one
+        std::array<uint16_t, 3> at_grant{};  // weights before any merge of the grant clock
     };
 
     struct Fifo {
@@ -117,6 +125,13 @@ private:
         int head = 0;
         int count = 0;
         Entry &at(int i) { return entries[(head + i) % kMaxDepth]; }
+
+        // newest-entry copy of the one-slot window
+        Entry newest{};
+        bool usable = false;
+        bool pushed = false;     // a vote was pushed this clock
+        bool regranted = false;  // fault: the in-flight head was granted again
+        Entry stale{};           // head register after its entry has left
     };
 
     struct Stage {
@@ -131,6 +146,7 @@ private:
         std::vector<std::array<uint16_t, 3>> memory =
             std::vector<std::array<uint16_t, 3>>(kBankWords, {0, 0, 0});
         int pointer = 0;
+        int granted_lane = -1;  // registered grant of the third version
     };
 
     using Taken = std::array<std::array<std::array<bool, kWindow>, kLanes>, kGroups>;
@@ -138,6 +154,8 @@ private:
     bool idle() const;
     void clock_first(std::array<bool, kLanes> &busy, std::array<Offer, kLanes> &offer, Source &source);
     void clock_second(std::array<bool, kLanes> &busy, std::array<Offer, kLanes> &offer, Source &source);
+    void clock_third(std::array<bool, kLanes> &busy, std::array<Offer, kLanes> &offer, Source &source);
+    bool uses_copy() const;
     void grant(int group, std::array<std::array<bool, kWindow>, kLanes> &granted);
     void merge_or_push(int lane, const Offer &offer);
     void clock_banks();

@@ -25,6 +25,9 @@ struct Arguments {
     int threads = 0;
     int edges = 0;  // 0 for every edge of the scene
     int weight_bits = 9;
+    int window = 0;  // 0 for every configuration, 1 or 2 for the second version's only
+    int version = 0;  // 0 for every configuration, else that version's only
+    std::string part;
     std::string cases;
     std::string csv;
     std::string configs = "all";
@@ -45,23 +48,40 @@ Arguments parse(int argc, char **argv) {
         else if (option == "--threads") arguments.threads = std::stoi(value());
         else if (option == "--edges") arguments.edges = std::stoi(value());
         else if (option == "--weight-bits") arguments.weight_bits = std::stoi(value());
+        else if (option == "--window") arguments.window = std::stoi(value());
+        else if (option == "--version") arguments.version = std::stoi(value());
+        else if (option == "--part") arguments.part = value();
         else if (option == "--cases") arguments.cases = value();
         else if (option == "--csv") arguments.csv = value();
         else if (option == "--configs") arguments.configs = value();
         else if (option == "--fault") {
             std::string name = value();
             if (name == "no-add-forward") arguments.fault = Fault::NoAddForward;
+            else if (name == "no-read-forward") arguments.fault = Fault::NoReadForward;
             else if (name == "merge-blind") arguments.fault = Fault::MergeBlindToCombine;
             else if (name == "grant-before-merge") arguments.fault = Fault::GrantBeforeMerge;
             else if (name == "merge-in-flight") arguments.fault = Fault::MergeIntoInFlight;
             else if (name == "ready-margin-1") arguments.fault = Fault::ReadyMarginOne;
+            else if (name == "grant-in-flight") arguments.fault = Fault::GrantInFlight;
+            else if (name == "newest-leaving") arguments.fault = Fault::NewestLeaving;
+            else if (name == "slot-one-waiting") arguments.fault = Fault::SlotOneWaiting;
             else throw std::runtime_error("unknown fault " + name);
         } else throw std::runtime_error("unknown option " + option);
     }
-    if (arguments.configs != "all" && arguments.configs != "second")
-        throw std::runtime_error("--configs must be all or second");
+    if (arguments.configs != "all" && arguments.configs != "second" &&
+        arguments.configs != "third" && arguments.configs != "plates")
+        throw std::runtime_error("--configs must be all, second, third or plates");
     if (arguments.weight_bits < 8 || arguments.weight_bits > 12)
         throw std::runtime_error("--weight-bits must be 8 to 12");
+    if (arguments.window < 0 || arguments.window > kWindow)
+        throw std::runtime_error("--window must be 1 or 2");
+    if ((arguments.window || arguments.version) && arguments.mode != "check")
+        throw std::runtime_error("--window and --version are for the check only");
+    if (arguments.window && arguments.version)
+        throw std::runtime_error("give --window or --version, not both");
+    if (arguments.version < 0 || arguments.version > 3)
+        throw std::runtime_error("--version must be 1, 2 or 3");
+    if (arguments.part.empty()) arguments.part = ght::default_part_path();
     return arguments;
 }
 
@@ -72,8 +92,22 @@ std::vector<uint64_t> seeds(const std::string &name, int count) {
     return all;
 }
 
+const char *architecture_name(Architecture architecture) {
+    switch (architecture) {
+    case Architecture::First: return "first";
+    case Architecture::Second: return "second";
+    case Architecture::Third: return "third";
+    }
+    return "?";
+}
+
 std::string describe(const Config &config) {
     std::ostringstream text;
+    if (config.architecture == Architecture::Third) {
+        text << "third, depth " << config.depth << ", " << hash_name(config.hash);
+        if (!config.mask_own_grant) text << ", no mask";
+        return text.str();
+    }
     if (config.architecture == Architecture::Second) {
         text << "second, depth " << config.depth << ", window " << config.window << ", "
              << hash_name(config.hash);
@@ -97,11 +131,16 @@ int replay(const std::vector<std::string> &paths, const Config &config, bool ver
         std::map<std::tuple<int, int, int, int>, int> expected;
         for (const DirectedVote &vote : directed.votes)
             ++expected[{vote.group, vote.target.bank, vote.target.word, vote.target.field}];
+        // every cell, so that a vote landing in an unlisted cell shows too
         int wrong = 0;
-        for (const auto &[key, count] : expected) {
-            auto [group, bank, word, field] = key;
-            if (vote_path.cell(group, {bank, word, field}) != std::min(count, kCellMax)) ++wrong;
-        }
+        for (int group = 0; group < kGroups; ++group)
+            for (int bank = 0; bank < kGroupBanks; ++bank)
+                for (int word = 0; word < kBankWords; ++word)
+                    for (int field = 0; field < 3; ++field) {
+                        auto listed = expected.find({group, bank, word, field});
+                        int count = listed == expected.end() ? 0 : std::min(listed->second, kCellMax);
+                        if (vote_path.cell(group, {bank, word, field}) != count) ++wrong;
+                    }
         const Stats &stats = vote_path.stats();
         bool pass = wrong == 0 && stats.heavy_updates == 0 && stats.overflows == 0;
         if (pass) ++passes;
@@ -143,9 +182,9 @@ struct Result {
 };
 
 int run_study(const Arguments &arguments) {
-    ght::Part part = ght::load_part(ght::default_part_path());
+    ght::Part part = ght::load_part(arguments.part);
     ght::RTable table = ght::teach(part, ght::FrameConfig());
-    std::printf("table: %zu points\n", table.points.size());
+    std::printf("part: %s, table: %zu points\n", arguments.part.c_str(), table.points.size());
 
     std::vector<Config> configs;
     if (arguments.configs == "all") {
@@ -166,15 +205,25 @@ int run_study(const Arguments &arguments) {
                 configs.push_back(config);
             }
     }
-    for (int window : {2, 1})
-        for (int depth : {4, 8, 16}) {
-            Config config;
-            config.architecture = Architecture::Second;
-            config.depth = depth;
-            config.window = window;
-            config.combine = false;
-            configs.push_back(config);
-        }
+    auto add = [&](Architecture architecture, int depth, int window, bool mask = true) {
+        Config config;
+        config.architecture = architecture;
+        config.depth = depth;
+        config.window = window;
+        config.combine = false;
+        config.mask_own_grant = mask;
+        configs.push_back(config);
+    };
+    if (arguments.configs == "all" || arguments.configs == "second")
+        for (int window : {2, 1})
+            for (int depth : {4, 8, 16}) add(Architecture::Second, depth, window);
+    if (arguments.configs == "plates") {
+        add(Architecture::Second, 8, 2);
+        add(Architecture::Second, 16, 1);
+    }
+    if (arguments.configs != "second")
+        for (bool mask : {true, false})
+            for (int depth : {8, 16}) add(Architecture::Third, depth, kWindow, mask);
     for (Config &config : configs) {
         config.update_weight_max = (1 << arguments.weight_bits) - 1;
         config.fault = arguments.fault;
@@ -223,15 +272,15 @@ int run_study(const Arguments &arguments) {
 
     if (!arguments.csv.empty()) {
         std::ofstream csv(arguments.csv);
-        csv << "scene,density,architecture,depth,window,merge,combine,hash,clocks,busy_lane_clocks,pairs,votes,pushes,"
+        csv << "scene,density,architecture,depth,window,mask,merge,combine,hash,clocks,busy_lane_clocks,pairs,votes,pushes,"
                "merges,updates,combined_slots,stalled_lane_clocks,max_update_weight,heavy_updates,"
                "forward_d1,forward_d2,forward_d3,forward_d4,overflows,acceptance,worst_window,mismatches\n";
         for (const Result &r : results) {
             const Config &c = configs[r.config];
             const Stats &s = r.stats;
             csv << r.scene << ',' << r.density << ','
-                << (c.architecture == Architecture::Second ? "second" : "first") << ',' << c.depth
-                << ',' << c.window << ',' << c.tail_merge << ','
+                << architecture_name(c.architecture) << ',' << c.depth
+                << ',' << c.window << ',' << c.mask_own_grant << ',' << c.tail_merge << ','
                 << c.combine << ',' << hash_name(c.hash) << ',' << s.clocks << ','
                 << s.busy_lane_clocks << ',' << s.pairs << ',' << s.votes << ',' << s.pushes << ','
                 << s.merges << ',' << s.updates << ',' << s.combined_slots << ','
@@ -292,12 +341,12 @@ int run_study(const Arguments &arguments) {
 
 // One part scene, cut to its first edges, and the directed vote cases
 int run_check(const Arguments &arguments) {
-    ght::Part part = ght::load_part(ght::default_part_path());
+    ght::Part part = ght::load_part(arguments.part);
     ght::RTable table = ght::teach(part, ght::FrameConfig());
     SceneEdges scene = make_scene(SceneKind::Part, 1000, part);
     size_t count = arguments.edges > 0 ? size_t(arguments.edges) : 2000;
 
-    std::vector<Config> configs(5);
+    std::vector<Config> configs(8);
     configs[1].depth = 16;
     configs[1].tail_merge = false;
     configs[1].combine = false;
@@ -307,9 +356,22 @@ int run_check(const Arguments &arguments) {
         configs[i].depth = 8;
         configs[i].combine = false;
     }
+    configs[4].depth = 16;
     configs[4].window = 1;
+    for (int i : {5, 6, 7}) {
+        configs[i].architecture = Architecture::Third;
+        configs[i].depth = i == 5 ? 8 : 16;
+        configs[i].combine = false;
+    }
+    configs[7].mask_own_grant = false;
+    auto wanted = [&](const Config &config) {
+        if (arguments.version) return int(config.architecture) + 1 == arguments.version;
+        return !arguments.window ||
+               (config.architecture == Architecture::Second && config.window == arguments.window);
+    };
     int failures = 0, passes = 0;
     for (Config &config : configs) {
+        if (!wanted(config)) continue;
         config.update_weight_max = (1 << arguments.weight_bits) - 1;
         config.fault = arguments.fault;
         VotePath vote_path(config);
@@ -332,16 +394,22 @@ int run_check(const Arguments &arguments) {
         Architecture architecture;
         int depth;
         int window;
+        bool mask = true;
     };
     for (Replay chosen : {Replay{Architecture::First, 4, 2}, Replay{Architecture::First, 8, 2},
                           Replay{Architecture::First, 16, 2}, Replay{Architecture::Second, 4, 2},
                           Replay{Architecture::Second, 8, 2}, Replay{Architecture::Second, 16, 2},
-                          Replay{Architecture::Second, 8, 1}}) {
+                          Replay{Architecture::Second, 4, 1}, Replay{Architecture::Second, 16, 1},
+                          Replay{Architecture::Third, 4, 2}, Replay{Architecture::Third, 8, 2},
+                          Replay{Architecture::Third, 16, 2},
+                          Replay{Architecture::Third, 16, 2, false}}) {
         Config config;
         config.architecture = chosen.architecture;
         config.combine = chosen.architecture == Architecture::First;
         config.depth = chosen.depth;
         config.window = chosen.window;
+        config.mask_own_grant = chosen.mask;
+        if (!wanted(config)) continue;
         config.update_weight_max = (1 << arguments.weight_bits) - 1;
         config.fault = arguments.fault;
         std::printf("vote cases, %s:\n", describe(config).c_str());
