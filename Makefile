@@ -16,7 +16,7 @@ JOBS ?= $(shell nproc)
 RTL_HASH := $(shell cat $(RTL) flow/synth.sh | sha256sum | cut -c1-16)
 SYNTH_DIR := build/synth/$(RTL_HASH)
 NETLIST := $(SYNTH_DIR)/ght_top.json
-PNR_HASH := $(shell cat $(LPF) flow/pnr.sh | sha256sum | cut -c1-16)
+PNR_HASH := $(shell cat $(LPF) flow/pnr.sh flow/floorplan.py | sha256sum | cut -c1-16)
 PNR_DIR := build/pnr/$(RTL_HASH)-$(PNR_HASH)
 
 UNIT_TESTS := $(sort $(dir $(wildcard sim/unit/*/Makefile)))

@@ -10,6 +10,7 @@ mkdir -p "$out"
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
     --json "$netlist" --lpf "$lpf" \
     --placer static --seed "$seed" \
+    --pre-place "$(dirname "$0")/floorplan.py" \
     --report "$out/report.json" --detailed-timing-report \
     --write "$out/routed.json" --textcfg "$out/routed.config" \
     --log "$out/nextpnr.log" -q "$@"

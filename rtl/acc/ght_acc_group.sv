@@ -2,7 +2,7 @@
 
 // One scale group: eight lane FIFOs, the 8-by-12 crossbar and 12 banks
 module ght_acc_group #(
-    parameter int FIFO_DEPTH = 8
+    parameter int FIFO_DEPTH = 16
 ) (
     input  logic                  clk,
     input  logic                  rst,

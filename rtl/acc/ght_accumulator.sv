@@ -9,7 +9,7 @@
 // show every word that the search reads (banks 12 k to 12 k + 11 for group k) and
 // are left open in the design.
 module ght_accumulator #(
-    parameter int FIFO_DEPTH = 8
+    parameter int FIFO_DEPTH = 16
 ) (
     input  logic                    clk,
     input  logic                    rst,

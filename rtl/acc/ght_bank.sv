@@ -3,9 +3,9 @@
 // One accumulator bank: 2,048 words of three 12-bit cells with a read-modify-write
 // pipeline that takes one update a clock and never stalls. The stages are S0 (update
 // register), S1 (EBR read), S2 (EBR output register), S3 (saturating add) and S4
-// (write). While an update sits in S0 we compare its word with the four updates ahead
-// of it and decide once where its old value will come from: the newest matching
-// write, caught from S4 in the stage where it goes by, or else the EBR.
+// (write). As an update enters S0 we compare its word with the four updates that
+// will then be ahead of it and decide once where its old value will come from: the
+// newest matching write, caught from S4 in the stage where it goes by, or else the EBR.
 module ght_bank (
     input  logic                 clk,
     input  logic                 rst,
@@ -40,38 +40,47 @@ module ght_bank (
     logic [2:0][4:0] s1_weight, s2_weight, s3_weight;
     logic [35:0]     s4_data;
 
+    // Forward source of the incoming update, newest write first. We compare its word
+    // with the stages one clock before it reaches S0, against the updates that will
+    // then be in S1 to S4, so S0 holds the choice as flags and the S4 capture on the
+    // edge into S1 has a registered select.
+    logic [10:0] incoming_word;
+    logic [4:1]  match;
+
+    always_comb begin
+        incoming_word = update_word | (scan_read ? scan_word : 11'd0);
+        match[1] = s0_write && s0_word == incoming_word;
+        match[2] = s1_write && s1_word == incoming_word;
+        match[3] = s2_write && s2_word == incoming_word;
+        match[4] = s3_write && s3_word == incoming_word;
+    end
+
     // S0 update register. The crossbar drives a zero word when it has no update,
     // and it is idle during the search.
     logic [2:0][4:0] s0_weight;
+    logic            from_s4_at_s3, from_s4_at_s2, from_s4_at_s1, from_s4_at_s0, from_ram;
 
     always_ff @(posedge clk) begin
-        s0_write  <= update_valid || scan_clear;
-        s0_read   <= update_valid || scan_read;
-        s0_clear  <= scan_clear;
-        s0_word   <= update_word | (scan_read ? scan_word : 11'd0);
-        s0_weight <= update_weight;
+        s0_write      <= update_valid || scan_clear;
+        s0_read       <= update_valid || scan_read;
+        s0_clear      <= scan_clear;
+        s0_word       <= incoming_word;
+        s0_weight     <= update_weight;
+        from_s4_at_s3 <= match[1];
+        from_s4_at_s2 <= match[2] && !match[1];
+        from_s4_at_s1 <= match[3] && !match[2] && !match[1];
+        from_s4_at_s0 <= match[4] && !match[3] && !match[2] && !match[1];
+        from_ram      <= (update_valid || scan_read) && match == 4'b0000;
         if (rst) begin
-            s0_write <= 1'b0;
-            s0_read  <= 1'b0;
-            s0_clear <= 1'b0;
+            s0_write      <= 1'b0;
+            s0_read       <= 1'b0;
+            s0_clear      <= 1'b0;
+            from_s4_at_s3 <= 1'b0;
+            from_s4_at_s2 <= 1'b0;
+            from_s4_at_s1 <= 1'b0;
+            from_s4_at_s0 <= 1'b0;
+            from_ram      <= 1'b0;
         end
-    end
-
-    // Forward source, newest write first
-    logic [4:1] match;
-    logic       from_s4_at_s3, from_s4_at_s2, from_s4_at_s1, from_s4_at_s0, from_ram;
-
-    always_comb begin
-        match[1] = s1_write && s1_word == s0_word;
-        match[2] = s2_write && s2_word == s0_word;
-        match[3] = s3_write && s3_word == s0_word;
-        match[4] = s4_write && s4_word == s0_word;
-
-        from_s4_at_s3 = match[1];
-        from_s4_at_s2 = match[2] && !match[1];
-        from_s4_at_s1 = match[3] && !match[2] && !match[1];
-        from_s4_at_s0 = match[4] && !match[3] && !match[2] && !match[1];
-        from_ram      = s0_read && match == 4'b0000;
     end
 
     // S1 EBR read. A write of the same word on this edge leaves the read data

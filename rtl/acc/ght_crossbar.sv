@@ -1,10 +1,12 @@
 `default_nettype none
 
-// Crossbar of one scale group, from the 16 window slots of the eight lane FIFOs to
-// the 12 banks. Each bank grants one free slot a clock, round-robin over the lanes
-// and older slot first, and only registered state feeds the requests. The grant is
-// registered, and in the next clock the granted slot is in flight and is read into
-// the bank's S0 register while it can no longer change.
+// Crossbar of one scale group, from the heads of the eight lane FIFOs to the 12
+// banks. Each bank grants one free head a clock, round-robin over the lanes, and only
+// registered state feeds the requests. The grant is registered, and in the next clock
+// the granted head is in flight and is read into the bank's S0 register while it can
+// no longer change. In that clock the entry behind the head requests in its place,
+// so a lane can hand out one entry a clock while the data multiplexers see the heads
+// alone.
 module ght_crossbar (
     input  logic                      clk,
     input  logic                      rst,
@@ -23,29 +25,30 @@ module ght_crossbar (
     localparam int Lanes = 8;
     localparam int Banks = 12;
 
-    // Grant register, which also marks the slots in flight. Only the bank that
-    // granted a slot could grant it again, so each bank masks its own grants and the
+    // Grant register, which also marks the heads in flight. Only the bank that
+    // granted a head could grant it again, so each bank masks its own grants and the
     // requests need no in-flight flag from the FIFOs.
-    logic [Banks-1:0][Lanes-1:0][1:0] select, select_q;
+    logic [Banks-1:0][Lanes-1:0] select_q;
 
     always_comb begin
-        for (int l = 0; l < Lanes; l++)
-            for (int s = 0; s < 2; s++) begin
-                slot_leave[l][s] = 1'b0;
-                for (int b = 0; b < Banks; b++)
-                    slot_leave[l][s] = slot_leave[l][s] || select_q[b][l][s];
-            end
+        for (int l = 0; l < Lanes; l++) begin
+            slot_leave[l][0] = 1'b0;
+            for (int b = 0; b < Banks; b++)
+                slot_leave[l][0] = slot_leave[l][0] || select_q[b][l];
+            slot_leave[l][1] = 1'b0;
+        end
     end
 
-    // Requests
+    // Requests. Slot 1 asks only while the head is in flight, since it is the head
+    // by the time its own grant is in flight.
     logic [Banks-1:0][Lanes-1:0] first_slot, request;
 
     always_comb begin
         for (int b = 0; b < Banks; b++)
             for (int l = 0; l < Lanes; l++) begin
-                first_slot[b][l] = slot_request[l][0][b] && !select_q[b][l][0];
+                first_slot[b][l] = slot_request[l][0][b] && !select_q[b][l];
                 request[b][l]    = enable && (first_slot[b][l] ||
-                                              (slot_request[l][1][b] && !select_q[b][l][1]));
+                                              (slot_request[l][1][b] && slot_leave[l][0]));
             end
     end
 
@@ -75,37 +78,22 @@ module ght_crossbar (
         if (rst) priority_mask <= '1;
     end
 
-    // A slot 1 granted while slot 0 leaves has moved down to slot 0 by the next clock
-    always_comb begin
-        for (int b = 0; b < Banks; b++)
-            for (int l = 0; l < Lanes; l++) begin
-                select[b][l][0] = grant[b][l] && first_slot[b][l];
-                select[b][l][1] = grant[b][l] && !first_slot[b][l];
-            end
-    end
-
+    // Either grant puts its entry in the head for the in-flight clock
     always_ff @(posedge clk) begin
-        for (int b = 0; b < Banks; b++)
-            for (int l = 0; l < Lanes; l++) begin
-                select_q[b][l][0] <= select[b][l][0] || (select[b][l][1] && slot_leave[l][0]);
-                select_q[b][l][1] <= select[b][l][1] && !slot_leave[l][0];
-            end
+        select_q <= grant;
         if (rst) select_q <= '0;
     end
 
-    // Granted entry, zero when there is none
+    // Granted head, zero when there is none
     always_comb begin
         for (int b = 0; b < Banks; b++) begin
             update_valid[b]  = |select_q[b];
             update_word[b]   = '0;
             update_weight[b] = '0;
-            for (int l = 0; l < Lanes; l++)
-                for (int s = 0; s < 2; s++) begin
-                    update_word[b]   = update_word[b] |
-                                       (select_q[b][l][s] ? slot_word[l][s] : 11'd0);
-                    update_weight[b] = update_weight[b] |
-                                       (select_q[b][l][s] ? slot_weight[l][s] : 15'd0);
-                end
+            for (int l = 0; l < Lanes; l++) begin
+                update_word[b]   = update_word[b] | (select_q[b][l] ? slot_word[l][0] : 11'd0);
+                update_weight[b] = update_weight[b] | (select_q[b][l] ? slot_weight[l][0] : 15'd0);
+            end
         end
     end
 

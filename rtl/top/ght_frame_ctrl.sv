@@ -167,22 +167,28 @@ module ght_frame_ctrl (
     assign vote_active = (vote_state == VOTE_LOAD) || (vote_state == VOTE_RUN)
                          || (vote_state == VOTE_DRAIN);
 
-    assign deadline_passed = rec_last_seen[vote_index]
-                             && (now - rec_last_time[vote_index] >= rec_deadline[vote_index]);
+    // Deadline compare and the reader's view are registered, because the reader
+    // and its eight lanes are spread over the device. A clock later changes only
+    // which prefix of the list is voted, and the result carries its count.
+    always_ff @(posedge clk) begin
+        deadline_passed <= rec_last_seen[vote_index]
+                           && (now - rec_last_time[vote_index] >= rec_deadline[vote_index]);
+        if (rst) deadline_passed <= 1'b0;
+    end
 
     assign stop_reader = deadline_passed || rec_flags[vote_index][FLAG_DROPPED];
 
     // Reader view of the voting frame's edge count
-    always_comb begin
+    always_ff @(posedge clk) begin
         if (vote_index == writer_index && rec_busy[vote_index] && rec_stored[vote_index]
             && (!rec_final[vote_index] || writer_edges_available != writer_edges_total)) begin
-            reader_edges_available = writer_edges_available;
-            reader_edges_total     = writer_edges_total;
-            reader_edges_final     = 1'b0;
+            reader_edges_available <= writer_edges_available;
+            reader_edges_total     <= writer_edges_total;
+            reader_edges_final     <= 1'b0;
         end else begin
-            reader_edges_available = rec_total[vote_index];
-            reader_edges_total     = rec_total[vote_index];
-            reader_edges_final     = rec_final[vote_index];
+            reader_edges_available <= rec_total[vote_index];
+            reader_edges_total     <= rec_total[vote_index];
+            reader_edges_final     <= rec_final[vote_index];
         end
     end
 

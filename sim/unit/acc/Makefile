@@ -7,7 +7,7 @@ SOURCES := ght_accumulator.sv ght_acc_group.sv ght_lane_fifo.sv ght_crossbar.sv 
 MODEL_LIB := $(ROOT)/build/model/libghtmodel.a
 VOTES := $(ROOT)/tests/cases/votes
 SEED ?= 1
-FIFO_DEPTH ?= 8
+FIFO_DEPTH ?= 16
 
 VERILATOR_FLAGS := --cc --exe --build -j 4 -Wall -Wno-fatal --x-assign 0 --x-initial 0 \
     -CFLAGS "-O2 -std=c++20 -I$(ROOT)/model/include" \
@@ -34,19 +34,52 @@ lint:
 	    verilator --lint-only -Wall --top-module $$top $(addprefix $(RTL)/,$(SOURCES)) || exit 1; \
 	done
 
-# One group alone, out of context at 120 MHz
+# One group alone, out of context at 120 MHz on several seeds, with the area of each
+# module of the group on its own. The peak search is timed on its own as well.
+SYNTH := $(BUILD)/synth
+SEEDS ?= 1 2 3
+GROUP_SOURCES := $(addprefix $(RTL)/,ght_acc_group.sv ght_lane_fifo.sv ght_crossbar.sv ght_bank.sv)
+MODULES := ght_lane_fifo ght_crossbar ght_bank
+SYNTH_RESULTS := $(foreach seed,$(SEEDS),$(SYNTH)/group_nextpnr_seed$(seed).log) \
+                 $(foreach module,$(MODULES),$(SYNTH)/$(module)_stat.txt) $(SYNTH)/search_nextpnr.log
+
 synth:
-	mkdir -p $(BUILD)/synth
-	cd $(BUILD)/synth && TMPDIR=/tmp yosys -l group_yosys.log -p \
-	    "read_slang $(RTL)/ght_acc_group.sv $(RTL)/ght_lane_fifo.sv $(RTL)/ght_crossbar.sv $(RTL)/ght_bank.sv --top ght_acc_group; \
-	     synth_ecp5 -nowidelut -top ght_acc_group -json group.json; tee -o group_stat.txt stat"
-	cd $(BUILD)/synth && nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
-	    --json group.json --freq 120 --seed 1 --report group_report.json -l group_nextpnr.log
-	cd $(BUILD)/synth && TMPDIR=/tmp yosys -l search_yosys.log -p \
-	    "read_slang $(RTL)/ght_peak_search.sv --top ght_peak_search; \
-	     synth_ecp5 -nowidelut -top ght_peak_search -json search.json; tee -o search_stat.txt stat"
-	cd $(BUILD)/synth && nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
-	    --json search.json --freq 120 --seed 1 --report search_report.json -l search_nextpnr.log
+	$(MAKE) -j 4 $(SYNTH_RESULTS)
+	@for module in ght_acc_group $(MODULES); do \
+	    echo "$$module: $$(grep -E '^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|DP16KD)$$' \
+	        $(SYNTH)/$${module}_stat.txt | awk '{printf "%s %s  ", $$2, $$1}')"; \
+	done
+	@for seed in $(SEEDS); do \
+	    echo "group seed $$seed: $$(grep 'Max frequency' $(SYNTH)/group_nextpnr_seed$$seed.log | tail -1 | cut -d: -f3-)"; \
+	done
+	@echo "search: $$(grep 'Max frequency' $(SYNTH)/search_nextpnr.log | tail -1 | cut -d: -f3-)"
+
+$(SYNTH)/ght_acc_group_stat.txt: $(GROUP_SOURCES)
+	mkdir -p $(SYNTH)
+	cd $(SYNTH) && TMPDIR=/tmp yosys -q -l group_yosys.log -p \
+	    "read_slang $(GROUP_SOURCES) --top ght_acc_group; \
+	     synth_ecp5 -nowidelut -top ght_acc_group -json group.json; tee -q -o ght_acc_group_stat.txt stat"
+
+$(SYNTH)/group.json: $(SYNTH)/ght_acc_group_stat.txt
+
+$(SYNTH)/group_nextpnr_seed%.log: $(SYNTH)/group.json
+	cd $(SYNTH) && nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
+	    --json group.json --freq 120 --seed $* --report group_report_seed$*.json -l $(@F).tmp -q
+	mv $@.tmp $@
+
+$(SYNTH)/%_stat.txt: $(RTL)/%.sv
+	mkdir -p $(SYNTH)
+	cd $(SYNTH) && TMPDIR=/tmp yosys -q -l $*_yosys.log -p \
+	    "read_slang $< --top $*; synth_ecp5 -nowidelut -top $*; tee -q -o $(@F) stat"
+
+$(SYNTH)/search_nextpnr.log: $(RTL)/ght_peak_search.sv
+	mkdir -p $(SYNTH)
+	cd $(SYNTH) && TMPDIR=/tmp yosys -q -l search_yosys.log -p \
+	    "read_slang $< --top ght_peak_search; \
+	     synth_ecp5 -nowidelut -top ght_peak_search -json search.json; tee -q -o search_stat.txt stat"
+	cd $(SYNTH) && nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
+	    --json search.json --freq 120 --seed 1 --report search_report.json -l $(@F).tmp -q
+	mv $@.tmp $@
 
 # Every planted fault must make the testbench fail (make -j4 faults)
 FAULTS := $(basename $(notdir $(wildcard faults/*.sed)))
