@@ -22,11 +22,17 @@ def main():
     constraint = {name: entry["constraint"] for name, entry in report["fmax"].items()}
 
     passed = failed = 0
+    ports = []
     print("| from | to | routed delay (ns) | bound (ns) | result |")
     print("| --- | --- | --- | --- | --- |")
     for path in report["critical_paths"]:
         source, target = clock_name(path["from"]), clock_name(path["to"])
         if source == target:
+            continue
+        # nextpnr names a primary input or output "<async>". Those are port paths,
+        # bounded by the interface budgets, not crossings between two clocks.
+        if "<async>" in (source, target):
+            ports.append((source, target, sum(step["delay"] for step in path["path"])))
             continue
         if source not in constraint or target not in constraint:
             print(f"| {source} | {target} | - | - | unconstrained clock |")
@@ -38,6 +44,14 @@ def main():
         passed += ok
         failed += not ok
         print(f"| {source} | {target} | {delay:.2f} | {bound:.2f} | {'met' if ok else 'over'} |")
+    if ports:
+        print()
+        print("| port path from | to | routed delay (ns) |")
+        print("| --- | --- | --- |")
+        for source, target, delay in ports:
+            print(f"| {source} | {target} | {delay:.2f} |")
+    if passed + failed == 0:
+        sys.exit("cdc_report: the report lists no crossing between two clocks")
     print(f"cdc_report: {passed} passed, {failed} failed")
     sys.exit(1 if failed else 0)
 
