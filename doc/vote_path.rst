@@ -54,13 +54,18 @@ give one entry with ``w1 = 5`` while the entry waits for its bank. Once the bank
 granted it, the entry is in flight for a clock and the next vote for that word starts
 a new entry.
 
+The lanes sit far from the groups, so a vote passes one register at the group's
+input (the input register) before it reaches the FIFO, and the routing from a lane
+to a group has a clock of its own.
+
 ``vote_ready`` is a register and looks at FIFO fill only. At the end of each clock it
-is set when each of the lane's three FIFOs held at most ``FIFO_DEPTH - 2`` entries at
-the start of that clock. The lane sees the result one clock later, so a FIFO can
-receive two more entries after the count was taken: one in the clock of the sample
-and one in the clock in which ``vote_ready`` shows it. At the RTL's depth of 16 a
-FIFO with 14 entries keeps ``vote_ready`` high, and the two pushes that can follow
-fill it to 16. A margin of one entry overflows on real streams. While ``vote_ready`` is low
+is set when each of the lane's three FIFOs held at most ``FIFO_DEPTH - 3`` entries at
+the start of that clock. A FIFO can receive three more entries after the count was
+taken: the one in the input register at the sample, the one the lane sends in the
+clock of the sample and the one it sends in the clock in which ``vote_ready`` shows
+it. At the RTL's depth of 16 a FIFO with 13 entries keeps ``vote_ready`` high, and
+the three entries that can follow fill it to 16. A margin of one entry less
+overflows. While ``vote_ready`` is low
 the lane keeps its set in its two-entry output buffer. A pair whose three votes all
 fall outside the frame moves on without ``vote_ready``, since nothing is transferred.
 
@@ -147,9 +152,9 @@ them before the add.
 Frame handover
 --------------
 
-``acc_idle`` is a register that is high when every FIFO is empty, no bank pipeline
-stage holds an update and no search is running or waiting. An entry in flight still
-counts as a FIFO entry. The peak search is started with ``scan_start`` only when the
+``acc_idle`` is a register that is high when every input register and every FIFO
+is empty, no bank pipeline stage holds an update and no search is running or
+waiting. An entry in flight still counts as a FIFO entry. The peak search is started with ``scan_start`` only when the
 edge reader has handed out its last edge, every lane has finished its edge and
 ``acc_idle`` is high. ``acc_idle`` alone is not enough, because a lane whose votes
 fall outside the frame for a few points leaves its FIFOs empty in the middle of an

@@ -1,6 +1,7 @@
 `default_nettype none
 
-// One scale group: eight lane FIFOs, the 8-by-12 crossbar and 12 banks
+// One scale group: the input registers, eight lane FIFOs, the 8-by-12 crossbar and
+// 12 banks
 module ght_acc_group #(
     parameter int FIFO_DEPTH = 16
 ) (
@@ -22,6 +23,21 @@ module ght_acc_group #(
     output logic                  idle
 );
 
+    // Input register. The lanes sit far from the group, so their votes get a clock
+    // of routing of their own, and the FIFOs keep room for one more entry.
+    logic [7:0]       input_valid;
+    logic [7:0][3:0]  input_bank;
+    logic [7:0][10:0] input_word;
+    logic [7:0][1:0]  input_field;
+
+    always_ff @(posedge clk) begin
+        input_valid <= push_valid;
+        input_bank  <= push_bank;
+        input_word  <= push_word;
+        input_field <= push_field;
+        if (rst) input_valid <= '0;
+    end
+
     logic [7:0]                 fifo_empty;
     logic [7:0][1:0]            slot_leave;
     logic [7:0][1:0][11:0]      slot_request;
@@ -34,10 +50,10 @@ module ght_acc_group #(
         ) u_fifo (
             .clk,
             .rst,
-            .push_valid   (push_valid[l]),
-            .push_bank    (push_bank[l]),
-            .push_word    (push_word[l]),
-            .push_field   (push_field[l]),
+            .push_valid   (input_valid[l]),
+            .push_bank    (input_bank[l]),
+            .push_word    (input_word[l]),
+            .push_field   (input_field[l]),
             .room         (lane_room[l]),
             .empty        (fifo_empty[l]),
             .slot_request (slot_request[l]),
@@ -81,7 +97,7 @@ module ght_acc_group #(
         );
     end
 
-    assign idle = &fifo_empty && !(|bank_busy);
+    assign idle = !(|input_valid) && &fifo_empty && !(|bank_busy);
 
 endmodule
 

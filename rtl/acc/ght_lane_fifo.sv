@@ -49,9 +49,10 @@ module ght_lane_fifo #(
     entry_t newest;
     logic   newest_in_flight;
 
-    // Room is kept for the vote that can arrive in the clock after vote_ready is
-    // registered low, so ready needs two free entries.
-    assign room  = !fill[DEPTH] && !fill[DEPTH-1];
+    // Room is kept for the entries that can still arrive after the count is taken:
+    // one in the group's input register, one sent in the clock of the sample and one
+    // sent in the clock before vote_ready shows it.
+    assign room  = !fill[DEPTH] && !fill[DEPTH-1] && !fill[DEPTH-2];
     assign empty = fill[0];
 
     always_comb begin
