@@ -20,8 +20,8 @@ where that test does not exist yet.
    * - R1
      - Consecutive votes of one lane hit the same accumulator word in runs, so without merging the crossbar accepts 0.42 to 0.75 pairs per lane per clock against 0.63 needed, and a frame with axis-aligned clutter needs 27 ms of voting
      - serious
-     - A vote for the word at a lane FIFO's tail is added to that entry. The FIFO depth and bank mapping are chosen from the model's vote streams, aiming at 0.9 (depth 8, the specification's mapping)
-     - Vote-stream study (doc/vote_path.rst, 0.977 in the lowest window); accumulator unit testbench, tail-merge case
+     - A vote for the word at a lane FIFO's tail is added to that entry. The FIFO depth and bank mapping are chosen from the model's vote streams, aiming at 0.9 (third version at depth 16, the specification's mapping)
+     - Vote-stream study (doc/vote_path.rst: 0.994 in the lowest window on the hexagon part; the plates with slots stay below the aim, see S6); accumulator unit testbench, tail-merge case
    * - R2
      - Two lanes cannot share one table EBR, since a true dual-port EBR is at most 18 bits a port, so sharing caps each lane at a point every other clock
      - serious

@@ -11,10 +11,10 @@ pipeline and the frame handover in Murphi (``formal/``).
 
 The RTL implements the third version of the path. An update carries exactly one FIFO
 entry, grants and requests are registered, and a granted entry stays in its FIFO for
-one more clock (in flight) before it leaves. Each FIFO keeps its two oldest entries
-in registers, but the crossbar only ever takes data from the oldest one (the head).
-The entry behind the head requests a bank only in the clock in which the head is in
-flight, and by its own in-flight clock it has become the head. The second version let
+one more clock (in flight) before it leaves. The crossbar only ever takes data from
+a FIFO's oldest entry (the head). The entry behind the head requests a bank only in
+the clock in which the head is in flight, and by its own in-flight clock it has
+become the head. The second version let
 either entry be granted at any time, and its three crossbars multiplexed 16 entries
 into each bank, about 13,000 LUT4 that kept the design from routing
 (``runs/pnr-01``). The third version halves those multiplexers and still lets a FIFO
@@ -34,15 +34,16 @@ word     11     word in the bank, 0 to 2,047
 w0..w2   5 x 3  weight for fields 0 to 2, 0 to 31
 =======  =====  ==========================================
 
-The two oldest entries sit in two registered window slots with their one-hot bank
-requests, slot 0 (the head) and slot 1 behind it, and the rest queue behind them in
-distributed RAM. The depth counts the two slots.
+The oldest entry sits in the head register with its one-hot bank request, and the
+rest queue behind it in distributed RAM. The first queued entry is slot 1. Its
+request is decoded from the RAM's read port, which holds registered state only. The
+depth counts the head.
 
 A new vote is added to the FIFO's newest entry (tail merge) when that entry has the
 same bank and word, is not in flight (see the crossbar) and its weight in the vote's
 field is below 31. Otherwise the vote is pushed as a new entry of weight one. A copy
 of the newest entry is kept in its own register, so the merge compare does not have
-to find the entry among the slots and the queue.
+to find the entry among the head and the queue.
 
 A vote may merge into an entry in the clock in which its bank grants it. This is
 safe because the bank's update register takes the entry one clock later, at the end
@@ -128,9 +129,10 @@ S4     write of the three cells
 =====  =============================================================
 
 The read in S1 cannot see the results of the four updates ahead of it, so those are
-forwarded. While an update sits in S0 we compare its word with the writes in S1 to
-S4 and pick the nearest match, which holds the newest value of the word. The choice
-travels with the update as a flag, and the value is caught from S4 in the stage
+forwarded. As an update enters S0 we compare its word with the writes that will
+then be in S1 to S4 (those in S0 to S3 at the time) and pick the nearest match, which
+holds the newest value of the word. S0 registers the choice as a flag, so the
+compare does not sit between S0 and the read. The flag travels with the update, and the value is caught from S4 in the stage
 where the matching write passes through it. An update that is ``d`` clocks behind
 the newest older write to the same word picks up its value as follows:
 

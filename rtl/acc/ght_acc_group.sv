@@ -38,11 +38,11 @@ module ght_acc_group #(
         if (rst) input_valid <= '0;
     end
 
-    logic [7:0]                 fifo_empty;
-    logic [7:0][1:0]            slot_leave;
-    logic [7:0][1:0][11:0]      slot_request;
-    logic [7:0][1:0][10:0]      slot_word;
-    logic [7:0][1:0][2:0][4:0]  slot_weight;
+    logic [7:0]            fifo_empty;
+    logic [7:0]            head_leave;
+    logic [7:0][11:0]      head_request, next_request;
+    logic [7:0][10:0]      head_word;
+    logic [7:0][2:0][4:0]  head_weight;
 
     for (genvar l = 0; l < 8; l++) begin : g_lane
         ght_lane_fifo #(
@@ -56,10 +56,11 @@ module ght_acc_group #(
             .push_field   (input_field[l]),
             .room         (lane_room[l]),
             .empty        (fifo_empty[l]),
-            .slot_request (slot_request[l]),
-            .slot_word    (slot_word[l]),
-            .slot_weight  (slot_weight[l]),
-            .slot_leave   (slot_leave[l])
+            .head_request (head_request[l]),
+            .next_request (next_request[l]),
+            .head_word    (head_word[l]),
+            .head_weight  (head_weight[l]),
+            .head_leave   (head_leave[l])
         );
     end
 
@@ -71,10 +72,11 @@ module ght_acc_group #(
         .clk,
         .rst,
         .enable        (!scan_busy),
-        .slot_request,
-        .slot_word,
-        .slot_weight,
-        .slot_leave,
+        .head_request,
+        .next_request,
+        .head_word,
+        .head_weight,
+        .head_leave,
         .update_valid,
         .update_word,
         .update_weight
