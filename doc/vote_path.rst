@@ -65,8 +65,10 @@ the start of that clock. A FIFO can receive three more entries after the count w
 taken: the one in the input register at the sample, the one the lane sends in the
 clock of the sample and the one it sends in the clock in which ``vote_ready`` shows
 it. At the RTL's depth of 16 a FIFO with 13 entries keeps ``vote_ready`` high, and
-the three entries that can follow fill it to 16. A margin of one entry less
-overflows. While ``vote_ready`` is low
+the three entries that can follow fill it to 16. With a margin of two, every FIFO
+of the unit testbench reached 17 entries at depth 16. The queue RAM happens to hold
+one entry more than the depth needs (16 behind the head), so that loses nothing at
+depths 8 and 16, but the margin does not count on the spare entry. While ``vote_ready`` is low
 the lane keeps its set in its two-entry output buffer. A pair whose three votes all
 fall outside the frame moves on without ``vote_ready``, since nothing is transferred.
 

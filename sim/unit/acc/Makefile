@@ -81,8 +81,11 @@ $(SYNTH)/search_nextpnr.log: $(RTL)/ght_peak_search.sv
 	    --json search.json --freq 120 --seed 1 --report search_report.json -l $(@F).tmp -q
 	mv $@.tmp $@
 
-# Every planted fault must make the testbench fail (make -j4 faults)
+# Every planted fault must make the testbench fail (make -j4 faults). A clean run
+# takes about 9 s, so a run still going after FAULT_TIMEOUT has hung. That counts as
+# detected and says so, while an exit without a FAIL line from the testbench does not.
 FAULTS := $(basename $(notdir $(wildcard faults/*.sed)))
+FAULT_TIMEOUT ?= 120
 
 faults: $(addprefix $(BUILD)/fault/,$(addsuffix /detected,$(FAULTS)))
 	@cat $^
@@ -95,9 +98,17 @@ $(BUILD)/fault/%/detected: faults/%.sed $(addprefix $(RTL)/,$(SOURCES)) tb_accum
 	@verilator $(VERILATOR_FLAGS) -Mdir $(@D)/obj -o ../Vght_accumulator --top-module ght_accumulator \
 	    $(addprefix $(@D)/rtl/,$(SOURCES)) $(abspath tb_accumulator.cpp) $(MODEL_LIB) > $(@D)/build.log 2>&1 \
 	    || { echo "$*: build failed"; exit 1; }
-	@if $(@D)/Vght_accumulator --seed=$(SEED) --votes=$(VOTES) > $(@D)/run.log 2>&1; then \
-	    echo "$*: NOT DETECTED"; exit 1; fi
-	@echo "$*: detected, $$(grep -c FAILED $(@D)/run.log) cases failed, first: $$(grep -m1 'FAIL ' $(@D)/run.log)" > $@
+	@status=0; timeout --kill-after=10 $(FAULT_TIMEOUT) stdbuf -oL $(@D)/Vght_accumulator --seed=$(SEED) \
+	    --votes=$(VOTES) > $(@D)/run.log 2>&1 || status=$$?; \
+	if [ $$status -eq 124 ] || [ $$status -eq 137 ]; then \
+	    echo "$*: detected, FAILED by time-out after $(FAULT_TIMEOUT) s, last line: $$(tail -n 1 $(@D)/run.log)" > $@; \
+	elif [ $$status -eq 0 ]; then \
+	    echo "$*: NOT DETECTED"; exit 1; \
+	elif ! grep -q 'FAIL ' $(@D)/run.log; then \
+	    echo "$*: testbench ended with status $$status and reported no failure"; exit 1; \
+	else \
+	    echo "$*: detected, $$(grep -c FAILED $(@D)/run.log) cases failed, first: $$(grep -m1 'FAIL ' $(@D)/run.log)" > $@; \
+	fi
 
 clean:
 	rm -rf $(BUILD)/depth* $(BUILD)/fault

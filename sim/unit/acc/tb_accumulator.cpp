@@ -164,6 +164,11 @@ class Bench {
         dut_.clk = 1;
         dut_.eval();
         ++cycle_;
+
+        // acc_idle now shows the clock after a vote was taken, which still held it
+        if (vote_taken_ && taken_cycle_ + 1 == cycle_ && dut_.acc_idle)
+            fail("idle", "acc_idle high in the clock after a vote was taken, cycle " +
+                             std::to_string(cycle_));
     }
 
     void fail(const std::string &check, const std::string &text) {
@@ -181,9 +186,16 @@ class Bench {
     void stream(const Case &test) {
         std::array<size_t, kLanes> next{};
         std::bernoulli_distribution gap(test.gap);
+        uint64_t last_taken = cycle_;
         for (;;) {
+            // A path that stops taking votes is a failure, not a hang
+            if (cycle_ - last_taken > kIdleTimeout) {
+                fail("stream", "no vote taken for " + std::to_string(kIdleTimeout) + " clocks");
+                stuck_ = true;
+                break;
+            }
             bool pending = false;
-            std::array<bool, kLanes> present{};
+            std::array<bool, kLanes> present{}, carries{};
             clear_inputs();
             for (int l = 0; l < kLanes; ++l) {
                 if (next[l] >= test.lanes[l].size()) continue;
@@ -192,6 +204,7 @@ class Bench {
                 const Pair &pair = test.lanes[l][next[l]];
                 present[l] = true;
                 for (int k = 0; k < kGroups; ++k) {
+                    carries[l] = carries[l] || pair[k].valid;
                     int element = 3 * l + k;
                     put_bits(dut_.vote_valid, element, 1, pair[k].valid);
                     put_bits(dut_.vote_bank, 4 * element, 4, uint32_t(pair[k].bank));
@@ -205,7 +218,14 @@ class Bench {
             uint32_t ready = dut_.vote_ready;
             tick();
             for (int l = 0; l < kLanes; ++l)
-                if (present[l] && ((ready >> l) & 1u)) ++next[l];
+                if (present[l] && ((ready >> l) & 1u)) {
+                    ++next[l];
+                    last_taken = cycle_;
+                    if (carries[l]) {
+                        vote_taken_ = true;
+                        taken_cycle_ = cycle_;
+                    }
+                }
         }
         clear_inputs();
     }
@@ -317,6 +337,8 @@ class Bench {
     uint64_t last_scan_clocks_ = 0;
     int failures_ = 0;
     bool stuck_ = false;
+    bool vote_taken_ = false;
+    uint64_t taken_cycle_ = 0;
 };
 
 // Case generators

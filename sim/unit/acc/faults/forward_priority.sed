@@ -1,2 +1,3 @@
 # file: ght_bank.sv
-s/s2_ram           <= s1_read \&\& s1_from_ram ? ram_q : '0;/s2_ram           <= ram_q;/
+# The distance-2 flag ignores a newer match at distance 1, so both sums are ORed into the old value
+s/from_s4_at_s2 <= match\[2\] \&\& !match\[1\];/from_s4_at_s2 <= match[2];/

@@ -1,2 +1,3 @@
 # file: ght_bank.sv
-s/from_s4_at_s1 = match\[3\] \&\& !match\[2\] \&\& !match\[1\];/from_s4_at_s1 = 1'b0;/
+# No forward at distance 3, on the edge into S2
+s/from_s4_at_s1 <= match\[3\] \&\& !match\[2\] \&\& !match\[1\];/from_s4_at_s1 <= 1'b0;/

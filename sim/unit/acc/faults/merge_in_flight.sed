@@ -1,2 +1,3 @@
 # file: ght_lane_fifo.sv
-s/merge  = push_valid \&\& !empty \&\& !newest_in_flight \&\&/merge  = push_valid \&\& !empty \&\&/
+# The newest entry is never marked in flight, so a vote merges into the in-flight head and leaves uncounted with it
+s/newest_in_flight = queued_none \&\& head_leave;/newest_in_flight = 1'b0;/
