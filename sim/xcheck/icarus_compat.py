@@ -28,36 +28,11 @@ EDITS = [
      ".WIDTH      (ENTRY_WIDTH),",
      ".WIDTH      (ght_front_pkg::ENTRY_WIDTH),"),
 
-    # Unpacked arrays of a struct crash Icarus at a member select. Both arrays are only
+    # Unpacked arrays of a struct crash Icarus at a member select. The array is only
     # indexed by element, so a packed array with the same indices holds the same.
-    ("acc/ght_lane_fifo.sv",
-     "entry_t               window [2];",
-     "entry_t [1:0]         window;"),
     ("acc/ght_peak_search.sv",
      "tag_t        tag [1:TagStages];",
      "tag_t [TagStages:1] tag;"),
-
-    # A signal may not index a weight of a struct member, so reads shift and writes
-    # take a case. A write through an unknown index changes nothing either way.
-    ("acc/ght_lane_fifo.sv",
-     "newest.weight[push_field] != 5'(WeightMax);",
-     "5'(newest.weight >> (5 * push_field)) != 5'(WeightMax);", 2),
-    ("acc/ght_lane_fifo.sv",
-     "incoming.weight[push_field] = 5'd1;",
-     "case (push_field)\n"
-     "            2'd0: incoming.weight[0] = 5'd1;\n"
-     "            2'd1: incoming.weight[1] = 5'd1;\n"
-     "            2'd2: incoming.weight[2] = 5'd1;\n"
-     "            default: ;\n"
-     "        endcase"),
-    ("acc/ght_lane_fifo.sv",
-     "merged.weight[push_field] = newest.weight[push_field] + 5'd1;",
-     "case (push_field)\n"
-     "            2'd0: merged.weight[0] = newest.weight[0] + 5'd1;\n"
-     "            2'd1: merged.weight[1] = newest.weight[1] + 5'd1;\n"
-     "            2'd2: merged.weight[2] = newest.weight[2] + 5'd1;\n"
-     "            default: ;\n"
-     "        endcase"),
 
     # A conditional of two enum labels needs a cast to the enum
     ("mem/ght_table_store.sv",
@@ -106,10 +81,8 @@ EDITS = [
 # a multi-dimensional packed array that is then bit or part selected, so these loops
 # are unrolled. The ranges follow Banks, Lanes and TagStages.
 UNROLL = [("vote/ght_vote_lane.sv", r"foreach \([\w.]+\[k\]\)", "k", range(3)),
-          ("acc/ght_lane_fifo.sv", r"for \(int s = 0; s < 2; s\+\+\)", "s", range(2)),
           ("acc/ght_crossbar.sv", r"for \(int b = 0; b < Banks; b\+\+\)", "b", range(12)),
           ("acc/ght_crossbar.sv", r"for \(int l = 0; l < Lanes; l\+\+\)", "l", range(8)),
-          ("acc/ght_crossbar.sv", r"for \(int s = 0; s < 2; s\+\+\)", "s", range(2)),
           ("acc/ght_accumulator.sv", r"for \(int l = 0; l < 8; l\+\+\)", "l", range(8)),
           ("acc/ght_peak_search.sv", r"for \(int n = 1; n <= TagStages; n\+\+\)", "n", range(1, 10)),
           ("acc/ght_peak_search.sv", r"for \(int n = 2; n <= TagStages; n\+\+\)", "n", range(2, 10)),
