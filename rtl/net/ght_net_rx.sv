@@ -31,7 +31,7 @@ module ght_net_rx (
     input  wire logic        command_done,
     output logic             command_slot,
 
-    // Buffer read, data one clock after the address
+    // Buffer read, data two clocks after the address
     input  wire logic [10:0] buffer_addr,
     output logic [15:0]      buffer_data
 );
@@ -53,31 +53,82 @@ module ght_net_rx (
         .rd_data  (fifo_word)
     );
 
+    // The FIFO's valid and read data are combinational, so they are
+    // registered before the parser fans them out.
+    logic        word_valid;
     logic        word_start;
     logic [1:0]  word_kind;
     logic [15:0] word;
     logic        word_data;
     logic        word_end;
 
-    assign word_start = fifo_word[18];
-    assign word_kind  = fifo_word[17:16];
-    assign word       = fifo_word[15:0];
-    assign word_data  = fifo_valid && !word_kind[1];
-    assign word_end   = fifo_valid && word_kind[1];
+    always_ff @(posedge clk) begin
+        word_valid <= fifo_valid;
+        word_start <= fifo_word[18];
+        word_kind  <= fifo_word[17:16];
+        word       <= fifo_word[15:0];
+        if (rst) word_valid <= 1'b0;
+    end
 
-    // Payload buffer, two slots of 1024 words
-    logic [15:0] buffer [2048];
+    // Header field checks, made on the way into the input register
+    logic word_arp_type;
+    logic word_ip_type;
+    logic word_one;
+    logic word_arp_sizes;
+    logic word_ip_high;
+    logic word_ip_low;
+    logic word_port;
+    logic word_options;
+    logic word_fragment;
+    logic word_not_udp;
+
+    always_ff @(posedge clk) begin
+        word_arp_type  <= fifo_word[15:0] == 16'h0806;
+        word_ip_type   <= fifo_word[15:0] == 16'h0800;
+        word_one       <= fifo_word[15:0] == 16'h0001;
+        word_arp_sizes <= fifo_word[15:0] == 16'h0604;
+        word_ip_high   <= fifo_word[15:0] == local_ip[31:16];
+        word_ip_low    <= fifo_word[15:0] == local_ip[15:0];
+        word_port      <= fifo_word[15:0] == local_port;
+        word_options   <= fifo_word[15:8] != 8'h45;
+        word_fragment  <= fifo_word[13:0] != 14'd0;
+        word_not_udp   <= fifo_word[7:0] != 8'd17;
+    end
+
+    assign word_data = word_valid && !word_kind[1];
+    assign word_end  = word_valid && word_kind[1];
+
+    // Payload buffer, two slots of 1024 words. The bytes are kept apart so
+    // that each half maps to one 2048 x 9 EBR with no multiplexer behind it.
+    // The command unit never reads a slot that is being written, so
+    // no_rw_check drops the bypass logic that Yosys would put behind the EBR.
+    (* no_rw_check *) logic [7:0] buffer_high [2048];
+    (* no_rw_check *) logic [7:0] buffer_low [2048];
+    logic [7:0]  read_high;
+    logic [7:0]  read_low;
     logic        buffer_we;
     logic [10:0] buffer_wr_addr;
 
     always_ff @(posedge clk) begin
-        if (buffer_we) buffer[buffer_wr_addr] <= word;
-        buffer_data <= buffer[buffer_addr];
+        if (buffer_we) begin
+            buffer_high[buffer_wr_addr] <= word[15:8];
+            buffer_low[buffer_wr_addr]  <= word[7:0];
+        end
+    end
+
+    // The EBR output is registered once more in the fabric, because its
+    // clock-to-out takes more than a third of the cycle
+    always_ff @(posedge clk) begin
+        read_high   <= buffer_high[buffer_addr];
+        read_low    <= buffer_low[buffer_addr];
+        buffer_data <= {read_high, read_low};
     end
 
     // Parser state
     logic        active;
     logic [10:0] index;
+    logic [21:1] position;
+    logic        header_seen;
     logic [11:0] bytes;
     logic        is_arp;
     logic        is_ip;
@@ -104,79 +155,80 @@ module ght_net_rx (
     logic arp_good;
     logic udp_good;
 
-    assign arp_good = is_arp && header_ok && index >= 11'd21;
+    assign arp_good = is_arp && header_ok && header_seen;
     // A frame longer than its slot is never taken, so the IPv4 and UDP
     // lengths also bound the command inside the slot.
-    assign udp_good = is_ip && header_ok && lengths_ok && index >= 11'd21 && !index[10]
+    assign udp_good = is_ip && header_ok && lengths_ok && header_seen && !index[10]
                       && sum_folded == 16'hFFFF && {4'd0, bytes} >= frame_bytes_needed
                       && !slot_full[tail];
+
+    // Header words are found by a one-hot position, bit n set while word n
+    // is on the input, which keeps an 11-bit index compare out of every check
+    logic header_word;
+
+    assign header_word = word_data && active && !word_start;
 
     always_ff @(posedge clk) begin
         if (arp_done) arp_valid <= 1'b0;
 
         if (word_data && (word_start || active)) begin
             if (word_start) begin
-                active    <= 1'b1;
-                index     <= 11'd1;
-                bytes     <= (word_kind == 2'd1) ? 12'd1 : 12'd2;
-                is_arp    <= 1'b0;
-                is_ip     <= 1'b0;
-                header_ok <= 1'b1;
-                sum       <= '0;
+                active      <= 1'b1;
+                index       <= 11'd1;
+                position    <= 21'd1;
+                header_seen <= 1'b0;
+                bytes       <= (word_kind == 2'd1) ? 12'd1 : 12'd2;
+                is_arp      <= 1'b0;
+                is_ip       <= 1'b0;
+                header_ok   <= 1'b1;
+                sum         <= '0;
             end else begin
                 if (index != 11'h7FF) index <= index + 11'd1;
+                position <= position << 1;
+                if (position[20]) header_seen <= 1'b1;
                 if (bytes < 12'hFF0) bytes <= bytes + ((word_kind == 2'd1) ? 12'd1 : 12'd2);
             end
         end
 
-        if (word_data && active && !word_start) begin
+        if (header_word) begin
             // Ethernet header
-            case (index)
-                11'd3: source_mac[47:32] <= word;
-                11'd4: source_mac[31:16] <= word;
-                11'd5: source_mac[15:0]  <= word;
-                11'd6: begin
-                    is_arp <= (word == 16'h0806);
-                    is_ip  <= (word == 16'h0800);
-                end
-                default: ;
-            endcase
+            if (position[3]) source_mac[47:32] <= word;
+            if (position[4]) source_mac[31:16] <= word;
+            if (position[5]) source_mac[15:0]  <= word;
+            if (position[6]) begin
+                is_arp <= word_arp_type;
+                is_ip  <= word_ip_type;
+            end
 
             // ARP request for our address
             if (is_arp) begin
-                case (index)
-                    11'd7:  if (word != 16'h0001) header_ok <= 1'b0;
-                    11'd8:  if (word != 16'h0800) header_ok <= 1'b0;
-                    11'd9:  if (word != 16'h0604) header_ok <= 1'b0;
-                    11'd10: if (word != 16'h0001) header_ok <= 1'b0;
-                    11'd14: source_ip[31:16] <= word;
-                    11'd15: source_ip[15:0]  <= word;
-                    11'd19: if (word != local_ip[31:16]) header_ok <= 1'b0;
-                    11'd20: if (word != local_ip[15:0]) header_ok <= 1'b0;
-                    default: ;
-                endcase
+                if (position[7]  && !word_one)       header_ok <= 1'b0;
+                if (position[8]  && !word_ip_type)   header_ok <= 1'b0;
+                if (position[9]  && !word_arp_sizes) header_ok <= 1'b0;
+                if (position[10] && !word_one)       header_ok <= 1'b0;
+                if (position[14]) source_ip[31:16] <= word;
+                if (position[15]) source_ip[15:0]  <= word;
+                if (position[19] && !word_ip_high)   header_ok <= 1'b0;
+                if (position[20] && !word_ip_low)    header_ok <= 1'b0;
             end
 
             // IPv4 and UDP, the sender MAC of an ARP request is taken from
             // the Ethernet header
             if (is_ip) begin
-                if (index >= 11'd7 && index <= 11'd16) sum <= sum + 20'(word);
-                case (index)
-                    11'd7:  if (word[15:8] != 8'h45) header_ok <= 1'b0;
-                    11'd8:  total_length <= word;
-                    11'd9:  frame_bytes_needed <= total_length + 16'd14;
-                    11'd10: if (word[13:0] != 14'd0) header_ok <= 1'b0;
-                    11'd11: if (word[7:0] != 8'd17) header_ok <= 1'b0;
-                    11'd13: source_ip[31:16] <= word;
-                    11'd14: source_ip[15:0]  <= word;
-                    11'd15: if (word != local_ip[31:16]) header_ok <= 1'b0;
-                    11'd16: if (word != local_ip[15:0]) header_ok <= 1'b0;
-                    11'd18: if (word != local_port) header_ok <= 1'b0;
-                    11'd19: udp_length <= word;
-                    11'd20: lengths_ok <= udp_length >= 16'd16
-                                          && udp_length <= total_length - 16'd20;
-                    default: ;
-                endcase
+                if (|position[16:7]) sum <= sum + 20'(word);
+                if (position[7]  && word_options)  header_ok <= 1'b0;
+                if (position[8])  total_length <= word;
+                if (position[9])  frame_bytes_needed <= total_length + 16'd14;
+                if (position[10] && word_fragment) header_ok <= 1'b0;
+                if (position[11] && word_not_udp)  header_ok <= 1'b0;
+                if (position[13]) source_ip[31:16] <= word;
+                if (position[14]) source_ip[15:0]  <= word;
+                if (position[15] && !word_ip_high) header_ok <= 1'b0;
+                if (position[16] && !word_ip_low)  header_ok <= 1'b0;
+                if (position[18] && !word_port)    header_ok <= 1'b0;
+                if (position[19]) udp_length <= word;
+                if (position[20]) lengths_ok <= udp_length >= 16'd16
+                                                && udp_length <= total_length - 16'd20;
             end
         end
 

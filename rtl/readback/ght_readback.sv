@@ -103,12 +103,20 @@ module ght_readback #(
         endcase
     end
 
-    // Request check
+    // Request check, registered a clock ahead of the answer. The command
+    // unit drops its valid a clock after our ack, so a request is taken
+    // only when neither the ack nor the previous clock's take is standing.
     logic [16:0] request_end;
     logic        request_bad;
+    logic        request_taken;
 
     assign request_end = 17'(request_first) + 17'(request_lines);
-    assign request_bad = request_buffer > 8'd1 || request_lines == 16'd0 || request_end > 17'(LINES);
+
+    always_ff @(posedge clk) begin
+        request_bad   <= request_buffer > 8'd1 || request_lines == 16'd0 || request_end > 17'(LINES);
+        request_taken <= request_valid && !request_ack && !request_taken;
+        if (rst) request_taken <= 1'b0;
+    end
 
     // Token bucket
     localparam int REFILL_BITS = $clog2(REFILL_CYCLES);
@@ -156,8 +164,13 @@ module ght_readback #(
         if (mem_rsp_valid) queue[queue_write[3:0]] <= mem_rsp_data;
     end
 
-    // Unpack into the line buffer
+    // Unpack into the line buffer, after the four header words that each
+    // line starts with. The header goes into the EBR too, so the read data
+    // leaves straight from the RAM with no multiplexer behind it.
     logic [15:0] value;
+    logic [2:0]  header_count;
+    logic        header_write;
+    logic [15:0] header_value;
     logic        write_enable;
 
     always_comb begin
@@ -165,32 +178,40 @@ module ght_readback #(
         else       value = {7'd0, head[9 * field +: 9]};
     end
 
-    assign write_enable = state == FETCH && head_valid;
+    always_comb begin
+        case (header_count[1:0])
+            2'd0:    header_value = 16'h4748;
+            2'd1:    header_value = 16'h0185;
+            2'd2:    header_value = sequence_number;
+            default: header_value = {7'd0, line};
+        endcase
+    end
+
+    assign header_write = state == FETCH && !header_count[2];
+    assign write_enable = state == FETCH && head_valid && header_count[2];
     assign pop          = write_enable && (field == last_field || write_address == LAST_PIXEL);
 
-    logic [15:0] line_buffer [1024];
-    logic [15:0] buffer_data;
-    logic [15:0] header_data;
-    logic        header_select;
+    // The write is registered to take the queue read and the unpacking off
+    // the EBR input. The last pixel then lands a clock after line_valid
+    // rises, well before the transmitter has sent the packet headers.
+    logic        buffer_we;
+    logic [9:0]  buffer_address;
+    logic [15:0] buffer_value;
 
     always_ff @(posedge clk) begin
-        if (write_enable) line_buffer[write_address] <= value;
-        if (line_read_enable) buffer_data <= line_buffer[line_read_addr];
+        buffer_we      <= header_write || write_enable;
+        buffer_address <= header_write ? {8'd0, header_count[1:0]} : write_address;
+        buffer_value   <= header_write ? header_value : value;
+        if (rst) buffer_we <= 1'b0;
     end
+
+    // Writes happen in FETCH and reads in SEND, so they never meet
+    (* no_rw_check *) logic [15:0] line_buffer [1024];
 
     always_ff @(posedge clk) begin
-        if (line_read_enable) begin
-            header_select <= line_read_addr < FIRST_PIXEL;
-            case (line_read_addr[1:0])
-                2'd0:    header_data <= 16'h4748;
-                2'd1:    header_data <= 16'h0185;
-                2'd2:    header_data <= sequence_number;
-                default: header_data <= {7'd0, line};
-            endcase
-        end
+        if (buffer_we) line_buffer[buffer_address] <= buffer_value;
+        if (line_read_enable) line_read_data <= line_buffer[line_read_addr];
     end
-
-    assign line_read_data = header_select ? header_data : buffer_data;
 
     // Sequencer
     always_ff @(posedge clk) begin
@@ -207,13 +228,14 @@ module ght_readback #(
             request_address <= request_address + 19'd1;
             words_issued    <= words_issued + 8'd1;
         end
+        if (header_write) header_count <= header_count + 3'd1;
         if (write_enable) begin
             write_address <= write_address + 10'd1;
             field         <= pop ? 2'd0 : field + 2'd1;
         end
 
         // Bind to the last completed frame
-        if (request_valid && !request_ack) begin
+        if (request_taken) begin
             request_ack <= 1'b1;
             if (state != IDLE || !last_done_valid) begin
                 request_status <= STATUS_BUSY;
@@ -241,6 +263,7 @@ module ght_readback #(
                     request_address <= line_start;
                     words_issued    <= '0;
                     write_address   <= FIRST_PIXEL;
+                    header_count    <= '0;
                     field           <= '0;
                     state           <= FETCH;
                 end else begin
@@ -265,6 +288,7 @@ module ght_readback #(
                     request_address <= line_start + line_stride;
                     words_issued    <= '0;
                     write_address   <= FIRST_PIXEL;
+                    header_count    <= '0;
                     field           <= '0;
                     state           <= (lines_left == 9'd1) ? IDLE : FETCH;
                 end
@@ -278,6 +302,7 @@ module ght_readback #(
             request_address <= line_start;
             words_issued    <= '0;
             write_address   <= FIRST_PIXEL;
+            header_count    <= '0;
             field           <= '0;
             in_flight       <= '0;
             queue_write     <= '0;
