@@ -28,14 +28,9 @@ module ght_crossbar (
 
     // Grant register, which also marks the heads in flight
     logic [Banks-1:0][Lanes-1:0] select_q;
+    logic [Lanes-1:0]            granted_q;
 
-    always_comb begin
-        for (int l = 0; l < Lanes; l++) begin
-            head_leave[l] = 1'b0;
-            for (int b = 0; b < Banks; b++)
-                head_leave[l] = head_leave[l] || select_q[b][l];
-        end
-    end
+    assign head_leave = granted_q;
 
     // Requests. A head in flight makes no request, so no bank can grant it twice.
     logic [Banks-1:0][Lanes-1:0] request;
@@ -72,10 +67,28 @@ module ght_crossbar (
         if (rst) priority_mask <= '1;
     end
 
-    // Either grant puts its entry in the head for the in-flight clock
+    // Either grant puts its entry in the head for the in-flight clock. Each lane also
+    // keeps its own copy of whether any bank granted it. The copy equals the OR of
+    // the lane's bits of select_q, but it is taken before the register, so the loop
+    // from a grant through the requests back to the arbiters crosses the bank row
+    // once in each of its two clocks rather than twice in one.
+    logic [Lanes-1:0] granted;
+
+    always_comb begin
+        for (int l = 0; l < Lanes; l++) begin
+            granted[l] = 1'b0;
+            for (int b = 0; b < Banks; b++)
+                granted[l] = granted[l] || grant[b][l];
+        end
+    end
+
     always_ff @(posedge clk) begin
-        select_q <= grant;
-        if (rst) select_q <= '0;
+        select_q  <= grant;
+        granted_q <= granted;
+        if (rst) begin
+            select_q  <= '0;
+            granted_q <= '0;
+        end
     end
 
     // Granted head, zero when there is none

@@ -122,7 +122,6 @@ module ght_lane_fifo #(
     end
 
     assign {first_bank, first_word, first_weight} = queue[first];
-    assign next_request = queued_none ? '0 : bank_bit(first_bank);
 
     // Head register. The first queued entry moves up when the head leaves, and a vote
     // goes straight to the head when the queue behind it is empty.
@@ -152,6 +151,29 @@ module ght_lane_fifo #(
         else if (take_queue) head_weight <= first_weight;
 
         if (rst) head_request <= '0;
+    end
+
+    // Request of the first queued entry, registered. A copy of the bank field with a
+    // read port one entry further lets the register follow the queue as the head
+    // takes its first entry.
+    logic [3:0] bank_copy [2**QueueBits];
+    logic [3:0] second_bank;
+
+    always_ff @(posedge clk) begin
+        if (push_valid)
+            bank_copy[queue_merge ? tail - QueueBits'(1) : tail] <= push_bank;
+    end
+
+    assign second_bank = bank_copy[first + QueueBits'(1)];
+
+    always_ff @(posedge clk) begin
+        if (queued_none || (queued_one && take_queue))
+            next_request <= queue_append ? bank_bit(push_bank) : '0;
+        else if (take_queue)
+            next_request <= bank_bit(second_bank);
+        else
+            next_request <= bank_bit(first_bank);
+        if (rst) next_request <= '0;
     end
 
     // Pointers and fill. The fill steps up on an append and down as the head leaves,
