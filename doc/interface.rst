@@ -78,7 +78,9 @@ Offset  Size   Field
 6       2      count, meaning given by the opcode
 ======  =====  ===================================================
 
-A reply has the request's opcode with bit 7 set and a status byte at offset 8.
+A reply has the request's opcode with bit 7 set and a status byte at offset 8. A
+packet whose magic is not 0x4748 is dropped without a reply and changes nothing, and
+the commands after it are answered in order as usual.
 
 ======  ===========================================
 Status  Meaning

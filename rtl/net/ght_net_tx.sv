@@ -1,11 +1,14 @@
 // Packet builder in clk_sys and byte source in clk_tx
 //
 // At a packet boundary we pick the next packet in the order result, ARP
-// reply, command reply, readback line, sum the IPv4 header, then stream 16-bit words (21
-// header words and the payload) into the clk_tx FIFO. ARP, reply and line
-// addresses are read in place, since their sources hold them until done. Each word carries first,
-// last and single-byte marks. On the clk_tx side the words are split into
-// bytes for the MAC, which needs one byte a clock once it has started.
+// reply, command reply, readback line, latch its addresses and sum the IPv4
+// header. Then one 16-bit word is issued a clock (21 header words, then the
+// payload read from its source) into a short pipeline that ends in a
+// four-word queue in front of the clk_tx FIFO. Words are issued against a
+// count of the words in flight rather than the FIFO's ready, and the payload
+// read data is registered before it is selected, so neither the read enables
+// nor the EBR outputs see the FIFO. On the clk_tx side the words are split
+// into bytes for the MAC, which needs one byte a clock once it has started.
 `default_nettype none
 
 module ght_net_tx (
@@ -63,182 +66,193 @@ module ght_net_tx (
 );
 
     localparam int HEADER_WORDS = 21;
+    localparam int QUEUE_DEPTH  = 4;
     localparam logic [10:0] RESULT_BYTES = 11'd124;
     localparam logic [10:0] LINE_BYTES   = 11'd1288;
 
     typedef enum logic [2:0] {IDLE, SUM, FOLD, COMPLEMENT, SEND, FINISH, RELEASE} state_t;
-    typedef enum logic [1:0] {RESULT, ARP, REPLY, LINE} packet_t;
 
     state_t      state;
-    packet_t     packet;
-    logic [47:0] source_mac;
-    logic [31:0] source_ip;
-    logic [15:0] source_port;
-    logic [47:0] result_mac;
-    logic [31:0] result_ip;
-    logic [15:0] result_port;
-    logic        odd_payload;
-    logic [9:0]  words_left;
-    logic [15:0] identification;
-    logic [15:0] checksum;
-    logic [19:0] sum;
-    logic [15:0] sum_word;
-    logic [3:0]  sum_count;
-    logic [4:0]  sum_index;
-    logic [4:0]  position;
-    logic [9:0]  payload_address;
-
-    // Header words
-    logic [4:0]  header_index;
-    logic [15:0] header_word;
-    logic [10:0] payload_bytes;
-    logic [15:0] ip_length;
-    logic [15:0] udp_length;
-
-    assign ip_length  = 16'(payload_bytes) + 16'd28;
-    assign udp_length = 16'(payload_bytes) + 16'd8;
-
-    // Header words are an AND-OR of the fields under a one-hot word select,
-    // which maps to about half the LUTs of a case statement.
-    logic [20:0] word_select;
     logic        result_packet;
     logic        arp_packet;
     logic        reply_packet;
     logic        line_packet;
 
-    assign result_packet = packet == RESULT;
-    assign arp_packet    = packet == ARP;
-    assign reply_packet  = packet == REPLY;
-    assign line_packet   = packet == LINE;
+    // Addresses of the packet being sent
+    logic [47:0] source_mac;
+    logic [31:0] source_ip;
+    logic [15:0] source_port;
+    logic [47:0] destination_mac;
+    logic [31:0] destination_ip;
+    logic [15:0] destination_port;
 
-    always_comb begin
-        word_select = '0;
-        word_select[header_index] = 1'b1;
+    // Lengths and checksum
+    logic [10:0] payload_bytes;
+    logic [15:0] ip_length;
+    logic [15:0] udp_length;
+    logic [15:0] identification;
+    logic [15:0] checksum;
+    logic [19:0] sum;
+    logic [15:0] sum_word;
+    logic [3:0]  sum_count;
+
+    // Issue side
+    logic        sending;
+    logic        payload_phase;
+    logic        more;
+    logic        odd_payload;
+    logic [9:0]  words_left;
+    logic [9:0]  payload_address;
+    logic        room;
+    logic        issue;
+    logic        payload_issue;
+
+    // Header words
+    //
+    // The word select is one-hot, kept apart for IPv4 and ARP. It is decoded
+    // into one flag per field a clock after the word is issued, and the word
+    // itself is an AND-OR of the fields under those flags, so it reaches the
+    // captured stage together with the payload data.
+    logic [20:0] ip_select;
+    logic [20:0] arp_select;
+    logic [2:0]  take_destination_mac;
+    logic [2:0]  take_source_mac;
+    logic [1:0]  take_source_ip;
+    logic [1:0]  take_destination_ip;
+    logic        take_ip_length;
+    logic        take_identification;
+    logic        take_checksum;
+    logic        take_source_port;
+    logic        take_destination_port;
+    logic        take_udp_length;
+    logic [15:0] constant_word;
+    logic [15:0] header_word;
+
+    always_ff @(posedge clk) begin
+        take_destination_mac  <= {ip_select[0] || arp_select[0] || arp_select[16],
+                                  ip_select[1] || arp_select[1] || arp_select[17],
+                                  ip_select[2] || arp_select[2] || arp_select[18]};
+        take_source_mac       <= {ip_select[3] || arp_select[3] || arp_select[11],
+                                  ip_select[4] || arp_select[4] || arp_select[12],
+                                  ip_select[5] || arp_select[5] || arp_select[13]};
+        take_source_ip        <= {ip_select[13] || arp_select[14], ip_select[14] || arp_select[15]};
+        take_destination_ip   <= {ip_select[15] || arp_select[19], ip_select[16] || arp_select[20]};
+        take_ip_length        <= ip_select[8];
+        take_identification   <= ip_select[9];
+        take_checksum         <= ip_select[12];
+        take_source_port      <= ip_select[17];
+        take_destination_port <= ip_select[18];
+        take_udp_length       <= ip_select[19];
+        constant_word         <= ({16{ip_select[6]}}   & 16'h0800)
+                               | ({16{ip_select[7]}}   & 16'h4500)
+                               | ({16{ip_select[10]}}  & 16'h4000)
+                               | ({16{ip_select[11]}}  & 16'h4011)
+                               | ({16{arp_select[6]}}  & 16'h0806)
+                               | ({16{arp_select[7]}}  & 16'h0001)
+                               | ({16{arp_select[8]}}  & 16'h0800)
+                               | ({16{arp_select[9]}}  & 16'h0604)
+                               | ({16{arp_select[10]}} & 16'h0002);
     end
 
-    // Ethernet in words 0 to 6, then ARP, or IPv4 and UDP
     always_comb begin
-        header_word = ({16{word_select[0] && result_packet}} & result_mac[47:32])
-                    | ({16{word_select[1] && result_packet}} & result_mac[31:16])
-                    | ({16{word_select[2] && result_packet}} & result_mac[15:0])
-                    | ({16{word_select[0] && reply_packet}} & reply_mac[47:32])
-                    | ({16{word_select[1] && reply_packet}} & reply_mac[31:16])
-                    | ({16{word_select[2] && reply_packet}} & reply_mac[15:0])
-                    | ({16{word_select[0] && line_packet}} & line_mac[47:32])
-                    | ({16{word_select[1] && line_packet}} & line_mac[31:16])
-                    | ({16{word_select[2] && line_packet}} & line_mac[15:0])
-                    | ({16{(word_select[0] || word_select[16]) && arp_packet}} & arp_mac[47:32])
-                    | ({16{(word_select[1] || word_select[17]) && arp_packet}} & arp_mac[31:16])
-                    | ({16{(word_select[2] || word_select[18]) && arp_packet}} & arp_mac[15:0])
-                    | ({16{word_select[3] || (arp_packet && word_select[11])}} & source_mac[47:32])
-                    | ({16{word_select[4] || (arp_packet && word_select[12])}} & source_mac[31:16])
-                    | ({16{word_select[5] || (arp_packet && word_select[13])}} & source_mac[15:0])
-                    | ({16{word_select[6]}} & (arp_packet ? 16'h0806 : 16'h0800))
-                    | ({16{word_select[7]}} & (arp_packet ? 16'h0001 : 16'h4500))
-                    | ({16{word_select[8]}} & (arp_packet ? 16'h0800 : ip_length))
-                    | ({16{word_select[9]}} & (arp_packet ? 16'h0604 : identification))
-                    | ({16{word_select[10]}} & (arp_packet ? 16'h0002 : 16'h4000))
-                    | ({16{!arp_packet && word_select[11]}} & 16'h4011)
-                    | ({16{!arp_packet && word_select[12]}} & checksum)
-                    | ({16{(!arp_packet && word_select[13]) || (arp_packet && word_select[14])}} & source_ip[31:16])
-                    | ({16{(!arp_packet && word_select[14]) || (arp_packet && word_select[15])}} & source_ip[15:0])
-                    | ({16{result_packet && word_select[15]}} & result_ip[31:16])
-                    | ({16{result_packet && word_select[16]}} & result_ip[15:0])
-                    | ({16{reply_packet && word_select[15]}} & reply_ip[31:16])
-                    | ({16{reply_packet && word_select[16]}} & reply_ip[15:0])
-                    | ({16{line_packet && word_select[15]}} & line_ip[31:16])
-                    | ({16{line_packet && word_select[16]}} & line_ip[15:0])
-                    | ({16{arp_packet && word_select[19]}} & arp_ip[31:16])
-                    | ({16{arp_packet && word_select[20]}} & arp_ip[15:0])
-                    | ({16{!arp_packet && word_select[17]}} & source_port)
-                    | ({16{result_packet && word_select[18]}} & result_port)
-                    | ({16{reply_packet && word_select[18]}} & reply_port)
-                    | ({16{line_packet && word_select[18]}} & line_port)
-                    | ({16{!arp_packet && word_select[19]}} & udp_length);
+        header_word = constant_word
+                    | ({16{take_destination_mac[2]}}  & destination_mac[47:32])
+                    | ({16{take_destination_mac[1]}}  & destination_mac[31:16])
+                    | ({16{take_destination_mac[0]}}  & destination_mac[15:0])
+                    | ({16{take_source_mac[2]}}       & source_mac[47:32])
+                    | ({16{take_source_mac[1]}}       & source_mac[31:16])
+                    | ({16{take_source_mac[0]}}       & source_mac[15:0])
+                    | ({16{take_source_ip[1]}}        & source_ip[31:16])
+                    | ({16{take_source_ip[0]}}        & source_ip[15:0])
+                    | ({16{take_destination_ip[1]}}   & destination_ip[31:16])
+                    | ({16{take_destination_ip[0]}}   & destination_ip[15:0])
+                    | ({16{take_ip_length}}           & ip_length)
+                    | ({16{take_identification}}      & identification)
+                    | ({16{take_checksum}}            & checksum)
+                    | ({16{take_source_port}}         & source_port)
+                    | ({16{take_destination_port}}    & destination_port)
+                    | ({16{take_udp_length}}          & udp_length);
     end
 
-    // Output stage towards the FIFO
-    logic        out_valid;
-    logic        out_header;
-    logic        out_first;
-    logic        out_last;
-    logic        out_single;
-    logic [15:0] out_header_word;
-    logic [15:0] out_word;
-    logic        fifo_ready;
-    logic        advance;
-    logic        payload_read;
+    // Read ports
+    assign issue         = sending && more && room;
+    assign payload_issue = payload_phase && more && room;
 
-    assign advance      = !out_valid || fifo_ready;
-    assign payload_read = state == SEND && advance && words_left != 10'd0
-                          && position == 5'(HEADER_WORDS);
-    assign out_word     = out_header ? out_header_word
-                        : result_packet ? result_read_data
-                        : line_packet ? line_read_data : reply_read_data;
-
-    assign result_read_enable = payload_read && packet == RESULT;
+    assign result_read_enable = payload_issue && result_packet;
     assign result_read_addr   = payload_address[5:0];
-    assign reply_read_enable  = payload_read && packet == REPLY;
+    assign reply_read_enable  = payload_issue && reply_packet;
     assign reply_read_addr    = payload_address;
-    assign line_read_enable   = payload_read && packet == LINE;
+    assign line_read_enable   = payload_issue && line_packet;
     assign line_read_addr     = payload_address;
 
-    always_comb begin
-        header_index = (state == SEND) ? position : sum_index;
-    end
-
+    // Packet sequencer
     always_ff @(posedge clk) begin
         result_done <= 1'b0;
         arp_done    <= 1'b0;
         reply_done  <= 1'b0;
         line_done   <= 1'b0;
 
-        if (advance) out_valid <= 1'b0;
-
         case (state)
             IDLE: begin
-                source_mac  <= local_mac;
-                source_ip   <= local_ip;
-                source_port <= local_port;
-                result_mac  <= host_mac;
-                result_ip   <= host_ip;
-                result_port <= host_port;
-                checksum    <= '0;
-                sum         <= '0;
-                sum_word    <= '0;
-                sum_count   <= '0;
-                sum_index   <= 5'd7;
-                position        <= '0;
+                source_mac      <= local_mac;
+                source_ip       <= local_ip;
+                source_port     <= local_port;
+                checksum        <= '0;
+                sum             <= '0;
+                sum_word        <= '0;
+                sum_count       <= '0;
                 payload_address <= '0;
                 if (result_valid) begin
-                    packet        <= RESULT;
-                    payload_bytes <= RESULT_BYTES;
-                    state         <= SUM;
+                    {result_packet, arp_packet, reply_packet, line_packet} <= 4'b1000;
+                    destination_mac  <= host_mac;
+                    destination_ip   <= host_ip;
+                    destination_port <= host_port;
+                    payload_bytes    <= RESULT_BYTES;
+                    ip_select        <= 21'd1 << 7;
+                    state            <= SUM;
                 end else if (arp_valid) begin
-                    packet        <= ARP;
-                    odd_payload   <= 1'b0;
-                    words_left    <= 10'(HEADER_WORDS);
-                    state         <= SEND;
+                    {result_packet, arp_packet, reply_packet, line_packet} <= 4'b0100;
+                    destination_mac <= arp_mac;
+                    destination_ip  <= arp_ip;
+                    arp_select      <= 21'd1;
+                    odd_payload     <= 1'b0;
+                    words_left      <= 10'(HEADER_WORDS);
+                    more            <= 1'b1;
+                    sending         <= 1'b1;
+                    state           <= SEND;
                 end else if (reply_valid) begin
-                    packet        <= REPLY;
-                    payload_bytes <= reply_length;
-                    state         <= SUM;
+                    {result_packet, arp_packet, reply_packet, line_packet} <= 4'b0010;
+                    destination_mac  <= reply_mac;
+                    destination_ip   <= reply_ip;
+                    destination_port <= reply_port;
+                    payload_bytes    <= reply_length;
+                    ip_select        <= 21'd1 << 7;
+                    state            <= SUM;
                 end else if (line_valid) begin
-                    packet        <= LINE;
-                    payload_bytes <= LINE_BYTES;
-                    state         <= SUM;
+                    {result_packet, arp_packet, reply_packet, line_packet} <= 4'b0001;
+                    destination_mac  <= line_mac;
+                    destination_ip   <= line_ip;
+                    destination_port <= line_port;
+                    payload_bytes    <= LINE_BYTES;
+                    ip_select        <= 21'd1 << 7;
+                    state            <= SUM;
                 end
             end
 
-            // IPv4 header checksum, one clock behind the header word
+            // IPv4 header checksum. The header word comes a clock after its
+            // select and is added a clock later, so words 7 to 16 are summed in
+            // clocks 2 to 11. The lengths are ready from clock 1.
             SUM: begin
+                ip_length   <= 16'(payload_bytes) + 16'd28;
+                udp_length  <= 16'(payload_bytes) + 16'd8;
                 odd_payload <= payload_bytes[0];
                 words_left  <= 10'(HEADER_WORDS) + 10'((payload_bytes + 11'd1) >> 1);
-                sum_word  <= header_word;
-                sum       <= sum + 20'(sum_word);
-                sum_index <= sum_index + 5'd1;
-                sum_count <= sum_count + 4'd1;
-                if (sum_count == 4'd10) state <= FOLD;
+                more        <= 1'b1;
+                sum_word    <= header_word;
+                sum         <= sum + 20'(sum_word);
+                ip_select   <= ip_select << 1;
+                sum_count   <= sum_count + 4'd1;
+                if (sum_count == 4'd11) state <= FOLD;
             end
 
             FOLD: begin
@@ -247,34 +261,36 @@ module ght_net_tx (
             end
 
             COMPLEMENT: begin
-                checksum <= ~(sum[15:0] + 16'(sum[16]));
-                state    <= SEND;
+                checksum  <= ~(sum[15:0] + 16'(sum[16]));
+                ip_select <= 21'd1;
+                sending   <= 1'b1;
+                state     <= SEND;
             end
 
             SEND: begin
-                if (advance) begin
-                    if (words_left == 10'd0) begin
-                        state <= FINISH;
-                    end else begin
-                        out_valid       <= 1'b1;
-                        out_header      <= position != 5'(HEADER_WORDS);
-                        out_header_word <= header_word;
-                        out_first       <= position == 5'd0;
-                        out_last        <= words_left == 10'd1;
-                        out_single      <= odd_payload;
-                        words_left      <= words_left - 10'd1;
-                        if (position != 5'(HEADER_WORDS)) position <= position + 5'd1;
-                        else                              payload_address <= payload_address + 10'd1;
-                    end
+                if (issue) begin
+                    words_left <= words_left - 10'd1;
+                    more       <= words_left != 10'd1;
+                    ip_select  <= ip_select << 1;
+                    arp_select <= arp_select << 1;
+                    if (ip_select[HEADER_WORDS-1]) payload_phase <= 1'b1;
+                    if (payload_phase) payload_address <= payload_address + 10'd1;
+                end
+                if (!more) begin
+                    sending       <= 1'b0;
+                    payload_phase <= 1'b0;
+                    state         <= FINISH;
                 end
             end
 
+            // The last read was issued two clocks ago, so its data is already
+            // registered and the source may move on
             FINISH: begin
-                if (packet != ARP) identification <= identification + 16'd1;
-                result_done <= packet == RESULT;
-                arp_done    <= packet == ARP;
-                reply_done  <= packet == REPLY;
-                line_done   <= packet == LINE;
+                if (!arp_packet) identification <= identification + 16'd1;
+                result_done <= result_packet;
+                arp_done    <= arp_packet;
+                reply_done  <= reply_packet;
+                line_done   <= line_packet;
                 state       <= RELEASE;
             end
 
@@ -286,12 +302,97 @@ module ght_net_tx (
 
         if (rst) begin
             state          <= IDLE;
-            out_valid      <= 1'b0;
+            sending        <= 1'b0;
+            payload_phase  <= 1'b0;
+            more           <= 1'b0;
             identification <= '0;
+            ip_select      <= '0;
+            arp_select     <= '0;
             result_done    <= 1'b0;
             arp_done       <= 1'b0;
             reply_done     <= 1'b0;
             line_done      <= 1'b0;
+        end
+    end
+
+    // Word pipeline
+    //
+    // Issued: the header fields are decoded, and the payload EBR is being
+    // read. Captured: the header word and every source's read data are
+    // registered, with no select in front. Then the word is picked and
+    // written into the queue.
+    logic        issued_valid;
+    logic [3:0]  issued_origin;
+    logic [2:0]  issued_marks;
+    logic        captured_valid;
+    logic [3:0]  captured_origin;
+    logic [2:0]  captured_marks;
+    logic [15:0] captured_header;
+    logic [15:0] captured_result;
+    logic [15:0] captured_reply;
+    logic [15:0] captured_line;
+    logic [15:0] captured_word;
+
+    always_ff @(posedge clk) begin
+        issued_valid  <= issue;
+        issued_origin <= payload_phase ? {line_packet, reply_packet, result_packet, 1'b0} : 4'b0001;
+        issued_marks  <= {ip_select[0] || arp_select[0], words_left == 10'd1,
+                          odd_payload && words_left == 10'd1};
+
+        captured_valid  <= issued_valid;
+        captured_origin <= issued_origin;
+        captured_marks  <= issued_marks;
+        captured_header <= header_word;
+        captured_result <= result_read_data;
+        captured_reply  <= reply_read_data;
+        captured_line   <= line_read_data;
+
+        if (rst) begin
+            issued_valid   <= 1'b0;
+            captured_valid <= 1'b0;
+        end
+    end
+
+    assign captured_word = ({16{captured_origin[0]}} & captured_header)
+                         | ({16{captured_origin[1]}} & captured_result)
+                         | ({16{captured_origin[2]}} & captured_reply)
+                         | ({16{captured_origin[3]}} & captured_line);
+
+    // Queue in front of the FIFO
+    //
+    // A word is issued only while the words in flight, issued and not yet
+    // taken by the FIFO, are fewer than the queue's entries, so the two
+    // pipeline stages never have to stop.
+    logic [18:0] queue [QUEUE_DEPTH];
+    logic [1:0]  queue_write;
+    logic [1:0]  queue_read;
+    logic [2:0]  queue_used;
+    logic [2:0]  in_flight;
+    logic [2:0]  in_flight_next;
+    logic        queue_valid;
+    logic        fifo_ready;
+    logic        pop;
+
+    assign queue_valid    = queue_used != 3'd0;
+    assign pop            = queue_valid && fifo_ready;
+    assign in_flight_next = in_flight + 3'(issue) - 3'(pop);
+
+    always_ff @(posedge clk) begin
+        if (captured_valid) begin
+            queue[queue_write] <= {captured_marks, captured_word};
+            queue_write        <= queue_write + 2'd1;
+        end
+        if (pop) queue_read <= queue_read + 2'd1;
+        queue_used <= queue_used + 3'(captured_valid) - 3'(pop);
+        in_flight  <= in_flight_next;
+        room       <= in_flight_next < 3'(QUEUE_DEPTH);
+
+        if (rst) begin
+            queue_write <= '0;
+            queue_read  <= '0;
+            queue_used  <= '0;
+            in_flight   <= '0;
+            room        <= 1'b1;
         end
     end
 
@@ -304,9 +405,9 @@ module ght_net_tx (
     ght_cdc_fifo #(.WIDTH(19), .DEPTH_LOG2(4)) tx_fifo (
         .wr_clk   (clk),
         .wr_rst   (rst),
-        .wr_valid (out_valid),
+        .wr_valid (queue_valid),
         .wr_ready (fifo_ready),
-        .wr_data  ({out_first, out_last, out_single && out_last, out_word}),
+        .wr_data  (queue[queue_read]),
         .rd_clk   (clk_tx),
         .rd_rst   (rst_tx),
         .rd_valid (fifo_valid),

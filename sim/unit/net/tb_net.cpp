@@ -565,7 +565,10 @@ bool reply(Bench &bench, uint8_t opcode, uint16_t sequence, uint8_t status, Byte
                   payload[3] == (opcode | 0x80) && get(payload, 4, 2) == sequence;
     check(header, "reply header");
     bool ok = header && payload[8] == status;
-    if (!ok) std::printf("  %s: status %d, expected %d\n", what, payload.size() > 8 ? payload[8] : -1, status);
+    if (!ok)
+        std::printf("  %s: sequence %d, status %d, expected %d and %d\n", what,
+                    payload.size() > 8 ? int(get(payload, 4, 2)) : -1, payload.size() > 8 ? payload[8] : -1,
+                    sequence, status);
     check(ok, what);
     return ok;
 }
@@ -708,6 +711,39 @@ void test_drops(Bench &bench) {
 
     auto values = read_registers(bench, {0x0028}, 21);
     check(values == std::vector<uint32_t>({123}), "dropped frames wrote nothing");
+}
+
+// A payload without the 0x4748 magic is dropped, and the commands behind it
+// are answered in the order they came, whether they arrive while the bad
+// packet is still being taken apart or later
+void test_bad_magic(Bench &bench) {
+    std::printf("bad magic\n");
+    Bytes body;
+    put(body, 0x0028, 2);
+    put(body, 999, 4);
+    Bytes bad = command(0x02, 200, 1, body);
+    bad[1] = 0x49;
+
+    // Alone, with the line quiet afterwards
+    bench.send(udp_frame(bad));
+    no_frame(bench, 15000, "no reply to a bad magic");
+    auto values = read_registers(bench, {0x0028}, 201);
+    check(values == std::vector<uint32_t>({123}), "bad magic wrote nothing, next command answered");
+
+    // Back to back with the next command, then two more a few microseconds apart
+    Bytes read;
+    put(read, 0x0028, 2);
+    bad[5] = 210;
+    bench.send(udp_frame(bad));
+    bench.send(udp_frame(command(0x01, 211, 1, read)));
+    Bytes payload;
+    reply(bench, 0x01, 211, 0, payload, "command right behind a bad magic answered");
+    bench.send(udp_frame(command(0x01, 212, 1, read)));
+    bench.run_ns(3000);
+    bench.send(udp_frame(command(0x01, 213, 1, read)));
+    reply(bench, 0x01, 212, 0, payload, "first later command answered first");
+    reply(bench, 0x01, 213, 0, payload, "second later command answered second");
+    no_frame(bench, 15000, "nothing more after a bad magic");
 }
 
 Bytes table_data(uint16_t first, const std::vector<Point> &points) {
@@ -1347,6 +1383,7 @@ int main(int argc, char **argv) {
     test_arp(bench);
     test_registers(bench);
     test_drops(bench);
+    test_bad_magic(bench);
     test_table(bench);
     test_results(bench);
     test_order(bench);
