@@ -168,11 +168,12 @@ module ght_frame_ctrl (
                          || (vote_state == VOTE_DRAIN);
 
     // Deadline compare and the reader's view are registered, because the reader
-    // and its eight lanes are spread over the device. A clock later changes only
-    // which prefix of the list is voted, and the result carries its count.
+    // and its eight lanes are spread over the device. The compare looks one clock
+    // ahead, so with the register on the reader's stop below the reader still sees
+    // the deadline a clock after it expires, as before.
     always_ff @(posedge clk) begin
         deadline_passed <= rec_last_seen[vote_index]
-                           && (now - rec_last_time[vote_index] >= rec_deadline[vote_index]);
+                           && (now - rec_last_time[vote_index] + 32'd1 >= rec_deadline[vote_index]);
         if (rst) deadline_passed <= 1'b0;
     end
 
@@ -192,7 +193,11 @@ module ght_frame_ctrl (
         end
     end
 
-    assign reader_deadline_hit = (vote_state == VOTE_RUN) && stop_reader;
+    // The reader's stop is registered as well, so a drop reaches it a clock later
+    always_ff @(posedge clk) begin
+        reader_deadline_hit <= (vote_state == VOTE_RUN) && stop_reader;
+        if (rst) reader_deadline_hit <= 1'b0;
+    end
     assign reader_parity       = rec_number[vote_index][0];
     assign table_slot          = rec_slot[vote_index];
     assign frames_running      = rec_busy[vote_index];
