@@ -193,8 +193,9 @@ that waited for a busy bank. Its update register takes the entry at the end of t
 grant clock rather than at the end of the in-flight clock. That shifts every update
 by a clock but frees the slots in the same clocks, so acceptance does not change.
 Version 2 also runs with the head alone in the window (window 1). Version 3 is the
-path described above, clock by clock, and its update register takes the head at the
-end of the in-flight clock.
+path described above, clock by clock. Its votes pass the input register, its
+``vote_ready`` keeps three entries free, and its update register takes the head at
+the end of the in-flight clock.
 
 A frame's edges come from ``ght::canny`` on a model scene, the table is the part's
 384-point table from ``ght::teach`` and each pair's votes come from
@@ -253,16 +254,16 @@ Version  Depth  Window  Merge  Combine  Hash           Plate    Part            
 2        4      1       on     off      specification  hexagon  0.843  0.837  0.795  0.845  0.838  0.788  0.845  0.838  0.780  8
 2        8      1       on     off      specification  hexagon  0.959  0.956  0.918  0.959  0.956  0.926  0.958  0.955  0.898  10
 2        16     1       on     off      specification  hexagon  0.999  0.999  0.987  0.999  0.999  0.988  0.999  0.999  0.985  10
-3        8      2       on     off      specification  hexagon  0.998  0.997  0.975  0.998  0.998  0.982  0.996  0.995  0.962  9
-3        16     2       on     off      specification  hexagon  1.000  1.000  0.994  1.000  1.000  0.998  1.000  1.000  0.996  10
+3        8      2       on     off      specification  hexagon  0.995  0.994  0.956  0.995  0.995  0.968  0.992  0.990  0.937  9
+3        16     2       on     off      specification  hexagon  1.000  1.000  0.991  1.000  1.000  0.996  1.000  1.000  0.990  10
 2        8      2       on     off      specification  slot     0.889  0.882  0.667  0.892  0.886  0.656  0.853  0.835  0.583  7
 2        16     1       on     off      specification  slot     0.714  0.706  0.580  0.717  0.707  0.584  0.706  0.698  0.534  7
-3        8      2       on     off      specification  slot     0.827  0.819  0.574  0.829  0.821  0.564  0.784  0.764  0.515  7
-3        16     2       on     off      specification  slot     0.866  0.858  0.607  0.869  0.861  0.590  0.822  0.801  0.552  7
+3        8      2       on     off      specification  slot     0.817  0.810  0.562  0.820  0.812  0.557  0.777  0.757  0.524  7
+3        16     2       on     off      specification  slot     0.860  0.852  0.610  0.863  0.855  0.622  0.817  0.795  0.552  7
 2        8      2       on     off      specification  3 slots  0.836  0.805  0.464  0.854  0.842  0.492  0.749  0.728  0.477  5
 2        16     1       on     off      specification  3 slots  0.583  0.572  0.412  0.591  0.578  0.423  0.566  0.555  0.409  5
-3        8      2       on     off      specification  3 slots  0.752  0.725  0.429  0.768  0.756  0.446  0.668  0.648  0.427  5
-3        16     2       on     off      specification  3 slots  0.782  0.752  0.444  0.799  0.787  0.449  0.692  0.670  0.430  5
+3        8      2       on     off      specification  3 slots  0.744  0.718  0.437  0.760  0.747  0.430  0.663  0.643  0.424  5
+3        16     2       on     off      specification  3 slots  0.777  0.749  0.445  0.795  0.783  0.460  0.689  0.666  0.437  5
 =======  =====  ======  =====  =======  =============  =======  =====  =====  =====  =====  =====  =====  =====  =====  =====  ======
 
 Two other bank mappings were run against the specification's
@@ -298,19 +299,29 @@ are 10 px or longer, against 70 on the hexagon. Tail merge then finds only 1.41 
 1.16 votes an entry, and the head-only window at depth 16 falls to 0.71 and 0.58 on
 average and to 0.53 and 0.41 in the lowest window. That is why version 3 keeps slot 1.
 
-Version 3 holds the aim on the hexagon. At depth 8 it accepts 0.996 to 0.998 on
-average with lowest windows of 0.975 (part), 0.982 (empty) and 0.962 (bars), and at
-depth 16 it accepts 1.000 with lowest windows of 0.994 and above. On the plates it
-stays below version 2. At depth 16 it accepts 0.866 (part), 0.869 (empty) and 0.822
+Version 3 holds the aim on the hexagon. At depth 8 it accepts 0.992 to 0.995 on
+average with lowest windows of 0.956 (part), 0.968 (empty) and 0.937 (bars), and at
+depth 16 it accepts 1.000 with lowest windows of 0.990 and above. On the plates it
+stays below version 2. At depth 16 it accepts 0.860 (part), 0.863 (empty) and 0.817
 (bars) on the one-slot plate, where version 2 gives 0.889, 0.892 and 0.853 at depth
-8, and 0.782, 0.799 and 0.692 on the three-slot plate against 0.836, 0.854 and 0.749.
-Depth 8 costs version 3 another 0.02 to 0.04. The loss against version 2 is the one
+8, and 0.777, 0.795 and 0.689 on the three-slot plate against 0.836, 0.854 and 0.749.
+Depth 8 costs version 3 another 0.03 to 0.04. The loss against version 2 is the one
 that the crossbar section names, since an entry behind a waiting head now waits too.
+
+The input register and the margin of three cost little. Before them, version 3
+accepted 0.996 to 0.998 on the hexagon at depth 8, with lowest windows of 0.975,
+0.982 and 0.962, and 1.000 at depth 16 with lowest windows of 0.994 and above. On the
+plates at depth 16 the means have fallen by 0.003 to 0.006, and at depth 8 by 0.005
+to 0.010. On the hexagon nearly all of it comes from the margin, which stops a lane
+one entry earlier, while the register delays every vote of a lane by the same clock
+and changes little by itself. A run of the model with the margin of three but without
+the register, which is not kept as a configuration, gave means within 0.001 of the
+hexagon rows at depth 8, and its lowest windows differed by up to 0.013 either way.
 
 So the aim of 0.9 is met only on the hexagon, by version 3 at both depths. The need
 of 0.63 is met on every part, in the mean and in the lowest scene of every scene kind
-(0.648 at the least, bars on the three-slot plate at depth 8). The lowest windows on
-the plates fall below it, to 0.552 (one slot) and 0.430 (three slots) at depth 16,
+(0.643 at the least, bars on the three-slot plate at depth 8). The lowest windows on
+the plates fall below it, to 0.552 (one slot) and 0.437 (three slots) at depth 16,
 and version 2 at depth 8 does little better there (0.583 and 0.464). A dense band of
 such edges is voted slower than it arrives, and the frame needs the sparser rest of
 its edges to catch up before the deadline.
@@ -324,18 +335,18 @@ without it (see below). The RTL has no mask, and these are its figures:
 Depth  Plate    Part                 Empty                Bars
                 mean   scene  win    mean   scene  win    mean   scene  win
 =====  =======  =====  =====  =====  =====  =====  =====  =====  =====  =====
-8      hexagon  0.998  0.998  0.971  0.999  0.998  0.974  0.997  0.996  0.966
-16     hexagon  1.000  1.000  0.994  1.000  1.000  0.996  1.000  1.000  0.996
-8      slot     0.855  0.847  0.621  0.859  0.852  0.618  0.823  0.806  0.541
-16     slot     0.895  0.887  0.641  0.899  0.892  0.693  0.861  0.843  0.575
-8      3 slots  0.788  0.762  0.449  0.805  0.793  0.469  0.713  0.694  0.453
-16     3 slots  0.818  0.791  0.469  0.837  0.825  0.479  0.738  0.717  0.459
+8      hexagon  0.996  0.995  0.966  0.997  0.996  0.966  0.993  0.992  0.936
+16     hexagon  1.000  1.000  0.990  1.000  1.000  0.994  1.000  1.000  0.993
+8      slot     0.845  0.837  0.605  0.849  0.842  0.651  0.814  0.797  0.542
+16     slot     0.889  0.882  0.623  0.893  0.885  0.653  0.855  0.837  0.563
+8      3 slots  0.778  0.753  0.458  0.794  0.783  0.460  0.706  0.687  0.443
+16     3 slots  0.814  0.787  0.440  0.833  0.821  0.487  0.734  0.714  0.431
 =====  =======  =====  =====  =====  =====  =====  =====  =====  =====  =====
 
 Dropping the mask gains 0.03 to 0.05 in the means on both plates. That brings
-version 3 at depth 16 to 0.895 and 0.899 in the one-slot plate's part and empty
+version 3 at depth 16 to 0.889 and 0.893 in the one-slot plate's part and empty
 scenes, close to the aim but still below it. On the hexagon it moves the means by
-0.001 at most and the lowest windows by 0.008 at most.
+0.002 at most and the lowest windows by 0.010 at most.
 
 The other mappings differ from the specification's by at most 0.001 in the mean and
 0.004 in the lowest window, so nothing calls for a change of the accumulator layout
@@ -359,10 +370,11 @@ depended on the order would show up as a mismatch.
 
 ``bank_pipeline.m`` follows the third version clock by clock. It has two lane FIFOs
 of depth 4 (the smallest the RTL accepts), each an ordered list whose first two
-entries are the head and slot 1. It has tail merge with the newest-entry copy and
-its unusable mark, the registered ``vote_ready``, the crossbar's grant register, the
-request with slot 1 while the head is in flight and the bank's mask of the lane it
-granted last. The bank has S0 to S4 and the forward choice made in S0, and the
+entries are the head and slot 1, with an input register in front. A vote sent in
+one clock merges or is pushed in the next. It has tail merge with the newest-entry
+copy and its unusable mark, the registered ``vote_ready`` with its margin of three,
+the crossbar's grant register, the request with slot 1 while the head is in flight
+and the bank's mask of the lane it granted last. The bank has S0 to S4 and the forward choice made in S0, and the
 in-flight clock hands it the head of the lane its grant register points at. Words 0
 and 1 belong to that bank. A third target stands for all other banks of the group.
 In each clock it grants whichever lane requests it by the same rule, head or slot 1,
@@ -370,48 +382,66 @@ since the lanes that compete for it are not modelled, and it counts what it is
 handed. It does not mask the lane it granted last, because that lane's slot 1 may
 want another of the banks it stands for. Without it every entry would wait for the
 one bank, and slot 1 could never be granted behind a head in flight for another
-bank. Runs start from reset or with a lane FIFO holding two single votes and
-``vote_ready`` still high, which is the fullest state from which the two pushes after
-the sample can fill it. They then push at most four more votes.
+bank. Runs start from reset or with one lane holding two single votes in its FIFO
+and a third in its input register, with ``vote_ready`` still high. That is the
+fullest state from which the three entries after a sample can fill the FIFO. The
+other lane starts empty, and at most four more votes are sent.
+
+Before the input register both lanes started that full. With the register such a
+run was stopped after 15 minutes and more than 55 million states, and with three
+votes instead of four it took 309 s for 20,352,420 states. The run therefore leaves
+out states in which both FIFOs are full at once, which would take eight entries.
+One full FIFO is still reached, with the other lane voting beside it.
 
 ``scan_handover.m`` runs frame N's votes, the four search passes over two words with
 the last one clearing, and frame N+1's votes on one bank. The lanes and FIFOs are
-folded into one 3-entry queue, since only their emptiness matters here.
+folded into one 3-entry queue, since only their emptiness matters here. A vote waits
+a clock in the input register before it joins the queue, and the lanes may finish
+their edges in the clock of their last vote.
 
 =============================  ================================================  =========  ======
 Run                            Properties                                        States     Time
 =============================  ================================================  =========  ======
-``bank_pipeline``              every vote counted once, no FIFO overflow         8,383,218  74 s
-``bank_pipeline_drain``        drains to idle, with at most two more votes       328,769    50 s
-``bank_pipeline_no_mask``      as ``bank_pipeline``, with the bank's mask off    8,103,921  67 s
-``scan_handover``              search reads frame N's counts, frame N+1 keeps    170,935    1 s
+``bank_pipeline``              every vote counted once, no FIFO overflow         6,471,467  102 s
+``bank_pipeline_drain``        drains to idle, with at most two more votes       164,271    26 s
+``bank_pipeline_no_mask``      as ``bank_pipeline``, with the bank's mask off    6,287,199  101 s
+``scan_handover``              search reads frame N's counts, frame N+1 keeps    392,211    5 s
                                exactly its own votes, frame N+1 finishes
 =============================  ================================================  =========  ======
 
 The times are rumur's own for the search on 15 threads, and the whole of
-``make -C formal model`` took 203 s with compilation. They depend on the load of the
-machine, and an earlier run of the same target took 237 s.
+``make -C formal model`` took 248 s with compilation. They depend on the load of the
+machine, which other jobs shared, and two earlier runs of the same target took 259 s
+and 304 s.
 
 The drain check is a rumur liveness property, which says that the idle state can be
-reached from every state. With three votes it took 360 s for 1,859,655 states, of
-which 16 s went to the search, so it runs with two. The bank model also has covers
+reached from every state. With three votes it took 230 s for 1,178,502 states, of
+which 12 s went to the search, so it runs with two. The bank model also has covers
 for a full FIFO, a merge in the clock of the grant, a merge into a slot 1 granted
 behind the head in flight, a merge refused because the newest entry is in flight, a
 merge behind a head in flight, slot 1 granted while the head is in flight, slot 1
 wanting the bank of its head in flight, back-to-back updates, a read meeting a write
 and a saturated cell, and every one of them is hit. An assertion checks at every
 merge that the copy equals the entry it merges into, except in the two runs whose
-planted fault is in the copy, and another that no lane holds two grants.
+planted fault is in the copy, and another that no lane holds two grants. The
+handover model covers a frame whose lanes finish with the last vote in the input
+register while everything else is idle.
 
 The main run keeps the bank's mask of the lane it granted last, and
 ``bank_pipeline_no_mask`` is the RTL's rule without it. The bank model found no fault
-in the rules of the third version, with the mask or without it. The models showed one dependency that the description above relies on.
+in the rules of the third version, with the mask or without it, nor with the input
+register. The models showed two dependencies that the description above relies on.
 The search sees only the EBR output register, so a search that started with an
 update still in a bank pipeline would read zero for that word. With ``acc_idle``
 blind to the pipeline the handover model fails, and we keep that as a planted fault.
+The input register is the other one. With ``acc_idle`` blind to it, a lane that
+finishes in the clock of its last vote lets the search start while that vote waits
+in the register. The vote joins the queue a clock later, the crossbar is held off
+until ``scan_done``, and the vote ends up in frame N+1. That is kept as a planted
+fault too.
 
-``make -C formal model-negative`` must see every planted fault fail. All eleven did,
-and the run took 145 s. The threads race to the first error, so a run can report
+``make -C formal model-negative`` must see every planted fault fail. All thirteen
+did, and the run took 193 s. The threads race to the first error, so a run can report
 another of the assertions listed for a fault:
 
 ===========================  ==========================================================
@@ -424,6 +454,8 @@ Fault                        Result
 ``no_read_forward``          undefined read data when the read meets the write
 ``entry_at_grant``           update register misses a vote merged in the grant clock
 ``ready_margin_1``           FIFO overflows (assertion)
+``ready_margin_2``           ``vote_ready`` keeps the margin of two from before the input
+                             register, and the FIFO overflows (assertion)
 ``grant_in_flight``          in-flight head keeps requesting and is granted again, so
                              the grant then points at the next entry, which belongs to
                              another bank or leaves with its copy still in use
@@ -436,6 +468,8 @@ Fault                        Result
 ``early_start``              search started on ``acc_idle`` alone misses a late vote
 ``early_next_frame``         with updates given the bank port, the search reads them
 ``idle_blind``               search started with an update in the pipeline reads zero
+``idle_blind_input``         search started with the last vote in the input register
+                             misses it
 ===========================  ==========================================================
 
 The two faults of the newest-entry copy split what the second version's
@@ -469,7 +503,8 @@ line for another group stands for a clock in which the lane sends nothing to the
 group under test. After the path is idle, every listed cell must hold its number of
 lines, and the study also checks that every other cell is still zero. The handover
 faults depend on when the search starts rather than on the votes, so only
-``drain_before_scan.txt`` stands for them here.
+``drain_before_scan.txt`` and ``last_vote_in_input_register.txt`` stand for them
+here.
 
 Every case describes a hazard that the third version can meet. The last column gives
 the cycle model faults (see below) that fail the case in version 3 at depth 16.
@@ -496,11 +531,17 @@ head_in_flight_next_entry.txt      head in flight with an entry for another bank
                                    behind it, which that bank grants as slot 1
 newest_after_head_leaves.txt       the newest entry leaves as the head, then a vote      ``newest-leaving``,
                                    for its word                                          ``grant-before-merge``
-fifo_full_one_bank.txt             eight lanes on one bank fill every FIFO               ``ready-margin-1``
+fifo_full_one_bank.txt             eight lanes on one bank fill every FIFO               ``ready-margin-1``,
+                                                                                         ``ready-margin-2``
 slot_one_while_head_waits.txt      head waiting for a busy bank with an entry for        ``slot-one-waiting``,
                                    another bank behind it                                ``no-add-forward``
 merge_into_slot_one_at_grant.txt   vote merged into slot 1 in its grant clock, behind    ``grant-before-merge``
                                    the head in flight
+fifo_full_behind_waiting_head.txt  two entries in a row for a bank that seven lanes      ``ready-margin-1``,
+                                   keep busy, with entries for free banks behind them    ``ready-margin-2``,
+                                                                                         ``slot-one-waiting``
+last_vote_in_input_register.txt    the lanes finish with their last vote in the input    ``idle-blind-input``
+                                   register and everything else idle
 =================================  ====================================================  ========================
 
 The names of the first and fourth case come from version 1, where they built a combine
@@ -513,6 +554,19 @@ head, or both banks would read the head.
 ``merge_into_slot_one_at_grant.txt`` follows the bank model's cover for a merge into
 a slot 1 granted behind the head in flight. The update must carry the merged weight
 one clock later, when the entry has become the head.
+
+The last two cases come from the counterexamples of the input register's faults. In
+the bank model's one for ``ready_margin_2``, a head waits for one of the other banks
+while entries for the modelled bank pile up behind it, and the vote in the input
+register and the two sent after the sample overflow the FIFO. In
+``fifo_full_behind_waiting_head.txt`` lanes 1 to 7 send 12 votes each to bank 6,
+and lane 0 sends two in every eight of its 48 votes there and the rest to banks 4
+and 5 in turn. The second bank 6 entry waits for all seven other lanes, and the
+FIFO fills behind it. The other lanes never hold more than 12 entries, so at depth
+16 only lane 0 can overflow. With lane 0's bank 6 votes sent to banks 4 and 5
+instead, the case passes at depth 16 under both margin faults. The handover model's
+counterexample for ``idle_blind_input`` needs a single vote, sent in the clock in
+which the lanes finish, and so does ``last_vote_in_input_register.txt``.
 
 With the bank's mask one lane's updates to a bank are at least two clocks apart. Lane 0 of
 ``forward_distance_2_to_4.txt`` alone therefore does not reach distance 3, and lanes
@@ -531,7 +585,7 @@ depths 8 and 16 and at depth 16 without the mask. It then replays the vote cases
 depths 4, 8 and 16 in version 1, in version 2 with two slots and in version 3, at
 depths 4 and 16 in version 2 with one slot, and at depth 16 in version 3 without the
 mask. A run passes when every cell matches, no update weight is wider than its field
-and no FIFO overflows. All 140 runs passed in 4 s.
+and no FIFO overflows. All 164 runs passed in 3 s.
 
 In version 3 the model keeps a grant register for each bank, and in the in-flight
 clock the bank takes the head of the lane it points at, as the crossbar does. The
@@ -539,7 +593,9 @@ lane requests with its head or with slot 1 by the rule above, and the bank masks
 lane it granted last. The model keeps the newest-entry copy, merges against it and
 marks it unusable when the newest entry is granted without a push in the same clock.
 It refuses a merge while the copy is unusable and takes ``vote_ready`` from the fill
-at the start of the clock with a margin of two. Without a planted fault the model
+at the start of the clock with a margin of three. A vote waits a clock in the input
+register before it merges or is pushed, and a run ends only once the input registers
+are empty as well, as the search would start. Without a planted fault the model
 checks at every vote that the copy is usable exactly when the FIFO's newest entry
 exists and is not in flight and that a usable copy equals that entry. In every clock
 it checks that each bank's grant register points at a head of that bank in its
@@ -553,31 +609,39 @@ clock.
 
 ``make -C study check-negative`` must see every planted fault fail. It runs each
 fault over all configurations, then each fault of the head-only window over its
-configurations alone and each fault of version 3 over version 3's alone. All 22
-runs failed, and the target took 47 s. The last column gives the cells that
+configurations alone and each fault of version 3 over version 3's alone. All 24
+runs failed, and the target took 53 s. The last column gives the cells that
 differ from ``ght::vote`` on the part scene in version 3 at depth 16:
 
 =========================  ==========  ================================================  ==========
 Fault                      Version     Result                                            Version 3
 =========================  ==========  ================================================  ==========
-``no-add-forward``         all         vote lost on back-to-back updates                 25,007
-``no-read-forward``        all         read that meets the write of its word takes the   14,743
+``no-add-forward``         all         vote lost on back-to-back updates                 23,987
+``no-read-forward``        all         read that meets the write of its word takes the   15,409
                                        old value
 ``merge-blind``            1           vote merged into an entry taken by combine is
                                        lost
-``grant-before-merge``     2, 3        update register takes the entry without the vote  43,407
+``grant-before-merge``     2, 3        update register takes the entry without the vote  43,467
                                        that merged in the clock of the grant
-``merge-in-flight``        2, 3        vote merged into the in-flight entry is lost,     39,304
+``merge-in-flight``        2, 3        vote merged into the in-flight entry is lost,     39,400
                                        since the update has taken the entry without it
 ``ready-margin-1``         2, 3        FIFO overflows and votes are dropped              2
-``grant-in-flight``        2 (head     the in-flight head is granted again, so the next  53,224
+``ready-margin-2``         3           ``vote_ready`` keeps the margin of two from       1
+                                       before the input register, and the FIFO
+                                       overflows
+``grant-in-flight``        2 (head     the in-flight head is granted again, so the next  53,206
                            only), 3    entry goes to that bank
-``newest-leaving``         2 (head     vote merged into the copy of an entry that has    3,807
+``newest-leaving``         2 (head     vote merged into the copy of an entry that has    3,857
                            only), 3    left is lost
-``slot-one-waiting``       3           slot 1 also requests while the head waits, and    47,148
+``slot-one-waiting``       3           slot 1 also requests while the head waits, and    46,976
                                        the bank that grants it takes the head
+``idle-blind-input``       3           a run ends with a vote still in the input         0
+                                       register, which is lost
 ``--weight-bits 8``        1           ``update_weight_overflow.txt`` needs 9 bits
 =========================  ==========  ================================================  ==========
+
+``idle-blind-input`` shows only in ``last_vote_in_input_register.txt``, because on the
+part scene the last vote of a run still finds updates in the banks.
 
 In the head-only window and in version 3, ``merge-in-flight`` marks the copy only
 when its entry leaves, as the bank model's fault does. In version 3,

@@ -21,9 +21,11 @@ model-negative:
 	$(CHECK) fail bank_pipeline_grant_in_flight bank_pipeline.m FAULT=6
 	$(CHECK) fail bank_pipeline_newest_leaving bank_pipeline.m FAULT=7
 	$(CHECK) fail bank_pipeline_slot_one_waiting bank_pipeline.m FAULT=8
+	$(CHECK) fail bank_pipeline_ready_margin_2 bank_pipeline.m FAULT=9
 	$(CHECK) fail scan_handover_early_start scan_handover.m FAULT=1
 	$(CHECK) fail scan_handover_early_next_frame scan_handover.m FAULT=2
 	$(CHECK) fail scan_handover_idle_blind scan_handover.m IDLE_SEES_PIPELINE=false
+	$(CHECK) fail scan_handover_idle_blind_input scan_handover.m IDLE_SEES_INPUT=false
 
 clean:
 	rm -rf $(BUILD)

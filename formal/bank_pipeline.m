@@ -1,4 +1,5 @@
--- Lane FIFOs, crossbar grant register and bank pipeline, one rule firing a clock
+-- Group input registers, lane FIFOs, crossbar grant register and bank pipeline, one
+-- rule firing a clock
 
 const
   LANES: 2;
@@ -10,9 +11,11 @@ const
   MERGE_LIMIT: 2;
   CELL_MAX: 3;
 
-  -- Runs start from reset or with a lane FIFO holding DEPTH - 2 single votes and
-  -- vote_ready still high, the fullest state that lets two more pushes through.
-  -- VOTES bounds the votes pushed after the start.
+  -- Runs start from reset or with one lane holding DEPTH - 2 single votes in its FIFO,
+  -- one more in its input register and vote_ready still high. That is the fullest
+  -- state from which the three entries after a sample can fill the FIFO. VOTES bounds
+  -- the votes sent after the start. With both lanes that full the run did not finish
+  -- in 15 minutes, so the other lane starts empty.
   VOTES: 4;
 
   -- planted faults for the negative check
@@ -26,6 +29,8 @@ const
   --   7  newest-entry copy usable again once its entry has left
   --   8  slot 1 also requests while the head waits, as in the second version, but
   --      the crossbar still reads the head
+  --   9  vote_ready set while a FIFO holds DEPTH - 2 entries, the margin from before
+  --      the input register
   FAULT: 0;
 
   -- The bank masks the lane it granted in the last clock. Slot 1 of that lane then
@@ -48,8 +53,8 @@ type
   weight_t: 1..MERGE_LIMIT;
   cell_t: 0..CELL_MAX;
   count_t: 0..VOTES;
-  ghost_t: 0..LANES*(DEPTH-2) + VOTES;
-  pattern_t: 0..(WORDS+1)*(WORDS+1);
+  ghost_t: 0..DEPTH - 1 + VOTES;
+  pattern_t: 0..(WORDS+1)*(WORDS+1)*(WORDS+1) - 1;
   -- WORDS + 1 is no vote
   choice_t: 0..WORDS+1;
   -- LANES is no grant by the other banks
@@ -81,6 +86,7 @@ type
   end;
 
 var
+  input: array[lane_t] of choice_t;
   fifo: array[lane_t] of array[index_t] of entry_t;
   fill: array[lane_t] of fill_t;
   newest: array[lane_t] of entry_t;
@@ -99,7 +105,7 @@ var
   ghost: array[target_t] of ghost_t;
   pushed: count_t;
 
-function saturate(a: 0..CELL_MAX + MERGE_LIMIT + LANES*(DEPTH-2) + VOTES): cell_t;
+function saturate(a: 0..CELL_MAX + MERGE_LIMIT + DEPTH - 1 + VOTES): cell_t;
 begin
   if a > CELL_MAX then return CELL_MAX; else return a; endif;
 end;
@@ -122,7 +128,7 @@ end;
 function quiescent(): boolean;
 begin
   for l: lane_t do
-    if fill[l] != 0 then return false; endif;
+    if fill[l] != 0 | input[l] != WORDS + 1 then return false; endif;
   endfor;
   return !grant_bank.valid & !grant_other.valid
        & !busy(s0) & !busy(s1) & !busy(s2) & !busy(s3) & !busy(s4);
@@ -178,23 +184,23 @@ begin
   return g;
 end;
 
--- pattern 0 is an empty FIFO, pattern p > 0 a FIFO of two single votes whose
--- targets are the digits of p - 1 in base WORDS + 1
-ruleset pattern0: pattern_t; pattern1: pattern_t do
+-- Lane full_lane starts with two single votes in its FIFO and one in its input
+-- register, whose targets are the digits of pattern in base WORDS + 1. full_lane =
+-- LANES is reset.
+ruleset full_lane: 0..LANES; pattern: pattern_t do
 startstate "reset"
-var pattern: pattern_t;
-    code: 0..(WORDS+1)*(WORDS+1);
+var code: pattern_t;
 begin
   for t: target_t do ghost[t] := 0; endfor;
   for w: word_t do mem[w] := 0; endfor;
   for l: lane_t do
-    if l = 0 then pattern := pattern0; else pattern := pattern1; endif;
     for i: index_t do undefine fifo[l][i]; endfor;
     undefine newest[l];
     usable[l] := false;
     fill[l] := 0;
-    if pattern > 0 then
-      code := pattern - 1;
+    input[l] := WORDS + 1;
+    if l = full_lane then
+      code := pattern;
       for i := 0 to DEPTH - 3 do
         fifo[l][i].target := code % (WORDS + 1);
         fifo[l][i].weight := 1;
@@ -204,6 +210,8 @@ begin
       fill[l] := DEPTH - 2;
       newest[l] := fifo[l][DEPTH - 3];
       usable[l] := true;
+      input[l] := code;
+      ghost[code] := ghost[code] + 1;
     endif;
     ready[l] := true;
   endfor;
@@ -216,10 +224,11 @@ begin
 end;
 endruleset;
 
--- vote0 and vote1 are the votes pushed by the lanes in this clock. other is the lane
--- that the other banks grant. They stand for several banks, so they do not mask the
--- lane they granted last. junk is the EBR read data when the read meets a write of
--- the same word, which the DP16KD leaves undefined.
+-- vote0 and vote1 are the votes sent by the lanes in this clock, which reach the FIFOs
+-- from the input registers in the next. other is the lane that the other banks
+-- grant. They stand for several banks, so they do not mask the lane they granted last.
+-- junk is the EBR read data when the read meets a write of the same word, which the
+-- DP16KD leaves undefined.
 ruleset vote0: choice_t; vote1: choice_t; other: other_t; junk: cell_t do
 rule "clock"
   (junk = 0 | same_word(s0, s4))
@@ -314,10 +323,11 @@ begin
     next_other.lane := other;
   endif;
 
-  -- lane FIFOs: an in-flight head leaves, then the vote merges into the newest entry
-  -- or is appended
+  -- lane FIFOs: an in-flight head leaves, then the vote from the input register merges
+  -- into the newest entry or is appended
   for m: lane_t do
-    if m = 0 then vote := vote0; else vote := vote1; endif;
+    vote := input[m];
+    if m = 0 then input[m] := vote0; else input[m] := vote1; endif;
 
     merge := vote <= WORDS & usable[m]
              & newest[m].target = vote & newest[m].weight < MERGE_LIMIT;
@@ -344,8 +354,8 @@ begin
       endif;
     endfor;
 
-    if vote <= WORDS then
-      ghost[vote] := ghost[vote] + 1;
+    if input[m] <= WORDS then
+      ghost[input[m]] := ghost[input[m]] + 1;
       pushed := pushed + 1;
     endif;
     -- The merged weight is written where the newest entry will be, so with fault 1
@@ -385,8 +395,10 @@ begin
     -- vote_ready is registered from the fill at the start of the clock
     if FAULT = 5 then
       ready[m] := fill[m] <= DEPTH - 1;
-    else
+    elsif FAULT = 9 then
       ready[m] := fill[m] <= DEPTH - 2;
+    else
+      ready[m] := fill[m] <= DEPTH - 3;
     endif;
 
     fifo[m] := queue;

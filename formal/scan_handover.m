@@ -11,6 +11,10 @@ const
   -- kept as a planted fault
   IDLE_SEES_PIPELINE: true;
 
+  -- false lets the search start with a vote in a group's input register, kept as a
+  -- planted fault too
+  IDLE_SEES_INPUT: true;
+
   -- planted faults for the negative check
   --   1  scan_start on acc_idle alone, while a lane may still hold votes of frame N
   --   2  frame N+1 starts voting at scan_start, and updates win the bank port over
@@ -24,9 +28,11 @@ type
   frame_t: 0..1;
   pass_t: 0..PASSES-1;
   index_t: 0..WORDS;
+  -- WORDS is an empty input register
+  held_t: 0..WORDS;
   kind_t: enum { UPDATE, SEARCH, SEARCH_ZERO };
   source_t: enum { FROM_RAM, AT_S0, AT_S1, AT_S2, AT_S3 };
-  choice_t: 0..WORDS+1;
+  choice_t: 0..WORDS;
 
   -- An empty stage is all undefined. data is the old value caught so far, and in S4
   -- the value being written.
@@ -44,6 +50,7 @@ var
   scan_done: boolean;
   pass: pass_t;
   index: index_t;
+  input: held_t;
   queue: array[0..QUEUE-1] of word_t;
   fill: 0..QUEUE;
   s0: stage_t;
@@ -89,8 +96,8 @@ end;
 
 function acc_idle(): boolean;
 begin
-  if !IDLE_SEES_PIPELINE then return fill = 0; endif;
-  return fill = 0 & pipeline_empty();
+  return fill = 0 & (input = WORDS | !IDLE_SEES_INPUT)
+       & (pipeline_empty() | !IDLE_SEES_PIPELINE);
 end;
 
 function search_active(): boolean;
@@ -102,7 +109,7 @@ end;
 
 function finished(): boolean;
 begin
-  return frame = 1 & lanes_done & acc_idle() & pipeline_empty();
+  return frame = 1 & lanes_done & acc_idle() & input = WORDS & pipeline_empty();
 end;
 
 startstate "frame N votes"
@@ -113,6 +120,7 @@ begin
   scan_done := false;
   pass := 0;
   index := 0;
+  input := WORDS;
   for i: 0..QUEUE-1 do undefine queue[i]; endfor;
   fill := 0;
   undefine s0; undefine s1; undefine s2; undefine s3; undefine s4;
@@ -122,12 +130,15 @@ begin
   late_votes := false;
 end;
 
--- choice: a vote for word choice, WORDS for no vote this clock, WORDS + 1 for the lanes
--- of the current frame finishing their edges
-ruleset choice: choice_t do
+-- choice is a vote for word choice or WORDS for no vote this clock, and finish has the
+-- lanes of the current frame finish their edges, which they may do in the clock of
+-- their last vote. A vote waits in the input register for a clock before it joins the
+-- queue, and the lanes send one only while the queue has room for it.
+ruleset choice: choice_t; finish: boolean do
 rule "clock"
-  (choice = WORDS | !lanes_done | (FAULT = 1 & frame = 0 & scanning & !late_votes))
-  & (choice >= WORDS | (fill < QUEUE & voted[frame] < VOTES))
+  (choice = WORDS & !finish | !lanes_done | (FAULT = 1 & frame = 0 & scanning & !late_votes))
+  & (choice = WORDS
+     | (fill + (input = WORDS ? 0 : 1) < QUEUE & voted[frame] < VOTES))
 ==>
 var
   next_s1: stage_t;
@@ -228,17 +239,21 @@ begin
     scan_done := true;
   endif;
 
+  -- input register into the queue
+  if input != WORDS then
+    queue[fill] := input;
+    fill := fill + 1;
+  endif;
+
   -- votes; in fault 1 a lane that was still busy votes into frame N during the search
+  input := choice;
   if choice < WORDS then
     source_frame := frame;
     if FAULT = 1 & scanning & frame = 0 then late_votes := true; endif;
-    queue[fill] := choice;
-    fill := fill + 1;
     ghost[source_frame][choice] := ghost[source_frame][choice] + 1;
     voted[source_frame] := voted[source_frame] + 1;
-  elsif choice = WORDS + 1 then
-    lanes_done := true;
   endif;
+  if finish then lanes_done := true; endif;
 
   if frame = 0 & !scanning & !scan_done
      & (lanes_done | (FAULT = 1 & voted[0] > 0)) & acc_idle() then
@@ -267,3 +282,5 @@ cover "frame N update in flight after the lanes finish"
   frame = 0 & lanes_done & fill = 0 & busy(s3) & s3.kind = UPDATE;
 cover "frame N+1 update to a word that held frame N votes"
   frame = 1 & busy(s3) & s3.kind = UPDATE & ghost[0][s3.word] > 0;
+cover "lanes finished with frame N's last vote in the input register and the rest idle"
+  frame = 0 & lanes_done & !scanning & input != WORDS & fill = 0 & pipeline_empty();

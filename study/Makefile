@@ -67,6 +67,8 @@ check-negative: $(TOOL)
 	timeout 120 $(TOOL) check --cases $(CASES) --version 3 --fault grant-in-flight; test $$? -eq 1
 	timeout 120 $(TOOL) check --cases $(CASES) --version 3 --fault grant-before-merge; test $$? -eq 1
 	timeout 120 $(TOOL) check --cases $(CASES) --version 3 --fault ready-margin-1; test $$? -eq 1
+	timeout 120 $(TOOL) check --cases $(CASES) --version 3 --fault ready-margin-2; test $$? -eq 1
+	timeout 120 $(TOOL) check --cases $(CASES) --version 3 --fault idle-blind-input; test $$? -eq 1
 	timeout 120 $(TOOL) check --cases $(CASES) --version 3 --fault no-add-forward; test $$? -eq 1
 	timeout 120 $(TOOL) check --cases $(CASES) --version 3 --fault no-read-forward; test $$? -eq 1
 

@@ -48,7 +48,12 @@ bool VotePath::uses_copy() const {
            (config_.architecture == Architecture::Second && config_.window == 1);
 }
 
+// A run ends when the path is idle, as the search would start. The fault ends it with
+// a vote still in an input register.
 bool VotePath::idle() const {
+    for (const Offer &held : input_)
+        if ((held.valid[0] || held.valid[1] || held.valid[2]) && config_.fault != Fault::IdleBlindToInput)
+            return false;
     for (const auto &lane : fifo_)
         for (const Fifo &fifo : lane)
             if (fifo.count) return false;
@@ -525,7 +530,9 @@ void VotePath::clock_third(std::array<bool, kLanes> &busy, std::array<Offer, kLa
     }
 
     // next vote_ready, from the fill at the start of the clock
-    int margin = config_.fault == Fault::ReadyMarginOne ? 1 : kReadyMargin;
+    int margin = kReadyMarginThird;
+    if (config_.fault == Fault::ReadyMarginOne) margin = 1;
+    if (config_.fault == Fault::ReadyMarginTwo) margin = 2;
     std::array<bool, kLanes> ready_next{};
     for (int lane = 0; lane < kLanes; ++lane) {
         ready_next[lane] = true;
@@ -533,7 +540,13 @@ void VotePath::clock_third(std::array<bool, kLanes> &busy, std::array<Offer, kLa
             if (fifo_[lane][g].count > config_.depth - margin) ready_next[lane] = false;
     }
 
-    // lanes offer, merge or push
+    // input registers merge or push last clock's votes
+    for (int lane = 0; lane < kLanes; ++lane) {
+        merge_or_push(lane, input_[lane]);
+        input_[lane] = Offer();
+    }
+
+    // lanes offer into the input registers
     for (int lane = 0; lane < kLanes; ++lane) {
         if (!busy[lane]) continue;
         ++stats_.busy_lane_clocks;
@@ -542,7 +555,7 @@ void VotePath::clock_third(std::array<bool, kLanes> &busy, std::array<Offer, kLa
             ++stats_.stalled_lane_clocks;
             continue;
         }
-        merge_or_push(lane, offer[lane]);
+        input_[lane] = offer[lane];
         ++stats_.pairs;
         busy[lane] = source.next(lane, offer[lane]);
     }

@@ -41,15 +41,18 @@ enum class Fault {
     GrantBeforeMerge,
     MergeIntoInFlight,
     ReadyMarginOne,
+    ReadyMarginTwo,  // third only
     GrantInFlight,   // one slot and third
     NewestLeaving,   // one slot and third
-    SlotOneWaiting   // third only
+    SlotOneWaiting,  // third only
+    IdleBlindToInput // third only
 };
 
 // First: grant and take in one clock, with combine. Second: registered requests, a
 // granted slot in flight for one clock, no combine, registered vote_ready. Third: the
 // second's two slots, but slot 1 requests only while the head is in flight and the
-// crossbar reads heads only.
+// crossbar reads heads only. Its votes pass the group's input register, so a vote
+// reaches its FIFO one clock after the lane sends it.
 enum class Architecture { First, Second, Third };
 
 struct Config {
@@ -64,8 +67,9 @@ struct Config {
     Fault fault = Fault::None;
 };
 
-// Room that vote_ready keeps in every FIFO of the second architecture
+// Room that vote_ready keeps in every FIFO, one more in the third for the input register
 constexpr int kReadyMargin = 2;
+constexpr int kReadyMarginThird = 3;
 
 // One lane's offer for one clock, one vote per group
 struct Offer {
@@ -171,6 +175,7 @@ private:
     std::array<Bank, kGroups * kGroupBanks> bank_;
     std::array<Stage, kGroups * kGroupBanks> incoming_;
     std::array<bool, kLanes> ready_;
+    std::array<Offer, kLanes> input_{};  // group input registers of the third version
 };
 
 // Directed vote case: one vote a line, "lane group bank word field", # comments

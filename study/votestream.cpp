@@ -62,9 +62,11 @@ Arguments parse(int argc, char **argv) {
             else if (name == "grant-before-merge") arguments.fault = Fault::GrantBeforeMerge;
             else if (name == "merge-in-flight") arguments.fault = Fault::MergeIntoInFlight;
             else if (name == "ready-margin-1") arguments.fault = Fault::ReadyMarginOne;
+            else if (name == "ready-margin-2") arguments.fault = Fault::ReadyMarginTwo;
             else if (name == "grant-in-flight") arguments.fault = Fault::GrantInFlight;
             else if (name == "newest-leaving") arguments.fault = Fault::NewestLeaving;
             else if (name == "slot-one-waiting") arguments.fault = Fault::SlotOneWaiting;
+            else if (name == "idle-blind-input") arguments.fault = Fault::IdleBlindToInput;
             else throw std::runtime_error("unknown fault " + name);
         } else throw std::runtime_error("unknown option " + option);
     }
