@@ -49,8 +49,7 @@ by hand; it is never committed.
 
 ## Status
 
-Figures below name the commit or run record they come from. The RTL figures are
-from commit a6a31e3 unless a row says otherwise.
+Figures below name the commit or run record they come from.
 
 | Item | Figure | Source |
 | --- | --- | --- |
@@ -58,31 +57,37 @@ from commit a6a31e3 unless a row says otherwise.
 | Model false reports, 1,000 empty scenes | 0.1% (target at most 1%) | runs/accuracy-05.md |
 | Mean edge density of the scenes | 7.06% | runs/accuracy-05.md |
 | Refinement SRAM words, four peaks (model) | at most 18,380 (budget 28,000) | runs/accuracy-05.md |
-| Vote path acceptance, FIFO depth 8, model scenes | 0.999 to 1.000 pairs per lane per clock, lowest window 0.977 (aim 0.9) | runs/votestream-v2.md |
-| Murphi, bank pipeline and scan handover | pass, 6,329,879 and 170,935 states, ten planted faults caught | runs/murphi-vote-path-v2.md |
-| Top-level testbench, short frames | 107 passed, 0 failed | commit 59e9559 |
-| Full 640x480 scene in Verilator | result packet equal to the model's, 18.278 ms of pixels, 0.321 ms from last pixel to packet | runs/fullsim-01.md |
-| Whole-design synthesis and pack | 58,922 of 83,640 logic cells, 180 of 208 EBR, 64 of 156 multipliers | runs/synth-02.md |
-| Place and route | all four seeds place; routing did not converge | runs/pnr-01 |
-| Out-of-context Fmax (120 MHz target for clk_sys units) | front end 159.4, lane 170.0, accumulator group 111.6, peak search 142.9, SRAM controller 203.4 (clk_mem), network units 129.5 and up | runs/ooc-01.md |
+| Vote path acceptance, third version, FIFO depth 16, hexagon part | 1.000 pairs per lane per clock on average, lowest window 0.990 or above (aim 0.9) | runs/votestream-v3.md |
+| Vote path acceptance, plates with one and three slots, depth 16 | 0.855 to 0.893 and 0.734 to 0.833 on average, lowest windows 0.431 to 0.653 (aim 0.9, need 0.63) | runs/votestream-v3.md |
+| Murphi, bank pipeline and scan handover, third version | pass, 6,471,467 (6,287,199 without the mask, the RTL rule) and 392,211 states; 13 planted faults caught | runs/murphi-vote-path-v3.md |
+| Accumulator unit testbench, third version | 23 cases at depth 16 (22 at depths 4 and 8 on 4382373); 25 planted faults caught | commits f2da348, 4382373 |
+| Top-level testbench, short frames | 107 passed, 0 failed | commit 4382373 |
+| Full 640x480 scene in Verilator | result packet, edge list and maps equal to the model's, 0.321 ms from last pixel to packet | runs/fullsim-02.md (commit 42d4778) |
+| Whole-design synthesis | 31,470 LUT4, 5,039 CCU2C, 382 DPR16X4, 180 of 208 EBR, 64 of 156 multipliers | commit 4382373 |
+| Place and route, floorplanned | routes on 3 of 4 seeds; clk_mem, clk_tx, phy_rxc and sen_pixclk met; clk_sys 61.8 to 71.2 MHz against 90 | runs/pnr-03 (commit 371125f) |
+| Clock crossings, routed | 8 of 8 below one period of the faster clock on every routed seed | runs/pnr-03 |
+| Four-state reset run (Icarus) | no unknown control output after reset, 8 passed | commit 42d4778 |
+| Line coverage of the RTL by `make -C sim/tb ci` | 91.8% (target 90%); readback 42.6%, network 88.2% | runs/coverage-01.md (commit a6f813d) |
 | CI rehearsal in a fresh clone, empty HOME | `.ci/run` passed in 376 s | commit a6f813d |
-| Four-state reset run (Icarus) | no unknown control output after reset, 8 passed, after the MAC fix | runs/xcheck-01.md |
-| Line coverage of the RTL by `make -C sim/tb ci` | 91.8% (target 90%); readback 42.6%, network 88.2% | runs/coverage-01.md |
 
 ### Known issues
 
 | Item | Reason |
 | --- | --- |
-| Routing does not converge, so no clock is met on the device | the three accumulator crossbars congest the device; clk_sys is estimated at 48 to 57 MHz after placement (runs/pnr-01) |
-| Routed clock-crossing delays not bounded | `tools/cdc_report.py` needs a routed report |
-| Accumulator group misses its out-of-context target | 111.6 MHz against the 120 MHz that leaves a third for the full device |
-| Design is above the LUT estimate | about 58,900 logic cells against 49,300; the accumulator groups take 30,600 LUT4 against 12,000 |
+| clk_sys misses 90 MHz on the device | 61.8 to 71.2 MHz on the routed seeds of 371125f (runs/pnr-03). The late endpoints are grouped by unit in runs/pnr-02 to pnr-03, and the changes since (group input registers, smaller lane FIFO, registered network reads, the arbitration loop cut in two) have not all been routed together yet |
+| One seed in four does not finish routing | router1 stalls with 70,000 to 80,000 arcs left on one seed of each netlist; router2 oscillates and was stopped |
+| Hold not analysed | nextpnr-ecp5 prints no hold analysis; the smallest same-clock data arrival on the routed seeds is 0.41 ns (runs/pnr-02), not compared with a requirement |
+| Vote path below its aim on parts with parallel features | on plates with slots the table interleaves features that face the same way, tail merge finds 1.2 to 1.4 votes an entry, and acceptance falls to 0.73 to 0.89 on average with lowest windows of 0.43 to 0.65. Dense bands of such edges are voted slower than they arrive and rely on the sparser rest of the frame before the deadline |
+| Design is above the LUT estimate | about 50,000 logic cells packed against 49,300, with the refinement (5,000) not built |
 | Frame writer and SRAM controller above their LUT budgets | about 1,630 against 1,200 and 1,640 against 1,500 logic cells out of context |
+| ght_net_tx is the limit of the network unit out of context | 122 to 131 MHz against 150 after the command path was registered |
 | Refinement RTL not built | the result packet carries coarse peaks and says so (flag 7) |
 | Readback unit has no budget row | 566 LUT4 beside the network units |
 | SRAM and RGMII timing figures are assumed | no datasheet figures were at hand; doc/sram_timing.rst and doc/rgmii_timing.rst mark each one |
-| RGMII receive hold fails in its budget | RXC reaches the input cells through the clock network 1.2 to 2.6 ns later than the data (assumed); a matching data delay (DELAYG) or the PHY's receive delay off is needed, and neither is built |
-| Release checks not run | hold on every seed, netlist smoke test |
-| Icarus needs rewritten copies of 14 RTL files | Icarus 13 rejects several SystemVerilog constructs; sim/xcheck/icarus_compat.py rewrites them by exact text, and the copies are not proved equal to the RTL |
+| RGMII receive margins rest on paired corners | with the PHY's receive delay off, setup 0.5 ns and hold 0.3 ns at 45% duty when clock insertion and pad delay share a corner; -0.1 ns hold if they do not. A DELAYF trim on the data inputs is not built |
+| Netlist smoke test not run | a flow for it is being written and is not part of this commit |
+| A lane FIFO margin of two is invisible to the RTL testbench | the queue RAM has one spare entry at depths 8 and 16, so no vote is lost; the Murphi and cycle models catch it, and no simulation check of the fill exists |
+| Line coverage not re-measured | 91.8% was measured on commit a6f813d, before the third-version accumulator and the network changes |
+| Icarus needs rewritten copies of 13 RTL files | Icarus 13 rejects several SystemVerilog constructs; sim/xcheck/icarus_compat.py rewrites them by exact text, and the copies are not proved equal to the RTL |
 | 32-table mode | not built |
-| Planted fault M03 is listed as equivalent | argued in tests/mutations/table.csv, not proved |
+| Planted fault M03 is listed as equivalent | argued in tests/mutations/table.csv, not proved; M06 was drawn in its place |
