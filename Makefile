@@ -22,7 +22,7 @@ PNR_DIR := build/pnr/$(RTL_HASH)-$(PNR_HASH)
 UNIT_TESTS := $(sort $(dir $(wildcard sim/unit/*/Makefile)))
 
 .PHONY: test docs mutants lint pins units tb synth pack pnr seeds model model-lib accuracy accuracy-ci \
-        study full xcheck coverage release clean
+        study full xcheck coverage netlist-smoke release clean
 
 # CI entry: everything that must pass on every landing
 test: docs pins lint model-test units tb synth pack mutants
@@ -88,10 +88,13 @@ full: model-lib
 xcheck:
 	$(MAKE) -C sim/xcheck run
 
+netlist-smoke: model-lib
+	$(MAKE) -C sim/netlist smoke
+
 coverage: model-lib
 	$(MAKE) -C sim/coverage run
 
-release: test model accuracy study full xcheck coverage seeds
+release: test model accuracy study full xcheck coverage netlist-smoke seeds
 
 clean:
 	rm -rf build/*

@@ -183,6 +183,7 @@ The simulators take these plusargs, which the make targets set where needed.
 Plusarg                Effect
 =====================  ===================================================================
 +mode=ci, +mode=full   scenario to run
++mode=smoke            the subset that ``sim/netlist`` runs on the synthesized netlist
 +corrupt=N             flips bit 0 of golden packet byte N before comparing
 +corrupt=edgeN         flips bit 0 of the angle of golden edge N before comparing
 +sim_limit_ms=T        simulated-time limit

@@ -472,6 +472,15 @@ module tb_top #(
         "sys_reset first frame edge list", "sys_reset first frame maps",
         "strobe_follows_exposure", "sram_protocol", "rgmii_integrity"};
 
+    string planned_smoke[] = '{
+        "startup", "arp_reply", "arp_other_ip_ignored", "reg_read_reset_values", "reg_write_reply",
+        "reg_write_readback", "register_access", "bad_opcode", "bad_version", "bad_length",
+        "unmapped_write_refused", "unmapped_write_writes_nothing", "drop_bad_fcs",
+        "drop_bad_ip_checksum", "drop_ip_options", "drop_fragment", "drop_other_port",
+        "table_download", "frame 64x48 a packet", "frame 64x48 a edge list", "frame 64x48 a maps",
+        "table_valid", "table_slot_contents", "frame 64x48 b packet", "frame 64x48 b edge list",
+        "frame 64x48 b maps", "frame_count_register", "sram_protocol", "rgmii_integrity"};
+
     string planned_full[] = '{
         "startup", "frame 640x480 packet", "frame 640x480 edge list", "frame 640x480 maps",
         "register_access", "table_download", "sram_protocol", "rgmii_integrity"};
@@ -496,6 +505,7 @@ module tb_top #(
         tb_setup($sformatf("%m"), model_path, output_path, corrupt);
         tb_trace($test$plusargs("trace") ? 1 : 0);
         if (mode == "full") foreach (planned_full[i]) tb_plan(planned_full[i]);
+        else if (mode == "smoke") foreach (planned_smoke[i]) tb_plan(planned_smoke[i]);
         else foreach (planned_ci[i]) tb_plan(planned_ci[i]);
         table_points = tb_table_load(table_path);
         if (table_points <= 0) begin
@@ -509,6 +519,7 @@ module tb_top #(
         wait_ready("startup");
 
         if (mode == "full") run_full();
+        else if (mode == "smoke") run_smoke();
         else run_ci();
 
         sram_and_link_checks();
@@ -1166,6 +1177,24 @@ module tb_top #(
         download_table("table_download", 0);
         sensor.idle(200);
         good_frame("sys_reset first frame", "ci_64x48_a");
+    endtask
+
+    // Smoke run for the synthesized netlist: network and registers, the table, then two
+    // 64x48 frames, one in each buffer
+    task automatic run_smoke();
+        int value;
+
+        network_checks();
+        download_table("table_download", 0);
+        set_geometry(64, 48);
+        reg_write(REG_CONTROL, 'h3);
+        sensor.idle(1000);
+        good_frame("frame 64x48 a", "ci_64x48_a");
+        reg_read(REG_TABLE_VALID, value);
+        tb_report("table_valid", value == 1 ? 1 : 0, $sformatf("TABLE_VALID 0x%08x", value));
+        check_table_slot("table_slot_contents", 0);
+        good_frame("frame 64x48 b", "ci_64x48_b");
+        reg_expect("frame_count_register", REG_FRAME_COUNT, frames_started);
     endtask
 
     // One full-size frame, with its timing
