@@ -10,7 +10,7 @@ registered payload reads (dfd9b82). Synthesis gave 31,470 LUT4, the pack 47,289 
 | --- | --- | --- | --- | --- | --- | --- | --- |
 | 3 | 978 s | 69.9 | 140.0 | 187.7 | 139.1 | 176.9 | 8 within bound |
 | 1, 2 | stalled near 145,000 arcs left (router1 making no headway), stopped to free cores for the next netlist | | | | | | |
-| 4 | still routing (25,457 arcs left after 30 minutes) when this record was written | | | | | | |
+| 4 | about 15,900 arcs left after 40 minutes of routing, stopped | | | | | | |
 
 Seed 3 has 173 late clk_sys endpoints, against 1,067 on the best seed of pnr-04.
 The crossbar arbiters, which held 678 of those, are down to 49, and the network
