@@ -314,7 +314,13 @@ Vote path
 The table loader broadcasts ``tbl_we``, ``tbl_addr`` (9 bits) and ``tbl_data``
 (36 bits) to all lane copies, then holds ``tbl_count`` (0 to 384) for the frame.
 The edge reader gives each lane ``edge_valid``, ``edge_x``, ``edge_y``,
-``edge_angle`` and takes ``edge_ready``.
+``edge_angle`` and takes ``edge_ready``. A lane takes an edge in a clock in which
+both are high. Its ``edge_ready`` may rise in any clock, but it falls only in the
+clock after the lane has taken an edge. The reader relies on this. It offers an
+edge only to a lane whose ``edge_ready`` was high in the clock before and that has
+not taken an edge since, and it counts the edge as handed out in the clock of the
+offer, without looking at ``edge_ready`` in that clock, because the lanes are
+spread over the device.
 
 A lane presents up to three votes a clock, one per scale group:
 

@@ -141,8 +141,12 @@ module ght_edge_reader #(
     logic [LANES-1:0] candidates;
     logic             transfer;
 
+    // A lane's ready falls only after it takes an edge from us, and the target never
+    // holds a lane that took one in the last clock, so the target is always ready.
+    // The transfer is therefore the offer itself, which keeps the lanes' ready bits,
+    // routed from across the device, off the counters and the read-ahead FIFO.
     assign edge_valid = hand_valid && !halt && !start ? target : '0;
-    assign transfer   = |(edge_valid & edge_ready);
+    assign transfer   = |edge_valid;
     assign pop        = fifo_count != '0 && (!hand_valid || transfer) && !flush;
     assign candidates = edge_ready & ~(transfer ? target : '0);
 

@@ -45,6 +45,7 @@ plant phi-wrap        lane   ght_vote_lane.sv   's/s3_phi <= difference\[0\]\[11
 plant frame-edge      lane   ght_vote_lane.sv   's/< 13.d640/< 13'"'"'d641/'
 plant last-point      lane   ght_vote_lane.sv   's/index + 9.d1 == tbl_count/index + 9'"'"'d2 == tbl_count/'
 plant stall-lost      lane   ght_vote_lane.sv   's/assign held_free  = !held_valid || vote_ready;/assign held_free  = 1'"'"'b1;/'
+plant ready-stall     lane   ght_vote_lane.sv   's/assign edge_ready = !next_valid;/assign edge_ready = !next_valid \&\& advance;/'
 plant rom-entry       lane   ght_cos_table.hex  's/^3fff  \/\/ 1$/3ffe  \/\/ 1/'
 plant after-dead      reader ght_edge_reader.sv 's/hand_valid \&\& !halt \&\& !start ? target/hand_valid \&\& !start ? target/'
 plant unwritten       reader ght_edge_reader.sv 's/request_index < edges_available/request_index <= edges_available/'
@@ -57,5 +58,7 @@ plant forget-deadline reader ght_edge_reader.sv 's/deadline_seen <= 1.b1;/deadli
 plant count-pops      reader ght_edge_reader.sv '/edges_voted <= .0;/{n;s/else if (transfer)/else if (pop)/}'
 plant read-on         reader ght_edge_reader.sv 's/assign load = running \&\& !halt \&\& /assign load = running \&\& /'
 plant no-flush        reader ght_edge_reader.sv 's/assign flush = start || halt;/assign flush = start;/'
+plant ready-now       reader ght_edge_reader.sv 's/!start ? target : .0;/!start ? edge_ready \& (~edge_ready + 1'"'"'b1) : '"'"'0;/'
+plant served-again    reader ght_edge_reader.sv 's/assign candidates = edge_ready \& ~(transfer ? target : .0);/assign candidates = edge_ready;/'
 
 exit $missed

@@ -35,16 +35,28 @@ struct Frame {
     double writer_rate;     // entries completed a clock
     double sram_ready_rate;
     int latency_max;
-    double lane_ready_rate; // 1.0 gives lanes that stay ready until they get an edge
+    double lane_ready_rate; // chance a clock that a lane with room raises ready
     int lane_busy_max;
     int abort_after;        // start the next frame this many clocks in, 0 for never
     Deadline deadline;
     int clock_limit = 0;    // clocks to vote_done when the list is read at full speed
+    double lane_keep_rate = 0.0; // chance that ready stays high after a take, given room
 };
 
 struct Read {
     uint64_t due;
     uint32_t address;
+    int frame;
+};
+
+// A lane holds up to two edges, the one it votes and one in reserve. Its ready may rise
+// in any clock and falls only in the clock after a take, which the reader relies on.
+constexpr int kLaneSlots = 2;
+
+struct Lane {
+    int held = 0;
+    int busy = 0;
+    bool ready = false;
 };
 
 std::mt19937 rng(777);
@@ -53,7 +65,11 @@ uint64_t cycle = 0;
 int errors = 0;
 std::unordered_map<uint32_t, uint64_t> sram;
 std::deque<Read> reads;
-int lane_busy[kLanes];
+int frame_serial = 0;
+
+// Lanes and their last clock carry over from frame to frame
+Lane lanes[kLanes];
+unsigned previous_ready = 0, previous_taken = 0;
 
 int uniform(int low, int high) { return std::uniform_int_distribution<int>(low, high)(rng); }
 bool chance(double p) { return std::uniform_real_distribution<double>(0.0, 1.0)(rng) < p; }
@@ -77,10 +93,11 @@ uint64_t pack(uint32_t x, uint32_t y, uint32_t angle) {
 
 // Totals over the run
 uint64_t frames_truncated = 0, frames_complete = 0, frames_aborted = 0, edges_handed_total = 0;
-uint64_t offers_withdrawn = 0, lane_wait_clocks = 0;
+uint64_t offers_withdrawn = 0, ready_kept = 0, ready_held_low = 0;
 uint64_t pulses_truncating = 0, deadlines_before_first = 0, deadlines_in_tail = 0;
 
 void run(const Frame &frame, int parity) {
+    ++frame_serial;
     uint32_t base = parity ? 0x70000 : 0x68000;
     std::vector<uint64_t> list;
     for (int n = 0; n < frame.total; ++n) {
@@ -98,14 +115,16 @@ void run(const Frame &frame, int parity) {
     size_t handed = 0;
     unsigned previous_available = 0;
     bool previous_pending = false, previous_accepted = false;
-    unsigned previous_valid = 0, previous_taken = 0, previous_ready = 0, previous_data = 0;
+    unsigned previous_valid = 0, previous_data = 0;
+    int request_frame = 0;
     bool done = false;
 
-    // Accepted reads return within latency_max plus one a clock, a held request
-    // waits for a random req_ready, and a lane may still be busy for lane_busy_max.
-    int64_t drain_limit = kFifoDepth + frame.latency_max + frame.lane_busy_max + 100;
+    // Reads of this frame that have returned, and those that had a clock earlier
+    size_t returned = 0, returned_before = 0;
 
-    for (int i = 0; i < kLanes; ++i) lane_busy[i] = 0;
+    // Accepted reads return within latency_max plus one a clock, a held request
+    // waits for a random req_ready, and a lane may still hold two edges.
+    int64_t drain_limit = kFifoDepth + frame.latency_max + kLaneSlots * frame.lane_busy_max + 100;
 
     while (true) {
         int64_t clock = int64_t(cycle - start_cycle);
@@ -151,20 +170,35 @@ void run(const Frame &frame, int parity) {
         // Lanes
         unsigned ready = 0, idle = 0;
         for (int i = 0; i < kLanes; ++i) {
-            if (lane_busy[i] == 0) {
-                idle |= 1u << i;
-                if (frame.lane_ready_rate >= 1.0 || chance(frame.lane_ready_rate)) ready |= 1u << i;
+            Lane &lane = lanes[i];
+            bool room = lane.held < kLaneSlots;
+            if (previous_taken & (1u << i)) {
+                lane.ready = room && chance(frame.lane_keep_rate);
+                if (lane.ready) ++ready_kept;
+            } else if (!lane.ready && room) {
+                lane.ready = frame.lane_ready_rate >= 1.0 || chance(frame.lane_ready_rate);
+                if (!lane.ready) ++ready_held_low;
             }
+            if (lane.ready) ready |= 1u << i;
+            if (lane.held == 0) idle |= 1u << i;
         }
         top->edge_ready = ready;
         top->lane_idle = idle;
         top->eval();
 
-        if (clock == deadline_clock) lanes_busy_at_deadline = idle != 0xFF;
+        unsigned eligible = previous_ready & ~previous_taken;
+        if (clock == deadline_clock) {
+            lanes_busy_at_deadline = idle != 0xFF;
+
+            // With a read edge two clocks old and a lane free, a sound reader holds an offer now
+            if (returned_before > handed && eligible) ++offers_withdrawn;
+        }
 
         // Requests
         bool accepted = top->req_valid && top->req_ready;
-        if (top->req_valid && (!previous_pending || previous_accepted) && clock > 1) {
+        bool fresh_request = top->req_valid && (!previous_pending || previous_accepted);
+        if (fresh_request) request_frame = clock > 0 ? frame_serial : frame_serial - 1;
+        if (fresh_request && clock > 1) {
             uint32_t index = top->req_addr - base;
             if (top->req_write) fail("write request");
             if (top->req_addr < base || index >= 32768) fail("address outside the frame's list");
@@ -178,8 +212,12 @@ void run(const Frame &frame, int parity) {
         }
         if (accepted) reads.push_back({std::max(reads.empty() ? 0 : reads.back().due + 1,
                                                 cycle + uint64_t(uniform(3, frame.latency_max))),
-                                       top->req_addr});
-        if (respond) reads.pop_front();
+                                       top->req_addr, request_frame});
+        returned_before = returned;
+        if (respond) {
+            if (reads.front().frame == frame_serial) ++returned;
+            reads.pop_front();
+        }
         previous_pending = top->req_valid;
         previous_accepted = accepted;
         previous_available = available_now;
@@ -188,7 +226,15 @@ void run(const Frame &frame, int parity) {
         unsigned valid = top->edge_valid;
         unsigned data = top->edge_x | (top->edge_y << 10) | (top->edge_angle << 19);
         if (valid & (valid - 1)) fail("edge offered to more than one lane");
-        if (valid & ~ready & 0xFF) ++lane_wait_clocks;
+
+        // Only a lane that was ready a clock ago and took nothing then may get an offer
+        for (int i = 0; i < kLanes; ++i) {
+            unsigned bit = 1u << i;
+            if (!(valid & bit) || (eligible & bit)) continue;
+            fail("edge offered to lane " + std::to_string(i) +
+                 ((previous_ready & bit) ? ", which took an edge a clock ago"
+                                         : ", whose ready was low a clock ago"));
+        }
         for (int i = 0; i < kLanes; ++i) {
             unsigned bit = 1u << i;
             bool waiting = (previous_valid & bit) && !(previous_ready & bit);
@@ -202,10 +248,9 @@ void run(const Frame &frame, int parity) {
 
         // A fresh offer goes to the lowest lane that was ready and not served a clock ago
         if (valid && (!previous_valid || previous_taken)) {
-            unsigned candidates = previous_ready & ~previous_taken;
-            if (valid != (candidates & (~candidates + 1)))
+            if (valid != (eligible & (~eligible + 1)))
                 fail("offer to lanes " + std::to_string(valid) + " with lanes " +
-                     std::to_string(candidates) + " ready");
+                     std::to_string(eligible) + " ready");
         }
         if (taken) {
             if (halted)
@@ -219,8 +264,6 @@ void run(const Frame &frame, int parity) {
                 fail("edge " + std::to_string(handed) + " is not the list entry");
             ++handed;
             if (handed == list.size()) last_edge_clock = clock + 1;
-            for (int i = 0; i < kLanes; ++i)
-                if (taken & (1u << i)) lane_busy[i] = uniform(1, frame.lane_busy_max);
         }
         previous_valid = valid;
         previous_taken = taken;
@@ -241,8 +284,13 @@ void run(const Frame &frame, int parity) {
             done = true;
         }
 
-        for (int i = 0; i < kLanes; ++i)
-            if (lane_busy[i] > 0 && !(taken & (1u << i))) --lane_busy[i];
+        // Lane work
+        for (int i = 0; i < kLanes; ++i) {
+            Lane &lane = lanes[i];
+            if (lane.held > 0 && --lane.busy == 0 && --lane.held > 0)
+                lane.busy = uniform(1, frame.lane_busy_max);
+            if ((taken & (1u << i)) && ++lane.held == 1) lane.busy = uniform(1, frame.lane_busy_max);
+        }
         tick();
 
         if (done) break;
@@ -299,19 +347,19 @@ int main(int argc, char **argv) {
 
     const Deadline never;
     std::vector<Frame> frames = {
-        {"full", 2000, 0.5, 0.7, 30, 1.0, 60, 0, never},
+        {"full", 2000, 0.5, 0.7, 30, 1.0, 60, 0, never, 0, 0.5},
         {"deadline", 3000, 0.8, 0.5, 40, 1.0, 200, 0, {Anchor::kStart, 4000, 8000, Shape::kLevel}},
         {"empty", 0, 1.0, 0.7, 10, 1.0, 20, 0, {Anchor::kFinal, 0, 3, Shape::kLevel}},
         {"one", 1, 1.0, 0.7, 10, 1.0, 20, 0, never},
         {"at-start", 500, 0.3, 0.9, 20, 1.0, 40, 0, {Anchor::kStart, 0, 3, Shape::kLevel}},
         {"at-final", 500, 0.3, 0.9, 20, 1.0, 40, 0, {Anchor::kFinal, 1, 50, Shape::kLevel}},
-        {"flaky", 1500, 1.0, 0.3, 60, 0.3, 30, 0, never},
-        {"flaky-late", 3000, 2.0, 0.5, 60, 0.1, 30, 0, {Anchor::kStart, 1500, 3000, Shape::kPulse}},
-        {"withdrawn", 1000, 2.0, 0.9, 10, 0.05, 1, 0, {Anchor::kStart, 300, 600, Shape::kLevel}},
+        {"lazy", 1500, 1.0, 0.3, 60, 0.3, 30, 0, never, 0, 0.5},
+        {"lazy-pulse", 3000, 2.0, 0.5, 60, 0.1, 30, 0, {Anchor::kStart, 1500, 3000, Shape::kPulse}, 0, 0.3},
+        {"withdrawn", 1000, 2.0, 0.9, 10, 0.1, 1, 0, {Anchor::kStart, 300, 600, Shape::kLevel}, 0, 0.8},
         {"tail", 64, 4.0, 1.0, 10, 1.0, 300, 0, {Anchor::kLastEdge, 20, 150, Shape::kLevel}},
         {"abort", 4000, 0.5, 0.6, 50, 1.0, 100, 700, never},
-        {"after", 800, 2.0, 0.8, 30, 1.0, 30, 0, never},
-        {"slow", 1000, 0.05, 0.8, 30, 0.6, 10, 0, {Anchor::kStart, 2000, 19000, Shape::kPulse}},
+        {"after", 800, 2.0, 0.8, 30, 1.0, 30, 0, never, 0, 0.7},
+        {"slow", 1000, 0.05, 0.8, 30, 0.6, 10, 0, {Anchor::kStart, 2000, 19000, Shape::kPulse}, 0, 0.5},
         {"fast", 2000, 4.0, 1.0, 3, 1.0, 2, 0, never, 2100},
     };
     for (int round = 0; round < 3 && !errors; ++round)
@@ -330,16 +378,16 @@ int main(int argc, char **argv) {
         }
 
     std::printf("frames complete %llu, truncated %llu, aborted %llu, edges handed out %llu, "
-                "clocks an offer waited %llu\n",
+                "ready kept after a take %llu, lane clocks with room and ready low %llu\n",
                 (unsigned long long)frames_complete, (unsigned long long)frames_truncated,
                 (unsigned long long)frames_aborted, (unsigned long long)edges_handed_total,
-                (unsigned long long)lane_wait_clocks);
+                (unsigned long long)ready_kept, (unsigned long long)ready_held_low);
     std::printf("offers withdrawn at a deadline %llu, frames truncated by a pulse %llu, "
                 "with nothing voted %llu, deadlines while lanes finished %llu\n",
                 (unsigned long long)offers_withdrawn, (unsigned long long)pulses_truncating,
                 (unsigned long long)deadlines_before_first, (unsigned long long)deadlines_in_tail);
     if (!errors && (!frames_truncated || !frames_aborted || !offers_withdrawn || !pulses_truncating ||
-                    !deadlines_before_first || !deadlines_in_tail))
+                    !deadlines_before_first || !deadlines_in_tail || !ready_kept || !ready_held_low))
         fail("coverage incomplete");
 
     top->final();

@@ -45,7 +45,24 @@ void fail(const std::string &message) {
     ++errors;
 }
 
+// edge_ready may fall only in the clock after a take. The rule is checked in every
+// clock out of reset, table loads included.
+bool rule_armed = false, ready_before = false, taken_before = false;
+uint64_t ready_kept_clocks = 0, ready_kept_stalled = 0, ready_falls = 0;
+
 void tick() {
+    lane->eval();
+    bool ready = lane->edge_ready;
+    if (rule_armed && !lane->rst && ready_before && !taken_before) {
+        if (!ready) fail("edge_ready fell without a take in the clock before");
+        ++ready_kept_clocks;
+        if (!lane->vote_ready) ++ready_kept_stalled;
+    }
+    if (rule_armed && ready_before && taken_before && !ready) ++ready_falls;
+    rule_armed = !lane->rst;
+    ready_before = ready;
+    taken_before = lane->edge_valid && ready;
+
     lane->clk = 1;
     lane->eval();
     lane->clk = 0;
@@ -354,8 +371,13 @@ int main(int argc, char **argv) {
                 (unsigned long long)pairs_total, (unsigned long long)pairs_wrapped, phi_seen.size(),
                 (unsigned long long)votes_inside, (unsigned long long)votes_outside,
                 (unsigned long long)stall_cycles);
+    std::printf("edge_ready kept without a take %llu clocks, %llu of them with vote_ready low, "
+                "fell after a take %llu times\n",
+                (unsigned long long)ready_kept_clocks, (unsigned long long)ready_kept_stalled,
+                (unsigned long long)ready_falls);
     if (phi_seen.size() != 480) fail("not every phi was voted");
-    if (!pairs_wrapped || !votes_outside || !stall_cycles) fail("coverage incomplete");
+    if (!pairs_wrapped || !votes_outside || !stall_cycles || !ready_kept_stalled || !ready_falls)
+        fail("coverage incomplete");
 
     lane->final();
     delete lane;
