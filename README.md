@@ -61,33 +61,36 @@ Figures below name the commit or run record they come from.
 | Vote path acceptance, plates with one and three slots, depth 16 | 0.855 to 0.893 and 0.734 to 0.833 on average, lowest windows 0.431 to 0.653 (aim 0.9, need 0.63) | runs/votestream-v3.md |
 | Murphi, bank pipeline and scan handover, third version | pass, 6,471,467 (6,287,199 without the mask, the RTL rule) and 392,211 states; 13 planted faults caught | runs/murphi-vote-path-v3.md |
 | Accumulator unit testbench, third version | 23 cases at depth 16 (22 at depths 4 and 8 on 4382373); 25 planted faults caught | commits f2da348, 4382373 |
-| Top-level testbench, short frames | 107 passed, 0 failed | commit 4382373 |
+| Edge reader and lane unit testbenches | reader-lane rule checked on both sides; 20 planted faults caught | commit b83dacb |
+| Top-level testbench, short frames | 107 passed, 0 failed | commit b83dacb |
 | Full 640x480 scene in Verilator | result packet, edge list and maps equal to the model's, 0.321 ms from last pixel to packet | runs/fullsim-02.md (commit 42d4778) |
-| Whole-design synthesis | 31,470 LUT4, 5,039 CCU2C, 382 DPR16X4, 180 of 208 EBR, 64 of 156 multipliers | commit 4382373 |
-| Place and route, floorplanned | routes on 3 of 4 seeds; clk_mem, clk_tx, phy_rxc and sen_pixclk met; clk_sys 61.8 to 71.2 MHz against 90 | runs/pnr-03 (commit 371125f) |
-| Clock crossings, routed | 8 of 8 below one period of the faster clock on every routed seed | runs/pnr-03 |
+| Whole-design synthesis | 31,603 LUT4, 180 of 208 EBR, 64 of 156 multipliers; about 47,600 of 83,640 logic cells packed (56%) | commit b83dacb; pack of 2176bfb in runs/pnr-06 |
+| Netlist smoke test | 29 passed, 0 failed on the synthesized netlist | runs/netlist-smoke-01.md (commit b83dacb) |
+| Place and route, floorplanned | best clk_sys 76.1 MHz against 90 (seed 1); clk_mem, clk_tx, phy_rxc and sen_pixclk met on every routed seed | runs/pnr-06 (commit 2176bfb); history in runs/pnr-02 to pnr-05 |
+| Clock crossings, routed | 8 of 8 below one period of the faster clock on every routed seed | runs/pnr-03 to pnr-06 |
 | Four-state reset run (Icarus) | no unknown control output after reset, 8 passed | commit 42d4778 |
 | Line coverage of the RTL by `make -C sim/tb ci` | 91.8% (target 90%); readback 42.6%, network 88.2% | runs/coverage-01.md (commit a6f813d) |
-| CI rehearsal in a fresh clone, empty HOME | `.ci/run` passed in 376 s | commit a6f813d |
+| CI rehearsal in a fresh clone, empty HOME | `.ci/run` passed in 443 s on a loaded machine | commit b83dacb |
 
 ### Known issues
 
 | Item | Reason |
 | --- | --- |
-| clk_sys misses 90 MHz on the device | 61.8 to 71.2 MHz on the routed seeds of 371125f (runs/pnr-03). The late endpoints are grouped by unit in runs/pnr-02 to pnr-03, and the changes since (group input registers, smaller lane FIFO, registered network reads, the arbitration loop cut in two) have not all been routed together yet |
-| One seed in four does not finish routing | router1 stalls with 70,000 to 80,000 arcs left on one seed of each netlist; router2 oscillates and was stopped |
+| clk_sys misses 90 MHz on the device | best 76.1 MHz (runs/pnr-06, 229 late endpoints). Left: the crossbar arbiters (82), the frame geometry and threshold registers read by the front end (52), the peak search start, which waits for idle flags from three EBR rows (37), and the edge reader's offer to the lanes (29, changed in b83dacb, whose routing is in progress) |
+| Most seeds do not finish routing | router1 finishes one or two seeds of four and stalls on the rest with 4,000 to 145,000 arcs left; router2 oscillated and was stopped. The release rule (the committed seed and one other meet every clock) is not met |
 | Hold not analysed | nextpnr-ecp5 prints no hold analysis; the smallest same-clock data arrival on the routed seeds is 0.41 ns (runs/pnr-02), not compared with a requirement |
 | Vote path below its aim on parts with parallel features | on plates with slots the table interleaves features that face the same way, tail merge finds 1.2 to 1.4 votes an entry, and acceptance falls to 0.73 to 0.89 on average with lowest windows of 0.43 to 0.65. Dense bands of such edges are voted slower than they arrive and rely on the sparser rest of the frame before the deadline |
 | Design is above the LUT estimate | about 50,000 logic cells packed against 49,300, with the refinement (5,000) not built |
 | Frame writer and SRAM controller above their LUT budgets | about 1,630 against 1,200 and 1,640 against 1,500 logic cells out of context |
-| ght_net_tx is the limit of the network unit out of context | 122 to 131 MHz against 150 after the command path was registered |
+| MAC receive misses its out-of-context target | clk_rx reaches 143 to 150 MHz out of context against 167 (it is met on the device); a lost-word term in ght_mac_rx's output enables is the path |
 | Refinement RTL not built | the result packet carries coarse peaks and says so (flag 7) |
 | Readback unit has no budget row | 566 LUT4 beside the network units |
 | SRAM and RGMII timing figures are assumed | no datasheet figures were at hand; doc/sram_timing.rst and doc/rgmii_timing.rst mark each one |
 | RGMII receive margins rest on paired corners | with the PHY's receive delay off, setup 0.5 ns and hold 0.3 ns at 45% duty when clock insertion and pad delay share a corner; -0.1 ns hold if they do not. A DELAYF trim on the data inputs is not built |
-| Netlist smoke test not run | a flow for it is being written and is not part of this commit |
+| Netlist smoke test leaves out the PLL-unlock resets and the sensor setup replay | the PLLs sit under flattened names, and the 100 ms replay is too long at gate level |
 | A lane FIFO margin of two is invisible to the RTL testbench | the queue RAM has one spare entry at depths 8 and 16, so no vote is lost; the Murphi and cycle models catch it, and no simulation check of the fill exists |
 | Line coverage not re-measured | 91.8% was measured on commit a6f813d, before the third-version accumulator and the network changes |
+| Full-size scene and four-state run not repeated on the last commits | runs/fullsim-02 and the Icarus run are on 42d4778; the network, frame controller and edge reader changes since were checked by the short-frame and unit testbenches only |
 | Icarus needs rewritten copies of 13 RTL files | Icarus 13 rejects several SystemVerilog constructs; sim/xcheck/icarus_compat.py rewrites them by exact text, and the copies are not proved equal to the RTL |
 | 32-table mode | not built |
 | Planted fault M03 is listed as equivalent | argued in tests/mutations/table.csv, not proved; M06 was drawn in its place |
