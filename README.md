@@ -66,8 +66,9 @@ Figures below name the commit or run record they come from.
 | Full 640x480 scene in Verilator | result packet, edge list and maps equal to the model's, 0.321 ms from last pixel to packet | runs/fullsim-02.md (commits 42d4778 and b83dacb) |
 | Whole-design synthesis | 31,603 LUT4, 180 of 208 EBR, 64 of 156 multipliers; about 47,600 of 83,640 logic cells packed (56%) | commit b83dacb; pack of 2176bfb in runs/pnr-06 |
 | Netlist smoke test | 29 passed, 0 failed on the synthesized netlist | runs/netlist-smoke-01.md (commit b83dacb) |
-| Place and route, floorplanned | best clk_sys 76.1 MHz against 90 (seed 1); clk_mem, clk_tx, phy_rxc and sen_pixclk met on every routed seed | runs/pnr-06 (commit 2176bfb); history in runs/pnr-02 to pnr-05 |
-| Clock crossings, routed | 8 of 8 below one period of the faster clock on every routed seed | runs/pnr-03 to pnr-06 |
+| Place and route, floorplanned | best clk_sys 77.4 MHz against 90 (seed 3); clk_mem, clk_tx, phy_rxc and sen_pixclk met on every routed seed | runs/pnr-07 (commit b83dacb); history in runs/pnr-02 to pnr-06 |
+| Clock crossings, routed | 8 of 8 below one period of the faster clock on every routed seed | runs/pnr-03 to pnr-07 |
+| Out-of-context Fmax (120 MHz target for clk_sys units) | accumulator group 112.7 to 115.1, peak search 142.9; front end 159.4, lane 170.0 (runs/ooc-01); ght_net clk_sys side 168.5 to 179.1 at a 150 MHz target | runs/pnr-07 (b83dacb), commit 44e03ca |
 | Four-state reset run (Icarus) | no unknown control output after reset, 8 passed | commits 42d4778 and b83dacb |
 | Line coverage of the RTL by `make -C sim/tb ci` | 91.8% (target 90%); readback 42.6%, network 88.2% | runs/coverage-01.md (commit a6f813d) |
 | CI rehearsal in a fresh clone, empty HOME | `.ci/run` passed in 443 s on a loaded machine | commit b83dacb |
@@ -76,7 +77,8 @@ Figures below name the commit or run record they come from.
 
 | Item | Reason |
 | --- | --- |
-| clk_sys misses 90 MHz on the device | best 76.1 MHz (runs/pnr-06, 229 late endpoints). Left: the crossbar arbiters (82), the frame geometry and threshold registers read by the front end (52), the peak search start, which waits for idle flags from three EBR rows (37), and the edge reader's offer to the lanes (29, changed in b83dacb, whose routing is in progress) |
+| clk_sys misses 90 MHz on the device | best 77.4 MHz (runs/pnr-07, 261 late endpoints). Left: the front end's geometry, threshold and pixel-position registers, placed far from the sensor (170), the crossbar arbiters (46), and the peak search start, which waits for idle flags from three EBR rows (37) |
+| Accumulator group misses its out-of-context target | 112.7 to 115.1 MHz against 120 (runs/pnr-07); the arbitration loop needs every bank's grant in one clock |
 | Most seeds do not finish routing | router1 finishes one or two seeds of four and stalls on the rest with 4,000 to 145,000 arcs left; router2 oscillated and was stopped. The release rule (the committed seed and one other meet every clock) is not met |
 | Hold not analysed | nextpnr-ecp5 prints no hold analysis; the smallest same-clock data arrival on the routed seeds is 0.41 ns (runs/pnr-02), not compared with a requirement |
 | Vote path below its aim on parts with parallel features | on plates with slots the table interleaves features that face the same way, tail merge finds 1.2 to 1.4 votes an entry, and acceptance falls to 0.73 to 0.89 on average with lowest windows of 0.43 to 0.65. Dense bands of such edges are voted slower than they arrive and rely on the sparser rest of the frame before the deadline |
