@@ -9,10 +9,11 @@ registered read data (44e03ca) and the frame controller's registered reader stop
 | Seed | Routing | clk_sys (MHz) | clk_mem | clk_tx | phy_rxc | sen_pixclk | Crossings |
 | --- | --- | --- | --- | --- | --- | --- | --- |
 | 1 | 923 s | 76.1 | 172.5 | 171.1 | 145.2 | 178.6 | 8 within bound |
-| 2, 3, 4 | still routing when this record was written (see below) | | | | | | |
+| 4 | 1,447 s | 68.4 | 176.9 | 193.4 | 149.7 | 199.7 | 8 within bound |
+| 2, 3 | 30,000 and 15,000 arcs left after about 50 minutes of routing, stopped | | | | | | |
 
 Seed 1 is the best clk_sys of any run so far (69.9 MHz in pnr-05). It has 229 late
-endpoints:
+endpoints (seed 4 has 249, with the same worst path at 14.62 ns):
 
 | Unit | Late endpoints | Latest arrival (ns) |
 | --- | --- | --- |

@@ -8,7 +8,7 @@ cells (56%); routing had 212,093 arcs.
 | Seed | Routing | clk_sys (MHz) | clk_mem | clk_tx | phy_rxc | sen_pixclk | Crossings |
 | --- | --- | --- | --- | --- | --- | --- | --- |
 | 3 | 726 s | 77.4 | 178.2 | 184.1 | 176.7 | 173.6 | 8 within bound |
-| 1, 2, 4 | still routing when this record was written (32,878 to 139,121 arcs left) | | | | | | |
+| 1, 2, 4 | 79,000, 69,000 and 21,000 arcs left after about 35 minutes of routing, stopped at landing | | | | | | |
 
 The edge reader has left the late list. Seed 3 has 261 late endpoints:
 
