@@ -70,7 +70,7 @@ Figures below name the commit or run record they come from.
 | Clock crossings, routed | 8 of 8 below one period of the faster clock on every routed seed | runs/pnr-03 to pnr-07 |
 | Out-of-context Fmax (120 MHz target for clk_sys units) | accumulator group 112.7 to 115.1, peak search 142.9; front end 159.4, lane 170.0 (runs/ooc-01); ght_net clk_sys side 168.5 to 179.1 at a 150 MHz target | runs/pnr-07 (b83dacb), commit 44e03ca |
 | Four-state reset run (Icarus) | no unknown control output after reset, 8 passed | commits 42d4778 and b83dacb |
-| Line coverage of the RTL by `make -C sim/tb ci` | 91.8% (target 90%); readback 42.6%, network 88.2% | runs/coverage-01.md (commit a6f813d) |
+| Line coverage of the RTL by `make -C sim/tb ci` | 91.9% (target 90%); readback 47.5%, network 89.4% | runs/coverage-02.md (RTL of b83dacb) |
 | CI rehearsal in a fresh clone, empty HOME | `.ci/run` passed in 443 s on a loaded machine | commit b83dacb |
 
 ### Known issues
@@ -91,7 +91,7 @@ Figures below name the commit or run record they come from.
 | RGMII receive margins rest on paired corners | with the PHY's receive delay off, setup 0.5 ns and hold 0.3 ns at 45% duty when clock insertion and pad delay share a corner; -0.1 ns hold if they do not. A DELAYF trim on the data inputs is not built |
 | Netlist smoke test leaves out the PLL-unlock resets and the sensor setup replay | the PLLs sit under flattened names, and the 100 ms replay is too long at gate level |
 | A lane FIFO margin of two is invisible to the RTL testbench | the queue RAM has one spare entry at depths 8 and 16, so no vote is lost; the Murphi and cycle models catch it, and no simulation check of the fill exists |
-| Line coverage not re-measured | 91.8% was measured on commit a6f813d, before the third-version accumulator and the network changes |
+| Readback unit covered at 47.5% | the ci run reads back no image, so its line and header paths only run in the readback unit testbench |
 | Icarus needs rewritten copies of 13 RTL files | Icarus 13 rejects several SystemVerilog constructs; sim/xcheck/icarus_compat.py rewrites them by exact text, and the copies are not proved equal to the RTL |
 | 32-table mode | not built |
 | Planted fault M03 is listed as equivalent | argued in tests/mutations/table.csv, not proved; M06 was drawn in its place |
