@@ -41,7 +41,8 @@ Other targets: `make pnr SEED=n` and `make seeds` (place and route with
 handover), `make accuracy` (1,000 part and 1,000 empty scenes), `make study` (vote
 streams through the cycle model of the vote path), `make full` (one 640x480 frame
 end to end in Verilator), `make xcheck` (four-state reset run in Icarus), `make coverage`
-(line coverage of the CI testbench), and `make release`, which rebuilds every result from
+(line coverage of the CI testbench), `make netlist-smoke` (the testbench's smoke mode on the
+synthesized netlist), and `make release`, which rebuilds every result from
 committed files.
 
 `build/` is where every output goes. Make it a link to a folder under /var/cache
@@ -91,7 +92,7 @@ Figures below name the commit or run record they come from.
 | RGMII receive margins rest on paired corners | with the PHY's receive delay off, setup 0.5 ns and hold 0.3 ns at 45% duty when clock insertion and pad delay share a corner; -0.1 ns hold if they do not. A DELAYF trim on the data inputs is not built |
 | Netlist smoke test leaves out the PLL-unlock resets and the sensor setup replay | the PLLs sit under flattened names, and the 100 ms replay is too long at gate level |
 | A lane FIFO margin of two is invisible to the RTL testbench | the queue RAM has one spare entry at depths 8 and 16, so no vote is lost; the Murphi and cycle models catch it, and no simulation check of the fill exists |
-| Readback unit covered at 47.5% | the ci run reads back no image, so its line and header paths only run in the readback unit testbench |
+| Readback unit covered at 47.5% | the ci run reads back no image, so its line and header paths only run in the network unit testbench |
 | Icarus needs rewritten copies of 13 RTL files | Icarus 13 rejects several SystemVerilog constructs; sim/xcheck/icarus_compat.py rewrites them by exact text, and the copies are not proved equal to the RTL |
 | 32-table mode | not built |
 | Planted fault M03 is listed as equivalent | argued in tests/mutations/table.csv, not proved; M06 was drawn in its place |
