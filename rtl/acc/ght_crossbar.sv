@@ -68,10 +68,10 @@ module ght_crossbar (
     end
 
     // Either grant puts its entry in the head for the in-flight clock. Each lane also
-    // keeps its own copy of whether any bank granted it. The copy equals the OR of
-    // the lane's bits of select_q, but it is taken before the register, so the loop
-    // from a grant through the requests back to the arbiters crosses the bank row
-    // once in each of its two clocks rather than twice in one.
+    // keeps one register of whether any bank granted it, equal to the OR of its bits
+    // of select_q, so the flag leaves one place rather than twelve. The loop from
+    // that flag through the requests and the grants back to it still spans the bank
+    // row in one clock, and it is the group's worst path out of context.
     logic [Lanes-1:0] granted;
 
     always_comb begin

@@ -114,11 +114,13 @@ module ght_lane_fifo #(
     logic [3:0]           first_bank;
     logic [10:0]          first_word;
     logic [2:0][4:0]      first_weight;
+    logic [QueueBits-1:0] write_address;
+
+    assign write_address = queue_merge ? tail - QueueBits'(1) : tail;
 
     always_ff @(posedge clk) begin
         if (push_valid)
-            queue[queue_merge ? tail - QueueBits'(1) : tail] <=
-                {push_bank, push_word, entry_weight};
+            queue[write_address] <= {push_bank, push_word, entry_weight};
     end
 
     assign {first_bank, first_word, first_weight} = queue[first];
@@ -161,7 +163,7 @@ module ght_lane_fifo #(
 
     always_ff @(posedge clk) begin
         if (push_valid)
-            bank_copy[queue_merge ? tail - QueueBits'(1) : tail] <= push_bank;
+            bank_copy[write_address] <= push_bank;
     end
 
     assign second_bank = bank_copy[first + QueueBits'(1)];
