@@ -340,6 +340,57 @@ back, and takes ``scan_start`` to run the peak search. It returns ``scan_done`` 
 four peaks ``peak_valid``, ``peak_count`` (12 bits), ``peak_scale`` (2),
 ``peak_rb`` (5), ``peak_yc`` (6) and ``peak_xc`` (6).
 
+Local refinement
+~~~~~~~~~~~~~~~~
+
+``ght_refine`` fits the four peaks of a frame to sub-cell poses exactly as the
+model's refinement does (see the model description, section Refinement), while
+the next frame is captured and voted. It keeps its own copy of the table for each
+buffer parity, written from the loader's broadcast, so the load of frame N+1 can
+run while frame N refines.
+
+===================  =====  ============================================================
+Signal               Dir    Meaning
+===================  =====  ============================================================
+tbl_we, tbl_addr     in     the loader's broadcast (see Vote path), written into copy ``tbl_parity``
+tbl_data             in     36 bits, the R-table word
+tbl_parity           in     parity of the frame being loaded, held during the load
+tbl_done             in     pulse after the last write of a good load, ``tbl_count`` valid
+tbl_count            in     points in the loaded table, 0 to 384
+start                in     pulse, refine the frame of ``parity`` with the peaks below
+parity               in     buffer parity of the frame (maps and table copy)
+frame_width          in     10 bits, the frame's width, taken at ``start``
+frame_height         in     9 bits, the frame's height, taken at ``start``
+detect_threshold     in     16 bits, the frame's threshold, taken at ``start``
+peak_valid[n]        in     peaks 0 to 3 as the search returned them, taken at ``start``
+peak_scale[n]        in     2 bits
+peak_rb[n]           in     5 bits
+peak_yc[n]           in     6 bits
+peak_xc[n]           in     6 bits
+busy                 out    high from ``start`` until ``done``
+done                 out    pulse, the poses below are valid until the next ``start``
+timed_out            out    with ``done``, a read did not return in 4,096 clocks
+pose_found[n]        out    the pose reached the threshold and the scale range
+pose_x[n]            out    32 bits signed, 1/256 px
+pose_y[n]            out    32 bits signed, 1/256 px
+pose_rotation[n]     out    16 bits, 1/128 code (61,440 a turn)
+pose_scale[n]        out    16 bits, 1/16384
+pose_score[n]        out    16 bits, matched points in the last iteration
+req_*, rsp_*         both   read-only SRAM client port (``req_write`` low)
+===================  =====  ============================================================
+
+An invalid peak gives an all-zero pose and no reads. A frame of ``n`` valid peaks
+refines them in order. A ``start`` while ``busy`` is never given.
+
+Reads are rate-limited to at most two requests in any seven consecutive clocks,
+25.7 M words a second, so the unit takes at most 25.7 K words in any 1 ms window.
+The unit may read words the model does not count (for example both candidates'
+edge-map words before it knows whether the first one matches), as long as the
+poses are those of the model. A read that has not returned 4,096 clocks after its
+request ends the refinement with ``timed_out``, so a frame never waits for lost
+reads. A memory reset also resets the unit, as it does the edge reader, and the
+sequencer reports the frame as dropped by the memory reset.
+
 Main sizes and margins
 ----------------------
 

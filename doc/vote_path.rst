@@ -20,6 +20,64 @@ into each bank, about 13,000 LUT4 that kept the design from routing
 (``runs/pnr-01``). The third version halves those multiplexers and still lets a FIFO
 hand out one entry a clock.
 
+Fourth version: queues at the banks
+-----------------------------------
+
+In the third version a lane hands its votes for a group to the banks through one
+FIFO, so a head that waits for a busy bank holds back the lane's votes for the
+other eleven banks, and the arbitration loop (in-flight flag, requests, each bank's
+grant and the OR of a lane's twelve grants) spans the group's whole EBR row. The
+fourth version gives every lane its own queue at every bank, 96 queues a group and
+288 in all, so a vote waits only for its own bank and every one-clock loop stays
+inside one bank.
+
+A vote passes three registers on its way from the lane to its queue. The lane's
+output register (O) holds the pair that the lane has decided to send. The group's
+input register (G) takes each lane's vote for the group near the lanes, and a
+cluster register (C) beside every three banks takes the votes of the eight lanes
+again, so no wire crosses the row in one clock with logic behind it. At the end of
+the clock in which a vote sits in C it is written into the queue of its lane at its
+bank, either merged into the queue's newest entry or pushed as a new one.
+
+A queue entry is an update for one word of the bank, the word and the weight of
+each of its three fields (26 bits, 11 + 3 x 5). The queue is ``QUEUE_DEPTH``
+entries of distributed RAM (16 in the RTL) with a registered copy of the newest
+entry for the merge compare. A vote merges into the newest entry when the queue is
+not empty, the word is the same, the weight in the vote's field is below 31 and the
+newest entry is not in flight. Otherwise it is pushed with weight one.
+
+Each bank arbitrates over its own eight queues. A queue requests when it holds an
+entry that is not in flight (one entry and none in flight, or two or more). The bank
+grants one requesting queue a clock, round-robin from the lane after the one it
+granted last, and registers the grant. In the next clock the granted queue's oldest
+entry is in flight: it can be neither granted again nor merged into, the bank's
+update register (S0) takes it from the queue's read port at the end of the clock,
+and it leaves the queue on the same edge. A queue with a second entry can be
+granted again in its in-flight clock, so one lane can give its bank an update every
+clock. Requests, grants and the round-robin pointer come from registered state of
+the one bank only. The bank pipeline behind S0 is that of the third version.
+
+Back-pressure reaches the lane as one ready bit per bank and group. A bank
+registers ``bank_ready[lane]`` high when that lane's queue held at most
+``QUEUE_DEPTH - QUEUE_MARGIN`` entries at the start of the clock, and the lane takes
+a registered copy of all 36 bits. The lane moves a pair into O only in a clock in
+which its copy is high for the bank of each of the pair's valid votes, so a busy
+bank stalls only the lanes whose next pair needs it. A pair whose votes all fall
+outside the frame moves on at once.
+
+``QUEUE_MARGIN`` counts the entries that can still arrive after the fill was
+sampled at the start of clock t. The bank's ready register changes at the end of t
+and the lane's copy at the end of t + 1, so the lane's decision in clock t + 2 is
+the first that sees the sample. Three votes are already past the lane (in O, G and
+C at the start of t), and the decisions of clocks t and t + 1 do not see the sample.
+The decision in clock t + 2 may still send one more, because the sample allowed it.
+So ``QUEUE_MARGIN = 3 + 3 = 6``, and a queue of 16 takes up to 10 entries before it
+stalls its lane. Merges only lower the fill, and so do the pops in those clocks.
+
+The search and the frame handover are unchanged. ``acc_idle`` covers G, C, every
+queue (an entry in flight counts) and every bank pipeline, and the lanes' output
+registers are covered by ``lane_idle``.
+
 Lane FIFOs
 ----------
 
