@@ -43,7 +43,7 @@ model-test:
 	$(MAKE) -C model test
 
 units: model-lib
-	@for unit in $(UNIT_TESTS); do echo "== $$unit"; $(MAKE) -C $$unit test; done
+	@status=0; for unit in $(UNIT_TESTS); do echo "== $$unit"; $(MAKE) -C $$unit test || status=1; done; exit $$status
 
 tb: model-lib
 	$(MAKE) -C sim/tb ci

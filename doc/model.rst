@@ -172,7 +172,9 @@ it is, and otherwise::
 and ``g`` in 32 bits for the windows below. After it every entry fits in 25 bits,
 a determinant stays below 2^101 in magnitude and ``D_c f_c`` below 2^109. Any
 exact method gives the same determinants, so the RTL may use Laplace expansion or
-fraction-free elimination.
+fraction-free elimination. The quotient is kept as a 64-bit two's complement number and
+added to the pose in 64 bits, both wrapping, before the clamp. Only a nearly
+singular system with a small ``D`` gives a quotient beyond 2^63.
 
 Result
 ~~~~~~

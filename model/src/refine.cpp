@@ -15,11 +15,6 @@ constexpr int kMinMatches = 8;
 constexpr int kScaleLow = 13926;   // 0.85 in Q14, half a scale step beyond the voted range
 constexpr int kScaleHigh = 18842;  // 1.15
 
-struct State {
-    int32_t tx, ty;  // 1/256 px
-    int32_t a, b;    // scale x cos, scale x sin, Q14
-};
-
 int128 det3(const int128 m[4][4], int r0, int r1, int r2, int c0, int c1, int c2) {
     return m[r0][c0] * (m[r1][c1] * m[r2][c2] - m[r1][c2] * m[r2][c1]) -
            m[r0][c1] * (m[r1][c0] * m[r2][c2] - m[r1][c2] * m[r2][c0]) +
@@ -36,6 +31,11 @@ int64_t divide_round(int128 numerator, int128 divisor) {
     int128 magnitude = numerator < 0 ? -numerator : numerator;
     int128 q = (2 * magnitude + divisor) / (2 * divisor);
     return int64_t(numerator < 0 ? -q : q);
+}
+
+// The RTL keeps the quotient and the sum in 64 bits, so both wrap as it does
+int64_t wrapping_add(int64_t pose, int64_t delta) {
+    return int64_t(uint64_t(pose) + uint64_t(delta));
 }
 
 int32_t clamp(int64_t value, int32_t low, int32_t high) {
@@ -71,6 +71,41 @@ struct Search {
 
 }  // namespace
 
+bool solve_step(const RefineSystem &system, RefinePose &pose, int width, int height) {
+    // Bring every sum under 2^24 with one common shift, so that the determinants
+    // stay within 110 bits whatever the table offsets are.
+    int64_t largest = 0;
+    for (int i = 0; i < 4; ++i) {
+        largest = std::max(largest, std::abs(system.right[i]));
+        for (int j = 0; j < 4; ++j) largest = std::max(largest, std::abs(system.normal[i][j]));
+    }
+    int shift = 0;
+    while ((largest >> shift) >= (int64_t(1) << 24)) ++shift;
+
+    // Cramer's rule on the shifted system
+    int128 m[4][4];
+    int64_t right[4];
+    for (int i = 0; i < 4; ++i) {
+        right[i] = system.right[i] >> shift;
+        for (int j = 0; j < 4; ++j) m[i][j] = system.normal[i][j] >> shift;
+    }
+    int128 determinant = det4(m);
+    if (determinant <= 0) return false;
+    int64_t delta[4];
+    for (int c = 0; c < 4; ++c) {
+        int128 replaced[4][4];
+        for (int i = 0; i < 4; ++i)
+            for (int j = 0; j < 4; ++j) replaced[i][j] = j == c ? int128(right[i]) : m[i][j];
+        int scale = c < 2 ? 256 : 128;
+        delta[c] = divide_round(det4(replaced) * scale, determinant);
+    }
+    pose.tx = clamp(wrapping_add(pose.tx, delta[0]), 0, width * 256 - 1);
+    pose.ty = clamp(wrapping_add(pose.ty, delta[1]), 0, height * 256 - 1);
+    pose.a = clamp(wrapping_add(pose.a, delta[2]), -24576, 24576);
+    pose.b = clamp(wrapping_add(pose.b, delta[3]), -24576, 24576);
+    return true;
+}
+
 std::array<Pose, 4> refine(const std::array<Peak, 4> &peaks, const FrontEnd &frontend,
                            const RTable &table, const FrameConfig &config,
                            const RefineSettings &settings, RefineStats *stats) {
@@ -88,9 +123,9 @@ std::array<Pose, 4> refine(const std::array<Peak, 4> &peaks, const FrontEnd &fro
         // start at the cell centre
         int rotation_code = 20 * peak.rb + 10;
         int32_t k = kScaleK[peak.scale];
-        State pose{(10 * peak.xc + 5) * 256, (10 * peak.yc + 5) * 256,
-                   (k * cos_table(rotation_code) + 8192) >> 14,
-                   (k * cos_table(rotation_code + 360) + 8192) >> 14};
+        RefinePose pose{(10 * peak.xc + 5) * 256, (10 * peak.yc + 5) * 256,
+                        (k * cos_table(rotation_code) + 8192) >> 14,
+                        (k * cos_table(rotation_code + 360) + 8192) >> 14};
         int score = 0;
 
         size_t iterations = settings.windows.size();
@@ -102,8 +137,9 @@ std::array<Pose, 4> refine(const std::array<Peak, 4> &peaks, const FrontEnd &fro
             cordic_vector(pose.a, pose.b, cx, cz);
             int theta = (((cz + 128) >> 8) % kAngleCodes + kAngleCodes) % kAngleCodes;
 
-            int64_t normal[4][4] = {};
-            int64_t right[4] = {};
+            RefineSystem system;
+            auto &normal = system.normal;
+            auto &right = system.right;
             int matches = 0;
 
             for (const TablePoint &point : table.points) {
@@ -153,37 +189,9 @@ std::array<Pose, 4> refine(const std::array<Peak, 4> &peaks, const FrontEnd &fro
             }
             score = matches;
             if (matches < kMinMatches) continue;
-
-            // Bring every sum under 2^24 with one common shift, so that the determinants
-            // stay within 110 bits whatever the table offsets are.
-            int64_t largest = 0;
-            for (int i = 0; i < 4; ++i) {
-                largest = std::max(largest, std::abs(right[i]));
-                for (int j = 0; j < 4; ++j) largest = std::max(largest, std::abs(normal[i][j]));
-            }
-            int shift = 0;
-            while ((largest >> shift) >= (int64_t(1) << 24)) ++shift;
-
-            // Cramer's rule on the shifted system
-            int128 m[4][4];
-            for (int i = 0; i < 4; ++i) {
-                right[i] >>= shift;
-                for (int j = 0; j < 4; ++j) m[i][j] = normal[i][j] >> shift;
-            }
-            int128 determinant = det4(m);
-            if (determinant <= 0) continue;
-            int64_t delta[4];
-            for (int c = 0; c < 4; ++c) {
-                int128 replaced[4][4];
-                for (int i = 0; i < 4; ++i)
-                    for (int j = 0; j < 4; ++j) replaced[i][j] = j == c ? int128(right[i]) : m[i][j];
-                int scale = c < 2 ? 256 : 128;
-                delta[c] = divide_round(det4(replaced) * scale, determinant);
-            }
-            pose.tx = clamp(int64_t(pose.tx) + delta[0], 0, width * 256 - 1);
-            pose.ty = clamp(int64_t(pose.ty) + delta[1], 0, height * 256 - 1);
-            pose.a = clamp(int64_t(pose.a) + delta[2], -24576, 24576);
-            pose.b = clamp(int64_t(pose.b) + delta[3], -24576, 24576);
+            RefinePose before = pose;
+            bool updated = solve_step(system, pose, width, height);
+            if (count.solves) count.solves->push_back({system, before, pose, width, height, updated});
         }
 
         // report

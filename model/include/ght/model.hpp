@@ -179,10 +179,36 @@ struct RefineSettings {
     std::vector<int> candidates = {2, 2, 2, 2};         // angle checks per search
 };
 
+// Pose during refinement: tx, ty in 1/256 px, a = s cos(theta) and b = s sin(theta) in Q14
+struct RefinePose {
+    int32_t tx = 0, ty = 0;
+    int32_t a = 0, b = 0;
+    bool operator==(const RefinePose &) const = default;
+};
+
+// Normal equations of one iteration
+struct RefineSystem {
+    std::array<std::array<int64_t, 4>, 4> normal{};
+    std::array<int64_t, 4> right{};
+};
+
+// One solve: common shift, Cramer's rule, rounding and the clamps of a width x height
+// frame. Returns false and leaves the pose as it is when the determinant is not positive.
+bool solve_step(const RefineSystem &system, RefinePose &pose, int width, int height);
+
+// A system that reached the solve, with the pose before and after
+struct SolveRecord {
+    RefineSystem system;
+    RefinePose before, after;
+    int width = 0, height = 0;
+    bool updated = false;
+};
+
 struct RefineStats {
     uint32_t bitmap_words = 0;
     uint32_t edge_map_words = 0;
     uint32_t words() const { return bitmap_words + edge_map_words; }
+    std::vector<SolveRecord> *solves = nullptr;  // appended to when set
 };
 
 std::array<Pose, 4> refine(const std::array<Peak, 4> &peaks, const FrontEnd &frontend,

@@ -1,0 +1,3 @@
+# file: ght_refine.sv
+# bench: unit
+/^            S_REPORT_START:$/{n;s/s_state <= S_REPORT_ROTATION;/begin s_state <= S_REPORT_ROTATION; busy <= 1'b0; end/}

@@ -1,0 +1,2 @@
+# bench: solve
+# args: --scenes=0

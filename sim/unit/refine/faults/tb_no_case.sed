@@ -1,0 +1,2 @@
+# bench: unit
+# args: --only=no-such-case

@@ -1,0 +1,2 @@
+# bench: unit
+# args: --only=scale --large-scale=1.0
