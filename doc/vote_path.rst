@@ -39,12 +39,15 @@ again, so no wire crosses the row in one clock with logic behind it. At the end 
 the clock in which a vote sits in C it is written into the queue of its lane at its
 bank, either merged into the queue's newest entry or pushed as a new one.
 
-A queue entry is an update for one word of the bank, the word and the weight of
-each of its three fields (26 bits, 11 + 3 x 5). The queue is ``QUEUE_DEPTH``
-entries of distributed RAM (16 in the RTL) with a registered copy of the newest
-entry for the merge compare. A vote merges into the newest entry when the queue is
-not empty, the word is the same, the weight in the vote's field is below 31 and the
-newest entry is not in flight. Otherwise it is pushed with weight one.
+A queue entry is an update for one cell, the word, the field and a weight of up to
+31 (18 bits, 11 + 2 + 5). The queue is ``QUEUE_DEPTH`` entries of distributed RAM
+(16 in the RTL) with a registered copy of the newest entry for the merge compare. A
+vote merges into the newest entry when the queue is not empty, the word and the
+field are the same, the weight is below 31 and the newest entry is not in flight.
+Otherwise it is pushed with weight one. An entry that merged three fields of a word,
+as the third version's entries did, would take 26 bits, and the study found no
+difference in acceptance (a lane's consecutive votes for one word nearly always
+fall into one rotation bin).
 
 Each bank arbitrates over its own eight queues. A queue requests when it holds an
 entry that is not in flight (one entry and none in flight, or two or more). The bank
@@ -71,8 +74,11 @@ and the lane's copy at the end of t + 1, so the lane's decision in clock t + 2 i
 the first that sees the sample. Three votes are already past the lane (in O, G and
 C at the start of t), and the decisions of clocks t and t + 1 do not see the sample.
 The decision in clock t + 2 may still send one more, because the sample allowed it.
-So ``QUEUE_MARGIN = 3 + 3 = 6``, and a queue of 16 takes up to 10 entries before it
-stalls its lane. Merges only lower the fill, and so do the pops in those clocks.
+So ``QUEUE_MARGIN = 3 + 3 = 6``. A queue of 16 holding 10 entries keeps its lane's
+ready bit high, and the six entries that can still follow fill it to 16. Merges only
+lower the fill, and so do the pops in those clocks. The margin is exact: the bank
+model overflows a queue with a margin of 5 when six other lanes take the bank in
+turn. The ready registers reset high, because the queues reset empty.
 
 The search and the frame handover are unchanged. ``acc_idle`` covers G, C, every
 queue (an entry in flight counts) and every bank pipeline, and the lanes' output
@@ -214,14 +220,32 @@ them before the add.
 Frame handover
 --------------
 
-``acc_idle`` is a register that is high when every input register and every FIFO
-is empty, no bank pipeline stage holds an update and no search is running or
-waiting. An entry in flight still counts as a FIFO entry. The peak search is started with ``scan_start`` only when the
+Each group registers its own idle flag beside its banks. The flag is high when the
+group's input registers and FIFOs are empty and no stage of its bank pipelines holds
+an update. An entry in flight still counts as a FIFO entry.
+``acc_idle`` is a register of the three flags that is also low while a search is
+running or waiting, so it shows the groups two clocks late. The peak search is started with ``scan_start`` only when the
 edge reader has handed out its last edge, every lane has finished its edge and
 ``acc_idle`` is high. ``acc_idle`` alone is not enough, because a lane whose votes
 fall outside the frame for a few points leaves its FIFOs empty in the middle of an
-edge. The accumulator keeps ``scan_start`` pending and starts the search in a clock
-in which all three groups are idle.
+edge. The accumulator keeps ``scan_start`` pending and starts the search when a
+second register of the three flags (``start_idle``) is high.
+
+The groups sit on three EBR rows, and the search waits for all of them, so their
+flags reach it through two registers. A start decided in clock t therefore sees the
+groups as they were in clock t - 2, which is safe only if t - 2 is not before the
+clock of ``scan_start``. A vote that a lane presents in the clock before
+``scan_start`` reaches the input register at the end of that clock, so a flag taken
+in it can show an idle group with the vote still on its way. ``start_idle`` is
+loaded only while a start is pending, which keeps to that rule even when
+``scan_start`` comes in the first clock without votes. The frame control gives it two
+or more clocks later, but the accumulator does not count on that. Take a lane whose
+last vote is presented in clock 10 while everything else is idle. The vote sits in the
+input register in clock 11, where ``scan_start`` can come, and is in its FIFO in
+clock 12. The group flag of clock 12 shows clock 11 (busy), and ``start_idle`` is
+first loaded at the end of clock 12, so the search cannot start before the vote has
+left the bank pipeline. Without the pending condition ``start_idle`` would show clock
+10 in clock 12 and start the search with the vote in the FIFO.
 
 The search enters its reads into S0 with weight zero, and those of the fourth pass
 are also writes that put zero into S4. The crossbar is held off while the search
@@ -251,7 +275,7 @@ that waited for a busy bank. Its update register takes the entry at the end of t
 grant clock rather than at the end of the in-flight clock. That shifts every update
 by a clock but frees the slots in the same clocks, so acceptance does not change.
 Version 2 also runs with the head alone in the window (window 1). Version 3 is the
-path described above, clock by clock. Its votes pass the input register, its
+path of "Lane FIFOs" and "Crossbar", clock by clock. Its votes pass the input register, its
 ``vote_ready`` keeps three entries free, and its update register takes the head at
 the end of the in-flight clock.
 
@@ -418,10 +442,117 @@ least two clocks in the window. On part scene 1000 at depth 8, 40% of the votes 
 in version 2 against 20% in version 1 without combine, and the share of updates that
 take the distance-1 forward falls from a third to 5%.
 
+Version 4 is the path of "Fourth version: queues at the banks", clock by clock. A
+lane decides on its next pair from its copy of the ready bits, the votes pass O, G
+and C, and at the end of the clock in which a vote sits in C it merges into its
+queue or is pushed. Each bank has a grant register and a round-robin pointer, S0
+takes the granted queue's oldest entry at the end of the in-flight clock, and the
+bank pipeline is that of version 3. We ran it at queue depths of 8 and 16 with both
+entry formats and both ready styles, and with a queue per bank or per cluster of two
+or three neighbouring banks (banks ``2c`` and ``2c + 1``, or ``3c`` to ``3c + 2``).
+The lane-wide ready lets a lane send only while all 36 of its copies are high. A
+cluster queue requests the bank of its oldest entry, and while that entry is in
+flight the bank of the entry behind it, as the third version's FIFO does. Each bank
+grants among the queues whose request names it. A depth of 4 cannot run, because
+``QUEUE_DEPTH - QUEUE_MARGIN`` is negative there and no ready bit would ever rise.
+Depths of 24 and 32 and the two other bank mappings were run for a few of the
+configurations only.
+
+The one-field entry (word, field and weight, 18 bits) takes a vote only for its own
+field, and the three-weight entry (word and w0 to w2, 26 bits) takes one for any
+field of its word. They differ by at most 0.006 in a mean or lowest scene and by
+0.035 in a lowest window, over every pair of runs made with both. With the
+specification's mapping at depth 16 they find 1.70 and 1.74 votes an entry on the
+hexagon, and the same on the plates (1.38 to 1.39 and 1.14). The table gives the
+one-field entry where it was run. The columns after the bars scenes are the votes an
+entry (merges an entry plus one) and the highest fill of any queue. The mean fill
+of a non-empty queue is between 1.01 and 2.66 in every configuration, and it is in
+the run record.
+
+=====  =====  =====  =====  =============  =======  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+Banks  Depth  Entry  Ready  Mapping        Plate    Part                 Empty                Bars                 Votes  Max
+                                                    mean   scene  win    mean   scene  win    mean   scene  win    an     fill
+                                                                                                                   entry
+=====  =====  =====  =====  =============  =======  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+1      8      one    bank   specification  hexagon  1.000  1.000  0.996  1.000  1.000  0.994  1.000  1.000  0.997  1.63   5
+1      8      one    bank   specification  slot     0.981  0.979  0.742  0.983  0.980  0.764  0.960  0.943  0.678  1.36   8
+1      8      one    bank   specification  3 slots  0.916  0.884  0.537  0.934  0.919  0.543  0.822  0.802  0.537  1.13   8
+1      8      one    lane   specification  hexagon  0.997  0.997  0.990  0.997  0.997  0.990  0.997  0.996  0.984  1.63   6
+1      8      one    lane   specification  slot     0.944  0.939  0.673  0.944  0.938  0.702  0.899  0.875  0.587  1.35   8
+1      8      one    lane   specification  3 slots  0.884  0.850  0.510  0.902  0.885  0.512  0.779  0.757  0.503  1.12   8
+1      16     one    bank   specification  hexagon  1.000  1.000  1.000  1.000  1.000  1.000  1.000  1.000  1.000  1.70   7
+1      16     one    bank   specification  slot     1.000  0.999  0.903  1.000  1.000  0.952  0.991  0.980  0.756  1.39   16
+1      16     one    bank   specification  3 slots  0.970  0.942  0.608  0.984  0.972  0.606  0.906  0.888  0.608  1.14   16
+1      16     one    lane   specification  hexagon  1.000  1.000  1.000  1.000  1.000  1.000  1.000  1.000  1.000  1.70   7
+1      16     one    lane   specification  slot     1.000  0.999  0.895  1.000  0.999  0.944  0.990  0.978  0.749  1.38   16
+1      16     one    lane   specification  3 slots  0.969  0.939  0.596  0.983  0.970  0.599  0.902  0.883  0.600  1.14   16
+1      32     one    bank   specification  hexagon  1.000  1.000  1.000  1.000  1.000  1.000  1.000  1.000  1.000  1.70   7
+1      32     one    bank   specification  slot     1.000  1.000  0.942  1.000  1.000  0.981  0.995  0.987  0.789  1.41   32
+1      32     one    bank   specification  3 slots  0.978  0.955  0.647  0.989  0.981  0.660  0.923  0.906  0.625  1.14   32
+2      16     one    bank   specification  hexagon  1.000  1.000  1.000  1.000  1.000  1.000  1.000  1.000  1.000  1.72   11
+2      16     one    bank   specification  slot     0.998  0.996  0.819  0.999  0.998  0.869  0.980  0.964  0.689  1.37   16
+2      16     one    bank   specification  3 slots  0.946  0.911  0.538  0.964  0.948  0.548  0.858  0.835  0.538  1.13   16
+3      16     one    bank   specification  hexagon  1.000  1.000  0.999  1.000  1.000  1.000  1.000  1.000  0.999  1.71   13
+3      16     one    bank   specification  slot     0.996  0.992  0.749  0.997  0.996  0.775  0.971  0.952  0.635  1.37   16
+3      16     one    bank   specification  3 slots  0.936  0.899  0.514  0.955  0.937  0.518  0.842  0.816  0.505  1.13   16
+1      8      one    bank   diagonal       hexagon  1.000  1.000  0.996  1.000  1.000  0.994  1.000  1.000  0.997  1.63   5
+1      8      one    bank   diagonal       slot     0.988  0.987  0.917  0.989  0.988  0.925  0.985  0.981  0.891  1.36   8
+1      8      one    bank   diagonal       3 slots  0.951  0.935  0.745  0.958  0.953  0.752  0.916  0.902  0.726  1.13   8
+1      16     one    bank   diagonal       hexagon  1.000  1.000  1.000  1.000  1.000  1.000  1.000  1.000  1.000  1.70   6
+1      16     one    bank   diagonal       slot     1.000  1.000  0.999  1.000  1.000  1.000  1.000  1.000  0.999  1.48   15
+1      16     one    bank   diagonal       3 slots  1.000  1.000  0.982  1.000  1.000  0.978  1.000  1.000  0.977  1.14   16
+1      16     three  lane   diagonal       hexagon  1.000  1.000  1.000  1.000  1.000  1.000  1.000  1.000  1.000  1.73   6
+1      16     three  lane   diagonal       slot     1.000  1.000  0.998  1.000  1.000  0.999  1.000  1.000  0.998  1.46   14
+1      16     three  lane   diagonal       3 slots  1.000  0.999  0.983  1.000  1.000  0.977  1.000  1.000  0.977  1.13   16
+2      16     three  bank   diagonal       hexagon  1.000  1.000  1.000  1.000  1.000  1.000  1.000  1.000  1.000  1.74   9
+2      16     three  bank   diagonal       slot     1.000  1.000  0.990  1.000  1.000  0.993  1.000  1.000  0.990  1.37   16
+2      16     three  bank   diagonal       3 slots  0.986  0.980  0.882  0.988  0.986  0.875  0.974  0.969  0.845  1.13   16
+3      16     three  bank   diagonal       hexagon  1.000  1.000  1.000  1.000  1.000  1.000  1.000  1.000  1.000  1.74   11
+3      16     three  bank   diagonal       slot     0.999  0.998  0.952  0.999  0.999  0.966  0.995  0.993  0.908  1.37   16
+3      16     three  bank   diagonal       3 slots  0.970  0.960  0.800  0.975  0.971  0.813  0.951  0.943  0.783  1.13   16
+1      16     three  bank   rotation skew  hexagon  1.000  1.000  1.000  1.000  1.000  1.000  1.000  1.000  1.000  1.73   7
+1      16     three  bank   rotation skew  slot     1.000  1.000  0.986  1.000  1.000  0.985  1.000  1.000  0.955  1.39   16
+1      16     three  bank   rotation skew  3 slots  0.999  0.997  0.938  0.999  0.998  0.942  0.996  0.993  0.923  1.13   16
+=====  =====  =====  =====  =============  =======  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+
+Every run of version 4 matched ``ght::vote`` cell for cell, no queue overflowed and
+the margin check below held in every clock. That is 1,728 runs of
+``make -C study run-fourth`` and 1,152 more for the other depths and mappings.
+
+With the specification's mapping, a queue per bank at depth 16 accepts 1.000 on the
+hexagon and 0.991 to 1.000 on average on the one-slot plate, where version 3 without
+the mask reached 0.855 to 0.893. On the three-slot plate it accepts 0.970 (part),
+0.984 (empty) and 0.906 (bars) against 0.814, 0.833 and 0.734. Its lowest windows
+there stay at 0.606 to 0.608, below 0.63, and depth 32 lifts them only to 0.625 to
+0.660. Edges are handed out in raster order, so the eight lanes mostly hold edges of
+one image line and vote with the same table point at about the same time. Their
+votes then share ``yc``, and the specification's mapping puts the cells of one
+``yc`` into four of the twelve banks. The diagonal mapping spreads them over all
+twelve, and with it the same path accepts 1.000 in every mean of the three-slot plate
+with lowest windows of 0.977 to 0.982. Rotation skew, which moves whole rotation
+bins, gives 0.923 to 0.942. The earlier comparison of the mappings was made in
+version 1 on the hexagon only, where every mapping accepted 0.998 or more on average.
+
+At depth 8 a queue stalls its lane once it holds three entries, and the three-slot
+plate's bars scenes fall to 0.822 with the specification's mapping. The diagonal
+mapping holds 0.916 there, with lowest windows of 0.726 and above. The lane-wide
+ready costs 0.03 to 0.06 in the plates' means at depth 8, and at depth 16 at most
+0.004 in a mean and 0.012 in a lowest window. Queues shared by two or three banks cost 0.01 to 0.06 in
+the three-slot plate's means at depth 16 with either mapping, and with the
+specification's mapping their lowest windows fall to 0.505.
+
+So with the specification's mapping no configuration of version 4 meets both aims on
+every part. The best is a queue per bank at depth 16 or more with per-bank ready,
+whose lowest mean is 0.906 and whose lowest window is 0.606 (0.625 at depth 32),
+both on the three-slot plate. With the diagonal mapping a queue per bank meets both
+at depths 8 and 16 with either entry format, and at depth 16 with either ready style
+and with two- or three-bank queues too. At depth 16 with one-field entries and
+per-bank ready its lowest mean is 1.000 and its lowest window 0.977.
+
 Model checking
 --------------
 
-We checked the path with two Murphi models and rumur. In both, a ghost count of the
+We checked the path with three Murphi models and rumur. In each, a ghost count of the
 votes issued per word is compared with the cell once the path is idle, and every
 order that the arbitration and the environment allow is explored, so a result that
 depended on the order would show up as a mismatch.
@@ -548,6 +679,110 @@ model offers five votes a frame, waits for the search's reads to leave the bank
 instead of counting the RTL's nine tag stages, and checks the values the search
 reads rather than its choice of peaks.
 
+``bank_queues.m`` follows the fourth version clock by clock, ahead of its RTL. Two
+lanes send to one bank that holds words 0 and 1. Each lane has its O, G and C
+registers and its queue at the bank, an ordered list of up to ``QUEUE_DEPTH``
+entries, and a vote in C merges into the newest entry or is pushed at the end of
+the clock. The bank registers each lane's ready bit from the fill at the start of
+the clock, the lane's copy follows a clock later, and the lane may send a vote for
+either word only while its copy is high. It may also send nothing, which stands for
+a lane stalled by another bank too. The bank has the registered round-robin grant,
+the in-flight clock with the regrant of a second entry, S0 loaded at the end of the
+in-flight clock, and S0 to S4 of the third version with the forward choice made as
+the update enters S0. ``QUEUE_MARGIN`` is 6 and the depth is scaled down from 16 to
+7, one entry above it. The merge limit is 2 and the cell saturates at 3, as in the
+third version's model.
+
+Two lanes alone cannot fill a queue past the margin. The round-robin gives a
+requesting queue its turn at least every other clock, and with a margin of five the
+fill never passed the depth. A queue goes six clocks without a pop only when six
+other lanes take the bank in turn, so the model can add ``OTHER_LANES`` to the
+round-robin. Their requests are free choices, and what they are granted enters S0
+as an update of a word the model does not hold. With zero, three, four or five of
+them the margin of five never overflowed the queue, and with six it did.
+
+Both lanes with six other lanes and two words took 262 s for 5,073,490 states with
+five votes, and with six it was stopped at 300 s after more than 7.6 million
+states, so the checks are split over several runs. ``bank_queues`` lets both lanes send seven votes
+after reset without other lanes. ``bank_queues_fill`` keeps lane 1 silent and lets
+lane 0 send 16 votes against six other lanes, with one word and a merge limit of 1,
+so that every vote is pushed. Merges only lower the fill, so this is the hardest
+case for the margin, and the run reaches a full queue. ``bank_queues_drain`` checks
+that the path drains with five votes, and the fill runs check it too.
+
+=================================  =============================================  ==========  ======
+Run                                Properties                                     States      Time
+=================================  =============================================  ==========  ======
+``bank_queues``                    every vote counted once, no queue overflow,    10,414,097  204 s
+                                   no entry granted twice, every request
+                                   granted within a round
+``bank_queues_drain``              drains to idle, with at most five votes        477,587     56 s
+``bank_queues_fill``               no overflow, a full queue, drains to idle      271,487     34 s
+``bank_queues_fill_after_pops``    as ``bank_queues_fill``, with ``bank_ready``   403,199     52 s
+                                   taken from the fill less the entry that
+                                   leaves in the clock
+=================================  =============================================  ==========  ======
+
+These runs had their 15 threads held to three cores, and all thirteen runs of
+``bank_queues.m`` in the two targets took 398 s with compilation.
+
+An assertion checks every push against the depth. Every grant must name an entry
+that is not in flight yet, so no entry is granted twice, and the queue in its
+in-flight clock must hold the entry S0 takes. A merge must land in an entry that
+stays in the queue, so no entry is merged into on the edge on which S0 takes it.
+A counter per lane checks that a requesting queue is granted within one round of the
+bank's lanes. The covers are a full queue and a queue that waits for all six other
+lanes (fill runs), a lane held back by its ready bit, a merge in the clock of the
+grant, a merge behind an entry in flight, a merge refused because the newest entry
+is in flight, a regrant in the in-flight clock, back-to-back updates, a forward on
+the read edge, a read meeting a write and a saturated cell. Every one is hit. The
+merge covers count as hit in the fill runs, which have no merges, and the two fill
+covers count as hit in the other runs.
+
+The model found no fault in the fourth version. The margin of six is exact, and a
+ready bit that already leaves out the entry in flight is safe too, as
+``bank_queues_fill_after_pops`` shows. A ready bit that reaches the lane a clock
+later than "Fourth version: queues at the banks" says is not, and we keep that as a
+planted fault. ``make -C formal model-negative`` runs nine planted faults of
+``bank_queues.m``, and every one failed:
+
+========================  ==============================================================
+Fault                     Result
+========================  ==============================================================
+``margin_short``          ``bank_ready`` high at one entry more, the queue overflows in
+                          the fill run (assertion)
+``merge_in_flight``       vote merged into the only entry in its in-flight clock, written
+                          as S0 takes the entry (assertion), so the vote is lost
+``grant_in_flight``       a queue whose only entry is in flight keeps requesting and is
+                          granted again (assertion)
+``no_add_forward``        vote lost on back-to-back updates
+``no_read_forward``       undefined read data when the read meets the write
+``entry_at_grant``        S0 takes the entry at the end of the grant clock and misses a
+                          vote merged in that clock
+``late_ready``            the ready bit passes one more register on its way to the lane,
+                          and the queue overflows in the fill run (assertion)
+``fixed_pointer``         the round-robin pointer never moves, and a requesting queue
+                          waits more than a round (assertion)
+``lone_entry``            a queue with one entry does not request, and the path never
+                          drains (liveness)
+========================  ==============================================================
+
+With the merge assertion taken out, ``merge_in_flight`` fails the vote count, and
+with the grant assertion taken out, ``grant_in_flight`` fails the in-flight check.
+Each counterexample is a case in ``tests/cases/votes`` whose name starts with
+``queue_``. In the two fill cases lanes 2 to 7 keep the bank busy, and lane 0
+votes for two words in turn, so that every one of its votes is pushed as in the
+fill run.
+
+The queue model leaves out the other 11 banks and their queues, the other two groups
+and two of the three fields. Lanes 2 to 7 appear only in the fill runs, only as
+turns in the round-robin, and never update words 0 and 1. The merge compares with
+the queue's newest entry itself, so the RTL's registered copy of it is not modelled,
+nor are the queue RAM's pointers, the width of the fill count or the lane's output
+buffer. The fill runs have no merges and one lane sending, so states with both
+queues full at once are left out, and the main run sends at most seven votes. The
+search and ``acc_idle`` are left to the handover model.
+
 Directed vote cases
 -------------------
 
@@ -636,14 +871,18 @@ Cycle model checks
 ------------------
 
 ``make -C study check`` runs the first 2,000 edges of part scene 1000 against
-``ght::vote`` in eight configurations. They are version 1 at depth 4 with merge and
+``ght::vote`` in 14 configurations. They are version 1 at depth 4 with merge and
 combine, at depth 16 without either and at depth 4 with the diagonal mapping,
-version 2 at depth 8 with two slots and at depth 16 with one, and version 3 at
-depths 8 and 16 and at depth 16 without the mask. It then replays the vote cases at
-depths 4, 8 and 16 in version 1, in version 2 with two slots and in version 3, at
-depths 4 and 16 in version 2 with one slot, and at depth 16 in version 3 without the
-mask. A run passes when every cell matches, no update weight is wider than its field
-and no FIFO overflows. All 164 runs passed in 3 s.
+version 2 at depth 8 with two slots and at depth 16 with one, version 3 at depths 8
+and 16 and at depth 16 without the mask, and six of version 4. Those are a queue per
+bank at depths 8 and 16 with three-weight entries, at depth 16 with one-field
+entries and at depth 16 with the lane-wide ready, two-bank queues at depth 8 with
+one-field entries and three-bank queues at depth 16. It then replays the vote cases
+at depths 4, 8 and 16 in version 1, in version 2 with two slots and in version 3, at
+depths 4 and 16 in version 2 with one slot, at depth 16 in version 3 without the
+mask and in the six configurations of version 4. A run passes when every cell
+matches, no update weight is wider than its field, no FIFO or queue overflows and
+the margin check of version 4 holds. All 428 runs passed in 7 s.
 
 In version 3 the model keeps a grant register for each bank, and in the in-flight
 clock the bank takes the head of the lane it points at, as the crossbar does. The
@@ -665,10 +904,34 @@ passes the same check in every run of ``make -C study run``. Version 2, with one
 slot or two, still takes the entry into the update register at the end of the grant
 clock.
 
+In version 4 every lane has its O, G and C registers and a queue for each bank or
+cluster of each group. A queue is its RAM of ``QUEUE_DEPTH`` entries with a read
+pointer, a count, an in-flight flag, its ready register and the lane's copy, and the
+two ready bits reset high. In each clock the model first hands each bank's S0 the
+oldest entry of the queue its grant register names. It then forms the requests and
+grants, samples the ready registers and writes the votes in C into their queues,
+all from the state at the start of the clock, so a vote can merge into an entry in
+its grant clock but not in its in-flight clock. The lanes decide, O, G and C move on,
+the in-flight entries leave and the new grants are registered. A run ends when the
+lanes are done and O, G, C, the queues, the grant registers and the bank pipelines
+are empty. Without a planted fault the model checks in every clock that the queue a
+grant register names holds an entry for that bank in flight, and it stops with an
+error otherwise. The check fires when a queue whose only entry is in flight may
+request again. A vote for a full queue is counted as an overflow and dropped.
+
+The margin check runs on every queue at the start of every clock. The fill, the
+votes for the queue in O, G and C, and one vote for each of the queue's two ready
+bits that is high must not exceed the depth, because all of them can reach the queue
+before a low ready bit stops the lane. With ``QUEUE_MARGIN = 6`` this holds in every
+clock of every run. It is blind to merges and pops, so it fails earlier than the
+overflow count. With a margin of five it fails on the part scene at depth 8, where no
+queue overflows.
+
 ``make -C study check-negative`` must see every planted fault fail. It runs each
 fault over all configurations, then each fault of the head-only window over its
-configurations alone and each fault of version 3 over version 3's alone. All 24
-runs failed, and the target took 53 s. The last column gives the cells that
+configurations alone and each fault of versions 3 and 4 over that version's alone.
+For ``queue-margin-5`` it also requires an overflow in ``fifo_full_one_bank.txt``.
+All 33 runs failed, and the target took 127 s. The last column gives the cells that
 differ from ``ght::vote`` on the part scene in version 3 at depth 16:
 
 =========================  ==========  ================================================  ==========
@@ -705,3 +968,38 @@ In the head-only window and in version 3, ``merge-in-flight`` marks the copy onl
 when its entry leaves, as the bank model's fault does. In version 3,
 ``grant-in-flight`` keeps the in-flight head's request and drops the bank's mask,
 since either alone leaves the path correct.
+
+Version 4 has faults of its own, and it takes ``no-add-forward``,
+``no-read-forward``, ``grant-before-merge``, ``merge-in-flight``,
+``grant-in-flight``, ``newest-leaving`` and ``idle-blind-input`` in its own form.
+The third column counts the 23 vote cases that fail at depth 16 with one-field
+entries and a queue per bank, and the last gives the cells that differ from
+``ght::vote`` on the part scene in that configuration:
+
+=========================  =================================================  =====  ==========
+Fault                      Result                                             Cases  Version 4
+=========================  =================================================  =====  ==========
+``queue-margin-5``         ``bank_ready`` high at one entry more, so the      3      0
+                           queue overflows and votes are dropped
+``merge-in-flight``        vote merged into the only entry in its in-flight   9      40,579
+                           clock is lost with it
+``grant-in-flight``        a queue whose only entry is in flight requests,    4      45,115
+                           and S0 reads the stale RAM word once it has left
+``regrant-not-in-flight``  a queue granted again in its in-flight clock       1      10,679
+                           leaves the next entry unmarked, so it is merged
+                           into and granted again
+``newest-leaving``         with the queue empty, a vote merges into the       6      23,937
+                           entry that has left and is lost
+``grant-before-merge``     S0 takes the entry without the vote merged in the  14     44,442
+                           clock of the grant
+``idle-blind-input``       a run ends with a vote still in G or C             3      0
+``no-add-forward``         vote lost on back-to-back updates                  11     27,963
+``no-read-forward``        read that meets the write of its word takes the    3      11,404
+                           old value
+=========================  =================================================  =====  ==========
+
+``queue-margin-5`` overflows queues in ``fifo_full_one_bank.txt``,
+``queue_full_after_gap.txt`` and ``queue_full_six_lanes_busy.txt`` at both depths,
+two to four votes a case. ``regrant-not-in-flight`` fails
+``regrant_in_flight_clock.txt`` in every configuration of version 4, and without that
+case it fails only four replays, none of them with a queue per bank at depth 16.

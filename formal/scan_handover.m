@@ -1,4 +1,5 @@
--- Frame N votes, the four-pass peak search and frame N+1 votes on one bank
+-- Frame N votes, the four-pass peak search and frame N+1 votes on one bank, one rule
+-- firing a clock
 
 const
   WORDS: 2;
@@ -6,6 +7,12 @@ const
   PASSES: 4;
   CELL_MAX: 3;
   VOTES: 5;
+
+  -- Registers a vote passes between the lane and the queue. The third version has the
+  -- group's input register (1). The fourth version adds the cluster register beside
+  -- its banks (2), and its queues at the banks stand in the one queue here as its FIFOs
+  -- do. Both registers count in the groups' idle flag.
+  TRANSIT: 1;
 
   -- false lets the search start with updates still in the bank pipeline, which is
   -- kept as a planted fault
@@ -17,8 +24,10 @@ const
 
   -- planted faults for the negative check
   --   1  scan_start on acc_idle alone, while a lane may still hold votes of frame N
-  --   2  frame N+1 starts voting at scan_start, and updates win the bank port over
-  --      the search
+  --   2  frame N+1 starts voting at the search start, and updates win the bank port
+  --      over the search
+  --   3  the combined idle flag is taken whether or not a start is pending, so the
+  --      search can start on a flag of the clock before scan_start
   FAULT: 0;
 
 type
@@ -28,8 +37,9 @@ type
   frame_t: 0..1;
   pass_t: 0..PASSES-1;
   index_t: 0..WORDS;
-  -- WORDS is an empty input register
+  -- WORDS is an empty register
   held_t: 0..WORDS;
+  transit_t: 0..TRANSIT-1;
   kind_t: enum { UPDATE, SEARCH, SEARCH_ZERO };
   source_t: enum { FROM_RAM, AT_S0, AT_S1, AT_S2, AT_S3 };
   choice_t: 0..WORDS;
@@ -50,7 +60,7 @@ var
   scan_done: boolean;
   pass: pass_t;
   index: index_t;
-  input: held_t;
+  transit: array[transit_t] of held_t;
   queue: array[0..QUEUE-1] of word_t;
   fill: 0..QUEUE;
   s0: stage_t;
@@ -62,6 +72,11 @@ var
   ghost: array[frame_t] of array[word_t] of count_t;
   voted: array[frame_t] of count_t;
   late_votes: boolean;
+  -- handshake registers of the accumulator
+  scan_pending: boolean;
+  group_idle: boolean;
+  start_idle: boolean;
+  acc_idle: boolean;
 
 function saturate(a: 0..CELL_MAX + VOTES): cell_t;
 begin
@@ -94,9 +109,26 @@ begin
   return !busy(s0) & !busy(s1) & !busy(s2) & !busy(s3) & !busy(s4);
 end;
 
-function acc_idle(): boolean;
+function transit_empty(): boolean;
 begin
-  return fill = 0 & (input = WORDS | !IDLE_SEES_INPUT)
+  return forall t: transit_t do transit[t] = WORDS endforall;
+end;
+
+function in_transit(): 0..TRANSIT;
+var
+  count: 0..TRANSIT;
+begin
+  count := 0;
+  for t: transit_t do
+    if transit[t] != WORDS then count := count + 1; endif;
+  endfor;
+  return count;
+end;
+
+-- what a group's idle register takes at the end of the clock
+function groups_idle(): boolean;
+begin
+  return fill = 0 & (transit_empty() | !IDLE_SEES_INPUT)
        & (pipeline_empty() | !IDLE_SEES_PIPELINE);
 end;
 
@@ -109,7 +141,7 @@ end;
 
 function finished(): boolean;
 begin
-  return frame = 1 & lanes_done & acc_idle() & input = WORDS & pipeline_empty();
+  return frame = 1 & lanes_done & fill = 0 & transit_empty() & pipeline_empty();
 end;
 
 startstate "frame N votes"
@@ -120,7 +152,7 @@ begin
   scan_done := false;
   pass := 0;
   index := 0;
-  input := WORDS;
+  for t: transit_t do transit[t] := WORDS; endfor;
   for i: 0..QUEUE-1 do undefine queue[i]; endfor;
   fill := 0;
   undefine s0; undefine s1; undefine s2; undefine s3; undefine s4;
@@ -128,19 +160,41 @@ begin
   voted[0] := 0;
   voted[1] := 0;
   late_votes := false;
+  scan_pending := false;
+  group_idle := true;
+  start_idle := false;
+  acc_idle := true;
 end;
 
 -- choice is a vote for word choice or WORDS for no vote this clock, and finish has the
 -- lanes of the current frame finish their edges, which they may do in the clock of
--- their last vote. A vote waits in the input register for a clock before it joins the
+-- their last vote. A vote passes TRANSIT registers, a clock each, before it joins the
 -- queue, and the lanes send one only while the queue has room for it.
-ruleset choice: choice_t; finish: boolean do
+--
+-- start is scan_start. It may come in any clock from the first one in which no lane
+-- presents a vote, which is the earliest that the lanes can report. The frame control
+-- also waits for acc_idle, which only delays it and is left out.
+--
+-- The groups' idle flags reach the search through two registers, one in each group
+-- and one beside the search, so a start decided in clock t sees the groups as they
+-- were in clock t - 2. That is safe only if t - 2 is not before the clock of
+-- scan_start, because a vote of the clock before scan_start is not yet in the input
+-- register in that clock. The register beside the search therefore takes the flags
+-- only while a start is pending.
+ruleset choice: choice_t; finish: boolean; start: boolean do
 rule "clock"
   (choice = WORDS & !finish | !lanes_done | (FAULT = 1 & frame = 0 & scanning & !late_votes))
   & (choice = WORDS
-     | (fill + (input = WORDS ? 0 : 1) < QUEUE & voted[frame] < VOTES))
+     | (fill + in_transit() < QUEUE & voted[frame] < VOTES))
+  & (!start
+     | (frame = 0 & !scan_pending & !scanning & !scan_done
+        & (lanes_done | (FAULT = 1 & voted[0] > 0 & acc_idle))))
 ==>
 var
+  idle_now: boolean;
+  search_start: boolean;
+  next_acc_idle: boolean;
+  moving: array[transit_t] of held_t;
   next_s1: stage_t;
   next_s2: stage_t;
   next_s3: stage_t;
@@ -149,6 +203,10 @@ var
   source_frame: frame_t;
   op: stage_t;
 begin
+  idle_now := groups_idle();
+  search_start := scan_pending & !scanning & start_idle;
+  next_acc_idle := group_idle & !scanning & !scan_pending;
+
   -- The search takes the EBR output register, which is zero when the old value
   -- comes from a forward.
   if busy(s2) & s2.kind != UPDATE then
@@ -239,14 +297,18 @@ begin
     scan_done := true;
   endif;
 
-  -- input register into the queue
-  if input != WORDS then
-    queue[fill] := input;
+  -- transit registers into the queue
+  if transit[TRANSIT - 1] != WORDS then
+    queue[fill] := transit[TRANSIT - 1];
     fill := fill + 1;
   endif;
+  moving := transit;
+  for t: transit_t do
+    if t > 0 then transit[t] := moving[t - 1]; endif;
+  endfor;
 
   -- votes; in fault 1 a lane that was still busy votes into frame N during the search
-  input := choice;
+  transit[0] := choice;
   if choice < WORDS then
     source_frame := frame;
     if FAULT = 1 & scanning & frame = 0 then late_votes := true; endif;
@@ -255,8 +317,13 @@ begin
   endif;
   if finish then lanes_done := true; endif;
 
-  if frame = 0 & !scanning & !scan_done
-     & (lanes_done | (FAULT = 1 & voted[0] > 0)) & acc_idle() then
+  -- idle flags and the start handshake
+  acc_idle := next_acc_idle;
+  start_idle := group_idle & (scan_pending | FAULT = 3);
+  group_idle := idle_now;
+  scan_pending := start | (scan_pending & !search_start);
+
+  if search_start then
     scanning := true;
     pass := 0;
     index := 0;
@@ -282,5 +349,7 @@ cover "frame N update in flight after the lanes finish"
   frame = 0 & lanes_done & fill = 0 & busy(s3) & s3.kind = UPDATE;
 cover "frame N+1 update to a word that held frame N votes"
   frame = 1 & busy(s3) & s3.kind = UPDATE & ghost[0][s3.word] > 0;
-cover "lanes finished with frame N's last vote in the input register and the rest idle"
-  frame = 0 & lanes_done & !scanning & input != WORDS & fill = 0 & pipeline_empty();
+cover "lanes finished with frame N's last vote in transit and the rest idle"
+  frame = 0 & lanes_done & !scanning & !transit_empty() & fill = 0 & pipeline_empty();
+cover "scan_start pending while frame N's last vote waits in the queue and the bank is idle"
+  frame = 0 & scan_pending & fill > 0 & pipeline_empty();

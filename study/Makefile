@@ -10,7 +10,7 @@ SOURCES := votestream.cpp vote_path.cpp scenes.cpp
 HEADERS := vote_path.hpp scenes.hpp
 TOOL := $(BUILD)/votestream
 
-.PHONY: run run-second run-plates check check-negative clean FORCE
+.PHONY: run run-second run-plates run-fourth check check-negative clean FORCE
 
 $(MODEL_LIB): FORCE
 	$(MAKE) -C ../model BUILD=$(MODEL_BUILD) lib
@@ -37,13 +37,25 @@ run-plates: $(TOOL)
 	    cat $(BUILD)/plate_$$part.txt; \
 	done
 
+# Fourth version on all three parts, every grouping, depth, entry format and ready style
+THREADS ?= 6
+run-fourth: $(TOOL)
+	for part in part part_slot part_three_slots; do \
+	    $(TOOL) run --scenes 8 --configs fourth --threads $(THREADS) --part ../tests/cases/$$part.txt \
+	        --csv $(BUILD)/fourth_$$part.csv >$(BUILD)/fourth_$$part.txt 2>$(BUILD)/fourth_$$part.log \
+	        || exit 1; \
+	    cat $(BUILD)/fourth_$$part.txt; \
+	done
+
 check: $(TOOL)
 	timeout 120 $(TOOL) check --cases $(CASES)
 
 # Every planted fault and the 8-bit update weight must make the check report a
 # mismatch or an overflow (exit 1). A crash or a time-out exits otherwise and fails here.
-# The second and third groups run the one-slot and the third version's configurations
-# alone, so each fault has to show there by itself.
+# The later groups run the one-slot, the third and the fourth version's configurations
+# alone, so each fault has to show there by itself. A queue one entry short of the
+# margin must also overflow for real on the full-bank case, not only break the
+# margin check.
 check-negative: $(TOOL)
 	timeout 120 $(TOOL) check --cases $(CASES) --fault no-add-forward; test $$? -eq 1
 	timeout 120 $(TOOL) check --cases $(CASES) --fault no-read-forward; test $$? -eq 1
@@ -71,6 +83,18 @@ check-negative: $(TOOL)
 	timeout 120 $(TOOL) check --cases $(CASES) --version 3 --fault idle-blind-input; test $$? -eq 1
 	timeout 120 $(TOOL) check --cases $(CASES) --version 3 --fault no-add-forward; test $$? -eq 1
 	timeout 120 $(TOOL) check --cases $(CASES) --version 3 --fault no-read-forward; test $$? -eq 1
+
+	timeout 120 $(TOOL) check --cases $(CASES) --version 4 --fault queue-margin-5 \
+	    >$(BUILD)/queue_margin_5.txt; test $$? -eq 1
+	grep 'fifo_full_one_bank.txt .*FAIL.*overflows [1-9]' $(BUILD)/queue_margin_5.txt
+	timeout 120 $(TOOL) check --cases $(CASES) --version 4 --fault merge-in-flight; test $$? -eq 1
+	timeout 120 $(TOOL) check --cases $(CASES) --version 4 --fault grant-in-flight; test $$? -eq 1
+	timeout 120 $(TOOL) check --cases $(CASES) --version 4 --fault regrant-not-in-flight; test $$? -eq 1
+	timeout 120 $(TOOL) check --cases $(CASES) --version 4 --fault newest-leaving; test $$? -eq 1
+	timeout 120 $(TOOL) check --cases $(CASES) --version 4 --fault grant-before-merge; test $$? -eq 1
+	timeout 120 $(TOOL) check --cases $(CASES) --version 4 --fault idle-blind-input; test $$? -eq 1
+	timeout 120 $(TOOL) check --cases $(CASES) --version 4 --fault no-add-forward; test $$? -eq 1
+	timeout 120 $(TOOL) check --cases $(CASES) --version 4 --fault no-read-forward; test $$? -eq 1
 
 clean:
 	rm -rf $(BUILD)

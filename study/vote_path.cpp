@@ -33,6 +33,25 @@ const char *hash_name(Hash hash) {
 }
 
 VotePath::VotePath(const Config &config) : config_(config) {
+    granted_queue_.fill(-1);
+    if (config.architecture == Architecture::Fourth) {
+        int margin = config.fault == Fault::QueueMarginFive ? kQueueMargin - 1 : kQueueMargin;
+        if (config.depth <= margin || config.depth > kMaxQueueDepth)
+            throw std::runtime_error("queue depth must be more than the margin of " +
+                                     std::to_string(margin) + " and at most " +
+                                     std::to_string(kMaxQueueDepth));
+        if (config.cluster < 1 || config.cluster > 3)
+            throw std::runtime_error("a queue serves 1, 2 or 3 banks");
+        if (config.combine || config.window != kWindow)
+            throw std::runtime_error("the fourth architecture has neither combine nor a window");
+        clusters_ = kGroupBanks / config.cluster;
+        queue_.resize(size_t(kLanes) * kGroups * clusters_);
+        queue_ram_.resize(queue_.size() * config.depth);
+        for (size_t q = 0; q < queue_.size(); ++q) queue_[q].base = int(q) * config.depth;
+        for (int b = 0; b < kGroupBanks; ++b) cluster_of_[b] = b / config.cluster;
+        ready_.fill(true);
+        return;
+    }
     if (config.depth < kWindow || config.depth > kMaxDepth)
         throw std::runtime_error("FIFO depth must be 2 to 16");
     if (config.window < 1 || config.window > kWindow ||
@@ -54,6 +73,19 @@ bool VotePath::idle() const {
     for (const Offer &held : input_)
         if ((held.valid[0] || held.valid[1] || held.valid[2]) && config_.fault != Fault::IdleBlindToInput)
             return false;
+
+    // O belongs to the lane, G and C to the accumulator, which the fault does not see
+    for (const auto &lane : transit_)
+        for (int stage = 0; stage < kTransit; ++stage) {
+            const Offer &held = lane[stage];
+            bool blind = stage > 0 && config_.fault == Fault::IdleBlindToInput;
+            if ((held.valid[0] || held.valid[1] || held.valid[2]) && !blind) return false;
+        }
+    for (const Queue &queue : queue_)
+        if (queue.count || queue.in_flight) return false;
+    for (int granted : granted_queue_)
+        if (granted >= 0) return false;
+
     for (const auto &lane : fifo_)
         for (const Fifo &fifo : lane)
             if (fifo.count) return false;
@@ -607,6 +639,210 @@ void VotePath::clock_third(std::array<bool, kLanes> &busy, std::array<Offer, kLa
     }
 }
 
+int VotePath::queue_index(int lane, int group, int bank) const {
+    return (lane * kGroups + group) * clusters_ + cluster_of_[bank];
+}
+
+// A vote in C merges into the newest entry or is pushed, at the end of the clock. Every
+// test looks at the queue as it was at the start of the clock.
+void VotePath::write_queue(int lane, int group, const Placement &target) {
+    Queue &queue = queue_[queue_index(lane, group, target.bank)];
+    ++stats_.votes;
+    if (queue.count > 0) {
+        QueueEntry &newest = queue_at(queue, queue.count - 1);
+        bool flying = queue.count == 1 && queue.in_flight;
+        bool same = newest.bank == target.bank && newest.word == target.word &&
+                    (config_.format == EntryFormat::ThreeWeights || newest.field == target.field);
+        if (same && newest.weight[target.field] < kMergeLimit &&
+            (!flying || config_.fault == Fault::MergeIntoInFlight)) {
+            ++newest.weight[target.field];
+            ++stats_.merges;
+            return;
+        }
+    }
+
+    // The fault keeps the newest-entry copy usable after its entry has left.
+    if (queue.count == 0 && config_.fault == Fault::NewestLeaving) {
+        QueueEntry &left = queue_at(queue, config_.depth - 1);
+        if (left.bank == target.bank && left.word == target.word && left.weight[target.field] > 0 &&
+            left.weight[target.field] < kMergeLimit) {
+            ++left.weight[target.field];
+            ++stats_.merges;
+            return;
+        }
+    }
+
+    // The in-flight entry leaves on the same edge, so a full queue can still take one.
+    int after = queue.count + 1 - (queue.in_flight && queue.count > 0 ? 1 : 0);
+    if (after > config_.depth) {
+        ++stats_.overflows;
+        return;
+    }
+    QueueEntry entry;
+    entry.bank = uint8_t(target.bank);
+    entry.word = uint16_t(target.word);
+    entry.field = uint8_t(target.field);
+    entry.weight[target.field] = 1;
+    queue_at(queue, queue.count) = entry;
+    ++queue.count;
+    ++stats_.pushes;
+}
+
+void VotePath::clock_fourth(std::array<bool, kLanes> &busy, std::array<Offer, kLanes> &offer,
+                            Source &source) {
+    const int clusters = clusters_;
+
+    // S0 takes the oldest entry of the queue its bank granted last clock. The fault's
+    // grant of a lone in-flight entry finds the queue empty and reads the RAM's stale
+    // word at the head.
+    std::array<bool, kGroups * kGroupBanks> popping{};
+    for (int index = 0; index < kGroups * kGroupBanks; ++index) {
+        Stage &update = incoming_[index];
+        update = Stage();
+        int granted = granted_queue_[index];
+        if (granted < 0) continue;
+        Queue &queue = queue_[granted];
+        popping[index] = queue.count > 0;
+        QueueEntry entry = queue_at(queue, 0);
+        if (config_.fault == Fault::None &&
+            (queue.count == 0 || !queue.in_flight || entry.bank != index % kGroupBanks))
+            throw std::logic_error("granted queue has no entry for its bank in flight");
+        if (config_.fault == Fault::GrantBeforeMerge) entry.weight = entry.at_grant;
+        update.valid = true;
+        update.word = entry.word;
+        for (int f = 0; f < 3; ++f) {
+            update.weight[f] = entry.weight[f];
+            stats_.max_update_weight = std::max(stats_.max_update_weight, update.weight[f]);
+        }
+        ++stats_.updates;
+    }
+
+    // A queue requests with its oldest entry while that is not in flight and with the
+    // next entry while it is. Each bank grants round-robin from the lane after its last.
+    std::array<int, kGroups * kGroupBanks> next_grant;
+    next_grant.fill(-1);
+    for (int g = 0; g < kGroups; ++g) {
+        std::array<uint32_t, kGroupBanks> requests{};
+        std::array<std::array<uint8_t, kLanes>, kGroupBanks> position{};
+        for (int lane = 0; lane < kLanes; ++lane)
+            for (int c = 0; c < clusters; ++c) {
+                Queue &queue = queue_[(lane * kGroups + g) * clusters + c];
+                int next = queue.in_flight ? 1 : 0;
+                if (config_.fault == Fault::GrantInFlight && queue.count == 1) next = 0;
+                if (queue.count <= next) continue;
+                int bank = queue_at(queue, next).bank;
+                requests[bank] |= 1u << lane;
+                position[bank][lane] = uint8_t(next);
+            }
+        for (int b = 0; b < kGroupBanks; ++b) {
+            if (!requests[b]) continue;
+            Bank &bank = bank_[g * kGroupBanks + b];
+            int winner = 0;
+            for (int i = 0; i < kLanes; ++i) {
+                int lane = (bank.pointer + i) % kLanes;
+                if (requests[b] >> lane & 1) {
+                    winner = lane;
+                    break;
+                }
+            }
+            bank.pointer = (winner + 1) % kLanes;
+            int index = (winner * kGroups + g) * clusters + cluster_of_[b];
+            next_grant[g * kGroupBanks + b] = index;
+            QueueEntry &entry = queue_at(queue_[index], position[b][winner]);
+            entry.at_grant = entry.weight;
+        }
+    }
+
+    // Ready registers sample the fill at the start of the clock. Margin rule: the queue,
+    // the votes for it in O, G and C and one vote for each high ready register between
+    // bank and lane must fit, because those can all arrive before a low ready bit reaches
+    // the lane.
+    int margin = config_.fault == Fault::QueueMarginFive ? kQueueMargin - 1 : kQueueMargin;
+    std::array<bool, kLanes * kGroups * kGroupBanks> ready_next;
+    std::array<std::array<int, kGroupBanks>, kGroups> transit_votes{};
+    for (int lane = 0; lane < kLanes; ++lane) {
+        for (auto &group : transit_votes) group.fill(0);
+        for (const Offer &held : transit_[lane])
+            for (int g = 0; g < kGroups; ++g)
+                if (held.valid[g]) ++transit_votes[g][cluster_of_[held.target[g].bank]];
+        for (int g = 0; g < kGroups; ++g)
+            for (int c = 0; c < clusters; ++c) {
+                int index = (lane * kGroups + g) * clusters + c;
+                const Queue &queue = queue_[index];
+                ready_next[index] = queue.count <= config_.depth - margin;
+                int worst = queue.count + transit_votes[g][c] + queue.ready + queue.copy;
+                if (worst > config_.depth) ++stats_.margin_violations;
+                if (queue.count) {
+                    stats_.queue_fill_sum += queue.count;
+                    ++stats_.queue_busy_clocks;
+                    stats_.max_queue_fill = std::max(stats_.max_queue_fill, int(queue.count));
+                }
+            }
+    }
+
+    // C writes into the queues
+    for (int lane = 0; lane < kLanes; ++lane) {
+        const Offer &held = transit_[lane][kTransit - 1];
+        for (int g = 0; g < kGroups; ++g)
+            if (held.valid[g]) write_queue(lane, g, held.target[g]);
+    }
+
+    // lanes decide on their next pair from their copies of the ready bits
+    for (int lane = 0; lane < kLanes; ++lane) {
+        for (int stage = kTransit - 1; stage > 0; --stage) transit_[lane][stage] = transit_[lane][stage - 1];
+        transit_[lane][0] = Offer();
+        if (!busy[lane]) continue;
+        ++stats_.busy_lane_clocks;
+        bool ready = true;
+        if (config_.ready == ReadyStyle::LaneWide) {
+            bool any = offer[lane].valid[0] || offer[lane].valid[1] || offer[lane].valid[2];
+            for (int g = 0; g < kGroups && any; ++g)
+                for (int c = 0; c < clusters; ++c)
+                    ready = ready && queue_[(lane * kGroups + g) * clusters + c].copy;
+        } else {
+            for (int g = 0; g < kGroups; ++g)
+                if (offer[lane].valid[g])
+                    ready = ready && queue_[queue_index(lane, g, offer[lane].target[g].bank)].copy;
+        }
+        if (!ready) {
+            ++stats_.stalled_lane_clocks;
+            continue;
+        }
+        transit_[lane][0] = offer[lane];
+        ++stats_.pairs;
+        busy[lane] = source.next(lane, offer[lane]);
+    }
+
+    for (size_t q = 0; q < queue_.size(); ++q) {
+        queue_[q].copy = queue_[q].ready;
+        queue_[q].ready = ready_next[q];
+    }
+
+    clock_banks();
+
+    // in-flight entries leave, grants are registered
+    std::array<int, kGroups * kGroupBanks> granted_before = granted_queue_;
+    for (int index = 0; index < kGroups * kGroupBanks; ++index) {
+        int granted = granted_queue_[index];
+        if (granted >= 0) {
+            Queue &queue = queue_[granted];
+            if (popping[index]) {
+                queue.head = int16_t(queue.head + 1 == config_.depth ? 0 : queue.head + 1);
+                --queue.count;
+            }
+            queue.in_flight = false;
+        }
+    }
+    // The fault forgets the grant of a queue whose oldest entry has just left.
+    for (int index = 0; index < kGroups * kGroupBanks; ++index) {
+        granted_queue_[index] = next_grant[index];
+        if (next_grant[index] < 0) continue;
+        bool regrant = std::find(granted_before.begin(), granted_before.end(), next_grant[index]) !=
+                       granted_before.end();
+        if (!(regrant && config_.fault == Fault::RegrantNotInFlight)) queue_[next_grant[index]].in_flight = true;
+    }
+}
+
 void VotePath::run(Source &source) {
     std::array<bool, kLanes> busy{};
     std::array<Offer, kLanes> offer;
@@ -617,7 +853,8 @@ void VotePath::run(Source &source) {
         ++stats_.clocks;
         if (config_.architecture == Architecture::First) clock_first(busy, offer, source);
         else if (config_.architecture == Architecture::Second) clock_second(busy, offer, source);
-        else clock_third(busy, offer, source);
+        else if (config_.architecture == Architecture::Third) clock_third(busy, offer, source);
+        else clock_fourth(busy, offer, source);
 
         if (stats_.clocks % kWindowClocks == 0) {
             uint64_t busy_clocks = stats_.busy_lane_clocks - window_start_busy;

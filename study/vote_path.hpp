@@ -19,6 +19,9 @@ constexpr int kUpdateWeightMax = 511;
 constexpr int kCellMax = 4095;
 constexpr int kStages = 5;
 constexpr int kWindowClocks = 4096;
+constexpr int kMaxQueueDepth = 32;
+constexpr int kQueueMargin = 6;
+constexpr int kTransit = 3;  // O, G and C registers between a lane and its queues
 
 // Cell to bank mapping within a scale group
 enum class Hash { Specification, Diagonal, RotationSkew };
@@ -42,10 +45,12 @@ enum class Fault {
     MergeIntoInFlight,
     ReadyMarginOne,
     ReadyMarginTwo,  // third only
-    GrantInFlight,   // one slot and third
-    NewestLeaving,   // one slot and third
+    GrantInFlight,   // one slot, third and fourth
+    NewestLeaving,   // one slot, third and fourth
     SlotOneWaiting,  // third only
-    IdleBlindToInput // third only
+    IdleBlindToInput,  // third and fourth
+    QueueMarginFive,   // fourth only
+    RegrantNotInFlight // fourth only
 };
 
 // First: grant and take in one clock, with combine. Second: registered requests, a
@@ -53,7 +58,16 @@ enum class Fault {
 // second's two slots, but slot 1 requests only while the head is in flight and the
 // crossbar reads heads only. Its votes pass the group's input register, so a vote
 // reaches its FIFO one clock after the lane sends it.
-enum class Architecture { First, Second, Third };
+// Fourth: a queue per lane at every bank (or cluster of banks), fed through the O, G
+// and C registers, with per-bank arbitration and per-queue ready bits.
+enum class Architecture { First, Second, Third, Fourth };
+
+// Queue entry of the fourth version: the word with all three weights, or the word
+// with one field and its weight
+enum class EntryFormat { ThreeWeights, OneField };
+
+// Per-queue ready bits, or one bit for the lane that needs all its queues ready
+enum class ReadyStyle { PerBank, LaneWide };
 
 struct Config {
     Architecture architecture = Architecture::First;
@@ -65,6 +79,9 @@ struct Config {
     Hash hash = Hash::Specification;
     int update_weight_max = kUpdateWeightMax;  // 9-bit update weights
     Fault fault = Fault::None;
+    EntryFormat format = EntryFormat::ThreeWeights;  // fourth only
+    ReadyStyle ready = ReadyStyle::PerBank;          // fourth only
+    int cluster = 1;  // banks served by one queue, fourth only
 };
 
 // Room that vote_ready keeps in every FIFO, one more in the third for the input register
@@ -95,12 +112,20 @@ struct Stats {
     uint64_t combined_slots = 0;
     uint64_t stalled_lane_clocks = 0;
     uint64_t heavy_updates = 0;  // a field weight wider than the update
-    uint64_t overflows = 0;      // votes dropped at a full lane FIFO
+    uint64_t overflows = 0;      // votes dropped at a full lane FIFO or queue
+    uint64_t margin_violations = 0;  // queue-clocks where the worst case no longer fits
+    uint64_t queue_fill_sum = 0;     // over queue-clocks with a non-empty queue
+    uint64_t queue_busy_clocks = 0;
+    int max_queue_fill = 0;
     int max_update_weight = 0;
     std::array<uint64_t, kStages> forwards{};  // by distance to the older update, 1..4
     double worst_window = 1;  // lowest acceptance over 4,096 clocks with every lane busy
 
     double acceptance() const { return busy_lane_clocks ? double(pairs) / busy_lane_clocks : 0; }
+    double votes_per_entry() const { return pushes ? double(pushes + merges) / pushes : 0; }
+    double mean_queue_fill() const {
+        return queue_busy_clocks ? double(queue_fill_sum) / queue_busy_clocks : 0;
+    }
 };
 
 class VotePath {
@@ -153,12 +178,37 @@ private:
         int granted_lane = -1;  // registered grant of the third version
     };
 
+    struct QueueEntry {
+        uint8_t bank = 0;
+        uint8_t field = 0;  // one-field format only
+        uint16_t word = 0;
+        std::array<uint8_t, 3> weight{};
+        std::array<uint8_t, 3> at_grant{};  // weights before any merge of the grant clock
+    };
+
+    // Distributed RAM of depth entries, read at the head, kept in queue_ram_ from base on
+    struct Queue {
+        int base = 0;
+        int16_t head = 0;
+        int16_t count = 0;
+        bool in_flight = false;  // the oldest entry goes to S0 at the end of this clock
+        bool ready = true;       // bank_ready register
+        bool copy = true;        // the lane's copy of bank_ready
+    };
+
     using Taken = std::array<std::array<std::array<bool, kWindow>, kLanes>, kGroups>;
 
     bool idle() const;
     void clock_first(std::array<bool, kLanes> &busy, std::array<Offer, kLanes> &offer, Source &source);
     void clock_second(std::array<bool, kLanes> &busy, std::array<Offer, kLanes> &offer, Source &source);
     void clock_third(std::array<bool, kLanes> &busy, std::array<Offer, kLanes> &offer, Source &source);
+    void clock_fourth(std::array<bool, kLanes> &busy, std::array<Offer, kLanes> &offer, Source &source);
+    int queue_index(int lane, int group, int bank) const;
+    QueueEntry &queue_at(const Queue &queue, int i) {
+        int slot = queue.head + i;
+        return queue_ram_[queue.base + (slot >= config_.depth ? slot - config_.depth : slot)];
+    }
+    void write_queue(int lane, int group, const Placement &target);
     bool uses_copy() const;
     void grant(int group, std::array<std::array<bool, kWindow>, kLanes> &granted);
     void merge_or_push(int lane, const Offer &offer);
@@ -176,6 +226,14 @@ private:
     std::array<Stage, kGroups * kGroupBanks> incoming_;
     std::array<bool, kLanes> ready_;
     std::array<Offer, kLanes> input_{};  // group input registers of the third version
+
+    // fourth version
+    int clusters_ = kGroupBanks;  // queues per lane and group
+    std::vector<Queue> queue_;
+    std::vector<QueueEntry> queue_ram_;
+    std::array<int, kGroupBanks> cluster_of_{};  // queue of each bank within a lane and group
+    std::array<std::array<Offer, kTransit>, kLanes> transit_{};  // O, G, C
+    std::array<int, kGroups * kGroupBanks> granted_queue_{};     // registered grant, -1 for none
 };
 
 // Directed vote case: one vote a line, "lane group bank word field", # comments

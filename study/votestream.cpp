@@ -32,7 +32,23 @@ struct Arguments {
     std::string csv;
     std::string configs = "all";
     Fault fault = Fault::None;
+
+    // fourth version's matrix
+    std::vector<int> depths{8, 16};
+    std::vector<EntryFormat> formats{EntryFormat::ThreeWeights, EntryFormat::OneField};
+    std::vector<ReadyStyle> readies{ReadyStyle::PerBank, ReadyStyle::LaneWide};
+    std::vector<int> clusters{1, 2, 3};
+    std::vector<Hash> hashes{Hash::Specification};
 };
+
+std::vector<std::string> split(const std::string &list) {
+    std::vector<std::string> items;
+    std::istringstream in(list);
+    for (std::string item; std::getline(in, item, ',');)
+        if (!item.empty()) items.push_back(item);
+    if (items.empty()) throw std::runtime_error("empty list");
+    return items;
+}
 
 Arguments parse(int argc, char **argv) {
     Arguments arguments;
@@ -54,6 +70,35 @@ Arguments parse(int argc, char **argv) {
         else if (option == "--cases") arguments.cases = value();
         else if (option == "--csv") arguments.csv = value();
         else if (option == "--configs") arguments.configs = value();
+        else if (option == "--depths") {
+            arguments.depths.clear();
+            for (const std::string &item : split(value())) arguments.depths.push_back(std::stoi(item));
+        } else if (option == "--formats") {
+            arguments.formats.clear();
+            for (const std::string &item : split(value())) {
+                if (item == "three") arguments.formats.push_back(EntryFormat::ThreeWeights);
+                else if (item == "one") arguments.formats.push_back(EntryFormat::OneField);
+                else throw std::runtime_error("--formats takes three and one");
+            }
+        } else if (option == "--ready") {
+            arguments.readies.clear();
+            for (const std::string &item : split(value())) {
+                if (item == "bank") arguments.readies.push_back(ReadyStyle::PerBank);
+                else if (item == "lane") arguments.readies.push_back(ReadyStyle::LaneWide);
+                else throw std::runtime_error("--ready takes bank and lane");
+            }
+        } else if (option == "--hashes") {
+            arguments.hashes.clear();
+            for (const std::string &item : split(value())) {
+                if (item == "specification") arguments.hashes.push_back(Hash::Specification);
+                else if (item == "diagonal") arguments.hashes.push_back(Hash::Diagonal);
+                else if (item == "skew") arguments.hashes.push_back(Hash::RotationSkew);
+                else throw std::runtime_error("--hashes takes specification, diagonal and skew");
+            }
+        } else if (option == "--clusters") {
+            arguments.clusters.clear();
+            for (const std::string &item : split(value())) arguments.clusters.push_back(std::stoi(item));
+        }
         else if (option == "--fault") {
             std::string name = value();
             if (name == "no-add-forward") arguments.fault = Fault::NoAddForward;
@@ -67,12 +112,14 @@ Arguments parse(int argc, char **argv) {
             else if (name == "newest-leaving") arguments.fault = Fault::NewestLeaving;
             else if (name == "slot-one-waiting") arguments.fault = Fault::SlotOneWaiting;
             else if (name == "idle-blind-input") arguments.fault = Fault::IdleBlindToInput;
+            else if (name == "queue-margin-5") arguments.fault = Fault::QueueMarginFive;
+            else if (name == "regrant-not-in-flight") arguments.fault = Fault::RegrantNotInFlight;
             else throw std::runtime_error("unknown fault " + name);
         } else throw std::runtime_error("unknown option " + option);
     }
     if (arguments.configs != "all" && arguments.configs != "second" &&
-        arguments.configs != "third" && arguments.configs != "plates")
-        throw std::runtime_error("--configs must be all, second, third or plates");
+        arguments.configs != "third" && arguments.configs != "plates" && arguments.configs != "fourth")
+        throw std::runtime_error("--configs must be all, second, third, plates or fourth");
     if (arguments.weight_bits < 8 || arguments.weight_bits > 12)
         throw std::runtime_error("--weight-bits must be 8 to 12");
     if (arguments.window < 0 || arguments.window > kWindow)
@@ -81,8 +128,8 @@ Arguments parse(int argc, char **argv) {
         throw std::runtime_error("--window and --version are for the check only");
     if (arguments.window && arguments.version)
         throw std::runtime_error("give --window or --version, not both");
-    if (arguments.version < 0 || arguments.version > 3)
-        throw std::runtime_error("--version must be 1, 2 or 3");
+    if (arguments.version < 0 || arguments.version > 4)
+        throw std::runtime_error("--version must be 1 to 4");
     if (arguments.part.empty()) arguments.part = ght::default_part_path();
     return arguments;
 }
@@ -99,12 +146,26 @@ const char *architecture_name(Architecture architecture) {
     case Architecture::First: return "first";
     case Architecture::Second: return "second";
     case Architecture::Third: return "third";
+    case Architecture::Fourth: return "fourth";
     }
     return "?";
 }
 
+const char *format_name(EntryFormat format) {
+    return format == EntryFormat::ThreeWeights ? "three weights" : "one field";
+}
+
+const char *ready_name(ReadyStyle ready) { return ready == ReadyStyle::PerBank ? "bank" : "lane"; }
+
 std::string describe(const Config &config) {
     std::ostringstream text;
+    if (config.architecture == Architecture::Fourth) {
+        text << "fourth, depth " << config.depth << ", " << format_name(config.format) << ", "
+             << ready_name(config.ready) << " ready";
+        if (config.cluster > 1) text << ", " << config.cluster << "-bank queues";
+        if (config.hash != Hash::Specification) text << ", " << hash_name(config.hash);
+        return text.str();
+    }
     if (config.architecture == Architecture::Third) {
         text << "third, depth " << config.depth << ", " << hash_name(config.hash);
         if (!config.mask_own_grant) text << ", no mask";
@@ -144,18 +205,24 @@ int replay(const std::vector<std::string> &paths, const Config &config, bool ver
                         if (vote_path.cell(group, {bank, word, field}) != count) ++wrong;
                     }
         const Stats &stats = vote_path.stats();
-        bool pass = wrong == 0 && stats.heavy_updates == 0 && stats.overflows == 0;
+        bool pass = wrong == 0 && stats.heavy_updates == 0 && stats.overflows == 0 &&
+                    stats.margin_violations == 0;
         if (pass) ++passes;
         else ++failures;
-        if (verbose || !pass)
+        if (verbose || !pass) {
             std::printf("%-34s %s  votes %llu, clocks %llu, updates %llu, max weight %d, "
-                        "forwards d1 %llu d2 %llu d3 %llu d4 %llu, overflows %llu, wrong cells %d\n",
+                        "forwards d1 %llu d2 %llu d3 %llu d4 %llu, overflows %llu, wrong cells %d",
                         directed.name.c_str(), pass ? "pass" : "FAIL",
                         (unsigned long long)stats.votes, (unsigned long long)stats.clocks,
                         (unsigned long long)stats.updates, stats.max_update_weight,
                         (unsigned long long)stats.forwards[1], (unsigned long long)stats.forwards[2],
                         (unsigned long long)stats.forwards[3], (unsigned long long)stats.forwards[4],
                         (unsigned long long)stats.overflows, wrong);
+            if (config.architecture == Architecture::Fourth)
+                std::printf(", max fill %d, margin violations %llu", stats.max_queue_fill,
+                            (unsigned long long)stats.margin_violations);
+            std::printf("\n");
+        }
     }
     return failures;
 }
@@ -223,7 +290,24 @@ int run_study(const Arguments &arguments) {
         add(Architecture::Second, 8, 2);
         add(Architecture::Second, 16, 1);
     }
-    if (arguments.configs != "second")
+    if (arguments.configs == "fourth")
+        for (Hash hash : arguments.hashes)
+        for (int cluster : arguments.clusters)
+            for (int depth : arguments.depths)
+                for (EntryFormat format : arguments.formats)
+                    for (ReadyStyle ready : arguments.readies) {
+                        Config config;
+                        config.architecture = Architecture::Fourth;
+                        config.depth = depth;
+                        config.combine = false;
+                        config.format = format;
+                        config.ready = ready;
+                        config.cluster = cluster;
+                        config.hash = hash;
+                        VotePath trial(config);  // rejects a depth the margin does not fit
+                        configs.push_back(config);
+                    }
+    if (arguments.configs != "second" && arguments.configs != "fourth")
         for (bool mask : {true, false})
             for (int depth : {8, 16}) add(Architecture::Third, depth, kWindow, mask);
     for (Config &config : configs) {
@@ -274,21 +358,26 @@ int run_study(const Arguments &arguments) {
 
     if (!arguments.csv.empty()) {
         std::ofstream csv(arguments.csv);
-        csv << "scene,density,architecture,depth,window,mask,merge,combine,hash,clocks,busy_lane_clocks,pairs,votes,pushes,"
+        csv << "scene,density,architecture,depth,window,mask,merge,combine,hash,format,ready,cluster,"
+               "clocks,busy_lane_clocks,pairs,votes,pushes,"
                "merges,updates,combined_slots,stalled_lane_clocks,max_update_weight,heavy_updates,"
-               "forward_d1,forward_d2,forward_d3,forward_d4,overflows,acceptance,worst_window,mismatches\n";
+               "forward_d1,forward_d2,forward_d3,forward_d4,overflows,margin_violations,"
+               "mean_queue_fill,max_queue_fill,acceptance,worst_window,mismatches\n";
         for (const Result &r : results) {
             const Config &c = configs[r.config];
             const Stats &s = r.stats;
             csv << r.scene << ',' << r.density << ','
                 << architecture_name(c.architecture) << ',' << c.depth
                 << ',' << c.window << ',' << c.mask_own_grant << ',' << c.tail_merge << ','
-                << c.combine << ',' << hash_name(c.hash) << ',' << s.clocks << ','
+                << c.combine << ',' << hash_name(c.hash) << ',' << format_name(c.format) << ','
+                << ready_name(c.ready) << ',' << c.cluster << ',' << s.clocks << ','
                 << s.busy_lane_clocks << ',' << s.pairs << ',' << s.votes << ',' << s.pushes << ','
                 << s.merges << ',' << s.updates << ',' << s.combined_slots << ','
                 << s.stalled_lane_clocks << ',' << s.max_update_weight << ',' << s.heavy_updates
                 << ',' << s.forwards[1] << ',' << s.forwards[2] << ',' << s.forwards[3] << ','
-                << s.forwards[4] << ',' << s.overflows << ',' << s.acceptance() << ',' << s.worst_window << ',' << r.mismatches << '\n';
+                << s.forwards[4] << ',' << s.overflows << ',' << s.margin_violations << ','
+                << s.mean_queue_fill() << ',' << s.max_queue_fill << ',' << s.acceptance() << ','
+                << s.worst_window << ',' << r.mismatches << '\n';
         }
     }
 
@@ -310,12 +399,15 @@ int run_study(const Arguments &arguments) {
     // acceptance table, mean and min over the scenes of each kind
     std::printf("\nacceptance per scene kind: mean, lowest scene, lowest %d-clock window\n",
                 kWindowClocks);
-    std::printf("%-44s %-19s %-19s %-19s %s\n", "configuration", "part", "empty", "bars",
-                "max weight");
-    uint64_t mismatches = 0, heavy = 0, overflows = 0;
+    bool fourth = arguments.configs == "fourth";
+    int width = fourth ? 60 : 44;
+    std::printf("%-*s %-19s %-19s %-19s %s\n", width, "configuration", "part", "empty", "bars",
+                fourth ? "max weight, votes an entry, queue fill mean and max" : "max weight");
+    uint64_t mismatches = 0, heavy = 0, overflows = 0, violations = 0;
     for (size_t c = 0; c < configs.size(); ++c) {
-        std::printf("%-44s", describe(configs[c]).c_str());
-        int max_weight = 0;
+        std::printf("%-*s", width, describe(configs[c]).c_str());
+        int max_weight = 0, max_fill = 0;
+        uint64_t votes = 0, pushes = 0, fill_sum = 0, fill_clocks = 0;
         for (SceneKind kind : {SceneKind::Part, SceneKind::Empty, SceneKind::Bars}) {
             double low = 10, sum = 0, window = 10;
             int n = 0;
@@ -329,16 +421,28 @@ int run_study(const Arguments &arguments) {
                     mismatches += r.mismatches;
                     heavy += r.stats.heavy_updates;
                     overflows += r.stats.overflows;
+                    violations += r.stats.margin_violations;
+                    votes += r.stats.votes;
+                    pushes += r.stats.pushes;
+                    fill_sum += r.stats.queue_fill_sum;
+                    fill_clocks += r.stats.queue_busy_clocks;
+                    max_fill = std::max(max_fill, r.stats.max_queue_fill);
                 }
             std::printf(" %.3f %.3f %.3f  ", sum / n, low, window);
         }
-        std::printf(" %d\n", max_weight);
+        std::printf(" %d", max_weight);
+        if (fourth)
+            std::printf("  %.2f  %.2f %d", pushes ? double(votes) / pushes : 0.0,
+                        fill_clocks ? double(fill_sum) / fill_clocks : 0.0, max_fill);
+        std::printf("\n");
     }
     std::printf("\ncell mismatches against ght::vote: %llu, updates over %d bits: %llu, "
                 "FIFO overflows: %llu\n",
                 (unsigned long long)mismatches, arguments.weight_bits, (unsigned long long)heavy,
                 (unsigned long long)overflows);
-    return mismatches || heavy || overflows ? 1 : 0;
+    if (fourth)
+        std::printf("queue margin violations: %llu\n", (unsigned long long)violations);
+    return mismatches || heavy || overflows || violations ? 1 : 0;
 }
 
 // One part scene, cut to its first edges, and the directed vote cases
@@ -366,6 +470,30 @@ int run_check(const Arguments &arguments) {
         configs[i].combine = false;
     }
     configs[7].mask_own_grant = false;
+    struct Fourth {
+        int depth;
+        EntryFormat format;
+        ReadyStyle ready;
+        int cluster;
+    };
+    const std::vector<Fourth> fourth{
+        {8, EntryFormat::ThreeWeights, ReadyStyle::PerBank, 1},
+        {16, EntryFormat::ThreeWeights, ReadyStyle::PerBank, 1},
+        {16, EntryFormat::OneField, ReadyStyle::PerBank, 1},
+        {16, EntryFormat::ThreeWeights, ReadyStyle::LaneWide, 1},
+        {8, EntryFormat::OneField, ReadyStyle::PerBank, 2},
+        {16, EntryFormat::ThreeWeights, ReadyStyle::PerBank, 3}};
+    auto fourth_config = [](const Fourth &chosen) {
+        Config config;
+        config.architecture = Architecture::Fourth;
+        config.combine = false;
+        config.depth = chosen.depth;
+        config.format = chosen.format;
+        config.ready = chosen.ready;
+        config.cluster = chosen.cluster;
+        return config;
+    };
+    for (const Fourth &chosen : fourth) configs.push_back(fourth_config(chosen));
     auto wanted = [&](const Config &config) {
         if (arguments.version) return int(config.architecture) + 1 == arguments.version;
         return !arguments.window ||
@@ -382,14 +510,18 @@ int run_check(const Arguments &arguments) {
         uint64_t mismatches = compare_with_model(vote_path, config.hash, scene.edges, count, table);
         const Stats &stats = vote_path.stats();
         bool pass = mismatches == 0 && stats.heavy_updates == 0 && stats.overflows == 0 &&
-                    stats.pairs == count * table.points.size();
+                    stats.margin_violations == 0 && stats.pairs == count * table.points.size();
         if (pass) ++passes;
         else ++failures;
         std::printf("%s, first %zu edges, %s: %s, pairs %llu, acceptance %.3f, overflows %llu, "
-                    "mismatched cells %llu\n",
+                    "mismatched cells %llu",
                     scene.name.c_str(), count, describe(config).c_str(), pass ? "pass" : "FAIL",
                     (unsigned long long)stats.pairs, stats.acceptance(),
                     (unsigned long long)stats.overflows, (unsigned long long)mismatches);
+        if (config.architecture == Architecture::Fourth)
+            std::printf(", max fill %d, margin violations %llu", stats.max_queue_fill,
+                        (unsigned long long)stats.margin_violations);
+        std::printf("\n");
     }
 
     struct Replay {
@@ -411,6 +543,14 @@ int run_check(const Arguments &arguments) {
         config.depth = chosen.depth;
         config.window = chosen.window;
         config.mask_own_grant = chosen.mask;
+        if (!wanted(config)) continue;
+        config.update_weight_max = (1 << arguments.weight_bits) - 1;
+        config.fault = arguments.fault;
+        std::printf("vote cases, %s:\n", describe(config).c_str());
+        failures += replay(case_files(arguments.cases), config, true, passes);
+    }
+    for (Fourth chosen : fourth) {
+        Config config = fourth_config(chosen);
         if (!wanted(config)) continue;
         config.update_weight_max = (1 << arguments.weight_bits) - 1;
         config.fault = arguments.fault;
