@@ -45,6 +45,15 @@ pix        sys reset, or PIXCLK missing (``ght_pix_monitor``), held until PIXCLK
 A reset of pix, mem, tx or rx reaches its FIFOs' other halves only through the
 FIFOs' own handshakes, never as a direct reset of the other domain.
 
+The sys reset drives about 3,300 register pins all over the device. On general
+routing the router kept ripping up its trunk for other long nets and did not finish
+(runs/route-stall-01), so the synchronizer's output goes through a global buffer
+(DCCA) to every user. nextpnr gives a global net no delay, so the path from the
+buffer to the registers is not timed. Its real delay is that of the clock spine,
+which the capture clock also passes, so the release arrives about one clock-to-Q
+and one timed hop to the buffer after the edge, well inside the 11.1 ns period. The
+other domains' resets reach a few hundred pins at most and stay on general routing.
+
 Crossings
 ---------
 

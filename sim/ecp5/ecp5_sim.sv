@@ -219,4 +219,15 @@ module BB (
 
 endmodule
 
+// Global buffer with clock enable
+module DCCA (
+    input  wire CLKI,
+    input  wire CE,
+    output wire CLKO
+);
+
+    assign CLKO = CLKI && CE;
+
+endmodule
+
 `default_nettype wire
