@@ -50,14 +50,15 @@ ght_locate option   Meaning
 --trigger T         latched trigger code
 --slot S            table slot
 --flags X           flags ORed into the computed ones (dropped, no exposure and so on)
---refine            CONTROL.refine set, otherwise the poses are coarse
+--refine            refine the poses as the RTL does, otherwise they are the coarse peaks
 --thresh-low/high   Canny thresholds, ``mag`` units
 --detect D          DETECT_THRESHOLD, default 200 (the register reset value)
 ==================  =================================================================
 
 The tool sets flag 1 when ``--voted`` is below the edges found, flag 2 on edge
 overflow, flag 5 for an empty table (nothing is voted then), flag 7 without
-``--refine`` and flag 8 when a pose is found.
+``--refine`` and flag 8 when a pose is found. The coarse output is for analysis
+only. The RTL always refines, and flag 7 is reserved in its packets.
 
 Decisions the specification leaves open
 ---------------------------------------

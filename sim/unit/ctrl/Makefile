@@ -5,8 +5,9 @@ ROOT    := $(abspath ../../..)
 RTL_DIR ?= $(ROOT)/rtl/top
 BUILD   ?= $(ROOT)/build/unit/ctrl
 FRAMES  ?= 300
+JOBS    ?= 3
 
-VERILATE := verilator --binary --timing -O2 -j 8 \
+VERILATE := verilator --binary --timing -O2 -j $(JOBS) \
             -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD
 
 # seed:store_levels:crowded, where store_levels=1 is the ght_table_store behaviour

@@ -1,5 +1,5 @@
 #!/usr/bin/python3
-"""Runs the frame sequencer testbench on a repaired copy of the RTL and then on planted faults."""
+"""Runs the frame sequencer testbench on a copy of the RTL, then on copies with one planted fault each."""
 import pathlib
 import re
 import shutil
@@ -27,8 +27,48 @@ faults = [
     ("frame stopped by a memory reset not scanned",
      "if (reader_aborted && lanes_idle) begin\n                        vote_state <= VOTE_DRAIN;",
      "if (reader_aborted && lanes_idle) begin\n                        vote_state <= VOTE_WAIT;"),
-    ("peaks of a dropped frame kept",
-     "result_keep_peaks  <= scanned && !rec_flags[vote_index][FLAG_DROPPED];", "result_keep_peaks  <= scanned;"),
+    ("stored frame passed over by the vote side",
+     "if (rec_stored[vote_index] && !rec_flags[vote_index][FLAG_DROPPED]) begin",
+     "if (rec_stored[vote_index] && !rec_flags[vote_index][FLAG_DROPPED] && !rec_flags[vote_index][FLAG_NO_EXPOSE]) begin"),
+    ("result peaks of the voting frame",
+     "result_peak_yc     <= rec_peak_yc[refine_index];", "result_peak_yc     <= rec_peak_yc[vote_index];"),
+    ("dropped frame refined",
+     "&& !rec_flags[refine_index][FLAG_DROPPED]\n", "\n"),
+    ("bad-table frame refined",
+     "assign refine_wanted = rec_stored[refine_index] && rec_scanned[refine_index]\n"
+     "                           && !rec_flags[refine_index][FLAG_DROPPED]\n"
+     "                           && !rec_flags[refine_index][FLAG_BAD_TABLE];",
+     "assign refine_wanted = !rec_flags[refine_index][FLAG_DROPPED];"),
+    ("result sent before the refinement is done",
+     "end else if (refine_done && !refine_start) begin", "end else if (!refine_start) begin"),
+    ("refinement time-out ignored",
+     "if (mem_reset_event || (refine_done && refine_timed_out && !refine_start)) begin",
+     "if (mem_reset_event) begin"),
+    ("memory reset during refinement ignored",
+     "if (mem_reset_event || (refine_done && refine_timed_out && !refine_start)) begin",
+     "if (refine_done && refine_timed_out && !refine_start) begin"),
+    ("wrong parity to the refinement",
+     "assign refine_parity           = rec_number[refine_index][0];",
+     "assign refine_parity           = rec_number[vote_index][0];"),
+    ("refinement width from the live register",
+     "assign refine_width            = rec_width[refine_index];", "assign refine_width            = cfg_width;"),
+    ("refinement threshold from the live register",
+     "assign refine_detect_threshold = rec_detect[refine_index];",
+     "assign refine_detect_threshold = cfg_detect_threshold;"),
+    ("refinement peaks of the voting frame",
+     "assign refine_peak_xc          = rec_peak_xc[refine_index];",
+     "assign refine_peak_xc          = rec_peak_xc[vote_index];"),
+    ("buffers freed at the scan instead of at the result",
+     "if (rec_busy[i] && rec_stored[i] && rec_number[i][0] == next_number[0])",
+     "if (rec_busy[i] && rec_stored[i] && !rec_voted[i] && rec_number[i][0] == next_number[0])"),
+    ("refine side takes a frame before its vote ends",
+     "if (rec_busy[refine_index] && rec_voted[refine_index]) begin", "if (rec_busy[refine_index]) begin"),
+    ("frame of a full ring not dropped",
+     "rec_flags[refine_index]     <= 16'h0001;", "rec_flags[refine_index]     <= 16'h0000;"),
+    ("frame of a full ring never queued",
+     "if (overflow_count != '1) overflow_count <= overflow_count + 8'd1;", ""),
+    ("frame of a full ring given the wrong number",
+     "rec_number[refine_index]    <= overflow_number;", "rec_number[refine_index]    <= overflow_number + 32'd1;"),
 ]
 
 
@@ -54,15 +94,14 @@ def run(name, text, runs):
 
 
 shutil.rmtree(work, ignore_errors=True)
-repaired = source
-status, summary, errors = run("repaired", repaired, "1:1:0 2:1:0 1:0:0")
-print(f"repaired copy: {summary}")
+status, summary, errors = run("unchanged", source, "1:1:0 2:1:0 1:0:0 1:1:1")
+print(f"unchanged copy: {summary}")
 for line in errors[:3]:
     print("    " + line)
 failed = status != 0
 
 for name, old, new in faults:
-    status, summary, errors = run(name, apply(repaired, [(name, old, new)]), "1:1:0 1:0:0")
+    status, summary, errors = run(name, apply(source, [(name, old, new)]), "1:1:0 1:0:0 1:1:1")
     if status != 0 and summary.endswith(" failed") and not summary.endswith(" 0 failed"):
         print(f"caught: {name} ({summary})")
         for line in errors[:2]:

@@ -1,4 +1,4 @@
-// ght_frame_ctrl against behavioural front end, writer, template store, edge reader and accumulator
+// ght_frame_ctrl against behavioural front end, writer, template store, edge reader, accumulator and refinement unit
 `timescale 1ns/1ps
 `default_nettype none
 
@@ -20,6 +20,9 @@ module tb_frame_ctrl;
     logic [3:0]  cfg_table_select = '0;
     logic        cfg_table_from_trigger = 1'b0;
     logic [31:0] cfg_deadline = 32'd2000;
+    logic [9:0]  cfg_width = 10'd640;
+    logic [8:0]  cfg_height = 9'd480;
+    logic [15:0] cfg_detect_threshold = 16'd130;
 
     logic        frame_start = 1'b0;
     logic        frame_last_pixel = 1'b0;
@@ -75,6 +78,25 @@ module tb_frame_ctrl;
     logic        acc_idle = 1'b0;
     logic        scan_start;
     logic        scan_done = 1'b0;
+    logic [3:0]       peak_valid = '0;
+    logic [3:0][11:0] peak_count = '0;
+    logic [3:0][1:0]  peak_scale = '0;
+    logic [3:0][4:0]  peak_rb = '0;
+    logic [3:0][5:0]  peak_yc = '0;
+    logic [3:0][5:0]  peak_xc = '0;
+
+    logic             refine_start;
+    logic             refine_parity;
+    logic [9:0]       refine_width;
+    logic [8:0]       refine_height;
+    logic [15:0]      refine_detect_threshold;
+    logic [3:0]       refine_peak_valid;
+    logic [3:0][1:0]  refine_peak_scale;
+    logic [3:0][4:0]  refine_peak_rb;
+    logic [3:0][5:0]  refine_peak_yc;
+    logic [3:0][5:0]  refine_peak_xc;
+    logic             refine_done = 1'b0;
+    logic             refine_timed_out = 1'b0;
 
     logic        mem_reset_event = 1'b0;
 
@@ -91,7 +113,13 @@ module tb_frame_ctrl;
     logic [15:0] result_flags;
     logic [15:0] result_edges_found;
     logic [15:0] result_edges_voted;
-    logic        result_keep_peaks;
+    logic        result_refined;
+    logic [3:0]       result_peak_valid;
+    logic [3:0][11:0] result_peak_count;
+    logic [3:0][1:0]  result_peak_scale;
+    logic [3:0][4:0]  result_peak_rb;
+    logic [3:0][5:0]  result_peak_yc;
+    logic [3:0][5:0]  result_peak_xc;
 
     logic [31:0] frame_count;
     logic [31:0] drop_count;
@@ -133,6 +161,16 @@ module tb_frame_ctrl;
         if (error_kinds[kind] <= 3) $display("ERROR cycle %0d: %s: %s", cycle, kind, message);
     endfunction
 
+    // Peaks as the search returned them
+    typedef struct packed {
+        logic [3:0]       valid;
+        logic [3:0][11:0] count;
+        logic [3:0][1:0]  scale;
+        logic [3:0][4:0]  rb;
+        logic [3:0][5:0]  yc;
+        logic [3:0][5:0]  xc;
+    } peaks_t;
+
     // Frames as the testbench sees them
     typedef struct {
         longint number;
@@ -141,6 +179,10 @@ module tb_frame_ctrl;
         logic [4:0]  trigger;
         logic [4:0]  slot;
         longint      deadline;
+        logic [9:0]  width;
+        logic [8:0]  height;
+        logic [15:0] detect;
+        peaks_t      peaks;
         bit          missing;
         bit          unstable;
         bit          drop_expected;
@@ -158,6 +200,11 @@ module tb_frame_ctrl;
         longint      t_vote_done;
         longint      t_scan_start;
         longint      t_scan_done;
+        longint      t_refine_start;
+        longint      t_refine_done;
+        bit          refine_timed_out;
+        bit          refine_reset;
+        bit          vote_passed;
         bit          load_bad;
         bit          overflow;
         int          total;
@@ -165,6 +212,19 @@ module tb_frame_ctrl;
         bit          final_count;
         int          voted;
     } frame_t;
+
+    function automatic peaks_t random_peaks();
+        peaks_t peaks;
+        peaks.valid = 4'(random_below(16));
+        for (int i = 0; i < 4; i++) begin
+            peaks.count[i] = 12'(random_below(4096));
+            peaks.scale[i] = 2'(random_below(3));
+            peaks.rb[i]    = 5'(random_below(24));
+            peaks.yc[i]    = 6'(random_below(48));
+            peaks.xc[i]    = 6'(random_below(64));
+        end
+        return peaks;
+    endfunction
 
     frame_t frames[longint];
     longint next_number = 0;
@@ -190,6 +250,12 @@ module tb_frame_ctrl;
         frame.t_vote_done = -1;
         frame.t_scan_start = -1;
         frame.t_scan_done = -1;
+        frame.t_refine_start = -1;
+        frame.t_refine_done = -1;
+        frame.refine_timed_out = 1'b0;
+        frame.refine_reset = 1'b0;
+        frame.vote_passed = 1'b0;
+        frame.peaks = '0;
         frame.load_bad = 1'b0;
         frame.overflow = 1'b0;
         frame.total = 0;
@@ -211,13 +277,20 @@ module tb_frame_ctrl;
     int frames_without_run = 0;
     int overflows = 0;
     int dropped_and_scanned = 0;
-    int kept = 0;
+    int refined_results = 0;
     int dropped_results = 0;
     int images_blocked = 0;
     int aborted_readers = 0;
     int readbacks = 0;
     longint readback_until = 0;
     int missing_results = 0;
+    int refine_overlaps = 0;
+    int starts_while_refining = 0;
+    int blocked_by_refining = 0;
+    int refine_resets = 0;
+    int refine_timeouts = 0;
+    int good_after_refine_drop = 0;
+    bit last_refine_drop = 1'b0;
 
     // Front end
     typedef enum {FRONT_BLANK, FRONT_ACTIVE, FRONT_TAIL} front_state_t;
@@ -254,6 +327,15 @@ module tb_frame_ctrl;
     int     reader_percent = 50;
     longint reader_frame = -1;
 
+    // Vote side frame, from its table load on
+    longint vote_frame = -1;
+
+    // Refinement unit, reset with the memory domain
+    bit     refine_busy = 1'b0;
+    int     refine_timer = 0;
+    bit     refine_fail = 1'b0;
+    longint refine_frame = -1;
+
     // Accumulator
     bit     acc_dirty = 1'b0;
     longint acc_busy_until = 0;
@@ -276,6 +358,25 @@ module tb_frame_ctrl;
         foreach (frames[n])
             if (frames[n].stored && n[0] == parity) return 1'b1;
         return 1'b0;
+    endfunction
+
+    // The vote side takes stored frames in order and passes over those already
+    // dropped. A frame that may have been dropped just as the vote side reached it
+    // is told apart from the next one by the parity the reader is given.
+    function automatic longint vote_candidate();
+        longint first = -1;
+        foreach (frames[n]) begin
+            if (!frames[n].stored || frames[n].t_table_start >= 0 || frames[n].vote_passed) continue;
+            if (first < 0) begin
+                first = n;
+                if (!(frames[n].drop_expected || frames[n].memory_must || frames[n].memory_may)
+                    || reader_parity == n[0])
+                    return n;
+            end else begin
+                return reader_parity == n[0] ? n : first;
+            end
+        end
+        return first;
     endfunction
 
     // The sequencer keeps four records, one for each value of the frame number modulo four
@@ -333,8 +434,6 @@ module tb_frame_ctrl;
             fail("memory reset flag", $sformatf("frame %0d has the memory-reset flag but is not dropped", frame.number));
 
         // Storage and voting
-        if (frame.parity_conflict && (voted || frame.t_table_start >= 0))
-            fail("parity conflict", $sformatf("frame %0d was not stored but was loaded or voted", frame.number));
         // A dropped frame may report before the writer has seen its last edges
         if (dropped ? result_flags[FLAG_OVERFLOW] && !frame.overflow
                     : result_flags[FLAG_OVERFLOW] != (frame.stored && frame.overflow))
@@ -352,9 +451,24 @@ module tb_frame_ctrl;
                                           frame.number, result_edges_voted, voted ? frame.voted : 0));
         if (voted && !scanned)
             fail("scan", $sformatf("frame %0d voted but its result came before a peak search", frame.number));
-        if (result_keep_peaks != (voted && scanned && !dropped))
-            fail("keep peaks", $sformatf("frame %0d keep_peaks %0d (voted %0d, scanned %0d, dropped %0d)",
-                                         frame.number, result_keep_peaks, voted, scanned, dropped));
+        if (frame.stored && !dropped && frame.t_table_start < 0)
+            fail("vote", $sformatf("frame %0d stored and not dropped but never loaded a table", frame.number));
+
+        // Refinement
+        if (result_refined != (voted && scanned && !dropped))
+            fail("refined", $sformatf("frame %0d refined %0d (voted %0d, scanned %0d, dropped %0d)",
+                                      frame.number, result_refined, voted, scanned, dropped));
+        if (result_refined && (frame.t_refine_start < 0 || frame.t_refine_done < 0 || frame.refine_timed_out))
+            fail("refined", $sformatf("frame %0d reported refined, refinement started %0d done %0d timed out %0d",
+                                      frame.number, frame.t_refine_start >= 0, frame.t_refine_done >= 0,
+                                      frame.refine_timed_out));
+        if (frame.t_refine_start >= 0 && !frame.refine_reset && frame.t_refine_done < 0)
+            fail("refine order", $sformatf("frame %0d result sent before its refinement was done", frame.number));
+        if (result_refined && {result_peak_valid, result_peak_count, result_peak_scale, result_peak_rb,
+                               result_peak_yc, result_peak_xc} != frame.peaks)
+            fail("result peaks", $sformatf("frame %0d peaks %h, the search returned %h", frame.number,
+                                           {result_peak_valid, result_peak_count, result_peak_scale, result_peak_rb,
+                                            result_peak_yc, result_peak_xc}, frame.peaks));
         if (!dropped && voted && result_flags[FLAG_TRUNCATED] != (frame.voted < frame.total))
             fail("truncated flag", $sformatf("frame %0d truncated flag %0d with %0d of %0d edges voted",
                                              frame.number, result_flags[FLAG_TRUNCATED], frame.voted, frame.total));
@@ -374,7 +488,11 @@ module tb_frame_ctrl;
         if (result_flags[FLAG_MEM_RESET]) memory_drops++;
         if (result_flags[FLAG_OVERFLOW]) overflows++;
         if (dropped && voted && scanned) dropped_and_scanned++;
-        if (result_keep_peaks) kept++;
+        if (result_refined) refined_results++;
+        if (frame.refine_reset) refine_resets++;
+        if (frame.refine_timed_out) refine_timeouts++;
+        if (last_refine_drop && result_refined) good_after_refine_drop++;
+        last_refine_drop = frame.refine_reset || frame.refine_timed_out;
 
         frames.delete(oldest);
         oldest = first_frame();
@@ -401,6 +519,13 @@ module tb_frame_ctrl;
                          : frames[n].t_vote_done;
                 if (vote_end < 0 || cycle < vote_end) must = 1'b1;
                 else if (frames[n].t_scan_start < 0 || cycle <= frames[n].t_scan_start + 1) may = 1'b1;
+            end
+
+            // Refinement, up to and including the clock that samples its done
+            if (frames[n].t_refine_start >= 0
+                && (frames[n].t_refine_done < 0 || frames[n].t_refine_done == cycle)) begin
+                must = 1'b1;
+                frames[n].refine_reset = 1'b1;
             end
 
             if (must) frames[n].memory_must = 1'b1;
@@ -435,6 +560,10 @@ module tb_frame_ctrl;
     logic [15:0] reader_edges_voted_next;
     logic        acc_idle_next;
     logic        scan_done_next;
+    peaks_t      peaks_next;
+    peaks_t      peaks_seen;
+    logic        refine_done_next;
+    logic        refine_timed_out_next;
 
     frame_t frame;
     frame_t deadline_frame;
@@ -461,19 +590,21 @@ module tb_frame_ctrl;
 
             // Trace of one frame's interfaces
             if (trace_frame >= 0 && (front_frame == trace_frame || writer_frame == trace_frame
-                                     || oldest == trace_frame)
+                                     || oldest == trace_frame || vote_frame == trace_frame)
                 && (frame_start || frame_last_pixel || frame_done || frame_drop || writer_frame_start
-                    || table_start || reader_start || scan_start || scan_done || result_valid || mem_reset_event
+                    || table_start || reader_start || scan_start || scan_done || refine_start || refine_done
+                    || result_valid || mem_reset_event
                     || writer_edges_final != traced_final || writer_overflow != traced_overflow
                     || table_load_done != traced_load_done || reader_vote_done != traced_vote_done
                     || reader_deadline_hit != traced_hit))
-                $display("TRACE %0d: start %b last %b done %b drop %b | writer start %b store %b avail %0d total %0d final %b ovf %b ovr %b | table %b done %b bad %b | reader start %b avail %0d total %0d final %b hit %b done %b voted %0d | scan %b done %b | mem %b | result %b frame %0d flags %h found %0d voted %0d",
+                $display("TRACE %0d: start %b last %b done %b drop %b | writer start %b store %b avail %0d total %0d final %b ovf %b ovr %b | table %b done %b bad %b | reader start %b avail %0d total %0d final %b hit %b done %b voted %0d | scan %b done %b | refine %b done %b timed out %b | mem %b | result %b frame %0d flags %h found %0d voted %0d refined %b",
                          cycle, frame_start, frame_last_pixel, frame_done, frame_drop, writer_frame_start, writer_store,
                          writer_edges_available, writer_edges_total, writer_edges_final, writer_overflow, writer_overrun,
                          table_start, table_load_done, table_load_bad, reader_start, reader_edges_available,
                          reader_edges_total, reader_edges_final, reader_deadline_hit, reader_vote_done, reader_edges_voted,
-                         scan_start, scan_done, mem_reset_event, result_valid, result_frame, result_flags,
-                         result_edges_found, result_edges_voted);
+                         scan_start, scan_done, refine_start, refine_done, refine_timed_out, mem_reset_event,
+                         result_valid, result_frame, result_flags, result_edges_found, result_edges_voted,
+                         result_refined);
 
             traced_final = writer_edges_final;
             traced_overflow = writer_overflow;
@@ -487,25 +618,89 @@ module tb_frame_ctrl;
             if (frame_count != 32'(next_number) && !frame_start)
                 fail("frame count", $sformatf("FRAME_COUNT %0d, %0d frames started", frame_count, next_number));
 
+            // Refinement unit: the done of this clock, then a start, which a
+            // memory reset in the same clock cancels
+            if (refine_done && frames.exists(refine_frame)) begin
+                frames[refine_frame].t_refine_done = cycle;
+                if (refine_timed_out) begin
+                    frames[refine_frame].refine_timed_out = 1'b1;
+                    frames[refine_frame].memory_must = 1'b1;
+                end
+            end
+            refine_done_next = 1'b0;
+            refine_timed_out_next = chance(50);
+            if (mem_reset_event) refine_busy = 1'b0;
+            if (refine_start) begin
+                if (!frames.exists(oldest)) begin
+                    fail("refine start", "refinement started with no frame in flight");
+                end else begin
+                    frame = frames[oldest];
+                    if (frame.t_refine_start >= 0)
+                        fail("refine start", $sformatf("second refinement of frame %0d", oldest));
+                    if (!frame.stored || frame.t_reader_start < 0 || frame.t_scan_done < 0)
+                        fail("refine start", $sformatf("frame %0d refined, stored %0d voted %0d scanned %0d", oldest,
+                                                       frame.stored, frame.t_reader_start >= 0, frame.t_scan_done >= 0));
+                    if (frame.drop_expected || frame.memory_must)
+                        fail("refine start", $sformatf("frame %0d refined after it was dropped", oldest));
+                    if (refine_parity != oldest[0])
+                        fail("refine inputs", $sformatf("frame %0d refined with parity %0d", oldest, refine_parity));
+                    if (refine_width != frame.width || refine_height != frame.height
+                        || refine_detect_threshold != frame.detect)
+                        fail("refine inputs", $sformatf("frame %0d refined at %0d x %0d threshold %0d, its registers were %0d x %0d threshold %0d",
+                                                        oldest, refine_width, refine_height, refine_detect_threshold,
+                                                        frame.width, frame.height, frame.detect));
+                    if ({refine_peak_valid, refine_peak_scale, refine_peak_rb, refine_peak_yc, refine_peak_xc}
+                        != {frame.peaks.valid, frame.peaks.scale, frame.peaks.rb, frame.peaks.yc, frame.peaks.xc})
+                        fail("refine inputs", $sformatf("frame %0d refined with peaks %h, the search returned %h", oldest,
+                                                        {refine_peak_valid, refine_peak_scale, refine_peak_rb,
+                                                         refine_peak_yc, refine_peak_xc},
+                                                        {frame.peaks.valid, frame.peaks.scale, frame.peaks.rb,
+                                                         frame.peaks.yc, frame.peaks.xc}));
+                    frames[oldest].t_refine_start = cycle;
+                end
+                if (refine_busy) fail("refine start", "refinement started while the unit was busy");
+                if (!mem_reset_event) begin
+                    refine_busy = 1'b1;
+                    refine_frame = oldest;
+                    refine_timer = chance(15) ? 2000 + random_below(10000) : random_below(1500);
+                    refine_fail = chance(8);
+                    if (chance(10) && memory_reset_at > cycle + refine_timer)
+                        memory_reset_at = cycle + 1 + random_below(refine_timer + 1);
+                end
+            end else if (refine_busy) begin
+                if (refine_timer == 0) begin
+                    refine_busy = 1'b0;
+                    refine_done_next = 1'b1;
+                    refine_timed_out_next = refine_fail;
+                end else begin
+                    refine_timer--;
+                end
+            end
+
             // Template store
             if (table_start) begin
-                if (!frames.exists(oldest)) begin
-                    fail("table load", "table load with no frame in flight");
+                vote_frame = vote_candidate();
+                if (!frames.exists(vote_frame)) begin
+                    fail("table load", "table load with no stored frame waiting");
                 end else begin
-                    if (!frames[oldest].stored)
-                        fail("table load", $sformatf("table load for frame %0d, which was not stored", oldest));
-                    if (table_slot != frames[oldest].slot)
-                        fail("table load", $sformatf("frame %0d loads slot %0d, expected %0d", oldest, table_slot, frames[oldest].slot));
-                    if (frames[oldest].t_table_start >= 0)
-                        fail("table load", $sformatf("second table load for frame %0d", oldest));
-                    frames[oldest].t_table_start = cycle;
+                    foreach (frames[n])
+                        if (n < vote_frame && frames[n].stored && frames[n].t_table_start < 0)
+                            frames[n].vote_passed = 1'b1;
+                    if (table_slot != frames[vote_frame].slot)
+                        fail("table load", $sformatf("frame %0d loads slot %0d, expected %0d", vote_frame, table_slot,
+                                                     frames[vote_frame].slot));
+                    if (reader_parity != vote_frame[0])
+                        fail("table load", $sformatf("frame %0d loads a table with parity %0d given to the reader",
+                                                     vote_frame, reader_parity));
+                    frames[vote_frame].t_table_start = cycle;
+                    if (refine_busy && refine_frame == vote_frame - 1) refine_overlaps++;
                 end
                 if (store_loading) fail("table load", "table load started while one is running");
                 if (reader_running) fail("table load", "table load started while the reader runs");
                 store_loading = 1'b1;
                 store_complete = 1'b0;
                 store_memory_hit = 1'b0;
-                store_frame = oldest;
+                store_frame = vote_frame;
                 store_slot = table_slot;
                 if (store_levels) begin
                     table_load_done_next = 1'b0;
@@ -517,26 +712,26 @@ module tb_frame_ctrl;
 
             // Edge reader start
             if (reader_start) begin
-                if (!frames.exists(oldest)) begin
+                if (!frames.exists(vote_frame)) begin
                     fail("reader start", "reader start with no frame in flight");
                 end else begin
-                    if (store_frame != oldest || !store_complete)
-                        fail("reader start", $sformatf("frame %0d: reader started before its table load finished", oldest));
+                    if (store_frame != vote_frame || !store_complete)
+                        fail("reader start", $sformatf("frame %0d: reader started before its table load finished", vote_frame));
                     else if (store_bad)
-                        fail("reader start", $sformatf("frame %0d: reader started after a bad table load", oldest));
+                        fail("reader start", $sformatf("frame %0d: reader started after a bad table load", vote_frame));
                     if (acc_dirty)
-                        fail("reader start", $sformatf("frame %0d: reader started with the accumulator not cleared", oldest));
-                    if (reader_parity != oldest[0])
-                        fail("reader start", $sformatf("frame %0d: reader parity %0d", oldest, reader_parity));
-                    if (frames[oldest].t_reader_start >= 0)
-                        fail("reader start", $sformatf("second reader start for frame %0d", oldest));
-                    frames[oldest].t_reader_start = cycle;
+                        fail("reader start", $sformatf("frame %0d: reader started with the accumulator not cleared", vote_frame));
+                    if (reader_parity != vote_frame[0])
+                        fail("reader start", $sformatf("frame %0d: reader parity %0d", vote_frame, reader_parity));
+                    if (frames[vote_frame].t_reader_start >= 0)
+                        fail("reader start", $sformatf("second reader start for frame %0d", vote_frame));
+                    frames[vote_frame].t_reader_start = cycle;
                 end
                 if (reader_running) fail("reader start", "reader started while running");
                 reader_running = 1'b1;
                 reader_halted = 1'b0;
                 reader_list_done = 1'b0;
-                reader_frame = oldest;
+                reader_frame = vote_frame;
                 reader_percent = crowded || chance(30) ? 1 + random_below(4) : 1 + random_below(60);
             end
 
@@ -546,31 +741,34 @@ module tb_frame_ctrl;
                     fail("scan start", "peak search started while the accumulator was busy");
                 if (reader_running || cycle <= lanes_busy_until)
                     fail("scan start", "peak search started before the reader and lanes were done");
-                if (frames.exists(oldest)) begin
-                    if (frames[oldest].t_reader_start < 0)
-                        fail("scan start", $sformatf("peak search for frame %0d, which never voted", oldest));
-                    frames[oldest].t_scan_start = cycle;
+                if (frames.exists(vote_frame)) begin
+                    if (frames[vote_frame].t_reader_start < 0)
+                        fail("scan start", $sformatf("peak search for frame %0d, which never voted", vote_frame));
+                    frames[vote_frame].t_scan_start = cycle;
                 end
                 scan_active = 1'b1;
                 scan_timer = 50 + random_below(300);
-                scan_frame = oldest;
+                scan_frame = vote_frame;
             end
 
-            // Deadline
-            if (reader_deadline_hit && frames.exists(oldest) && reader_frame == oldest) begin
-                deadline_frame = frames[oldest];
+            // Deadline, seen here one clock after it expires and not earlier
+            if (reader_deadline_hit && frames.exists(reader_frame) && reader_frame == vote_frame) begin
+                deadline_frame = frames[reader_frame];
                 if (!deadline_frame.drop_expected && !deadline_frame.memory_must && !deadline_frame.memory_may
-                    && (deadline_frame.t_last_pixel < 0 || cycle < deadline_frame.t_last_pixel + deadline_frame.deadline))
+                    && (deadline_frame.t_last_pixel < 0
+                        || cycle < deadline_frame.t_last_pixel + deadline_frame.deadline + 1))
                     fail("deadline", $sformatf("frame %0d: reader stopped %0d cycles after the last pixel, deadline %0d",
-                                               oldest, deadline_frame.t_last_pixel < 0 ? -1 : cycle - deadline_frame.t_last_pixel,
+                                               reader_frame, deadline_frame.t_last_pixel < 0 ? -1 : cycle - deadline_frame.t_last_pixel,
                                                deadline_frame.deadline));
             end
-            // A read of a missing key adds it in this simulator, so every lookup sits behind exists()
+            // A read of a missing key adds it in this simulator, so every lookup sits behind exists().
+            // The last-pixel time reaches the registered compare a clock late, so a DEADLINE of 0
+            // or 1 stops the reader in the same clock as 2.
             if (reader_running && !reader_halted && !reader_deadline_hit && !reader_list_done
                 && frames.exists(reader_frame)) begin
                 deadline_frame = frames[reader_frame];
                 if (deadline_frame.t_last_pixel >= 0 && deadline_frame.t_reader_start < cycle
-                    && cycle > deadline_frame.t_last_pixel + deadline_frame.deadline + 1)
+                    && cycle > deadline_frame.t_last_pixel + (deadline_frame.deadline < 2 ? 2 : deadline_frame.deadline) + 1)
                     fail("deadline", $sformatf("frame %0d: reader still running %0d cycles after the last pixel, deadline %0d",
                                                reader_frame, cycle - deadline_frame.t_last_pixel, deadline_frame.deadline));
             end
@@ -622,10 +820,18 @@ module tb_frame_ctrl;
                     frame.trigger  = pending_trigger;
                     frame.slot     = cfg_table_from_trigger ? pending_trigger : {1'b0, cfg_table_select};
                     frame.deadline = longint'(cfg_deadline);
+                    frame.width    = cfg_width;
+                    frame.height   = cfg_height;
+                    frame.detect   = cfg_detect_threshold;
                     frame.missing  = pending_missing;
                     frame.unstable = pending_unstable;
                     frame.image_blocked = frame.stored && readback_active && readback_parity == next_number[0];
                     if (frame.parity_conflict) parity_conflicts++;
+                    foreach (frames[n])
+                        if (frame.parity_conflict && n[0] == next_number[0] && frames[n].stored
+                            && frames[n].t_refine_start >= 0)
+                            blocked_by_refining++;
+                    if (refine_busy && refine_frame == next_number - 2) starts_while_refining++;
                     if (frame.image_blocked) images_blocked++;
                     if (writer_frame_start && writer_store_image == frame.image_blocked)
                         fail("readback", $sformatf("frame %0d writer_store_image %0d with a readback of parity %0d running %0d",
@@ -752,7 +958,10 @@ module tb_frame_ctrl;
             end
             lanes_idle_next = cycle >= lanes_busy_until;
 
-            // Accumulator model
+            // Accumulator model, with peaks that change every clock
+            peaks_seen = {peak_valid, peak_count, peak_scale, peak_rb, peak_yc, peak_xc};
+            if (scan_done && frames.exists(scan_frame)) frames[scan_frame].peaks = peaks_seen;
+            peaks_next = random_peaks();
             next_scan_done = 1'b0;
             if (scan_active && !scan_start) begin
                 if (scan_timer == 0) begin
@@ -854,6 +1063,9 @@ module tb_frame_ctrl;
             reader_edges_voted = reader_edges_voted_next;
             acc_idle = acc_idle_next;
             scan_done = scan_done_next;
+            {peak_valid, peak_count, peak_scale, peak_rb, peak_yc, peak_xc} = peaks_next;
+            refine_done = refine_done_next;
+            refine_timed_out = refine_timed_out_next;
             frame_start = next_frame_start;
             frame_last_pixel = next_last_pixel;
             frame_done = next_done;
@@ -866,6 +1078,9 @@ module tb_frame_ctrl;
                 cfg_table_from_trigger = chance(30);
                 cfg_deadline = chance(10) ? 32'(random_below(20))
                              : 32'(random_below(crowded || chance(20) ? 12000 : 5000));
+                cfg_width = 10'(16 + 4 * random_below(157));
+                cfg_height = 9'(16 + random_below(465));
+                cfg_detect_threshold = 16'(random_below(65536));
             end
             if (chance(2)) begin
                 pending_encoder = 32'(random_below(1 << 30)) ^ {random_below(4) == 0, 31'd0};
@@ -890,6 +1105,9 @@ module tb_frame_ctrl;
                 cfg_table_select = 4'(random_below(16));
                 cfg_table_from_trigger = chance(30);
                 cfg_deadline = 32'(random_below(7000));
+                cfg_width = 10'(16 + 4 * random_below(157));
+                cfg_height = 9'(16 + random_below(465));
+                cfg_detect_threshold = 16'(random_below(65536));
                 pending_encoder = 32'(random_below(1 << 30));
                 pending_trigger = 5'(random_below(32));
                 pending_unstable = chance(10);
@@ -946,15 +1164,22 @@ module tb_frame_ctrl;
             fail("drop count", $sformatf("DROP_COUNT %0d, %0d dropped results and %0d frames without a result",
                                          drop_count, dropped_results, missing_results));
 
-        $display("frames %0d, results %0d, without run %0d, drops in capture %0d, of them by overrun %0d, parity conflicts %0d, memory-reset drops %0d, truncated %0d, bad tables %0d, overflows %0d, dropped after voting %0d, peaks kept %0d",
+        $display("frames %0d, results %0d, without run %0d, drops in capture %0d, of them by overrun %0d, parity conflicts %0d, memory-reset drops %0d, truncated %0d, bad tables %0d, overflows %0d, dropped after voting %0d, refined %0d",
                  next_number, results, frames_without_run, dropped_in_capture, dropped_by_overrun, parity_conflicts,
-                 memory_drops, truncated, bad_tables, overflows, dropped_and_scanned, kept);
+                 memory_drops, truncated, bad_tables, overflows, dropped_and_scanned, refined_results);
         $display("frames dropped with the ring full %0d", ring_full_frames);
         $display("readbacks %0d, frames without their image %0d, readers stopped by a memory reset %0d",
                  readbacks, images_blocked, aborted_readers);
+        $display("refinements overlapping the next vote %0d, frame starts two after a refining frame %0d, frames blocked by a refining frame %0d, refinements cut by a memory reset %0d, timed out %0d, refined frames right after one of those %0d",
+                 refine_overlaps, starts_while_refining, blocked_by_refining, refine_resets, refine_timeouts,
+                 good_after_refine_drop);
+        // A crowded run drops most frames that follow a failed refinement, so only it
+        // must fill the ring and only the others must refine a frame after such a drop
         if (results < frames_target / 2 || frames_without_run == 0 || dropped_in_capture == 0 || parity_conflicts == 0
             || memory_drops == 0 || truncated == 0 || bad_tables == 0 || overflows == 0 || dropped_and_scanned == 0
-            || kept == 0 || images_blocked == 0 || aborted_readers == 0)
+            || refined_results == 0 || images_blocked == 0 || aborted_readers == 0 || refine_overlaps == 0
+            || starts_while_refining == 0 || blocked_by_refining == 0 || refine_resets == 0 || refine_timeouts == 0
+            || (good_after_refine_drop == 0 && !crowded) || (ring_full_frames == 0 && crowded))
             fail("coverage", "a case above was never reached");
 
         foreach (error_kinds[kind]) $display("  %0d errors of kind '%s'", error_kinds[kind], kind);

@@ -1,8 +1,10 @@
 # Network units
 
 ROOT  := $(abspath ../../..)
-BUILD := $(ROOT)/build/unit/net
-MODEL := $(ROOT)/build/model/libghtmodel.a
+BUILD ?= $(ROOT)/build/unit/net
+MODEL_BUILD ?= $(ROOT)/build/model
+MODEL := $(MODEL_BUILD)/libghtmodel.a
+JOBS  ?= 3
 
 COMMON := $(ROOT)/rtl/common/ght_sync.sv $(ROOT)/rtl/common/ght_cdc_fifo.sv
 NET    := $(wildcard $(ROOT)/rtl/net/*.sv) $(wildcard $(ROOT)/rtl/readback/*.sv)
@@ -10,11 +12,11 @@ PRIMS  := $(ROOT)/sim/ecp5/ecp5_sim.sv
 UNITS  := $(basename $(notdir $(NET)))
 TOPS   := ght_net ght_regs ght_result ght_trigger ght_mdio
 
-PLANTS := preamble fcs ipsum udp arp reply regvalue drop stage result order \
+PLANTS := preamble fcs ipsum udp arp reply regvalue drop stage result payload_table order \
           rxreset txreset underrun gap encoder strobe latch unstable missing mdio_write mdio_read \
           sram_data readback_data binding readback_rate
 
-.PHONY: all lint synth test plants mutants timing clean
+.PHONY: all lint synth test plants mutants timing clean model
 
 all: test
 
@@ -32,10 +34,12 @@ synth:
 	  echo "synth $$top ok"; \
 	done
 
-$(BUILD)/obj/Vtb_net: tb_net.sv tb_net.cpp lint.vlt $(NET) $(COMMON) $(PRIMS) $(MODEL)
-	@test -f $(MODEL) || { echo "missing $(MODEL)"; exit 1; }
+model:
+	$(MAKE) -C $(ROOT)/model lib BUILD=$(MODEL_BUILD)
+
+$(BUILD)/obj/Vtb_net: tb_net.sv tb_net.cpp lint.vlt $(NET) $(COMMON) $(PRIMS) | model
 	@mkdir -p $(BUILD)
-	verilator --cc --exe --build -j 4 -O2 --no-timing -Wno-fatal -Wall lint.vlt \
+	verilator --cc --exe --build -j $(JOBS) -O2 --no-timing -Wno-fatal -Wall lint.vlt \
 	  --top-module tb_net -Mdir $(BUILD)/obj \
 	  -CFLAGS "-O2 -std=c++20 -I$(ROOT)/model/include" \
 	  $(PRIMS) $(COMMON) $(NET) tb_net.sv tb_net.cpp $(MODEL) >$(BUILD)/verilator.log 2>&1 \
@@ -69,5 +73,5 @@ clean:
 	rm -rf $(BUILD)/obj $(BUILD)/synth $(BUILD)/timing $(BUILD)/*.log
 
 # Every fault planted in a copy of the RTL must make the testbench fail
-mutants:
-	python3 mutants.py
+mutants: model
+	BUILD=$(BUILD) MODEL=$(MODEL) JOBS=$(JOBS) python3 mutants.py

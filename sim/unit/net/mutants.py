@@ -1,12 +1,14 @@
 #!/usr/bin/env python3
 """Build the testbench against RTL with one planted fault and expect it to fail."""
+import os
 import pathlib
 import shutil
 import subprocess
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[3]
-BUILD = ROOT / "build/unit/net/mutants"
+BUILD = pathlib.Path(os.environ.get("BUILD", ROOT / "build/unit/net")) / "mutants"
+JOBS = os.environ.get("JOBS", "3")
 
 # name: (file, original text, faulty text)
 MUTANTS = {
@@ -18,7 +20,16 @@ MUTANTS = {
     "write_unchecked": ("ght_cmd.sv", "resume <= CHECK_ADDRESS;\n                                state  <= FETCH;",
                         "resume <= WRITE_ADDRESS;\n                                state  <= FETCH;"),
     "short_gap": ("ght_mac_tx.sv", "if (count == 4'd11) state <= IDLE;", "if (count == 4'd8) state <= IDLE;"),
-    "coarse_flag_missing": ("ght_result.sv", "flags | 16'h0080 |", "flags |"),
+    "found_flag_missing": ("ght_result.sv", "flags | ((detected != 4'd0) ? 16'h0100 : 16'h0000)", "flags"),
+    "found_without_valid": ("ght_result.sv", "detected[peak] = peak_valid[peak] && pose_found[peak];",
+                            "detected[peak] = pose_found[peak];"),
+    "refined_bit_missing": ("ght_result.sv", "{5'd0, pose.found, 2'b11, 6'd0, pose.scale}",
+                            "{5'd0, pose.found, 2'b01, 6'd0, pose.scale}"),
+    "pose_y_halves": ("ght_result.sv", "4'd7:    pose_word = pose.y[15:0];", "4'd7:    pose_word = pose.y[31:16];"),
+    "score_from_votes": ("ght_result.sv", "4'd10:   pose_word = pose.score;", "4'd10:   pose_word = {4'd0, pose.count};"),
+    "pose_read_live": ("ght_result.sv", "4'd4:    pose_word = pose.x[31:16];",
+                       "4'd4:    pose_word = pose_x[pose_index][31:16];"),
+    "invalid_record_kept": ("ght_result.sv", "if (!pose.valid) pose_word = 16'd0;", ""),
     "trigger_sampled_late": ("ght_trigger.sv", "edge_trigger <= history[7];", "edge_trigger <= trig_sync;"),
     "width_reset": ("ght_regs.sv", "FRAME_WIDTH:      return 32'd640;", "FRAME_WIDTH:      return 32'd641;"),
     "mdio_read_opcode": ("ght_mdio.sv", "command[30] ? 2'b10 : 2'b01", "command[30] ? 2'b11 : 2'b01"),
@@ -28,13 +39,12 @@ MUTANTS = {
     "readback_busy_ignored": ("ght_readback.sv", "if (state != IDLE || !last_done_valid)", "if (!last_done_valid)"),
     "readback_parity_base": ("ght_readback.sv", "2'b01:   buffer_base = 19'h1A000;", "2'b01:   buffer_base = 19'h00000;"),
     "readback_no_restart": ("ght_readback.sv", "if (restart) begin", "if (1'b0) begin"),
-    "result_cell_x": ("ght_result.sv", "10'({pose.xc, 1'b0}) + 10'd5", "10'({pose.xc, 1'b0}) + 10'd4"),
     "result_pose_stuck": ("ght_result.sv", "pose_index <= pose_index + 2'd1;", "pose_index <= pose_index;"),
     "readback_short_line": ("ght_readback.sv", "LAST_PIXEL  = 10'd643", "LAST_PIXEL  = 10'd642"),
 }
 
 common = [ROOT / "rtl/common/ght_sync.sv", ROOT / "rtl/common/ght_cdc_fifo.sv"]
-model = ROOT / "build/model/libghtmodel.a"
+model = pathlib.Path(os.environ.get("MODEL", ROOT / "build/model/libghtmodel.a"))
 here = pathlib.Path(__file__).resolve().parent
 undetected = []
 
@@ -49,7 +59,7 @@ for name, (file, original, faulty) in MUTANTS.items():
                 sys.exit(f"{name}: text to replace not found in {file}")
             text = text.replace(original, faulty, 1)
         (work / "rtl" / source.name).write_text(text)
-    command = ["verilator", "--cc", "--exe", "--build", "-j", "4", "-O2", "--no-timing",
+    command = ["verilator", "--cc", "--exe", "--build", "-j", JOBS, "-O2", "--no-timing",
                "-Wno-fatal", "--top-module", "tb_net", "-Mdir", str(work / "obj"),
                "-CFLAGS", f"-O2 -std=c++20 -I{ROOT / 'model/include'}",
                str(ROOT / "sim/ecp5/ecp5_sim.sv"), *map(str, common),

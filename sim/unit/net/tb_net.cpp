@@ -818,6 +818,7 @@ void test_table(Bench &bench) {
 struct ResultCase {
     ght::FrameDescriptor descriptor;
     std::array<ght::Peak, 4> peaks;
+    std::array<ght::Pose, 4> poses;  // as the refinement unit gives them, whatever the peak
 };
 
 ResultCase make_result(uint32_t frame, int seed) {
@@ -838,8 +839,47 @@ ResultCase make_result(uint32_t frame, int seed) {
         p.rb = uint8_t((7 * i + seed) % 24);
         p.yc = uint8_t((11 * i + seed) % 48);
         p.xc = uint8_t((13 * i + 5 * seed) % 64);
+
+        // Peak 3 is invalid but its pose inputs are not zero
+        ght::Pose &pose = c.poses[i];
+        pose.found = (i + seed) % 2 == 0 || i == 3;
+        pose.x = int32_t(0x00A1B2C3 * (i + 1)) * (i % 2 ? -1 : 1) + seed;
+        pose.y = -int32_t(0x00031F40 + 0x1111 * i) + 7 * seed;
+        pose.rotation = uint16_t(61439 - 9001 * i - seed);
+        pose.scale = uint16_t(13926 + 1600 * i + seed);
+        pose.score = uint16_t(0x8001 + 0x1357 * i + seed);
     }
     return c;
+}
+
+// Every pose of a dropped frame is zero, so the sequencer gives no valid peak
+ResultCase dropped(ResultCase c) {
+    c.descriptor.flags |= 0x41;
+    for (ght::Peak &p : c.peaks) p.valid = false;
+    for (ght::Pose &pose : c.poses) pose.found = true;
+    return c;
+}
+
+ResultCase nothing_found(ResultCase c) {
+    for (ght::Pose &pose : c.poses) pose.found = false;
+    return c;
+}
+
+void drive_poses(Vtb_net &t, const std::array<ght::Pose, 4> &poses) {
+    uint8_t found = 0;
+    uint64_t rotation = 0, scale = 0, score = 0;
+    for (int i = 0; i < 4; ++i) {
+        found |= uint8_t(poses[i].found << i);
+        t.pose_x[i] = uint32_t(poses[i].x);
+        t.pose_y[i] = uint32_t(poses[i].y);
+        rotation |= uint64_t(poses[i].rotation) << (16 * i);
+        scale |= uint64_t(poses[i].scale) << (16 * i);
+        score |= uint64_t(poses[i].score) << (16 * i);
+    }
+    t.pose_found = found;
+    t.pose_rotation = rotation;
+    t.pose_scale = scale;
+    t.pose_score = score;
 }
 
 void drive_result(Bench &bench, const ResultCase &c) {
@@ -868,26 +908,96 @@ void drive_result(Bench &bench, const ResultCase &c) {
     t.peak_rb = uint32_t(rb);
     t.peak_yc = uint32_t(yc);
     t.peak_xc = uint32_t(xc);
+    drive_poses(t, c.poses);
     bench.result_request = true;
     bench.run_sys(2);
+
+    // The refinement unit keeps its poses only until its next start, so they must be
+    // taken with result_valid
+    std::array<ght::Pose, 4> other = c.poses;
+    for (ght::Pose &pose : other) {
+        pose.found = !pose.found;
+        pose.x = ~pose.x;
+        pose.y ^= 0x00FF00FF;
+        pose.rotation ^= 0x0F0F;
+        pose.scale ^= 0x3C3C;
+        pose.score ^= 0xA5A5;
+    }
+    drive_poses(t, other);
+    t.peak_count = ~t.peak_count & 0xFFFFFFFFFFFFull;
 }
 
-// Expected payload, built the way the model's frame flow builds it
-Bytes expected_payload(const ResultCase &c, int detect_threshold) {
+// Expected payload, field by field from the interface specification's result packet
+Bytes expected_payload(const ResultCase &c) {
+    const ght::FrameDescriptor &d = c.descriptor;
+    uint16_t flags = d.flags;
+    for (int i = 0; i < 4; ++i)
+        if (c.peaks[i].valid && c.poses[i].found) flags |= 0x0100;
+
+    Bytes out;
+    put(out, 0x4748, 2);
+    put(out, 1, 1);
+    put(out, 0x10, 1);
+    put(out, d.frame_number & 0xFFFF, 2);
+    put(out, 4, 2);
+    put(out, d.frame_number, 4);
+    put(out, uint32_t(d.encoder), 4);
+    put(out, d.trigger & 0x1F, 1);
+    put(out, d.slot, 1);
+    put(out, flags, 2);
+    put(out, d.edges_found, 4);
+    put(out, d.edges_voted, 4);
+    for (int i = 0; i < 4; ++i) {
+        const ght::Peak &p = c.peaks[i];
+        const ght::Pose &pose = c.poses[i];
+        if (!p.valid) {
+            put(out, 0, 24);
+            continue;
+        }
+        put(out, 0x03 | (pose.found ? 0x04 : 0), 1);
+        put(out, p.scale, 1);
+        put(out, p.rb, 1);
+        put(out, 0, 1);
+        put(out, p.xc, 1);
+        put(out, p.yc, 1);
+        put(out, p.count, 2);
+        put(out, uint32_t(pose.x), 4);
+        put(out, uint32_t(pose.y), 4);
+        put(out, pose.rotation, 2);
+        put(out, pose.scale, 2);
+        put(out, pose.score, 2);
+        put(out, 0, 2);
+    }
+    return out;
+}
+
+// The same payload from the reference model, for refined poses
+Bytes model_payload(const ResultCase &c) {
     ght::FrameDescriptor d = c.descriptor;
-    std::array<ght::Pose, 4> poses = ght::coarse_poses(c.peaks);
-    for (ght::Pose &pose : poses) pose.found = pose.valid && pose.score >= detect_threshold;
-    d.flags |= 1u << 7;
-    for (const ght::Pose &pose : poses)
-        if (pose.found) d.flags |= 1u << 8;
+    std::array<ght::Pose, 4> poses = c.poses;
+    for (int i = 0; i < 4; ++i) {
+        poses[i].valid = c.peaks[i].valid;
+        poses[i].refined = true;
+        poses[i].found = poses[i].valid && poses[i].found;
+        poses[i].peak = c.peaks[i];
+        if (poses[i].found) d.flags |= 1u << 8;
+    }
     return ght::result_payload(d, poses);
+}
+
+uint16_t expected_flags(const ResultCase &c) {
+    Bytes payload = expected_payload(c);
+    return uint16_t(get(payload, 18, 2));
 }
 
 bool check_result(Bench::TxFrame frame, const ResultCase &c, const char *what) {
     Bytes payload;
     if (!unwrap_udp(frame, payload, kHostMac, kHostIp, 0x1234)) return false;
     if (plant == "result" && payload.size() > 70) payload[70] ^= 0x80;
-    Bytes expected = expected_payload(c, 123);
+    Bytes expected = expected_payload(c);
+    Bytes model = model_payload(c);
+    if (plant == "payload_table" && model.size() > 40) model[40] ^= 0x01;
+    check(expected.size() == 124 && expected == model, "payload of the interface table agrees with the model");
     bool same = payload == expected;
     if (!same) {
         std::printf("  %s: payload differs (%zu bytes, expected %zu)\n", what, payload.size(), expected.size());
@@ -909,14 +1019,27 @@ void test_results(Bench &bench) {
     bench.run_sys(100);
     drive_result(bench, second);
     check(bench.wait_frame(20000), "first result sent");
-    if (!bench.tx_frames.empty()) check_result(bench.take_frame(), first, "first result payload matches the model");
+    if (!bench.tx_frames.empty()) check_result(bench.take_frame(), first, "first result payload");
     check(bench.wait_frame(20000), "second result sent");
-    if (!bench.tx_frames.empty()) check_result(bench.take_frame(), second, "second result payload matches the model");
-    check(bench.top.last_flags == (second.descriptor.flags | 0x180), "LAST_FLAGS");
+    if (!bench.tx_frames.empty()) check_result(bench.take_frame(), second, "second result payload");
+    check(bench.top.last_flags == expected_flags(second) && (expected_flags(second) & 0x0100), "LAST_FLAGS with found");
+
+    // Nothing found, then a dropped frame whose pose inputs say found
+    ResultCase plain = nothing_found(make_result(1002, 4));
+    ResultCase lost = dropped(make_result(1003, 5));
+    drive_result(bench, plain);
+    check(bench.top.last_flags == expected_flags(plain) && !(expected_flags(plain) & 0x0100), "LAST_FLAGS without found");
+    bench.run_sys(100);
+    drive_result(bench, lost);
+    check(bench.wait_frame(20000), "result without a found pose sent");
+    if (!bench.tx_frames.empty()) check_result(bench.take_frame(), plain, "result without a found pose");
+    check(bench.wait_frame(20000), "dropped result sent");
+    if (!bench.tx_frames.empty()) check_result(bench.take_frame(), lost, "dropped result has all-zero records");
+    check(bench.top.last_flags == lost.descriptor.flags, "LAST_FLAGS of a dropped frame");
 
     // CONTROL.results cleared stops result packets
     write_registers(bench, {{0x0008, 1}}, 51);
-    drive_result(bench, make_result(1002, 3));
+    drive_result(bench, make_result(1004, 3));
     no_frame(bench, 10000, "no result while CONTROL.results is clear");
     write_registers(bench, {{0x0008, 3}}, 52);
 }
