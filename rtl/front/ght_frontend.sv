@@ -1,7 +1,7 @@
 // Front end: capture FIFO reader, geometry check and Canny
 //
 // We read capture entries, count pixels and lines against the frame geometry
-// latched at the first pixel, and feed pixels to the Canny pipeline. After the
+// held from the first pixel, and feed pixels to the Canny pipeline. After the
 // frame's last line we feed 4W+4 blank elements so that every pixel of the
 // frame gets its result, because the pipeline output runs 4W+4 elements behind
 // its input. A frame that breaks the geometry or loses PIXCLK is dropped, its
@@ -122,6 +122,41 @@ module ght_frontend
         end
     end
 
+    // Frame copies of the register file outputs
+    // The register file sits across the device and the thresholds go to the Canny
+    // pipeline at the other end, so the outputs are sampled in every clock and the frame
+    // registers take the samples under take_copy, a register of its own, to leave only
+    // routing on the long paths. take_copy is high in the clock of the first pixel and
+    // low for the rest of the frame, so a frame is judged by the register values of the
+    // clock before it started, and they are in place for the checks of its second entry.
+    // A drop raises it at once, because the next frame can start in the clock after it.
+    logic [9:0]  sampled_width;
+    logic [8:0]  sampled_height;
+    logic [15:0] sampled_thresh_low;
+    logic [15:0] sampled_thresh_high;
+    logic        take_copy;
+
+    always_ff @(posedge clk) begin
+        sampled_width       <= cfg_width;
+        sampled_height      <= cfg_height;
+        sampled_thresh_low  <= cfg_thresh_low;
+        sampled_thresh_high <= cfg_thresh_high;
+
+        take_copy <= drop || !(in_frame || start);
+        if (rst) take_copy <= 1'b1;
+
+        if (take_copy) begin
+            width        <= sampled_width;
+            height_last  <= sampled_height - 9'd1;
+            thresh_low   <= sampled_thresh_low;
+            thresh_high  <= sampled_thresh_high;
+            width_last   <= sampled_width - 10'd1;
+            x_edge_last  <= sampled_width - 10'd5;
+            y_edge_last  <= sampled_height - 9'd5;
+            flush_length <= {sampled_width, 2'b00} + 12'd4;
+        end
+    end
+
     // Pipeline feed
     logic       feed_valid;
     logic       feed_real;
@@ -165,14 +200,6 @@ module ght_frontend
                 drop_reason <= reason;
                 clear       <= 1'b1;
             end else if (start) begin
-                width        <= cfg_width;
-                width_last   <= cfg_width - 10'd1;
-                height_last  <= cfg_height - 9'd1;
-                x_edge_last  <= cfg_width - 10'd5;
-                y_edge_last  <= cfg_height - 9'd5;
-                flush_length <= {cfg_width, 2'b00} + 12'd4;
-                thresh_low   <= cfg_thresh_low;
-                thresh_high  <= cfg_thresh_high;
                 in_frame     <= 1'b1;
                 lines_done   <= 1'b0;
                 end_seen     <= 1'b0;
@@ -269,11 +296,13 @@ module ght_frontend
         end else begin
             res_valid <= 1'b0;
 
+            // The frame registers are ready one clock after the start.
             if (start) begin
-                skip_left    <= {cfg_width, 2'b00} + 12'd4;
                 out_x        <= '0;
                 out_y        <= '0;
                 results_done <= 1'b0;
+            end else if (frame_start) begin
+                skip_left <= flush_length;
             end else if (canny_valid && in_frame && !results_done) begin
                 if (skip_left != '0) begin
                     skip_left <= skip_left - 12'd1;

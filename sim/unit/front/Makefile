@@ -16,7 +16,7 @@ I2C := $(ROOT)/rtl/front/ght_sensor_i2c.sv $(ROOT)/rtl/common/ght_sync.sv
 VERILATOR_FLAGS := --cc --exe --build -O2 -j $(JOBS) \
                    -CFLAGS "-O2 -std=c++20 -I$(ROOT)/model/include"
 
-.PHONY: test test-short lint timing clean
+.PHONY: test test-short lint timing faults clean
 
 test: $(BUILD)/front/Vtb_front $(BUILD)/i2c/Vght_sensor_i2c
 	$(BUILD)/front/Vtb_front
@@ -53,5 +53,28 @@ $(BUILD)/synth/frontend.json: $(CANNY)
 	cd $(BUILD)/synth && TMPDIR=/tmp yosys -q -l synth.log -p "read_slang $(CANNY); \
 	    synth_ecp5 -nowidelut -top ght_frontend -json frontend.json; tee -o stat.txt stat"
 
+# Every planted fault must make the short front-end run fail
+FAULTS := $(basename $(notdir $(wildcard faults/*.sed)))
+
+faults: $(addprefix $(BUILD)/fault/,$(addsuffix /detected,$(FAULTS)))
+	@cat $^
+
+$(BUILD)/fault/%/detected: faults/%.sed tb_front.sv tb_front.cpp $(FRONT) $(COMMON) $(MODEL_LIB)
+	@rm -rf $(@D); mkdir -p $(@D)/rtl
+	@cp $(FRONT) $(@D)/rtl/
+	@file=$$(sed -n 's/^# file: //p' $<); sed -i -f $< $(@D)/rtl/$$file; \
+	    if cmp -s $(@D)/rtl/$$file $(ROOT)/rtl/front/$$file; then echo "$*: sed changed nothing"; exit 1; fi
+	@verilator $(VERILATOR_FLAGS) --Mdir $(@D)/obj --top-module tb_front $(COMMON) \
+	    $(addprefix $(@D)/rtl/,$(notdir $(FRONT))) tb_front.sv tb_front.cpp -LDFLAGS $(MODEL_LIB) \
+	    > $(@D)/build.log 2>&1 || { echo "$*: build failed"; exit 1; }
+	@status=0; $(@D)/obj/Vtb_front --short > $(@D)/run.log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ]; then \
+	    echo "$*: NOT DETECTED"; exit 1; \
+	elif ! grep -q '^FAIL ' $(@D)/run.log; then \
+	    echo "$*: testbench ended with status $$status and reported no failure"; exit 1; \
+	else \
+	    echo "$*: detected, failed: $$(grep '^FAIL ' $(@D)/run.log | cut -c6- | paste -sd ';')" > $@; \
+	fi
+
 clean:
-	rm -rf $(BUILD)/front $(BUILD)/i2c $(BUILD)/synth $(MODEL_BUILD)
+	rm -rf $(BUILD)/front $(BUILD)/i2c $(BUILD)/synth $(BUILD)/fault $(MODEL_BUILD)

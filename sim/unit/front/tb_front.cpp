@@ -46,6 +46,9 @@ struct Plan {
     int pause_cycles = 0;
     int pause_after = 0;
     bool fv_with_lv = false;
+    // The registers of the next frame are written when this frame's raw pixels reach
+    // this line, instead of at its frame_start
+    int change_line = -1;
     int expect = 0;
 };
 
@@ -199,6 +202,7 @@ class Bench {
         uint64_t sys_cycles = 0, drain = 0;
         size_t position = 0;
         bool open = false;
+        int change_line = -1;
         bool was_running = false;
         while (true) {
             now = std::min(next_sys, next_pix);
@@ -239,7 +243,13 @@ class Bench {
                 }
                 observed.emplace_back();
                 open = true;
+                change_line = -1;
+                if (observed.size() <= seen.size()) change_line = seen[observed.size() - 1]->change_line;
+                if (change_line < 0) configure();
+            }
+            if (top_->pix_valid && open && change_line >= 0 && top_->pix_y == change_line) {
                 configure();
+                change_line = -1;
             }
             if (top_->pix_valid) {
                 if (open && top_->frame_start) {
@@ -415,6 +425,19 @@ int main(int argc, char **argv) {
 
     add("full-scale steps", extremes(64, 48)).low = 9000;
     plans.back().high = 16000;
+
+    // Registers written in the middle of a frame: the running frame keeps its values and
+    // the next one takes the new ones
+    add("geometry and thresholds written in line 20", shapes(64, 48, 21, 6)).change_line = 20;
+    add("after the geometry change", shapes(96, 40, 22, 6)).low = 500;
+    plans.back().high = 1500;
+    add("thresholds written in line 24", shapes(64, 48, 23, 6)).change_line = 24;
+    plans.back().low = 500;
+    plans.back().high = 1500;
+    add("after the threshold change", shapes(64, 48, 24, 6)).low = 2000;
+    plans.back().high = 4000;
+    add("height written in line 10", shapes(64, 48, 25, 6)).change_line = 10;
+    add("after the height change", shapes(64, 32, 26, 6));
     if (full) {
         std::mt19937 pick(1234);
         for (int n = 0; n < 24; ++n) {
