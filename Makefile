@@ -22,7 +22,7 @@ PNR_DIR := build/pnr/$(RTL_HASH)-$(PNR_HASH)
 UNIT_TESTS := $(sort $(dir $(wildcard sim/unit/*/Makefile)))
 
 .PHONY: test docs mutants lint pins units tb synth pack pnr seeds model model-lib accuracy accuracy-ci \
-        study full xcheck coverage netlist-smoke release clean
+        study full scenes20 rates xcheck coverage netlist-smoke release clean
 
 # CI entry: everything that must pass on every landing
 test: docs pins lint model-test units tb synth pack mutants
@@ -83,6 +83,13 @@ accuracy-ci:
 
 full: model-lib
 	$(MAKE) -C sim/tb full
+
+# Full-size runs outside CI: the 20 scenes against the model, and frames at 50 a second
+scenes20: model-lib
+	$(MAKE) -C sim/tb scenes20
+
+rates: model-lib
+	$(MAKE) -C sim/tb rates
 
 # Four-state reset run in Icarus and line coverage of the top-level testbench
 xcheck:

@@ -5,7 +5,8 @@ The plan was read before design work by reviewers who had no part in it and saw
 only the requirements and the plan. Each finding below was shown with a concrete
 failing case and changed the plan. A second reading of the plan later added S1 to
 S3, and a reading of two later changes (the accumulator's third version and the RGMII
-receive timing) added S4 to S6. The last column names the test or run that covers the finding, and says so
+receive timing) added S4 to S6. A reading of the vote path's fourth version
+(queues at the banks) added S7 to S9. The last column names the test or run that covers the finding, and says so
 where that test does not exist yet.
 
 .. list-table::
@@ -107,6 +108,21 @@ where that test does not exist yet.
      - serious
      - The entry behind the head requests a bank while the head is in flight (third version), so a FIFO hands out one entry a clock and the crossbar still reads heads only. The plate parts join the acceptance study
      - Vote-stream study, table-shape runs; Murphi bank model of the third version
+   * - S7
+     - The fourth version does not fit its budget. One group of it (96 queues of 16 x 18 bits, 12 banks, G and C) synthesizes to 9,206 LUT4, 540 CCU2C and 480 DPR16X4 and packs into 13,696 logic cells and 480 RAMW slices, where the third version's group gives 7,177 cells and 72 RAMW slices in the same flow. A queue alone synthesizes to 58 LUT4, 3 CCU2C and 5 DPR16X4, which is 84 LUT4 with its RAM and 5 RAMW slices besides, so the 288 queues alone take about 24,200 LUT4 and 1,440 RAMW slices, twice the 12,000 LUT4 for crossbar, merge and banks, and the three groups take 41,088 cells (3.4 times the budget). Put in place of the third version's groups in the pack of pnr-07 (47,420 cells) they give about 67,000 of 83,640 cells (80%), more than the 58,922 (70%) of pnr-01, whose routing did not converge. The 288 ready bits back to the lanes (36 a lane, where the third version has one) add long wires on top
+     - serious
+     - Open. A queue for every lane and bank cannot meet the budget, because its storage alone (1,440 DPR16X4 with their RAMW slices) takes 8,640 LUT4 sites. One queue per lane and cluster of three banks (96 queues) brings the three groups to about 25,000 cells by the same figures, near the third version, at the cost of an arbitration loop over three banks and of waits behind a head for another bank of the cluster. The study must measure the chosen form, and a pack of the whole design must show the fit before the fourth version's RTL replaces the third
+     - open (out-of-context synthesis and pack of one group of each version, no run record yet)
+   * - S8
+     - Each group's idle flag is one register beside its banks, but it covers G, which sits near the lanes. The OR of G's eight valid bits therefore crosses the device in the same clock as the OR of the 96 queue fills, the C registers and the pipelines of 12 banks along the row, against the section's own rule that no wire crosses the row with logic behind it. The third version's flag path was the worst path of pnr-07 (12.92 ns against 11.11 ns). Registering G's OR near the lanes is not enough by itself. With a vote in O in clock 10 and ``scan_start`` in clock 11, the flag of clock 12 sees G of clock 10 and C of clock 11, both empty. ``start_idle`` takes it at the end of clock 12, and the search starts in clock 13 with the vote in its queue
+     - minor
+     - Register the OR of G's valid bits near the lanes and load ``start_idle`` only from the second clock of a pending start. A start in clock t then sees G of t - 3 and the rest of t - 2, with t - 3 never before ``scan_start``. In the example ``start_idle`` is first loaded at the end of clock 13 and sees G of clock 11 busy
+     - open (handover model with the extra register)
+   * - S9
+     - The specification still gives the lane the third version's interface (one ``vote_ready``, a transfer on an edge where valid and ready are both high, ``acc_idle`` over the FIFOs) and 12,000 LUTs for crossbar, merge and banks. A lane built to it holds its pair in its output register while ``vote_ready`` is low, where the fourth version takes O into G in every clock and counts O as a vote already past the lane. The lane needs 36 ready inputs and their registered copy, a 12-to-1 select for each group ahead of O, an O that holds a pair for one clock and a ``lane_idle`` that covers O
+     - minor
+     - The specification's vote path interface, ``acc_idle`` and device budget are rewritten with the fourth version, before its RTL
+     - open
 
 The SRAM and RGMII interface timing at speed grade 8 had no budget when the plan
 was read. Those budgets are written in doc/sram_timing.rst and doc/clock_reset.rst
@@ -114,3 +130,63 @@ and have not been read by anyone outside the design work.
 
 The 12-bit accumulator cell (144 EBR where the requirements estimated 108) was
 checked against the peak height of about 3,000 votes and kept.
+
+Fourth version of the vote path
+-------------------------------
+
+S7 to S9 come from a reading of "Fourth version: queues at the banks" in the vote
+path document. The rules of that section held up in every case we worked through,
+and the faults found are in cost, placement and documents.
+
+We counted the ready margin clock by clock. The fill sampled at the start of clock
+t sets the bank's ready register at the end of t and the lane's copy at the end of
+t + 1, so the decision of t + 2 is the first that sees it. The pushes at the ends of
+clocks t to t + 5 come from C, G and O and from the decisions of t, t + 1 and t + 2,
+which makes six. From reset, with no pops and the lane sending whenever its copy
+allows, the queue holds 10 entries in clock 13 and keeps its bit high. The bank's
+bit falls in clock 15, the lane's copy in clock 16, and the fill reaches 16 in
+clock 19 and stops there. With a margin of 5, or with one more register in the
+ready path, it reaches 17. Ready registers and copies that reset high are safe,
+because the decisions of the first two clocks after reset add at most two entries.
+
+=====  ====  ==========  ====  =====  =====  =====  ========
+Clock  Fill  Bank ready  Copy  O      G      C      Decision
+=====  ====  ==========  ====  =====  =====  =====  ========
+13     10    high        high  vote   vote   vote   send
+14     11    high        high  vote   vote   vote   send
+15     12    low         high  vote   vote   vote   send
+16     13    low         low   vote   vote   vote   hold
+17     14    low         low          vote   vote   hold
+18     15    low         low                 vote   hold
+19     16    low         low                        hold
+=====  ====  ==========  ====  =====  =====  =====  ========
+
+The in-flight, regrant and merge rules were followed through a queue holding A and
+B. A vote merged in A's grant clock is written before the in-flight clock, in which
+S0 reads A from the read port. B is regranted in A's in-flight clock and can still
+take a merge in that clock. A matching vote is refused a merge only when its entry
+is the queue's only one and in flight. A push into a full queue on the edge on which
+its oldest entry leaves writes the very slot that S0 samples on that edge. S0 still
+takes the old entry, because the distributed RAM's write lands after the edge and
+its read is asynchronous, and any other queue RAM must keep that behaviour.
+
+``acc_idle`` with G and C in the group flags keeps the handover rule. A vote in O
+in clock 10 is in G in clock 11, in C in clock 12 and in its queue in clock 13, so
+the flag of clock 12 shows clock 11 busy, as in the third version.
+
+Eight lanes that send votes that never merge to one bank each get an update every
+eight clocks, as in the third version, because the bank takes one a clock. A lane
+alone on a bank gets one a clock through the regrant. With eight lanes on one cell
+each lane merges at most eight votes into an entry between its grants, well below
+the limit of 31. After the deadline a bank holds at most 8 x 16 = 128 entries, and
+the two edges that each lane holds (768 pairs) fit in the 41 us left in vertical
+blanking unless the tail runs below 0.21 pairs a clock.
+
+One bank with its eight queues routes at 133.2 MHz out of context. Its worst path
+(7.51 ns) runs from a queue's read pointer through the queue RAM, the in-flight
+select and the forward compare, so the loops inside a bank are not the limit.
+
+Not checked: the acceptance of the fourth version has no run record, so the claim
+that one-field entries accept as well as three-field ones and the figures on the
+plates are open. The 288 ready wires and the fan-out from G to the clusters were
+counted but not placed.

@@ -157,8 +157,8 @@ Flag  Meaning
 4     trigger unstable: the trigger code changed around the exposure edge
 5     bad table: the selected slot is empty or failed its CRC, nothing voted
 6     memory reset: the SRAM domain was reset while the frame used it
-7     coarse: poses are the accumulator peaks, not refined
-8     found: at least one pose reached DETECT_THRESHOLD
+7     reserved, zero
+8     found: at least one pose has its found bit set
 9     image not stored: a readback held the image buffer
 ====  ===============================================================
 
@@ -182,10 +182,13 @@ Offset  Size   Field
 22      2      zero
 ======  =====  =============================================================
 
-Poses are in the order that the peak search picked them. For a coarse pose, x and
-y are the cell centre (``(10 xc + 5) * 256``), the rotation is the bin centre
-(``(20 rb + 10) * 128``), the scale is the bin's ``K`` and the score is the votes. An
-invalid peak has an all-zero record.
+Poses are in the order that the peak search picked them. Every valid peak of a
+frame that was voted is refined before the packet is sent, so its record has bits 0
+and 1 set, and x, y, rotation, scale and score are the refined pose. The score is
+the number of table points matched in the last refinement iteration. A pose is
+found when its score reaches ``DETECT_THRESHOLD`` and its scale lies in 13,926 to
+18,842 (0.85 to 1.15). An invalid peak, and every pose of a dropped frame, has an
+all-zero record.
 
 Registers
 ---------
@@ -199,7 +202,7 @@ Address  Name               Type  Reset        Meaning
 =======  =================  ====  ===========  ============================================================
 0x0000   ID                 RO    0x47485431   "GHT1"
 0x0004   VERSION            RO    0x00010000
-0x0008   CONTROL            RW    0x00000003   bit 0 run, bit 1 results, bit 2 table from trigger, bit 3 refine
+0x0008   CONTROL            RW    0x00000003   bit 0 run, bit 1 results, bit 2 table from trigger, bit 3 reserved
 0x000C   STATUS             RO    \-           bit 0 PIXCLK running, bit 1 sys PLL lock, bit 2 mem PLL lock, bit 3 tx PLL lock, bit 4 link up, bit 5 commit pending
 0x0010   FRAME_WIDTH        RW    640          frame; multiple of 4, 16 to 640
 0x0014   FRAME_HEIGHT       RW    480          frame; 16 to 480

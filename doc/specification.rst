@@ -14,7 +14,9 @@ vote lanes. Each lane pairs its edge with every point of the active R-table and
 emits one vote per scale a clock. The votes are merged and routed into 36
 accumulator banks. When the frame's voting is done, a peak search picks the best
 four cells with pose-space suppression and clears the accumulator behind its last
-pass. The result formatter sends the peaks to the host.
+pass. While the next frame votes, a refinement unit fits the four peaks to
+sub-cell poses against the frame's edge maps, and the result formatter then sends
+the poses to the host.
 
 External behaviour (pins, registers, packets, SRAM map) is in the interface
 specification. This document fixes the arithmetic that the RTL and the model share,
@@ -161,12 +163,27 @@ The accumulator has 64 x 48 position cells, 24 rotation bins and 3 scales, 221,1
 cells of 12 bits. Scale ``k`` is held by bank group ``k`` (banks ``12k`` to
 ``12k+11``)::
 
-    bank  = 12 k + (xc mod 4) + 4 (yc mod 3)
+    bank  = 12 k + (xc mod 4) + 4 ((yc mod 3 + xc div 4) mod 3)
     word  = (xc div 4) + 16 (yc div 3) + 256 (rb div 3)       (0..2047)
     field = rb mod 3                                           (bits 12 field + 11 .. 12 field)
 
 A bank holds 2,048 words of 36 bits in four EBR. Cells at word addresses that no
 vote can reach (``yc div 3 = 15`` with ``yc >= 48``) stay zero.
+
+The twelve banks of a group hold a 4 x 3 block of ``xc`` and ``yc`` at each word,
+but the bank row of a given ``yc mod 3`` is turned by ``(xc div 4) mod 3``, that is
+by ``(word mod 16) mod 3``. For example, cell ``xc = 10, yc = 20, rb = 0`` of
+scale 0 has ``yc mod 3 = 2`` and ``xc div 4 = 2``, so it is placed in bank 6 (row 1,
+column 2) of word 98.
+
+The rows are turned because the lanes take edges in raster order. At any time the
+eight lanes vote for nearby image lines with the same table point, so most of their
+votes share ``yc``. Without the turn, the cells of one ``yc`` lie in four of the
+twelve banks, so such votes reach only a third of the banks. With the turn, any
+twelve neighbouring cells of one ``yc`` cover all twelve banks. In the cycle model
+of the fourth vote path with a 16-entry queue per bank, the three-slot plate's
+lowest 4,096-clock window rises from 0.606 to 0.977 and every scene kind's mean
+acceptance is 1.000 on all three parts (vote-stream study, fourth version).
 
 A vote travels as an update ``(bank, word, w0, w1, w2)``, where ``wf`` is the weight
 for field ``f``. A single vote has weight one in its own field. Updates to the same
@@ -184,7 +201,10 @@ word from each of the 12 banks of a group in a clock (36 cells, a 4 x 3 x 3 bloc
 of ``xc``, ``yc`` and ``rb``), group by group and word by word, 6,144 clocks a pass.
 Pass ``n`` picks the cell with the largest count among the cells that are not
 suppressed by peaks 0 to n-1. The fourth pass writes zero to every word behind its
-read, so the search also clears the accumulator.
+read, so the search also clears the accumulator. Because the bank rows of a word are
+turned (see "Accumulator layout"), the bank order within a word is not the cell
+order. The search recovers ``yc`` of each bank row from the word address for the
+suppression and for the tie rule below.
 
 A cell ``(xc, yc, rb, k)`` is suppressed by peak ``(xp, yp, rp, kp)`` when::
 
@@ -216,23 +236,29 @@ A frame goes through these steps in clk_sys.
    reader hands out edges from the list as the writer completes them.
 4. Voting ends when every edge of the frame has been handed out, or when the
    voting deadline expires (``DEADLINE`` clk_sys cycles after the frame's last
-   pixel, 126,000 by default, 1.4 ms). At the deadline the reader stops handing out
+   pixel, 126,000 by default, 1.4 ms, and a value below 2 acts as 2 because the
+   compare is registered). At the deadline the reader stops handing out
    edges and the lanes finish the edges that they hold, so the voted edges are
    always the first ``voted`` entries of the list.
 5. The lanes, FIFOs and bank pipelines drain, and the peak search runs.
-6. The result formatter sends the result packet.
+6. While the next frame votes, the refinement unit fits the peaks to poses, and
+   the result formatter then sends the result packet. A frame that was dropped, not
+   stored, not scanned or had a bad table skips refinement but keeps its place in
+   the order.
 
 A dropped frame still runs step 5, so its partial votes are cleared, but its peaks
 are discarded and its result carries the dropped flag.
 
 Frames overlap: frame N votes and scans while frame N+1 is captured and written.
 The sequencer keeps a record for each frame in a ring of four, takes them for
-voting in frame order and sends their results in the same order. A frame is
-stored only when no unfinished stored frame uses the SRAM buffers of its parity
+voting and then for refinement in frame order and sends their results in the same
+order. A frame is stored only when no stored frame whose result has not been sent
+uses the SRAM buffers of its parity
 (even or odd frame number). Otherwise it is dropped at its start and reported, so a
 sensor running faster than the specification can never overwrite a frame that is
-still voting. With the sensor's timing this never happens, because each frame's
-scan ends within vertical blanking. A frame that finds all four records busy, or
+still in use. With the sensor's timing this never happens, because each frame's
+result leaves within 2.7 ms of its last pixel, long before the next frame of its
+parity starts. A frame that finds all four records busy, or
 that starts while such a frame still waits, is numbered and dropped at its start.
 It takes the record of its number as soon as that frees, so its result (dropped
 flag, encoder and trigger zero) still leaves in frame order.
@@ -248,7 +274,10 @@ whose edges were all voted.
 A memory reset during voting also resets the edge reader, since its outstanding
 reads would never return. The lanes finish the edges they hold, the accumulator is
 drained and cleared by a discarded scan, and the frame is reported with the dropped
-and memory-reset flags.
+and memory-reset flags. A memory reset during refinement resets the refinement unit
+in the same way, and the refining frame is reported with the same two flags without
+waiting for the unit. A refinement that ends with ``timed_out`` is reported the
+same way.
 
 Units and internal interfaces
 -----------------------------
@@ -322,21 +351,29 @@ not taken an edge since, and it counts the edge as handed out in the clock of th
 offer, without looking at ``edge_ready`` in that clock, because the lanes are
 spread over the device.
 
-A lane presents up to three votes a clock, one per scale group:
+A lane sends up to three votes a clock, one per scale group, from its output
+register. There is no ready in the same clock. Instead the accumulator tells every
+lane, for each bank, whether that lane's queue at the bank has room:
 
 ==================  =====  ======================================================
 Signal              Dir    Meaning
 ==================  =====  ======================================================
-vote_valid[k]       out    vote for group k
+vote_valid[k]       out    a vote for group k is sent this clock
 vote_bank[k]        out    4 bits, bank within the group (0..11)
 vote_word[k]        out    11 bits
 vote_field[k]       out    2 bits
-vote_ready          in     the accumulator takes all three this clock
+bank_ready[k][b]    in     the lane's queue at bank b of group k holds at most
+                           ``QUEUE_DEPTH - QUEUE_MARGIN`` entries, registered
 ==================  =====  ======================================================
 
-``vote_ready`` depends on FIFO fill only, never on ``vote_valid``. The accumulator
-reports ``acc_idle`` when every FIFO is empty and every bank pipeline has written
-back, and takes ``scan_start`` to run the peak search. It returns ``scan_done`` with
+``bank_ready`` depends on queue fill only and resets high. The lane keeps a registered
+copy of its 36 bits and moves a pair into its output register only in a clock in
+which the copy is high for the bank of each of the pair's valid votes. The vote path
+document derives ``QUEUE_MARGIN``. The accumulator
+reports ``acc_idle`` when its input registers and every queue are empty and every
+bank pipeline has written back, two clocks after the fact. It takes ``scan_start`` to run the peak search, in
+any clock from the first one in which no lane presents a vote, and starts the search
+once its own idle flags have caught up. It returns ``scan_done`` with
 four peaks ``peak_valid``, ``peak_count`` (12 bits), ``peak_scale`` (2),
 ``peak_rb`` (5), ``peak_yc`` (6) and ``peak_xc`` (6).
 
@@ -379,8 +416,10 @@ pose_score[n]        out    16 bits, matched points in the last iteration
 req_*, rsp_*         both   read-only SRAM client port (``req_write`` low)
 ===================  =====  ============================================================
 
-An invalid peak gives an all-zero pose and no reads. A frame of ``n`` valid peaks
-refines them in order. A ``start`` while ``busy`` is never given.
+An invalid peak gives an all-zero pose and no reads. Peaks are started in order,
+and two are worked on at once, one searching while the other solves, so their reads
+interleave. The poses do not depend on that order. A ``start`` while ``busy`` is
+never given.
 
 Reads are rate-limited to at most two requests in any seven consecutive clocks,
 25.7 M words a second, so the unit takes at most 25.7 K words in any 1 ms window.

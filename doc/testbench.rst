@@ -19,21 +19,22 @@ The scenario is a sequence of SV tasks. Packet building, packet decoding, golden
 files and the check list live in C++ (``tb_support.cpp``) behind DPI-C, and the SRAM
 array is read from C++ through one exported function.
 
-==================  ======================================================================
-File                Contents
-==================  ======================================================================
-tb_top.sv           clocks, ``ght_top``, models, scenario of the ``ci`` and ``full`` runs
-tb_sensor.sv        PIXCLK, FRAME_VALID, LINE_VALID, pixel data, EXPOSURE
-tb_zbt_sram.sv      512K x 36 pipelined no-turnaround SRAM and its protocol checker
-tb_rgmii_source.sv  PHY receive side (``phy_rxc``, ``phy_rx_ctl``, ``phy_rxd``)
-tb_rgmii_sink.sv    PHY transmit side (``phy_txc``, ``phy_tx_ctl``, ``phy_txd``)
-tb_i2c_slave.sv     sensor I2C slave that records setup writes
-tb_pkg.sv           DPI-C imports of the support library
-tb_support.cpp      checks, CRC and checksums, packets, golden files, SRAM comparison
-tb_main.cpp         simulation loop with the wall-clock limit
-tb_loopback.sv      self-test of the models: PHY source into PHY sink, scripted SRAM and I2C masters
-clocks_instance.pl  finds the ``ght_clocks`` instance in ``ght_top`` for the PLL lock checks
-==================  ======================================================================
+===================  ======================================================================
+File                 Contents
+===================  ======================================================================
+tb_top.sv            clocks, ``ght_top``, models, scenario of the ``ci``, ``full`` and ``rates`` runs
+tb_sensor.sv         PIXCLK, FRAME_VALID, LINE_VALID, pixel data, EXPOSURE
+tb_zbt_sram.sv       512K x 36 pipelined no-turnaround SRAM and its protocol checker
+tb_rgmii_source.sv   PHY receive side (``phy_rxc``, ``phy_rx_ctl``, ``phy_rxd``)
+tb_rgmii_sink.sv     PHY transmit side (``phy_txc``, ``phy_tx_ctl``, ``phy_txd``)
+tb_i2c_slave.sv      sensor I2C slave that records setup writes
+tb_pkg.sv            DPI-C imports of the support library
+tb_support.cpp       checks, CRC and checksums, packets, golden files, SRAM comparison
+tb_main.cpp          simulation loop with the wall-clock limit
+tb_loopback.sv       self-test of the models: PHY source into PHY sink, scripted SRAM and I2C masters
+clocks_instance.pl   finds the ``ght_clocks`` instance in ``ght_top`` for the PLL lock checks
+summarize_scenes.py  one line a scene of the ``scenes20`` run, and its verdict
+===================  ======================================================================
 
 Models
 ------
@@ -78,6 +79,10 @@ stale value. ``+sram_tco_ns=``, ``+sram_toh_ns=`` and ``+sram_board_ns=`` change
 figures, and ``+sram_trace=N`` prints the first N accesses. A read sees a write
 that completes at the same edge. The array powers up with a pattern of
 the address, so stale words never look like a zero the design meant to write.
+
+The model counts the reads of the one-bit maps (0x5A000 to 0x67FFF), which only the
+refinement unit makes, so the scenario can place a fault inside a refinement from
+the pins.
 
 The checker flags these, and ``sram_protocol`` fails on the first:
 
@@ -132,14 +137,14 @@ reads the voted count from it and runs::
 
     ght_locate --image scene.pgm --table part.rtab --voted N --frame F \
                --encoder E --trigger T --slot S --flags X --detect D \
-               --thresh-low 1200 --thresh-high 2400 --out build/tb/golden/NAME
+               --thresh-low 1200 --thresh-high 2400 --refine --out build/tb/golden/NAME
 
 ``F``, ``E``, ``T`` and ``S`` are what the testbench drove: the frame number, the
 encoder count at the last EXPOSURE edge, the trigger code at that edge and the
 selected slot, and ``D`` is the programmed ``DETECT_THRESHOLD``. The thresholds and
 the table are the ones that the frame started with. ``X`` holds the flags that the
-testbench caused (no exposure, dropped, memory reset). The model adds truncated, overflow, bad table, coarse and found
-itself. Then the whole 124-byte payload must equal ``NAME.pkt``, the edge list in
+testbench caused (no exposure, dropped, memory reset). The model adds truncated,
+overflow, bad table and found itself, and the poses are the model's refined ones. Then the whole 124-byte payload must equal ``NAME.pkt``, the edge list in
 SRAM must equal ``NAME.edges``, and the image, edge map and both bit maps of the
 frame's buffer must equal the scene and the edges. The SRAM comparisons start once
 the design has written nothing for 20 us (at most 2 ms after the packet), since the
@@ -155,7 +160,12 @@ the staged table, committed with their own CRC, and the testbench writes that ha
 table to ``build/tb/part_half.rtab`` for the model. The truncated frame must outrun
 the lanes, which take about 10 edges a line at 96x64, while the rendered scenes have
 about 5% edges (5 a line). The testbench therefore writes a scene of uniform 10-bit
-noise (``build/tb/scenes/ci_noise_96x64.pgm``, 1,993 edges or 31%) for it.
+noise (``build/tb/scenes/ci_noise_96x64.pgm``, 1,993 edges or 31%) for it. The
+scenes of 64x48 and 96x64 hold only pieces of the part, so no pose of theirs is
+found. For a found pose the testbench renders a 192x160 scene with seed 3
+(``build/tb/scenes/ci_part_192x160.pgm``), in which the whole part lies at
+(99.3, 78.2) px, 155.1 degrees and scale 0.952. The model finds it there with a
+score of 287.
 
 Running
 -------
@@ -165,12 +175,17 @@ Command                     Does
 ==========================  ===========================================================
 make -C sim/tb ci           short frames (64x48, 96x64) with drift, stalls, errors, resets and mid-frame writes
 make -C sim/tb full         one 640x480 scene end to end, with frame time and latency
+make scenes20               the 20 scenes of ``rtl20.seeds`` as full frames against the model
+make rates                  six frames back to back at 50 frames a second, with rates and SRAM traffic
 make -C sim/tb selftest     the models against each other, no design needed
 make -C sim/tb              builds ``build/tb/tb_sim`` only
 ==========================  ===========================================================
 
 ``make -C sim/tb selftest-negative`` flips one bit of golden byte 17 and passes only
-when the packet check fails on exactly that byte. ``make -C sim/tb ci-planted`` runs
+when the packet check fails on exactly that byte. ``make -C sim/tb readback-planted``
+builds the testbench with a copy of the readback unit whose image lines lie 213
+words apart instead of 214, runs the readback cases alone (``+mode=readback``) and
+passes only when ``readback image lines`` fails. ``make -C sim/tb ci-planted`` runs
 the ``ci`` scenario with ``+plant=all``, which gives every directed case below a wrong
 expectation, and passes only when each of their checks fails. Every target first
 runs ``make -C model lib tools``, renders the scenes listed in
@@ -184,6 +199,12 @@ Plusarg                Effect
 =====================  ===================================================================
 +mode=ci, +mode=full   scenario to run
 +mode=smoke            the subset that ``sim/netlist`` runs on the synthesized netlist
++mode=readback         one frame and the readback cases, for ``readback-planted``
++mode=rates            the frames of ``make rates``, ``+rate_frames=N`` for the first N only
++scene=PATH            scene of the ``full`` run (``full_640x480`` by default)
++table=PATH            taught table (``part.rtab`` in the output folder by default)
++plate_table=PATH      table of the rates run's plate, ``+plate_part=PATH`` its part file
++sram_monitor          records every SRAM access for the traffic figures
 +corrupt=N             flips bit 0 of golden packet byte N before comparing
 +corrupt=edgeN         flips bit 0 of the angle of golden edge N before comparing
 +sim_limit_ms=T        simulated-time limit
@@ -195,15 +216,17 @@ Plusarg                Effect
 +trace                 prints every frame sent and received
 +sensor_standby=N      sensor starts in standby and wakes after N setup writes
 +plant=NAME            wrong expectation for a directed case (``standby``, ``truncated``,
-                       ``recovery``, ``thresh``, ``select``) or ``all``
+                       ``recovery``, ``thresh``, ``select``, ``readback``, ``refine``) or
+                       ``all``, or ``rates`` for the rates checks
 =====================  ===================================================================
 
 Each check prints one line, ``PASS name: detail`` or ``FAIL name: detail``, and the
 run ends with ``N passed, N failed`` and a non-zero exit on any failure. Every check is
 planned at the start, so a check that is never reached fails with the reason (the
 simulated-time limit, the wall-clock limit or an early end). The ``ci`` run stops at
-80 ms of simulated time or 420 s of wall-clock time. It takes about 23 ms of
-simulated time and 2 minutes here, plus 70 s to build.
+80 ms of simulated time or 420 s of wall-clock time. It takes about 37 ms of
+simulated time and 2.5 to 4.5 minutes here, depending on the machine's load, plus
+1.5 minutes to build.
 
 Checks of the ci run
 --------------------
@@ -232,6 +255,11 @@ table_valid, table_slot_contents     ``TABLE_VALID`` bit 0 and the 386 words of 
 frame ... packet                     the result payload equals the model's, byte for byte
 frame ... edge list                  the edge-list buffer of the frame's parity equals the model's edges
 frame ... maps                       image, edge map, row map and column map of the frame's buffers
+readback image reply, readback_busy  a READBACK of the last frame's image, lines 0 to 47, returns status 0, and a second one sent right after it status 5
+readback overlap frame ...           a 64x48 frame that runs while the image lines are sent is good in all three checks
+readback image lines                 48 line packets arrive in line order, each with opcode 0x85, the command's sequence and its line number as count, and every pixel equals the scene inside the frame and the SRAM word outside it
+readback transmit order              the READBACK reply arrives before the first line, and the overlap frame's result and a REG_READ reply sent during the readback arrive between its first and last line
+readback edge map reply, ... lines   the same for the overlap frame's edge map from line 1 to 47, against the model's edges
 drop short line (and two more)       the error frame's packet as described for dropped frames
 recovery after ...                   the next full frame is good in all three checks
 last_flags_register                  ``LAST_FLAGS`` bit 0 after a dropped frame
@@ -245,6 +273,11 @@ deadline_recovery counts             the next noise frame, with ``DEADLINE`` 126
 deadline_recovery packet ...         the same three checks for it
 thresh_high_mid_frame ...            ``THRESH_HIGH`` set to 3000 in line 16 of a 96x64 frame, after which that frame equals the model at 2400, the next one at 3000 (273 edges instead of 287)
 table_select_mid_frame ...           ``TABLE_SELECT`` set from 1 to 2 in line 20, after which that frame equals the model with slot 1 and the whole table, the next one with slot 2 and the half table
+refined_part ...                     the 192x160 frame that holds the whole part equals the model in all three checks
+refined_part pose found              its packet has flag 8 and pose 0 has bits 0x07 (valid, refined, found)
+refine_mem_reset in refinement       the mem PLL is unlocked for 2 us at the first one-bit map read after the last line of a 64x48 frame
+refine_mem_reset dropped frame       that frame's packet carries flags 0 and 6 as described for dropped frames
+refine_mem_reset next frame ...      the next frame is good in all three checks
 encoder_register                     ``ENCODER`` equals the testbench's count
 frame_count_register                 ``FRAME_COUNT`` equals the frames started
 result_sequence                      one result per frame, numbered from 0 in order
@@ -263,6 +296,104 @@ first to the last pixel, the time from the last pixel to the result packet, the
 edges found and voted and the voted pairs. The pins do not show when voting ends,
 so the pairs per lane and clock that it prints is a lower bound, taken over the time
 from the first pixel to the result packet less one peak search.
+
+Full-size runs
+--------------
+
+Two targets run whole 640x480 frames. They take 15 to 20 minutes each on a loaded
+machine, so they stay out of CI.
+
+``make scenes20`` runs every scene of ``tests/cases/scenes/rtl20.seeds`` as one frame
+of the ``full`` scenario, each in its own simulator, ``SCENE_JOBS`` at a time (6 unless
+the environment sets it). Seeds from 500000 on are rendered as empty scenes, as in the
+accuracy run. ``summarize_scenes.py`` then writes one line a scene to
+``scenes20/summary.txt`` in the build folder, with the packet, edge list and maps
+comparisons, the other checks, the edges found and voted, the flags, the poses found
+and the time from the last pixel to the start and to the end of the result packet.
+The target fails when any scene misses, and a log that lacks a check, a figure or the
+simulator's exit status counts as a miss. ``SCENES20_SEEDS`` picks a subset and
+``SCENE_PLUSARGS`` adds plusargs to every scene, for example ``+corrupt=17`` to see a
+miss.
+
+``make rates`` (``+mode=rates``) sends six frames back to back at 800 x 525 PIXCLK
+cycles each, which is 50 frames a second at 21 MHz, with 160 cycles of horizontal
+blanking and the drifting clock of the ``ci`` run. Each frame's refinement and result
+therefore run while the next frame is captured and voted.
+
+=====  ==========  ====================================================================
+Frame  Scene       Why
+=====  ==========  ====================================================================
+0      part 12     an ordinary part scene, the one of the ``full`` run
+1      low 1219    reaches the voting deadline
+2      plate 2     the plate of ``part_slot.txt`` with its own table in slot 1
+3      part 1000   ordinary, after the plate
+4      low 1219    the deadline again
+5      part 1050   ordinary, while the truncated frame refines
+=====  ==========  ====================================================================
+
+The low scene is part scene 1219 with lines 0 to 239 replaced by a flat field at the
+mean level of line 240 plus noise of sigma 6. All of its 21,626 edges (7.0%) then lie
+in the lower half, which is the frame of the specification's section "Edges that are
+never truncated". Eight lanes at one pair a clock cannot vote them between line 240
+and the deadline, so the frame must end truncated. The plate table is taught with
+``ght_teach --part tests/cases/part_slot.txt`` and committed while frame 0 runs,
+because a second commit is refused until the first has been copied at a frame start.
+``TABLE_SELECT`` is written in the blanking before each frame whose slot changes.
+
+Every result is compared with the model as in the ``full`` run, using the frame's own
+scene, table, slot, exposure latch and voted count, while the next frames run. The
+figures come from two sources. The SRAM model records every access
+(``+sram_monitor``), and the testbench probes nets of ``ght_top``: ``reader_start``,
+``edge_valid`` and ``edge_ready``, ``vote_valid``, ``reader_deadline_hit``,
+``scan_start``, ``scan_done``, ``frame_last_pixel``, ``refine_start``, ``refine_done``
+and the refinement unit's SRAM request port. The probes are built only with the define
+``TB_PROBES``, which this make file sets and the netlist and coverage builds leave out.
+The run prints one table row a frame.
+
+================================  ==========================================================
+Column                            Meaning
+================================  ==========================================================
+Period, Blanking                  first pixel to the next frame's first pixel, and last pixel to it
+Packet end                        last pixel to the last byte of the result packet on TXD
+Votes a clock                     votes sent by the lanes per clock, from ``reader_start`` to
+                                  the last vote, and from the frame's last pixel on
+Pairs a lane a clock              edges taken by the lanes times the table points, over eight
+                                  times the same clocks
+Deadline                          ``reader_deadline_hit`` rising, after the last pixel
+Scan end                          ``scan_done``, after the last pixel
+Scan end to next first pixel      positive when the accumulator was clear inside the blanking
+SRAM words, Peak 1 ms             accesses from the first pixel to the next first pixel, and the
+                                  most in any 1 ms window that ends in that time
+Refinement words                  requests taken by the refinement port (the model's count)
+Refinement peak 1 ms              most edge map and bit map reads in 1 ms during the refinement
+================================  ==========================================================
+
+The figures after the last pixel are left out when no vote was sent after it. The pairs
+figure counts the edges taken after the last pixel, so it reads zero when the lanes
+already held their last edges and only finished them.
+
+==============================  ===========================================================
+Check                           Passes when
+==============================  ===========================================================
+rates frame N ...               packet, edge list and maps of frame N equal the model's
+rates latency                   every result packet ends within 4 ms of its last pixel
+rates deadline reached          both low frames have voted below found and flag 1, and the
+                                others voted every edge without flag 1
+rates sram per frame            fewer than 933,000 words in every frame period
+rates sram 1 ms window          fewer than 46,700 words in any 1 ms window of the run
+rates refinement rate           at most 25,700 refinement words in any 1 ms window
+rates scan before next frame    every ``scan_done`` comes before the next frame's first pixel
+rates probes                    the edges taken equal the voted count, the map reads during a
+                                refinement equal its port's requests, the edge list writes of a
+                                period equal the edges found, and every frame was voted,
+                                scanned and refined once
+==============================  ===========================================================
+
+``make -C sim/tb rates-planted`` runs the same frames with ``+plant=rates`` and
+``+corrupt=edge5``, which set limits of 0.2 ms, 100,000, 10,000 and 1,000 words, a
+``DEADLINE`` of 1,260,000 so that the low frames are not truncated, a probe count one
+off and a scan margin 2 ms short, and flip one golden edge angle. It passes only when
+every rates check except the packets fails.
 
 Decisions
 ---------
@@ -291,3 +422,6 @@ The specification leaves a few things open, and the testbench takes them as foll
   check alone would pass a frame truncated by mistake.
 * A mid-frame register write counts only when its reply has arrived while the frame
   is still being sent. Otherwise the running frame's checks fail.
+* A READBACK line always carries 640 pixels. Those outside the frame's width are
+  the SRAM's words as they stand, so they are compared with the SRAM model's array
+  rather than with the model.

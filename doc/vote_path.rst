@@ -348,14 +348,16 @@ Version  Depth  Window  Merge  Combine  Hash           Plate    Part            
 3        16     2       on     off      specification  3 slots  0.777  0.749  0.445  0.795  0.783  0.460  0.689  0.666  0.437  5
 =======  =====  ======  =====  =======  =============  =======  =====  =====  =====  =====  =====  =====  =====  =====  =====  ======
 
-Two other bank mappings were run against the specification's
-``bank = (xc mod 4) + 4 (yc mod 3)``:
+Three bank mappings were run. The tables call the unrotated mapping, which the
+specification had when these runs were made, "specification":
 
-* diagonal, ``bank = (xc mod 4) + 4 ((yc mod 3 + xc div 4) mod 3)``
+* unrotated, ``bank = (xc mod 4) + 4 (yc mod 3)``
+* diagonal, ``bank = (xc mod 4) + 4 ((yc mod 3 + xc div 4) mod 3)``, which the
+  specification now uses
 * rotation skew, ``bank = ((xc mod 4) + 4 (yc mod 3) + 5 (rb div 3)) mod 12``
 
-Both keep the word and field of every cell, so they only move the 36 cells of a word
-between the 12 banks.
+All three keep the word and field of every cell, so they only move the 36 cells of
+a word between the 12 banks.
 
 Every run also compared its final accumulator with ``ght::vote`` over the same edges.
 All 672 runs of ``make -C study run`` and the 288 of ``make -C study run-plates``
@@ -430,9 +432,9 @@ version 3 at depth 16 to 0.889 and 0.893 in the one-slot plate's part and empty
 scenes, close to the aim but still below it. On the hexagon it moves the means by
 0.002 at most and the lowest windows by 0.010 at most.
 
-The other mappings differ from the specification's by at most 0.001 in the mean and
-0.004 in the lowest window, so nothing calls for a change of the accumulator layout
-or of the search's 4 x 3 x 3 block.
+The other mappings differ from the unrotated one by at most 0.001 in the mean and
+0.004 in the lowest window, so in version 1 on the hexagon the mapping hardly
+matters. It does in version 4 on the plates, as shown below.
 
 In version 1, tail merge carried the figure. Without it the lowest windows fall to
 between 0.88 and 0.90 at depth 4 even with combine, and without both the means drop
@@ -462,7 +464,7 @@ The one-field entry (word, field and weight, 18 bits) takes a vote only for its 
 field, and the three-weight entry (word and w0 to w2, 26 bits) takes one for any
 field of its word. They differ by at most 0.006 in a mean or lowest scene and by
 0.035 in a lowest window, over every pair of runs made with both. With the
-specification's mapping at depth 16 they find 1.70 and 1.74 votes an entry on the
+unrotated mapping at depth 16 they find 1.70 and 1.74 votes an entry on the
 hexagon, and the same on the plates (1.38 to 1.39 and 1.14). The table gives the
 one-field entry where it was run. The columns after the bars scenes are the votes an
 entry (merges an entry plus one) and the highest fill of any queue. The mean fill
@@ -519,14 +521,14 @@ Every run of version 4 matched ``ght::vote`` cell for cell, no queue overflowed 
 the margin check below held in every clock. That is 1,728 runs of
 ``make -C study run-fourth`` and 1,152 more for the other depths and mappings.
 
-With the specification's mapping, a queue per bank at depth 16 accepts 1.000 on the
+With the unrotated mapping, a queue per bank at depth 16 accepts 1.000 on the
 hexagon and 0.991 to 1.000 on average on the one-slot plate, where version 3 without
 the mask reached 0.855 to 0.893. On the three-slot plate it accepts 0.970 (part),
 0.984 (empty) and 0.906 (bars) against 0.814, 0.833 and 0.734. Its lowest windows
 there stay at 0.606 to 0.608, below 0.63, and depth 32 lifts them only to 0.625 to
 0.660. Edges are handed out in raster order, so the eight lanes mostly hold edges of
 one image line and vote with the same table point at about the same time. Their
-votes then share ``yc``, and the specification's mapping puts the cells of one
+votes then share ``yc``, and the unrotated mapping puts the cells of one
 ``yc`` into four of the twelve banks. The diagonal mapping spreads them over all
 twelve, and with it the same path accepts 1.000 in every mean of the three-slot plate
 with lowest windows of 0.977 to 0.982. Rotation skew, which moves whole rotation
@@ -534,20 +536,22 @@ bins, gives 0.923 to 0.942. The earlier comparison of the mappings was made in
 version 1 on the hexagon only, where every mapping accepted 0.998 or more on average.
 
 At depth 8 a queue stalls its lane once it holds three entries, and the three-slot
-plate's bars scenes fall to 0.822 with the specification's mapping. The diagonal
+plate's bars scenes fall to 0.822 with the unrotated mapping. The diagonal
 mapping holds 0.916 there, with lowest windows of 0.726 and above. The lane-wide
 ready costs 0.03 to 0.06 in the plates' means at depth 8, and at depth 16 at most
 0.004 in a mean and 0.012 in a lowest window. Queues shared by two or three banks cost 0.01 to 0.06 in
 the three-slot plate's means at depth 16 with either mapping, and with the
-specification's mapping their lowest windows fall to 0.505.
+unrotated mapping their lowest windows fall to 0.505.
 
-So with the specification's mapping no configuration of version 4 meets both aims on
+So with the unrotated mapping no configuration of version 4 meets both aims on
 every part. The best is a queue per bank at depth 16 or more with per-bank ready,
 whose lowest mean is 0.906 and whose lowest window is 0.606 (0.625 at depth 32),
 both on the three-slot plate. With the diagonal mapping a queue per bank meets both
 at depths 8 and 16 with either entry format, and at depth 16 with either ready style
 and with two- or three-bank queues too. At depth 16 with one-field entries and
-per-bank ready its lowest mean is 1.000 and its lowest window 0.977.
+per-bank ready its lowest mean is 1.000 and its lowest window 0.977. The
+specification therefore places the cells with the diagonal mapping (section
+"Accumulator layout").
 
 Model checking
 --------------

@@ -1,5 +1,5 @@
 # Accumulator floorplan: each scale group's 48 bank EBR fill one EBR row, bank b in
-# the b-th block of four from the left, so a group's crossbar and bank pipelines
+# the b-th block of four from the left, so a group's queues and bank pipelines
 # gather along that row. Run by nextpnr-ecp5 with --pre-place.
 
 EBR_ROWS = (22, 46, 70)

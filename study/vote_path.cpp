@@ -11,10 +11,10 @@ Placement place(Hash hash, int xc, int yc, int rb) {
     int word = xc / 4 + 16 * (yc / 3) + 256 * (rb / 3);
     int bank = xc % 4 + 4 * (yc % 3);
     switch (hash) {
-    case Hash::Specification:
-        break;
     case Hash::Diagonal:
         bank = xc % 4 + 4 * ((yc % 3 + xc / 4) % 3);
+        break;
+    case Hash::Unrotated:
         break;
     case Hash::RotationSkew:
         bank = (bank + 5 * (rb / 3)) % kGroupBanks;
@@ -25,8 +25,8 @@ Placement place(Hash hash, int xc, int yc, int rb) {
 
 const char *hash_name(Hash hash) {
     switch (hash) {
-    case Hash::Specification: return "specification";
     case Hash::Diagonal: return "diagonal";
+    case Hash::Unrotated: return "unrotated";
     case Hash::RotationSkew: return "rotation skew";
     }
     return "?";

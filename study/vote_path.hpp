@@ -23,8 +23,9 @@ constexpr int kMaxQueueDepth = 32;
 constexpr int kQueueMargin = 6;
 constexpr int kTransit = 3;  // O, G and C registers between a lane and its queues
 
-// Cell to bank mapping within a scale group
-enum class Hash { Specification, Diagonal, RotationSkew };
+// Cell to bank mapping within a scale group. Diagonal is the specification's, the
+// other two keep the bank row at yc mod 3, the skew turning the whole word by rb.
+enum class Hash { Diagonal, Unrotated, RotationSkew };
 
 struct Placement {
     int bank;   // 0..11 within the group
@@ -76,7 +77,7 @@ struct Config {
     bool mask_own_grant = true;  // third only
     bool tail_merge = true;
     bool combine = true;
-    Hash hash = Hash::Specification;
+    Hash hash = Hash::Diagonal;
     int update_weight_max = kUpdateWeightMax;  // 9-bit update weights
     Fault fault = Fault::None;
     EntryFormat format = EntryFormat::ThreeWeights;  // fourth only

@@ -38,7 +38,7 @@ struct Arguments {
     std::vector<EntryFormat> formats{EntryFormat::ThreeWeights, EntryFormat::OneField};
     std::vector<ReadyStyle> readies{ReadyStyle::PerBank, ReadyStyle::LaneWide};
     std::vector<int> clusters{1, 2, 3};
-    std::vector<Hash> hashes{Hash::Specification};
+    std::vector<Hash> hashes{Hash::Diagonal};
 };
 
 std::vector<std::string> split(const std::string &list) {
@@ -90,10 +90,10 @@ Arguments parse(int argc, char **argv) {
         } else if (option == "--hashes") {
             arguments.hashes.clear();
             for (const std::string &item : split(value())) {
-                if (item == "specification") arguments.hashes.push_back(Hash::Specification);
-                else if (item == "diagonal") arguments.hashes.push_back(Hash::Diagonal);
+                if (item == "diagonal") arguments.hashes.push_back(Hash::Diagonal);
+                else if (item == "unrotated") arguments.hashes.push_back(Hash::Unrotated);
                 else if (item == "skew") arguments.hashes.push_back(Hash::RotationSkew);
-                else throw std::runtime_error("--hashes takes specification, diagonal and skew");
+                else throw std::runtime_error("--hashes takes diagonal, unrotated and skew");
             }
         } else if (option == "--clusters") {
             arguments.clusters.clear();
@@ -163,7 +163,7 @@ std::string describe(const Config &config) {
         text << "fourth, depth " << config.depth << ", " << format_name(config.format) << ", "
              << ready_name(config.ready) << " ready";
         if (config.cluster > 1) text << ", " << config.cluster << "-bank queues";
-        if (config.hash != Hash::Specification) text << ", " << hash_name(config.hash);
+        if (config.hash != Hash::Diagonal) text << ", " << hash_name(config.hash);
         return text.str();
     }
     if (config.architecture == Architecture::Third) {
@@ -266,7 +266,7 @@ int run_study(const Arguments &arguments) {
                     config.combine = combine;
                     configs.push_back(config);
                 }
-        for (Hash hash : {Hash::Diagonal, Hash::RotationSkew})
+        for (Hash hash : {Hash::Unrotated, Hash::RotationSkew})
             for (int depth : {4, 8, 16}) {
                 Config config;
                 config.depth = depth;
@@ -456,7 +456,7 @@ int run_check(const Arguments &arguments) {
     configs[1].depth = 16;
     configs[1].tail_merge = false;
     configs[1].combine = false;
-    configs[2].hash = Hash::Diagonal;
+    configs[2].hash = Hash::Unrotated;
     for (int i : {3, 4}) {
         configs[i].architecture = Architecture::Second;
         configs[i].depth = 8;

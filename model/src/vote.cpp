@@ -24,7 +24,10 @@ const std::array<int32_t, kAngleCodes> kCos = make_cos_table();
 
 int cos_table(int n) { return kCos[((n % kAngleCodes) + kAngleCodes) % kAngleCodes]; }
 
-int vote_bank(const Vote &vote) { return 12 * vote.scale + vote.xc % 4 + 4 * (vote.yc % 3); }
+// The bank row turns with the word's xc, so one yc spreads over all twelve banks
+int vote_bank(const Vote &vote) {
+    return 12 * vote.scale + vote.xc % 4 + 4 * ((vote.yc % 3 + vote.xc / 4) % 3);
+}
 
 int vote_word(const Vote &vote) { return vote.xc / 4 + 16 * (vote.yc / 3) + 256 * (vote.rb / 3); }
 

@@ -191,10 +191,10 @@ void test_vote_by_hand() {
     check(votes[0] == ght::Vote{0, 10, 20, 6}, "hand vote scale 0.9 at X 105, Y 209");
     check(votes[1] == ght::Vote{1, 10, 21, 6}, "hand vote scale 1.0 at X 105, Y 210");
     check(votes[2] == ght::Vote{2, 10, 21, 6}, "hand vote scale 1.1 at X 105, Y 211");
-    check_equal(ght::vote_bank(votes[0]), 10, "hand vote bank");
+    check_equal(ght::vote_bank(votes[0]), 2 + 4 * 1, "hand vote bank, row (2 + 2) mod 3");
     check_equal(ght::vote_word(votes[0]), 610, "hand vote word");
     check_equal(ght::vote_field(votes[0]), 0, "hand vote field");
-    check_equal(ght::vote_bank(votes[2]), 24 + 2 + 0, "scale 1.1 bank group");
+    check_equal(ght::vote_bank(votes[2]), 24 + 2 + 4 * 2, "scale 1.1 bank group, row (0 + 2) mod 3");
 
     // rounding of u1 and X at 30 degrees, (2, 0) px
     ght::PairTrace t = ght::pair_trace({100, 200, 50}, {10, 16, 0});
@@ -235,6 +235,31 @@ void test_accumulator() {
     check_equal(accumulator.cell(63, 47, 22, 2), 7, "field of the same word");
     check_equal(accumulator.cell(63, 47, 23, 2), 4095, "saturated field untouched");
     check_equal(ght::vote_word(v), 15 + 16 * 15 + 256 * 7, "last word");
+
+    // Diagonal mapping: one cell per (bank, word, field), and any twelve
+    // neighbouring cells of one line land in the twelve banks of their group
+    std::vector<int> owners(size_t(ght::kBanks) * ght::kBankWords * 3, 0);
+    bool spread = true;
+    for (int k = 0; k < 3; ++k)
+        for (int rb = 0; rb < 24; ++rb)
+            for (int yc = 0; yc < 48; ++yc) {
+                int banks[64];
+                for (int xc = 0; xc < 64; ++xc) {
+                    ght::Vote cell{uint8_t(k), uint8_t(xc), uint8_t(yc), uint8_t(rb)};
+                    banks[xc] = ght::vote_bank(cell) - 12 * k;
+                    ++owners[(size_t(banks[xc] + 12 * k) * ght::kBankWords + ght::vote_word(cell)) * 3 +
+                             ght::vote_field(cell)];
+                }
+                for (int first = 0; first + 12 <= 64; ++first) {
+                    int covered = 0;
+                    for (int xc = first; xc < first + 12; ++xc) covered |= 1 << banks[xc];
+                    spread = spread && covered == 0xFFF;
+                }
+            }
+    check(std::count(owners.begin(), owners.end(), 1) == 3 * 24 * 48 * 64 &&
+              *std::max_element(owners.begin(), owners.end()) == 1,
+          "every cell has its own place");
+    check(spread, "twelve neighbouring cells of a line cover the twelve banks");
 
     // vote() lands exactly the pair votes
     ght::RTable table;

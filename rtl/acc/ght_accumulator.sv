@@ -3,13 +3,15 @@
 // Vote accumulator of the three scale groups and the peak search that reads and
 // finally clears it. Lane inputs are packed arrays indexed [lane][group], so the
 // word of lane l, group k is vote_word[l][k], bits 11 (3 l + k) to 11 (3 l + k) + 10
-// of the flat vector, and vote_ready[l] takes all three votes of lane l. It is a
-// register that looks at FIFO fill alone, so it never depends on vote_valid. Peak
-// outputs are indexed [peak] with peak 0 the first pick. The debug_scan outputs
-// show every word that the search reads (banks 12 k to 12 k + 11 for group k) and
-// are left open in the design.
+// of the flat vector. A vote is taken in every clock in which it is valid, and the
+// lane sends it only while its copy of bank_ready[l][k][bank] is high. bank_ready is
+// a register at each bank that looks at the fill of lane l's queue there and never
+// at vote_valid. Peak outputs are indexed [peak] with peak 0 the first pick. The
+// debug_scan outputs show every word that the search reads (banks 12 k to 12 k + 11
+// for group k) and are left open in the design.
 module ght_accumulator #(
-    parameter int FIFO_DEPTH = 16
+    parameter int QUEUE_DEPTH  = 16,
+    parameter int QUEUE_MARGIN = 6
 ) (
     input  logic                    clk,
     input  logic                    rst,
@@ -18,7 +20,7 @@ module ght_accumulator #(
     input  logic [7:0][2:0][3:0]    vote_bank,
     input  logic [7:0][2:0][10:0]   vote_word,
     input  logic [7:0][2:0][1:0]    vote_field,
-    output logic [7:0]              vote_ready,
+    output logic [7:0][2:0][11:0]   bank_ready,
 
     output logic                    acc_idle,
     input  logic                    scan_start,
@@ -38,7 +40,6 @@ module ght_accumulator #(
     output logic [11:0][35:0]       debug_scan_data
 );
 
-    logic [2:0][7:0]        lane_room;
     logic [2:0]             group_idle;
     logic [2:0][11:0][35:0] group_data;
     logic [11:0][35:0]      read_data;
@@ -48,37 +49,33 @@ module ght_accumulator #(
     logic [1:0]  read_group;
     logic [10:0] read_word;
 
-    always_ff @(posedge clk) begin
-        for (int l = 0; l < 8; l++)
-            vote_ready[l] <= lane_room[0][l] && lane_room[1][l] && lane_room[2][l];
-        if (rst) vote_ready <= '0;
-    end
-
     for (genvar k = 0; k < 3; k++) begin : g_group
-        logic [7:0]       push_valid;
-        logic [7:0][3:0]  push_bank;
-        logic [7:0][10:0] push_word;
-        logic [7:0][1:0]  push_field;
+        logic [7:0]       lane_valid;
+        logic [7:0][3:0]  lane_bank;
+        logic [7:0][10:0] lane_word;
+        logic [7:0][1:0]  lane_field;
+        logic [7:0][11:0] lane_ready;
 
-        always_comb begin
-            for (int l = 0; l < 8; l++) begin
-                push_valid[l] = vote_valid[l][k] && vote_ready[l];
-                push_bank[l]  = vote_bank[l][k];
-                push_word[l]  = vote_word[l][k];
-                push_field[l] = vote_field[l][k];
-            end
+        for (genvar l = 0; l < 8; l++) begin : g_lane
+            assign lane_valid[l]    = vote_valid[l][k];
+            assign lane_bank[l]     = vote_bank[l][k];
+            assign lane_word[l]     = vote_word[l][k];
+            assign lane_field[l]    = vote_field[l][k];
+            assign bank_ready[l][k] = lane_ready[l];
         end
 
         ght_acc_group #(
-            .FIFO_DEPTH(FIFO_DEPTH)
+            .QUEUE_DEPTH  (QUEUE_DEPTH),
+            .QUEUE_MARGIN (QUEUE_MARGIN),
+            .GROUP        (k)
         ) u_group (
             .clk,
             .rst,
-            .push_valid,
-            .push_bank,
-            .push_word,
-            .push_field,
-            .lane_room   (lane_room[k]),
+            .vote_valid  (lane_valid),
+            .vote_bank   (lane_bank),
+            .vote_word   (lane_word),
+            .vote_field  (lane_field),
+            .bank_ready  (lane_ready),
             .scan_busy,
             .scan_read   (read_valid && read_group == 2'(k)),
             .scan_clear  (read_clear && read_group == 2'(k)),
@@ -92,17 +89,24 @@ module ght_accumulator #(
     assign read_data = group_data[0] | group_data[1] | group_data[2];
 
     // Scan handshake
+    // The group flags are registered in their rows and combined once more here, so a
+    // start in clock t sees the groups of clock t - 2. The combined flag is taken only
+    // while a start is pending, so it never shows a clock before scan_start, in which a
+    // last vote may not have reached the input registers yet.
     logic scan_pending;
+    logic start_idle;
     logic search_start;
 
-    assign search_start = scan_pending && !scan_busy && &group_idle;
+    assign search_start = scan_pending && !scan_busy && start_idle;
 
     always_ff @(posedge clk) begin
         if (scan_start) scan_pending <= 1'b1;
         else if (search_start) scan_pending <= 1'b0;
+        start_idle <= &group_idle && scan_pending;
         acc_idle <= &group_idle && !scan_busy && !scan_pending;
         if (rst) begin
             scan_pending <= 1'b0;
+            start_idle   <= 1'b0;
             acc_idle     <= 1'b0;
         end
     end

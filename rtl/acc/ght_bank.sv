@@ -1,18 +1,25 @@
 `default_nettype none
 
-// One accumulator bank: 2,048 words of three 12-bit cells with a read-modify-write
-// pipeline that takes one update a clock and never stalls. The stages are S0 (update
-// register), S1 (EBR read), S2 (EBR output register), S3 (saturating add) and S4
-// (write). As an update enters S0 we compare its word with the four updates that
-// will then be ahead of it and decide once where its old value will come from: the
-// newest matching write, caught from S4 in the stage where it goes by, or else the EBR.
-module ght_bank (
+// One accumulator bank: the queues of the eight lanes, their round-robin arbiter and
+// 2,048 words of three 12-bit cells behind a read-modify-write pipeline that takes one
+// update a clock and never stalls. A granted entry is in flight for one clock, and S0
+// takes it from its queue's read port at the end of that clock. The stages are S0
+// (update register), S1 (EBR read), S2 (EBR output register), S3 (saturating add) and
+// S4 (write), and the old value of each update is chosen once, as it enters S0: the
+// newest matching write, caught from S4 in the stage where it goes by, or the EBR.
+module ght_bank #(
+    parameter int QUEUE_DEPTH  = 16,
+    parameter int QUEUE_MARGIN = 6,
+    parameter int BANK         = 0
+) (
     input  logic                 clk,
     input  logic                 rst,
 
-    input  logic                 update_valid,
-    input  logic [10:0]          update_word,
-    input  logic [2:0][4:0]      update_weight,
+    input  logic [7:0]           push_valid,
+    input  logic [7:0][10:0]     push_word,
+    input  logic [7:0][1:0]      push_field,
+    output logic [7:0]           ready,
+    input  logic                 hold,
 
     input  logic                 scan_read,
     input  logic                 scan_clear,
@@ -22,6 +29,87 @@ module ght_bank (
     output logic                 busy
 );
 
+    localparam int Lanes = 8;
+
+    // Lane queues
+    logic [Lanes-1:0]        queue_request, queue_empty, in_flight;
+    logic [Lanes-1:0][10:0]  head_word;
+    logic [Lanes-1:0][1:0]   head_field;
+    logic [Lanes-1:0][4:0]   head_weight;
+
+    for (genvar l = 0; l < Lanes; l++) begin : g_queue
+        ght_bank_queue #(
+            .DEPTH  (QUEUE_DEPTH),
+            .MARGIN (QUEUE_MARGIN),
+            .LANE   (l),
+            .BANK   (BANK)
+        ) u_queue (
+            .clk,
+            .rst,
+            .push_valid  (push_valid[l]),
+            .push_word   (push_word[l]),
+            .push_field  (push_field[l]),
+            .in_flight   (in_flight[l]),
+            .request     (queue_request[l]),
+            .head_word   (head_word[l]),
+            .head_field  (head_field[l]),
+            .head_weight (head_weight[l]),
+            .ready       (ready[l]),
+            .empty       (queue_empty[l])
+        );
+    end
+
+    // Round-robin grant. The mask holds the lanes after the one granted last, and the
+    // lowest of those that request wins, else the lowest of all. The search holds the
+    // arbiter off while it runs.
+    logic [Lanes-1:0] request, priority_mask, grant;
+
+    always_comb begin
+        logic [Lanes-1:0] masked, source;
+        logic             seen;
+        request = hold ? '0 : queue_request;
+        masked  = request & priority_mask;
+        source  = |masked ? masked : request;
+        seen    = 1'b0;
+        for (int l = 0; l < Lanes; l++) begin
+            grant[l] = source[l] && !seen;
+            seen     = seen || source[l];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        in_flight <= grant;
+        if (|grant)
+            for (int l = 0; l < Lanes; l++)
+                priority_mask[l] <= |(grant & ~({Lanes{1'b1}} << l));
+        if (rst) begin
+            in_flight     <= '0;
+            priority_mask <= '1;
+        end
+    end
+
+    // Entry in flight, zero when there is none, with its weight put in its field
+    logic            update_valid;
+    logic [10:0]     update_word;
+    logic [1:0]      update_field;
+    logic [4:0]      entry_weight;
+    logic [2:0][4:0] update_weight;
+
+    always_comb begin
+        update_valid = |in_flight;
+        update_word  = '0;
+        update_field = '0;
+        entry_weight = '0;
+        for (int l = 0; l < Lanes; l++) begin
+            update_word  = update_word | (in_flight[l] ? head_word[l] : 11'd0);
+            update_field = update_field | (in_flight[l] ? head_field[l] : 2'd0);
+            entry_weight = entry_weight | (in_flight[l] ? head_weight[l] : 5'd0);
+        end
+        for (int f = 0; f < 3; f++)
+            update_weight[f] = update_field == 2'(f) ? entry_weight : 5'd0;
+    end
+
+    // Pipeline
     localparam int CellMax = 4095;
 
     logic [35:0] memory [2048];
@@ -42,45 +130,51 @@ module ght_bank (
 
     // Forward source of the incoming update, newest write first. We compare its word
     // with the stages one clock before it reaches S0, against the updates that will
-    // then be in S1 to S4, so S0 holds the choice as flags and the S4 capture on the
-    // edge into S1 has a registered select.
+    // then be in S1 to S4, so the compare does not sit between S0 and the read.
+    // Search reads are left out of the compare, which keeps the scan word off the path
+    // from the queue RAM. They never need a forward: the search starts on empty
+    // pipelines, lets its reads leave between passes and clears each word only behind
+    // its own read.
     logic [10:0] incoming_word;
     logic [4:1]  match;
 
     always_comb begin
         incoming_word = update_word | (scan_read ? scan_word : 11'd0);
-        match[1] = s0_write && s0_word == incoming_word;
-        match[2] = s1_write && s1_word == incoming_word;
-        match[3] = s2_write && s2_word == incoming_word;
-        match[4] = s3_write && s3_word == incoming_word;
+        match[1] = update_valid && s0_write && s0_word == update_word;
+        match[2] = update_valid && s1_write && s1_word == update_word;
+        match[3] = update_valid && s2_write && s2_word == update_word;
+        match[4] = update_valid && s3_write && s3_word == update_word;
     end
 
-    // S0 update register. The crossbar drives a zero word when it has no update,
-    // and it is idle during the search.
+    // S0 update register. The word is zero when no entry is in flight, and none is
+    // during the search. S0 holds the four compare results, and the nearest match is
+    // picked from them on the way into S1, which keeps that step off the path from
+    // the queue RAM.
     logic [2:0][4:0] s0_weight;
+    logic [4:1]      s0_match;
     logic            from_s4_at_s3, from_s4_at_s2, from_s4_at_s1, from_s4_at_s0, from_ram;
 
     always_ff @(posedge clk) begin
-        s0_write      <= update_valid || scan_clear;
-        s0_read       <= update_valid || scan_read;
-        s0_clear      <= scan_clear;
-        s0_word       <= incoming_word;
-        s0_weight     <= update_weight;
-        from_s4_at_s3 <= match[1];
-        from_s4_at_s2 <= match[2] && !match[1];
-        from_s4_at_s1 <= match[3] && !match[2] && !match[1];
-        from_s4_at_s0 <= match[4] && !match[3] && !match[2] && !match[1];
-        from_ram      <= (update_valid || scan_read) && match == 4'b0000;
+        s0_write  <= update_valid || scan_clear;
+        s0_read   <= update_valid || scan_read;
+        s0_clear  <= scan_clear;
+        s0_word   <= incoming_word;
+        s0_weight <= update_weight;
+        s0_match  <= match;
         if (rst) begin
-            s0_write      <= 1'b0;
-            s0_read       <= 1'b0;
-            s0_clear      <= 1'b0;
-            from_s4_at_s3 <= 1'b0;
-            from_s4_at_s2 <= 1'b0;
-            from_s4_at_s1 <= 1'b0;
-            from_s4_at_s0 <= 1'b0;
-            from_ram      <= 1'b0;
+            s0_write  <= 1'b0;
+            s0_read   <= 1'b0;
+            s0_clear  <= 1'b0;
+            s0_match  <= '0;
         end
+    end
+
+    always_comb begin
+        from_s4_at_s3 = s0_match[1];
+        from_s4_at_s2 = s0_match[2] && !s0_match[1];
+        from_s4_at_s1 = s0_match[3] && !s0_match[2] && !s0_match[1];
+        from_s4_at_s0 = s0_match[4] && !s0_match[3] && !s0_match[2] && !s0_match[1];
+        from_ram      = s0_read && s0_match == 4'b0000;
     end
 
     // S1 EBR read. A write of the same word on this edge leaves the read data
@@ -168,7 +262,8 @@ module ght_bank (
         if (s4_write) memory[s4_word] <= s4_data;
     end
 
-    assign busy = s0_read || s0_write || s1_read || s1_write || s2_write || s3_write || s4_write;
+    assign busy = !(&queue_empty) || s0_read || s0_write || s1_read || s1_write || s2_write
+                  || s3_write || s4_write;
 
 endmodule
 

@@ -4,7 +4,8 @@
 // group at one word a clock, masks the cells that earlier peaks suppress, picks
 // the largest of the 36 counts (the lower cell index on a tie) and keeps the
 // best of the pass. Reads enter the bank pipelines at S0, and those of the fourth
-// pass also write zero there.
+// pass also write zero there. The bank rows of a word hold its three yc rows
+// turned by (xc div 4) mod 3, and the tree turns them back after its second level.
 module ght_peak_search (
     input  logic                 clk,
     input  logic                 rst,
@@ -160,18 +161,51 @@ module ght_peak_search (
                                             : difference[7:2] == 6'b111111 && difference[1];
     endfunction
 
+    function automatic logic [1:0] mod_three(logic [3:0] value);
+        logic [1:0] remainder = '0;
+        for (int i = 0; i < 16; i++)
+            if (value == 4'(i)) remainder = 2'(i % 3);
+        return remainder;
+    endfunction
+
+    // yc mod 3 of the cells in each bank row, one stage early with the row
+    // distances, so that turning the rows adds no logic level in stage 2
+    logic [1:0]       turn;
+    logic [2:0][1:0]  line;
+    logic [1:0]       row_turn;
+    logic [1:0]       bank_turn;
+    logic [1:0]       pair_turn;
+    logic [2:0][1:0]  row_line;
+    logic [2:0][1:0]  bank_line;
+    logic [2:0][7:0]  y_base;
+
+    always_comb begin
+        turn = mod_three(tag[1].word[3:0]);
+        for (int r = 0; r < 3; r++)
+            line[r] = turn == 2'd0 ? 2'(r) : turn == 2'd1 ? 2'((r + 2) % 3) : 2'((r + 1) % 3);
+    end
+
+    always_ff @(posedge clk) begin
+        row_turn  <= turn;
+        bank_turn <= row_turn;
+        pair_turn <= bank_turn;
+        row_line  <= line;
+        for (int p = 0; p < 3; p++)
+            y_base[p] <= 8'({tag[1].word[7:4], 1'b0}) + 8'(tag[1].word[7:4]) - 8'(peak_yc[p]);
+    end
+
     logic [2:0][11:0] near_xy;
     logic [2:0][2:0]  near_rb;
 
     always_ff @(posedge clk) begin
+        bank_line <= row_line;
         for (int p = 0; p < 3; p++) begin
             logic [3:0] near_x;
             logic [2:0] near_y;
             for (int m = 0; m < 4; m++)
                 near_x[m] = within_two(8'({tag[2].word[3:0], 2'(m)}) - 8'(peak_xc[p]));
-            for (int m = 0; m < 3; m++)
-                near_y[m] = within_two(8'({tag[2].word[7:4], 1'b0}) + 8'(tag[2].word[7:4]) +
-                                       8'(m) - 8'(peak_yc[p]));
+            for (int r = 0; r < 3; r++)
+                near_y[r] = within_two(y_base[p] + 8'(row_line[r]));
             for (int b = 0; b < 12; b++)
                 near_xy[p][b] <= peak_valid[p] && near_x[b % 4] && near_y[b / 4];
 
@@ -183,7 +217,7 @@ module ght_peak_search (
         end
     end
 
-    // Cells in index order within the word
+    // Leaves in bank order, coded in cell order
     cell_t [35:0] leaf;
     logic [35:0]  suppressed;
 
@@ -194,7 +228,7 @@ module ght_peak_search (
                 for (int p = 0; p < 3; p++)
                     suppressed[12*f+b] = suppressed[12*f+b] || (near_xy[p][b] && near_rb[p][f]);
                 leaf[12*f+b].count = read_data[b][12*f +: 12];
-                leaf[12*f+b].code  = {2'(f), 2'(b / 4), 2'(b % 4)};
+                leaf[12*f+b].code  = {2'(f), bank_line[b / 4], 2'(b % 4)};
             end
     end
 
@@ -210,6 +244,13 @@ module ght_peak_search (
     cell_t [1:0]  level5;
     cell_t        winner;
 
+    // Best of each bank row, then placed in yc order, so that from the third
+    // level on the left input is again the lower cell index
+    cell_t [8:0] row_best;
+
+    always_comb
+        for (int i = 0; i < 9; i++) row_best[i] = larger(level1[2*i], level1[2*i+1]);
+
     // A suppressed cell counts as zero. Its count is not masked but kept out of the
     // first compare, and a pair that is suppressed on both sides is reset to zero.
     always_ff @(posedge clk) begin
@@ -220,7 +261,10 @@ module ght_peak_search (
             level1[i] <= take_right ? leaf[2*i+1] : leaf[2*i];
             if (suppressed[2*i] && suppressed[2*i+1]) level1[i].count <= '0;
         end
-        for (int i = 0; i < 9; i++) level2[i] <= larger(level1[2*i], level1[2*i+1]);
+        for (int f = 0; f < 3; f++)
+            for (int y = 0; y < 3; y++)
+                level2[3*f+y] <= pair_turn == 2'd0 ? row_best[3*f+y]
+                               : pair_turn == 2'd1 ? row_best[3*f+(y+1)%3] : row_best[3*f+(y+2)%3];
         for (int i = 0; i < 4; i++) level3[i] <= larger(level2[2*i], level2[2*i+1]);
         level3[4] <= level2[8];
         for (int i = 0; i < 2; i++) level4[i] <= larger(level3[2*i], level3[2*i+1]);

@@ -1,19 +1,19 @@
 // Result formatter
 //
-// On result_valid we take the frame descriptor and the four peaks and write
-// the 62 payload words into one of four queue entries in block RAM. The peaks
-// stay as captured and an index picks the one whose coarse pose is being
-// written, which costs far fewer LUTs than shifting them. A result that finds
-// the queue full, or that comes within 64 clocks of the previous one, is lost.
+// On result_valid we take the frame descriptor, the four peaks and their refined
+// poses and write the 62 payload words into one of four queue entries in block
+// RAM. The poses stay as captured and an index picks the one being written, which
+// costs far fewer LUTs than shifting them. A result that finds the queue full, or
+// that comes within 64 clocks of the previous one, is lost.
 `default_nettype none
 
 module ght_result (
     input  wire logic             clk,
     input  wire logic             rst,
     input  wire logic             results_enable,
-    input  wire logic [15:0]      detect_threshold,
 
-    // Frame descriptor and peaks
+    // Frame descriptor, peaks and refined poses. A peak that is not valid gives an
+    // all-zero record.
     input  wire logic             result_valid,
     input  wire logic [31:0]      frame_number,
     input  wire logic [31:0]      encoder,
@@ -28,6 +28,12 @@ module ght_result (
     input  wire logic [3:0][4:0]  peak_rb,
     input  wire logic [3:0][5:0]  peak_yc,
     input  wire logic [3:0][5:0]  peak_xc,
+    input  wire logic [3:0]       pose_found,
+    input  wire logic [3:0][31:0] pose_x,
+    input  wire logic [3:0][31:0] pose_y,
+    input  wire logic [3:0][15:0] pose_rotation,
+    input  wire logic [3:0][15:0] pose_scale,
+    input  wire logic [3:0][15:0] pose_score,
     output logic [15:0]           last_flags,
 
     // Payload towards the transmitter
@@ -41,7 +47,7 @@ module ght_result (
     localparam logic [5:0] FIRST_POSE_WORD = 6'd14;
     localparam logic [5:0] LAST_WORD       = 6'd61;
 
-    // A peak with its found bit
+    // A peak with its refined pose
     typedef struct packed {
         logic        valid;
         logic        found;
@@ -50,6 +56,11 @@ module ght_result (
         logic [4:0]  rb;
         logic [5:0]  yc;
         logic [5:0]  xc;
+        logic [31:0] x;
+        logic [31:0] y;
+        logic [15:0] rotation;
+        logic [15:0] scale_value;
+        logic [15:0] score;
     } peak_t;
 
     // Captured frame
@@ -66,10 +77,19 @@ module ght_result (
 
     always_comb begin
         for (int peak = 0; peak < 4; peak++) begin
-            detected[peak] = peak_valid[peak] && {4'd0, peak_count[peak]} >= detect_threshold;
-            incoming[peak] = '{valid: peak_valid[peak], found: detected[peak],
-                               count: peak_count[peak], scale: peak_scale[peak],
-                               rb: peak_rb[peak], yc: peak_yc[peak], xc: peak_xc[peak]};
+            detected[peak] = peak_valid[peak] && pose_found[peak];
+            incoming[peak].valid       = peak_valid[peak];
+            incoming[peak].found       = detected[peak];
+            incoming[peak].count       = peak_count[peak];
+            incoming[peak].scale       = peak_scale[peak];
+            incoming[peak].rb          = peak_rb[peak];
+            incoming[peak].yc          = peak_yc[peak];
+            incoming[peak].xc          = peak_xc[peak];
+            incoming[peak].x           = pose_x[peak];
+            incoming[peak].y           = pose_y[peak];
+            incoming[peak].rotation    = pose_rotation[peak];
+            incoming[peak].scale_value = pose_scale[peak];
+            incoming[peak].score       = pose_score[peak];
         end
     end
 
@@ -98,44 +118,26 @@ module ght_result (
 
     assign pending = used != 3'd0;
 
-    // Coarse pose of the indexed peak
+    // Record of the indexed pose, bit 1 of its first byte marks it refined
     peak_t       pose;
     logic [1:0]  pose_index;
-    logic [9:0]  cell_x;
-    logic [9:0]  cell_y;
-    logic [15:0] rotation;
-    logic [15:0] scale_k;
     logic [15:0] pose_word;
 
     assign pose = peaks[pose_index];
 
-    // Registered, since a new peak needs them only four words later. The
-    // products are shifts and adds to keep them out of the DSP blocks.
-    always_ff @(posedge clk) begin
-        cell_x   <= 10'({pose.xc, 3'd0}) + 10'({pose.xc, 1'b0}) + 10'd5;
-        cell_y   <= 10'({pose.yc, 3'd0}) + 10'({pose.yc, 1'b0}) + 10'd5;
-        rotation <= (16'({pose.rb, 4'd0}) + 16'({pose.rb, 2'd0}) + 16'd10) << 7;
-        case (pose.scale)
-            2'd0:    scale_k <= 16'd14746;
-            2'd1:    scale_k <= 16'd16384;
-            2'd2:    scale_k <= 16'd18022;
-            default: scale_k <= 16'd0;
-        endcase
-    end
-
     always_comb begin
         case (field)
-            4'd0:    pose_word = {5'd0, pose.found, 2'b01, 6'd0, pose.scale};
+            4'd0:    pose_word = {5'd0, pose.found, 2'b11, 6'd0, pose.scale};
             4'd1:    pose_word = {3'd0, pose.rb, 8'd0};
             4'd2:    pose_word = {2'd0, pose.xc, 2'd0, pose.yc};
             4'd3:    pose_word = {4'd0, pose.count};
-            4'd4:    pose_word = {14'd0, cell_x[9:8]};
-            4'd5:    pose_word = {cell_x[7:0], 8'd0};
-            4'd6:    pose_word = {14'd0, cell_y[9:8]};
-            4'd7:    pose_word = {cell_y[7:0], 8'd0};
-            4'd8:    pose_word = rotation;
-            4'd9:    pose_word = scale_k;
-            4'd10:   pose_word = {4'd0, pose.count};
+            4'd4:    pose_word = pose.x[31:16];
+            4'd5:    pose_word = pose.x[15:0];
+            4'd6:    pose_word = pose.y[31:16];
+            4'd7:    pose_word = pose.y[15:0];
+            4'd8:    pose_word = pose.rotation;
+            4'd9:    pose_word = pose.scale_value;
+            4'd10:   pose_word = pose.score;
             default: pose_word = 16'd0;
         endcase
         if (!pose.valid) pose_word = 16'd0;
@@ -165,7 +167,7 @@ module ght_result (
     // Capture and write
     logic [15:0] frame_flags;
 
-    assign frame_flags = flags | 16'h0080 | ((detected != 4'd0) ? 16'h0100 : 16'h0000);
+    assign frame_flags = flags | ((detected != 4'd0) ? 16'h0100 : 16'h0000);
 
     always_ff @(posedge clk) begin
         if (result_valid && !writing && !store) begin

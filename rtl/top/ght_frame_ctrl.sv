@@ -3,9 +3,11 @@
 // Every frame that starts gets a record in a ring of four, indexed by frame
 // number. The capture side fills the record while the front end and the writer
 // run, and the vote side takes records in order: table load, voting with the
-// deadline, drain, peak search, then one result. A frame is stored only when no
-// unfinished frame holds the SRAM buffers of its parity; otherwise it is dropped
-// at once, so the sensor running fast can never overwrite a frame in use.
+// deadline, drain and peak search. The refine side then takes them in the same
+// order, refines the peaks while the next frame votes and sends one result. A
+// frame is stored only when no frame that holds the SRAM buffers of its parity
+// has sent its result; otherwise it is dropped at once, so the sensor running
+// fast can never overwrite a frame in use.
 `default_nettype none
 
 module ght_frame_ctrl (
@@ -17,6 +19,9 @@ module ght_frame_ctrl (
     input  wire logic [3:0]  cfg_table_select,
     input  wire logic        cfg_table_from_trigger,
     input  wire logic [31:0] cfg_deadline,
+    input  wire logic [9:0]  cfg_width,
+    input  wire logic [8:0]  cfg_height,
+    input  wire logic [15:0] cfg_detect_threshold,
 
     // Front end
     input  wire logic        frame_start,
@@ -62,6 +67,26 @@ module ght_frame_ctrl (
     input  wire logic        acc_idle,
     output logic             scan_start,
     input  wire logic        scan_done,
+    input  wire logic [3:0]       peak_valid,
+    input  wire logic [3:0][11:0] peak_count,
+    input  wire logic [3:0][1:0]  peak_scale,
+    input  wire logic [3:0][4:0]  peak_rb,
+    input  wire logic [3:0][5:0]  peak_yc,
+    input  wire logic [3:0][5:0]  peak_xc,
+
+    // Refinement, reset with the memory domain
+    output logic             refine_start,
+    output logic             refine_parity,
+    output logic [9:0]       refine_width,
+    output logic [8:0]       refine_height,
+    output logic [15:0]      refine_detect_threshold,
+    output logic [3:0]       refine_peak_valid,
+    output logic [3:0][1:0]  refine_peak_scale,
+    output logic [3:0][4:0]  refine_peak_rb,
+    output logic [3:0][5:0]  refine_peak_yc,
+    output logic [3:0][5:0]  refine_peak_xc,
+    input  wire logic        refine_done,
+    input  wire logic        refine_timed_out,
 
     // SRAM domain reset seen in clk_sys
     input  wire logic        mem_reset_event,
@@ -81,7 +106,13 @@ module ght_frame_ctrl (
     output logic [15:0]      result_flags,
     output logic [15:0]      result_edges_found,
     output logic [15:0]      result_edges_voted,
-    output logic             result_keep_peaks,
+    output logic             result_refined,
+    output logic [3:0]       result_peak_valid,
+    output logic [3:0][11:0] result_peak_count,
+    output logic [3:0][1:0]  result_peak_scale,
+    output logic [3:0][4:0]  result_peak_rb,
+    output logic [3:0][5:0]  result_peak_yc,
+    output logic [3:0][5:0]  result_peak_xc,
 
     // Status
     output logic [31:0]      frame_count,
@@ -98,7 +129,6 @@ module ght_frame_ctrl (
     localparam int FLAG_TRIGGER    = 4;
     localparam int FLAG_BAD_TABLE  = 5;
     localparam int FLAG_MEM_RESET  = 6;
-    localparam int FLAG_COARSE     = 7;
     localparam int FLAG_NO_IMAGE   = 9;
 
     // Frame records
@@ -115,6 +145,20 @@ module ght_frame_ctrl (
     logic [31:0] rec_deadline [4];
     logic [15:0] rec_flags    [4];
     logic [15:0] rec_total    [4];
+    logic [9:0]  rec_width    [4];
+    logic [8:0]  rec_height   [4];
+    logic [15:0] rec_detect   [4];
+    logic        rec_voted    [4];
+    logic        rec_scanned  [4];
+    logic [15:0] rec_edges_voted[4];
+
+    // Peaks of each record, as the search returned them
+    logic [3:0]       rec_peak_valid[4];
+    logic [3:0][11:0] rec_peak_count[4];
+    logic [3:0][1:0]  rec_peak_scale[4];
+    logic [3:0][4:0]  rec_peak_rb   [4];
+    logic [3:0][5:0]  rec_peak_yc   [4];
+    logic [3:0][5:0]  rec_peak_xc   [4];
 
     logic [31:0] now;
     logic [31:0] next_number;
@@ -122,6 +166,7 @@ module ght_frame_ctrl (
     logic        capturing;
     logic [1:0]  writer_index;
     logic [1:0]  vote_index;
+    logic [1:0]  refine_index;
 
     logic [1:0]  start_index;
     logic        parity_in_use;
@@ -138,7 +183,7 @@ module ght_frame_ctrl (
     assign writer_start_parity = next_number[0];
     assign writer_store_image  = !(readback_active && readback_parity == next_number[0]);
 
-    // A stored frame of the same parity that has not finished voting blocks the buffers
+    // A stored frame of the same parity that has not sent its result blocks the buffers
     always_comb begin
         parity_in_use = 1'b0;
         for (int i = 0; i < 4; i++)
@@ -148,9 +193,15 @@ module ght_frame_ctrl (
 
     // Vote side states
     typedef enum logic [2:0] {
-        VOTE_IDLE, VOTE_LOAD, VOTE_RUN, VOTE_DRAIN, VOTE_SCAN, VOTE_WAIT, VOTE_RESULT
+        VOTE_IDLE, VOTE_LOAD, VOTE_RUN, VOTE_DRAIN, VOTE_SCAN, VOTE_WAIT, VOTE_HANDOVER
     } vote_state_t;
     vote_state_t vote_state;
+
+    // Refine side states
+    typedef enum logic [1:0] {
+        REFINE_IDLE, REFINE_RUN, REFINE_RESULT
+    } refine_state_t;
+    refine_state_t refine_state;
 
     logic        vote_active;
     logic        deadline_passed;
@@ -202,6 +253,24 @@ module ght_frame_ctrl (
     assign table_slot          = rec_slot[vote_index];
     assign frames_running      = rec_busy[vote_index];
 
+    // Frame of the refine side
+    assign refine_peak_valid       = rec_peak_valid[refine_index];
+    assign refine_peak_scale       = rec_peak_scale[refine_index];
+    assign refine_peak_rb          = rec_peak_rb[refine_index];
+    assign refine_peak_yc          = rec_peak_yc[refine_index];
+    assign refine_peak_xc          = rec_peak_xc[refine_index];
+    assign refine_parity           = rec_number[refine_index][0];
+    assign refine_width            = rec_width[refine_index];
+    assign refine_height           = rec_height[refine_index];
+    assign refine_detect_threshold = rec_detect[refine_index];
+
+    // A frame is refined when it was stored, scanned and neither dropped nor short of a table
+    logic refine_wanted;
+
+    assign refine_wanted = rec_stored[refine_index] && rec_scanned[refine_index]
+                           && !rec_flags[refine_index][FLAG_DROPPED]
+                           && !rec_flags[refine_index][FLAG_BAD_TABLE];
+
     // The store's done and bad outputs are levels that still describe the last
     // load in the two clocks after table_start
     logic table_start_last;
@@ -212,6 +281,7 @@ module ght_frame_ctrl (
         table_start   <= 1'b0;
         reader_start  <= 1'b0;
         scan_start    <= 1'b0;
+        refine_start  <= 1'b0;
         result_valid  <= 1'b0;
 
         if (rst) begin
@@ -223,6 +293,8 @@ module ght_frame_ctrl (
                 rec_last_seen[i] <= 1'b0;
                 rec_flags[i]     <= '0;
                 rec_total[i]     <= '0;
+                rec_voted[i]     <= 1'b0;
+                rec_scanned[i]   <= 1'b0;
             end
             now           <= '0;
             next_number   <= '0;
@@ -234,6 +306,8 @@ module ght_frame_ctrl (
             writer_store  <= 1'b0;
             vote_index    <= '0;
             vote_state    <= VOTE_IDLE;
+            refine_index  <= '0;
+            refine_state  <= REFINE_IDLE;
             truncated_by_deadline <= 1'b0;
             scanned       <= 1'b0;
             reader_aborted <= 1'b0;
@@ -265,8 +339,12 @@ module ght_frame_ctrl (
                     latch_pending              <= 1'b1;
                     latch_index                <= start_index;
                     rec_deadline[start_index]  <= cfg_deadline;
+                    rec_width[start_index]     <= cfg_width;
+                    rec_height[start_index]    <= cfg_height;
+                    rec_detect[start_index]    <= cfg_detect_threshold;
+                    rec_voted[start_index]     <= 1'b0;
+                    rec_scanned[start_index]   <= 1'b0;
                     rec_flags[start_index]     <= '0;
-                    rec_flags[start_index][FLAG_COARSE]    <= 1'b1;
                     rec_flags[start_index][FLAG_DROPPED]   <= parity_in_use;
                     rec_flags[start_index][FLAG_NO_IMAGE]  <= !parity_in_use && !writer_store_image;
                     capture_index <= start_index;
@@ -332,7 +410,8 @@ module ght_frame_ctrl (
                 end
             end
 
-            // A memory reset drops every frame that has an SRAM client active
+            // A memory reset drops every frame that has an SRAM client active. The
+            // refining frame is handled by the refine side below.
             if (mem_reset_event) begin
                 if (vote_active) begin
                     rec_flags[vote_index][FLAG_DROPPED]   <= 1'b1;
@@ -350,7 +429,7 @@ module ght_frame_ctrl (
                     scanned <= 1'b0;
                     reader_aborted <= 1'b0;
                     truncated_by_deadline <= 1'b0;
-                    if (rec_busy[vote_index] && !latch_pending) begin
+                    if (rec_busy[vote_index] && !rec_voted[vote_index] && !latch_pending) begin
                         if (rec_stored[vote_index] && !rec_flags[vote_index][FLAG_DROPPED]) begin
                             table_start <= 1'b1;
                             vote_state  <= VOTE_LOAD;
@@ -397,6 +476,12 @@ module ght_frame_ctrl (
                 VOTE_SCAN: begin
                     if (scan_done && !scan_start) begin
                         scanned    <= 1'b1;
+                        rec_peak_valid[vote_index] <= peak_valid;
+                        rec_peak_count[vote_index] <= peak_count;
+                        rec_peak_scale[vote_index] <= peak_scale;
+                        rec_peak_rb[vote_index]    <= peak_rb;
+                        rec_peak_yc[vote_index]    <= peak_yc;
+                        rec_peak_xc[vote_index]    <= peak_xc;
                         vote_state <= VOTE_WAIT;
                     end
                 end
@@ -408,7 +493,41 @@ module ght_frame_ctrl (
                             || rec_flags[vote_index][FLAG_DROPPED])) begin
                         if (truncated_by_deadline && voted_count < rec_total[vote_index])
                             rec_flags[vote_index][FLAG_TRUNCATED] <= 1'b1;
-                        vote_state <= VOTE_RESULT;
+                        vote_state <= VOTE_HANDOVER;
+                    end
+                end
+
+                // The frame goes to the refine side, which takes records in order
+                default: begin
+                    rec_voted[vote_index]       <= 1'b1;
+                    rec_scanned[vote_index]     <= scanned;
+                    rec_edges_voted[vote_index] <= scanned ? voted_count : 16'd0;
+                    vote_index <= vote_index + 2'd1;
+                    vote_state <= VOTE_IDLE;
+                end
+            endcase
+
+            // Refine side. A memory reset also resets the refinement unit, so its
+            // frame is dropped at once instead of waiting for a done that never comes.
+            case (refine_state)
+                REFINE_IDLE: begin
+                    if (rec_busy[refine_index] && rec_voted[refine_index]) begin
+                        if (!refine_wanted) begin
+                            refine_state <= REFINE_RESULT;
+                        end else if (!mem_reset_event) begin
+                            refine_start <= 1'b1;
+                            refine_state <= REFINE_RUN;
+                        end
+                    end
+                end
+
+                REFINE_RUN: begin
+                    if (mem_reset_event || (refine_done && refine_timed_out && !refine_start)) begin
+                        rec_flags[refine_index][FLAG_DROPPED]   <= 1'b1;
+                        rec_flags[refine_index][FLAG_MEM_RESET] <= 1'b1;
+                        refine_state <= REFINE_RESULT;
+                    end else if (refine_done && !refine_start) begin
+                        refine_state <= REFINE_RESULT;
                     end
                 end
 
@@ -416,38 +535,45 @@ module ght_frame_ctrl (
                 default: if (result_spacing == '0) begin
                     result_spacing     <= 7'd80;
                     result_valid       <= 1'b1;
-                    result_frame       <= rec_number[vote_index];
-                    result_encoder     <= rec_encoder[vote_index];
-                    result_trigger     <= rec_trigger[vote_index];
-                    result_slot        <= rec_slot[vote_index];
-                    result_flags       <= rec_flags[vote_index];
-                    result_edges_found <= rec_total[vote_index];
-                    result_edges_voted <= scanned ? voted_count : 16'd0;
-                    result_keep_peaks  <= scanned && !rec_flags[vote_index][FLAG_DROPPED];
-                    last_flags         <= rec_flags[vote_index];
-                    if (rec_flags[vote_index][FLAG_DROPPED]) drop_count <= drop_count + 32'd1;
-                    if (rec_stored[vote_index] && !rec_flags[vote_index][FLAG_DROPPED]) begin
+                    result_frame       <= rec_number[refine_index];
+                    result_encoder     <= rec_encoder[refine_index];
+                    result_trigger     <= rec_trigger[refine_index];
+                    result_slot        <= rec_slot[refine_index];
+                    result_flags       <= rec_flags[refine_index];
+                    result_edges_found <= rec_total[refine_index];
+                    result_edges_voted <= rec_edges_voted[refine_index];
+                    result_refined     <= refine_wanted;
+                    result_peak_valid  <= rec_peak_valid[refine_index];
+                    result_peak_count  <= rec_peak_count[refine_index];
+                    result_peak_scale  <= rec_peak_scale[refine_index];
+                    result_peak_rb     <= rec_peak_rb[refine_index];
+                    result_peak_yc     <= rec_peak_yc[refine_index];
+                    result_peak_xc     <= rec_peak_xc[refine_index];
+                    last_flags         <= rec_flags[refine_index];
+                    if (rec_flags[refine_index][FLAG_DROPPED]) drop_count <= drop_count + 32'd1;
+                    if (rec_stored[refine_index] && !rec_flags[refine_index][FLAG_DROPPED]) begin
                         last_done_valid  <= 1'b1;
-                        last_done_parity <= rec_number[vote_index][0];
+                        last_done_parity <= rec_number[refine_index][0];
                     end
-                    rec_busy[vote_index]   <= 1'b0;
-                    rec_stored[vote_index] <= 1'b0;
-                    if (overflow_count != '0 && overflow_number[1:0] == vote_index) begin
-                        rec_busy[vote_index]      <= 1'b1;
-                        rec_captured[vote_index]  <= 1'b1;
-                        rec_final[vote_index]     <= 1'b0;
-                        rec_last_seen[vote_index] <= 1'b0;
-                        rec_total[vote_index]     <= '0;
-                        rec_number[vote_index]    <= overflow_number;
-                        rec_encoder[vote_index]   <= '0;
-                        rec_trigger[vote_index]   <= '0;
-                        rec_slot[vote_index]      <= '0;
-                        rec_flags[vote_index]     <= 16'h0081;
+                    rec_busy[refine_index]   <= 1'b0;
+                    rec_stored[refine_index] <= 1'b0;
+                    rec_voted[refine_index]  <= 1'b0;
+                    if (overflow_count != '0 && overflow_number[1:0] == refine_index) begin
+                        rec_busy[refine_index]      <= 1'b1;
+                        rec_captured[refine_index]  <= 1'b1;
+                        rec_final[refine_index]     <= 1'b0;
+                        rec_last_seen[refine_index] <= 1'b0;
+                        rec_total[refine_index]     <= '0;
+                        rec_number[refine_index]    <= overflow_number;
+                        rec_encoder[refine_index]   <= '0;
+                        rec_trigger[refine_index]   <= '0;
+                        rec_slot[refine_index]      <= '0;
+                        rec_flags[refine_index]     <= 16'h0001;
                         overflow_number <= overflow_number + 32'd1;
                         overflow_count  <= overflow_count - 8'd1;
                     end
-                    vote_index <= vote_index + 2'd1;
-                    vote_state <= VOTE_IDLE;
+                    refine_index <= refine_index + 2'd1;
+                    refine_state <= REFINE_IDLE;
                 end
             endcase
         end

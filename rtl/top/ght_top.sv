@@ -69,7 +69,14 @@ module ght_top #(
 
     assign sys_reset_async = !reset_n || !sys_locked;
 
-    ght_reset_sync reset_sys (.clk(clk_sys), .arst(sys_reset_async), .rst(rst_sys));
+    // The system reset reaches about 3,300 register pins, so it rides a global buffer.
+    // On general routing its trunk was ripped up by every long net and stalled the
+    // router.
+    logic rst_sys_local;
+
+    ght_reset_sync reset_sys (.clk(clk_sys), .arst(sys_reset_async), .rst(rst_sys_local));
+
+    DCCA reset_global (.CLKI(rst_sys_local), .CE(1'b1), .CLKO(rst_sys));
     ght_reset_sync reset_mem (.clk(clk_mem), .arst(sys_reset_async || !mem_locked), .rst(rst_mem));
     ght_reset_sync reset_tx  (.clk(clk_tx),  .arst(sys_reset_async || !tx_locked),  .rst(rst_tx));
     ght_reset_sync reset_rx  (.clk(phy_rxc), .arst(rst_sys || rx_rst_request),      .rst(rst_rx));
@@ -315,12 +322,6 @@ module ght_top #(
     assign sram_dq = dq_oe ? dq_out : 36'bz;
     assign dq_in   = sram_dq;
 
-    // Refinement port, not built yet
-    assign mem_req_valid[PORT_REFINE] = 1'b0;
-    assign mem_req_write[PORT_REFINE] = 1'b0;
-    assign mem_req_addr[PORT_REFINE]  = '0;
-    assign mem_req_wdata[PORT_REFINE] = '0;
-
     // Vote path signals
     localparam int LANES = 8;
 
@@ -331,7 +332,7 @@ module ght_top #(
     logic [LANES-1:0][2:0][3:0]  vote_bank;
     logic [LANES-1:0][2:0][10:0] vote_word;
     logic [LANES-1:0][2:0][1:0]  vote_field;
-    logic [LANES-1:0]            vote_ready;
+    logic [LANES-1:0][2:0][11:0] bank_ready;
 
     // Frame sequencer
     logic        writer_frame_start, writer_start_parity, writer_store, writer_store_image;
@@ -344,11 +345,35 @@ module ght_top #(
     logic [15:0] reader_edges_available, reader_edges_total, reader_edges_voted;
     logic        reader_vote_done;
     logic        acc_idle, scan_start, scan_done;
-    logic        result_valid, result_keep_peaks;
+    logic        result_valid;
     logic [31:0] result_frame, result_encoder;
     logic [4:0]  result_trigger, result_slot;
     logic [15:0] result_flags, result_edges_found, result_edges_voted;
     logic        frames_running;
+
+    // Peaks, then refinement
+    logic [3:0]       peak_valid;
+    logic [3:0][11:0] peak_count;
+    logic [3:0][1:0]  peak_scale;
+    logic [3:0][4:0]  peak_rb;
+    logic [3:0][5:0]  peak_yc, peak_xc;
+    logic             refine_start, refine_parity, refine_done, refine_timed_out;
+    logic [9:0]       refine_width;
+    logic [8:0]       refine_height;
+    logic [15:0]      refine_detect_threshold;
+    logic [3:0]       refine_peak_valid;
+    logic [3:0][1:0]  refine_peak_scale;
+    logic [3:0][4:0]  refine_peak_rb;
+    logic [3:0][5:0]  refine_peak_yc, refine_peak_xc;
+    logic [3:0]       pose_found;
+    logic [3:0][31:0] pose_x, pose_y;
+    logic [3:0][15:0] pose_rotation, pose_scale, pose_score;
+    logic             result_refined;
+    logic [3:0]       result_peak_valid;
+    logic [3:0][11:0] result_peak_count;
+    logic [3:0][1:0]  result_peak_scale;
+    logic [3:0][4:0]  result_peak_rb;
+    logic [3:0][5:0]  result_peak_yc, result_peak_xc;
 
     ght_frame_ctrl frame_ctrl (
         .clk                    (clk_sys),
@@ -357,6 +382,9 @@ module ght_top #(
         .cfg_table_select       (cfg_table_select[3:0]),
         .cfg_table_from_trigger (control[2]),
         .cfg_deadline           (cfg_deadline),
+        .cfg_width              (cfg_width),
+        .cfg_height             (cfg_height),
+        .cfg_detect_threshold   (cfg_detect_threshold),
         .frame_start            (frame_start),
         .frame_last_pixel       (frame_last_pixel),
         .frame_done             (frame_done),
@@ -390,6 +418,24 @@ module ght_top #(
         .acc_idle               (acc_idle),
         .scan_start             (scan_start),
         .scan_done              (scan_done),
+        .peak_valid             (peak_valid),
+        .peak_count             (peak_count),
+        .peak_scale             (peak_scale),
+        .peak_rb                (peak_rb),
+        .peak_yc                (peak_yc),
+        .peak_xc                (peak_xc),
+        .refine_start           (refine_start),
+        .refine_parity          (refine_parity),
+        .refine_width           (refine_width),
+        .refine_height          (refine_height),
+        .refine_detect_threshold(refine_detect_threshold),
+        .refine_peak_valid      (refine_peak_valid),
+        .refine_peak_scale      (refine_peak_scale),
+        .refine_peak_rb         (refine_peak_rb),
+        .refine_peak_yc         (refine_peak_yc),
+        .refine_peak_xc         (refine_peak_xc),
+        .refine_done            (refine_done),
+        .refine_timed_out       (refine_timed_out),
         .mem_reset_event        (mem_reset_event),
         .readback_active        (readback_active),
         .readback_parity        (readback_parity),
@@ -403,10 +449,16 @@ module ght_top #(
         .result_flags           (result_flags),
         .result_edges_found     (result_edges_found),
         .result_edges_voted     (result_edges_voted),
-        .result_keep_peaks      (result_keep_peaks),
+        .result_refined         (result_refined),
+        .result_peak_valid      (result_peak_valid),
+        .result_peak_count      (result_peak_count),
+        .result_peak_scale      (result_peak_scale),
+        .result_peak_rb         (result_peak_rb),
+        .result_peak_yc         (result_peak_yc),
+        .result_peak_xc         (result_peak_xc),
         .frame_count            (frame_count),
         .drop_count             (drop_count),
-        .last_flags             (last_flags),
+        .last_flags             (),
         .frames_running         (frames_running)
     );
 
@@ -540,18 +592,12 @@ module ght_top #(
             .vote_bank  (vote_bank[lane]),
             .vote_word  (vote_word[lane]),
             .vote_field (vote_field[lane]),
-            .vote_ready (vote_ready[lane]),
+            .bank_ready (bank_ready[lane]),
             .lane_idle  (lane_idle[lane])
         );
     end
 
     // Accumulator and peak search
-    logic [3:0]       peak_valid;
-    logic [3:0][11:0] peak_count;
-    logic [3:0][1:0]  peak_scale;
-    logic [3:0][4:0]  peak_rb;
-    logic [3:0][5:0]  peak_yc, peak_xc;
-
     ght_accumulator accumulator (
         .clk              (clk_sys),
         .rst              (rst_sys),
@@ -559,7 +605,7 @@ module ght_top #(
         .vote_bank        (vote_bank),
         .vote_word        (vote_word),
         .vote_field       (vote_field),
-        .vote_ready       (vote_ready),
+        .bank_ready       (bank_ready),
         .acc_idle         (acc_idle),
         .scan_start       (scan_start),
         .scan_done        (scan_done),
@@ -576,6 +622,45 @@ module ght_top #(
         .debug_scan_data  ()
     );
 
+    // Local refinement, on the table broadcast of each good load. Like the edge
+    // reader it is reset by a memory reset, since its outstanding reads are lost.
+    ght_refine refine (
+        .clk              (clk_sys),
+        .rst              (rst_sys || mem_reset_event),
+        .tbl_we           (tbl_we),
+        .tbl_addr         (tbl_addr),
+        .tbl_data         (tbl_data),
+        .tbl_parity       (reader_parity),
+        .tbl_done         (reader_start),
+        .tbl_count        (tbl_count),
+        .start            (refine_start),
+        .parity           (refine_parity),
+        .frame_width      (refine_width),
+        .frame_height     (refine_height),
+        .detect_threshold (refine_detect_threshold),
+        .peak_valid       (refine_peak_valid),
+        .peak_scale       (refine_peak_scale),
+        .peak_rb          (refine_peak_rb),
+        .peak_yc          (refine_peak_yc),
+        .peak_xc          (refine_peak_xc),
+        .busy             (),
+        .done             (refine_done),
+        .timed_out        (refine_timed_out),
+        .pose_found       (pose_found),
+        .pose_x           (pose_x),
+        .pose_y           (pose_y),
+        .pose_rotation    (pose_rotation),
+        .pose_scale       (pose_scale),
+        .pose_score       (pose_score),
+        .req_valid        (mem_req_valid[PORT_REFINE]),
+        .req_ready        (mem_req_ready[PORT_REFINE]),
+        .req_write        (mem_req_write[PORT_REFINE]),
+        .req_addr         (mem_req_addr[PORT_REFINE]),
+        .req_wdata        (mem_req_wdata[PORT_REFINE]),
+        .rsp_valid        (mem_rsp_valid[PORT_REFINE]),
+        .rsp_data         (mem_rsp_data[PORT_REFINE])
+    );
+
     // Result packets
     logic        result_pending, result_done, result_read_enable;
     logic [5:0]  result_read_addr;
@@ -585,7 +670,6 @@ module ght_top #(
         .clk              (clk_sys),
         .rst              (rst_sys),
         .results_enable   (control[1]),
-        .detect_threshold (cfg_detect_threshold),
         .result_valid     (result_valid),
         .frame_number     (result_frame),
         .encoder          (result_encoder),
@@ -594,13 +678,19 @@ module ght_top #(
         .flags            (result_flags),
         .edges_found      ({16'd0, result_edges_found}),
         .edges_voted      ({16'd0, result_edges_voted}),
-        .peak_valid       (result_keep_peaks ? peak_valid : 4'd0),
-        .peak_count       (peak_count),
-        .peak_scale       (peak_scale),
-        .peak_rb          (peak_rb),
-        .peak_yc          (peak_yc),
-        .peak_xc          (peak_xc),
-        .last_flags       (),
+        .peak_valid       (result_refined ? result_peak_valid : 4'd0),
+        .peak_count       (result_peak_count),
+        .peak_scale       (result_peak_scale),
+        .peak_rb          (result_peak_rb),
+        .peak_yc          (result_peak_yc),
+        .peak_xc          (result_peak_xc),
+        .pose_found       (pose_found),
+        .pose_x           (pose_x),
+        .pose_y           (pose_y),
+        .pose_rotation    (pose_rotation),
+        .pose_scale       (pose_scale),
+        .pose_score       (pose_score),
+        .last_flags       (last_flags),
         .pending          (result_pending),
         .result_done      (result_done),
         .read_enable      (result_read_enable),
@@ -704,8 +794,8 @@ module ght_top #(
     assign led[0] = frames_running;
     assign led[1] = link_up_sys;
 
-    // The refine bit, slot bit 4 and the drop reason have no user until
-    // refinement and the 32-table mode are built.
+    // The refine bit, slot bit 4 and the drop reason have no user. Refinement
+    // always runs, and the 32-table mode is not built.
     logic unused;
     assign unused = &{1'b0, control[3], cfg_table_select[4], drop_reason, rxc_running};
 

@@ -2,9 +2,12 @@
 
 // One vote lane. The lane keeps one edge in reserve, walks the current edge against
 // table points 0 to tbl_count-1 one point a clock and turns each pair into up to
-// three votes (scales 0.9, 1.0 and 1.1) in accumulator bank coordinates. Every
-// pipeline register shares one enable, taken from the state of a two-entry output
-// buffer, so vote_ready only reaches the output registers.
+// three votes (scales 0.9, 1.0 and 1.1) in accumulator bank coordinates. A set of
+// votes moves into the output register only in a clock in which the lane's registered
+// copy of bank_ready is high for the bank of each of its votes, and the output
+// register holds it for that one clock. Every pipeline register shares one enable,
+// taken from the state of a two-entry buffer ahead of the output register, so the
+// ready bits reach no further than that buffer.
 module ght_vote_lane #(
     parameter COS_FILE = "rtl/vote/ght_cos_table.hex"
 ) (
@@ -26,7 +29,7 @@ module ght_vote_lane #(
     output logic [2:0][3:0]  vote_bank,
     output logic [2:0][10:0] vote_word,
     output logic [2:0][1:0]  vote_field,
-    input  logic             vote_ready,
+    input  logic [2:0][11:0] bank_ready,
 
     output logic             lane_idle
 );
@@ -41,6 +44,11 @@ module ght_vote_lane #(
             if (value == 6'(i))
                 split = {4'(i / 3), 2'(i % 3)};
         return split;
+    endfunction
+
+    function automatic logic [1:0] add_mod_three(input logic [1:0] left, input logic [1:0] right);
+        logic [2:0] sum = 3'(left) + 3'(right);
+        return sum >= 3'd3 ? 2'(sum - 3'd3) : sum[1:0];
     endfunction
 
     logic advance;
@@ -479,15 +487,21 @@ module ght_vote_lane #(
     vote_set_t       result;
     logic            result_valid;
     logic [2:0][5:0] row;
+    logic [2:0][5:0] column;
+    logic [2:0][1:0] bank_row;
 
+    // The bank row is (yc + xc div 4) mod 3, a sum of two small tables
     always_comb
-        foreach (row[k])
-            row[k] = split_by_three(s12_yc[k]);
+        foreach (row[k]) begin
+            row[k]      = split_by_three(s12_yc[k]);
+            column[k]   = split_by_three({2'b00, s12_xc[k][5:2]});
+            bank_row[k] = add_mod_three(row[k][1:0], column[k][1:0]);
+        end
 
     always_ff @(posedge clk) begin
         if (advance)
             foreach (result.bank[k]) begin
-                result.bank[k]  <= {row[k][1:0], s12_xc[k][1:0]};
+                result.bank[k]  <= {bank_row[k], s12_xc[k][1:0]};
                 result.word[k]  <= {s12_rb_group, row[k][5:2], s12_xc[k][5:2]};
                 result.field[k] <= s12_field;
             end
@@ -500,17 +514,26 @@ module ght_vote_lane #(
         end
     end
 
-    // Output register and spare
-    // The spare catches the one set that arrives in the clock after vote_ready drops,
-    // and the pipeline stops while it is full. Sets with no vote are not passed on.
-    vote_set_t held;
-    vote_set_t spare;
-    logic      held_valid;
-    logic      spare_valid;
-    logic      held_free;
+    // Held set and spare
+    // The held set waits for the ready copies of its banks. The spare catches the one
+    // set that arrives in the clock after the held set stops, and the pipeline stops
+    // while it is full. Sets with no vote are not passed on.
+    logic [2:0][11:0] ready_copy;
+    vote_set_t        held;
+    vote_set_t        spare;
+    logic             held_valid;
+    logic             spare_valid;
+    logic             held_free;
+    logic             send;
+
+    always_comb begin
+        send = 1'b1;
+        foreach (held.valid[k])
+            if (held.valid[k] && !ready_copy[k][held.bank[k]]) send = 1'b0;
+    end
 
     assign held_valid = |held.valid;
-    assign held_free  = !held_valid || vote_ready;
+    assign held_free  = !held_valid || send;
     assign advance    = !spare_valid;
 
     always_ff @(posedge clk) begin
@@ -530,15 +553,30 @@ module ght_vote_lane #(
         end
     end
 
-    assign vote_valid = held.valid;
-    assign vote_bank  = held.bank;
-    assign vote_word  = held.word;
-    assign vote_field = held.field;
+    // Output register
+    vote_set_t sent;
+
+    always_ff @(posedge clk) begin
+        ready_copy  <= bank_ready;
+        sent.valid  <= send ? held.valid : '0;
+        sent.bank   <= held.bank;
+        sent.word   <= held.word;
+        sent.field  <= held.field;
+        if (rst) begin
+            ready_copy <= '1;
+            sent.valid <= '0;
+        end
+    end
+
+    assign vote_valid = sent.valid;
+    assign vote_bank  = sent.bank;
+    assign vote_word  = sent.word;
+    assign vote_field = sent.field;
 
     assign lane_idle = !(next_valid || active || s1_valid || s2_valid || s3_valid || s4_valid
                          || s5_valid || s6_valid || s7_valid || s8_valid || s9_valid
                          || s10_valid || s11_valid || s12_valid || result_valid || held_valid
-                         || spare_valid);
+                         || spare_valid || |sent.valid);
 
 endmodule
 

@@ -15,19 +15,23 @@ RTL_PACKAGES := $(sort $(shell find $(ROOT)/rtl -name '*_pkg.sv'))
 RTL_SOURCES := $(RTL_PACKAGES) $(sort $(filter-out $(RTL_PACKAGES),$(shell find $(ROOT)/rtl -name '*.sv')))
 RTL_DIRECTORIES := $(sort $(dir $(RTL_SOURCES)))
 
-# Modules are found by file name, so that a file ght_top does not use is never parsed
-RTL_SEARCH := $(addprefix -y ,$(RTL_DIRECTORIES)) $(addprefix -I,$(RTL_DIRECTORIES)) +libext+.sv
+# Modules are found by file name, so that a file ght_top does not use is never parsed.
+# RTL_OVERRIDE names a folder searched first, for the planted-fault builds.
+RTL_OVERRIDE ?=
+RTL_SEARCH := $(addprefix -y ,$(RTL_OVERRIDE) $(RTL_DIRECTORIES)) $(addprefix -I,$(RTL_DIRECTORIES)) +libext+.sv
 MODELS := tb_pkg.sv tb_sensor.sv tb_zbt_sram.sv tb_rgmii_source.sv tb_rgmii_sink.sv tb_i2c_slave.sv
 SUPPORT := tb_main.cpp tb_support.cpp
 
-# Instance of ght_clocks in ght_top, for the PLL lock checks
+# Instance of ght_clocks in ght_top, for the PLL lock checks. TB_PROBES enables the rates
+# run's probes of ght_top's nets, which a synthesized netlist does not keep.
 CLOCKS_INSTANCE := $(shell perl clocks_instance.pl $(ROOT)/rtl/top/ght_top.sv)
-TOP_DEFINES := $(if $(CLOCKS_INSTANCE),+define+TB_CLOCKS=dut.$(CLOCKS_INSTANCE))
+TOP_DEFINES := $(if $(CLOCKS_INSTANCE),+define+TB_CLOCKS=dut.$(CLOCKS_INSTANCE)) +define+TB_PROBES
 
 VERILATOR_FLAGS := --cc --exe --build --timing -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
                    -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD -CFLAGS -O2 -CFLAGS -std=c++20
 
-.PHONY: all sim loopback model scenes-ci scenes-full ci ci-planted full selftest selftest-negative clean
+.PHONY: all sim loopback model scenes-ci scenes-full ci ci-planted readback-planted full selftest \
+        selftest-negative scenes20 scene-runs rates rates-planted clean
 
 all: sim
 
@@ -56,7 +60,7 @@ $(BUILD)/tb_loopback: $(MODELS) tb_loopback.sv $(SUPPORT) Makefile
 
 # Model tools, scenes and the taught table; a tool that fails stops the run
 model:
-	$(MAKE) -C $(ROOT)/model lib tools
+	$(MAKE) -C $(ROOT)/model BUILD=$(MODEL_BUILD) lib tools
 
 $(BUILD)/part.rtab: model
 	mkdir -p $(BUILD)
@@ -89,7 +93,9 @@ ci: sim scenes-ci $(BUILD)/part.rtab
 PLANTED_CHECKS := sensor_standby truncated_frame.counts truncated_frame.packet \
     deadline_recovery.counts deadline_recovery.packet \
     thresh_high_mid_frame.running.frame.edge.list thresh_high_mid_frame.next.frame.edge.list \
-    table_select_mid_frame.running.frame.packet table_select_mid_frame.next.frame.packet
+    table_select_mid_frame.running.frame.packet table_select_mid_frame.next.frame.packet \
+    readback_busy readback.transmit.order readback.edge.map.lines refined_part.pose.found \
+    refine_mem_reset.dropped.frame
 
 ci-planted: sim scenes-ci $(BUILD)/part.rtab
 	cd $(ROOT) && $(BUILD)/tb_sim +mode=ci +model=$(MODEL_BUILD) +out=$(BUILD) \
@@ -101,9 +107,84 @@ ci-planted: sim scenes-ci $(BUILD)/part.rtab
 	        || { echo "ci-planted: $$check did NOT fail"; missed=1; }; \
 	done; exit $$missed
 
+# A scratch copy of the readback unit whose image lines are 213 words apart instead of
+# 214, run through the readback cases alone. The image lines check must fail.
+READBACK_PLANTED := $(BUILD)/readback-planted
+
+readback-planted: scenes-ci $(BUILD)/part.rtab
+	mkdir -p $(READBACK_PLANTED)/rtl
+	perl -pe "s/assign line_stride = image \? 19'd214/assign line_stride = image ? 19'd213/" \
+	    $(ROOT)/rtl/readback/ght_readback.sv > $(READBACK_PLANTED)/rtl/ght_readback.sv
+	! cmp -s $(ROOT)/rtl/readback/ght_readback.sv $(READBACK_PLANTED)/rtl/ght_readback.sv
+	$(MAKE) BUILD=$(READBACK_PLANTED) RTL_OVERRIDE=$(READBACK_PLANTED)/rtl $(READBACK_PLANTED)/tb_sim
+	cd $(ROOT) && $(READBACK_PLANTED)/tb_sim +mode=readback +model=$(MODEL_BUILD) +out=$(BUILD) \
+	    +sim_limit_ms=20 +wall_limit_s=$(CI_WALL_LIMIT) > $(READBACK_PLANTED)/run.log; \
+	cat $(READBACK_PLANTED)/run.log; \
+	grep -q '^FAIL readback image lines: ' $(READBACK_PLANTED)/run.log \
+	    && echo "readback-planted: fault caught" \
+	    || { echo "readback-planted: fault NOT caught"; exit 1; }
+
 full: sim scenes-full $(BUILD)/part.rtab
 	cd $(ROOT) && set -o pipefail && $(BUILD)/tb_sim +mode=full +model=$(MODEL_BUILD) +out=$(BUILD) \
 	    +sim_limit_ms=60 +wall_limit_s=7200 | tee $(BUILD)/full.log
+
+# The scenes of rtl20.seeds, each as a full frame in its own simulator, SCENE_JOBS at a
+# time. Seeds from 500000 on are empty scenes, as in the accuracy run. A scene's rule never
+# fails, so that every scene runs, and the summary fails on any miss.
+SCENE_JOBS ?= 6
+SCENES20_SEEDS ?= $(shell grep -Eo '^[0-9]+' $(ROOT)/tests/cases/scenes/rtl20.seeds)
+SCENES20_DIR := $(BUILD)/scenes20
+SCENE_PLUSARGS ?=
+
+scenes20: sim model $(BUILD)/part.rtab
+	rm -rf $(SCENES20_DIR)
+	mkdir -p $(SCENES20_DIR)
+	$(MAKE) -j$(SCENE_JOBS) scene-runs
+	/usr/bin/python3 summarize_scenes.py --dir $(SCENES20_DIR) --out $(SCENES20_DIR)/summary.txt \
+	    $(SCENES20_SEEDS)
+
+scene-runs: $(foreach seed,$(SCENES20_SEEDS),$(SCENES20_DIR)/$(seed)/run.log)
+
+$(SCENES20_DIR)/%/run.log:
+	mkdir -p $(@D)
+	extra=""; [ $* -ge 500000 ] && extra="--empty"; \
+	$(MODEL_BUILD)/ght_render --seed $* --width 640 --height 480 $$extra \
+	    --out $(@D)/scene.pgm --truth $(@D)/scene.truth > $(@D)/render.log 2>&1; \
+	cd $(ROOT) && $(BUILD)/tb_sim +mode=full +scene=$(@D)/scene.pgm +table=$(BUILD)/part.rtab \
+	    +model=$(MODEL_BUILD) +out=$(@D) +sim_limit_ms=60 +wall_limit_s=7200 $(SCENE_PLUSARGS) \
+	    > $@.part 2>&1; echo "exit status $$?" >> $@.part; mv $@.part $@
+
+# Six consecutive frames at 50 frames a second with the SRAM monitor and the probes
+RATES_DIR := $(BUILD)/rates
+RATES_ARGS := +mode=rates +model=$(MODEL_BUILD) +table=$(BUILD)/part.rtab \
+    +plate_table=$(BUILD)/plate.rtab +plate_part=tests/cases/part_slot.txt +sram_monitor \
+    +sim_limit_ms=160 +wall_limit_s=14400
+
+$(BUILD)/plate.rtab: model
+	mkdir -p $(BUILD)
+	$(MODEL_BUILD)/ght_teach --part $(ROOT)/tests/cases/part_slot.txt --out $@
+
+rates: sim model $(BUILD)/part.rtab $(BUILD)/plate.rtab
+	mkdir -p $(RATES_DIR)/scenes
+	cd $(ROOT) && set -o pipefail && $(BUILD)/tb_sim $(RATES_ARGS) +out=$(RATES_DIR) \
+	    | tee $(RATES_DIR)/rates.log
+
+# Tight limits, a long deadline, one probe count off and a flipped golden edge angle: every
+# rates check except the packets must fail
+RATES_PLANTED_CHECKS := rates.latency rates.deadline.reached rates.probes rates.sram.per.frame \
+    rates.sram.1.ms.window rates.refinement.rate rates.scan.before.next.frame \
+    $(foreach k,0 1 2 3 4 5,rates.frame.$(k).edge.list rates.frame.$(k).maps)
+
+rates-planted: sim model $(BUILD)/part.rtab $(BUILD)/plate.rtab
+	mkdir -p $(RATES_DIR)-planted/scenes
+	cd $(ROOT) && $(BUILD)/tb_sim $(RATES_ARGS) +out=$(RATES_DIR)-planted +plant=rates \
+	    +corrupt=edge5 > $(RATES_DIR)-planted/rates.log; cat $(RATES_DIR)-planted/rates.log; \
+	missed=0; \
+	for check in $(RATES_PLANTED_CHECKS); do \
+	    grep -q "^FAIL $$check: " $(RATES_DIR)-planted/rates.log \
+	        && echo "rates-planted: $$check fails as planted" \
+	        || { echo "rates-planted: $$check did NOT fail"; missed=1; }; \
+	done; exit $$missed
 
 selftest: loopback $(BUILD)/part.rtab
 	$(call render,$(ROOT)/tests/cases/tb/loopback.scenes)

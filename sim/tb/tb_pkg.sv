@@ -32,7 +32,8 @@ package tb_pkg;
     import "DPI-C" function int tb_transmit_next();
     import "DPI-C" function int tb_transmit_byte(input int index);
     import "DPI-C" function void tb_receive_byte(input int value);
-    import "DPI-C" function void tb_receive_end(input real time_ns, input int line_error);
+    import "DPI-C" function void tb_receive_end(input real time_ns, input real end_ns,
+                                                input int line_error);
     import "DPI-C" function void tb_allow_bad_frames(input int allow);
     import "DPI-C" function int tb_bad_frames_allowed();
     import "DPI-C" function void tb_receive_integrity(input string name);
@@ -53,11 +54,25 @@ package tb_pkg;
     import "DPI-C" function int tb_result_u16(input int index, input int offset);
     import "DPI-C" function int tb_result_u8(input int index, input int offset);
     import "DPI-C" function real tb_result_time(input int index);
+    import "DPI-C" function real tb_result_end_time(input int index);
 
     import "DPI-C" function int tb_scene_load(input string path);
     import "DPI-C" function int tb_scene_noise(input string path, input int width,
                                               input int height, input int seed);
     import "DPI-C" function int tb_scene_pixel(input int x, input int y);
+    import "DPI-C" function int tb_render_scene(input string path, input int seed,
+                                                input int width, input int height,
+                                                input string part);
+    import "DPI-C" function int tb_scene_flatten(input string source, input string path,
+                                                 input int lines, input int seed);
+
+    import "DPI-C" function void tb_sram_access(input real time_ns, input int address,
+                                                input int write);
+    import "DPI-C" function int tb_sram_count(input real from_ns, input real to_ns,
+                                              input int kind);
+    import "DPI-C" function int tb_sram_window(input real from_ns, input real to_ns,
+                                               input int kind);
+    import "DPI-C" function real tb_sram_window_time();
 
     import "DPI-C" function int tb_golden(input string name, input string scene_path,
                                           input string table_path, input int voted,
@@ -65,10 +80,22 @@ package tb_pkg;
                                           input int slot, input int flags, input int detect,
                                           input int thresh_low, input int thresh_high);
     import "DPI-C" function int tb_golden_found();
+    import "DPI-C" function int tb_golden_refine_words();
     import "DPI-C" function int tb_check_result_packet(input string name, input int index);
     import "DPI-C" function int tb_check_edge_list(input string name, input int frame);
     import "DPI-C" function int tb_check_maps(input string name, input int frame, input int width,
                                               input int height);
+
+    import "DPI-C" function void tb_readback_reference(input int frame, input int width,
+                                                        input int height);
+    import "DPI-C" function void tb_readback_clear();
+    import "DPI-C" function int tb_readback_count();
+    import "DPI-C" function int tb_readback_order(input int index);
+    import "DPI-C" function int tb_reply_order(input int sequence_number);
+    import "DPI-C" function int tb_result_order(input int index);
+    import "DPI-C" function int tb_readback_check(input string name, input int sequence_number,
+                                                  input int buffer, input int first,
+                                                  input int count);
 
     import "DPI-C" function void tb_loopback_result();
     import "DPI-C" function void tb_loopback_reply(input int sequence_number, input int address,
@@ -81,5 +108,10 @@ package tb_pkg;
     localparam int FAULT_IP_OPTIONS = 4;
     localparam int FAULT_FRAGMENT = 8;
     localparam int FAULT_PORT = 16;
+
+    // SRAM traffic kinds: 2 region + write for one region, or these
+    localparam int SRAM_IMAGE = 0, SRAM_EDGE_MAP = 1, SRAM_BIT_MAPS = 2, SRAM_EDGE_LIST = 3,
+                   SRAM_TABLES = 4;
+    localparam int SRAM_ALL = 100, SRAM_MAP_READS = 101;
 
 endpackage

@@ -15,6 +15,7 @@ module tb_rgmii_sink (
     int idle_bytes = 1000;
     int short_gaps = 0;
     realtime first_byte_time = 0;
+    realtime last_byte_time = 0;
 
     always @(posedge txc) begin
         low = txd;
@@ -35,10 +36,11 @@ module tb_rgmii_sink (
             end
             if (tx_ctl !== 1'b1) line_error |= 1;
             tb_receive_byte(int'({txd, low}));
+            last_byte_time = $realtime;
         end else begin
             if (in_frame) begin
                 in_frame = 1'b0;
-                tb_receive_end(real'(first_byte_time), line_error);
+                tb_receive_end(real'(first_byte_time), real'(last_byte_time), line_error);
                 idle_bytes = 0;
             end
             idle_bytes++;

@@ -1,6 +1,7 @@
 // Checks, packets and golden files for the top-level testbench
 #include <cctype>
 #include <chrono>
+#include <cmath>
 #include <cstdarg>
 #include <cstdint>
 #include <cstdio>
@@ -9,6 +10,7 @@
 #include <deque>
 #include <fstream>
 #include <iterator>
+#include <map>
 #include <string>
 #include <sys/stat.h>
 #include <vector>
@@ -93,13 +95,17 @@ std::string hex(const Bytes &bytes, size_t first, size_t count) {
     return text;
 }
 
+// Shell commands with long paths come through here too, so the text is never cut
 std::string format(const char *pattern, ...) {
-    char buffer[512];
-    va_list args;
+    va_list args, copy;
     va_start(args, pattern);
-    std::vsnprintf(buffer, sizeof buffer, pattern, args);
+    va_copy(copy, args);
+    int length = std::vsnprintf(nullptr, 0, pattern, copy);
+    va_end(copy);
+    std::string text(length > 0 ? size_t(length) : 0, '\0');
+    std::vsnprintf(text.data(), text.size() + 1, pattern, args);
     va_end(args);
-    return buffer;
+    return text;
 }
 
 // Station addresses
@@ -191,15 +197,19 @@ Bytes arp_request_body(uint32_t target_ip) {
 // Frames from the locator
 struct Received {
     double time_ns;
-    int kind;  // 0 bad, 1 ARP, 2 reply, 3 result
+    double end_ns;
+    int kind;  // 0 bad, 1 ARP, 2 reply, 3 result, 4 readback line
     Bytes frame;
     Bytes payload;
     std::string error;
+    int order = 0;  // position among all frames received
 };
 
 std::deque<Received> arp_replies;
 std::deque<Received> replies;
 std::vector<Received> results;
+std::vector<Received> readback_lines;
+std::map<unsigned, int> reply_orders;
 Bytes receive_bytes;
 int receive_bad = 0;
 int receive_bad_allowed = 0;
@@ -238,8 +248,8 @@ std::string check_header(const Bytes &frame, bool to_host_command, Bytes &payloa
     return "";
 }
 
-void receive_frame(const Bytes &line, double time_ns, int line_error) {
-    Received item{time_ns, 0, {}, {}, ""};
+void receive_frame(const Bytes &line, double time_ns, double end_ns, int line_error) {
+    Received item{time_ns, end_ns, 0, {}, {}, "", receive_total};
     receive_total++;
 
     size_t preamble = 0;
@@ -276,6 +286,9 @@ void receive_frame(const Bytes &line, double time_ns, int line_error) {
                     if (payload.size() != 124 || get16(payload, 6) != 4)
                         item.error = format("result payload of %zu bytes, count %u",
                                             payload.size(), get16(payload, 6));
+                } else if (payload[3] == 0x85 && payload.size() > 9) {
+                    // A READBACK line; the READBACK reply itself is 9 bytes
+                    item.kind = 4;
                 } else if (payload[3] & 0x80) {
                     item.kind = 2;
                 } else {
@@ -302,8 +315,12 @@ void receive_frame(const Bytes &line, double time_ns, int line_error) {
         std::printf("trace: %.0f ns kind %d payload %s\n", time_ns, item.kind,
                     hex(item.payload, 0, 12).c_str());
     if (item.kind == 1) arp_replies.push_back(item);
-    if (item.kind == 2) replies.push_back(item);
+    if (item.kind == 2) {
+        reply_orders[get16(item.payload, 4)] = item.order;
+        replies.push_back(item);
+    }
     if (item.kind == 3) results.push_back(item);
+    if (item.kind == 4) readback_lines.push_back(item);
 }
 
 // Scene, table and golden files
@@ -327,8 +344,21 @@ struct Golden {
     std::vector<uint32_t> edges;  // x | y << 10 | angle << 19
     Bytes packet;       // compared against, with any planted fault
     Bytes packet_file;  // as the model wrote it
+    Scene image;        // the scene the model ran on, for the image map
+    long refine_words = -1;
     std::string error;
 } golden;
+
+// The image and edge map of one frame as the model has them, for READBACK
+struct ReadbackReference {
+    bool valid = false;
+    int frame = 0;
+    int width = 0;
+    int height = 0;
+    std::vector<uint16_t> image;
+    std::vector<uint16_t> angle;
+    std::string error = "no frame taken";
+} readback_reference;
 
 std::string model_bin = "build/model";
 svScope top_scope = nullptr;
@@ -416,6 +446,38 @@ bool load_golden(const std::string &prefix, std::string &error) {
 
 // Expected reply under construction
 Bytes expected;
+
+// SRAM accesses in time order, recorded only with +sram_monitor
+struct Access {
+    double time_ns;
+    uint32_t address;
+    bool write;
+};
+
+std::vector<Access> sram_accesses;
+double sram_window_end = 0.0;
+
+// Traffic kinds of the SRAM queries
+enum {
+    kAllTraffic = 100,
+    kMapReads = 101,  // edge map and one-bit map reads, which only refinement and readback make
+};
+
+int sram_region(uint32_t address) {
+    if (address < 0x34000) return 0;  // images
+    if (address < 0x5A000) return 1;  // edge maps
+    if (address < 0x68000) return 2;  // one-bit maps
+    if (address < 0x78000) return 3;  // edge lists
+    if (address < 0x7C000) return 4;  // R-tables
+    return 5;
+}
+
+bool sram_kind(const Access &access, int kind) {
+    if (kind == kAllTraffic) return true;
+    int region = sram_region(access.address);
+    if (kind == kMapReads) return !access.write && (region == 1 || region == 2);
+    return kind == 2 * region + (access.write ? 1 : 0);
+}
 
 }  // namespace
 
@@ -572,8 +634,8 @@ int tb_transmit_byte(int index) { return transmit_current[index]; }
 // RGMII sink side
 void tb_receive_byte(int value) { receive_bytes.push_back(value); }
 
-void tb_receive_end(double time_ns, int line_error) {
-    receive_frame(receive_bytes, time_ns, line_error);
+void tb_receive_end(double time_ns, double end_ns, int line_error) {
+    receive_frame(receive_bytes, time_ns, end_ns, line_error);
     receive_bytes.clear();
 }
 
@@ -699,6 +761,10 @@ double tb_result_time(int index) {
     return index < int(results.size()) ? results[index].time_ns : 0.0;
 }
 
+double tb_result_end_time(int index) {
+    return index < int(results.size()) ? results[index].end_ns : 0.0;
+}
+
 // Scene pixels
 int tb_scene_load(const char *path) {
     std::string error;
@@ -724,6 +790,21 @@ int tb_scene_noise(const char *path, int width, int height, int seed) {
         file.put(char(pixel & 0xFF));
     }
     return file ? 1 : 0;
+}
+
+// A scene of the model's renderer, for frames larger than those of the scene lists, or
+// of another part when `part` names its file
+int tb_render_scene(const char *path, int seed, int width, int height, const char *part) {
+    std::string render = model_bin + "/ght_render";
+    if (!file_exists(render)) {
+        std::printf("note: model tool %s missing\n", render.c_str());
+        return 0;
+    }
+    std::string part_option = *part ? format(" --part %s", part) : "";
+    std::string command = format("%s --seed %d --width %d --height %d%s --out %s --truth %s.truth "
+                                 "> %s.log 2>&1", render.c_str(), seed, width, height,
+                                 part_option.c_str(), path, path, path);
+    return std::system(command.c_str()) == 0 ? 1 : 0;
 }
 
 int tb_scene_pixel(int x, int y) {
@@ -754,7 +835,7 @@ int tb_golden(const char *name, const char *scene_path, const char *table_path, 
     std::string command = format(
         "mkdir -p %s/golden && %s --image %s --table %s --voted %d --frame %u --encoder %d "
         "--trigger %d --slot %d --flags %d --detect %d --thresh-low %d --thresh-high %d "
-        "--out %s > %s.log 2>&1",
+        "--refine --out %s > %s.log 2>&1",
         output_dir.c_str(), locate.c_str(), scene_path, table_path, voted, unsigned(frame),
         encoder, trigger, slot, flags, detect, thresh_low, thresh_high, prefix.c_str(),
         prefix.c_str());
@@ -763,14 +844,21 @@ int tb_golden(const char *name, const char *scene_path, const char *table_path, 
         return 0;
     }
     std::string error;
-    if (!load_golden(prefix, error)) {
+    if (!load_golden(prefix, error) || !load_pgm(scene_path, golden.image, error)) {
         golden.error = error;
+        golden.loaded = false;
         return 0;
     }
+    std::ifstream log(prefix + ".log");
+    std::string word;
+    while (log >> word)
+        if (word == "words") log >> golden.refine_words;
     return 1;
 }
 
 int tb_golden_found() { return golden.loaded ? int(golden.found) : -1; }
+
+int tb_golden_refine_words() { return golden.loaded ? int(golden.refine_words) : -1; }
 
 int tb_check_result_packet(const char *name, int index) {
     if (!golden.loaded) {
@@ -825,11 +913,15 @@ int tb_check_edge_list(const char *name, int frame) {
     return bad == 0;
 }
 
+// The image is compared with the scene the golden was made from, since in the rates run
+// the sensor already sends the next scene
 int tb_check_maps(const char *name, int frame, int width, int height) {
-    if (!golden.loaded || scene.width != width || scene.height != height) {
+    const Scene &image_scene = golden.image;
+    if (!golden.loaded || image_scene.width != width || image_scene.height != height) {
         report(name, false, "no golden or scene size differs from frame");
         return 0;
     }
+    auto pixel = [&](int x, int y) { return image_scene.pixels[size_t(y) * width + x]; };
     std::vector<int> angle(size_t(width) * height, 0x1FF);
     for (uint32_t entry : golden.edges)
         angle[((entry >> 10) & 0x1FF) * width + (entry & 0x3FF)] = entry >> 19;
@@ -856,7 +948,7 @@ int tb_check_maps(const char *name, int frame, int width, int height) {
         for (int w = 0; w < (width + 2) / 3; w++) {
             uint64_t want = 0;
             for (int k = 0; k < 3; k++)
-                if (3 * w + k < width) want |= uint64_t(tb_scene_pixel(3 * w + k, y)) << (10 * k);
+                if (3 * w + k < width) want |= uint64_t(pixel(3 * w + k, y)) << (10 * k);
             expect(image + 214 * y + w, want, "image");
         }
         for (int w = 0; w < width / 4; w++) {
@@ -883,6 +975,102 @@ int tb_check_maps(const char *name, int frame, int width, int height) {
            bad == 0 ? format("image, edge map and bit maps of %dx%d match", width, height)
                     : format("%d words wrong, first %s", bad, first.c_str()));
     return bad == 0;
+}
+
+// READBACK lines against the frame taken by tb_readback_reference. Pixels outside the
+// frame are compared with the SRAM words that hold them.
+void tb_readback_reference(int frame, int width, int height) {
+    ReadbackReference &ref = readback_reference;
+    ref = ReadbackReference();
+    if (!golden.loaded || scene.width != width || scene.height != height) {
+        ref.error = "no golden or scene size differs from frame";
+        return;
+    }
+    ref.frame = frame;
+    ref.width = width;
+    ref.height = height;
+    ref.image.assign(scene.pixels.begin(), scene.pixels.end());
+    ref.angle.assign(size_t(width) * height, 0x1FF);
+    for (uint32_t entry : golden.edges)
+        ref.angle[((entry >> 10) & 0x1FF) * width + (entry & 0x3FF)] = entry >> 19;
+    ref.valid = true;
+}
+
+void tb_readback_clear() { readback_lines.clear(); }
+
+int tb_readback_count() { return readback_lines.size(); }
+
+// Arrival order of a line (index -1 is the last), a reply or a result packet, -1 if none
+int tb_readback_order(int index) {
+    if (readback_lines.empty()) return -1;
+    if (index < 0) return readback_lines.back().order;
+    return index < int(readback_lines.size()) ? readback_lines[index].order : -1;
+}
+
+int tb_reply_order(int sequence) {
+    auto found = reply_orders.find(unsigned(sequence));
+    return found == reply_orders.end() ? -1 : found->second;
+}
+
+int tb_result_order(int index) {
+    return index < int(results.size()) ? results[index].order : -1;
+}
+
+int tb_readback_check(const char *name, int sequence, int buffer, int first, int count) {
+    const ReadbackReference &ref = readback_reference;
+    if (!ref.valid) {
+        report(name, false, "no reference frame: " + ref.error);
+        return 0;
+    }
+    int odd = ref.frame & 1;
+    int base = buffer == 0 ? (odd ? 0x1A000 : 0x00000) : (odd ? 0x47000 : 0x34000);
+    std::string problem;
+    int bad = 0, from_model = 0;
+    std::string first_bad;
+
+    if (int(readback_lines.size()) != count)
+        problem = format("%zu line packets for %d lines requested", readback_lines.size(), count);
+    for (size_t k = 0; k < readback_lines.size() && problem.empty(); k++) {
+        const Bytes &payload = readback_lines[k].payload;
+        int line = first + int(k);
+        if (payload.size() != 8 + 2 * 640) {
+            problem = format("line packet %zu has %zu payload bytes", k, payload.size());
+        } else if (get16(payload, 0) != 0x4748 || payload[2] != 1 || payload[3] != 0x85 ||
+                   get16(payload, 4) != unsigned(sequence) || get16(payload, 6) != unsigned(line)) {
+            problem = format("line packet %zu header %s, expected 47480185%04x%04x", k,
+                             hex(payload, 0, 8).c_str(), sequence & 0xFFFF, line);
+        }
+        if (!problem.empty()) break;
+        for (int x = 0; x < 640; x++) {
+            unsigned want;
+            if (x < ref.width && line < ref.height) {
+                size_t pixel = size_t(line) * ref.width + x;
+                want = buffer == 0 ? ref.image[pixel] : ref.angle[pixel];
+                from_model++;
+            } else if (buffer == 0) {
+                uint64_t word = tb_sram_peek(base + 214 * line + x / 3);
+                want = (word >> (10 * (x % 3))) & 0x3FF;
+            } else {
+                uint64_t word = tb_sram_peek(base + 160 * line + x / 4);
+                want = (word >> (9 * (x % 4))) & 0x1FF;
+            }
+            unsigned got = get16(payload, 8 + 2 * x);
+            if (got != want) {
+                if (bad < 3)
+                    first_bad += format("%sline %d pixel %d: 0x%03x, expected 0x%03x",
+                                        bad ? "; " : "", line, x, got, want);
+                bad++;
+            }
+        }
+    }
+    if (problem.empty() && bad)
+        problem = format("%d pixels wrong, first %s", bad, first_bad.c_str());
+    report(name, problem.empty(),
+           problem.empty() ? format("%d lines from %d of frame %d match, %d pixels against the "
+                                    "model and the rest against the SRAM",
+                                    count, first, ref.frame, from_model)
+                           : problem);
+    return problem.empty();
 }
 
 // Frames that a locator would send, for the loopback self-test
@@ -918,6 +1106,74 @@ void tb_loopback_arp_reply() {
     arp.insert(arp.end(), host.mac, host.mac + 6);
     put32(arp, host.ip);
     transmit_queue.push_back(ethernet_frame(host.mac, locator.mac, 0x0806, arp, false));
+}
+
+// SRAM traffic. Kind 2 r + w counts region r (image, edge map, bit maps, edge list,
+// tables, other) reads (w 0) or writes (w 1).
+void tb_sram_access(double time_ns, int address, int write) {
+    sram_accesses.push_back({time_ns, uint32_t(address), write != 0});
+}
+
+int tb_sram_count(double from_ns, double to_ns, int kind) {
+    int count = 0;
+    for (const Access &access : sram_accesses)
+        if (access.time_ns >= from_ns && access.time_ns < to_ns && sram_kind(access, kind)) count++;
+    return count;
+}
+
+// Highest count of one kind in any 1 ms window (t - 1 ms, t] whose end t is an access in
+// [from_ns, to_ns). tb_sram_window_time gives that t.
+int tb_sram_window(double from_ns, double to_ns, int kind) {
+    std::vector<double> times;
+    for (const Access &access : sram_accesses)
+        if (access.time_ns < to_ns && sram_kind(access, kind)) times.push_back(access.time_ns);
+    int best = 0;
+    sram_window_end = 0.0;
+    size_t first = 0;
+    for (size_t last = 0; last < times.size(); last++) {
+        while (times[first] <= times[last] - 1.0e6) first++;
+        if (times[last] >= from_ns && int(last - first + 1) > best) {
+            best = int(last - first + 1);
+            sram_window_end = times[last];
+        }
+    }
+    return best;
+}
+
+double tb_sram_window_time() { return sram_window_end; }
+
+// A scene whose lines 0 to lines-1 are replaced by a flat field at the mean level of line
+// `lines`, with sensor-like noise (sigma 6), so that every edge lies below
+int tb_scene_flatten(const char *source, const char *path, int lines, int seed) {
+    Scene image;
+    std::string error;
+    if (!load_pgm(source, image, error) || lines <= 0 || lines >= image.height) {
+        std::printf("note: cannot flatten %s: %s\n", source, error.c_str());
+        return 0;
+    }
+    long sum = 0;
+    for (int x = 0; x < image.width; x++) sum += image.pixels[size_t(lines) * image.width + x];
+    int level = int(sum / image.width);
+    uint32_t state = 2463534242u ^ uint32_t(seed);
+    auto uniform = [&state]() {
+        state ^= state << 13;
+        state ^= state >> 17;
+        state ^= state << 5;
+        return (state & 0xFFFFFF) / double(1 << 24);
+    };
+    for (size_t i = 0; i < size_t(lines) * image.width; i++) {
+        double noise = -6.0;
+        for (int k = 0; k < 12; k++) noise += uniform();
+        long value = std::lround(level + 6.0 * noise);
+        image.pixels[i] = uint16_t(value < 0 ? 0 : value > 1023 ? 1023 : value);
+    }
+    std::ofstream file(path, std::ios::binary);
+    file << "P5\n" << image.width << ' ' << image.height << "\n1023\n";
+    for (uint16_t pixel : image.pixels) {
+        file.put(char(pixel >> 8));
+        file.put(char(pixel & 0xFF));
+    }
+    return file ? 1 : 0;
 }
 
 // Wall-clock guard, polled from the simulation loop

@@ -61,6 +61,7 @@ module tb_top #(
     string table_path;
     string corrupt = "";
     string plant = "";
+    string full_scene = "";
     int table_points = 0;
 
     // Locator identity and result target
@@ -110,7 +111,9 @@ module tb_top #(
         return plant == "all" || plant == name;
     endfunction
 
+    // A scene by name from the scene lists, or by path
     function automatic string scene_file(input string name);
+        for (int i = 0; i < name.len(); i++) if (name[i] == "/") return name;
         return {output_path, "/scenes/", name, ".pgm"};
     endfunction
 
@@ -425,6 +428,136 @@ module tb_top #(
         sensor.idle(200);
     endtask
 
+    // READBACK
+
+    function automatic int readback_request(input int buffer, input int first, input int lines);
+        int which;
+        which = next_sequence();
+        tb_payload_begin('h05, which, 0);
+        tb_payload_u8(buffer);
+        tb_payload_u8(0);
+        tb_payload_u16(first);
+        tb_payload_u16(lines);
+        tb_send_command(0);
+        return which;
+    endfunction
+
+    // A line takes 214 reads at the unit's 5 M words a second, about 43 us
+    task automatic wait_readback_lines(input int lines);
+        realtime start;
+        start = $realtime;
+        while (tb_readback_count() < lines && $realtime - start < 100_000.0 * lines + 1_000_000.0)
+            #10_000;
+        #20_000;
+    endtask
+
+    // The image of the last frame is read back while the next frame runs, a register read
+    // is answered and a second READBACK is refused. Then the edge map of that next frame
+    // is read from line 1, so the unit first steps over a line.
+    task automatic readback_checks();
+        int image_request, busy_request, edge_request, control_request, result_index;
+        int image_frame, first_line, last_line, control_order, result_order;
+        bit present;
+
+        image_frame = frames_started - 1;
+        tb_readback_reference(image_frame, frame_width, frame_height);
+        tb_readback_clear();
+        image_request = readback_request(0, 0, frame_height);
+        expect_status("readback image reply", image_request, 'h05, 0, 0);
+        busy_request = readback_request(1, 0, 1);
+        expect_status("readback_busy", busy_request, 'h05, 0, planted("readback") ? 0 : 5);
+
+        result_index = result_next;
+        control_request = 0;
+        fork
+            good_frame("readback overlap frame", "ci_64x48_a");
+            begin
+                #20_000;
+                control_request = next_sequence();
+                tb_payload_begin('h01, control_request, 1);
+                tb_payload_u16(REG_ID);
+                tb_send_command(0);
+                wait_reply(control_request, 100_000, present);
+            end
+        join
+        wait_readback_lines(frame_height);
+        void'(tb_readback_check("readback image lines", image_request, 0, 0, frame_height));
+
+        // Reply ahead of the lines, and the result and the register reply between them
+        first_line = tb_readback_order(0);
+        last_line = tb_readback_order(-1);
+        control_order = tb_reply_order(control_request);
+        result_order = tb_result_order(result_index);
+        if (planted("readback")) control_order = last_line + 1;
+        tb_report("readback transmit order",
+                  (first_line >= 0 && tb_reply_order(image_request) >= 0
+                   && tb_reply_order(image_request) < first_line
+                   && control_order > first_line && control_order < last_line
+                   && result_order > first_line && result_order < last_line) ? 1 : 0,
+                  $sformatf("READBACK reply at %0d, lines %0d to %0d, %s %0d, result at %0d",
+                            tb_reply_order(image_request), first_line, last_line,
+                            "REG_READ reply at", control_order, result_order));
+        tb_reply_flush();
+
+        tb_readback_reference(frames_started - 1, frame_width, frame_height);
+        tb_readback_clear();
+        edge_request = readback_request(1, 1, frame_height - 1);
+        expect_status("readback edge map reply", edge_request, 'h05, 0, 0);
+        wait_readback_lines(frame_height - 1);
+        void'(tb_readback_check("readback edge map lines", edge_request, 1,
+                                planted("readback") ? 0 : 1, frame_height - 1));
+        tb_readback_clear();
+    endtask
+
+    // Refinement. A 192x160 frame holds the whole part, so its refined pose is found and
+    // must equal the model's. Then the memory domain is reset while a 64x48 frame
+    // refines, which the SRAM pins show as the first read of a one-bit map, since no
+    // other client reads those maps.
+    task automatic refine_checks();
+        longint map_reads_before;
+        realtime start;
+        bit seen;
+        int record;
+
+        if (tb_render_scene(scene_file("ci_part_192x160"), 3, 192, 160, "") == 0)
+            tb_report("refined_part packet", 0, "cannot render the part scene");
+        set_geometry(192, 160);
+        good_frame("refined_part", "ci_part_192x160");
+        record = tb_result_u8(result_next - 1, 28);
+        tb_report("refined_part pose found",
+                  ((tb_result_u16(result_next - 1, 18) & FLAG_FOUND) != 0
+                   && record == (planted("refine") ? 'h03 : 'h07)) ? 1 : 0,
+                  $sformatf("flags 0x%04x, pose 0 bits 0x%02x, x %0d y %0d (1/256 px), score %0d",
+                            tb_result_u16(result_next - 1, 18), record,
+                            tb_result_u32(result_next - 1, 36), tb_result_u32(result_next - 1, 40),
+                            tb_result_u16(result_next - 1, 48)));
+
+        set_geometry(64, 48);
+        seen = 1'b0;
+        fork
+            expose_and_send("ci_64x48_a", frame_height, -1, 0, 1'b1, 19);
+            begin
+                wait (sensor.line == frame_height - 1);
+                map_reads_before = sram.map_reads;
+                start = $realtime;
+                while (sram.map_reads == map_reads_before && $realtime - start < 3_000_000.0) #20;
+                seen = sram.map_reads != map_reads_before;
+                if (seen && !planted("refine")) begin
+                    pll_unlock("mem", 1'b1);
+                    #2000;
+                    pll_unlock("mem", 1'b0);
+                end
+            end
+        join
+        tb_report("refine_mem_reset in refinement", seen ? 1 : 0,
+                  seen ? $sformatf("mem PLL unlocked at the first one-bit map read, %0.1f us %s",
+                                   ($realtime - start) / 1000.0, "after the last line began")
+                       : "no one-bit map read within 3 ms of the last line");
+        check_dropped_frame("refine_mem_reset dropped frame", FLAG_MEMORY_RESET);
+        sensor.idle(200);
+        good_frame("refine_mem_reset next frame", "ci_64x48_b");
+    endtask
+
     // Checks of each mode, so that a check never reached still fails
     string planned_ci[] = '{
         "startup", "arp_reply", "arp_other_ip_ignored", "reg_read_reset_values", "reg_write_reply",
@@ -436,6 +569,9 @@ module tb_top #(
         "table_valid", "table_slot_contents", "sensor_standby",
         "frame 64x48 a packet", "frame 64x48 a edge list", "frame 64x48 a maps",
         "frame 64x48 b packet", "frame 64x48 b edge list", "frame 64x48 b maps",
+        "readback image reply", "readback_busy", "readback overlap frame packet",
+        "readback overlap frame edge list", "readback overlap frame maps", "readback image lines",
+        "readback transmit order", "readback edge map reply", "readback edge map lines",
         "drop short line", "recovery after short line packet",
         "recovery after short line edge list", "recovery after short line maps",
         "drop early frame end", "recovery after early frame end packet",
@@ -454,6 +590,10 @@ module tb_top #(
         "thresh_high_mid_frame running frame edge list",
         "thresh_high_mid_frame running frame maps", "thresh_high_mid_frame next frame packet",
         "thresh_high_mid_frame next frame edge list", "thresh_high_mid_frame next frame maps",
+        "refined_part packet", "refined_part edge list", "refined_part maps",
+        "refined_part pose found", "refine_mem_reset in refinement",
+        "refine_mem_reset dropped frame", "refine_mem_reset next frame packet",
+        "refine_mem_reset next frame edge list", "refine_mem_reset next frame maps",
         "encoder_register",
         "result_sequence",
         "pix_reset dropped frame", "pix_reset first frame packet",
@@ -481,6 +621,13 @@ module tb_top #(
         "table_valid", "table_slot_contents", "frame 64x48 b packet", "frame 64x48 b edge list",
         "frame 64x48 b maps", "frame_count_register", "sram_protocol", "rgmii_integrity"};
 
+    string planned_readback[] = '{
+        "startup", "register_access", "table_download", "frame 64x48 a packet",
+        "frame 64x48 a edge list", "frame 64x48 a maps", "readback image reply", "readback_busy",
+        "readback overlap frame packet", "readback overlap frame edge list",
+        "readback overlap frame maps", "readback image lines", "readback transmit order",
+        "readback edge map reply", "readback edge map lines", "sram_protocol", "rgmii_integrity"};
+
     string planned_full[] = '{
         "startup", "frame 640x480 packet", "frame 640x480 edge list", "frame 640x480 maps",
         "register_access", "table_download", "sram_protocol", "rgmii_integrity"};
@@ -502,10 +649,15 @@ module tb_top #(
         if ($value$plusargs("corrupt=%s", corrupt)) ;
         if ($value$plusargs("plant=%s", plant)) ;
         table_path = {output_path, "/part.rtab"};
+        if ($value$plusargs("table=%s", table_path)) ;
+        full_scene = scene_file("full_640x480");
+        if ($value$plusargs("scene=%s", full_scene)) ;
         tb_setup($sformatf("%m"), model_path, output_path, corrupt);
         tb_trace($test$plusargs("trace") ? 1 : 0);
         if (mode == "full") foreach (planned_full[i]) tb_plan(planned_full[i]);
         else if (mode == "smoke") foreach (planned_smoke[i]) tb_plan(planned_smoke[i]);
+        else if (mode == "readback") foreach (planned_readback[i]) tb_plan(planned_readback[i]);
+        else if (mode == "rates") plan_rates();
         else foreach (planned_ci[i]) tb_plan(planned_ci[i]);
         table_points = tb_table_load(table_path);
         if (table_points <= 0) begin
@@ -520,6 +672,8 @@ module tb_top #(
 
         if (mode == "full") run_full();
         else if (mode == "smoke") run_smoke();
+        else if (mode == "readback") run_readback();
+        else if (mode == "rates") run_rates();
         else run_ci();
 
         sram_and_link_checks();
@@ -898,6 +1052,7 @@ module tb_top #(
         sensor.idle(1000);
         good_frame("frame 64x48 b", "ci_64x48_b");
 
+        readback_checks();
         geometry_checks();
 
         set_geometry(96, 64);
@@ -933,6 +1088,7 @@ module tb_top #(
 
         deadline_checks();
         thresh_mid_frame_checks();
+        refine_checks();
 
         reg_expect("encoder_register", REG_ENCODER, encoder_count);
         reg_expect("frame_count_register", REG_FRAME_COUNT, frames_started);
@@ -1197,11 +1353,22 @@ module tb_top #(
         reg_expect("frame_count_register", REG_FRAME_COUNT, frames_started);
     endtask
 
+    // The readback cases alone, after one frame
+    task automatic run_readback();
+        set_result_target();
+        download_table("table_download", 0);
+        set_geometry(64, 48);
+        reg_write(REG_CONTROL, 'h3);
+        sensor.idle(1000);
+        good_frame("frame 64x48 a", "ci_64x48_a");
+        readback_checks();
+    endtask
+
     // One full-size frame, with its timing
 
     task automatic run_full();
         realtime first_pixel, last_pixel, packet_time;
-        int voted, found;
+        int voted, found, poses_found;
 
         set_result_target();
         download_table("table_download", 0);
@@ -1212,14 +1379,14 @@ module tb_top #(
         sensor.idle(200);
 
         fork
-            expose_and_send("full_640x480", frame_height, -1, 0, 1'b1, 3);
+            expose_and_send(full_scene, frame_height, -1, 0, 1'b1, 3);
             begin
                 wait (sen_lv);
                 first_pixel = $realtime;
             end
         join
         last_pixel = sensor.last_pixel_time;
-        check_good_frame("frame 640x480", "full_640x480", 0);
+        check_good_frame("frame 640x480", full_scene, 0);
         packet_time = tb_result_time(result_next - 1);
         voted = tb_result_u32(result_next - 1, 24);
         found = tb_result_u32(result_next - 1, 20);
@@ -1231,6 +1398,455 @@ module tb_top #(
         $display("full: pairs per lane per clock at least %0.3f over first pixel to voting end",
                  real'(voted) * table_points /
                  (8.0 * (packet_time - first_pixel - 24576.0 * 11.111) / 11.111));
+        poses_found = 0;
+        for (int pose = 0; pose < 4; pose++)
+            if (tb_result_u8(result_next - 1, 28 + 24 * pose) & 4) poses_found++;
+        $display("full: poses found %0d, last pixel to end of result packet %0.3f ms",
+                 poses_found, (tb_result_end_time(result_next - 1) - last_pixel) / 1.0e6);
+    endtask
+
+    // Rates: consecutive 640x480 frames at 50 frames a second, 800 x 525 clocks a frame
+
+    localparam int RATE_FRAMES = 6;
+    localparam longint FRAME_CLOCKS = 800 * 525;
+    localparam real FRAME_WORD_LIMIT = 933_000.0;
+    localparam real WINDOW_WORD_LIMIT = 46_700.0;
+    localparam real REFINE_WINDOW_LIMIT = 25_700.0;
+
+    // The low frame is seed 1219 with its upper half flattened, so that its 7% of edges all
+    // lie in lines 240 to 479 and the lanes cannot finish before the deadline
+    string rate_kind[RATE_FRAMES] = '{"part", "low", "plate", "part", "low", "part"};
+    int rate_seed[RATE_FRAMES] = '{12, 1219, 2, 1000, 1219, 1050};
+    string rate_scene[RATE_FRAMES], rate_table[RATE_FRAMES];
+    int rate_slot[RATE_FRAMES], rate_points[RATE_FRAMES];
+    int rate_encoder[RATE_FRAMES], rate_trigger[RATE_FRAMES], rate_model_words[RATE_FRAMES];
+    realtime rate_first_pixel[RATE_FRAMES], rate_last_pixel[RATE_FRAMES];
+    realtime rate_end = 0;
+    int rate_frames_sent = 0;
+    int rate_count = RATE_FRAMES;
+
+`ifdef TB_PROBES
+    // Sequencer, vote path and refinement port probes on ght_top's own nets. Frames are
+    // numbered in the order in which the sequencer votes and refines them.
+    localparam int PROBE_FRAMES = 16;
+    bit probe_on = 1'b0;
+    int probe_votings = 0, probe_scans = 0, probe_refines = 0, probe_last_pixels = 0;
+    bit probe_voting = 1'b0, probe_refining = 1'b0;
+    bit last_reader_start = 1'b0, last_scan_start = 1'b0, last_scan_done = 1'b0;
+    bit last_refine_start = 1'b0, last_refine_done = 1'b0, last_frame_last_pixel = 1'b0;
+    realtime probe_vote_start[PROBE_FRAMES], probe_vote_end[PROBE_FRAMES];
+    realtime probe_deadline[PROBE_FRAMES], probe_scan_done[PROBE_FRAMES];
+    realtime probe_refine_start[PROBE_FRAMES], probe_refine_done[PROBE_FRAMES];
+    longint probe_clocks[PROBE_FRAMES], probe_vote_clocks[PROBE_FRAMES];
+    longint probe_votes[PROBE_FRAMES], probe_edges[PROBE_FRAMES];
+    longint probe_tail_clocks[PROBE_FRAMES], probe_tail_vote_clocks[PROBE_FRAMES];
+    longint probe_tail_votes[PROBE_FRAMES], probe_tail_edges[PROBE_FRAMES];
+    longint probe_refine_words[PROBE_FRAMES];
+
+    always @(posedge dut.clk_sys) begin
+        if (probe_on) begin
+            int frame, votes_now, edges_now;
+
+            if (dut.frame_last_pixel && !last_frame_last_pixel) probe_last_pixels++;
+
+            // Voting, from reader_start to scan_start
+            if (dut.reader_start && !last_reader_start && probe_votings < PROBE_FRAMES) begin
+                frame = probe_votings;
+                probe_votings++;
+                probe_voting = 1'b1;
+                probe_vote_start[frame] = $realtime;
+                probe_vote_end[frame] = $realtime;
+                probe_deadline[frame] = 0;
+                probe_clocks[frame] = 0;
+                probe_vote_clocks[frame] = 0;
+                probe_votes[frame] = 0;
+                probe_edges[frame] = 0;
+                probe_tail_clocks[frame] = 0;
+                probe_tail_vote_clocks[frame] = 0;
+                probe_tail_votes[frame] = 0;
+                probe_tail_edges[frame] = 0;
+            end
+            if (probe_voting) begin
+                frame = probe_votings - 1;
+                votes_now = $countones(dut.vote_valid);
+                edges_now = $countones(dut.edge_valid & dut.edge_ready);
+                probe_clocks[frame]++;
+                probe_votes[frame] += votes_now;
+                probe_edges[frame] += edges_now;
+                if (probe_last_pixels > frame) begin
+                    probe_tail_clocks[frame]++;
+                    probe_tail_votes[frame] += votes_now;
+                    probe_tail_edges[frame] += edges_now;
+                end
+                if (votes_now != 0 || edges_now != 0) begin
+                    probe_vote_clocks[frame] = probe_clocks[frame];
+                    probe_tail_vote_clocks[frame] = probe_tail_clocks[frame];
+                    probe_vote_end[frame] = $realtime;
+                end
+                if (dut.reader_deadline_hit && probe_deadline[frame] == 0)
+                    probe_deadline[frame] = $realtime;
+                if (dut.scan_start && !last_scan_start) probe_voting = 1'b0;
+            end
+
+            if (dut.scan_done && !last_scan_done && probe_scans < PROBE_FRAMES) begin
+                probe_scan_done[probe_scans] = $realtime;
+                probe_scans++;
+            end
+
+            // Refinement, with the requests its SRAM port has taken
+            if (dut.refine_start && !last_refine_start && probe_refines < PROBE_FRAMES) begin
+                probe_refining = 1'b1;
+                probe_refine_start[probe_refines] = $realtime;
+                probe_refine_words[probe_refines] = 0;
+            end
+            if (probe_refining) begin
+                if (dut.mem_req_valid[dut.PORT_REFINE] && dut.mem_req_ready[dut.PORT_REFINE])
+                    probe_refine_words[probe_refines]++;
+                if (dut.refine_done && !last_refine_done) begin
+                    probe_refine_done[probe_refines] = $realtime;
+                    probe_refines++;
+                    probe_refining = 1'b0;
+                end
+            end
+        end
+        last_reader_start = dut.reader_start;
+        last_scan_start = dut.scan_start;
+        last_scan_done = dut.scan_done;
+        last_refine_start = dut.refine_start;
+        last_refine_done = dut.refine_done;
+        last_frame_last_pixel = dut.frame_last_pixel;
+    end
+`endif
+
+    // +rate_frames=N runs the first N frames only
+    function automatic void plan_rates();
+        string names[] = '{"startup", "register_access", "table_download", "rates latency",
+                           "rates deadline reached", "rates probes", "rates sram per frame",
+                           "rates sram 1 ms window", "rates refinement rate",
+                           "rates scan before next frame", "sram_protocol", "rgmii_integrity"};
+        if ($value$plusargs("rate_frames=%d", rate_count)) ;
+        if (rate_count < 1 || rate_count > RATE_FRAMES) rate_count = RATE_FRAMES;
+        foreach (names[i]) tb_plan(names[i]);
+        for (int k = 0; k < rate_count; k++) begin
+            tb_plan($sformatf("rates frame %0d packet", k));
+            tb_plan($sformatf("rates frame %0d edge list", k));
+            tb_plan($sformatf("rates frame %0d maps", k));
+        end
+    endfunction
+
+    task automatic run_rates();
+        string plate_part, plate_table, source;
+        int part_points, plate_points;
+
+        plate_part = "tests/cases/part_slot.txt";
+        plate_table = {output_path, "/plate.rtab"};
+        if ($value$plusargs("plate_part=%s", plate_part)) ;
+        if ($value$plusargs("plate_table=%s", plate_table)) ;
+
+        // Scenes
+        for (int k = 0; k < rate_count; k++) begin
+            bit made;
+            rate_scene[k] = scene_file($sformatf("rates_%s_%0d", rate_kind[k], rate_seed[k]));
+            rate_table[k] = rate_kind[k] == "plate" ? plate_table : table_path;
+            rate_slot[k] = rate_kind[k] == "plate" ? 1 : 0;
+            if (rate_kind[k] == "low") begin
+                source = scene_file($sformatf("rates_source_%0d", rate_seed[k]));
+                made = tb_render_scene(source, rate_seed[k], 640, 480, "") != 0
+                       && tb_scene_flatten(source, rate_scene[k], 240, rate_seed[k]) != 0;
+            end else begin
+                made = tb_render_scene(rate_scene[k], rate_seed[k], 640, 480,
+                                       rate_kind[k] == "plate" ? plate_part : "") != 0;
+            end
+            if (!made) tb_report($sformatf("rates frame %0d packet", k), 0,
+                                 {"cannot make scene ", rate_scene[k]});
+        end
+
+        set_result_target();
+        download_table("table_download", 0);
+        part_points = table_points;
+        plate_points = tb_table_load(plate_table);
+        if (plate_points <= 0) tb_report("table_download", 0, {"cannot read ", plate_table});
+        table_points = part_points;
+        void'(tb_table_load(table_path));
+        for (int k = 0; k < rate_count; k++)
+            rate_points[k] = rate_kind[k] == "plate" ? plate_points : part_points;
+
+        set_geometry(640, 480);
+        hblank = 160;
+        if (planted("rates")) reg_write(REG_DEADLINE, 1_260_000);
+        sensor.idle(1000);
+
+`ifdef TB_PROBES
+        probe_on = 1'b1;
+`endif
+        fork
+            rates_sensor();
+            rates_checker();
+            // The plate table is committed while frame 0 runs, since a second commit is
+            // refused until the first has been written at a frame start
+            begin
+                wait (rate_frames_sent > 0 || (sensor.line >= 20));
+                table_points = plate_points;
+                void'(tb_table_load(plate_table));
+                download_table("table_download", 1);
+                table_points = part_points;
+                void'(tb_table_load(table_path));
+            end
+        join
+        rates_report();
+    endtask
+
+    task automatic rates_sensor();
+        longint start_clock;
+        int code;
+        start_clock = 0;
+        for (int k = 0; k < rate_count; k++) begin
+            if (k > 0 && rate_slot[k] != rate_slot[k - 1]) reg_write(REG_TABLE_SELECT, rate_slot[k]);
+            if (k > 0) sensor.idle(int'(start_clock + FRAME_CLOCKS - 400 - sensor.clocks));
+
+            encoder_move(int'($urandom_range(0, 12)) - 4);
+            code = int'($urandom_range(0, 31));
+            trig = 5'(code);
+            #2000;
+            rate_encoder[k] = encoder_count;
+            rate_trigger[k] = code;
+            sensor.expose(3000);
+            #2000;
+            trig = ~trig;
+            if (k > 0) sensor.idle(int'(start_clock + FRAME_CLOCKS - sensor.clocks));
+
+            if (tb_scene_load(rate_scene[k]) == 0)
+                tb_report($sformatf("rates frame %0d packet", k), 0, "scene file missing");
+            start_clock = sensor.clocks;
+            fork
+                sensor.send_frame(640, 480, -1, 0, 160);
+                begin
+                    wait (sen_lv);
+                    rate_first_pixel[k] = $realtime;
+                end
+            join
+            rate_last_pixel[k] = sensor.last_pixel_time;
+            frames_started++;
+            rate_frames_sent++;
+        end
+
+        // The rest of the last frame's period, so that its traffic is counted whole
+        sensor.idle(int'(start_clock + FRAME_CLOCKS - sensor.clocks));
+        rate_end = $realtime;
+    endtask
+
+    // Each result against the model, while the next frames run. Frame k's maps lie in the
+    // buffers of its parity, which frame k+1 does not touch.
+    task automatic rates_checker();
+        for (int k = 0; k < rate_count; k++) begin
+            string name;
+            bit present;
+            int voted;
+
+            name = $sformatf("rates frame %0d", k);
+            wait (rate_frames_sent > k);
+            present = 1'b0;
+            while (!present && $realtime - rate_last_pixel[k] < (planted("rates") ? 30.0e6 : 5.0e6))
+            begin
+                #1000;
+                present = tb_result_count() > k;
+            end
+            if (!present) begin
+                tb_report({name, " packet"}, 0, "no result packet within 5 ms of the last pixel");
+                tb_report({name, " edge list"}, 0, "no result packet");
+                tb_report({name, " maps"}, 0, "no result packet");
+                continue;
+            end
+            #100_000;
+            voted = tb_result_u32(k, 24);
+            void'(tb_golden(name, rate_scene[k], rate_table[k], voted, k, rate_encoder[k],
+                            rate_trigger[k], rate_slot[k], 0, detect_threshold, thresh_low,
+                            thresh_high));
+            rate_model_words[k] = tb_golden_refine_words();
+            void'(tb_check_result_packet({name, " packet"}, k));
+            void'(tb_check_edge_list({name, " edge list"}, k));
+            void'(tb_check_maps({name, " maps"}, k, 640, 480));
+            if (tb_result_u32(k, 8) != k)
+                tb_report({name, " packet"}, 0, $sformatf("frame number %0d, expected %0d",
+                                                           tb_result_u32(k, 8), k));
+        end
+    endtask
+
+    task automatic rates_report();
+        real latency_limit, frame_limit, window_limit, refine_limit;
+        real latency, worst_latency, scan_margin, least_scan_margin;
+        int found, voted, flags, words, window, worst_words, worst_window, refine_window;
+        int worst_refine_window, edge_writes, edge_reads, map_reads, deadline_bad, probes_bad;
+        int late_scans;
+        realtime period_end, window_at, worst_window_at;
+        string probe_problem;
+
+        latency_limit = 4.0;
+        frame_limit = FRAME_WORD_LIMIT;
+        window_limit = WINDOW_WORD_LIMIT;
+        refine_limit = REFINE_WINDOW_LIMIT;
+        if (planted("rates")) begin
+            latency_limit = 0.2;
+            frame_limit = 100_000.0;
+            window_limit = 10_000.0;
+            refine_limit = 1_000.0;
+        end
+
+        worst_latency = 0;
+        worst_words = 0;
+        worst_window = 0;
+        worst_window_at = 0;
+        worst_refine_window = 0;
+        least_scan_margin = 1.0e9;
+        deadline_bad = 0;
+        probes_bad = 0;
+        late_scans = 0;
+        probe_problem = "";
+
+        // Times in the table are from the frame's last pixel. The rates after the last pixel
+        // are left out when the lanes had no work left by then.
+        $display("rates: | Frame | Scene | Found | Voted | Flags | Period ms | Blanking ms | Packet end ms | Votes a clock, all / after last pixel | Pairs a lane a clock, all / after last pixel | Deadline ms | Scan end ms | Scan end to next first pixel us | SRAM words | Peak 1 ms | Refinement words (model) | Refinement peak 1 ms |");
+        for (int k = 0; k < rate_count; k++) begin
+            real votes_per_clock, votes_tail, pairs_all, pairs_tail, deadline_ms, scan_ms;
+            real period_ms, blanking_ms;
+            string tail_votes, tail_pairs;
+            int refine_words;
+
+            found = tb_result_u32(k, 20);
+            voted = tb_result_u32(k, 24);
+            flags = tb_result_u16(k, 18);
+            latency = k < tb_result_count()
+                      ? (tb_result_end_time(k) - rate_last_pixel[k]) / 1.0e6 : 1.0e9;
+            if (latency > worst_latency) worst_latency = latency;
+
+            if (rate_kind[k] == "low") begin
+                if (!(voted < found && (flags & FLAG_TRUNCATED))) deadline_bad++;
+            end else if (!(voted == found && !(flags & FLAG_TRUNCATED))) begin
+                deadline_bad++;
+            end
+
+            period_end = k + 1 < rate_count ? rate_first_pixel[k + 1] : rate_end;
+            period_ms = (period_end - rate_first_pixel[k]) / 1.0e6;
+            blanking_ms = (period_end - rate_last_pixel[k]) / 1.0e6;
+            words = tb_sram_count(rate_first_pixel[k], period_end, SRAM_ALL);
+            window = tb_sram_window(rate_first_pixel[k], period_end, SRAM_ALL);
+            window_at = tb_sram_window_time();
+            edge_writes = tb_sram_count(rate_first_pixel[k], period_end, 2 * SRAM_EDGE_LIST + 1);
+            edge_reads = tb_sram_count(rate_first_pixel[k], period_end, 2 * SRAM_EDGE_LIST);
+            if (words > worst_words) worst_words = words;
+            if (window > worst_window) begin
+                worst_window = window;
+                worst_window_at = window_at;
+            end
+            if (edge_writes != found)
+                probe_problem = $sformatf("frame %0d: %0d edge list writes for %0d edges", k,
+                                          edge_writes, found);
+
+            votes_per_clock = 0;
+            votes_tail = 0;
+            pairs_all = 0;
+            pairs_tail = 0;
+            tail_votes = "-";
+            tail_pairs = "-";
+            deadline_ms = -1;
+            scan_ms = -1;
+            scan_margin = 0;
+            refine_words = -1;
+            map_reads = -1;
+            refine_window = -1;
+`ifdef TB_PROBES
+            if (k < probe_votings && probe_vote_clocks[k] > 0) begin
+                votes_per_clock = real'(probe_votes[k]) / probe_vote_clocks[k];
+                pairs_all = real'(probe_edges[k]) * rate_points[k] / (8.0 * probe_vote_clocks[k]);
+                if (probe_tail_vote_clocks[k] > 0) begin
+                    votes_tail = real'(probe_tail_votes[k]) / probe_tail_vote_clocks[k];
+                    pairs_tail = real'(probe_tail_edges[k]) * rate_points[k] /
+                                 (8.0 * probe_tail_vote_clocks[k]);
+                    tail_votes = $sformatf("%0.2f", votes_tail);
+                    tail_pairs = $sformatf("%0.3f", pairs_tail);
+                end
+                if (probe_deadline[k] > 0)
+                    deadline_ms = (probe_deadline[k] - rate_last_pixel[k]) / 1.0e6;
+            end
+            if (k >= probe_votings || probe_edges[k] + (planted("rates") ? 1 : 0) != voted)
+                probe_problem = $sformatf("frame %0d: %0d edges taken by the lanes, voted %0d", k,
+                                          k < probe_votings ? probe_edges[k] : -1, voted);
+            if (k < probe_scans) begin
+                scan_ms = (probe_scan_done[k] - rate_last_pixel[k]) / 1.0e6;
+                if (k + 1 < rate_count) begin
+                    scan_margin = (rate_first_pixel[k + 1] - probe_scan_done[k]) / 1.0e3;
+                    if (planted("rates")) scan_margin -= 2000.0;
+                    if (scan_margin < least_scan_margin) least_scan_margin = scan_margin;
+                    if (scan_margin <= 0) late_scans++;
+                end
+            end else begin
+                late_scans++;
+            end
+            if (k < probe_refines) begin
+                refine_words = int'(probe_refine_words[k]);
+                map_reads = tb_sram_count(probe_refine_start[k], probe_refine_done[k] + 1000.0,
+                                          SRAM_MAP_READS);
+                refine_window = tb_sram_window(probe_refine_start[k],
+                                               probe_refine_done[k] + 1000.0, SRAM_MAP_READS);
+                if (refine_window > worst_refine_window) worst_refine_window = refine_window;
+                if (map_reads != refine_words)
+                    probe_problem = $sformatf("frame %0d: %0d refinement requests, %0d map reads",
+                                              k, refine_words, map_reads);
+            end
+`endif
+            $display("rates: | %0d | %s %0d | %0d | %0d | 0x%04x | %0.3f | %0.3f | %0.3f | %0.2f / %s | %0.3f / %s | %s | %0.3f | %s | %0d | %0d | %0d (%0d) | %0d |",
+                     k, rate_kind[k], rate_seed[k], found, voted, flags, period_ms, blanking_ms,
+                     latency, votes_per_clock, tail_votes, pairs_all, tail_pairs,
+                     deadline_ms < 0 ? "-" : $sformatf("%0.3f", deadline_ms), scan_ms,
+                     k + 1 < rate_count ? $sformatf("%0.1f", scan_margin) : "-", words, window,
+                     refine_words, rate_model_words[k], refine_window);
+        end
+
+        $display("rates: highest 1 ms window %0d words, ending at %0.3f ms; highest frame period %0d words",
+                 worst_window, worst_window_at / 1.0e6, worst_words);
+        begin
+            string names[6] = '{"image", "edge map", "bit maps", "edge list", "tables", "other"};
+            string parts;
+            realtime from, to;
+            from = worst_window_at - 1.0e6 + 0.001;
+            to = worst_window_at + 0.001;
+            parts = "";
+            for (int region = 0; region < 6; region++)
+                parts = {parts, $sformatf(", %s %0d W %0d R", names[region],
+                                          tb_sram_count(from, to, 2 * region + 1),
+                                          tb_sram_count(from, to, 2 * region))};
+            $display("rates: that window holds%s", parts.substr(1, parts.len() - 1));
+        end
+        tb_report("rates latency", worst_latency < latency_limit ? 1 : 0,
+                  $sformatf("worst last pixel to end of result packet %0.3f ms, limit %0.1f ms",
+                            worst_latency, latency_limit));
+        tb_report("rates deadline reached", deadline_bad == 0 ? 1 : 0,
+                  $sformatf("%0d frames where the low scenes are not truncated or others are",
+                            deadline_bad));
+        tb_report("rates sram per frame", worst_words < frame_limit ? 1 : 0,
+                  $sformatf("highest %0d words in a frame period, limit %0.0f", worst_words,
+                            frame_limit));
+        tb_report("rates sram 1 ms window", worst_window < window_limit ? 1 : 0,
+                  $sformatf("highest %0d words in 1 ms, limit %0.0f", worst_window, window_limit));
+`ifdef TB_PROBES
+        if (probe_votings != rate_count || probe_scans != rate_count
+            || probe_refines != rate_count)
+            probe_problem = $sformatf("%0d votings, %0d scans, %0d refinements for %0d frames",
+                                      probe_votings, probe_scans, probe_refines, rate_count);
+        tb_report("rates probes", probe_problem == "" ? 1 : 0,
+                  probe_problem == "" ? "edges taken equal voted, map reads equal refinement requests, edge list writes equal found"
+                                      : probe_problem);
+        tb_report("rates refinement rate", worst_refine_window <= refine_limit ? 1 : 0,
+                  $sformatf("highest %0d refinement words in 1 ms, limit %0.0f",
+                            worst_refine_window, refine_limit));
+        tb_report("rates scan before next frame", late_scans == 0 ? 1 : 0,
+                  $sformatf("%0d scans ended after the next first pixel, least margin %0.1f us",
+                            late_scans, least_scan_margin));
+`else
+        tb_report("rates probes", 0, "testbench built without TB_PROBES");
+        tb_report("rates refinement rate", 0, "testbench built without TB_PROBES");
+        tb_report("rates scan before next frame", 0, "testbench built without TB_PROBES");
+`endif
     endtask
 
 endmodule

@@ -15,6 +15,8 @@ module tb_zbt_sram #(
     input  wire [3:0]  bw_n,
     input  wire        zz
 );
+    import tb_pkg::*;
+
     typedef enum logic [1:0] {NONE, READ, WRITE} operation_t;
 
     // Inputs as they were one setup time before the edge. Output cells that switch
@@ -61,13 +63,19 @@ module tb_zbt_sram #(
     // Counters and the first error, read by the scenario
     longint reads = 0;
     longint writes = 0;
+    // Reads of the one-bit maps, which only refinement makes
+    longint map_reads = 0;
     realtime last_write_time = 0;
     int errors = 0;
     string first_error = "";
 
-    // +sram_trace=N prints the first N accesses
+    // +sram_trace=N prints the first N accesses, +sram_monitor records every access
     int trace_left = 0;
-    initial if ($value$plusargs("sram_trace=%d", trace_left)) ;
+    bit monitor = 1'b0;
+    initial begin
+        if ($value$plusargs("sram_trace=%d", trace_left)) ;
+        monitor = $test$plusargs("sram_monitor");
+    end
 
     task automatic protocol_error(input string text);
         if (errors == 0) first_error = $sformatf("%s at %0t", text, $realtime);
@@ -101,9 +109,12 @@ module tb_zbt_sram #(
             memory[address_2] = dq_setup;
             writes++;
             last_write_time = $realtime;
+            if (monitor) tb_sram_access($realtime, int'(address_2), 1);
         end else if (operation_2 == READ) begin
             if (oe_n_setup !== 1'b0) protocol_error("oe_n high in a read data cycle");
             reads++;
+            if (address_2 >= 19'h5A000 && address_2 < 19'h68000) map_reads++;
+            if (monitor) tb_sram_access($realtime, int'(address_2), 0);
         end else if (oe_n_setup !== 1'b0) begin
             protocol_error("oe_n high without write data");
         end

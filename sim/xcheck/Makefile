@@ -1,4 +1,5 @@
-# Four-state reset check of ght_top in Icarus, with a two-state fallback in Verilator
+# Four-state reset check of ght_top in Icarus, on rewritten copies proved equal to the RTL, with a
+# two-state fallback in Verilator
 SHELL := /bin/bash
 ROOT := $(abspath ../..)
 BUILD ?= $(ROOT)/build/xcheck
@@ -16,7 +17,7 @@ TOP_FILE ?= $(ROOT)/rtl/top/ght_top.sv
 # so they take the place of the originals in the search path
 COMPAT := $(BUILD)/compat
 
-.PHONY: all run planted verilator verilator-planted clean
+.PHONY: all run equiv equiv-planted planted verilator verilator-planted clean
 
 all: run
 
@@ -37,8 +38,36 @@ $(BUILD)/%/tb_xcheck.vvp: $(RTL_SOURCES) $(TOP_FILE) $(ROOT)/sim/ecp5/ecp5_sim.s
 	         echo "FAIL icarus compile: ght_top does not build, see $(dir $@)/compile.log"; \
 	         echo "0 passed, 1 failed"; exit 1; }
 
-run: $(BUILD)/icarus/tb_xcheck.vvp
+run: equiv $(BUILD)/icarus/tb_xcheck.vvp
 	cd $(ROOT) && set -o pipefail && $(VVP) -n $(BUILD)/icarus/tb_xcheck.vvp | tee $(BUILD)/icarus/run.log
+
+# Each rewritten copy must be proved equal to its RTL file before Icarus runs it
+equiv: $(COMPAT)/stamp prove_copies.py
+	set -o pipefail && python3 prove_copies.py --rtl $(ROOT)/rtl --copies $(COMPAT) --out $(BUILD)/equiv \
+	    | tee $(BUILD)/equiv.log
+
+# Planted differences in three copies: a CORDIC constant, a skipped stage of the peak
+# search's tag pipeline and a narrower FIFO under the capture. Each must fail its proof.
+EQUIV_PLANTED := $(BUILD)/equiv-planted/compat
+
+equiv-planted: $(COMPAT)/stamp prove_copies.py
+	rm -rf $(EQUIV_PLANTED) && mkdir -p $(EQUIV_PLANTED) && cp $(COMPAT)/*.sv $(EQUIV_PLANTED)
+	perl -0pi -e 's/17\x27sd2432/17\x27sd2433/' $(EQUIV_PLANTED)/ght_cordic.sv
+	perl -0pi -e 's/tag\[5\] <= tag\[5-1\];/tag[5] <= tag[5-2];/' $(EQUIV_PLANTED)/ght_peak_search.sv
+	perl -0pi -e 's/\.WIDTH      \(ght_front_pkg::ENTRY_WIDTH\)/.WIDTH      (ght_front_pkg::ENTRY_WIDTH - 1)/' \
+	    $(EQUIV_PLANTED)/ght_capture.sv
+	for name in ght_cordic ght_peak_search ght_capture; do \
+	    ! cmp -s $(COMPAT)/$$name.sv $(EQUIV_PLANTED)/$$name.sv || { echo "equiv-planted: $$name not changed"; exit 1; }; \
+	done
+	python3 prove_copies.py --rtl $(ROOT)/rtl --copies $(EQUIV_PLANTED) --out $(BUILD)/equiv-planted/out \
+	    > $(BUILD)/equiv-planted.log; cat $(BUILD)/equiv-planted.log; missed=0; \
+	for name in ght_cordic ght_peak_search ght_capture; do \
+	    grep -q "^FAIL equivalence $$name:" $(BUILD)/equiv-planted.log \
+	        && echo "equiv-planted: $$name fails as planted" \
+	        || { echo "equiv-planted: $$name did NOT fail"; missed=1; }; \
+	done; \
+	test "$$(grep -c '^FAIL' $(BUILD)/equiv-planted.log)" = 3 || { echo "equiv-planted: other copies failed"; missed=1; }; \
+	exit $$missed
 
 # Planted fault: the PHY reset counter of ght_top loses its reset, so phy_reset_n must go unknown
 $(BUILD)/planted/ght_top.sv: $(ROOT)/rtl/top/ght_top.sv
