@@ -98,3 +98,17 @@ missing log were each reported as a miss too.
 Each scene runs alone with a steady 21 MHz PIXCLK and 160 clocks of horizontal
 blanking, so frames never overlap here. Overlap, clock drift and SRAM traffic are
 the subject of "Rates 01". No scene reaches the edge cap of 32,768.
+
+## Repeated on commit 4f52c40
+
+`make scenes20 SCENE_JOBS=5` in a clean worktree of commit 4f52c40, which holds the
+finished input side, the diagonal bank mapping in the lanes, the peak search and
+the model, and the sys reset on its global buffer. It took 9 min 13 s and printed the
+same table, line for line:
+
+```
+20 of 20 scenes equal the model
+```
+
+The diagonal mapping changes which bank holds a cell, never what a cell holds, so
+the packets, edge lists and maps are those of the first run.

@@ -160,3 +160,17 @@ The drift of the ci run averages out within a frame (periods 19.900 to 20.091 ms
 so a sensor that runs fast for a whole blanking, or at the 25 MHz maximum, was not
 tried. No READBACK ran, so the 5.2 K words a millisecond that it may add to the
 worst window were not measured, and no frame reached the edge cap.
+
+## Repeated on commit 4f52c40
+
+`make -C sim/tb rates` in a clean worktree of commit 4f52c40 simulated 120.428 ms in
+582 s and passed 30 of 30 with the figures of the table above, among them:
+
+```
+PASS rates latency: worst last pixel to end of result packet 2.403 ms, limit 4.0 ms
+PASS rates sram per frame: highest 283620 words in a frame period, limit 933000
+PASS rates sram 1 ms window: highest 27979 words in 1 ms, limit 46700
+PASS rates refinement rate: highest 17390 refinement words in 1 ms, limit 25700
+PASS rates scan before next frame: 0 scans ended after the next first pixel, least margin 17.0 us
+30 passed, 0 failed
+```
