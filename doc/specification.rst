@@ -454,6 +454,16 @@ The deadline leaves the clear inside vertical blanking with 41 us to spare
 (1.400 + 0.273 = 1.673 ms against 1.714 ms), so the next frame never waits for the
 accumulator. The latency target of 4 ms holds with 1.3 ms to spare.
 
+The rate run at full length (runs/rates-01) measured the worst case on a 7% frame
+with every edge in its lower half, which reaches the deadline. Its scan ended
+1.682 ms after the last pixel, 9 us later than planned because of the vote path's
+extra registers and the idle flags. With the sensor clock drifting as in the
+testbench that left 17 us before the next frame's first pixel, so a PIXCLK about
+2% fast for a whole blanking makes the next frame's voting wait, with its edges in
+SRAM. The result packet ended 2.403 ms after the last pixel. Refinement of four
+peaks took 0.6 to 0.8 ms, and frames that were not truncated sent their packet
+0.90 to 1.04 ms after the last pixel.
+
 Vote rate
 ~~~~~~~~~
 
@@ -515,7 +525,9 @@ Image readback, rate-limited           102,720 R    5.2 K
 Total                                  371,232      45.5 K
 =====================================  ===========  ===============
 
-The frame total is 40% of the limit. The 1 ms figure assumes that refinement
+The frame total is 40% of the limit. The rate run measured at most 283,620 words in
+a frame period and 27,979 in any 1 ms window (runs/rates-01), the latter while one
+frame refined and the next was written. The 1 ms figure assumes that refinement
 overlaps active video, which it does for the first lines of the next frame, and
 stays under the 46.7 K limit only because refinement and readback are
 rate-limited. The lanes' edge reads are bounded by their speed: eight lanes that
