@@ -795,7 +795,7 @@ Each hazard found by the models and the study is kept as a vote sequence in
 replay all of them.
 A line is ``lane group bank word field`` and the first comment line names the
 hazard. To replay a case, every lane presents its own lines in file order, one a
-clock while ``vote_ready`` is high, with all lanes starting in the same clock. A
+clock in which its registered copy of ``bank_ready`` allows it, with all lanes starting in the same clock. A
 line for another group stands for a clock in which the lane sends nothing to the
 group under test. After the path is idle, every listed cell must hold its number of
 lines, and the study also checks that every other cell is still zero. The handover

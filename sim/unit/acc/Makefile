@@ -2,30 +2,33 @@
 ROOT := $(abspath ../../..)
 BUILD ?= $(ROOT)/build/unit/acc
 RTL := $(ROOT)/rtl/acc
-SOURCES := ght_accumulator.sv ght_acc_group.sv ght_lane_fifo.sv ght_crossbar.sv \
-           ght_bank.sv ght_peak_search.sv
-MODEL_LIB := $(ROOT)/build/model/libghtmodel.a
+SOURCES := ght_accumulator.sv ght_acc_group.sv ght_bank.sv ght_bank_queue.sv \
+           ght_peak_search.sv
+MODEL_BUILD ?= $(ROOT)/build/model
+MODEL_LIB := $(MODEL_BUILD)/libghtmodel.a
 VOTES := $(ROOT)/tests/cases/votes
 SEED ?= 1
-FIFO_DEPTH ?= 16
+QUEUE_DEPTH ?= 16
+JOBS ?= 4
 
-VERILATOR_FLAGS := --cc --exe --build -j 4 -Wall -Wno-fatal --x-assign 0 --x-initial 0 \
+# The RTL's assertions are kept, and one that fails ends the testbench with a FAIL
+VERILATOR_FLAGS := --cc --exe --build -j $(JOBS) -Wall -Wno-fatal --assert --x-assign 0 --x-initial 0 \
     -CFLAGS "-O2 -std=c++20 -I$(ROOT)/model/include" \
     -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O2 OPT_GLOBAL=-O2"
 
 .PHONY: test lint synth faults clean model
 
-test: $(BUILD)/depth$(FIFO_DEPTH)/Vght_accumulator
-	$< --seed=$(SEED) --votes=$(VOTES)
+test: $(BUILD)/depth$(QUEUE_DEPTH)/Vght_accumulator
+	$< --seed=$(SEED) --depth=$(QUEUE_DEPTH) --votes=$(VOTES)
 
 model:
-	$(MAKE) -C $(ROOT)/model lib
+	$(MAKE) -C $(ROOT)/model lib BUILD=$(MODEL_BUILD)
 
 $(MODEL_LIB): model
 
 $(BUILD)/depth%/Vght_accumulator: $(addprefix $(RTL)/,$(SOURCES)) tb_accumulator.cpp | model
 	mkdir -p $(BUILD)/depth$*
-	verilator $(VERILATOR_FLAGS) -GFIFO_DEPTH=$* -Mdir $(BUILD)/depth$*/obj \
+	verilator $(VERILATOR_FLAGS) -GQUEUE_DEPTH=$* -Mdir $(BUILD)/depth$*/obj \
 	    -o ../Vght_accumulator --top-module ght_accumulator \
 	    $(addprefix $(RTL)/,$(SOURCES)) $(abspath tb_accumulator.cpp) $(MODEL_LIB)
 
@@ -38,8 +41,8 @@ lint:
 # module of the group on its own. The peak search is timed on its own as well.
 SYNTH := $(BUILD)/synth
 SEEDS ?= 1 2 3
-GROUP_SOURCES := $(addprefix $(RTL)/,ght_acc_group.sv ght_lane_fifo.sv ght_crossbar.sv ght_bank.sv)
-MODULES := ght_lane_fifo ght_crossbar ght_bank
+GROUP_SOURCES := $(addprefix $(RTL)/,ght_acc_group.sv ght_bank.sv ght_bank_queue.sv)
+MODULES := ght_bank_queue ght_bank
 SYNTH_RESULTS := $(foreach seed,$(SEEDS),$(SYNTH)/group_nextpnr_seed$(seed).log) \
                  $(foreach module,$(MODULES),$(SYNTH)/$(module)_stat.txt) $(SYNTH)/search_nextpnr.log
 
@@ -67,6 +70,11 @@ $(SYNTH)/group_nextpnr_seed%.log: $(SYNTH)/group.json
 	    --json group.json --freq 120 --seed $* --report group_report_seed$*.json -l $(@F).tmp -q
 	mv $@.tmp $@
 
+$(SYNTH)/ght_bank_stat.txt: $(RTL)/ght_bank.sv $(RTL)/ght_bank_queue.sv
+	mkdir -p $(SYNTH)
+	cd $(SYNTH) && TMPDIR=/tmp yosys -q -l ght_bank_yosys.log -p \
+	    "read_slang $^ --top ght_bank; synth_ecp5 -nowidelut -top ght_bank; tee -q -o $(@F) stat"
+
 $(SYNTH)/%_stat.txt: $(RTL)/%.sv
 	mkdir -p $(SYNTH)
 	cd $(SYNTH) && TMPDIR=/tmp yosys -q -l $*_yosys.log -p \
@@ -81,9 +89,10 @@ $(SYNTH)/search_nextpnr.log: $(RTL)/ght_peak_search.sv
 	    --json search.json --freq 120 --seed 1 --report search_report.json -l $(@F).tmp -q
 	mv $@.tmp $@
 
-# Every planted fault must make the testbench fail (make -j4 faults). A clean run
-# takes about 9 s, so a run still going after FAULT_TIMEOUT has hung. That counts as
+# Every planted fault must make the testbench fail (make -j3 faults). A clean run
+# takes about 20 s, so a run still going after FAULT_TIMEOUT has hung. That counts as
 # detected and says so, while an exit without a FAIL line from the testbench does not.
+# A fault file may name the text that its failure must print in an "# expect:" line.
 FAULTS := $(basename $(notdir $(wildcard faults/*.sed)))
 FAULT_TIMEOUT ?= 120
 
@@ -100,14 +109,17 @@ $(BUILD)/fault/%/detected: faults/%.sed $(addprefix $(RTL)/,$(SOURCES)) tb_accum
 	    || { echo "$*: build failed"; exit 1; }
 	@status=0; timeout --kill-after=10 $(FAULT_TIMEOUT) stdbuf -oL $(@D)/Vght_accumulator --seed=$(SEED) \
 	    --votes=$(VOTES) > $(@D)/run.log 2>&1 || status=$$?; \
+	expect=$$(sed -n 's/^# expect: //p' $<); \
 	if [ $$status -eq 124 ] || [ $$status -eq 137 ]; then \
 	    echo "$*: detected, FAILED by time-out after $(FAULT_TIMEOUT) s, last line: $$(tail -n 1 $(@D)/run.log)" > $@; \
 	elif [ $$status -eq 0 ]; then \
 	    echo "$*: NOT DETECTED"; exit 1; \
 	elif ! grep -q 'FAIL ' $(@D)/run.log; then \
 	    echo "$*: testbench ended with status $$status and reported no failure"; exit 1; \
+	elif [ -n "$$expect" ] && ! grep -qF "$$expect" $(@D)/run.log; then \
+	    echo "$*: failed, but without '$$expect'"; exit 1; \
 	else \
-	    echo "$*: detected, $$(grep -c FAILED $(@D)/run.log) cases failed, first: $$(grep -m1 'FAIL ' $(@D)/run.log)" > $@; \
+	    echo "$*: detected, $$(grep -c FAILED $(@D)/run.log) cases failed, first: $$(grep -m1 'FAIL ' $(@D)/run.log)$${expect:+, with '$$expect'}" > $@; \
 	fi
 
 clean:

@@ -7,9 +7,10 @@
 #include <array>
 #include <cstdint>
 #include <cstdio>
+#include <cstdlib>
+#include <deque>
 #include <filesystem>
 #include <fstream>
-#include <map>
 #include <random>
 #include <sstream>
 #include <string>
@@ -19,7 +20,10 @@ namespace {
 
 constexpr int kLanes = 8;
 constexpr int kGroups = 3;
-constexpr int kGroupWords = 3 * ght::kBankWords;
+constexpr int kGroupBanks = 12;
+constexpr int kQueueMargin = 6;
+constexpr int kWeightMax = 31;
+constexpr int kPipelineStages = 5;
 constexpr uint64_t kIdleTimeout = 200000;
 constexpr uint64_t kScanTimeout = 4 * 6144 + 1000;
 
@@ -35,8 +39,10 @@ using Pair = std::array<GroupVote, kGroups>;
 struct Case {
     std::string name;
     std::array<std::vector<Pair>, kLanes> lanes;
-    double gap = 0.0;  // chance that a lane presents nothing in a clock
+    double gap = 0.0;  // chance that a lane has no pair in a clock
     std::vector<ght::Peak> expected;  // optional, checked on top of the model
+    // scan_start in the first clock without votes, without waiting for acc_idle
+    bool early_start = false;
 };
 
 // Packed port access, element index counted from bit 0
@@ -60,11 +66,13 @@ uint32_t get_bits(const T &port, int lsb, int width) {
     return value;
 }
 
+// The bank row is yc mod 3 turned by xc div 4, so it is turned back here
 ght::Vote cell_of(int group, int bank, int word, int field) {
+    int column = word % 16;
     ght::Vote vote;
     vote.scale = uint8_t(group);
-    vote.xc = uint8_t(4 * (word % 16) + bank % 4);
-    vote.yc = uint8_t(3 * ((word / 16) % 16) + bank / 4);
+    vote.xc = uint8_t(4 * column + bank % 4);
+    vote.yc = uint8_t(3 * ((word / 16) % 16) + (bank / 4 + 3 * column - column) % 3);
     vote.rb = uint8_t(3 * (word / 256) + field);
     return vote;
 }
@@ -82,9 +90,135 @@ std::string peak_text(const ght::Peak &peak) {
     return text;
 }
 
+// bank_ready[lane][group][bank] as one array, true is ready
+using ReadyBits = std::array<std::array<std::array<bool, kGroupBanks>, kGroups>, kLanes>;
+
+ReadyBits all_ready() {
+    ReadyBits bits;
+    for (auto &lane : bits)
+        for (auto &group : lane) group.fill(true);
+    return bits;
+}
+
+// Queues at the banks, clock by clock as the vote path document describes them. A vote
+// sent in clock t is in G in t + 1 and in C in t + 2, and is merged or pushed at the
+// end of t + 2. Its bank's registered grant puts a queue's oldest entry in flight for
+// the next clock, at the end of which it leaves for S0.
+class PathModel {
+  public:
+    explicit PathModel(int depth) : depth_(depth) { reset(); }
+
+    void reset() {
+        for (auto &group : banks_)
+            for (Bank &bank : group) bank = Bank{};
+        for (auto &lane : input_) lane = Pair{};
+        for (auto &lane : cluster_) lane = Pair{};
+        overflow_.clear();
+        busy_ = false;
+        settled_ = false;
+    }
+
+    bool ready(int lane, int group, int bank) const { return banks_[group][bank].ready[lane]; }
+
+    // Votes in G or C, entries in a queue or updates in a bank pipeline
+    bool busy() const { return busy_; }
+
+    // Returns a description of the first queue that went past its depth, if any
+    const std::string &overflow() const { return overflow_; }
+
+    void step(const std::array<Pair, kLanes> &sent) {
+        bool sending = false;
+        for (const Pair &pair : sent)
+            for (const GroupVote &vote : pair) sending = sending || vote.valid;
+
+        // An idle path stays as it is until the next vote
+        bool quiet = !busy_ && !sending;
+        if (quiet && settled_) return;
+
+        busy_ = false;
+        for (int k = 0; k < kGroups; ++k)
+            for (int b = 0; b < kGroupBanks; ++b) step_bank(k, b);
+        cluster_ = input_;
+        input_ = sent;
+        for (int l = 0; l < kLanes; ++l)
+            for (int k = 0; k < kGroups; ++k)
+                busy_ = busy_ || input_[l][k].valid || cluster_[l][k].valid;
+        settled_ = quiet;
+    }
+
+  private:
+    struct Entry {
+        int word, field, weight;
+    };
+
+    struct Bank {
+        std::array<std::deque<Entry>, kLanes> queue;
+        std::array<bool, kLanes> ready{true, true, true, true, true, true, true, true};
+        int in_flight = -1;
+        int granted_last = kLanes - 1;  // lane 0 has the first turn
+        unsigned pipeline = 0;          // one bit per stage S0 to S4
+    };
+
+    void step_bank(int group, int b) {
+        Bank &bank = banks_[group][b];
+
+        // Registered state at the start of the clock
+        std::array<bool, kLanes> ready{}, request{}, merge{};
+        for (int l = 0; l < kLanes; ++l) {
+            const auto &queue = bank.queue[l];
+            int fill = int(queue.size());
+            ready[l] = fill <= depth_ - kQueueMargin;
+            bool newest_in_flight = fill == 1 && bank.in_flight == l;
+            request[l] = fill >= 2 || (fill == 1 && bank.in_flight != l);
+            const GroupVote &vote = cluster_[l][group];
+            merge[l] = vote.valid && vote.bank == b && fill > 0 && !newest_in_flight &&
+                       queue.back().word == vote.word && queue.back().field == vote.field &&
+                       queue.back().weight < kWeightMax;
+        }
+        int grant = -1;
+        for (int i = 1; i <= kLanes && grant < 0; ++i) {
+            int l = (bank.granted_last + i) % kLanes;
+            if (request[l]) grant = l;
+        }
+
+        // The edge at the end of the clock
+        bank.pipeline = (bank.pipeline << 1) & ((1u << kPipelineStages) - 1);
+        if (bank.in_flight >= 0) {
+            if (!bank.queue[bank.in_flight].empty()) bank.queue[bank.in_flight].pop_front();
+            bank.pipeline |= 1u;
+        }
+        for (int l = 0; l < kLanes; ++l) {
+            const GroupVote &vote = cluster_[l][group];
+            if (!vote.valid || vote.bank != b) continue;
+            auto &queue = bank.queue[l];
+            if (merge[l]) {
+                ++queue.back().weight;
+            } else {
+                queue.push_back(Entry{vote.word, vote.field, 1});
+                if (int(queue.size()) > depth_ && overflow_.empty())
+                    overflow_ = "lane " + std::to_string(l) + " group " + std::to_string(group) +
+                                " bank " + std::to_string(b) + " holds " +
+                                std::to_string(queue.size()) + " entries";
+            }
+        }
+        bank.in_flight = grant;
+        if (grant >= 0) bank.granted_last = grant;
+        bank.ready = ready;
+        busy_ = busy_ || bank.pipeline != 0;
+        for (const auto &queue : bank.queue) busy_ = busy_ || !queue.empty();
+    }
+
+    int depth_;
+    std::array<std::array<Bank, kGroupBanks>, kGroups> banks_;
+    std::array<Pair, kLanes> input_{}, cluster_{};
+    std::string overflow_;
+    bool busy_ = false;
+    bool settled_ = false;
+};
+
 class Bench {
   public:
-    explicit Bench(uint32_t seed) : random_(seed) {
+    Bench(uint32_t seed, int depth) : random_(seed), model_(depth) {
         dut_.clk = 0;
         dut_.rst = 1;
         dut_.scan_start = 0;
@@ -94,28 +228,43 @@ class Bench {
         tick();
     }
 
-    // Returns the number of failed checks
-    int run(const Case &test) {
+    // Streams the cases one after another, each from an idle path, and checks the sum
+    // of their votes with one scan. The scan of the next batch then finds out whether
+    // this one cleared every cell. Returns the number of failed checks.
+    int run(const std::string &name, const std::vector<Case> &batch) {
         failures_ = 0;
         ght::Accumulator reference;
-        uint64_t votes = 0;
-        for (const auto &lane : test.lanes)
-            for (const Pair &pair : lane)
-                for (int k = 0; k < kGroups; ++k)
-                    if (pair[k].valid) {
-                        ght::Vote vote = cell_of(k, pair[k].bank, pair[k].word, pair[k].field);
-                        if (vote_of(vote).bank != pair[k].bank || vote_of(vote).word != pair[k].word)
-                            fail("harness", "bank mapping round trip");
-                        reference.add(vote);
-                        ++votes;
-                    }
+        uint64_t votes = 0, streamed = 0;
+        bool early = false;
+        for (size_t n = 0; n < batch.size(); ++n) {
+            const Case &test = batch[n];
+            case_name_ = test.name;
+            uint64_t case_votes = 0;
+            for (const auto &lane : test.lanes)
+                for (const Pair &pair : lane)
+                    for (int k = 0; k < kGroups; ++k)
+                        if (pair[k].valid) {
+                            ght::Vote vote = cell_of(k, pair[k].bank, pair[k].word, pair[k].field);
+                            if (vote_of(vote).bank != pair[k].bank ||
+                                vote_of(vote).word != pair[k].word)
+                                fail("harness", "bank mapping round trip");
+                            reference.add(vote);
+                            ++case_votes;
+                        }
+            uint64_t start = cycle_;
+            stream(test);
+            uint64_t clocks = cycle_ - start;
+            if (batch.size() > 1)
+                std::printf("  %-32s votes %llu  stream clocks %llu\n", test.name.c_str(),
+                            (unsigned long long)case_votes, (unsigned long long)clocks);
+            votes += case_votes;
+            streamed += clocks;
+            early = test.early_start && n + 1 == batch.size();
+            if (!early && !wait_idle()) return finish(name, votes, streamed);
+        }
+        case_name_ = name;
 
-        uint64_t start = cycle_;
-        stream(test);
-        uint64_t streamed = cycle_ - start;
-        if (!wait_idle()) return finish(test, votes, streamed);
-
-        // (a) and (b): one real scan, every word of pass 0 against the reference
+        // (a) and (b): one real scan, every word of pass 0 and pass 3 against the reference
         ScanResult scan = run_scan();
         check_contents(scan, reference);
         std::array<ght::Peak, 4> expected = ght::peak_search(reference);
@@ -123,24 +272,33 @@ class Bench {
             if (!(scan.peaks[n] == expected[n]))
                 fail("a peaks", "peak " + std::to_string(n) + " is " + peak_text(scan.peaks[n]) +
                                     ", model " + peak_text(expected[n]));
-        for (size_t n = 0; n < test.expected.size(); ++n)
-            if (!(expected[n] == test.expected[n]))
-                fail("a peaks", "model peak " + std::to_string(n) + " is " + peak_text(expected[n]) +
-                                    ", case wants " + peak_text(test.expected[n]));
+        for (const Case &test : batch)
+            for (size_t n = 0; n < test.expected.size(); ++n)
+                if (!(expected[n] == test.expected[n]))
+                    fail("a peaks", "model peak " + std::to_string(n) + " is " +
+                                        peak_text(expected[n]) + ", case wants " +
+                                        peak_text(test.expected[n]));
+        last_scan_clocks_ = scan.clocks;
+        return finish(name, votes, streamed);
+    }
 
-        // (c): a second scan finds every cell zero and no peak
+    // (c): after the last batch, one more scan finds every cell zero and no peak
+    int check_cleared() {
+        failures_ = 0;
+        case_name_ = "cleared after the last case";
         ScanResult after = run_scan();
         check_zero(after);
         for (int n = 0; n < 4; ++n)
             if (after.peaks[n].valid)
                 fail("c clear", "peak " + std::to_string(n) + " after the clear is " +
                                     peak_text(after.peaks[n]));
-        last_scan_clocks_ = scan.clocks;
-        return finish(test, votes, streamed);
+        return finish(case_name_, 0, 0);
     }
 
     uint64_t last_scan_clocks() const { return last_scan_clocks_; }
     bool stuck() const { return stuck_; }
+    uint64_t held_back() const { return held_back_; }
+    uint64_t ready_low() const { return ready_low_; }
 
   private:
     struct ScanResult {
@@ -151,6 +309,13 @@ class Bench {
         std::array<std::vector<int>, 4> seen;
     };
 
+    // The lane side: the output register O and the registered copy of bank_ready
+    struct Lane {
+        Pair out{};
+        Pair next{};
+        ReadyBits::value_type copy{};
+    };
+
     void clear_inputs() {
         dut_.vote_valid = 0;
         std::fill(std::begin(dut_.vote_bank.m_storage), std::end(dut_.vote_bank.m_storage), 0);
@@ -158,17 +323,103 @@ class Bench {
         dut_.vote_field = 0;
     }
 
+    ReadyBits read_ready() const {
+        const uint32_t *words = reinterpret_cast<const uint32_t *>(&dut_.bank_ready);
+        ReadyBits bits;
+        for (int l = 0; l < kLanes; ++l)
+            for (int k = 0; k < kGroups; ++k)
+                for (int b = 0; b < kGroupBanks; ++b) {
+                    int bit = kGroupBanks * (3 * l + k) + b;
+                    bits[l][k][b] = (words[bit / 32] >> (bit % 32)) & 1u;
+                }
+        return bits;
+    }
+
+    // One clock. The lanes present their O registers, and on the edge O takes the
+    // decision made in this clock and the copy takes this clock's bank_ready.
     void tick() {
         dut_.clk = 0;
         dut_.eval();
+        ReadyBits ready = read_ready();
+        bool running = !dut_.rst;
+        if (running) check_ready(ready);
+
+        std::array<Pair, kLanes> sent{};
+        bool any_sent = false;
+        clear_inputs();
+        for (int l = 0; l < kLanes; ++l) {
+            for (int k = 0; k < kGroups; ++k) {
+                const GroupVote &vote = lanes_[l].out[k];
+                if (!vote.valid) continue;
+                int element = 3 * l + k;
+                put_bits(dut_.vote_valid, element, 1, 1);
+                put_bits(dut_.vote_bank, 4 * element, 4, uint32_t(vote.bank));
+                put_bits(dut_.vote_word, 11 * element, 11, uint32_t(vote.word));
+                put_bits(dut_.vote_field, 2 * element, 2, uint32_t(vote.field));
+                any_sent = true;
+            }
+            sent[l] = lanes_[l].out;
+        }
+
         dut_.clk = 1;
         dut_.eval();
         ++cycle_;
+        if (dut_.contextp()->gotError()) abort_on_assertion();
 
-        // acc_idle now shows the clock after a vote was taken, which still held it
-        if (vote_taken_ && taken_cycle_ + 1 == cycle_ && dut_.acc_idle)
-            fail("idle", "acc_idle high in the clock after a vote was taken, cycle " +
+        if (running) model_.step(sent);
+        else model_.reset();
+        busy_history_ = (busy_history_ << 1) | (model_.busy() ? 1u : 0u);
+        for (int l = 0; l < kLanes; ++l) {
+            lanes_[l].copy = running ? ready[l] : all_ready()[l];
+            lanes_[l].out = lanes_[l].next;
+            lanes_[l].next = Pair{};
+        }
+        if (any_sent) {
+            vote_taken_ = true;
+            taken_cycle_ = cycle_;
+        }
+        if (!model_.overflow().empty() && !overflow_reported_) {
+            fail("queue", "a queue of the model went past its depth: " + model_.overflow());
+            overflow_reported_ = true;
+        }
+
+        // acc_idle shows the groups two clocks late, so it now shows the clock after a
+        // vote was sent, which still held it
+        if (vote_taken_ && taken_cycle_ + 2 == cycle_ && dut_.acc_idle)
+            fail("idle", "acc_idle high for the clock after a vote was sent, cycle " +
                              std::to_string(cycle_));
+        if (dut_.acc_idle && ((busy_history_ >> 2) & 1u))
+            fail("idle", "acc_idle high, but two clocks ago the model held votes in G, C, a "
+                         "queue or a bank pipeline, cycle " + std::to_string(cycle_));
+    }
+
+    // bank_ready must be the registered fill test of the lane's own queue
+    void check_ready(const ReadyBits &ready) {
+        int wrong = 0;
+        std::string first;
+        for (int l = 0; l < kLanes; ++l)
+            for (int k = 0; k < kGroups; ++k)
+                for (int b = 0; b < kGroupBanks; ++b) {
+                    if (!ready[l][k][b]) ++ready_low_;
+                    if (ready[l][k][b] == model_.ready(l, k, b)) continue;
+                    if (wrong++ == 0)
+                        first = "lane " + std::to_string(l) + " group " + std::to_string(k) +
+                                " bank " + std::to_string(b) + " is " +
+                                std::to_string(ready[l][k][b]) + " and its queue fill gives " +
+                                std::to_string(model_.ready(l, k, b));
+                }
+        if (wrong)
+            fail("ready", std::to_string(wrong) + " bank_ready bits differ from the queue fill "
+                          "in cycle " + std::to_string(cycle_) + ", first " + first);
+    }
+
+    // A simulation assertion of the RTL stops the run
+    [[noreturn]] void abort_on_assertion() {
+        std::printf("  FAIL [assertion] the RTL stopped the simulation in cycle %llu of case '%s'\n",
+                    (unsigned long long)cycle_, case_name_.c_str());
+        std::printf("%-24s FAILED\n", case_name_.c_str());
+        dut_.final();
+        std::exit(1);
     }
 
     void fail(const std::string &check, const std::string &text) {
@@ -176,58 +427,49 @@ class Bench {
         ++failures_;
     }
 
-    int finish(const Case &test, uint64_t votes, uint64_t streamed) {
-        std::printf("%-24s %s  votes %llu  stream clocks %llu\n", test.name.c_str(),
+    int finish(const std::string &name, uint64_t votes, uint64_t streamed) {
+        std::printf("%-24s %s  votes %llu  stream clocks %llu\n", name.c_str(),
                     failures_ ? "FAILED" : "passed", (unsigned long long)votes,
                     (unsigned long long)streamed);
         return failures_;
     }
 
+    // Each lane moves its next pair into O when its copy of bank_ready is high for the
+    // bank of each of the pair's votes. A pair without votes moves on at once.
     void stream(const Case &test) {
         std::array<size_t, kLanes> next{};
         std::bernoulli_distribution gap(test.gap);
-        uint64_t last_taken = cycle_;
+        uint64_t last_sent = cycle_;
         for (;;) {
-            // A path that stops taking votes is a failure, not a hang
-            if (cycle_ - last_taken > kIdleTimeout) {
-                fail("stream", "no vote taken for " + std::to_string(kIdleTimeout) + " clocks");
-                stuck_ = true;
-                break;
-            }
+            bool presented = false;
             bool pending = false;
-            std::array<bool, kLanes> present{}, carries{};
-            clear_inputs();
             for (int l = 0; l < kLanes; ++l) {
+                for (const GroupVote &vote : lanes_[l].out) presented = presented || vote.valid;
                 if (next[l] >= test.lanes[l].size()) continue;
                 pending = true;
                 if (test.gap > 0 && gap(random_)) continue;
                 const Pair &pair = test.lanes[l][next[l]];
-                present[l] = true;
-                for (int k = 0; k < kGroups; ++k) {
-                    carries[l] = carries[l] || pair[k].valid;
-                    int element = 3 * l + k;
-                    put_bits(dut_.vote_valid, element, 1, pair[k].valid);
-                    put_bits(dut_.vote_bank, 4 * element, 4, uint32_t(pair[k].bank));
-                    put_bits(dut_.vote_word, 11 * element, 11, uint32_t(pair[k].word));
-                    put_bits(dut_.vote_field, 2 * element, 2, uint32_t(pair[k].field));
+                bool allowed = true;
+                for (int k = 0; k < kGroups; ++k)
+                    if (pair[k].valid && !lanes_[l].copy[k][pair[k].bank]) allowed = false;
+                if (!allowed) {
+                    ++held_back_;
+                    continue;
                 }
+                lanes_[l].next = pair;
+                ++next[l];
             }
-            if (!pending) break;
-            dut_.clk = 0;
-            dut_.eval();
-            uint32_t ready = dut_.vote_ready;
+            if (!pending && !presented) break;
+            if (presented) last_sent = cycle_;
+
+            // A path that stops taking votes is a failure, not a hang
+            if (cycle_ - last_sent > kIdleTimeout) {
+                fail("stream", "no vote sent for " + std::to_string(kIdleTimeout) + " clocks");
+                stuck_ = true;
+                break;
+            }
             tick();
-            for (int l = 0; l < kLanes; ++l)
-                if (present[l] && ((ready >> l) & 1u)) {
-                    ++next[l];
-                    last_taken = cycle_;
-                    if (carries[l]) {
-                        vote_taken_ = true;
-                        taken_cycle_ = cycle_;
-                    }
-                }
         }
-        clear_inputs();
     }
 
     bool wait_idle() {
@@ -333,9 +575,15 @@ class Bench {
 
     Vght_accumulator dut_;
     std::mt19937 random_;
+    PathModel model_;
+    std::array<Lane, kLanes> lanes_{};
+    std::string case_name_ = "reset";
     uint64_t cycle_ = 0;
     uint64_t last_scan_clocks_ = 0;
+    uint64_t busy_history_ = 0;
+    uint64_t held_back_ = 0, ready_low_ = 0;
     int failures_ = 0;
+    bool overflow_reported_ = false;
     bool stuck_ = false;
     bool vote_taken_ = false;
     uint64_t taken_cycle_ = 0;
@@ -508,6 +756,57 @@ Case tie_case(std::mt19937 &random) {
     return test;
 }
 
+// Every lane votes once for word 0 of bank 0 in each group, all in one clock after the
+// path has gone idle, and scan_start follows in the next clock. Seven of the eight
+// entries of a group still wait for their bank when a search that started on flags
+// of the clock before the votes takes the bank port.
+Case early_burst_case() {
+    Case test{"early start burst", {}, 0.0, {}};
+    test.early_start = true;
+    for (int l = 0; l < kLanes; ++l) {
+        GroupVote vote{true, 0, 0, l % 3};
+        test.lanes[l].push_back(Pair{vote, vote, vote});
+    }
+    return test;
+}
+
+// Every lane sends its own words to one bank of each group, never one word twice in a
+// row, so no vote merges, every queue of the bank stays near its margin and the
+// round-robin and the ready bits decide the order.
+Case one_bank_case() {
+    Case test{"one bank eight lanes", {}, 0.05, {}};
+    for (int l = 0; l < kLanes; ++l)
+        for (int i = 0; i < 400; ++i) {
+            Pair pair;
+            for (int k = 0; k < kGroups; ++k)
+                pair[k] = GroupVote{true, 4 + k, (64 * l + i % 5 + 8 * k) % ght::kBankWords, i % 3};
+            test.lanes[l].push_back(pair);
+        }
+    return test;
+}
+
+// Runs on one word whose field changes every one to three votes, so the newest entry
+// often has the vote's word but another field.
+Case fields_case(std::mt19937 &random) {
+    Case test{"fields of one word", {}, 0.2, {}};
+    for (auto &lane : test.lanes)
+        while (lane.size() < 600) {
+            int word = int(random() % ght::kBankWords), bank = int(random() % kGroupBanks);
+            int field = int(random() % 3);
+            for (int run = 0; run < 12; ++run) {
+                int length = 1 + int(random() % 3);
+                for (int i = 0; i < length; ++i) {
+                    Pair pair;
+                    for (int k = 0; k < kGroups; ++k)
+                        pair[k] = GroupVote{true, bank, word, (field + k) % 3};
+                    lane.push_back(pair);
+                }
+                field = (field + 1 + int(random() % 2)) % 3;
+            }
+        }
+    return test;
+}
+
 std::vector<Case> replay_cases(const std::string &folder) {
     std::vector<Case> cases;
     if (!std::filesystem::is_directory(folder)) return cases;
@@ -544,45 +843,76 @@ std::vector<Case> replay_cases(const std::string &folder) {
 
 int main(int argc, char **argv) {
     Verilated::commandArgs(argc, argv);
+    // An assertion of the RTL ends the run through the bench, which reports it
+    Verilated::fatalOnError(false);
     uint32_t seed = 1;
-    std::string votes_folder;
+    int depth = 16;
+    std::string votes_folder, only;
     for (int i = 1; i < argc; ++i) {
         std::string argument = argv[i];
         if (argument.rfind("--seed=", 0) == 0) seed = uint32_t(std::stoul(argument.substr(7)));
+        if (argument.rfind("--depth=", 0) == 0) depth = std::stoi(argument.substr(8));
         if (argument.rfind("--votes=", 0) == 0) votes_folder = argument.substr(8);
+        if (argument.rfind("--only=", 0) == 0) only = argument.substr(7);
     }
 
     std::mt19937 random(seed);
-    std::vector<Case> cases;
-    cases.push_back(random_case(random));
-    cases.push_back(tail_merge_case(random));
-    cases.push_back(same_word_case(random));
-    cases.push_back(saturation_case());
-    cases.push_back(merge_limit_case());
-    cases.push_back(back_to_back_case(random));
-    cases.push_back(spacing_case());
-    cases.push_back(shoulder_case());
-    cases.push_back(wrap_case());
-    cases.push_back(tie_case(random));
+    std::vector<std::pair<std::string, std::vector<Case>>> batches;
+    batches.push_back({"generated streams",
+                       {random_case(random), tail_merge_case(random), same_word_case(random),
+                        saturation_case(), merge_limit_case(), back_to_back_case(random),
+                        spacing_case(), one_bank_case(), fields_case(random)}});
+    for (Case test : {shoulder_case(), wrap_case(), tie_case(random), early_burst_case()})
+        batches.push_back({test.name, {test}});
     std::vector<Case> replays = replay_cases(votes_folder);
     if (replays.empty()) {
         std::printf("no vote files in '%s'\n", votes_folder.c_str());
         return 1;
     }
-    cases.insert(cases.end(), replays.begin(), replays.end());
+    batches.push_back({"replays", replays});
+    // The search must wait for the idle flags to catch up with the last vote
+    for (Case test : replays) {
+        test.name = "early " + test.name.substr(7);
+        test.early_start = true;
+        batches.push_back({test.name, {test}});
+    }
 
-    Bench bench(seed);
-    int failures = 0, failed_cases = 0;
-    for (const Case &test : cases) {
-        int result = bench.run(test);
+    // One case alone, for example --only=queue_full, scanned on its own
+    if (!only.empty()) {
+        std::vector<std::pair<std::string, std::vector<Case>>> chosen;
+        for (const auto &batch : batches)
+            for (const Case &test : batch.second)
+                if (test.name.find(only) != std::string::npos) chosen.push_back({test.name, {test}});
+        batches = chosen;
+    }
+
+    Bench bench(seed, depth);
+    int failures = 0, failed_batches = 0;
+    for (const auto &batch : batches) {
+        int result = bench.run(batch.first, batch.second);
         failures += result;
-        failed_cases += result != 0;
+        failed_batches += result != 0;
         if (bench.stuck()) {
             std::printf("accumulator stuck, remaining cases skipped\n");
             break;
         }
     }
-    std::printf("seed %u: %zu cases, %d failed, scan %llu clocks\n", seed, cases.size(),
-                failed_cases, (unsigned long long)bench.last_scan_clocks());
+    if (!bench.stuck()) {
+        int result = bench.check_cleared();
+        failures += result;
+        failed_batches += result != 0;
+    }
+
+    // The ready bits must have held lanes back, or the margin went untested
+    std::printf("lane decisions held back by bank_ready %llu, bank_ready bits seen low %llu\n",
+                (unsigned long long)bench.held_back(), (unsigned long long)bench.ready_low());
+    if (!only.empty()) {
+        std::printf("coverage not checked for a single case\n");
+    } else if (bench.held_back() == 0 || bench.ready_low() == 0) {
+        std::printf("  FAIL [coverage] no lane was held back by its bank_ready copy\n");
+        ++failures;
+    }
+    std::printf("seed %u: %zu scans, %d failed, scan %llu clocks\n", seed, batches.size() + 1,
+                failed_batches, (unsigned long long)bench.last_scan_clocks());
     return failures ? 1 : 0;
 }

@@ -3,8 +3,10 @@
 ROOT      := $(abspath ../../..)
 RTL_DIR   ?= $(ROOT)/rtl/vote
 BUILD     ?= $(ROOT)/build/unit/vote
-MODEL_LIB := $(ROOT)/build/model/libghtmodel.a
-VERILATE  := verilator --cc --exe --build -j 8 -Wall $(VERILATOR_EXTRA) -O2
+MODEL_BUILD ?= $(ROOT)/build/model
+MODEL_LIB := $(MODEL_BUILD)/libghtmodel.a
+JOBS      ?= 8
+VERILATE  := verilator --cc --exe --build -j $(JOBS) -Wall $(VERILATOR_EXTRA) -O2
 
 .PHONY: test lane reader lint synth timing faults
 
@@ -18,7 +20,7 @@ reader: $(BUILD)/reader/tb_edge_reader
 
 # Built here only when missing, as in a fresh checkout
 $(MODEL_LIB):
-	$(MAKE) -C $(ROOT)/model lib
+	$(MAKE) -C $(ROOT)/model lib BUILD=$(MODEL_BUILD)
 
 $(BUILD)/lane/tb_vote_lane: $(RTL_DIR)/ght_vote_lane.sv tb_vote_lane.cpp $(MODEL_LIB)
 	mkdir -p $(BUILD)/lane

@@ -22,23 +22,48 @@ struct VoteSet {
     unsigned bank[3];
     unsigned word[3];
     unsigned field[3];
+    uint64_t taken;  // clock in which the lane took the pair's edge
 };
 
 struct Scenario {
     std::string name;
     std::vector<ght::TablePoint> points;
     std::vector<ght::Edge> edges;
-    double stall_rate;
+    double stall_rate;     // chance that a pair with three votes finds a bank not ready
     double edge_gap_rate;
+    int blocked_run = 0;   // clocks for which one bank of each group stays not ready
 };
 
+constexpr uint64_t kAllReady = (uint64_t(1) << 36) - 1;
+
 std::mt19937 rng(12345);
+std::mt19937_64 ready_rng(12345);
 Vght_vote_lane *lane;
 uint64_t cycle = 0;
 int errors = 0;
 
 int uniform(int low, int high) { return std::uniform_int_distribution<int>(low, high)(rng); }
 bool chance(double p) { return std::uniform_real_distribution<double>(0.0, 1.0)(rng) < p; }
+
+// 36 bits, each set with chance p in steps of 1/256
+uint64_t random_bits(double p) {
+    unsigned threshold = unsigned(p * 256.0 + 0.5);
+    uint64_t mask = 0, bits = 0;
+    for (int i = 0; i < 36; ++i) {
+        if (i % 8 == 0) bits = ready_rng();
+        if ((bits & 0xFF) < threshold) mask |= uint64_t(1) << i;
+        bits >>= 8;
+    }
+    return mask;
+}
+
+bool bank_bit(uint64_t bits, int group, unsigned bank) {
+    return bank < 12 && ((bits >> (12 * group + int(bank))) & 1u);
+}
+
+// The lane's copy of bank_ready in this clock and in the clock before, as the
+// specification has it: a register of bank_ready that resets high
+uint64_t copy_now = kAllReady, copy_before = kAllReady;
 
 void fail(const std::string &message) {
     if (errors < 20) std::printf("cycle %llu: %s\n", (unsigned long long)cycle, message.c_str());
@@ -50,18 +75,22 @@ void fail(const std::string &message) {
 bool rule_armed = false, ready_before = false, taken_before = false;
 uint64_t ready_kept_clocks = 0, ready_kept_stalled = 0, ready_falls = 0;
 
+bool lane_held = false;  // the next pair was held back by the copy in the clock before
+
 void tick() {
     lane->eval();
     bool ready = lane->edge_ready;
     if (rule_armed && !lane->rst && ready_before && !taken_before) {
         if (!ready) fail("edge_ready fell without a take in the clock before");
         ++ready_kept_clocks;
-        if (!lane->vote_ready) ++ready_kept_stalled;
+        if (lane_held) ++ready_kept_stalled;
     }
     if (rule_armed && ready_before && taken_before && !ready) ++ready_falls;
     rule_armed = !lane->rst;
     ready_before = ready;
     taken_before = lane->edge_valid && ready;
+    copy_before = copy_now;
+    copy_now = lane->rst ? kAllReady : lane->bank_ready;
 
     lane->clk = 1;
     lane->eval();
@@ -103,7 +132,7 @@ std::string describe(const VoteSet &set) {
 // Coverage over the whole run
 std::set<int> phi_seen;
 uint64_t pairs_total = 0, pairs_wrapped = 0, votes_inside = 0, votes_outside = 0;
-uint64_t stall_cycles = 0;
+uint64_t stall_cycles = 0, sent_past_outside = 0;
 
 void expect_edge(const ght::Edge &edge, const std::vector<ght::TablePoint> &points,
                  std::deque<VoteSet> &expected) {
@@ -117,6 +146,7 @@ void expect_edge(const ght::Edge &edge, const std::vector<ght::TablePoint> &poin
         phi_seen.insert((int(edge.angle) - int(point.angle) + 480) % 480);
 
         VoteSet set{};
+        set.taken = cycle;
         for (int k = 0; k < 3; ++k) {
             if (!valid[k]) {
                 ++votes_outside;
@@ -153,10 +183,14 @@ void run(const Scenario &scenario) {
 
     std::deque<VoteSet> expected;
     size_t next_edge = 0;
-    bool have_last = false;
-    VoteSet last{};
     uint64_t start = cycle, idle_since = cycle;
     uint64_t sets_before = 0;
+    double bank_low = 1.0 - std::cbrt(1.0 - scenario.stall_rate);
+    uint64_t ready = kAllReady, blocked = 0;
+
+    // A pair that its copy allows leaves at the latest after the rest of the current
+    // edge, its own walk and the pipeline, since nothing ahead of it can stall the lane
+    uint64_t waiting = 0, wait_limit = 2 * scenario.points.size() + 40;
 
     while (true) {
         // Inputs for this clock
@@ -173,19 +207,30 @@ void run(const Scenario &scenario) {
             lane->edge_y = unsigned(uniform(0, 511));
             lane->edge_angle = unsigned(uniform(0, 511));
         }
-        bool ready = !chance(scenario.stall_rate);
-        lane->vote_ready = ready;
+        uint64_t change = ready_rng() & kAllReady;
+        ready = (ready & ~change) | (change & ~random_bits(bank_low) & kAllReady);
+        if (scenario.blocked_run && (cycle - start) % scenario.blocked_run == 0) {
+            blocked = 0;
+            for (int k = 0; k < 3; ++k) blocked |= uint64_t(1) << (12 * k + uniform(0, 11));
+        }
+        lane->bank_ready = ready & ~blocked;
         lane->eval();
 
-        // Outputs before the edge
+        // The pair sent in this clock was decided with the copy of the clock before
         VoteSet now = read_outputs();
-        if (have_last && !same(now, last))
-            fail("votes changed while stalled: " + describe(last) + " became " + describe(now));
-        have_last = now.valid && !ready;
-        last = now;
-        if (now.valid && !ready) ++stall_cycles;
-
-        if (now.valid && ready) {
+        if (now.valid) {
+            bool past_outside = false;
+            for (int k = 0; k < 3; ++k) {
+                bool copy = bank_bit(copy_before, k, now.bank[k]);
+                if ((now.valid >> k) & 1) {
+                    if (!copy)
+                        fail("sent " + describe(now) + " while the copy for group " +
+                             std::to_string(k) + " bank " + std::to_string(now.bank[k]) + " was low");
+                } else if (!copy) {
+                    past_outside = true;
+                }
+            }
+            sent_past_outside += past_outside;
             if (expected.empty()) {
                 fail("unexpected votes " + describe(now));
             } else {
@@ -197,7 +242,26 @@ void run(const Scenario &scenario) {
             ++sets_before;
         }
 
+        lane_held = false;
+        if (now.valid || expected.empty()) {
+            waiting = 0;
+        } else {
+            const VoteSet &next = expected.front();
+            bool allowed = true;
+            for (int k = 0; k < 3; ++k)
+                if (((next.valid >> k) & 1) && !bank_bit(copy_before, k, next.bank[k])) allowed = false;
+            lane_held = !allowed;
+            if (lane_held) ++stall_cycles;
+            waiting = allowed && next.taken + 1 < cycle ? waiting + 1 : 0;
+            if (waiting > wait_limit) {
+                fail("pair " + std::to_string(sets_before) + " not sent for " +
+                     std::to_string(waiting) + " clocks in which its copy allowed it");
+                waiting = 0;
+            }
+        }
+
         bool idle = lane->lane_idle;
+        if (idle && now.valid) fail("lane_idle high while the output register sends " + describe(now));
         if (idle && !expected.empty()) fail("lane_idle with votes still due");
 
         bool taken = offer && lane->edge_ready;
@@ -266,12 +330,16 @@ int main(int argc, char **argv) {
         std::printf("usage: %s cosine-rom-file [seed]\n", argv[0]);
         return 2;
     }
-    if (argc > 2) rng.seed(unsigned(std::stoul(argv[2])));
+    if (argc > 2) {
+        rng.seed(unsigned(std::stoul(argv[2])));
+        ready_rng.seed(std::stoul(argv[2]));
+    }
     if (check_rom(argv[1])) return 1;
 
     lane = new Vght_vote_lane;
     lane->clk = 0;
     lane->rst = 1;
+    lane->bank_ready = kAllReady;
     lane->eval();
     for (int i = 0; i < 4; ++i) tick();
     lane->rst = 0;
@@ -361,22 +429,37 @@ int main(int argc, char **argv) {
         scenarios.push_back(s);
     }
 
+    // One bank of each group not ready for 300 clocks at a time, with edges on the
+    // border, so that many pairs have votes outside the frame whose banks are blocked
+    {
+        Scenario s{"blocked", {}, {}, 0.05, 0.1, 300};
+        for (int i = 0; i < 3; ++i) s.points.push_back(random_point());
+        for (int i = 0; i < 300; ++i) {
+            ght::Edge edge = random_edge();
+            if (i % 2) edge.x = uint16_t(uniform(0, 3));
+            else edge.y = uint16_t(uniform(476, 479));
+            s.edges.push_back(edge);
+        }
+        scenarios.push_back(s);
+    }
+
     for (const Scenario &scenario : scenarios) {
         if (errors) break;
         run(scenario);
     }
 
     std::printf("pairs %llu, wrapped %llu, phi values %zu of 480, votes inside %llu, outside %llu, "
-                "stalled clocks %llu\n",
+                "held clocks %llu, sent past a low bit outside the frame %llu\n",
                 (unsigned long long)pairs_total, (unsigned long long)pairs_wrapped, phi_seen.size(),
                 (unsigned long long)votes_inside, (unsigned long long)votes_outside,
-                (unsigned long long)stall_cycles);
-    std::printf("edge_ready kept without a take %llu clocks, %llu of them with vote_ready low, "
+                (unsigned long long)stall_cycles, (unsigned long long)sent_past_outside);
+    std::printf("edge_ready kept without a take %llu clocks, %llu of them with the lane held, "
                 "fell after a take %llu times\n",
                 (unsigned long long)ready_kept_clocks, (unsigned long long)ready_kept_stalled,
                 (unsigned long long)ready_falls);
     if (phi_seen.size() != 480) fail("not every phi was voted");
-    if (!pairs_wrapped || !votes_outside || !stall_cycles || !ready_kept_stalled || !ready_falls)
+    if (!pairs_wrapped || !votes_outside || !stall_cycles || !ready_kept_stalled || !ready_falls ||
+        !sent_past_outside)
         fail("coverage incomplete");
 
     lane->final();

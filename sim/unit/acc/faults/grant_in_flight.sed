@@ -1,3 +1,3 @@
-# file: ght_crossbar.sv
-# The in-flight head keeps its request next to slot 1's, so a second grant of that lane reads the entry that moved up behind it
-s/(head_leave\[l\] ? next_request\[l\]\[b\] : head_request\[l\]\[b\])/(head_request[l][b] || (head_leave[l] \&\& next_request[l][b]))/
+# file: ght_bank_queue.sv
+# A queue whose only entry is in flight keeps requesting, so the bank can grant it again with nothing behind it
+s/assign request = !(empty || (single \&\& in_flight));/assign request = !empty;/

@@ -1,3 +1,3 @@
 # file: ght_acc_group.sv
-# Group idle leaves out the input register, so acc_idle rises while the last vote is still on its way to the FIFO
-s/assign idle = !(|input_valid) \&\& &fifo_empty/assign idle = \&fifo_empty/
+# Group idle leaves out the input register, so acc_idle rises while the last vote is still on its way to its queue
+s/idle <= !(|input_valid) \&\& /idle <= /

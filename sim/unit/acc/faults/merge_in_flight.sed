@@ -1,3 +1,3 @@
-# file: ght_lane_fifo.sv
-# The newest entry is never marked in flight, so a vote merges into the in-flight head and leaves uncounted with it
-s/newest_in_flight = queued_none \&\& head_leave;/newest_in_flight = 1'b0;/
+# file: ght_bank_queue.sv
+# A vote merges into the only entry in its in-flight clock, which S0 takes without it
+s/merge = push_valid \&\& !empty \&\& !(single \&\& in_flight)/merge = push_valid \&\& !empty/

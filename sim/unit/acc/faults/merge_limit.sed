@@ -1,3 +1,3 @@
-# file: ght_lane_fifo.sv
+# file: ght_bank_queue.sv
 # Merges go on past 31, so the 5-bit weight wraps to zero
-s/newest_open = newest_weight\[[012]\] != 5'(WeightMax);/newest_open = 1'b1;/
+s/\&\& newest_weight != 5'(WeightMax);/\&\& 1'b1;/

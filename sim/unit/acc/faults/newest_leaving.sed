@@ -1,3 +1,3 @@
-# file: ght_lane_fifo.sv
-# The old plant, a copy not reloaded as its entry leaves, has no anchor because this FIFO never reloads the copy. Instead the stale copy stays usable in an empty FIFO, so a vote for the word that just left merges into nothing.
-s/merge  = push_valid \&\& !empty \&\& !newest_in_flight/merge  = push_valid \&\& !newest_in_flight/
+# file: ght_bank_queue.sv
+# The newest-entry copy stays usable once its entry has left, so a vote for that word merges into an empty queue and is lost
+s/merge = push_valid \&\& !empty \&\& /merge = push_valid \&\& /
