@@ -187,7 +187,7 @@ one update a clock and never stalls:
 =====  =============================================================
 Stage  Work
 =====  =============================================================
-S0     update from the crossbar, registered
+S0     update from the in-flight queue entry, registered
 S1     EBR read, address taken on the edge into S1
 S2     EBR output register
 S3     saturating add of the three weights, 4,095 at most
@@ -197,9 +197,13 @@ S4     write of the three cells
 The read in S1 cannot see the results of the four updates ahead of it, so those are
 forwarded. As an update enters S0 we compare its word with the writes that will
 then be in S1 to S4 (those in S0 to S3 at the time) and pick the nearest match, which
-holds the newest value of the word. S0 registers the choice as a flag, so the
-compare does not sit between S0 and the read. The flag travels with the update, and the value is caught from S4 in the stage
-where the matching write passes through it. An update that is ``d`` clocks behind
+holds the newest value of the word. S0 registers the four raw compare results, and
+the nearest match is picked on the way into S1, so neither the compare nor the pick
+sits between the queue RAM and S0 or between S0 and the read. The choice travels
+with the update as a flag, and the value is caught from S4 in the stage where the
+matching write passes through it. Search reads carry weight zero and write nothing
+before the fourth pass, so they are left out of the compare, which keeps the search
+word off the path from the queue RAM. An update that is ``d`` clocks behind
 the newest older write to the same word picks up its value as follows:
 
 =========  ===========================================================
@@ -248,8 +252,8 @@ left the bank pipeline. Without the pending condition ``start_idle`` would show 
 10 in clock 12 and start the search with the vote in the FIFO.
 
 The search enters its reads into S0 with weight zero, and those of the fourth pass
-are also writes that put zero into S4. The crossbar is held off while the search
-runs, so no update enters a bank until ``scan_done``. The search takes its data from
+are also writes that put zero into S4. The bank arbiters are held off while the
+search runs, so no update enters a bank until ``scan_done``. The search takes its data from
 the S2 output register, which holds the EBR read data only. A read whose word matched
 a write ahead of it would see zero there, so the search must never start while an
 update is in a bank pipeline, and ``acc_idle`` includes the pipeline for that reason.
@@ -629,7 +633,7 @@ update still in a bank pipeline would read zero for that word. With ``acc_idle``
 blind to the pipeline the handover model fails, and we keep that as a planted fault.
 The input register is the other one. With ``acc_idle`` blind to it, a lane that
 finishes in the clock of its last vote lets the search start while that vote waits
-in the register. The vote joins the queue a clock later, the crossbar is held off
+in the register. The vote joins the queue a clock later, the arbiters are held off
 until ``scan_done``, and the vote ends up in frame N+1. That is kept as a planted
 fault too.
 
