@@ -101,7 +101,7 @@ netlist-smoke: model-lib
 coverage: model-lib
 	$(MAKE) -C sim/coverage run
 
-release: test model accuracy study full xcheck coverage netlist-smoke seeds
+release: test model accuracy study full scenes20 rates xcheck coverage netlist-smoke seeds
 
 clean:
 	rm -rf build/*

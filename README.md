@@ -40,7 +40,11 @@ Other targets: `make pnr SEED=n` and `make seeds` (place and route with
 `--placer static`), `make model` (Murphi models of the bank pipeline and the scan
 handover), `make accuracy` (1,000 part and 1,000 empty scenes), `make study` (vote
 streams through the cycle model of the vote path), `make full` (one 640x480 frame
-end to end in Verilator), `make xcheck` (four-state reset run in Icarus), `make coverage`
+end to end in Verilator), `make scenes20` (the 20 scenes of
+`tests/cases/scenes/rtl20.seeds` at full size against the model), `make rates` (six
+consecutive 640x480 frames at 50 frames a second with the latency, deadline and SRAM
+figures), `make xcheck` (the Icarus copies proved equal to the RTL, then the
+four-state reset run), `make coverage`
 (line coverage of the CI testbench), `make netlist-smoke` (the testbench's smoke mode on the
 synthesized netlist), and `make release`, which rebuilds every result from
 committed files.
