@@ -19,8 +19,7 @@ route runs.
 
 `PASS line coverage: 93.8% of rtl/ against 90%` was printed. The readback unit rose
 from 47.5% (coverage-02) to 92.4%, because the ci run now reads back an image and an
-edge map. The largest uncovered runs are in the refinement solver (lines 36 to 120,
-the shift search for sums near the top of their range, which short frames never
-reach; the solver's own testbench covers them), the register file's rarely written
-registers, and the sequencer's overflow record (`ght_frame_ctrl.sv` 562 to 573,
+edge map. The largest uncovered runs are in the refinement solver (lines 36 to 120),
+which are the constant functions that build its microcode tables and run only at
+elaboration, the register file's rarely written registers, and the sequencer's overflow record (`ght_frame_ctrl.sv` 562 to 573,
 the ring-full path, covered by its unit testbench).
