@@ -27,7 +27,7 @@ SUPPORT := tb_main.cpp tb_support.cpp
 CLOCKS_INSTANCE := $(shell perl clocks_instance.pl $(ROOT)/rtl/top/ght_top.sv)
 TOP_DEFINES := $(if $(CLOCKS_INSTANCE),+define+TB_CLOCKS=dut.$(CLOCKS_INSTANCE)) +define+TB_PROBES
 
-VERILATOR_FLAGS := --cc --exe --build --timing -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
+VERILATOR_FLAGS := --cc --exe --build --timing --assert -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
                    -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD -CFLAGS -O2 -CFLAGS -std=c++20
 
 .PHONY: all sim loopback model scenes-ci scenes-full ci ci-planted readback-planted full selftest \
