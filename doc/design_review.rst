@@ -112,7 +112,7 @@ where that test does not exist yet.
      - The fourth version does not fit its budget. One group of it (96 queues of 16 x 18 bits, 12 banks, G and C) synthesizes to 9,206 LUT4, 540 CCU2C and 480 DPR16X4 and packs into 13,696 logic cells and 480 RAMW slices, where the third version's group gives 7,177 cells and 72 RAMW slices in the same flow. A queue alone synthesizes to 58 LUT4, 3 CCU2C and 5 DPR16X4, which is 84 LUT4 with its RAM and 5 RAMW slices besides, so the 288 queues alone take about 24,200 LUT4 and 1,440 RAMW slices, twice the 12,000 LUT4 for crossbar, merge and banks, and the three groups take 41,088 cells (3.4 times the budget). Put in place of the third version's groups in the pack of pnr-07 (47,420 cells) they give about 67,000 of 83,640 cells (80%), more than the 58,922 (70%) of pnr-01, whose routing did not converge. The 288 ready bits back to the lanes (36 a lane, where the third version has one) add long wires on top
      - serious
      - Open. A queue for every lane and bank cannot meet the budget, because its storage alone (1,440 DPR16X4 with their RAMW slices) takes 8,640 LUT4 sites. One queue per lane and cluster of three banks (96 queues) brings the three groups to about 25,000 cells by the same figures, near the third version, at the cost of an arbitration loop over three banks and of waits behind a head for another bank of the cluster. The study must measure the chosen form, and a pack of the whole design must show the fit before the fourth version's RTL replaces the third
-     - open (out-of-context synthesis and pack of one group of each version, no run record yet)
+     - Whole-design pack of commit 4f52c40: 75,660 of 83,640 cells (90%), and place and route 08, whose four seeds had not finished routing when the run was stopped (runs/pnr-08). The study measured the cluster form with the diagonal mapping (runs/votestream-v4.md); its RTL is not built
    * - S8
      - Each group's idle flag is one register beside its banks, but it covers G, which sits near the lanes. The OR of G's eight valid bits therefore crosses the device in the same clock as the OR of the 96 queue fills, the C registers and the pipelines of 12 banks along the row, against the section's own rule that no wire crosses the row with logic behind it. The third version's flag path was the worst path of pnr-07 (12.92 ns against 11.11 ns). Registering G's OR near the lanes is not enough by itself. With a vote in O in clock 10 and ``scan_start`` in clock 11, the flag of clock 12 sees G of clock 10 and C of clock 11, both empty. ``start_idle`` takes it at the end of clock 12, and the search starts in clock 13 with the vote in its queue
      - minor
@@ -122,7 +122,7 @@ where that test does not exist yet.
      - The specification still gives the lane the third version's interface (one ``vote_ready``, a transfer on an edge where valid and ready are both high, ``acc_idle`` over the FIFOs) and 12,000 LUTs for crossbar, merge and banks. A lane built to it holds its pair in its output register while ``vote_ready`` is low, where the fourth version takes O into G in every clock and counts O as a vote already past the lane. The lane needs 36 ready inputs and their registered copy, a 12-to-1 select for each group ahead of O, an O that holds a pair for one clock and a ``lane_idle`` that covers O
      - minor
      - The specification's vote path interface, ``acc_idle`` and device budget are rewritten with the fourth version, before its RTL
-     - open
+     - Specification, section Vote path (``bank_ready``, the lane's copy and output register); lane unit testbench (a pair is sent only when its copy allows, ``lane_idle`` covers O). The device budget keeps the requirements' 12,000 LUTs, and S7 records the excess
 
 The SRAM and RGMII interface timing at speed grade 8 had no budget when the plan
 was read. Those budgets are written in doc/sram_timing.rst and doc/clock_reset.rst
