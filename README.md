@@ -54,49 +54,56 @@ by hand; it is never committed.
 
 ## Status
 
-Figures below name the commit or run record they come from.
+Figures below name the commit or run record they come from. The RTL of commit
+4f52c40 is the whole function: front end, frame writer, template store, eight vote
+lanes, the fourth version of the accumulator input side (a queue for every lane at
+every bank) with the diagonal bank mapping, peak search, refinement, SRAM
+controller, network and readback. Later commits change tests, documents and run
+records only, unless the table says otherwise.
 
 | Item | Figure | Source |
 | --- | --- | --- |
 | Model accuracy, 1,000 part scenes | 98.1% within 1 px, 1 degree, 1% scale (target 97%) | runs/accuracy-05.md |
 | Model false reports, 1,000 empty scenes | 0.1% (target at most 1%) | runs/accuracy-05.md |
 | Mean edge density of the scenes | 7.06% | runs/accuracy-05.md |
-| Refinement SRAM words, four peaks (model) | at most 18,380 (budget 28,000) | runs/accuracy-05.md |
-| Vote path acceptance, third version, FIFO depth 16, hexagon part | 1.000 pairs per lane per clock on average, lowest window 0.990 or above (aim 0.9) | runs/votestream-v3.md |
-| Vote path acceptance, plates with one and three slots, depth 16 | 0.855 to 0.893 and 0.734 to 0.833 on average, lowest windows 0.431 to 0.653 (aim 0.9, need 0.63) | runs/votestream-v3.md |
-| Murphi, bank pipeline and scan handover, third version | pass, 6,471,467 (6,287,199 without the mask, the RTL rule) and 392,211 states; 13 planted faults caught | runs/murphi-vote-path-v3.md |
-| Accumulator unit testbench, third version | 23 cases at depth 16 (22 at depths 4 and 8 on 4382373); 25 planted faults caught | commits f2da348, 4382373 |
-| Edge reader and lane unit testbenches | reader-lane rule checked on both sides; 20 planted faults caught | commit b83dacb |
-| Top-level testbench, short frames | 107 passed, 0 failed | commit b83dacb |
-| Full 640x480 scene in Verilator | result packet, edge list and maps equal to the model's, 0.321 ms from last pixel to packet | runs/fullsim-02.md (commits 42d4778 and b83dacb) |
-| Whole-design synthesis | 31,603 LUT4, 180 of 208 EBR, 64 of 156 multipliers; about 47,600 of 83,640 logic cells packed (56%) | commit b83dacb; pack of 2176bfb in runs/pnr-06 |
-| Netlist smoke test | 29 passed, 0 failed on the synthesized netlist | runs/netlist-smoke-01.md (commit b83dacb) |
-| Place and route, floorplanned | best clk_sys 77.4 MHz against 90 (seed 3); clk_mem, clk_tx, phy_rxc and sen_pixclk met on every routed seed | runs/pnr-07 (commit b83dacb); history in runs/pnr-02 to pnr-06 |
-| Clock crossings, routed | 8 of 8 below one period of the faster clock on every routed seed | runs/pnr-03 to pnr-07 |
-| Out-of-context Fmax (120 MHz target for clk_sys units) | accumulator group 112.7 to 115.1, peak search 142.9; front end 159.4, lane 170.0 (runs/ooc-01); ght_net clk_sys side 168.5 to 179.1 at a 150 MHz target | runs/pnr-07 (b83dacb), commit 44e03ca |
-| Four-state reset run (Icarus) | no unknown control output after reset, 8 passed | commits 42d4778 and b83dacb |
-| Line coverage of the RTL by `make -C sim/tb ci` | 91.9% (target 90%); readback 47.5%, network 89.4% | runs/coverage-02.md (RTL of b83dacb) |
-| CI rehearsal in a fresh clone, empty HOME | `.ci/run` passed in 443 s on a loaded machine | commit b83dacb |
+| RTL against the model, 20 scenes at full size | 20 of 20 equal: result packet bytes, edge list, image, edge map and bit maps | runs/fullsim-03.md (commit 4f52c40) |
+| Full-length rate run, six 640x480 frames at 50 frames a second | worst last pixel to end of result packet 2.403 ms (limit 4 ms) on a frame that reaches the 1.4 ms deadline; at most 283,620 SRAM words a frame (limit 933 K) and 27,979 in any 1 ms (limit 46.7 K); refinement at most 17,390 words in 1 ms; every scan ended before the next frame, 17.0 us to spare at the least; 30 of 30 checks | runs/rates-01.md (commit 4f52c40) |
+| Vote path acceptance, fourth version, depth 16, one-field entries, per-bank ready, diagonal mapping | every part (hexagon, one-slot and three-slot plates, empty and bars scenes): 1.000 on average, lowest window 0.977 (aim 0.9 on average, need 0.63 in the window) | runs/votestream-v4.md |
+| Murphi, fourth-version bank queues | pass, 10,414,097 states (main run), drain 477,587, fill 271,487 and 403,199; 9 planted faults caught | runs/murphi-vote-path-v4.md |
+| Murphi, scan handover with the registered idle flags | pass, 404,547 states (632,909 with two transit registers); 5 planted faults caught | formal/scan_handover.m, doc/vote_path.rst |
+| Accumulator unit testbench, fourth version | 31 scans, 0 failed; 26 planted faults caught, among them a queue margin of 5, which stops the run on the queue's fill assertion | commit 27cfea3 |
+| Lane and edge reader unit testbenches | 0 errors on every seed; 12 lane and 13 reader faults caught | commit 27cfea3 |
+| Refinement unit and solver testbenches | 30 cases and 3,159 systems equal to the model; 42 planted faults caught | commit b4f231c |
+| Frame sequencer and network unit testbenches | 4 and 11,164 checks passed; 23 and 25 planted faults caught | commit 8d0aab3 |
+| Top-level testbench, short frames | 125 passed, 0 failed, with an image and an edge-map readback, a refined part and a memory reset during refinement | CI rehearsal on commit 27cfea3 |
+| Whole-design synthesis and pack | 45,125 LUT4, 7,180 CCU2C, 1,729 DPR16X4, 54,485 registers, 185 of 208 EBR, 70 of 156 multipliers; 75,660 of 83,640 logic cells (90%) | commit 4f52c40, CI rehearsal |
+| Out-of-context Fmax (120 MHz target for clk_sys units) | accumulator group 121.7, 124.2 and 123.1 MHz; refinement unit 129.0, 124.6 and 128.0; solver 143.2 to 145.8; peak search 144.3; lane 174.7 | commit 4f52c40 (run outputs outside the repository); runs/ooc-01 for older units |
+| Netlist smoke test | 29 passed, 0 failed on the synthesized netlist | runs/netlist-smoke-02.md (commit 4f52c40) |
+| Four-state reset run (Icarus) | 15 rewritten copies proved equal to the RTL with Yosys's equivalence commands, then 8 passed | commit 4f52c40 |
+| Line coverage of the RTL by `make -C sim/tb ci` | 93.8% (target 90%); readback 92.4%, refinement 91.9% | runs/coverage-03.md (commit 4f52c40) |
+| Hold | nextpnr-ecp5 checks hold with the Trellis hold times; the check fired on two planted designs and printed no hold line on the two third-version seeds routed with the reset on a global buffer, but on a design whose clocks are all global it cannot fail (see Known issues) | runs/hold-01.md, runs/route-stall-01.md |
+| CI rehearsal in a fresh clone, empty HOME | `.ci/run` passed in 692 s beside four place and route runs | commit 27cfea3 |
+| Place and route, floorplanned, commit 4f52c40 | four seeds placed (placer estimate of clk_sys 47.7 to 52.5 MHz); none had finished routing when the run was stopped, with 120,000 to 140,000 of 333,778 arcs left after about 33 minutes of routing; the last routed figure is 77.4 MHz on the third version (runs/pnr-07) | runs/pnr-08 |
 
 ### Known issues
 
 | Item | Reason |
 | --- | --- |
-| clk_sys misses 90 MHz on the device | best 77.4 MHz (runs/pnr-07, 261 late endpoints). Left: the front end's geometry, threshold and pixel-position registers, placed far from the sensor (170), the crossbar arbiters (46), and the peak search start, which waits for idle flags from three EBR rows (37) |
-| Accumulator group misses its out-of-context target | 112.7 to 115.1 MHz against 120 (runs/pnr-07); the arbitration loop needs every bank's grant in one clock |
-| Most seeds do not finish routing | router1 finishes one or two seeds of four and stalls on the rest with 4,000 to 145,000 arcs left; router2 oscillated and was stopped. The release rule (the committed seed and one other meet every clock) is not met |
-| Hold not analysed | nextpnr-ecp5 prints no hold analysis; the smallest same-clock data arrival on the routed seeds is 0.41 ns (runs/pnr-02), not compared with a requirement |
-| Vote path below its aim on parts with parallel features | on plates with slots the table interleaves features that face the same way, tail merge finds 1.2 to 1.4 votes an entry, and acceptance falls to 0.73 to 0.89 on average with lowest windows of 0.43 to 0.65. Dense bands of such edges are voted slower than they arrive and rely on the sparser rest of the frame before the deadline |
-| Design is above the LUT estimate | about 50,000 logic cells packed against 49,300, with the refinement (5,000) not built |
+| Routing does not finish, clk_sys on the device unknown | at 90% of the logic cells router1 left 120,000 to 140,000 arcs on every seed of pnr-08 and slowed as it went. The sys reset's own stall is gone (it rides a global buffer now), so the cause is the fourth version's size (design review S7). The release rule (the committed seed and one other meeting every clock, hold too) is not met, and clk_sys at 90 MHz is not shown; the crossing report and the routed hold result need routed seeds |
+| Design is far above its LUT estimate | 75,660 of 83,640 logic cells packed (90%) against a plan of about 60%. The fourth version's 288 queues take about 22,500 cells more than the third version's FIFOs and crossbars (design review S7). The review estimates about 25,000 cells for the three groups with a queue per lane and cluster of three banks (not synthesized), and the study measured that form to keep every acceptance target with the diagonal mapping (0.951 on average, 0.783 in the lowest window); it is not built |
+| Accumulator group barely above its out-of-context target | 121.7 to 124.2 MHz against 120. Worst paths: queue read pointer through the queue RAM and the in-flight select to the forward compare, and cluster register through the merge to the queue write address (8.0 to 8.2 ns) |
+| Group idle flag crosses the row | each group's idle register ORs G's valid bits, which sit near the lanes, with the fills along the EBR row in one clock (design review S8); the fix needs the handover model first |
+| Hold check cannot fail on this design | nextpnr-ecp5 0.11.1 uses the Trellis hold times, but it gives every global net zero delay and the largest hold time at grade 8 (0.323 ns) is below the smallest clock-to-Q (0.329 ns), so no path on one global clock can fail. Clock crossings between PLL outputs and the pad interfaces are not hold-checked, and for clocks derived through logic the installed version adds the clock-to-clock delay with the wrong sign (runs/hold-01.md) |
+| sys reset past its global buffer is not timed | nextpnr gives global nets zero delay; the margin is argued in doc/clock_reset.rst, not measured |
+| Next frame can wait for the clear | a frame that reaches the deadline ends its scan 1.682 ms after its last pixel, 17 to 40 us before the next frame; a PIXCLK about 2% fast for a whole blanking makes the next frame's voting wait with its edges in SRAM (runs/rates-01.md) |
+| Refinement near its LUT budget | 4,955 of 5,000 logic cells out of context |
+| Refinement time-out not reachable from the pins | a lost read cannot be caused at the top level; the unit testbench covers it |
 | Frame writer and SRAM controller above their LUT budgets | about 1,630 against 1,200 and 1,640 against 1,500 logic cells out of context |
 | MAC receive misses its out-of-context target | clk_rx reaches 143 to 150 MHz out of context against 167 (it is met on the device); a lost-word term in ght_mac_rx's output enables is the path |
-| Refinement RTL not built | the result packet carries coarse peaks and says so (flag 7) |
 | Readback unit has no budget row | 566 LUT4 beside the network units |
 | SRAM and RGMII timing figures are assumed | no datasheet figures were at hand; doc/sram_timing.rst and doc/rgmii_timing.rst mark each one |
 | RGMII receive margins rest on paired corners | with the PHY's receive delay off, setup 0.5 ns and hold 0.3 ns at 45% duty when clock insertion and pad delay share a corner; -0.1 ns hold if they do not. A DELAYF trim on the data inputs is not built |
 | Netlist smoke test leaves out the PLL-unlock resets and the sensor setup replay | the PLLs sit under flattened names, and the 100 ms replay is too long at gate level |
-| A lane FIFO margin of two is invisible to the RTL testbench | the queue RAM has one spare entry at depths 8 and 16, so no vote is lost; the Murphi and cycle models catch it, and no simulation check of the fill exists |
-| Readback unit covered at 47.5% | the ci run reads back no image, so its line and header paths only run in the network unit testbench |
-| Icarus needs rewritten copies of 13 RTL files | Icarus 13 rejects several SystemVerilog constructs; sim/xcheck/icarus_compat.py rewrites them by exact text, and the copies are not proved equal to the RTL |
+| DEADLINE below 2 acts as 2 | the deadline compare is registered; the specification states it |
 | 32-table mode | not built |
 | Planted fault M03 is listed as equivalent | argued in tests/mutations/table.csv, not proved; M06 was drawn in its place |
