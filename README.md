@@ -75,21 +75,21 @@ records only, unless the table says otherwise.
 | Lane and edge reader unit testbenches | 0 errors on every seed; 12 lane and 13 reader faults caught | commit 27cfea3 |
 | Refinement unit and solver testbenches | 30 cases and 3,159 systems equal to the model; 42 planted faults caught | commit b4f231c |
 | Frame sequencer and network unit testbenches | 4 and 11,164 checks passed; 23 and 25 planted faults caught | commit 8d0aab3 |
-| Top-level testbench, short frames | 125 passed, 0 failed, with an image and an edge-map readback, a refined part and a memory reset during refinement | CI rehearsal on commit 27cfea3 |
+| Top-level testbench, short frames | 125 passed, 0 failed, with an image and an edge-map readback, a refined part and a memory reset during refinement, built with assertions on | CI rehearsal on commit 954476a |
 | Whole-design synthesis and pack | 45,125 LUT4, 7,180 CCU2C, 1,729 DPR16X4, 54,485 registers, 185 of 208 EBR, 70 of 156 multipliers; 75,660 of 83,640 logic cells (90%) | commit 4f52c40, CI rehearsal |
 | Out-of-context Fmax (120 MHz target for clk_sys units) | accumulator group 121.7, 124.2 and 123.1 MHz; refinement unit 129.0, 124.6 and 128.0; solver 143.2 to 145.8; peak search 144.3; lane 174.7 | commit 4f52c40 (run outputs outside the repository); runs/ooc-01 for older units |
 | Netlist smoke test | 29 passed, 0 failed on the synthesized netlist | runs/netlist-smoke-02.md (commit 4f52c40) |
 | Four-state reset run (Icarus) | 15 rewritten copies proved equal to the RTL with Yosys's equivalence commands, then 8 passed | commit 4f52c40 |
 | Line coverage of the RTL by `make -C sim/tb ci` | 93.8% (target 90%); readback 92.4%, refinement 91.9% | runs/coverage-03.md (commit 4f52c40) |
 | Hold | nextpnr-ecp5 checks hold with the Trellis hold times; the check fired on two planted designs and printed no hold line on the two third-version seeds routed with the reset on a global buffer, but on a design whose clocks are all global it cannot fail (see Known issues) | runs/hold-01.md, runs/route-stall-01.md |
-| CI rehearsal in a fresh clone, empty HOME | `.ci/run` passed in 692 s beside four place and route runs | commit 27cfea3 |
-| Place and route, floorplanned, commit 4f52c40 | four seeds placed (placer estimate of clk_sys 47.7 to 52.5 MHz); none had finished routing when the run was stopped, with 120,000 to 140,000 of 333,778 arcs left after about 33 minutes of routing; the last routed figure is 77.4 MHz on the third version (runs/pnr-07) | runs/pnr-08 |
+| CI rehearsal in a fresh clone, empty HOME | `.ci/run` passed in 617 s beside four place and route runs | commit 954476a |
+| Place and route, floorplanned, commit 4f52c40 | four seeds placed (placer estimate of clk_sys 47.7 to 52.5 MHz); none had finished routing when the runs were stopped, with 97,007 to 112,567 of 333,778 arcs left after 50 to 57 minutes of routing; the last routed figure is 77.4 MHz on the third version (runs/pnr-07) | runs/pnr-08 |
 
 ### Known issues
 
 | Item | Reason |
 | --- | --- |
-| Routing does not finish, clk_sys on the device unknown | at 90% of the logic cells router1 left 120,000 to 140,000 arcs on every seed of pnr-08 and slowed as it went. The sys reset's own stall is gone (it rides a global buffer now), so the cause is the fourth version's size (design review S7). The release rule (the committed seed and one other meeting every clock, hold too) is not met, and clk_sys at 90 MHz is not shown; the crossing report and the routed hold result need routed seeds |
+| Routing does not finish, clk_sys on the device unknown | at 90% of the logic cells router1 still had 97,007 to 112,567 arcs left on every seed of pnr-08 after 50 to 57 minutes, and had nearly stopped gaining. The sys reset's own stall is gone (it rides a global buffer now), so the cause is the fourth version's size (design review S7). The release rule (the committed seed and one other meeting every clock, hold too) is not met, and clk_sys at 90 MHz is not shown; the crossing report and the routed hold result need routed seeds |
 | Design is far above its LUT estimate | 75,660 of 83,640 logic cells packed (90%) against a plan of about 60%. The fourth version's 288 queues take about 22,500 cells more than the third version's FIFOs and crossbars (design review S7). The review estimates about 25,000 cells for the three groups with a queue per lane and cluster of three banks (not synthesized), and the study measured that form to keep every acceptance target with the diagonal mapping (0.951 on average, 0.783 in the lowest window); it is not built |
 | Accumulator group barely above its out-of-context target | 121.7 to 124.2 MHz against 120. Worst paths: queue read pointer through the queue RAM and the in-flight select to the forward compare, and cluster register through the merge to the queue write address (8.0 to 8.2 ns) |
 | Group idle flag crosses the row | each group's idle register ORs G's valid bits, which sit near the lanes, with the fills along the EBR row in one clock (design review S8); the fix needs the handover model first |
