@@ -15,8 +15,8 @@ group idle flags, and the sys reset on a global buffer (DCCA). Synthesis gave
 | 3 | 48.36 | 112,567 left after 3,237 s |
 | 4 | 52.52 | 97,007 left after 3,424 s |
 
-The placer's estimates of the other clocks were clk_mem 125.6 to 167.2 MHz,
-clk_tx 173.8 to 177.8, phy_rxc 146.1 to 152.7 and sen_pixclk 55.8 to 58.2 against
+The placer's estimates of the other clocks were clk_mem 125.6 to 176.9 MHz,
+clk_tx 168.6 to 183.7, phy_rxc 129.7 to 153.3 and sen_pixclk 55.8 to 105.4 against
 133.33, 125, 125 and 25. None of these are routed figures.
 
 The reset fix of runs/route-stall-01 is in: the log promotes rst_sys to a global
