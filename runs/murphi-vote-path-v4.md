@@ -9,7 +9,7 @@ the merge limit to 2 and the cell to 3. doc/vote_path.rst, "Model checking", say
 what the model leaves out.
 
 The thirteen `bank_queues` lines of `make -C formal model` and `model-negative` were
-run through `check.sh` with `BUILD=/var/cache/paracas-ght/h_murphi`, rumur
+run through `check.sh` with `BUILD` set to a folder outside the tree, rumur
 v2025.02.02-1 and `gcc -O2 -mcx16`. The checker was held to three cores with
 `taskset -c 12-14` (15 threads, as rumur chose), with a machine load of 13 to 19
 from other jobs. The other models' lines were not run here.

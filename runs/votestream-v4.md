@@ -15,7 +15,7 @@ changes of this record in the working tree, 8 scenes of each kind as before.
 ## Commands
 
 ```
-make -C study BUILD=/var/cache/paracas-ght/h_study THREADS=6 run-fourth
+make -C study BUILD=<folder outside the tree> THREADS=6 run-fourth
     1,728 runs, real 40m6.623s
 votestream run --scenes 8 --configs fourth --depths 24,32 --formats three,one \
     --ready bank --clusters 1 --threads 6 --part ../tests/cases/<plate>.txt
