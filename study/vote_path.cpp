@@ -114,18 +114,10 @@ void VotePath::arbitrate(int group, std::array<std::array<bool, kWindow>, kLanes
         if (!requests[b]) continue;
 
         // round-robin over lanes, older slot first
-        int winner = 0;
-        for (int i = 0; i < kLanes; ++i) {
-            int lane = (bank.pointer + i) % kLanes;
-            if (requests[b] >> lane & 1) {
-                winner = lane;
-                break;
-            }
-        }
+        int winner = bank.pick(requests[b]);
         Fifo &fifo = fifo_[winner][group];
         int slot = fifo.at(0).bank == b ? 0 : 1;
         const Entry chosen = fifo.at(slot);
-        bank.pointer = (winner + 1) % kLanes;
 
         update.valid = true;
         update.word = chosen.word;
@@ -301,15 +293,7 @@ void VotePath::grant(int group, std::array<std::array<bool, kWindow>, kLanes> &g
     for (int b = 0; b < kGroupBanks; ++b) {
         if (!requests[b]) continue;
         Bank &bank = bank_[group * kGroupBanks + b];
-        int winner = 0;
-        for (int i = 0; i < kLanes; ++i) {
-            int lane = (bank.pointer + i) % kLanes;
-            if (requests[b] >> lane & 1) {
-                winner = lane;
-                break;
-            }
-        }
-        bank.pointer = (winner + 1) % kLanes;
+        int winner = bank.pick(requests[b]);
 
         Fifo &fifo = fifo_[winner][group];
         if (regrant && fifo.at(0).in_flight) {
@@ -545,15 +529,7 @@ void VotePath::clock_third(std::array<bool, kLanes> &busy, std::array<Offer, kLa
                 open &= ~(1u << bank.granted_lane);
             next_grant[g][b] = -1;
             if (!open) continue;
-            int winner = 0;
-            for (int i = 0; i < kLanes; ++i) {
-                int lane = (bank.pointer + i) % kLanes;
-                if (open >> lane & 1) {
-                    winner = lane;
-                    break;
-                }
-            }
-            bank.pointer = (winner + 1) % kLanes;
+            int winner = bank.pick(open);
             next_grant[g][b] = winner;
             Entry &entry = fifo_[winner][g].at(slot[b][winner]);
             entry.granted = true;
@@ -737,15 +713,7 @@ void VotePath::clock_fourth(std::array<bool, kLanes> &busy, std::array<Offer, kL
         for (int b = 0; b < kGroupBanks; ++b) {
             if (!requests[b]) continue;
             Bank &bank = bank_[g * kGroupBanks + b];
-            int winner = 0;
-            for (int i = 0; i < kLanes; ++i) {
-                int lane = (bank.pointer + i) % kLanes;
-                if (requests[b] >> lane & 1) {
-                    winner = lane;
-                    break;
-                }
-            }
-            bank.pointer = (winner + 1) % kLanes;
+            int winner = bank.pick(requests[b]);
             int index = (winner * kGroups + g) * clusters + cluster_of_[b];
             next_grant[g * kGroupBanks + b] = index;
             QueueEntry &entry = queue_at(queue_[index], position[b][winner]);

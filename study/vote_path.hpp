@@ -177,6 +177,21 @@ private:
             std::vector<std::array<uint16_t, 3>>(kBankWords, {0, 0, 0});
         int pointer = 0;
         int granted_lane = -1;  // registered grant of the third version
+
+        // Round-robin pick among the requesting lanes, from the one after the last
+        // grant, which also moves the pointer on
+        int pick(uint32_t requests) {
+            int winner = 0;
+            for (int i = 0; i < kLanes; ++i) {
+                int lane = (pointer + i) % kLanes;
+                if (requests >> lane & 1) {
+                    winner = lane;
+                    break;
+                }
+            }
+            pointer = (winner + 1) % kLanes;
+            return winner;
+        }
     };
 
     struct QueueEntry {
