@@ -353,7 +353,9 @@ spread over the device.
 
 A lane sends up to three votes a clock, one per scale group, from its output
 register. There is no ready in the same clock. Instead the accumulator tells every
-lane, for each bank, whether that lane's queue at the bank has room:
+lane, for each bank, whether that lane's queue for the bank has room. A lane has one
+queue for each cluster of three banks (banks ``3c`` to ``3c + 2`` of a group form
+cluster ``c``):
 
 ==================  =====  ======================================================
 Signal              Dir    Meaning
@@ -362,16 +364,16 @@ vote_valid[k]       out    a vote for group k is sent this clock
 vote_bank[k]        out    4 bits, bank within the group (0..11)
 vote_word[k]        out    11 bits
 vote_field[k]       out    2 bits
-bank_ready[k][b]    in     the lane's queue at bank b of group k holds at most
-                           ``QUEUE_DEPTH - QUEUE_MARGIN`` entries, registered
+bank_ready[k][b]    in     the lane's queue at cluster b div 3 of group k holds at
+                           most ``QUEUE_DEPTH - QUEUE_MARGIN`` entries, registered
 ==================  =====  ======================================================
 
-``bank_ready`` depends on queue fill only and resets high. The lane keeps a registered
-copy of its 36 bits and moves a pair into its output register only in a clock in
+``bank_ready`` depends on queue fill only and resets high, and the three bits of a
+cluster are always equal. The lane keeps a registered copy of its 36 bits and moves a pair into its output register only in a clock in
 which the copy is high for the bank of each of the pair's valid votes. The vote path
 document derives ``QUEUE_MARGIN``. The accumulator
 reports ``acc_idle`` when its input registers and every queue are empty and every
-bank pipeline has written back, two clocks after the fact. It takes ``scan_start`` to run the peak search, in
+bank pipeline has written back, three clocks after the fact. It takes ``scan_start`` to run the peak search, in
 any clock from the first one in which no lane presents a vote, and starts the search
 once its own idle flags have caught up. It returns ``scan_done`` with
 four peaks ``peak_valid``, ``peak_count`` (12 bits), ``peak_scale`` (2),

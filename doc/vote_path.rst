@@ -2,26 +2,121 @@ Vote path
 =========
 
 Every clock each of the eight lanes can present one pair, three votes with one for
-each scale group. A vote goes into the lane's FIFO for its group, crosses the group's
-8-by-12 crossbar as an update and is added into its cell by a bank pipeline that does
-one read-modify-write a clock. The path can change when a vote lands, but never what
-a cell ends up holding. We built this path as a cycle model in ``study/`` to measure
+each scale group. A vote goes into the lane's queue at the cluster of three banks
+that holds its cell, and is added into its cell by a bank pipeline that does one
+read-modify-write a clock. The path can change when a vote lands, but never what a
+cell ends up holding. We built this path as a cycle model in ``study/`` to measure
 how many pairs the lanes get rid of on real vote streams, and we checked the bank
 pipeline and the frame handover in Murphi (``formal/``).
 
-The RTL implements the third version of the path. An update carries exactly one FIFO
-entry, grants and requests are registered, and a granted entry stays in its FIFO for
-one more clock (in flight) before it leaves. The crossbar only ever takes data from
-a FIFO's oldest entry (the head). The entry behind the head requests a bank only in
-the clock in which the head is in flight, and by its own in-flight clock it has
-become the head. The second version let
-either entry be granted at any time, and its three crossbars multiplexed 16 entries
-into each bank, about 13,000 LUT4 that kept the design from routing
-(``runs/pnr-01``). The third version halves those multiplexers and still lets a FIFO
-hand out one entry a clock.
+The RTL implements the fifth version of the path, described first below. The
+sections after it describe the third version, a FIFO per lane and group with a
+crossbar into the banks, whose rules for the in-flight clock, the regrant and the
+bank pipeline the later versions keep. In the third version an update carries
+exactly one FIFO entry, grants and requests are registered, and a granted entry
+stays in its FIFO for one more clock (in flight) before it leaves. The crossbar only
+ever takes data from a FIFO's oldest entry (the head). The entry behind the head
+requests a bank only in the clock in which the head is in flight, and by its own
+in-flight clock it has become the head. The second version let either entry be
+granted at any time, and its three crossbars multiplexed 16 entries into each bank,
+about 13,000 LUT4 that kept the design from routing (``runs/pnr-01``).
+
+Fifth version: queues at bank clusters
+--------------------------------------
+
+In the third version a lane hands its votes for a group to the banks through one
+FIFO, so a head that waits for a busy bank holds back the lane's votes for the
+other eleven banks, and the arbitration loop (in-flight flag, requests, each bank's
+grant and the OR of a lane's twelve grants) spans the group's whole EBR row. The
+fourth version gave every lane its own queue at every bank, 288 queues in all. Every
+loop stayed inside one bank and every part of the study accepted 1.000 pairs a
+clock, but the queues brought the design to 90% of the logic cells and no seed
+finished routing (design review S7, ``runs/pnr-08``). The fifth version keeps the
+fourth version's rules and gives each lane one queue per cluster of three banks, 32
+queues a group and 96 in all. A vote then waits only for the votes of its own lane
+to the same three banks, and every one-clock loop stays inside one cluster, whose
+12 EBR are placed side by side on the group's row.
+
+Cluster ``c`` of a group (0 to 3) holds the group's banks ``3c``, ``3c + 1`` and
+``3c + 2``, and a vote for bank ``b`` goes to cluster ``b div 3`` as bank ``b mod 3``
+of it. With the diagonal bank mapping the cluster of a cell is
+``((xc mod 4) + 4 ((yc mod 3 + xc div 4) mod 3)) div 3``.
+
+A vote passes three registers on its way from the lane to its queue. The lane's
+output register (O) holds the pair that the lane has decided to send. The group's
+input register (G) takes each lane's vote for the group near the lanes, and a
+cluster register (C) beside every cluster takes the votes of the eight lanes
+again, so no wire crosses the row in one clock with logic behind it. At the end of
+the clock in which a vote sits in C it is written into the queue of its lane at its
+cluster, either merged into the queue's newest entry or pushed as a new one.
+
+A queue entry is an update for one cell: the bank within the cluster, the word, the
+field and a weight of up to 31 (20 bits, 2 + 11 + 2 + 5). The queue is
+``QUEUE_DEPTH`` entries of distributed RAM (16 in the RTL) with a registered copy of
+the newest entry for the merge compare. A vote merges into the newest entry when the
+queue is not empty, the bank, the word and the field are the same, the weight is
+below 31 and the newest entry is not in flight. Otherwise it is pushed with weight
+one.
+
+A queue's next entry is its oldest one when none is in flight, and the one behind
+it while the oldest is in flight. A queue requests the bank of its next entry, so it
+requests one bank at most, and a second small RAM keeps the bank field of every
+entry again so that the entry behind the oldest can be read in the same clock. Each
+bank of the cluster grants one of the eight queues that request it, round-robin from
+the lane after the one it granted last, and registers the grant. In the next clock
+the granted queue's oldest entry is in flight: it can be neither granted again nor
+merged into, the bank's update register (S0) takes it from the queue's read port at
+the end of the clock, and it leaves the queue on the same edge. Only one bank can
+have granted a queue, because a queue requests one bank, so the queue's in-flight
+flag is the OR of its three grant registers. A queue with a second entry can be
+granted again in its in-flight clock, by the bank of that entry, so one lane can
+give its cluster an update every clock. Requests, grants and the round-robin
+pointers come from registered state of the one cluster only. The bank pipeline
+behind S0 is that of the third version.
+
+The price is the wait behind a head. A queue whose oldest entry waits for a busy
+bank holds back the lane's entries for the cluster's two other banks. The cycle
+model measured this form on every part with the diagonal mapping ("Acceptance
+study"), and it keeps the targets.
+
+Back-pressure reaches the lane as one ready bit per queue. A cluster registers
+``queue_ready[lane]`` high when that lane's queue held at most
+``QUEUE_DEPTH - QUEUE_MARGIN`` entries at the start of the clock. The lane's
+interface still has one bit per bank (``bank_ready``, 36 bits), and the three bits
+of a cluster are the same register, so the lane needs no change. The lane takes a
+registered copy of the bits and moves a pair into O only in a clock in which its
+copy is high for the bank of each of the pair's valid votes, so a busy cluster
+stalls only the lanes whose next pair needs it. A pair whose votes all fall outside
+the frame moves on at once.
+
+``QUEUE_MARGIN`` counts the entries that can still arrive after the fill was
+sampled at the start of clock t. The cluster's ready register changes at the end of
+t and the lane's copy at the end of t + 1, so the lane's decision in clock t + 2 is
+the first that sees the sample. Three votes are already past the lane (in O, G and
+C at the start of t), and the decisions of clocks t and t + 1 do not see the sample.
+The decision in clock t + 2 may still send one more, because the sample allowed it.
+A lane sends at most one vote a clock to a group, and so to a queue, whatever the
+bank of the vote. So ``QUEUE_MARGIN = 3 + 3 = 6``. A queue of 16 holding 10 entries
+keeps its lane's ready bit high, and the six entries that can still follow fill it
+to 16. Merges only lower the fill, and so do the pops in those clocks. The ready
+registers reset high, because the queues reset empty.
+
+The search holds the arbiters off while it runs. Each cluster takes the hold from a
+register of its own that copies the search's busy flag a clock late, so the search
+state does not reach the arbiters of three rows in one clock. No queue holds an
+entry when a search starts (the search waits for the idle flags) and no lane sends
+until the next frame starts after ``scan_done``, so the late hold never meets a
+request.
+
+The search and the frame handover are unchanged apart from the idle flags ("Frame
+handover"). ``acc_idle`` covers G, C, every queue (an entry in flight counts) and
+every bank pipeline, and the lanes' output registers are covered by ``lane_idle``.
 
 Fourth version: queues at the banks
 -----------------------------------
+
+The fourth version was built and measured (commit 4f52c40) and then replaced by
+the fifth, which keeps its rules at a third of its queues.
 
 In the third version a lane hands its votes for a group to the banks through one
 FIFO, so a head that waits for a busy bank holds back the lane's votes for the
@@ -224,32 +319,40 @@ them before the add.
 Frame handover
 --------------
 
-Each group registers its own idle flag beside its banks. The flag is high when the
-group's input registers and FIFOs are empty and no stage of its bank pipelines holds
-an update. An entry in flight still counts as a FIFO entry.
-``acc_idle`` is a register of the three flags that is also low while a search is
-running or waiting, so it shows the groups two clocks late. The peak search is started with ``scan_start`` only when the
-edge reader has handed out its last edge, every lane has finished its edge and
-``acc_idle`` is high. ``acc_idle`` alone is not enough, because a lane whose votes
-fall outside the frame for a few points leaves its FIFOs empty in the middle of an
-edge. The accumulator keeps ``scan_start`` pending and starts the search when a
-second register of the three flags (``start_idle``) is high.
+The idle flags are registered near what they look at, because the search that waits
+for them sits rows away from the banks and the lanes. Each group has a register near
+the lanes that is high when a vote of any lane is in G (``input_busy``), and each
+cluster has one beside its banks that is high when its C register, its queues and the
+pipelines of its three banks are empty (``cluster_idle``). An entry in flight still
+counts as a queue entry. The group's idle flag is a register of these five, so it
+shows every part of the group as it was two clocks before. ``acc_idle`` is a register
+of the three group flags that is also low while a search is running or waiting, so
+it shows the groups three clocks late. The peak search is started with
+``scan_start`` only when the edge reader has handed out its last edge, every lane
+has finished its edge and ``acc_idle`` is high. ``acc_idle`` alone is not enough,
+because a lane whose votes fall outside the frame for a few points leaves its queues
+empty in the middle of an edge. The accumulator keeps ``scan_start`` pending and
+starts the search when a second register of the three flags (``start_idle``) is
+high.
 
-The groups sit on three EBR rows, and the search waits for all of them, so their
-flags reach it through two registers. A start decided in clock t therefore sees the
-groups as they were in clock t - 2, which is safe only if t - 2 is not before the
+A start decided in clock t sees the groups through ``start_idle`` and the group
+flags, so as they were in clock t - 3. That is safe only if t - 3 is not before the
 clock of ``scan_start``. A vote that a lane presents in the clock before
-``scan_start`` reaches the input register at the end of that clock, so a flag taken
-in it can show an idle group with the vote still on its way. ``start_idle`` is
-loaded only while a start is pending, which keeps to that rule even when
-``scan_start`` comes in the first clock without votes. The frame control gives it two
-or more clocks later, but the accumulator does not count on that. Take a lane whose
-last vote is presented in clock 10 while everything else is idle. The vote sits in the
-input register in clock 11, where ``scan_start`` can come, and is in its FIFO in
-clock 12. The group flag of clock 12 shows clock 11 (busy), and ``start_idle`` is
-first loaded at the end of clock 12, so the search cannot start before the vote has
-left the bank pipeline. Without the pending condition ``start_idle`` would show clock
-10 in clock 12 and start the search with the vote in the FIFO.
+``scan_start`` reaches G at the end of that clock, so a flag that shows an earlier
+clock can show an idle group with the vote still on its way. ``start_idle`` is
+therefore loaded only from the second clock of a pending start on (``scan_waited``
+is a copy of ``scan_pending`` a clock late), which keeps to that rule even when
+``scan_start`` comes in the first clock without votes. The frame control gives it
+two or more clocks later, but the accumulator does not count on that. Take a lane
+whose last vote is presented in clock 10 while everything else is idle, and
+``scan_start`` in clock 11. The vote is in G in clock 11, in C in clock 12 and in
+its queue in clock 13. ``scan_pending`` is high from clock 12 and ``scan_waited``
+from clock 13. The group flag of clock 13 shows clock 11, where G is busy, and
+``start_idle`` is first loaded at the end of clock 13, so the search cannot start
+before the vote has left the bank pipeline. With ``start_idle`` loaded from the
+first pending clock, the flag of clock 12 would show clock 10, with G, C and the
+queues empty and the vote in O, and the search could start with the vote on its
+way.
 
 The search enters its reads into S0 with weight zero, and those of the fourth pass
 are also writes that put zero into S4. The bank arbiters are held off while the
