@@ -40,7 +40,7 @@ With three-bank clusters every scene kind on every part keeps the targets (0.9 o
 average, 0.63 in the lowest window). The worst mean is 0.951 (bars on the three-slot
 plate) and the worst window 0.784 (part scenes on the three-slot plate). One-field
 entries give the same figures as the three-weight entries of the fourth study to
-within 0.001 in every mean and 0.016 in every window (0.951 / 0.783 there).
+within 0.001 in every mean and lowest scene and 0.017 in every window (0.951 / 0.783 there).
 
 The wait behind a head costs 0.03 to 0.05 in the three-slot plate's means and takes
 its lowest window from 0.977 to 0.784. The hexagon does not notice it. The queues
