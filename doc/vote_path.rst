@@ -660,6 +660,14 @@ per-bank ready its lowest mean is 1.000 and its lowest window 0.977. The
 specification therefore places the cells with the diagonal mapping (section
 "Accumulator layout").
 
+The fifth version is the cluster form with one-field entries, which the cycle model
+runs as version 4 with ``--clusters 3 --formats one``. With the diagonal mapping at
+depth 16 it accepts 1.000 on every scene kind of the hexagon, 0.995 to 0.999 on
+average on the one-slot plate and 0.951 to 0.975 on the three-slot plate. Its lowest
+windows are 0.904 and 0.784 on the two plates, against 0.999 and 0.977 with a queue
+per bank. Every part keeps both aims, and the cost is the wait behind a head for a
+busy bank (``runs/votestream-v5.md``).
+
 Model checking
 --------------
 
