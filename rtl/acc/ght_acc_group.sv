@@ -1,7 +1,7 @@
 `default_nettype none
 
-// One scale group: the input register, a cluster register beside every three banks
-// and 12 banks with the queues of the eight lanes
+// One scale group: the input register near the lanes and four clusters of three banks,
+// each with its own cluster register and the lanes' queues for its banks
 module ght_acc_group #(
     parameter int QUEUE_DEPTH  = 16,
     parameter int QUEUE_MARGIN = 6,
@@ -42,62 +42,52 @@ module ght_acc_group #(
         if (rst) input_valid <= '0;
     end
 
-    // Cluster registers (C). Each holds the votes of all eight lanes for its three
-    // banks, with the bank already decoded into one valid bit a bank.
-    logic [Clusters-1:0][2:0][Lanes-1:0]  cluster_valid;
-    logic [Clusters-1:0][Lanes-1:0][10:0] cluster_word;
-    logic [Clusters-1:0][Lanes-1:0][1:0]  cluster_field;
+    // G's own busy flag, registered beside it
+    logic input_busy;
 
-    for (genvar c = 0; c < Clusters; c++) begin : g_cluster
-        for (genvar i = 0; i < 3; i++) begin : g_bank_valid
-            for (genvar l = 0; l < Lanes; l++) begin : g_lane
-                always_ff @(posedge clk) begin
-                    cluster_valid[c][i][l] <= input_valid[l] && input_bank[l] == 4'(3 * c + i);
-                    if (rst) cluster_valid[c][i][l] <= 1'b0;
-                end
-            end
-        end
-
-        always_ff @(posedge clk) begin
-            cluster_word[c]  <= input_word;
-            cluster_field[c] <= input_field;
-        end
+    always_ff @(posedge clk) begin
+        input_busy <= |input_valid;
+        if (rst) input_busy <= 1'b1;
     end
 
-    // Banks
-    logic [11:0]            bank_busy;
-    logic [11:0][Lanes-1:0] ready;
+    // Clusters
+    logic [Clusters-1:0]            cluster_idle;
+    logic [Clusters-1:0][Lanes-1:0] queue_ready;
 
-    for (genvar b = 0; b < 12; b++) begin : g_bank
-        ght_bank #(
+    for (genvar c = 0; c < Clusters; c++) begin : g_cluster
+        ght_bank_cluster #(
             .QUEUE_DEPTH  (QUEUE_DEPTH),
             .QUEUE_MARGIN (QUEUE_MARGIN),
-            .BANK         (12 * GROUP + b)
-        ) u_bank (
+            .GROUP        (GROUP),
+            .CLUSTER      (c)
+        ) u_cluster (
             .clk,
             .rst,
-            .push_valid (cluster_valid[b / 3][b % 3]),
-            .push_word  (cluster_word[b / 3]),
-            .push_field (cluster_field[b / 3]),
-            .ready      (ready[b]),
-            .hold       (scan_busy),
+            .vote_valid  (input_valid),
+            .vote_bank   (input_bank),
+            .vote_word   (input_word),
+            .vote_field  (input_field),
+            .queue_ready (queue_ready[c]),
+            .scan_busy,
             .scan_read,
             .scan_clear,
             .scan_word,
-            .read_data  (read_data[b]),
-            .busy       (bank_busy[b])
+            .read_data   (read_data[3 * c +: 3]),
+            .idle        (cluster_idle[c])
         );
 
+        // One ready register a queue, seen by the lane as the bits of all three banks
         for (genvar l = 0; l < Lanes; l++) begin : g_ready
-            assign bank_ready[l][b] = ready[b][l];
+            for (genvar b = 0; b < 3; b++) begin : g_bank
+                assign bank_ready[l][3 * c + b] = queue_ready[c][l];
+            end
         end
     end
 
-    // Idle flag
-    // It is registered here, beside the banks, because the search that waits for it
-    // sits rows away. It shows the group one clock late.
+    // Idle flag. It shows every part of the group two clocks late, G through its own
+    // register near the lanes and the rest through the cluster registers on the row.
     always_ff @(posedge clk) begin
-        idle <= !(|input_valid) && !(|cluster_valid) && !(|bank_busy);
+        idle <= !input_busy && &cluster_idle;
         if (rst) idle <= 1'b0;
     end
 

@@ -5,10 +5,11 @@
 // word of lane l, group k is vote_word[l][k], bits 11 (3 l + k) to 11 (3 l + k) + 10
 // of the flat vector. A vote is taken in every clock in which it is valid, and the
 // lane sends it only while its copy of bank_ready[l][k][bank] is high. bank_ready is
-// a register at each bank that looks at the fill of lane l's queue there and never
-// at vote_valid. Peak outputs are indexed [peak] with peak 0 the first pick. The
-// debug_scan outputs show every word that the search reads (banks 12 k to 12 k + 11
-// for group k) and are left open in the design.
+// a register at each cluster of three banks that looks at the fill of lane l's queue
+// there and never at vote_valid, so the three bits of a cluster are one register.
+// Peak outputs are indexed [peak] with peak 0 the first pick. The debug_scan outputs
+// show every word that the search reads (banks 12 k to 12 k + 11 for group k) and are
+// left open in the design.
 module ght_accumulator #(
     parameter int QUEUE_DEPTH  = 16,
     parameter int QUEUE_MARGIN = 6
@@ -89,11 +90,11 @@ module ght_accumulator #(
     assign read_data = group_data[0] | group_data[1] | group_data[2];
 
     // Scan handshake
-    // The group flags are registered in their rows and combined once more here, so a
-    // start in clock t sees the groups of clock t - 2. The combined flag is taken only
-    // while a start is pending, so it never shows a clock before scan_start, in which a
-    // last vote may not have reached the input registers yet.
-    logic scan_pending;
+    // The group flags show their groups two clocks late and are combined once more
+    // here, so a start in clock t sees the groups of clock t - 3. The combined flag is
+    // taken only from the second clock of a pending start on, so it never shows a clock
+    // before scan_start, in which a last vote may not have reached G yet.
+    logic scan_pending, scan_waited;
     logic start_idle;
     logic search_start;
 
@@ -102,10 +103,12 @@ module ght_accumulator #(
     always_ff @(posedge clk) begin
         if (scan_start) scan_pending <= 1'b1;
         else if (search_start) scan_pending <= 1'b0;
-        start_idle <= &group_idle && scan_pending;
-        acc_idle <= &group_idle && !scan_busy && !scan_pending;
+        scan_waited <= scan_pending;
+        start_idle  <= &group_idle && scan_waited;
+        acc_idle    <= &group_idle && !scan_busy && !scan_pending;
         if (rst) begin
             scan_pending <= 1'b0;
+            scan_waited  <= 1'b0;
             start_idle   <= 1'b0;
             acc_idle     <= 1'b0;
         end

@@ -1,24 +1,21 @@
 `default_nettype none
 
-// One accumulator bank: the queues of the eight lanes, their round-robin arbiter and
-// 2,048 words of three 12-bit cells behind a read-modify-write pipeline that takes one
-// update a clock and never stalls. A granted entry is in flight for one clock, and S0
-// takes it from its queue's read port at the end of that clock. The stages are S0
+// One accumulator bank: the round-robin arbiter over the eight queues of its cluster
+// and 2,048 words of three 12-bit cells behind a read-modify-write pipeline that takes
+// one update a clock and never stalls. A granted entry is in flight for one clock, and
+// S0 takes it from its queue's read port at the end of that clock. The stages are S0
 // (update register), S1 (EBR read), S2 (EBR output register), S3 (saturating add) and
 // S4 (write), and the old value of each update is chosen once, as it enters S0: the
 // newest matching write, caught from S4 in the stage where it goes by, or the EBR.
-module ght_bank #(
-    parameter int QUEUE_DEPTH  = 16,
-    parameter int QUEUE_MARGIN = 6,
-    parameter int BANK         = 0
-) (
+module ght_bank (
     input  logic                 clk,
     input  logic                 rst,
 
-    input  logic [7:0]           push_valid,
-    input  logic [7:0][10:0]     push_word,
-    input  logic [7:0][1:0]      push_field,
-    output logic [7:0]           ready,
+    input  logic [7:0]           queue_request,
+    input  logic [7:0][10:0]     head_word,
+    input  logic [7:0][1:0]      head_field,
+    input  logic [7:0][4:0]      head_weight,
+    output logic [7:0]           in_flight,
     input  logic                 hold,
 
     input  logic                 scan_read,
@@ -30,34 +27,6 @@ module ght_bank #(
 );
 
     localparam int Lanes = 8;
-
-    // Lane queues
-    logic [Lanes-1:0]        queue_request, queue_empty, in_flight;
-    logic [Lanes-1:0][10:0]  head_word;
-    logic [Lanes-1:0][1:0]   head_field;
-    logic [Lanes-1:0][4:0]   head_weight;
-
-    for (genvar l = 0; l < Lanes; l++) begin : g_queue
-        ght_bank_queue #(
-            .DEPTH  (QUEUE_DEPTH),
-            .MARGIN (QUEUE_MARGIN),
-            .LANE   (l),
-            .BANK   (BANK)
-        ) u_queue (
-            .clk,
-            .rst,
-            .push_valid  (push_valid[l]),
-            .push_word   (push_word[l]),
-            .push_field  (push_field[l]),
-            .in_flight   (in_flight[l]),
-            .request     (queue_request[l]),
-            .head_word   (head_word[l]),
-            .head_field  (head_field[l]),
-            .head_weight (head_weight[l]),
-            .ready       (ready[l]),
-            .empty       (queue_empty[l])
-        );
-    end
 
     // Round-robin grant. The mask holds the lanes after the one granted last, and the
     // lowest of those that request wins, else the lowest of all. The search holds the
@@ -157,16 +126,25 @@ module ght_bank #(
     always_ff @(posedge clk) begin
         s0_write  <= update_valid || scan_clear;
         s0_read   <= update_valid || scan_read;
-        s0_clear  <= scan_clear;
         s0_word   <= incoming_word;
         s0_weight <= update_weight;
         s0_match  <= match;
         if (rst) begin
             s0_write  <= 1'b0;
             s0_read   <= 1'b0;
-            s0_clear  <= 1'b0;
             s0_match  <= '0;
         end
+    end
+
+    // The clear flags are the same in every bank of a group. Kept one set a bank, or
+    // synthesis merges them into one register that drives the 432 bits of S3 along the
+    // whole row.
+    (* keep *)
+    always_ff @(posedge clk) begin
+        s0_clear <= scan_clear;
+        s1_clear <= s0_clear;
+        s2_clear <= s1_clear;
+        if (rst) s0_clear <= 1'b0;
     end
 
     always_comb begin
@@ -190,7 +168,6 @@ module ght_bank #(
     always_ff @(posedge clk) begin
         s1_write         <= s0_write;
         s1_read          <= s0_read;
-        s1_clear         <= s0_clear;
         s1_word          <= s0_word;
         s1_weight        <= s0_weight;
         s1_from_ram      <= from_ram;
@@ -211,7 +188,6 @@ module ght_bank #(
 
     always_ff @(posedge clk) begin
         s2_write         <= s1_write;
-        s2_clear         <= s1_clear;
         s2_word          <= s1_word;
         s2_weight        <= s1_weight;
         s2_from_s4_at_s2 <= s1_from_s4_at_s2;
@@ -262,8 +238,7 @@ module ght_bank #(
         if (s4_write) memory[s4_word] <= s4_data;
     end
 
-    assign busy = !(&queue_empty) || s0_read || s0_write || s1_read || s1_write || s2_write
-                  || s3_write || s4_write;
+    assign busy = s0_read || s0_write || s1_read || s1_write || s2_write || s3_write || s4_write;
 
 endmodule
 
