@@ -6,7 +6,8 @@ only the requirements and the plan. Each finding below was shown with a concrete
 failing case and changed the plan. A second reading of the plan later added S1 to
 S3, and a reading of two later changes (the accumulator's third version and the RGMII
 receive timing) added S4 to S6. A reading of the vote path's fourth version
-(queues at the banks) added S7 to S9. The last column names the test or run that covers the finding, and says so
+(queues at the banks) added S7 to S9, and one of the fifth (queues at bank clusters)
+S10 and S11. The last column names the test or run that covers the finding, and says so
 where that test does not exist yet.
 
 .. list-table::
@@ -112,17 +113,27 @@ where that test does not exist yet.
      - The fourth version does not fit its budget. One group of it (96 queues of 16 x 18 bits, 12 banks, G and C) synthesizes to 9,206 LUT4, 540 CCU2C and 480 DPR16X4 and packs into 13,696 logic cells and 480 RAMW slices, where the third version's group gives 7,177 cells and 72 RAMW slices in the same flow. A queue alone synthesizes to 58 LUT4, 3 CCU2C and 5 DPR16X4, which is 84 LUT4 with its RAM and 5 RAMW slices besides, so the 288 queues alone take about 24,200 LUT4 and 1,440 RAMW slices, twice the 12,000 LUT4 for crossbar, merge and banks, and the three groups take 41,088 cells (3.4 times the budget). Put in place of the third version's groups in the pack of pnr-07 (47,420 cells) they give about 67,000 of 83,640 cells (80%), more than the 58,922 (70%) of pnr-01, whose routing did not converge. The 288 ready bits back to the lanes (36 a lane, where the third version has one) add long wires on top
      - serious
      - Open. A queue for every lane and bank cannot meet the budget, because its storage alone (1,440 DPR16X4 with their RAMW slices) takes 8,640 LUT4 sites. One queue per lane and cluster of three banks (96 queues) brings the three groups to about 25,000 cells by the same figures, near the third version, at the cost of an arbitration loop over three banks and of waits behind a head for another bank of the cluster. The study must measure the chosen form, and a pack of the whole design must show the fit before the fourth version's RTL replaces the third
-     - Whole-design pack of commit 4f52c40: 75,660 of 83,640 cells (90%), and place and route 08, whose four seeds had not finished routing when the run was stopped (runs/pnr-08). The study measured the cluster form with the diagonal mapping (runs/votestream-v4.md); its RTL is not built
+     - Whole-design pack of commit 4f52c40: 75,660 of 83,640 cells (90%), and place and route 08, whose four seeds had not finished routing when the run was stopped (runs/pnr-08). The fifth version (a queue per lane and cluster of three banks) replaced the fourth, see S10
    * - S8
      - Each group's idle flag is one register beside its banks, but it covers G, which sits near the lanes. The OR of G's eight valid bits therefore crosses the device in the same clock as the OR of the 96 queue fills, the C registers and the pipelines of 12 banks along the row, against the section's own rule that no wire crosses the row with logic behind it. The third version's flag path was the worst path of pnr-07 (12.92 ns against 11.11 ns). Registering G's OR near the lanes is not enough by itself. With a vote in O in clock 10 and ``scan_start`` in clock 11, the flag of clock 12 sees G of clock 10 and C of clock 11, both empty. ``start_idle`` takes it at the end of clock 12, and the search starts in clock 13 with the vote in its queue
      - minor
      - Register the OR of G's valid bits near the lanes and load ``start_idle`` only from the second clock of a pending start. A start in clock t then sees G of t - 3 and the rest of t - 2, with t - 3 never before ``scan_start``. In the example ``start_idle`` is first loaded at the end of clock 13 and sees G of clock 11 busy
-     - open (handover model with the extra register)
+     - Fixed in the fifth version, one clock later than proposed here because the cluster registers add one on the row side too: G's busy register near the lanes, an idle register per cluster, the group flag a register of those, and ``start_idle`` loaded from ``scan_waited``, a copy of ``scan_pending`` a clock late. A start in clock t sees every part of the groups as they were in clock t - 3. Scan handover model (runs/murphi-scan-handover-v5.md): the group flag taking G directly, ``start_idle`` loaded from the first pending clock and a cluster flag blind to its queues each fail; accumulator unit testbench, case ``handover_last_vote_first_word``
    * - S9
      - The specification still gives the lane the third version's interface (one ``vote_ready``, a transfer on an edge where valid and ready are both high, ``acc_idle`` over the FIFOs) and 12,000 LUTs for crossbar, merge and banks. A lane built to it holds its pair in its output register while ``vote_ready`` is low, where the fourth version takes O into G in every clock and counts O as a vote already past the lane. The lane needs 36 ready inputs and their registered copy, a 12-to-1 select for each group ahead of O, an O that holds a pair for one clock and a ``lane_idle`` that covers O
      - minor
      - The specification's vote path interface, ``acc_idle`` and device budget are rewritten with the fourth version, before its RTL
      - Specification, section Vote path (``bank_ready``, the lane's copy and output register); lane unit testbench (a pair is sent only when its copy allows, ``lane_idle`` covers O). The device budget keeps the requirements' 12,000 LUTs, and S7 records the excess
+   * - S10
+     - The fifth version brings the design back only to the size at which pnr-01 did not route. A minimal RTL of the fifth version's group put in place of the fourth version's in the RTL of commit 4f52c40 packs the whole design into 58,063 of 83,640 logic cells (69%), 859 cells below pnr-01 (58,922, routing did not converge) and 10,643 above pnr-07 (47,420, one seed of four routed). The three groups take about 23,500 cells, twice the budget row of 12,000, because the rest of the design grew by about 8,700 cells since pnr-07 (refinement, the front end's frame registers), and the 12 bank pipelines of a group take more than half of its 8,771 cells
+     - serious
+     - None within the fifth version's rules. A place and route run of the whole design on four seeds decides. If it does not route, the cells must come out of the bank pipelines or outside the vote path
+     - Whole-design pack of commit 63279c6 (57,637 of 83,640 cells, 68%); place and route 09 (runs/pnr-09)
+   * - S11
+     - The vote path document and the specification described the fifth version while the RTL was still the fourth. With eight lanes voting only for bank 0 of group 0, lane 0's ``bank_ready[0][0][0]`` falls while ``bank_ready[0][0][1]`` stays high, and ``acc_idle`` shows the groups two clocks late, so a testbench written from the specification fails
+     - minor
+     - The fifth version's RTL replaced the fourth (commit 63279c6) before either landed
+     - Accumulator unit testbench (the three ready bits of a cluster, ``acc_idle`` three clocks late)
 
 The SRAM and RGMII interface timing at speed grade 8 had no budget when the plan
 was read. Those budgets are written in doc/sram_timing.rst and doc/clock_reset.rst
@@ -190,3 +201,50 @@ Not checked: the acceptance of the fourth version has no run record, so the clai
 that one-field entries accept as well as three-field ones and the figures on the
 plates are open. The 288 ready wires and the fan-out from G to the clusters were
 counted but not placed.
+
+Fifth version of the vote path
+------------------------------
+
+S10 and S11 come from a reading of "Fifth version: queues at bank clusters" and
+"Frame handover" in the vote path document. To work the cases clock by clock, the
+reading used a minimal RTL of the fifth version's group of its own and a Verilator
+testbench for it, both outside the project, in which eight lanes send through O, G
+and C with random idle clocks. 80 runs (random banks, seven lanes on bank 0, all
+lanes on cluster 0, a lone last vote) found no lost or doubled vote and no push into a
+full queue, and 40 of them filled a queue to 16.
+
+The ready margin holds. A lane sends at most one vote a clock to a group and so to one
+of its four queues there, whatever the bank. A queue requests one bank, so at most one
+grant register of its cluster names it and it loses at most one entry a clock. The
+three banks of a cluster can take three entries in one clock, but from three queues.
+With a margin of 6 the fill reached exactly 16, and with 5 it reached 17 with 6 to 14
+votes lost a run.
+
+The request of the entry behind the oldest was followed through a queue holding A
+(bank 0), B (bank 1) and C (bank 0). Bank 0 grants A in clock 1. In clock 2 A is in
+flight, the queue requests bank 1 with B from the second bank RAM, and bank 1 grants
+B. At the end of clock 2 bank 0's S0 takes A and the pointer moves to B. In clock 3 B
+is in flight through bank 1's grant register and the queue requests bank 0 with C. A
+vote merged into B in clock 2 is in the word that bank 1's S0 takes at the end of
+clock 3. Taking the request from the oldest entry's bank while it is in flight lost 111
+to 249 cells a run, and a merge into the only entry in flight lost 10.
+
+The idle chain was followed with a lone vote in O in clock 3 and ``scan_start`` in
+clock 4. The search started in clock 16, after the update had left S4, and with
+``start_idle`` loaded from ``scan_pending`` it started in clock 6 with the vote in its
+queue. The late cluster hold never meets a request, because a search starts only on a
+view at or after ``scan_start`` in which G, C and every queue are empty, and no lane
+sends until the next frame after ``scan_done``.
+
+The drain after the deadline fits. A cluster's eight queues hold at most 128 entries,
+so one bank has at most 152 updates left with the votes in O, G and C (1.7 us). The
+two edges a lane still holds (768 pairs) take 10.9 us at the study's worst window of
+0.784, against the 41 us left in vertical blanking. Eight lanes whose votes never merge
+and all fall in one bank still get 1/8 pair a clock, below the 0.21 that the tail
+needs, as in the earlier versions.
+
+One cluster of the minimal RTL, with its EBR placed as in the floorplan, routed out of
+context at 126.4 MHz. Its worst path (7.91 ns) is the loop from a grant register
+through the in-flight OR, the bank RAM read and the request to the round-robin grant,
+inside the cluster. Not checked in the reading: the Murphi models, the peak search
+with the late hold (reasoned only), and place and route of the whole design.
