@@ -2,8 +2,8 @@
 ROOT := $(abspath ../../..)
 BUILD ?= $(ROOT)/build/unit/acc
 RTL := $(ROOT)/rtl/acc
-SOURCES := ght_accumulator.sv ght_acc_group.sv ght_bank.sv ght_bank_queue.sv \
-           ght_peak_search.sv
+SOURCES := ght_accumulator.sv ght_acc_group.sv ght_bank_cluster.sv ght_bank.sv \
+           ght_cluster_queue.sv ght_peak_search.sv
 MODEL_BUILD ?= $(ROOT)/build/model
 MODEL_LIB := $(MODEL_BUILD)/libghtmodel.a
 VOTES := $(ROOT)/tests/cases/votes
@@ -41,8 +41,9 @@ lint:
 # module of the group on its own. The peak search is timed on its own as well.
 SYNTH := $(BUILD)/synth
 SEEDS ?= 1 2 3
-GROUP_SOURCES := $(addprefix $(RTL)/,ght_acc_group.sv ght_bank.sv ght_bank_queue.sv)
-MODULES := ght_bank_queue ght_bank
+GROUP_SOURCES := $(addprefix $(RTL)/,ght_acc_group.sv ght_bank_cluster.sv ght_bank.sv \
+                                      ght_cluster_queue.sv)
+MODULES := ght_cluster_queue ght_bank ght_bank_cluster
 SYNTH_RESULTS := $(foreach seed,$(SEEDS),$(SYNTH)/group_nextpnr_seed$(seed).log) \
                  $(foreach module,$(MODULES),$(SYNTH)/$(module)_stat.txt) $(SYNTH)/search_nextpnr.log
 
@@ -70,10 +71,10 @@ $(SYNTH)/group_nextpnr_seed%.log: $(SYNTH)/group.json
 	    --json group.json --freq 120 --seed $* --report group_report_seed$*.json -l $(@F).tmp -q
 	mv $@.tmp $@
 
-$(SYNTH)/ght_bank_stat.txt: $(RTL)/ght_bank.sv $(RTL)/ght_bank_queue.sv
+$(SYNTH)/ght_bank_cluster_stat.txt: $(addprefix $(RTL)/,ght_bank_cluster.sv ght_bank.sv ght_cluster_queue.sv)
 	mkdir -p $(SYNTH)
-	cd $(SYNTH) && TMPDIR=/tmp yosys -q -l ght_bank_yosys.log -p \
-	    "read_slang $^ --top ght_bank; synth_ecp5 -nowidelut -top ght_bank; tee -q -o $(@F) stat"
+	cd $(SYNTH) && TMPDIR=/tmp yosys -q -l ght_bank_cluster_yosys.log -p \
+	    "read_slang $^ --top ght_bank_cluster; synth_ecp5 -nowidelut -top ght_bank_cluster; tee -q -o $(@F) stat"
 
 $(SYNTH)/%_stat.txt: $(RTL)/%.sv
 	mkdir -p $(SYNTH)

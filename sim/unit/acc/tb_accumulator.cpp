@@ -21,11 +21,14 @@ namespace {
 constexpr int kLanes = 8;
 constexpr int kGroups = 3;
 constexpr int kGroupBanks = 12;
+constexpr int kClusters = 4;
+constexpr int kClusterBanks = 3;
 constexpr int kQueueMargin = 6;
 constexpr int kWeightMax = 31;
 constexpr int kPipelineStages = 5;
 constexpr uint64_t kIdleTimeout = 200000;
 constexpr uint64_t kScanTimeout = 4 * 6144 + 1000;
+constexpr uint64_t kSearchDataDelay = 4;
 
 struct GroupVote {
     bool valid = false;
@@ -43,6 +46,7 @@ struct Case {
     std::vector<ght::Peak> expected;  // optional, checked on top of the model
     // scan_start in the first clock without votes, without waiting for acc_idle
     bool early_start = false;
+    std::vector<std::string> covers;  // model events the case must show
 };
 
 // Packed port access, element index counted from bit 0
@@ -100,17 +104,20 @@ ReadyBits all_ready() {
     return bits;
 }
 
-// Queues at the banks, clock by clock as the vote path document describes them. A vote
-// sent in clock t is in G in t + 1 and in C in t + 2, and is merged or pushed at the
-// end of t + 2. Its bank's registered grant puts a queue's oldest entry in flight for
-// the next clock, at the end of which it leaves for S0.
+// Queues at the bank clusters, clock by clock as the vote path document describes
+// them. A vote sent in clock t is in G in t + 1 and in C in t + 2, and is merged or
+// pushed at the end of t + 2. A bank's registered grant puts its queue's oldest entry
+// in flight for the next clock, at the end of which it leaves for the bank's S0.
+// We model each bank's round-robin exactly, because the fill and so the ready bits
+// depend on the grant order. After reset lane 0 has the first turn, and a bank's
+// pointer moves only when it grants.
 class PathModel {
   public:
     explicit PathModel(int depth) : depth_(depth) { reset(); }
 
     void reset() {
-        for (auto &group : banks_)
-            for (Bank &bank : group) bank = Bank{};
+        for (auto &group : clusters_)
+            for (Cluster &cluster : group) cluster = Cluster{};
         for (auto &lane : input_) lane = Pair{};
         for (auto &lane : cluster_) lane = Pair{};
         overflow_.clear();
@@ -118,13 +125,35 @@ class PathModel {
         settled_ = false;
     }
 
-    bool ready(int lane, int group, int bank) const { return banks_[group][bank].ready[lane]; }
+    bool ready(int lane, int group, int bank) const {
+        return clusters_[group][bank / kClusterBanks].ready[lane];
+    }
 
     // Votes in G or C, entries in a queue or updates in a bank pipeline
     bool busy() const { return busy_; }
 
     // Returns a description of the first queue that went past its depth, if any
     const std::string &overflow() const { return overflow_; }
+
+    // Events that the cluster cases are made for, counted over the whole run
+    struct Coverage {
+        uint64_t head_blocks_other = 0;  // oldest waits, the entry behind is for another bank
+        uint64_t regrant_other = 0;      // granted in flight by another bank of the cluster
+        uint64_t three_grants = 0;       // all three banks of a cluster grant in one clock
+        uint64_t merge_bank_refused = 0; // word and field match, but the bank differs
+        uint64_t full_fill = 0;          // a queue at its depth
+    };
+    const Coverage &coverage() const { return coverage_; }
+
+    // Names of the events for a case's "# covers:" line
+    static uint64_t Coverage::*event(const std::string &name) {
+        if (name == "head_waits_other_bank") return &Coverage::head_blocks_other;
+        if (name == "regrant_other_bank") return &Coverage::regrant_other;
+        if (name == "three_grants") return &Coverage::three_grants;
+        if (name == "merge_refused_bank") return &Coverage::merge_bank_refused;
+        if (name == "full_queue") return &Coverage::full_fill;
+        return nullptr;
+    }
 
     void step(const std::array<Pair, kLanes> &sent) {
         bool sending = false;
@@ -137,7 +166,7 @@ class PathModel {
 
         busy_ = false;
         for (int k = 0; k < kGroups; ++k)
-            for (int b = 0; b < kGroupBanks; ++b) step_bank(k, b);
+            for (int c = 0; c < kClusters; ++c) step_cluster(k, c);
         cluster_ = input_;
         input_ = sent;
         for (int l = 0; l < kLanes; ++l)
@@ -148,70 +177,105 @@ class PathModel {
 
   private:
     struct Entry {
-        int word, field, weight;
+        int bank, word, field, weight;  // bank within the cluster
     };
 
-    struct Bank {
+    struct Cluster {
         std::array<std::deque<Entry>, kLanes> queue;
         std::array<bool, kLanes> ready{true, true, true, true, true, true, true, true};
-        int in_flight = -1;
-        int granted_last = kLanes - 1;  // lane 0 has the first turn
-        unsigned pipeline = 0;          // one bit per stage S0 to S4
+        std::array<int, kClusterBanks> granted{-1, -1, -1};
+        std::array<int, kClusterBanks> granted_last{kLanes - 1, kLanes - 1, kLanes - 1};
+        std::array<unsigned, kClusterBanks> pipeline{};  // one bit per stage S0 to S4
     };
 
-    void step_bank(int group, int b) {
-        Bank &bank = banks_[group][b];
+    void step_cluster(int group, int c) {
+        Cluster &cluster = clusters_[group][c];
 
-        // Registered state at the start of the clock
-        std::array<bool, kLanes> ready{}, request{}, merge{};
+        // In-flight flags from the grant registers
+        std::array<bool, kLanes> in_flight{};
+        for (int lane : cluster.granted)
+            if (lane >= 0) in_flight[lane] = true;
+
+        // Requests with the next entry, one bank at most
+        std::array<int, kLanes> request;
         for (int l = 0; l < kLanes; ++l) {
-            const auto &queue = bank.queue[l];
+            const auto &queue = cluster.queue[l];
+            size_t next = in_flight[l] ? 1 : 0;
+            request[l] = queue.size() > next ? queue[next].bank : -1;
+        }
+
+        // Round-robin of each bank
+        std::array<int, kClusterBanks> grant{-1, -1, -1};
+        for (int i = 0; i < kClusterBanks; ++i)
+            for (int n = 1; n <= kLanes && grant[i] < 0; ++n) {
+                int l = (cluster.granted_last[i] + n) % kLanes;
+                if (request[l] == i) grant[i] = l;
+            }
+        if (grant[0] >= 0 && grant[1] >= 0 && grant[2] >= 0) ++coverage_.three_grants;
+        for (int l = 0; l < kLanes; ++l) {
+            const auto &queue = cluster.queue[l];
+            bool waiting = !in_flight[l] && request[l] >= 0 && grant[request[l]] != l;
+            if (waiting && queue.size() > 1 && queue[1].bank != queue[0].bank)
+                ++coverage_.head_blocks_other;
+        }
+        for (int i = 0; i < kClusterBanks; ++i)
+            if (grant[i] >= 0 && in_flight[grant[i]]) {
+                const Entry &oldest = cluster.queue[grant[i]].front();
+                if (oldest.bank != i) ++coverage_.regrant_other;
+            }
+
+        // Merge decisions and ready bits from the fill at the start of the clock
+        std::array<bool, kLanes> ready{}, merge{};
+        for (int l = 0; l < kLanes; ++l) {
+            const auto &queue = cluster.queue[l];
             int fill = int(queue.size());
             ready[l] = fill <= depth_ - kQueueMargin;
-            bool newest_in_flight = fill == 1 && bank.in_flight == l;
-            request[l] = fill >= 2 || (fill == 1 && bank.in_flight != l);
+            if (fill == depth_) ++coverage_.full_fill;
             const GroupVote &vote = cluster_[l][group];
-            merge[l] = vote.valid && vote.bank == b && fill > 0 && !newest_in_flight &&
-                       queue.back().word == vote.word && queue.back().field == vote.field &&
-                       queue.back().weight < kWeightMax;
-        }
-        int grant = -1;
-        for (int i = 1; i <= kLanes && grant < 0; ++i) {
-            int l = (bank.granted_last + i) % kLanes;
-            if (request[l]) grant = l;
+            if (!vote.valid || vote.bank / kClusterBanks != c || fill == 0) continue;
+            const Entry &newest = queue.back();
+            bool same = newest.word == vote.word && newest.field == vote.field;
+            bool open = !(fill == 1 && in_flight[l]) && newest.weight < kWeightMax;
+            merge[l] = same && open && newest.bank == vote.bank % kClusterBanks;
+            if (same && open && !merge[l]) ++coverage_.merge_bank_refused;
         }
 
-        // The edge at the end of the clock
-        bank.pipeline = (bank.pipeline << 1) & ((1u << kPipelineStages) - 1);
-        if (bank.in_flight >= 0) {
-            if (!bank.queue[bank.in_flight].empty()) bank.queue[bank.in_flight].pop_front();
-            bank.pipeline |= 1u;
+        // The edge at the end of the clock: in-flight entries leave for S0, then the
+        // votes in C are written
+        for (int i = 0; i < kClusterBanks; ++i) {
+            cluster.pipeline[i] = (cluster.pipeline[i] << 1) & ((1u << kPipelineStages) - 1);
+            int lane = cluster.granted[i];
+            if (lane < 0) continue;
+            if (!cluster.queue[lane].empty()) cluster.queue[lane].pop_front();
+            cluster.pipeline[i] |= 1u;
         }
         for (int l = 0; l < kLanes; ++l) {
             const GroupVote &vote = cluster_[l][group];
-            if (!vote.valid || vote.bank != b) continue;
-            auto &queue = bank.queue[l];
+            if (!vote.valid || vote.bank / kClusterBanks != c) continue;
+            auto &queue = cluster.queue[l];
             if (merge[l]) {
                 ++queue.back().weight;
-            } else {
-                queue.push_back(Entry{vote.word, vote.field, 1});
-                if (int(queue.size()) > depth_ && overflow_.empty())
-                    overflow_ = "lane " + std::to_string(l) + " group " + std::to_string(group) +
-                                " bank " + std::to_string(b) + " holds " +
-                                std::to_string(queue.size()) + " entries";
+                continue;
             }
+            queue.push_back(Entry{vote.bank % kClusterBanks, vote.word, vote.field, 1});
+            if (int(queue.size()) > depth_ && overflow_.empty())
+                overflow_ = "lane " + std::to_string(l) + " group " + std::to_string(group) +
+                            " cluster " + std::to_string(c) + " holds " +
+                            std::to_string(queue.size()) + " entries";
         }
-        bank.in_flight = grant;
-        if (grant >= 0) bank.granted_last = grant;
-        bank.ready = ready;
-        busy_ = busy_ || bank.pipeline != 0;
-        for (const auto &queue : bank.queue) busy_ = busy_ || !queue.empty();
+        cluster.granted = grant;
+        for (int i = 0; i < kClusterBanks; ++i)
+            if (grant[i] >= 0) cluster.granted_last[i] = grant[i];
+        cluster.ready = ready;
+        for (unsigned stages : cluster.pipeline) busy_ = busy_ || stages != 0;
+        for (const auto &queue : cluster.queue) busy_ = busy_ || !queue.empty();
     }
 
     int depth_;
-    std::array<std::array<Bank, kGroupBanks>, kGroups> banks_;
+    std::array<std::array<Cluster, kClusters>, kGroups> clusters_;
     std::array<Pair, kLanes> input_{}, cluster_{};
     std::string overflow_;
+    Coverage coverage_;
     bool busy_ = false;
     bool settled_ = false;
 };
@@ -226,6 +290,8 @@ class Bench {
         for (int i = 0; i < 5; ++i) tick();
         dut_.rst = 0;
         tick();
+        // The idle registers leave reset low and take three clocks to catch up
+        idle_exact_from_ = cycle_ + 3;
     }
 
     // Streams the cases one after another, each from an idle path, and checks the sum
@@ -236,6 +302,7 @@ class Bench {
         ght::Accumulator reference;
         uint64_t votes = 0, streamed = 0;
         bool early = false;
+        PathModel::Coverage before;
         for (size_t n = 0; n < batch.size(); ++n) {
             const Case &test = batch[n];
             case_name_ = test.name;
@@ -252,6 +319,7 @@ class Bench {
                             ++case_votes;
                         }
             uint64_t start = cycle_;
+            before = model_.coverage();
             stream(test);
             uint64_t clocks = cycle_ - start;
             if (batch.size() > 1)
@@ -261,11 +329,13 @@ class Bench {
             streamed += clocks;
             early = test.early_start && n + 1 == batch.size();
             if (!early && !wait_idle()) return finish(name, votes, streamed);
+            if (!early) check_covers(test, before);
         }
         case_name_ = name;
 
         // (a) and (b): one real scan, every word of pass 0 and pass 3 against the reference
         ScanResult scan = run_scan();
+        if (early) check_covers(batch.back(), before);
         check_contents(scan, reference);
         std::array<ght::Peak, 4> expected = ght::peak_search(reference);
         for (int n = 0; n < 4; ++n)
@@ -299,6 +369,7 @@ class Bench {
     bool stuck() const { return stuck_; }
     uint64_t held_back() const { return held_back_; }
     uint64_t ready_low() const { return ready_low_; }
+    const PathModel::Coverage &coverage() const { return model_.coverage(); }
 
   private:
     struct ScanResult {
@@ -383,23 +454,48 @@ class Bench {
             overflow_reported_ = true;
         }
 
-        // acc_idle shows the groups two clocks late, so it now shows the clock after a
-        // vote was sent, which still held it
-        if (vote_taken_ && taken_cycle_ + 2 == cycle_ && dut_.acc_idle)
-            fail("idle", "acc_idle high for the clock after a vote was sent, cycle " +
-                             std::to_string(cycle_));
-        if (dut_.acc_idle && ((busy_history_ >> 2) & 1u))
-            fail("idle", "acc_idle high, but two clocks ago the model held votes in G, C, a "
-                         "queue or a bank pipeline, cycle " + std::to_string(cycle_));
+        check_idle();
     }
 
-    // bank_ready must be the registered fill test of the lane's own queue
+    // acc_idle shows the path three clocks late. It is low from the second clock after
+    // scan_start until scan_done, and the clock after scan_done is left open.
+    void check_idle() {
+        uint64_t clock = cycle_;
+        if (dut_.scan_done) scan_done_clock_ = clock;
+        bool held = (busy_history_ >> 3) & 1u;
+        bool scanning = scanning_ && clock >= scan_start_clock_ + 2;
+
+        // The vote sent three clocks ago was in G two clocks ago
+        if (vote_taken_ && taken_cycle_ + 3 == clock && dut_.acc_idle)
+            fail("idle", "acc_idle high three clocks after a vote was sent, cycle " +
+                             std::to_string(clock));
+        if (dut_.acc_idle && held)
+            fail("idle", "acc_idle high, but three clocks ago the model held votes in G, C, a "
+                         "queue or a bank pipeline, cycle " + std::to_string(clock));
+        if (dut_.acc_idle && scanning)
+            fail("idle", "acc_idle high while the search waits or runs, cycle " +
+                             std::to_string(clock));
+        if (!dut_.acc_idle && !held && !scanning && clock >= idle_exact_from_ &&
+            clock != scan_done_clock_ + 1)
+            fail("idle", "acc_idle low, but the model's path was idle three clocks ago, cycle " +
+                             std::to_string(clock));
+        if (dut_.scan_done) scanning_ = false;
+    }
+
+    // bank_ready must be the registered fill test of the lane's own queue at the bank's
+    // cluster. The three bits of a cluster are checked against each other as well,
+    // which holds whatever the grant order.
     void check_ready(const ReadyBits &ready) {
-        int wrong = 0;
+        int wrong = 0, split = 0;
         std::string first;
         for (int l = 0; l < kLanes; ++l)
             for (int k = 0; k < kGroups; ++k)
                 for (int b = 0; b < kGroupBanks; ++b) {
+                    if (ready[l][k][b] != ready[l][k][b - b % kClusterBanks] && split++ == 0)
+                        fail("ready", "lane " + std::to_string(l) + " group " + std::to_string(k) +
+                                          " bank " + std::to_string(b) + " differs from bank " +
+                                          std::to_string(b - b % kClusterBanks) +
+                                          " of its cluster in cycle " + std::to_string(cycle_));
                     if (!ready[l][k][b]) ++ready_low_;
                     if (ready[l][k][b] == model_.ready(l, k, b)) continue;
                     if (wrong++ == 0)
@@ -411,6 +507,14 @@ class Bench {
         if (wrong)
             fail("ready", std::to_string(wrong) + " bank_ready bits differ from the queue fill "
                           "in cycle " + std::to_string(cycle_) + ", first " + first);
+    }
+
+    void check_covers(const Case &test, const PathModel::Coverage &before) {
+        for (const std::string &name : test.covers) {
+            uint64_t PathModel::Coverage::*count = PathModel::event(name);
+            if (model_.coverage().*count == before.*count)
+                fail("coverage", test.name + " never shows " + name);
+        }
     }
 
     // A simulation assertion of the RTL stops the run
@@ -473,8 +577,9 @@ class Bench {
     }
 
     bool wait_idle() {
-        // Registered acc_idle may still show the previous clock.
-        tick();
+        // acc_idle shows the path three clocks late, so for two more clocks it may still
+        // show the clock before the last vote reached G
+        for (int i = 0; i < 3; ++i) tick();
         for (uint64_t i = 0; i < kIdleTimeout; ++i) {
             if (dut_.acc_idle) return true;
             tick();
@@ -490,13 +595,22 @@ class Bench {
             result.words[p].assign(size_t(ght::kBanks) * ght::kBankWords, 0);
             result.seen[p].assign(size_t(kGroups) * ght::kBankWords, 0);
         }
+        scan_start_clock_ = cycle_;
+        scanning_ = true;
+        bool idle_seen = !model_.busy();
+        uint64_t first_idle = cycle_, first_data = 0;
         dut_.scan_start = 1;
         tick();
         dut_.scan_start = 0;
         uint64_t start = cycle_;
         while (cycle_ - start < kScanTimeout) {
+            if (!idle_seen && !model_.busy()) {
+                idle_seen = true;
+                first_idle = cycle_;
+            }
             dut_.clk = 0;
             dut_.eval();
+            if (dut_.debug_scan_valid && first_data == 0) first_data = cycle_;
             if (dut_.debug_scan_valid) {
                 int pass = dut_.debug_scan_pass, group = dut_.debug_scan_group,
                     word = dut_.debug_scan_word;
@@ -520,6 +634,20 @@ class Bench {
             stuck_ = true;
             return result;
         }
+
+        // The search reads its first word the clock after its start and shows it three
+        // clocks later. The start in clock t sees the path of clock t - 3 through
+        // start_idle, which is loaded from the second pending clock on, so the first
+        // allowed start is three clocks after the later of scan_start and the first
+        // idle clock of the model.
+        uint64_t started = first_data - kSearchDataDelay;
+        uint64_t allowed = first_idle + 3;
+        if (first_data == 0 || started != allowed)
+            fail("handover", "scan_start in cycle " + std::to_string(scan_start_clock_) +
+                                 ", path idle from cycle " + std::to_string(first_idle) +
+                                 ", search started in cycle " +
+                                 (first_data ? std::to_string(started) : std::string("none")) +
+                                 " instead of " + std::to_string(allowed));
         for (int n = 0; n < 4; ++n) {
             ght::Peak &peak = result.peaks[n];
             peak.valid = (dut_.peak_valid >> n) & 1u;
@@ -587,6 +715,8 @@ class Bench {
     bool stuck_ = false;
     bool vote_taken_ = false;
     uint64_t taken_cycle_ = 0;
+    bool scanning_ = false;
+    uint64_t scan_start_clock_ = 0, scan_done_clock_ = 0, idle_exact_from_ = UINT64_MAX;
 };
 
 // Case generators
@@ -820,6 +950,14 @@ std::vector<Case> replay_cases(const std::string &folder) {
         std::string line;
         int lines = 0;
         while (std::getline(input, line)) {
+            if (line.rfind("# covers: ", 0) == 0) {
+                std::string name = line.substr(10);
+                if (!PathModel::event(name)) {
+                    std::printf("%s: unknown event '%s'\n", path.c_str(), name.c_str());
+                    std::exit(2);
+                }
+                test.covers.push_back(name);
+            }
             if (line.empty() || line[0] == '#') continue;
             std::istringstream fields(line);
             int lane, group, bank, word, field;
@@ -906,6 +1044,13 @@ int main(int argc, char **argv) {
     // The ready bits must have held lanes back, or the margin went untested
     std::printf("lane decisions held back by bank_ready %llu, bank_ready bits seen low %llu\n",
                 (unsigned long long)bench.held_back(), (unsigned long long)bench.ready_low());
+    const PathModel::Coverage &seen = bench.coverage();
+    std::printf("clocks with a head waiting before an entry for another bank %llu, regrants by "
+                "another bank %llu, three grants in a cluster %llu, merges refused for the bank "
+                "%llu, full queues %llu\n",
+                (unsigned long long)seen.head_blocks_other, (unsigned long long)seen.regrant_other,
+                (unsigned long long)seen.three_grants, (unsigned long long)seen.merge_bank_refused,
+                (unsigned long long)seen.full_fill);
     if (!only.empty()) {
         std::printf("coverage not checked for a single case\n");
     } else if (bench.held_back() == 0 || bench.ready_low() == 0) {

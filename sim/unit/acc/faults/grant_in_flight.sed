@@ -1,3 +1,3 @@
-# file: ght_bank_queue.sv
-# A queue whose only entry is in flight keeps requesting, so the bank can grant it again with nothing behind it
-s/assign request = !(empty || (single \&\& in_flight));/assign request = !empty;/
+# file: ght_cluster_queue.sv
+# A queue whose only entry is in flight keeps requesting, so a bank can grant it again with nothing behind it
+s/assign request      = !(empty || (single \&\& in_flight));/assign request      = !empty;/

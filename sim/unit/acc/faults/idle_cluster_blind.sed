@@ -1,3 +1,3 @@
-# file: ght_acc_group.sv
-# Group idle leaves out the cluster registers, so acc_idle rises while the last vote waits in C
-s/ \&\& !(|cluster_valid) \&\& / \&\& /
+# file: ght_bank_cluster.sv
+# Cluster idle leaves out the cluster register, so acc_idle rises while the last vote waits in C
+s/idle <= !(|push_valid) \&\& /idle <= /

@@ -1,3 +1,3 @@
-# file: ght_bank.sv
-# A bank counts as idle with entries in its queues, so the search can start while votes still wait
-s/assign busy = !(\&queue_empty) || s0_read/assign busy = s0_read/
+# file: ght_bank_cluster.sv
+# Cluster idle is blind to its queues, so the search can start while votes still wait there
+s/ \&\& \&queue_empty \&\& / \&\& /

@@ -1,3 +1,3 @@
-# file: ght_bank_queue.sv
-# The merge compares the word alone, so a vote for another field of the word is added to the newest entry's field
+# file: ght_cluster_queue.sv
+# The merge leaves out the field, so a vote for another field of the word is added to the newest entry's field
 s/ \&\& newest_field == push_field//
