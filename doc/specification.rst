@@ -353,9 +353,8 @@ spread over the device.
 
 A lane sends up to three votes a clock, one per scale group, from its output
 register. There is no ready in the same clock. Instead the accumulator tells every
-lane, for each bank, whether that lane's queue for the bank has room. A lane has one
-queue for each cluster of three banks (banks ``3c`` to ``3c + 2`` of a group form
-cluster ``c``):
+lane whether its queue for each cluster of three banks has room (banks ``3c`` to
+``3c + 2`` of a group form cluster ``c``):
 
 ==================  =====  ======================================================
 Signal              Dir    Meaning
@@ -364,18 +363,26 @@ vote_valid[k]       out    a vote for group k is sent this clock
 vote_bank[k]        out    4 bits, bank within the group (0..11)
 vote_word[k]        out    11 bits
 vote_field[k]       out    2 bits
-bank_ready[k][b]    in     the lane's queue at cluster b div 3 of group k holds at
-                           most ``QUEUE_DEPTH - QUEUE_MARGIN`` entries, registered
+queue_ready[k][c]   in     the lane's queue at cluster c of group k holds at most
+                           ``QUEUE_DEPTH - QUEUE_MARGIN`` entries, registered
+lane_idle           out    registered, high when the lane holds no edge, no pair
+                           and no vote, and has not taken an edge in the clock
+                           before
 ==================  =====  ======================================================
 
-``bank_ready`` depends on queue fill only and resets high, and the three bits of a
-cluster are always equal. The lane keeps a registered copy of its 36 bits and moves a pair into its output register only in a clock in
-which the copy is high for the bank of each of the pair's valid votes. The vote path
-document derives ``QUEUE_MARGIN``. The accumulator
+``queue_ready`` depends on queue fill only and resets high. The accumulator's port
+has one bit for each bank (``bank_ready[k][b]``), in which the three bits of a
+cluster are the same register, and the lane takes the first of them. The lane keeps
+a registered copy of its 12 bits and moves a pair into its output register only in a
+clock in which the copy is high for the cluster of each of the pair's valid votes.
+The vote path document derives ``QUEUE_MARGIN``. A lane is busy from the clock
+after it takes an edge, and a high ``lane_idle`` means that it is idle in that very
+clock, so the edge reader can take all lanes' flags from registers. The accumulator
 reports ``acc_idle`` when its input registers and every queue are empty and every
-bank pipeline has written back, three clocks after the fact. It takes ``scan_start`` to run the peak search, in
-any clock from the first one in which no lane presents a vote, and starts the search
-once its own idle flags have caught up. It returns ``scan_done`` with
+bank pipeline has written back, three clocks after the fact. It takes ``scan_start``
+to run the peak search, in any clock from the first one in which no lane presents a
+vote, and starts the search once its own idle flags have caught up. It returns
+``scan_done`` with
 four peaks ``peak_valid``, ``peak_count`` (12 bits), ``peak_scale`` (2),
 ``peak_rb`` (5), ``peak_yc`` (6) and ``peak_xc`` (6).
 

@@ -81,12 +81,14 @@ study"), and it keeps the targets.
 
 Back-pressure reaches the lane as one ready bit per queue. A cluster registers
 ``queue_ready[lane]`` high when that lane's queue held at most
-``QUEUE_DEPTH - QUEUE_MARGIN`` entries at the start of the clock. The lane's
-interface still has one bit per bank (``bank_ready``, 36 bits), and the three bits
-of a cluster are the same register, so the lane needs no change. The lane takes a
-registered copy of the bits and moves a pair into O only in a clock in which its
-copy is high for the bank of each of the pair's valid votes, so a busy cluster
-stalls only the lanes whose next pair needs it. A pair whose votes all fall outside
+``QUEUE_DEPTH - QUEUE_MARGIN`` entries at the start of the clock. The
+accumulator's port keeps one bit per bank (``bank_ready``, 36 bits a lane), in which
+the three bits of a cluster are the same register, and each lane takes one bit a
+cluster (``queue_ready``, 12 bits). The lane keeps the cluster of each vote beside
+its bank, takes a registered copy of the bits and moves a pair into O only in a
+clock in which its copy is high for the cluster of each of the pair's valid votes,
+so a busy cluster stalls only the lanes whose next pair needs it. The select is four
+to one, where a bit per bank made it twelve to one. A pair whose votes all fall outside
 the frame moves on at once.
 
 ``QUEUE_MARGIN`` counts the entries that can still arrive after the fill was

@@ -99,13 +99,13 @@ module ght_cluster_queue #(
     assign request      = !(empty || (single && in_flight));
     assign request_bank = in_flight ? banks[second] : head_bank;
 
-    // Pointers, fill and ready. Both fills after the pop are ready before the merge
-    // decision, which then only picks one. The ready bit looks at the fill alone, at
-    // the start of the clock.
-    logic [FillBits-1:0] fill_kept, fill_pushed;
+    // Pointers, fill and ready. The fills one up and one down come from the register
+    // alone, so the in-flight flag and the merge decision only pick one of three. The
+    // ready bit looks at the fill alone, at the start of the clock.
+    logic [FillBits-1:0] fill_up, fill_down;
 
-    assign fill_kept   = fill - FillBits'(in_flight);
-    assign fill_pushed = fill + FillBits'(!in_flight);
+    assign fill_up   = fill + FillBits'(1);
+    assign fill_down = fill - FillBits'(1);
 
     always_ff @(posedge clk) begin
         if (in_flight) begin
@@ -116,7 +116,8 @@ module ght_cluster_queue #(
             tail   <= tail + AddressBits'(1);
             newest <= tail;
         end
-        fill  <= push ? fill_pushed : fill_kept;
+        if (push && !in_flight) fill <= fill_up;
+        else if (!push && in_flight) fill <= fill_down;
         ready <= fill <= FillBits'(DEPTH - MARGIN);
         if (rst) begin
             first  <= '0;

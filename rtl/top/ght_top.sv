@@ -333,6 +333,7 @@ module ght_top #(
     logic [LANES-1:0][2:0][10:0] vote_word;
     logic [LANES-1:0][2:0][1:0]  vote_field;
     logic [LANES-1:0][2:0][11:0] bank_ready;
+    logic [LANES-1:0][2:0][3:0]  queue_ready;
 
     // Frame sequencer
     logic        writer_frame_start, writer_start_parity, writer_store, writer_store_image;
@@ -577,24 +578,31 @@ module ght_top #(
 
     for (genvar lane = 0; lane < LANES; lane++) begin : lanes
         ght_vote_lane vote_lane (
-            .clk        (clk_sys),
-            .rst        (rst_sys),
-            .tbl_we     (tbl_we),
-            .tbl_addr   (tbl_addr),
-            .tbl_data   (tbl_data),
-            .tbl_count  (tbl_count),
-            .edge_valid (edge_valid[lane]),
-            .edge_ready (edge_ready[lane]),
-            .edge_x     (edge_x),
-            .edge_y     (edge_y),
-            .edge_angle (edge_angle),
-            .vote_valid (vote_valid[lane]),
-            .vote_bank  (vote_bank[lane]),
-            .vote_word  (vote_word[lane]),
-            .vote_field (vote_field[lane]),
-            .bank_ready (bank_ready[lane]),
-            .lane_idle  (lane_idle[lane])
+            .clk         (clk_sys),
+            .rst         (rst_sys),
+            .tbl_we      (tbl_we),
+            .tbl_addr    (tbl_addr),
+            .tbl_data    (tbl_data),
+            .tbl_count   (tbl_count),
+            .edge_valid  (edge_valid[lane]),
+            .edge_ready  (edge_ready[lane]),
+            .edge_x      (edge_x),
+            .edge_y      (edge_y),
+            .edge_angle  (edge_angle),
+            .vote_valid  (vote_valid[lane]),
+            .vote_bank   (vote_bank[lane]),
+            .vote_word   (vote_word[lane]),
+            .vote_field  (vote_field[lane]),
+            .queue_ready (queue_ready[lane]),
+            .lane_idle   (lane_idle[lane])
         );
+
+        // The three ready bits of a cluster are one register, so the lane takes the first
+        for (genvar group = 0; group < 3; group++) begin : g_ready
+            for (genvar cluster = 0; cluster < 4; cluster++) begin : g_cluster
+                assign queue_ready[lane][group][cluster] = bank_ready[lane][group][3 * cluster];
+            end
+        end
     end
 
     // Accumulator and peak search

@@ -4,7 +4,7 @@
 // table points 0 to tbl_count-1 one point a clock and turns each pair into up to
 // three votes (scales 0.9, 1.0 and 1.1) in accumulator bank coordinates. A set of
 // votes moves into the output register only in a clock in which the lane's registered
-// copy of bank_ready is high for the bank of each of its votes, and the output
+// copy of queue_ready is high for the cluster of each of its votes, and the output
 // register holds it for that one clock. Every pipeline register shares one enable,
 // taken from the state of a two-entry buffer ahead of the output register, so the
 // ready bits reach no further than that buffer.
@@ -29,7 +29,7 @@ module ght_vote_lane #(
     output logic [2:0][3:0]  vote_bank,
     output logic [2:0][10:0] vote_word,
     output logic [2:0][1:0]  vote_field,
-    input  logic [2:0][11:0] bank_ready,
+    input  logic [2:0][3:0]  queue_ready,
 
     output logic             lane_idle
 );
@@ -49,6 +49,11 @@ module ght_vote_lane #(
     function automatic logic [1:0] add_mod_three(input logic [1:0] left, input logic [1:0] right);
         logic [2:0] sum = 3'(left) + 3'(right);
         return sum >= 3'd3 ? 2'(sum - 3'd3) : sum[1:0];
+    endfunction
+
+    // Cluster of three banks that holds a bank's queues, bank div 3
+    function automatic logic [1:0] cluster_of_bank(logic [3:0] bank);
+        return bank >= 4'd9 ? 2'd3 : bank >= 4'd6 ? 2'd2 : bank >= 4'd3 ? 2'd1 : 2'd0;
     endfunction
 
     logic advance;
@@ -485,6 +490,7 @@ module ght_vote_lane #(
 
 
     vote_set_t       result;
+    logic [2:0][1:0] result_cluster;
     logic            result_valid;
     logic [2:0][5:0] row;
     logic [2:0][5:0] column;
@@ -501,9 +507,10 @@ module ght_vote_lane #(
     always_ff @(posedge clk) begin
         if (advance)
             foreach (result.bank[k]) begin
-                result.bank[k]  <= {bank_row[k], s12_xc[k][1:0]};
-                result.word[k]  <= {s12_rb_group, row[k][5:2], s12_xc[k][5:2]};
-                result.field[k] <= s12_field;
+                result.bank[k]    <= {bank_row[k], s12_xc[k][1:0]};
+                result_cluster[k] <= cluster_of_bank({bank_row[k], s12_xc[k][1:0]});
+                result.word[k]    <= {s12_rb_group, row[k][5:2], s12_xc[k][5:2]};
+                result.field[k]   <= s12_field;
             end
         if (rst) begin
             result.valid <= '0;
@@ -518,9 +525,10 @@ module ght_vote_lane #(
     // The held set waits for the ready copies of its banks. The spare catches the one
     // set that arrives in the clock after the held set stops, and the pipeline stops
     // while it is full. Sets with no vote are not passed on.
-    logic [2:0][11:0] ready_copy;
+    logic [2:0][3:0]  ready_copy;
     vote_set_t        held;
     vote_set_t        spare;
+    logic [2:0][1:0]  held_cluster, spare_cluster;
     logic             held_valid;
     logic             spare_valid;
     logic             held_free;
@@ -529,7 +537,7 @@ module ght_vote_lane #(
     always_comb begin
         send = 1'b1;
         foreach (held.valid[k])
-            if (held.valid[k] && !ready_copy[k][held.bank[k]]) send = 1'b0;
+            if (held.valid[k] && !ready_copy[k][held_cluster[k]]) send = 1'b0;
     end
 
     assign held_valid = |held.valid;
@@ -542,14 +550,17 @@ module ght_vote_lane #(
             spare_valid <= 1'b0;
         end else if (held_free) begin
             if (spare_valid) begin
-                held        <= spare;
-                spare_valid <= 1'b0;
+                held         <= spare;
+                held_cluster <= spare_cluster;
+                spare_valid  <= 1'b0;
             end else begin
-                held <= result;
+                held         <= result;
+                held_cluster <= result_cluster;
             end
         end else if (result_valid && advance) begin
-            spare       <= result;
-            spare_valid <= 1'b1;
+            spare         <= result;
+            spare_cluster <= result_cluster;
+            spare_valid   <= 1'b1;
         end
     end
 
@@ -557,7 +568,7 @@ module ght_vote_lane #(
     vote_set_t sent;
 
     always_ff @(posedge clk) begin
-        ready_copy  <= bank_ready;
+        ready_copy  <= queue_ready;
         sent.valid  <= send ? held.valid : '0;
         sent.bank   <= held.bank;
         sent.word   <= held.word;
@@ -573,10 +584,20 @@ module ght_vote_lane #(
     assign vote_word  = sent.word;
     assign vote_field = sent.field;
 
-    assign lane_idle = !(next_valid || active || s1_valid || s2_valid || s3_valid || s4_valid
-                         || s5_valid || s6_valid || s7_valid || s8_valid || s9_valid
-                         || s10_valid || s11_valid || s12_valid || result_valid || held_valid
-                         || spare_valid || |sent.valid);
+    // Idle flag, a register so that the AND over the lanes starts from registers. An
+    // idle lane that takes an edge is busy in the next clock, so that clock's flag is
+    // low too, and a high flag always means that the lane is idle now.
+    logic idle_now;
+
+    assign idle_now = !(next_valid || active || s1_valid || s2_valid || s3_valid || s4_valid
+                        || s5_valid || s6_valid || s7_valid || s8_valid || s9_valid
+                        || s10_valid || s11_valid || s12_valid || result_valid || held_valid
+                        || spare_valid || |sent.valid);
+
+    always_ff @(posedge clk) begin
+        lane_idle <= idle_now && !(edge_valid && edge_ready);
+        if (rst) lane_idle <= 1'b1;
+    end
 
 endmodule
 
