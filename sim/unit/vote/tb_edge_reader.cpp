@@ -51,12 +51,15 @@ struct Read {
 
 // A lane holds up to two edges, the one it votes and one in reserve. Its ready may rise
 // in any clock and falls only in the clock after a take, which the reader relies on.
+// Its idle flag is a register that goes high a clock after the lane held nothing and
+// took nothing, so a high flag means an empty lane in that very clock.
 constexpr int kLaneSlots = 2;
 
 struct Lane {
     int held = 0;
     int busy = 0;
     bool ready = false;
+    bool idle_flag = true;
 };
 
 std::mt19937 rng(777);
@@ -93,7 +96,7 @@ uint64_t pack(uint32_t x, uint32_t y, uint32_t angle) {
 
 // Totals over the run
 uint64_t frames_truncated = 0, frames_complete = 0, frames_aborted = 0, edges_handed_total = 0;
-uint64_t offers_withdrawn = 0, ready_kept = 0, ready_held_low = 0;
+uint64_t offers_withdrawn = 0, ready_kept = 0, ready_held_low = 0, idle_flag_lagging = 0;
 uint64_t pulses_truncating = 0, deadlines_before_first = 0, deadlines_in_tail = 0;
 
 void run(const Frame &frame, int parity) {
@@ -168,7 +171,7 @@ void run(const Frame &frame, int parity) {
         top->rsp_data = respond ? sram[reads.front().address] : ((uint64_t(rng()) << 4) ^ rng()) & 0xFFFFFFFFFull;
 
         // Lanes
-        unsigned ready = 0, idle = 0;
+        unsigned ready = 0, idle = 0, idle_flags = 0;
         for (int i = 0; i < kLanes; ++i) {
             Lane &lane = lanes[i];
             bool room = lane.held < kLaneSlots;
@@ -181,9 +184,12 @@ void run(const Frame &frame, int parity) {
             }
             if (lane.ready) ready |= 1u << i;
             if (lane.held == 0) idle |= 1u << i;
+            if (lane.idle_flag) idle_flags |= 1u << i;
         }
+        if (idle_flags & ~idle) fail("lane model: idle flag high on a busy lane");
+        if (idle_flags != idle) ++idle_flag_lagging;
         top->edge_ready = ready;
-        top->lane_idle = idle;
+        top->lane_idle = idle_flags;
         top->eval();
 
         unsigned eligible = previous_ready & ~previous_taken;
@@ -287,6 +293,7 @@ void run(const Frame &frame, int parity) {
         // Lane work
         for (int i = 0; i < kLanes; ++i) {
             Lane &lane = lanes[i];
+            lane.idle_flag = lane.held == 0 && !(taken & (1u << i));
             if (lane.held > 0 && --lane.busy == 0 && --lane.held > 0)
                 lane.busy = uniform(1, frame.lane_busy_max);
             if ((taken & (1u << i)) && ++lane.held == 1) lane.busy = uniform(1, frame.lane_busy_max);
@@ -383,11 +390,14 @@ int main(int argc, char **argv) {
                 (unsigned long long)frames_aborted, (unsigned long long)edges_handed_total,
                 (unsigned long long)ready_kept, (unsigned long long)ready_held_low);
     std::printf("offers withdrawn at a deadline %llu, frames truncated by a pulse %llu, "
-                "with nothing voted %llu, deadlines while lanes finished %llu\n",
+                "with nothing voted %llu, deadlines while lanes finished %llu, "
+                "clocks with an idle flag behind its lane %llu\n",
                 (unsigned long long)offers_withdrawn, (unsigned long long)pulses_truncating,
-                (unsigned long long)deadlines_before_first, (unsigned long long)deadlines_in_tail);
+                (unsigned long long)deadlines_before_first, (unsigned long long)deadlines_in_tail,
+                (unsigned long long)idle_flag_lagging);
     if (!errors && (!frames_truncated || !frames_aborted || !offers_withdrawn || !pulses_truncating ||
-                    !deadlines_before_first || !deadlines_in_tail || !ready_kept || !ready_held_low))
+                    !deadlines_before_first || !deadlines_in_tail || !ready_kept || !ready_held_low ||
+                    !idle_flag_lagging))
         fail("coverage incomplete");
 
     top->final();

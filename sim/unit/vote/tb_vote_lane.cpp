@@ -4,6 +4,7 @@
 
 #include "ght/model.hpp"
 
+#include <array>
 #include <cmath>
 #include <cstdio>
 #include <cstdlib>
@@ -29,12 +30,14 @@ struct Scenario {
     std::string name;
     std::vector<ght::TablePoint> points;
     std::vector<ght::Edge> edges;
-    double stall_rate;     // chance that a pair with three votes finds a bank not ready
+    double stall_rate;     // chance that a pair with three votes finds a cluster not ready
     double edge_gap_rate;
-    int blocked_run = 0;   // clocks for which one bank of each group stays not ready
+    int blocked_run = 0;   // clocks for which one cluster of each group stays not ready
 };
 
-constexpr uint64_t kAllReady = (uint64_t(1) << 36) - 1;
+constexpr int kClusters = 4;
+constexpr int kStages = 12;
+constexpr uint64_t kAllReady = (uint64_t(1) << (3 * kClusters)) - 1;
 
 std::mt19937 rng(12345);
 std::mt19937_64 ready_rng(12345);
@@ -45,11 +48,11 @@ int errors = 0;
 int uniform(int low, int high) { return std::uniform_int_distribution<int>(low, high)(rng); }
 bool chance(double p) { return std::uniform_real_distribution<double>(0.0, 1.0)(rng) < p; }
 
-// 36 bits, each set with chance p in steps of 1/256
+// 12 bits, each set with chance p in steps of 1/256
 uint64_t random_bits(double p) {
     unsigned threshold = unsigned(p * 256.0 + 0.5);
     uint64_t mask = 0, bits = 0;
-    for (int i = 0; i < 36; ++i) {
+    for (int i = 0; i < 3 * kClusters; ++i) {
         if (i % 8 == 0) bits = ready_rng();
         if ((bits & 0xFF) < threshold) mask |= uint64_t(1) << i;
         bits >>= 8;
@@ -57,12 +60,18 @@ uint64_t random_bits(double p) {
     return mask;
 }
 
-bool bank_bit(uint64_t bits, int group, unsigned bank) {
-    return bank < 12 && ((bits >> (12 * group + int(bank))) & 1u);
+unsigned cluster_of(unsigned bank) { return bank / 3; }
+
+bool cluster_bit(uint64_t bits, int group, unsigned cluster) {
+    return cluster < kClusters && ((bits >> (kClusters * group + int(cluster))) & 1u);
 }
 
-// The lane's copy of bank_ready in this clock and in the clock before, as the
-// specification has it: a register of bank_ready that resets high
+bool bank_bit(uint64_t bits, int group, unsigned bank) {
+    return bank < 12 && cluster_bit(bits, group, cluster_of(bank));
+}
+
+// The lane's copy of queue_ready in this clock and in the clock before, as the
+// specification has it: a register of queue_ready that resets high
 uint64_t copy_now = kAllReady, copy_before = kAllReady;
 
 void fail(const std::string &message) {
@@ -77,9 +86,115 @@ uint64_t ready_kept_clocks = 0, ready_kept_stalled = 0, ready_falls = 0;
 
 bool lane_held = false;  // the next pair was held back by the copy in the clock before
 
+// Pair flow
+// We move every pair through the walker, the twelve stages, the held set, the spare
+// and the output register with the lane's one stage enable, so that a pair without
+// votes, which never shows at the outputs, still counts against lane_idle. The
+// clusters come from the reference banks, never from the lane.
+struct Pair {
+    unsigned valid = 0;
+    unsigned cluster[3] = {};
+};
+
+struct PairFlow {
+    bool next_valid = false;
+    bool active = false;
+    size_t index = 0;
+    std::vector<Pair> next_pairs, walk_pairs;
+    std::array<bool, kStages> stage_valid{};
+    std::array<Pair, kStages> stage{};
+    Pair result, held, spare;
+    bool spare_valid = false;
+    unsigned sent = 0;
+    uint64_t copy = kAllReady;
+    bool idle = true;
+
+    bool holds_anything() const {
+        bool busy = next_valid || active || result.valid || held.valid || spare_valid || sent;
+        for (bool valid : stage_valid) busy = busy || valid;
+        return busy;
+    }
+
+    void step(bool rst, bool edge_valid, const std::vector<Pair> &pairs, uint64_t queue_ready,
+              size_t count) {
+        bool send = true;
+        for (int k = 0; k < 3; ++k)
+            if (((held.valid >> k) & 1) && !cluster_bit(copy, k, held.cluster[k])) send = false;
+        bool held_free = !held.valid || send;
+        bool advance = !spare_valid;
+        bool take = edge_valid && !next_valid;
+        bool last_point = index + 1 == count;
+        bool take_next = next_valid && (!active || (advance && last_point));
+
+        idle = rst || (!holds_anything() && !take);
+        copy = rst ? kAllReady : queue_ready;
+        sent = !rst && send ? held.valid : 0;
+
+        if (rst) {
+            held.valid = 0;
+            spare_valid = false;
+        } else if (held_free) {
+            if (spare_valid) {
+                held = spare;
+                spare_valid = false;
+            } else {
+                held = result;
+            }
+        } else if (result.valid && advance) {
+            spare = result;
+            spare_valid = true;
+        }
+
+        if (advance) {
+            result = stage_valid[kStages - 1] ? stage[kStages - 1] : Pair{};
+            for (int i = kStages - 1; i > 0; --i) {
+                stage_valid[i] = stage_valid[i - 1];
+                stage[i] = stage[i - 1];
+            }
+            stage_valid[0] = active;
+            stage[0] = active && index < walk_pairs.size() ? walk_pairs[index] : Pair{};
+        }
+        if (rst) {
+            result = Pair{};
+            stage_valid.fill(false);
+        }
+
+        if (take_next) {
+            walk_pairs = next_pairs;
+            index = 0;
+        } else if (active && advance) {
+            ++index;
+        }
+        if (rst)
+            active = false;
+        else if (take_next)
+            active = count != 0;
+        else if (active && advance && last_point)
+            active = false;
+
+        if (rst) {
+            next_valid = false;
+        } else if (take) {
+            next_valid = true;
+            next_pairs = pairs;
+        } else if (take_next) {
+            next_valid = false;
+        }
+    }
+};
+
+PairFlow flow;
+std::vector<Pair> taken_pairs;  // pairs of the edge taken in this clock, one per point
+size_t table_count = 0;
+uint64_t idle_clocks = 0, idle_takes = 0, idle_rises = 0, pairs_without_vote = 0;
+
 void tick() {
     lane->eval();
     bool ready = lane->edge_ready;
+    if (lane->lane_idle && lane->edge_valid && ready) ++idle_takes;
+    bool idle_before = lane->lane_idle;
+    flow.step(lane->rst, lane->edge_valid, taken_pairs, lane->queue_ready, table_count);
+    taken_pairs.clear();
     if (rule_armed && !lane->rst && ready_before && !taken_before) {
         if (!ready) fail("edge_ready fell without a take in the clock before");
         ++ready_kept_clocks;
@@ -90,13 +205,25 @@ void tick() {
     ready_before = ready;
     taken_before = lane->edge_valid && ready;
     copy_before = copy_now;
-    copy_now = lane->rst ? kAllReady : lane->bank_ready;
+    copy_now = lane->rst ? kAllReady : lane->queue_ready;
 
     lane->clk = 1;
     lane->eval();
     lane->clk = 0;
     lane->eval();
     ++cycle;
+
+    // The new clock's registers against the pair flow
+    if (bool(lane->lane_idle) != flow.idle)
+        fail(std::string("lane_idle ") + (flow.idle ? "low" : "high") + ", the pair flow has it " +
+             (flow.idle ? "high" : "low"));
+    if (bool(lane->edge_ready) == flow.next_valid)
+        fail("edge_ready " + std::to_string(lane->edge_ready) + " against the pair flow");
+    if (unsigned(lane->vote_valid) != flow.sent)
+        fail("vote_valid " + std::to_string(lane->vote_valid) + ", the pair flow sends " +
+             std::to_string(flow.sent));
+    if (lane->lane_idle) ++idle_clocks;
+    if (lane->lane_idle && !idle_before) ++idle_rises;
 }
 
 VoteSet read_outputs() {
@@ -132,7 +259,7 @@ std::string describe(const VoteSet &set) {
 // Coverage over the whole run
 std::set<int> phi_seen;
 uint64_t pairs_total = 0, pairs_wrapped = 0, votes_inside = 0, votes_outside = 0;
-uint64_t stall_cycles = 0, sent_past_outside = 0;
+uint64_t stall_cycles = 0, sent_past_outside = 0, sent_past_other_cluster = 0;
 
 void expect_edge(const ght::Edge &edge, const std::vector<ght::TablePoint> &points,
                  std::deque<VoteSet> &expected) {
@@ -158,12 +285,18 @@ void expect_edge(const ght::Edge &edge, const std::vector<ght::TablePoint> &poin
             set.word[k] = unsigned(ght::vote_word(votes[k]));
             set.field[k] = unsigned(ght::vote_field(votes[k]));
         }
+        Pair pair;
+        pair.valid = set.valid;
+        for (int k = 0; k < 3; ++k) pair.cluster[k] = cluster_of(set.bank[k]);
+        taken_pairs.push_back(pair);
         if (set.valid) expected.push_back(set);
+        else ++pairs_without_vote;
     }
 }
 
 void load_table(const std::vector<ght::TablePoint> &points) {
     lane->tbl_count = 0;
+    table_count = 0;
     for (size_t i = 0; i < points.size(); ++i) {
         const ght::TablePoint &point = points[i];
         uint64_t word = uint64_t(point.angle) | (uint64_t(point.dx & 0xFFF) << 9) |
@@ -175,6 +308,7 @@ void load_table(const std::vector<ght::TablePoint> &points) {
     }
     lane->tbl_we = 0;
     lane->tbl_count = unsigned(points.size());
+    table_count = points.size();
     tick();
 }
 
@@ -185,7 +319,7 @@ void run(const Scenario &scenario) {
     size_t next_edge = 0;
     uint64_t start = cycle, idle_since = cycle;
     uint64_t sets_before = 0;
-    double bank_low = 1.0 - std::cbrt(1.0 - scenario.stall_rate);
+    double cluster_low = 1.0 - std::cbrt(1.0 - scenario.stall_rate);
     uint64_t ready = kAllReady, blocked = 0;
 
     // A pair that its copy allows leaves at the latest after the rest of the current
@@ -208,29 +342,35 @@ void run(const Scenario &scenario) {
             lane->edge_angle = unsigned(uniform(0, 511));
         }
         uint64_t change = ready_rng() & kAllReady;
-        ready = (ready & ~change) | (change & ~random_bits(bank_low) & kAllReady);
+        ready = (ready & ~change) | (change & ~random_bits(cluster_low) & kAllReady);
         if (scenario.blocked_run && (cycle - start) % scenario.blocked_run == 0) {
             blocked = 0;
-            for (int k = 0; k < 3; ++k) blocked |= uint64_t(1) << (12 * k + uniform(0, 11));
+            for (int k = 0; k < 3; ++k)
+                blocked |= uint64_t(1) << (kClusters * k + uniform(0, kClusters - 1));
         }
-        lane->bank_ready = ready & ~blocked;
+        lane->queue_ready = ready & ~blocked;
         lane->eval();
 
         // The pair sent in this clock was decided with the copy of the clock before
         VoteSet now = read_outputs();
         if (now.valid) {
-            bool past_outside = false;
+            bool past_outside = false, past_other = false;
             for (int k = 0; k < 3; ++k) {
                 bool copy = bank_bit(copy_before, k, now.bank[k]);
                 if ((now.valid >> k) & 1) {
                     if (!copy)
                         fail("sent " + describe(now) + " while the copy for group " +
-                             std::to_string(k) + " bank " + std::to_string(now.bank[k]) + " was low");
+                             std::to_string(k) + " cluster " + std::to_string(cluster_of(now.bank[k])) +
+                             " was low");
+                    for (unsigned c = 0; c < kClusters; ++c)
+                        if (c != cluster_of(now.bank[k]) && !cluster_bit(copy_before, k, c))
+                            past_other = true;
                 } else if (!copy) {
                     past_outside = true;
                 }
             }
             sent_past_outside += past_outside;
+            sent_past_other_cluster += past_other;
             if (expected.empty()) {
                 fail("unexpected votes " + describe(now));
             } else {
@@ -260,9 +400,12 @@ void run(const Scenario &scenario) {
             }
         }
 
+        // A high lane_idle means an empty lane in this very clock
         bool idle = lane->lane_idle;
         if (idle && now.valid) fail("lane_idle high while the output register sends " + describe(now));
         if (idle && !expected.empty()) fail("lane_idle with votes still due");
+        if (idle && !lane->edge_ready) fail("lane_idle high with an edge in reserve");
+        if (idle && taken_before) fail("lane_idle high in the clock after a take");
 
         bool taken = offer && lane->edge_ready;
         if (taken) {
@@ -339,7 +482,7 @@ int main(int argc, char **argv) {
     lane = new Vght_vote_lane;
     lane->clk = 0;
     lane->rst = 1;
-    lane->bank_ready = kAllReady;
+    lane->queue_ready = kAllReady;
     lane->eval();
     for (int i = 0; i < 4; ++i) tick();
     lane->rst = 0;
@@ -429,8 +572,8 @@ int main(int argc, char **argv) {
         scenarios.push_back(s);
     }
 
-    // One bank of each group not ready for 300 clocks at a time, with edges on the
-    // border, so that many pairs have votes outside the frame whose banks are blocked
+    // One cluster of each group not ready for 300 clocks at a time, with edges on the
+    // border, so that many pairs have votes outside the frame whose clusters are blocked
     {
         Scenario s{"blocked", {}, {}, 0.05, 0.1, 300};
         for (int i = 0; i < 3; ++i) s.points.push_back(random_point());
@@ -457,9 +600,14 @@ int main(int argc, char **argv) {
                 "fell after a take %llu times\n",
                 (unsigned long long)ready_kept_clocks, (unsigned long long)ready_kept_stalled,
                 (unsigned long long)ready_falls);
+    std::printf("sent past a low bit of another cluster %llu, lane_idle high %llu clocks, "
+                "rose %llu times, takes by an idle lane %llu, pairs without a vote %llu\n",
+                (unsigned long long)sent_past_other_cluster, (unsigned long long)idle_clocks,
+                (unsigned long long)idle_rises, (unsigned long long)idle_takes,
+                (unsigned long long)pairs_without_vote);
     if (phi_seen.size() != 480) fail("not every phi was voted");
     if (!pairs_wrapped || !votes_outside || !stall_cycles || !ready_kept_stalled || !ready_falls ||
-        !sent_past_outside)
+        !sent_past_outside || !sent_past_other_cluster || !idle_rises || !idle_takes)
         fail("coverage incomplete");
 
     lane->final();
