@@ -673,7 +673,7 @@ busy bank (``runs/votestream-v5.md``).
 Model checking
 --------------
 
-We checked the path with three Murphi models and rumur. In each, a ghost count of the
+We checked the path with four Murphi models and rumur. In each, a ghost count of the
 votes issued per word is compared with the cell once the path is idle, and every
 order that the arbitration and the environment allow is explored, so a result that
 depended on the order would show up as a mismatch.
@@ -703,20 +703,12 @@ votes instead of four it took 309 s for 20,352,420 states. The run therefore lea
 out states in which both FIFOs are full at once, which would take eight entries.
 One full FIFO is still reached, with the other lane voting beside it.
 
-``scan_handover.m`` runs frame N's votes, the four search passes over two words with
-the last one clearing, and frame N+1's votes on one bank. The lanes and FIFOs are
-folded into one 3-entry queue, since only their emptiness matters here. A vote waits
-a clock in the input register before it joins the queue, and the lanes may finish
-their edges in the clock of their last vote.
-
 =============================  ================================================  =========  ======
 Run                            Properties                                        States     Time
 =============================  ================================================  =========  ======
 ``bank_pipeline``              every vote counted once, no FIFO overflow         6,471,467  102 s
 ``bank_pipeline_drain``        drains to idle, with at most two more votes       164,271    26 s
 ``bank_pipeline_no_mask``      as ``bank_pipeline``, with the bank's mask off    6,287,199  101 s
-``scan_handover``              search reads frame N's counts, frame N+1 keeps    392,211    5 s
-                               exactly its own votes, frame N+1 finishes
 =============================  ================================================  =========  ======
 
 The times are rumur's own for the search on 15 threads, and the whole of
@@ -733,9 +725,7 @@ merge behind a head in flight, slot 1 granted while the head is in flight, slot 
 wanting the bank of its head in flight, back-to-back updates, a read meeting a write
 and a saturated cell, and every one of them is hit. An assertion checks at every
 merge that the copy equals the entry it merges into, except in the two runs whose
-planted fault is in the copy, and another that no lane holds two grants. The
-handover model covers a frame whose lanes finish with the last vote in the input
-register while everything else is idle.
+planted fault is in the copy, and another that no lane holds two grants.
 
 The main run keeps the bank's mask of the lane it granted last, and
 ``bank_pipeline_no_mask`` is the RTL's rule without it. The bank model found no fault
@@ -750,9 +740,10 @@ in the register. The vote joins the queue a clock later, the arbiters are held o
 until ``scan_done``, and the vote ends up in frame N+1. That is kept as a planted
 fault too.
 
-``make -C formal model-negative`` must see every planted fault fail. All thirteen
-did, and the run took 193 s. The threads race to the first error, so a run can report
-another of the assertions listed for a fault:
+``make -C formal model-negative`` must see every planted fault fail. The nine of the
+bank pipeline model did, in a run of all thirteen faults of the third version that
+took 193 s. The threads race to the first error, so a run can report another of the
+assertions listed for a fault:
 
 ===========================  ==========================================================
 Fault                        Result
@@ -775,11 +766,6 @@ Fault                        Result
 ``slot_one_waiting``         slot 1 also requests while the head waits, as in the
                              second version, so a head and its slot 1 are granted in
                              one clock and both banks read the head (assertion)
-``early_start``              search started on ``acc_idle`` alone misses a late vote
-``early_next_frame``         with updates given the bank port, the search reads them
-``idle_blind``               search started with an update in the pipeline reads zero
-``idle_blind_input``         search started with the last vote in the input register
-                             misses it
 ===========================  ==========================================================
 
 The two faults of the newest-entry copy split what the second version's
@@ -795,10 +781,7 @@ as an ordered list and does not model the queue RAM's pointers, the slot registe
 or the request vector, which the unit testbench covers. Nor does it model the update
 weight width, which can no longer overflow because an update is one entry. The
 newest-entry copy is cleared while it is marked unusable, where the RTL keeps a stale
-copy that is never used. Only the ``newest_leaving`` run keeps it. The handover
-model offers five votes a frame, waits for the search's reads to leave the bank
-instead of counting the RTL's nine tag stages, and checks the values the search
-reads rather than its choice of peaks.
+copy that is never used. Only the ``newest_leaving`` run keeps it.
 
 ``bank_queues.m`` follows the fourth version clock by clock, ahead of its RTL. Two
 lanes send to one bank that holds words 0 and 1. Each lane has its O, G and C
@@ -903,6 +886,216 @@ nor are the queue RAM's pointers, the width of the fill count or the lane's outp
 buffer. The fill runs have no merges and one lane sending, so states with both
 queues full at once are left out, and the main run sends at most seven votes. The
 search and ``acc_idle`` are left to the handover model.
+
+``cluster_queues.m`` follows the fifth version clock by clock, ahead of its RTL. It
+is the queue model with the queue moved from one bank to a cluster, and we cut the
+cluster to two banks. That is the smallest cluster in which a waiting head holds
+back an entry for another bank, which is what the fifth version adds. Bank 0 holds
+words 0 and 1 and bank 1 holds word 0, so a vote can have the word number of a
+queue's newest entry and still belong to the other bank. Two lanes send through O, G
+and C into their queues at the cluster, and an entry carries its bank, its word and
+its weight. A vote merges when the bank and the word are the same, the weight is
+below the limit and the newest entry is not the only one while it is in flight.
+
+A queue's next entry is its oldest one, or the one behind it while the oldest is in
+flight, and the queue requests the bank of that entry only. Each bank has its own
+registered round-robin grant, its own S0 to S4 with the third version's forwards and
+its own memory. The in-flight flag is the OR of the two grant registers, S0 of the
+granting bank takes the oldest entry at the end of the in-flight clock, and the
+entry behind it can be granted in that clock by its own bank, which may be the other
+one. The ready register, the lane's copy, ``QUEUE_MARGIN`` of 6 and the depth of 7 are
+those of the queue model, and so are the merge limit of 2 and the cell maximum of 3.
+The other lanes of the fill runs take turns at bank 0 only. The grants of the two
+modelled lanes are computed in the rule, and only the other lanes' turns are
+choices. With both grants as choices the main run took five times as long.
+
+=================================  =============================================  =========  ======
+Run                                Properties                                     States     Time
+=================================  =============================================  =========  ======
+``cluster_queues``                 every vote counted once, no queue overflow,    4,491,299  60 s
+                                   no entry granted twice, no queue granted by
+                                   both banks, in-flight entry for the granting
+                                   bank, every request granted within its
+                                   bank's round, five votes
+``cluster_queues_six_votes``       as ``cluster_queues`` with one word a bank     3,952,603  45 s
+                                   and six votes
+``cluster_queues_drain``           drains to idle, one word a bank, five votes    721,555    68 s
+``cluster_queues_fill``            no overflow, a full queue, 16 votes            1,627,563  80 s
+``cluster_queues_fill_drain``      as ``cluster_queues_fill``, drains to idle,    486,246    132 s
+                                   eight votes
+=================================  =============================================  =========  ======
+
+The times are rumur's own, with its 15 threads held to four cores, and all eighteen
+runs of ``cluster_queues.m`` in the two targets took 466 s with compilation. With
+three cells the state space grows about tenfold a vote (36,216 states with three
+votes, 462,641 with four). The drain check did not finish five votes in 300 s, and
+four votes never reach a next entry that waits for a busy bank with an entry for the
+other bank behind it. The fill runs keep one word a bank and a merge limit of 1, so
+that every vote is pushed, and they allow lane 0 one vote for bank 1
+(``FILL_BANK1_VOTES``). No other lane wants bank 1, so an entry for it leaves no
+later than an entry for bank 0 in its place would. With no limit on such votes the
+fill run was stopped at 300 s after 7.7 million states. The drain check of the fill
+takes most of its time, so it runs with eight votes, which still fill the queue.
+
+A queue requests for one entry until that entry is granted, and only that entry's
+bank. Its request therefore waits for its bank's round only, however many banks
+the cluster has. A counter per lane checks that a requesting queue is granted within
+the number of lanes that can request its bank, less one. That is seven clocks in the
+RTL, one in the runs with two lanes and seven at bank 0 in the fill runs, where the
+longest wait reached is six because lane 1 is silent. The entries behind a waiting
+head wait longer, which is the price named in "Fifth version: queues at bank
+clusters".
+
+The covers are a next entry that waits for a busy bank while the entry behind it is
+for the other bank, the same for the oldest entry, a regrant in the in-flight clock
+by the same bank and by the other bank, both banks granting in one clock, a merge
+refused because the newest entry has the same word number in the other bank, a queue
+that waits a whole round of its bank, a full queue (fill runs), and the queue
+model's covers of a lane held back by its ready bit, a merge in the clock of the
+grant, a merge behind an entry in flight, a merge refused because the newest entry
+is in flight, back-to-back updates, a forward on the read edge, a read meeting a
+write and a saturated cell. Every one is hit in every run, except that the merge
+covers count as hit in the fill runs, and the full queue and the waiting oldest
+entry in the others. With two lanes and five or six votes an entry waits for a busy
+bank with an entry for the other bank behind it only while the oldest entry is in
+flight, so the oldest entry itself is seen waiting only behind the other lanes of
+the fill runs.
+
+The model found no fault in the fifth version. The margin of six is still exact. The
+fill run overflows the queue with a margin of five and six other lanes at the bank,
+and with five other lanes it does not (2,277,562 states). ``make -C formal
+model-negative`` runs thirteen planted faults of ``cluster_queues.m``, and every one
+failed:
+
+===================  ==============================================================
+Fault                Result
+===================  ==============================================================
+``margin_short``     ``queue_ready`` high at one entry more, the queue overflows in
+                     the fill run (assertion)
+``bank_blind``       the merge ignores the bank, so a vote for bank 0 is added to an
+                     entry for bank 1 with the same word number
+``oldest_bank``      a queue in flight requests the bank of its oldest entry, and
+                     the entry behind it goes in flight at the wrong bank (assertion)
+``one_grant_flag``   the in-flight flag sees bank 0's grant only, so bank 1 grants
+                     a lone entry again (assertion)
+``entry_at_grant``   S0 takes the entry at the end of the grant clock and misses a
+                     vote merged in that clock
+``merge_in_flight``  vote merged into the only entry in its in-flight clock, written
+                     as S0 takes the entry (assertion)
+``grant_in_flight``  a queue whose only entry is in flight keeps requesting and is
+                     granted again (assertion)
+``no_add_forward``   vote lost on back-to-back updates
+``no_read_forward``  undefined read data when the read meets the write
+``late_ready``       the ready bit passes one more register on its way to the lane,
+                     and the queue overflows in the fill run (assertion)
+``fixed_pointer``    the round-robin pointers never move, and a requesting queue
+                     waits more than its bank's round (assertion)
+``lone_entry``       a queue with one entry does not request, and the path never
+                     drains (liveness)
+``behind_waiting``   the entry behind the oldest also requests while the oldest
+                     waits, and both banks grant the queue in one clock (assertion)
+===================  ==============================================================
+
+The vote count alone does not catch ``one_grant_flag``. An entry granted by bank 1
+then never leaves its queue, so the path never becomes idle and the count is never
+compared. The grant assertion and the drain check both fail on it. With the
+assertion that names each of the other faults taken out, ``merge_in_flight`` and
+``oldest_bank`` fail the vote count, ``grant_in_flight`` finds the queue empty in the
+in-flight clock, and ``behind_waiting`` puts an entry in flight at the wrong bank.
+
+Each counterexample is a case in ``tests/cases/votes`` whose name starts with
+``cluster_``, taken from the shortest trace. Model bank 0 is bank 0 of group 0 with
+words 300 and 301, and model bank 1 is bank 1 with word 300, so both lie in cluster
+0. ``grant_in_flight`` and ``one_grant_flag`` share a case, because their shortest
+trace is the same lone entry in flight at bank 1. In the two fill cases lanes 2 to 7
+keep bank 0 busy, and lane 0 votes for two words of bank 0 in turn with one vote for
+bank 1 among them, so that every one of its votes is pushed.
+
+The cluster model leaves out the cluster's third bank, the other three clusters and
+the other two groups, and two of the three fields. Lanes 2 to 7 appear only in the
+fill runs, only as turns at bank 0, and never update the modelled words. It does not
+model the newest-entry copy, the queue RAM's pointers or its second RAM of bank
+fields, and both banks share one value for the undefined read data. The main runs
+send at most five votes with three cells or six with one word a bank, and the fill
+runs allow one vote for bank 1 and have no merges. The arbiters' hold during the
+search and ``acc_idle`` are left to the handover model.
+
+``scan_handover.m`` runs frame N's votes, the four search passes over two words with
+the last one clearing, and frame N+1's votes on one bank. The lanes and their queues
+are folded into one 3-entry queue, since only its emptiness matters here. A vote
+presented in O passes G and C, a clock each, and is written into the queue at the end
+of its clock in C. The queue has the registered grant and the in-flight clock, so an
+entry counts as queued until it leaves on the edge into S0. The idle flags are those
+of "Frame handover": ``input_busy`` and ``cluster_idle`` as registers of G and of C,
+the queue and the pipeline, the group flag as a register of both, and ``acc_idle``
+and ``start_idle`` as registers of the group flag, with ``start_idle`` loaded only
+while ``scan_waited`` is high. Each cluster takes the hold from a copy of the search's
+busy flag a clock late. The lanes may finish their edges in the clock of their last
+vote, and ``scan_start`` may come in the next clock. The flags of the third and fourth
+versions are kept as configurations.
+
+=====================  =====================================================  =======  =====
+Run                    Properties                                             States   Time
+=====================  =====================================================  =======  =====
+``scan_handover``      search reads frame N's counts, no update enters the    924,238  22 s
+                       bank during the search, frame N+1 keeps exactly its
+                       own votes, frame N+1 finishes
+``scan_handover_v4``   as above, with the fourth version's flags              912,639  21 s
+``scan_handover_v3``   as above, with the third version's flags and G alone   640,355  12 s
+=====================  =====================================================  =======  =====
+
+These three runs had their 15 threads held to three cores and took 60 s with
+compilation, and the eight planted faults of the handover model took 14 s. The
+handover model covers a frame whose lanes finish with the last vote in G or C while
+everything else is idle, ``scan_start`` given in the clock in which that vote is in G,
+and an entry waiting behind one in flight.
+
+The handover model shows why each register of the chain is needed. Take the example
+of "Frame handover", a last vote for word 0 presented in clock 10 and ``scan_start``
+in clock 11. With the correct flags the search starts in clock 23, four clocks after
+the vote is written. If ``start_idle`` is loaded from the first pending clock, the
+search starts in clock 13 and the vote, granted in that clock, enters the bank while
+the search runs. If the group flag takes G directly, in the clock in which the cluster
+registers take C, it looks at G a clock later than at C and misses the vote in both.
+The search then starts in clock 14 with the vote in flight, and its read of word 0
+follows the update by one stage and takes zero from the EBR output register. A
+``cluster_idle`` blind to the queue starts the search in clock 16 on clock 13, when
+the vote waited in its queue. The three faults fail with this one vote, which is the
+vote case ``handover_last_vote_first_word.txt``.
+
+The pipeline term is different. With the fifth version's flags the model passes with
+the pipeline left out of ``cluster_idle`` (902,768 states), because the flags show
+clock t - 3 and the first search read reaches S1 at the end of clock t + 2, so an
+update in S0 in the snapshot is written on the edge before. That is a margin of zero,
+and we keep the term. The planted ``idle_blind`` therefore runs with the fourth
+version's flags, where the search still reads zero for an update in the pipeline.
+
+===========================  ==========================================================
+Fault                        Result
+===========================  ==========================================================
+``early_start``              search started on ``acc_idle`` alone misses a late vote
+``early_next_frame``         with updates given the bank port, the search reads them
+``stale_idle``               ``start_idle`` loaded without a pending start, the vote
+                             enters the bank during the search (assertion)
+``idle_blind``               fourth version's flags blind to the pipeline, the search
+                             reads zero for an update in it
+``idle_blind_input``         flags blind to G miss the last vote
+``idle_blind_queue``         ``cluster_idle`` blind to the queue, the search reads zero
+                             for the vote that waited there
+``start_unwaited``           ``start_idle`` loaded from the first pending clock, the
+                             vote enters the bank during the search (assertion)
+``input_unregistered``       group flag takes G directly, the search reads zero for the
+                             vote in flight
+===========================  ==========================================================
+
+With the assertion on the bank port taken out, ``stale_idle`` and ``start_unwaited``
+fail the search's count instead.
+
+The handover model has one lane stream, one cluster and one bank. The other clusters
+and groups only add flags of the same age. It offers five votes a frame, assumes the
+fourth version's peak search, whose first read enters S0 two clocks after the start,
+waits for the search's reads to leave the bank instead of counting the RTL's nine tag
+stages, and checks the values the search reads rather than its choice of peaks.
 
 Directed vote cases
 -------------------

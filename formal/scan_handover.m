@@ -8,26 +8,44 @@ const
   CELL_MAX: 3;
   VOTES: 5;
 
-  -- Registers a vote passes between the lane and the queue. The third version has the
-  -- group's input register (1). The fourth version adds the cluster register beside
-  -- its banks (2), and its queues at the banks stand in the one queue here as its FIFOs
-  -- do. Both registers count in the groups' idle flag.
-  TRANSIT: 1;
+  -- Registers a vote passes between the lane's O register and its queue. The third
+  -- version has the group's input register G (1), the fourth and fifth add the
+  -- cluster register C (2). The lanes' queues at the bank stand in one queue here.
+  TRANSIT: 2;
+
+  -- Idle registers of the fifth version: input_busy near the lanes and cluster_idle
+  -- beside the banks, with the group flag a register of these. false gives the
+  -- earlier versions' group flag, one register of G, C, the queue and the pipeline.
+  LOCAL_FLAGS: true;
+
+  -- start_idle is loaded while scan_waited is high (fifth version). false loads it
+  -- while scan_pending is, as the earlier versions did.
+  START_WAITED: true;
+
+  -- The cluster takes the search's hold from a register of its own (fifth version).
+  -- false holds the arbiter in the first clock of the search.
+  HOLD_LATE: true;
+
+  -- false takes G into the group flag directly in the clock in which the cluster
+  -- registers take C, the queue and the pipeline, one register fewer on the G side
+  INPUT_BUSY: true;
 
   -- false lets the search start with updates still in the bank pipeline, which is
   -- kept as a planted fault
   IDLE_SEES_PIPELINE: true;
 
-  -- false lets the search start with a vote in a group's input register, kept as a
-  -- planted fault too
+  -- false leaves G out of the idle flags, a planted fault too
   IDLE_SEES_INPUT: true;
+
+  -- false leaves the queue out of cluster_idle, a planted fault too
+  IDLE_SEES_QUEUE: true;
 
   -- planted faults for the negative check
   --   1  scan_start on acc_idle alone, while a lane may still hold votes of frame N
   --   2  frame N+1 starts voting at the search start, and updates win the bank port
   --      over the search
-  --   3  the combined idle flag is taken whether or not a start is pending, so the
-  --      search can start on a flag of the clock before scan_start
+  --   3  start_idle is taken whether or not a start is pending, so the search can
+  --      start on a flag of a clock before scan_start
   FAULT: 0;
 
 type
@@ -63,6 +81,9 @@ var
   transit: array[transit_t] of held_t;
   queue: array[0..QUEUE-1] of word_t;
   fill: 0..QUEUE;
+  -- grant register, so the oldest entry is in flight
+  in_flight: boolean;
+  hold: boolean;
   s0: stage_t;
   s1: stage_t;
   s2: stage_t;
@@ -72,11 +93,14 @@ var
   ghost: array[frame_t] of array[word_t] of count_t;
   voted: array[frame_t] of count_t;
   late_votes: boolean;
-  -- handshake registers of the accumulator
-  scan_pending: boolean;
+  -- idle flags and the start handshake
+  input_busy: boolean;
+  cluster_idle: boolean;
   group_idle: boolean;
-  start_idle: boolean;
   acc_idle: boolean;
+  start_idle: boolean;
+  scan_pending: boolean;
+  scan_waited: boolean;
 
 function saturate(a: 0..CELL_MAX + VOTES): cell_t;
 begin
@@ -125,10 +149,18 @@ begin
   return count;
 end;
 
--- what a group's idle register takes at the end of the clock
-function groups_idle(): boolean;
+-- what the group's input register holds
+function input_held(): boolean;
 begin
-  return fill = 0 & (transit_empty() | !IDLE_SEES_INPUT)
+  return IDLE_SEES_INPUT & transit[0] != WORDS;
+end;
+
+-- C, the queue (an entry in flight included) and the bank pipeline, as a cluster
+-- register sees them
+function cluster_empty(): boolean;
+begin
+  return (TRANSIT = 1 | transit[TRANSIT - 1] = WORDS)
+       & (fill = 0 | !IDLE_SEES_QUEUE)
        & (pipeline_empty() | !IDLE_SEES_PIPELINE);
 end;
 
@@ -155,32 +187,31 @@ begin
   for t: transit_t do transit[t] := WORDS; endfor;
   for i: 0..QUEUE-1 do undefine queue[i]; endfor;
   fill := 0;
+  in_flight := false;
+  hold := false;
   undefine s0; undefine s1; undefine s2; undefine s3; undefine s4;
   for w: word_t do mem[w] := 0; ghost[0][w] := 0; ghost[1][w] := 0; endfor;
   voted[0] := 0;
   voted[1] := 0;
   late_votes := false;
-  scan_pending := false;
+  input_busy := false;
+  cluster_idle := true;
   group_idle := true;
-  start_idle := false;
   acc_idle := true;
+  start_idle := false;
+  scan_pending := false;
+  scan_waited := false;
 end;
 
--- choice is a vote for word choice or WORDS for no vote this clock, and finish has the
--- lanes of the current frame finish their edges, which they may do in the clock of
--- their last vote. A vote passes TRANSIT registers, a clock each, before it joins the
--- queue, and the lanes send one only while the queue has room for it.
+-- choice is the vote a lane presents in O, a vote for word choice or WORDS for none,
+-- and finish has the lanes of the current frame finish their edges, which they may
+-- do in the clock of their last vote. A vote passes TRANSIT registers, a clock each,
+-- and is written into the queue at the end of its clock in the last. The lanes send
+-- one only while the queue has room for it.
 --
 -- start is scan_start. It may come in any clock from the first one in which no lane
 -- presents a vote, which is the earliest that the lanes can report. The frame control
 -- also waits for acc_idle, which only delays it and is left out.
---
--- The groups' idle flags reach the search through two registers, one in each group
--- and one beside the search, so a start decided in clock t sees the groups as they
--- were in clock t - 2. That is safe only if t - 2 is not before the clock of
--- scan_start, because a vote of the clock before scan_start is not yet in the input
--- register in that clock. The register beside the search therefore takes the flags
--- only while a start is pending.
 ruleset choice: choice_t; finish: boolean; start: boolean do
 rule "clock"
   (choice = WORDS & !finish | !lanes_done | (FAULT = 1 & frame = 0 & scanning & !late_votes))
@@ -191,9 +222,14 @@ rule "clock"
         & (lanes_done | (FAULT = 1 & voted[0] > 0 & acc_idle))))
 ==>
 var
-  idle_now: boolean;
   search_start: boolean;
+  held_off: boolean;
+  next_in_flight: boolean;
+  next_input_busy: boolean;
+  next_cluster_idle: boolean;
+  next_group_idle: boolean;
   next_acc_idle: boolean;
+  next_start_idle: boolean;
   moving: array[transit_t] of held_t;
   next_s1: stage_t;
   next_s2: stage_t;
@@ -203,9 +239,28 @@ var
   source_frame: frame_t;
   op: stage_t;
 begin
-  idle_now := groups_idle();
   search_start := scan_pending & !scanning & start_idle;
+
+  -- Idle flags, all from the registers at the start of the clock. A start in clock t
+  -- sees the group of clock t - 3, so start_idle is loaded only while scan_waited
+  -- shows that scan_start came no later than that clock.
+  next_input_busy := input_held();
+  next_cluster_idle := cluster_empty();
+  if !LOCAL_FLAGS then
+    next_group_idle := !input_held() & cluster_empty();
+  elsif INPUT_BUSY then
+    next_group_idle := !input_busy & cluster_idle;
+  else
+    next_group_idle := !input_held() & cluster_idle;
+  endif;
   next_acc_idle := group_idle & !scanning & !scan_pending;
+  if FAULT = 3 then
+    next_start_idle := group_idle;
+  elsif START_WAITED then
+    next_start_idle := group_idle & scan_waited;
+  else
+    next_start_idle := group_idle & scan_pending;
+  endif;
 
   -- The search takes the EBR output register, which is zero when the old value
   -- comes from a forward.
@@ -270,14 +325,12 @@ begin
   s2 := next_s2;
   s1 := next_s1;
 
-  -- Bank port. The crossbar is held off for the whole search, and the search
-  -- waits for its reads to leave the pipeline before the next pass.
+  -- Bank port. S0 takes the entry in flight at the end of its clock, and the entry
+  -- leaves the queue on the same edge. The search waits for its reads to leave the
+  -- pipeline before the next pass.
   undefine op;
-  if scanning & index < WORDS & !(FAULT = 2 & fill > 0) then
-    op.word := index;
-    if pass = PASSES - 1 then op.kind := SEARCH_ZERO; else op.kind := SEARCH; endif;
-    index := index + 1;
-  elsif (!scanning | FAULT = 2) & fill > 0 then
+  if in_flight then
+    assert !scanning | FAULT = 2 "no update enters the bank during the search";
     op.kind := UPDATE;
     op.word := queue[0];
     for i := 0 to QUEUE - 2 do
@@ -285,11 +338,21 @@ begin
     endfor;
     undefine queue[QUEUE - 1];
     fill := fill - 1;
+  elsif scanning & index < WORDS then
+    op.word := index;
+    if pass = PASSES - 1 then op.kind := SEARCH_ZERO; else op.kind := SEARCH; endif;
+    index := index + 1;
   elsif scanning & index = WORDS & pass < PASSES - 1 & !search_active() then
     pass := pass + 1;
     index := 0;
   endif;
   s0 := op;
+
+  -- Registered grant of the queue's next entry, which is the one behind the oldest
+  -- while that is in flight. The hold keeps the arbiter off during the search.
+  if HOLD_LATE then held_off := hold; else held_off := scanning; endif;
+  next_in_flight := fill > 0 & (!held_off | FAULT = 2);
+  hold := scanning;
 
   -- frame sequence
   if scanning & index = WORDS & pass = PASSES - 1 & !search_active() then
@@ -297,7 +360,7 @@ begin
     scan_done := true;
   endif;
 
-  -- transit registers into the queue
+  -- C into the queue, then G into C
   if transit[TRANSIT - 1] != WORDS then
     queue[fill] := transit[TRANSIT - 1];
     fill := fill + 1;
@@ -317,10 +380,14 @@ begin
   endif;
   if finish then lanes_done := true; endif;
 
-  -- idle flags and the start handshake
+  -- flag registers and the start handshake
+  in_flight := next_in_flight;
+  input_busy := next_input_busy;
+  cluster_idle := next_cluster_idle;
+  group_idle := next_group_idle;
   acc_idle := next_acc_idle;
-  start_idle := group_idle & (scan_pending | FAULT = 3);
-  group_idle := idle_now;
+  start_idle := next_start_idle;
+  scan_waited := scan_pending;
   scan_pending := start | (scan_pending & !search_start);
 
   if search_start then
@@ -343,6 +410,9 @@ endruleset;
 invariant "frame N+1 ends with exactly its own votes"
   finished() & scan_done -> forall w: word_t do mem[w] = saturate(ghost[1][w]) endforall;
 
+invariant "an entry in flight is in the queue"
+  in_flight -> fill > 0;
+
 liveness "frame N+1 finishes" finished() & scan_done;
 
 cover "frame N update in flight after the lanes finish"
@@ -353,3 +423,9 @@ cover "lanes finished with frame N's last vote in transit and the rest idle"
   frame = 0 & lanes_done & !scanning & !transit_empty() & fill = 0 & pipeline_empty();
 cover "scan_start pending while frame N's last vote waits in the queue and the bank is idle"
   frame = 0 & scan_pending & fill > 0 & pipeline_empty();
+cover "scan_start in the clock in which frame N's last vote is in G"
+  frame = 0 & scan_pending & !scan_waited & !scanning & transit[0] = WORDS
+  & (TRANSIT = 1 & fill = 1 | TRANSIT = 2 & transit[TRANSIT - 1] != WORDS & fill = 0)
+  & pipeline_empty();
+cover "entry waiting behind one in flight"
+  in_flight & fill > 1;
