@@ -292,15 +292,16 @@ S4     write of the three cells
 =====  =============================================================
 
 The read in S1 cannot see the results of the four updates ahead of it, so those are
-forwarded. As an update enters S0 we compare its word with the writes that will
-then be in S1 to S4 (those in S0 to S3 at the time) and pick the nearest match, which
-holds the newest value of the word. S0 registers the four raw compare results, and
-the nearest match is picked on the way into S1, so neither the compare nor the pick
-sits between the queue RAM and S0 or between S0 and the read. The choice travels
-with the update as a flag, and the value is caught from S4 in the stage where the
-matching write passes through it. Search reads carry weight zero and write nothing
-before the fourth pass, so they are left out of the compare, which keeps the search
-word off the path from the queue RAM. An update that is ``d`` clocks behind
+forwarded. While an update is in S0 we compare its word with the writes in S1 to S4
+and pick the nearest match, which holds the newest value of the word, on the way
+into S1. The compare starts from registers, so neither the queue RAM nor the entry
+select sits in front of it, and it runs beside the EBR read address rather than in
+front of it. (The third and fourth versions compared the incoming word with S0 to S3
+a clock earlier and registered the results, which gives the same flags one clock
+sooner but puts the queue RAM in front of the compare.) The choice travels with the
+update as a flag, and the value is caught from S4 in the stage where the matching
+write passes through it. Search reads carry weight zero and write nothing before the
+fourth pass, so they are left out of the compare. An update that is ``d`` clocks behind
 the newest older write to the same word picks up its value as follows:
 
 =========  ===========================================================

@@ -97,43 +97,41 @@ module ght_bank (
     logic [2:0][4:0] s1_weight, s2_weight, s3_weight;
     logic [35:0]     s4_data;
 
-    // Forward source of the incoming update, newest write first. We compare its word
-    // with the stages one clock before it reaches S0, against the updates that will
-    // then be in S1 to S4, so the compare does not sit between S0 and the read.
-    // Search reads are left out of the compare, which keeps the scan word off the path
-    // from the queue RAM. They never need a forward: the search starts on empty
-    // pipelines, lets its reads leave between passes and clears each word only behind
-    // its own read.
-    logic [10:0] incoming_word;
-    logic [4:1]  match;
-
-    always_comb begin
-        incoming_word = update_word | (scan_read ? scan_word : 11'd0);
-        match[1] = update_valid && s0_write && s0_word == update_word;
-        match[2] = update_valid && s1_write && s1_word == update_word;
-        match[3] = update_valid && s2_write && s2_word == update_word;
-        match[4] = update_valid && s3_write && s3_word == update_word;
-    end
-
     // S0 update register. The word is zero when no entry is in flight, and none is
-    // during the search. S0 holds the four compare results, and the nearest match is
-    // picked from them on the way into S1, which keeps that step off the path from
-    // the queue RAM.
+    // during the search.
+    logic [10:0]     incoming_word;
     logic [2:0][4:0] s0_weight;
-    logic [4:1]      s0_match;
-    logic            from_s4_at_s3, from_s4_at_s2, from_s4_at_s1, from_s4_at_s0, from_ram;
+    logic            s0_update;
+
+    assign incoming_word = update_word | (scan_read ? scan_word : 11'd0);
 
     always_ff @(posedge clk) begin
         s0_write  <= update_valid || scan_clear;
         s0_read   <= update_valid || scan_read;
+        s0_update <= update_valid;
         s0_word   <= incoming_word;
         s0_weight <= update_weight;
-        s0_match  <= match;
         if (rst) begin
             s0_write  <= 1'b0;
             s0_read   <= 1'b0;
-            s0_match  <= '0;
+            s0_update <= 1'b0;
         end
+    end
+
+    // Forward source of the update in S0, newest write first. Its word is compared
+    // with the writes in S1 to S4 from registers, so neither the queue RAM nor the
+    // entry select sits in front of the compare, and the nearest match is picked on
+    // the way into S1. Search reads are left out of the compare. They never need a
+    // forward: the search starts on empty pipelines, lets its reads leave between
+    // passes and clears each word only behind its own read.
+    logic [4:1] s0_match;
+    logic       from_s4_at_s3, from_s4_at_s2, from_s4_at_s1, from_s4_at_s0, from_ram;
+
+    always_comb begin
+        s0_match[1] = s0_update && s1_write && s1_word == s0_word;
+        s0_match[2] = s0_update && s2_write && s2_word == s0_word;
+        s0_match[3] = s0_update && s3_write && s3_word == s0_word;
+        s0_match[4] = s0_update && s4_write && s4_word == s0_word;
     end
 
     // The clear flags are the same in every bank of a group. Kept one set a bank, or
@@ -239,6 +237,13 @@ module ght_bank (
     end
 
     assign busy = s0_read || s0_write || s1_read || s1_write || s2_write || s3_write || s4_write;
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk)
+        if (!rst)
+            assert (!(update_valid && scan_read))
+                else $error("bank: an update meets a search read");
+`endif
 
 endmodule
 

@@ -1,3 +1,3 @@
 # file: ght_bank.sv
-# The distance-2 flag is taken from S2, where the write stands once the update is in S0, so it marks a write three ahead and misses the one two ahead
-s/match\[2\] = update_valid \&\& s1_write \&\& s1_word == update_word;/match[2] = update_valid \&\& s2_write \&\& s2_word == update_word;/
+# The distance-2 flag is taken from S3, where the write stands a clock after it was two ahead, so it marks a write three ahead and misses the one two ahead
+s/s0_match\[2\] = s0_update \&\& s2_write \&\& s2_word == s0_word;/s0_match[2] = s0_update \&\& s3_write \&\& s3_word == s0_word;/
