@@ -28,12 +28,13 @@ module ght_acc_group #(
     localparam int Lanes    = 8;
     localparam int Clusters = 4;
 
-    // Input register (G)
+    // Input register (G), kept one a group like the cluster registers
     logic [Lanes-1:0]       input_valid;
     logic [Lanes-1:0][3:0]  input_bank;
     logic [Lanes-1:0][10:0] input_word;
     logic [Lanes-1:0][1:0]  input_field;
 
+    (* keep *)
     always_ff @(posedge clk) begin
         input_valid <= vote_valid;
         input_bank  <= vote_bank;

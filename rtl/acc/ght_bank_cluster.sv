@@ -31,7 +31,9 @@ module ght_bank_cluster #(
 
     localparam int Lanes = 8;
 
-    // Cluster register (C)
+    // Cluster register (C). Every cluster keeps its own copy, or synthesis merges the
+    // word and field bits of the clusters of a group, and of the groups where the bits
+    // agree, into one register that drives queues on three rows.
     logic [Lanes-1:0]       push_valid;
     logic [Lanes-1:0][1:0]  push_bank;
     logic [Lanes-1:0][10:0] push_word;
@@ -43,6 +45,7 @@ module ght_bank_cluster #(
 
         assign offset = vote_bank[l] - 4'(3 * CLUSTER);
 
+        (* keep *)
         always_ff @(posedge clk) begin
             push_valid[l] <= vote_valid[l] && offset < 4'd3;
             push_bank[l]  <= offset[1:0];

@@ -490,7 +490,6 @@ module ght_vote_lane #(
 
 
     vote_set_t       result;
-    logic [2:0][1:0] result_cluster;
     logic            result_valid;
     logic [2:0][5:0] row;
     logic [2:0][5:0] column;
@@ -507,10 +506,9 @@ module ght_vote_lane #(
     always_ff @(posedge clk) begin
         if (advance)
             foreach (result.bank[k]) begin
-                result.bank[k]    <= {bank_row[k], s12_xc[k][1:0]};
-                result_cluster[k] <= cluster_of_bank({bank_row[k], s12_xc[k][1:0]});
-                result.word[k]    <= {s12_rb_group, row[k][5:2], s12_xc[k][5:2]};
-                result.field[k]   <= s12_field;
+                result.bank[k]  <= {bank_row[k], s12_xc[k][1:0]};
+                result.word[k]  <= {s12_rb_group, row[k][5:2], s12_xc[k][5:2]};
+                result.field[k] <= s12_field;
             end
         if (rst) begin
             result.valid <= '0;
@@ -528,7 +526,7 @@ module ght_vote_lane #(
     logic [2:0][3:0]  ready_copy;
     vote_set_t        held;
     vote_set_t        spare;
-    logic [2:0][1:0]  held_cluster, spare_cluster;
+    logic [2:0][1:0]  held_cluster;
     logic             held_valid;
     logic             spare_valid;
     logic             held_free;
@@ -550,17 +548,16 @@ module ght_vote_lane #(
             spare_valid <= 1'b0;
         end else if (held_free) begin
             if (spare_valid) begin
-                held         <= spare;
-                held_cluster <= spare_cluster;
-                spare_valid  <= 1'b0;
+                held        <= spare;
+                spare_valid <= 1'b0;
+                foreach (held_cluster[k]) held_cluster[k] <= cluster_of_bank(spare.bank[k]);
             end else begin
-                held         <= result;
-                held_cluster <= result_cluster;
+                held <= result;
+                foreach (held_cluster[k]) held_cluster[k] <= cluster_of_bank(result.bank[k]);
             end
         end else if (result_valid && advance) begin
-            spare         <= result;
-            spare_cluster <= result_cluster;
-            spare_valid   <= 1'b1;
+            spare       <= result;
+            spare_valid <= 1'b1;
         end
     end
 

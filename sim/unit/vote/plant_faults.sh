@@ -50,7 +50,7 @@ plant ready-uncopied  lane   ght_vote_lane.sv   's/!ready_copy\[k\]\[held_cluste
 plant ready-group     lane   ght_vote_lane.sv   's/!ready_copy\[k\]\[held_cluster\[k\]\]/!ready_copy[0][held_cluster[k]]/'
 plant cluster-mod4    lane   ght_vote_lane.sv   's/!ready_copy\[k\]\[held_cluster\[k\]\]/!ready_copy[k][held.bank[k][1:0]]/'
 plant cluster-edge    lane   ght_vote_lane.sv   's/bank >= 4.d3 ? 2.d1/bank >= 4'"'"'d4 ? 2'"'"'d1/'
-plant spare-cluster   lane   ght_vote_lane.sv   's/held_cluster <= spare_cluster;/held_cluster <= result_cluster;/'
+plant spare-cluster   lane   ght_vote_lane.sv   's/held_cluster\[k\] <= cluster_of_bank(spare.bank\[k\]);/held_cluster[k] <= cluster_of_bank(result.bank[k]);/'
 plant outside-waits   lane   ght_vote_lane.sv   's/if (held.valid\[k\] \&\& !ready_copy/if (!ready_copy/'
 plant valid-held      lane   ght_vote_lane.sv   's/sent.valid  <= send ? held.valid : .0;/sent.valid  <= held.valid;/'
 plant idle-blind-out  lane   ght_vote_lane.sv   's/ || spare_valid || |sent.valid);/ || spare_valid);/'
