@@ -384,14 +384,13 @@ module ght_frame_writer (
     logic [35:0] request_data = '0;
     logic        request_edge = 1'b0;
     logic        load;
-    logic        tag_space;
+    logic        tag_space = 1'b1;
 
     logic [1:0]  tags [64];
     logic [6:0]  tag_write = '0;
     logic [6:0]  tag_read = '0;
     logic [15:0] available = '0;
 
-    assign tag_space = (tag_write - tag_read) < 7'd63;
     assign load = (!request_valid || req_ready) && tag_space;
 
     always_comb begin
@@ -457,9 +456,14 @@ module ght_frame_writer (
 
     // Completed list entries of this frame, in order
     always_ff @(posedge clk) begin
+        // Room for another write, a clock late and one tag short, because at most one
+        // write is issued a clock. This keeps the tag subtraction off the load path.
+        tag_space <= (tag_write - tag_read) < 7'd62;
+
         if (rst || mem_reset_event) begin
             tag_write <= '0;
             tag_read  <= '0;
+            tag_space <= 1'b1;
         end else begin
             if (request_valid && req_ready) begin
                 tags[tag_write[5:0]] <= {frame_parity, request_edge};
@@ -488,6 +492,13 @@ module ght_frame_writer (
     logic unused_inputs;
 
     assign unused_inputs = ^{rsp_valid, rsp_data, image_level, edge_map_level, row_level, list_level};
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk)
+        if (!rst)
+            assert (7'(tag_write - tag_read) <= 7'd63)
+                else $error("frame writer: more than 63 writes in flight");
+`endif
 
 endmodule
 

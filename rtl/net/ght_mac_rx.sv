@@ -54,7 +54,9 @@ module ght_mac_rx (
                         && (released >= 11'd14);
 
     // A data word that the FIFO does not take at once is lost and breaks the
-    // frame, while a marker waits until it is taken.
+    // frame, while a marker waits until it is taken. A word made in the clock of
+    // the loss still goes out, because the frame ends with a bad marker anyway and
+    // the FIFO's ready then stays off the output enables.
     logic data_lost;
 
     assign data_lost = out_valid && !out_ready && !out_word[17];
@@ -106,7 +108,7 @@ module ght_mac_rx (
                             holding <= 1'b1;
                         end else begin
                             holding <= 1'b0;
-                            if (!broken && !data_lost) begin
+                            if (!broken) begin
                                 out_valid  <= 1'b1;
                                 out_word   <= {first_word, 2'd0, held, outgoing};
                                 first_word <= 1'b0;
@@ -121,7 +123,7 @@ module ght_mac_rx (
 
             ODD_TAIL: begin
                 state <= MARKER;
-                if (!broken && !data_lost) begin
+                if (!broken) begin
                     out_valid  <= 1'b1;
                     out_word   <= {first_word, 2'd1, held, 8'h00};
                     first_word <= 1'b0;
