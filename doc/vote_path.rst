@@ -1114,6 +1114,15 @@ faults depend on when the search starts rather than on the votes, so only
 ``drain_before_scan.txt`` and ``last_vote_in_input_register.txt`` stand for them
 here.
 
+The cases named ``queue_`` come from the fourth version's queue model, those named
+``cluster_`` from the fifth version's cluster model (see "Model checking") and from
+the accumulator unit testbench (``cluster_tb_``), and
+``handover_last_vote_first_word.txt`` from the handover model. A case may carry a
+``# covers:`` line that names an event of the testbench's queue model (for example a
+head that waits for a busy bank with an entry for another bank behind it), and the
+testbench fails the case if that event never happens in it, so a case cannot pass
+without reaching its hazard. The table below lists the cases of the third version.
+
 Every case describes a hazard that the third version can meet. The last column gives
 the cycle model faults (see below) that fail the case in version 3 at depth 16.
 ``grant-in-flight`` fails every case, because every case has a head in flight, so it
