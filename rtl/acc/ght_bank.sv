@@ -154,9 +154,11 @@ module ght_bank (
     end
 
     // S1 EBR read. A write of the same word on this edge leaves the read data
-    // undefined, which is why the distance-4 value is caught here.
+    // undefined, which is why the distance-4 value is caught here. S1 takes the S4
+    // value in every clock and its flag beside it, and S2 applies the flag, so the
+    // compare drives one register and not the enables of 36.
     logic [35:0] ram_q;
-    logic        s1_from_ram, s1_from_s4_at_s1, s1_from_s4_at_s2, s1_from_s4_at_s3;
+    logic        s1_from_ram, s1_from_s4_at_s0, s1_from_s4_at_s1, s1_from_s4_at_s2, s1_from_s4_at_s3;
     logic [35:0] s1_forward;
 
     always_ff @(posedge clk) begin
@@ -169,10 +171,11 @@ module ght_bank (
         s1_word          <= s0_word;
         s1_weight        <= s0_weight;
         s1_from_ram      <= from_ram;
+        s1_from_s4_at_s0 <= from_s4_at_s0;
         s1_from_s4_at_s1 <= from_s4_at_s1;
         s1_from_s4_at_s2 <= from_s4_at_s2;
         s1_from_s4_at_s3 <= from_s4_at_s3;
-        s1_forward       <= from_s4_at_s0 ? s4_data : '0;
+        s1_forward       <= s4_data;
         if (rst) begin
             s1_write <= 1'b0;
             s1_read  <= 1'b0;
@@ -191,7 +194,7 @@ module ght_bank (
         s2_from_s4_at_s2 <= s1_from_s4_at_s2;
         s2_from_s4_at_s3 <= s1_from_s4_at_s3;
         s2_ram           <= s1_read && s1_from_ram ? ram_q : '0;
-        s2_forward_early <= s1_forward;
+        s2_forward_early <= s1_from_s4_at_s0 ? s1_forward : '0;
         s2_forward_late  <= s1_from_s4_at_s1 ? s4_data : '0;
         if (rst) s2_write <= 1'b0;
     end

@@ -251,8 +251,23 @@ module ght_top #(
         .replay_failed ()
     );
 
-    assign sen_scl = scl_oe ? 1'b0 : 1'bz;
-    assign sen_sda = sda_oe ? 1'b0 : 1'bz;
+    // Pad drive registers, a clock behind the master's own, so that the placer can
+    // keep these at the pads and the master's logic where it likes. The master
+    // samples the lines through its synchronizers, and the extra clock is far inside
+    // a quarter of an SCL period.
+    logic scl_drive, sda_drive;
+
+    always_ff @(posedge clk_sys) begin
+        scl_drive <= scl_oe;
+        sda_drive <= sda_oe;
+        if (rst_sys) begin
+            scl_drive <= 1'b0;
+            sda_drive <= 1'b0;
+        end
+    end
+
+    assign sen_scl = scl_drive ? 1'b0 : 1'bz;
+    assign sen_sda = sda_drive ? 1'b0 : 1'bz;
 
     // Exposure, encoder and triggers
     logic [31:0] latch_encoder;

@@ -111,8 +111,12 @@ module ght_edge_reader #(
     logic                  pop;
     logic                  flush;
 
-    assign push  = rsp_valid && discard == '0 && running && !halt && !start;
-    assign flush = start || halt;
+    count_t      fifo_count_up, fifo_count_down;
+
+    assign push            = rsp_valid && discard == '0 && running && !halt && !start;
+    assign fifo_count_up   = fifo_count + 1'b1;
+    assign fifo_count_down = fifo_count - 1'b1;
+    assign flush           = start || halt;
 
     always_ff @(posedge clk)
         if (push)
@@ -128,7 +132,13 @@ module ght_edge_reader #(
                 write_pointer <= write_pointer + 1'b1;
             if (pop)
                 read_pointer <= read_pointer + 1'b1;
-            fifo_count <= fifo_count + count_t'(push) - count_t'(pop);
+
+            // The counts one up and one down come from the register alone, so the
+            // offer and the deadline behind pop only pick one of three
+            if (push && !pop)
+                fifo_count <= fifo_count_up;
+            else if (pop && !push)
+                fifo_count <= fifo_count_down;
         end
     end
 

@@ -307,6 +307,36 @@ module ght_vote_lane #(
             s6_valid <= s5_valid;
     end
 
+    // Stage 6b, the products once more. The multipliers sit in the DSP rows, away from
+    // the lane's registers on some placements, so each product gets a register of
+    // its own before the sums.
+    logic               s6b_valid;
+    logic [9:0]         s6b_x;
+    logic [8:0]         s6b_y;
+    logic [2:0]         s6b_rb_group;
+    logic [1:0]         s6b_field;
+    logic signed [27:0] s6b_cos_dx;
+    logic signed [27:0] s6b_sin_dy;
+    logic signed [27:0] s6b_sin_dx;
+    logic signed [27:0] s6b_cos_dy;
+
+    always_ff @(posedge clk) begin
+        if (advance) begin
+            s6b_x        <= s6_x;
+            s6b_y        <= s6_y;
+            s6b_rb_group <= s6_rb_group;
+            s6b_field    <= s6_field;
+            s6b_cos_dx   <= s6_cos_dx;
+            s6b_sin_dy   <= s6_sin_dy;
+            s6b_sin_dx   <= s6_sin_dx;
+            s6b_cos_dy   <= s6_cos_dy;
+        end
+        if (rst)
+            s6b_valid <= 1'b0;
+        else if (advance)
+            s6b_valid <= s6_valid;
+    end
+
     // Stage 7, rotated offset
     logic               s7_valid;
     logic [9:0]         s7_x;
@@ -321,17 +351,17 @@ module ght_vote_lane #(
 
     always_ff @(posedge clk) begin
         if (advance) begin
-            s7_x        <= s6_x;
-            s7_y        <= s6_y;
-            s7_rb_group <= s6_rb_group;
-            s7_field    <= s6_field;
-            s7_u        <= s6_cos_dx - s6_sin_dy;
-            s7_v        <= s6_sin_dx + s6_cos_dy;
+            s7_x        <= s6b_x;
+            s7_y        <= s6b_y;
+            s7_rb_group <= s6b_rb_group;
+            s7_field    <= s6b_field;
+            s7_u        <= s6b_cos_dx - s6b_sin_dy;
+            s7_v        <= s6b_sin_dx + s6b_cos_dy;
         end
         if (rst)
             s7_valid <= 1'b0;
         else if (advance)
-            s7_valid <= s6_valid;
+            s7_valid <= s6b_valid;
     end
 
     // Stage 8, round to 2^-6 pixel
@@ -587,7 +617,7 @@ module ght_vote_lane #(
     logic idle_now;
 
     assign idle_now = !(next_valid || active || s1_valid || s2_valid || s3_valid || s4_valid
-                        || s5_valid || s6_valid || s7_valid || s8_valid || s9_valid
+                        || s5_valid || s6_valid || s6b_valid || s7_valid || s8_valid || s9_valid
                         || s10_valid || s11_valid || s12_valid || result_valid || held_valid
                         || spare_valid || |sent.valid);
 

@@ -36,7 +36,7 @@ struct Scenario {
 };
 
 constexpr int kClusters = 4;
-constexpr int kStages = 12;
+constexpr int kStages = 13;  // s1 to s12 and s6b, between the walker and the result register
 constexpr uint64_t kAllReady = (uint64_t(1) << (3 * kClusters)) - 1;
 
 std::mt19937 rng(12345);
