@@ -19,9 +19,9 @@ netlist; seed 2 gave the same 81.72 MHz as in its first log.
 | 4 | 625 | 89.1 | 162.7 | 163.5 | 137.9 | 121.7 | 8 within bound | none | 0 |
 
 Two seeds come within 1% of 90 MHz. Seed 1 misses phy_rxc (123.5 against 125 MHz),
-so no seed meets every clock. The placer estimates of clk_sys rose to 58.3 to 64.1
-MHz from 55.1 to 58.1 in pnr-10. The kept cluster registers took the accumulator off
-the late list on three seeds.
+so no seed meets every clock. The placer's estimates of clk_sys were 58.3 to 64.1
+MHz, against 58.3 to 64.9 in pnr-10, so the gain came in routing. The kept cluster
+registers took the accumulator off the late list on three seeds.
 
 ## Worst paths
 
