@@ -70,7 +70,7 @@ plant late-halt       reader ght_edge_reader.sv 's/assign halt      = deadline_h
 plant forget-deadline reader ght_edge_reader.sv 's/deadline_seen <= 1.b1;/deadline_seen <= 1'"'"'b0;/'
 plant count-pops      reader ght_edge_reader.sv '/edges_voted <= .0;/{n;s/else if (transfer)/else if (pop)/}'
 plant read-on         reader ght_edge_reader.sv 's/assign load = running \&\& !halt \&\& /assign load = running \&\& /'
-plant no-flush        reader ght_edge_reader.sv 's/assign flush = start || halt;/assign flush = start;/'
+plant no-flush        reader ght_edge_reader.sv 's/assign flush           = start || halt;/assign flush           = start;/'
 plant ready-now       reader ght_edge_reader.sv 's/!start ? target : .0;/!start ? edge_ready \& (~edge_ready + 1'"'"'b1) : '"'"'0;/'
 plant served-again    reader ght_edge_reader.sv 's/assign candidates = edge_ready \& ~(transfer ? target : .0);/assign candidates = edge_ready;/'
 
