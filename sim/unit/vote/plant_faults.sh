@@ -28,9 +28,11 @@ plant() {
         return
     fi
 
-    # Only a testbench that ran and reported FAIL counts as a catch
+    # Only a testbench that ran and reported FAIL counts as a catch. The flag is passed
+    # again in case make rebuilds the testbench here, for example after the model
+    # library was touched by another run.
     make -s -C "$here" RTL_DIR="$work/$name" BUILD="$work/$name/build" "$target" \
-        > "$work/$name/run.log" 2>&1
+        VERILATOR_EXTRA=-Wno-fatal > "$work/$name/run.log" 2>&1
     status=$?
     if [ $status -ne 0 ] && grep -q "^FAIL" "$work/$name/run.log"; then
         echo "$name: caught, $(grep -m1 -E '^cycle|^FAIL' "$work/$name/run.log")"
