@@ -35,7 +35,7 @@ PY
 }
 
 plant no_read_gap sram_ctrl ght_sram_ctrl.sv \
-    "eligible[p] = waiting[p] && (request[p][55] || !last_write);" "eligible[p] = waiting[p];"
+    "eligible[p] = waiting[p] && (request[p][55] ? !last_read : !last_write);" "eligible[p] = waiting[p];"
 plant early_write_data sram_ctrl ght_sram_ctrl.sv \
     ".D0(wdata_stage3[i]), .D1(wdata_stage2[i])" ".D0(wdata_stage2[i]), .D1(wdata_stage1[i])"
 plant short_read_latency sram_ctrl ght_sram_ctrl.sv \

@@ -55,35 +55,32 @@ by hand; it is never committed.
 ## Status
 
 Figures below name the commit or run record they come from. The RTL of commit
-4f52c40 is the whole function: front end, frame writer, template store, eight vote
-lanes, the fourth version of the accumulator input side (a queue for every lane at
-every bank) with the diagonal bank mapping, peak search, refinement, SRAM
-controller, network and readback. Later commits change tests, documents and run
-records only, unless the table says otherwise.
+1d7b78a is the whole function: front end, frame writer, template store, eight vote
+lanes, the fifth version of the accumulator input side (a queue for every lane at
+every cluster of three banks) with the diagonal bank mapping, peak search,
+refinement, SRAM controller, network and readback. Later commits change tests,
+documents and run records only, unless the table says otherwise.
 
 | Item | Figure | Source |
 | --- | --- | --- |
 | Model accuracy, 1,000 part scenes | 98.1% within 1 px, 1 degree, 1% scale (target 97%) | runs/accuracy-05.md |
 | Model false reports, 1,000 empty scenes | 0.1% (target at most 1%) | runs/accuracy-05.md |
 | Mean edge density of the scenes | 7.06% | runs/accuracy-05.md |
-| RTL against the model, 20 scenes at full size | 20 of 20 equal: result packet bytes, edge list, image, edge map and bit maps | runs/fullsim-03.md (commit 4f52c40) |
-| Full-length rate run, six 640x480 frames at 50 frames a second | worst last pixel to end of result packet 2.403 ms (limit 4 ms) on a frame that reaches the 1.4 ms deadline; at most 283,620 SRAM words a frame (limit 933 K) and 27,979 in any 1 ms (limit 46.7 K); refinement at most 17,390 words in 1 ms; every scan ended before the next frame, 17.0 us to spare at the least; 30 of 30 checks | runs/rates-01.md (commit 4f52c40) |
-| Vote path acceptance, fourth version, depth 16, one-field entries, per-bank ready, diagonal mapping | every part (hexagon, one-slot and three-slot plates, empty and bars scenes): 1.000 on average, lowest window 0.977 (aim 0.9 on average, need 0.63 in the window) | runs/votestream-v4.md |
-| Murphi, fourth-version bank queues | pass, 10,414,097 states (main run), drain 477,587, fill 271,487 and 403,199; 9 planted faults caught | runs/murphi-vote-path-v4.md |
-| Murphi, scan handover with the registered idle flags | pass, 404,547 states (632,909 with two transit registers); 5 planted faults caught | formal/scan_handover.m, doc/vote_path.rst |
-| Accumulator unit testbench, fourth version | 31 scans, 0 failed; 26 planted faults caught, among them a queue margin of 5, which stops the run on the queue's fill assertion | commit 27cfea3 |
-| Lane and edge reader unit testbenches | 0 errors on every seed; 12 lane and 13 reader faults caught | commit 27cfea3 |
+@@FULLSIM@@
+@@RATES@@
+| Vote path acceptance, fifth version (queue per lane and cluster of three banks, depth 16, one-field entries, diagonal mapping) | every part (hexagon, one-slot and three-slot plates, empty and bars scenes): at least 0.951 on average and 0.784 in the lowest window (aim 0.9 on average, need 0.63 in the window); a queue per bank gave 1.000 and 0.977 | runs/votestream-v5.md |
+| Murphi, fifth-version cluster queues (two lanes, a cluster of two banks) | pass, 4,491,299 states (main run), six votes 3,952,603, drain 721,555, fill 1,627,563 and 486,246; 13 planted faults caught | runs/murphi-vote-path-v5.md |
+| Murphi, scan handover with the registered idle chain | pass, 924,238 states (fourth- and third-version flags 912,639 and 640,355); 8 planted faults caught | runs/murphi-scan-handover-v5.md |
+| `make -C formal model` and `model-negative`, all models | 16 passing runs, 39 planted faults caught | commit e80add7 (run outputs outside the repository) |
+| Accumulator unit testbench, fifth version | 48 scans, 0 failed, against a 96-queue reference with the exact round-robin, ready bits and idle flags checked every clock; 34 planted faults caught, among them a queue margin of 5, which stops the run on the queue's fill assertion | commit 1d7b78a |
+| Lane and edge reader unit testbenches | 0 errors on every seed, with a clock-exact pair-flow model and `lane_idle` checked every clock; 33 planted faults caught | commit 1d7b78a |
 | Refinement unit and solver testbenches | 30 cases and 3,159 systems equal to the model; 42 planted faults caught | commit b4f231c |
 | Frame sequencer and network unit testbenches | 4 and 11,164 checks passed; 23 and 25 planted faults caught | commit 8d0aab3 |
-| Top-level testbench, short frames | 125 passed, 0 failed, with an image and an edge-map readback, a refined part and a memory reset during refinement, built with assertions on | CI rehearsal on commit 954476a |
-| Whole-design synthesis and pack | 45,125 LUT4, 7,180 CCU2C, 1,729 DPR16X4, 54,485 registers, 185 of 208 EBR, 70 of 156 multipliers; 75,660 of 83,640 logic cells (90%) | commit 4f52c40, CI rehearsal |
-| Out-of-context Fmax (120 MHz target for clk_sys units) | accumulator group 121.7, 124.2 and 123.1 MHz; refinement unit 129.0, 124.6 and 128.0; solver 143.2 to 145.8; peak search 144.3; lane 174.7 | commit 4f52c40 (run outputs outside the repository); runs/ooc-01 for older units |
-| Netlist smoke test | 29 passed, 0 failed on the synthesized netlist | runs/netlist-smoke-02.md (commit 4f52c40) |
-| Four-state reset run (Icarus) | 15 rewritten copies proved equal to the RTL with Yosys's equivalence commands, then 8 passed | commit 4f52c40 |
-| Line coverage of the RTL by `make -C sim/tb ci` | 93.8% (target 90%); readback 92.4%, refinement 91.9% | runs/coverage-03.md (commit 4f52c40) |
-| Hold | nextpnr-ecp5 checks hold with the Trellis hold times; the check fired on two planted designs and printed no hold line on the two third-version seeds routed with the reset on a global buffer, but on a design whose clocks are all global it cannot fail (see Known issues) | runs/hold-01.md, runs/route-stall-01.md |
-| CI rehearsal in a fresh clone, empty HOME | `.ci/run` passed in 617 s beside four place and route runs | commit 954476a |
-| Place and route, floorplanned, commit 4f52c40 | four seeds placed (placer estimate of clk_sys 47.7 to 52.5 MHz); none had finished routing when the runs were stopped, with 97,007 to 112,567 of 333,778 arcs left after 50 to 57 minutes of routing; the last routed figure is 77.4 MHz on the third version (runs/pnr-07) | runs/pnr-08 |
+| Top-level testbench, short frames | 125 passed, 0 failed, with an image and an edge-map readback, a refined part and a memory reset during refinement, built with assertions on | commit 1d7b78a |
+@@SYNTH@@
+| Out-of-context Fmax (120 MHz target for clk_sys units) | accumulator group @@OOC@@; refinement unit 129.0, 124.6 and 128.0; solver 143.2 to 145.8; peak search 144.3; lane 174.7 | group: commit 1d7b78a; others: commit 4f52c40 (run outputs outside the repository) |
+| Hold | nextpnr-ecp5 checks hold with the Trellis hold times; the check fired on two planted designs, and no routed seed of pnr-09 to pnr-13 printed a hold line, but on a design whose clocks are all global it cannot fail (see Known issues) | runs/hold-01.md |
+@@PNR@@
 
 ### Known issues
 

@@ -45,4 +45,4 @@ One accumulator group of the same RTL, `synth_ecp5 -nowidelut` and
 seeds 1 to 3 (8,696 logic cells). Its worst path on each seed is the arbitration loop
 inside a cluster: a queue pointer through the bank-field RAM, the request and the
 round-robin grant into the bank's priority mask (7.89 to 8.15 ns). Before the S2 flag
-(commit e80add7) the same run gave 111.9 and 115.6 MHz on two seeds.
+(commit e80add7) the same run gave 111.9, 115.6 and 120.9 MHz.
