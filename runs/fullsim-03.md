@@ -112,3 +112,20 @@ same table, line for line:
 
 The diagonal mapping changes which bank holds a cell, never what a cell holds, so
 the packets, edge lists and maps are those of the first run.
+
+## Repeated on commits e80add7 and 1d7b78a
+
+`make scenes20 SCENE_JOBS=3` in clean worktrees of commit e80add7 (the fifth vote
+path with the kept cluster registers) and of commit 1d7b78a (the RTL of pnr-13, with
+stage 6b in the lanes and the bank's distance-4 flag in S2) took 11 min 12 s and
+11 min 23 s. Both printed the same table, which is that of the first run apart from
+two times a microsecond later (scene 1600 to end 0.964 ms, scene 1850 to packet 1.037
+ms), and ended with
+
+```
+20 of 20 scenes equal the model
+```
+
+The cluster queues change when votes land, never what a cell holds, so the packets,
+edge lists and maps are the same as with the fourth version.
+
