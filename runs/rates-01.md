@@ -174,3 +174,16 @@ PASS rates refinement rate: highest 17390 refinement words in 1 ms, limit 25700
 PASS rates scan before next frame: 0 scans ended after the next first pixel, least margin 17.0 us
 30 passed, 0 failed
 ```
+
+## Repeated on commit 1d7b78a
+
+`make -C sim/tb rates` in a clean worktree of commit 1d7b78a, the RTL of pnr-13 with
+the fifth vote path, took 9 min 25 s, and all 30 checks passed. The checks' figures
+are unchanged: worst latency 2.403 ms, at most 283,620 SRAM words a frame and 27,979
+in any 1 ms, refinement at most 17,390 words in 1 ms, and 17.0 us least margin before
+the next frame. The deadline frames voted the same 19,526 and 19,438 edges, with
+0.994 and 0.995 pairs a lane a clock after the last pixel. The frame table differs
+from the first run only in rounding-sized figures (frame 1's margin to the next frame
+19.3 against 19.4 us, frame 3's votes a clock after the last pixel 2.74 against 2.73,
+frame 2's 5.82 against 5.81, and one SRAM word in frames 4 and 5). The same run on
+commit e80add7 also passed 30 of 30.
