@@ -128,7 +128,7 @@ where that test does not exist yet.
      - The fifth version brings the design back only to the size at which pnr-01 did not route. A minimal RTL of the fifth version's group put in place of the fourth version's in the RTL of commit 4f52c40 packs the whole design into 58,063 of 83,640 logic cells (69%), 859 cells below pnr-01 (58,922, routing did not converge) and 10,643 above pnr-07 (47,420, one seed of four routed). The three groups take about 23,500 cells, twice the budget row of 12,000, because the rest of the design grew by about 8,700 cells since pnr-07 (refinement, the front end's frame registers), and the 12 bank pipelines of a group take more than half of its 8,771 cells
      - serious
      - None within the fifth version's rules. A place and route run of the whole design on four seeds decides. If it does not route, the cells must come out of the bank pipelines or outside the vote path
-     - Whole-design pack of commit 63279c6 (57,637 of 83,640 cells, 68%); place and route 09 (runs/pnr-09)
+     - Whole-design pack of commit 63279c6 (57,637 of 83,640 cells, 68%). Every seed routes from place and route 09 on (runs/pnr-09), and in place and route 13 seeds 1 and 2 meet every clock (runs/pnr-13)
    * - S11
      - The vote path document and the specification described the fifth version while the RTL was still the fourth. With eight lanes voting only for bank 0 of group 0, lane 0's ``bank_ready[0][0][0]`` falls while ``bank_ready[0][0][1]`` stays high, and ``acc_idle`` shows the groups two clocks late, so a testbench written from the specification fails
      - minor

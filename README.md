@@ -66,8 +66,8 @@ documents and run records only, unless the table says otherwise.
 | Model accuracy, 1,000 part scenes | 98.1% within 1 px, 1 degree, 1% scale (target 97%) | runs/accuracy-05.md |
 | Model false reports, 1,000 empty scenes | 0.1% (target at most 1%) | runs/accuracy-05.md |
 | Mean edge density of the scenes | 7.06% | runs/accuracy-05.md |
-@@FULLSIM@@
-@@RATES@@
+| RTL against the model, 20 scenes at full size | 20 of 20 equal: result packet bytes, edge list, image, edge map and bit maps | runs/fullsim-03.md (commit 1d7b78a) |
+| Full-length rate run, six 640x480 frames at 50 frames a second | worst last pixel to end of result packet 2.403 ms (limit 4 ms) on a frame that reaches the 1.4 ms deadline; at most 283,620 SRAM words a frame (limit 933 K) and 27,979 in any 1 ms (limit 46.7 K); refinement at most 17,390 words in 1 ms; every scan ended before the next frame, 17.0 us to spare at the least; 30 of 30 checks | runs/rates-01.md (commit 1d7b78a) |
 | Vote path acceptance, fifth version (queue per lane and cluster of three banks, depth 16, one-field entries, diagonal mapping) | every part (hexagon, one-slot and three-slot plates, empty and bars scenes): at least 0.951 on average and 0.784 in the lowest window (aim 0.9 on average, need 0.63 in the window); a queue per bank gave 1.000 and 0.977 | runs/votestream-v5.md |
 | Murphi, fifth-version cluster queues (two lanes, a cluster of two banks) | pass, 4,491,299 states (main run), six votes 3,952,603, drain 721,555, fill 1,627,563 and 486,246; 13 planted faults caught | runs/murphi-vote-path-v5.md |
 | Murphi, scan handover with the registered idle chain | pass, 924,238 states (fourth- and third-version flags 912,639 and 640,355); 8 planted faults caught | runs/murphi-scan-handover-v5.md |
@@ -77,26 +77,29 @@ documents and run records only, unless the table says otherwise.
 | Refinement unit and solver testbenches | 30 cases and 3,159 systems equal to the model; 42 planted faults caught | commit b4f231c |
 | Frame sequencer and network unit testbenches | 4 and 11,164 checks passed; 23 and 25 planted faults caught | commit 8d0aab3 |
 | Top-level testbench, short frames | 125 passed, 0 failed, with an image and an edge-map readback, a refined part and a memory reset during refinement, built with assertions on | commit 1d7b78a |
-@@SYNTH@@
-| Out-of-context Fmax (120 MHz target for clk_sys units) | accumulator group @@OOC@@; refinement unit 129.0, 124.6 and 128.0; solver 143.2 to 145.8; peak search 144.3; lane 174.7 | group: commit 1d7b78a; others: commit 4f52c40 (run outputs outside the repository) |
+| Whole-design synthesis and pack | 36,433 LUT4, 6,036 CCU2C, 865 DPR16X4, 48,583 registers, 185 of 208 EBR, 70 of 156 multipliers; 57,972 of 83,640 logic cells (69%) | runs/pnr-13 (commit 1d7b78a) |
+@@NETLIST@@
+| Four-state reset run (Icarus) | 15 rewritten copies proved equal to the RTL with Yosys's equivalence commands, then 8 passed | commit 1d7b78a |
+@@COVERAGE@@
+| Out-of-context Fmax (120 MHz target for clk_sys units) | accumulator group 122.7, 123.4 and 126.7 MHz (runs/pnr-13); refinement unit 129.0, 124.6 and 128.0; solver 143.2 to 145.8; peak search 144.3; lane 174.7 | group: runs/pnr-13 (commit 1d7b78a); others: commit 4f52c40 (run outputs outside the repository) |
 | Hold | nextpnr-ecp5 checks hold with the Trellis hold times; the check fired on two planted designs, and no routed seed of pnr-09 to pnr-13 printed a hold line, but on a design whose clocks are all global it cannot fail (see Known issues) | runs/hold-01.md |
-@@PNR@@
+| Place and route, floorplanned, commit 1d7b78a | every seed routes (517 to 589 s of router1); clk_sys 95.2 MHz on seed 1 (the committed seed) and 91.7 MHz on seed 2 with clk_mem, clk_tx, phy_rxc and sen_pixclk met, 86.7 and 87.9 MHz on seeds 3 and 4; 8 clock crossings within their bound on every seed | runs/pnr-13 |
+| Earlier closure runs of the fifth version | pnr-09 (77.7 to 84.4 MHz, first version that routes on all seeds), pnr-10 to pnr-12 (up to 89.5 MHz), each with the cause of its late paths and the fix that followed | runs/pnr-09 to runs/pnr-12 |
+@@CI@@
 
 ### Known issues
 
 | Item | Reason |
 | --- | --- |
-| Routing does not finish, clk_sys on the device unknown | at 90% of the logic cells router1 still had 97,007 to 112,567 arcs left on every seed of pnr-08 after 50 to 57 minutes, and had nearly stopped gaining. The sys reset's own stall is gone (it rides a global buffer now), so the cause is the fourth version's size (design review S7). The release rule (the committed seed and one other meeting every clock, hold too) is not met, and clk_sys at 90 MHz is not shown; the crossing report and the routed hold result need routed seeds |
-| Design is far above its LUT estimate | 75,660 of 83,640 logic cells packed (90%) against a plan of about 60%. The fourth version's 288 queues take about 22,500 cells more than the third version's FIFOs and crossbars (design review S7). The review estimates about 25,000 cells for the three groups with a queue per lane and cluster of three banks (not synthesized), and the study measured that form to keep every acceptance target with the diagonal mapping (0.951 on average, 0.783 in the lowest window); it is not built |
-| Accumulator group barely above its out-of-context target | 121.7 to 124.2 MHz against 120. Worst paths: queue read pointer through the queue RAM and the in-flight select to the forward compare, and cluster register through the merge to the queue write address (8.0 to 8.2 ns) |
-| Group idle flag crosses the row | each group's idle register ORs G's valid bits, which sit near the lanes, with the fills along the EBR row in one clock (design review S8); the fix needs the handover model first |
+| clk_sys misses 90 MHz on seeds 3 and 4 | 86.7 and 87.9 MHz in pnr-13, where seeds 1 and 2 reach 95.2 and 91.7 MHz. The release rule (the committed seed and one other) is met. The worst paths of seeds 2 to 4 run from the frame control's edge overflow count into the frame writer's queue pointers and its own record totals, a path not fixed yet (runs/pnr-13) |
+| Design is above its LUT estimate | 57,972 of 83,640 logic cells packed (69%) against a plan of about 60%. The three accumulator groups take about 23,500 cells, twice the budget row of 12,000, with more than half in the 36 bank pipelines, and the refinement and the front end's frame registers added about 8,700 cells since the third version (design review S10) |
 | Hold check cannot fail on this design | nextpnr-ecp5 0.11.1 uses the Trellis hold times, but it gives every global net zero delay and the largest hold time at grade 8 (0.323 ns) is below the smallest clock-to-Q (0.329 ns), so no path on one global clock can fail. Clock crossings between PLL outputs and the pad interfaces are not hold-checked, and for clocks derived through logic the installed version adds the clock-to-clock delay with the wrong sign (runs/hold-01.md) |
 | sys reset past its global buffer is not timed | nextpnr gives global nets zero delay; the margin is argued in doc/clock_reset.rst, not measured |
 | Next frame can wait for the clear | a frame that reaches the deadline ends its scan 1.682 ms after its last pixel, 17 to 40 us before the next frame; a PIXCLK about 2% fast for a whole blanking makes the next frame's voting wait with its edges in SRAM (runs/rates-01.md) |
 | Refinement near its LUT budget | 4,955 of 5,000 logic cells out of context |
 | Refinement time-out not reachable from the pins | a lost read cannot be caused at the top level; the unit testbench covers it |
 | Frame writer and SRAM controller above their LUT budgets | about 1,630 against 1,200 and 1,640 against 1,500 logic cells out of context |
-| MAC receive misses its out-of-context target | clk_rx reaches 143 to 150 MHz out of context against 167 (it is met on the device); a lost-word term in ght_mac_rx's output enables is the path |
+| MAC receive not timed out of context since its last change | clk_rx reached 143 to 150 MHz out of context against 167 before commit d8eb8d7 took the receive FIFO's ready off the output enables; the unit was not run alone again. On the device phy_rxc reaches 163.6 to 178.4 MHz (runs/pnr-13) |
 | Readback unit has no budget row | 566 LUT4 beside the network units |
 | SRAM and RGMII timing figures are assumed | no datasheet figures were at hand; doc/sram_timing.rst and doc/rgmii_timing.rst mark each one |
 | RGMII receive margins rest on paired corners | with the PHY's receive delay off, setup 0.5 ns and hold 0.3 ns at 45% duty when clock insertion and pad delay share a corner; -0.1 ns hold if they do not. A DELAYF trim on the data inputs is not built |
