@@ -91,7 +91,7 @@ documents and run records only, unless the table says otherwise.
 
 | Item | Reason |
 | --- | --- |
-| clk_sys misses 90 MHz on seeds 3 and 4 | 86.7 and 87.9 MHz in pnr-13, where seeds 1 and 2 reach 95.2 and 91.7 MHz. The release rule (the committed seed and one other) is met. The worst paths of seeds 2 to 4 run from the frame control's edge overflow count into the frame writer's queue pointers and its own record totals, a path not fixed yet (runs/pnr-13) |
+| clk_sys misses 90 MHz on seeds 3 and 4 | 86.7 and 87.9 MHz in pnr-13, where seeds 1 and 2 reach 95.2 and 91.7 MHz. The release rule (the committed seed and one other) is met. The worst paths of seeds 2 to 4 start at the frame control's overflow count and run through its frame-start decision (a free record in the ring) into the frame writer's `frame_start`, whose queue clear resets the queue pointers (11.38 ns on seed 4). Registering `frame_start` would move the writer's start by a clock against the front end, which needs a specification change first, so it was not done (runs/pnr-13) |
 | Design is above its LUT estimate | 57,972 of 83,640 logic cells packed (69%) against a plan of about 60%. The three accumulator groups take about 23,500 cells, twice the budget row of 12,000, with more than half in the 36 bank pipelines, and the refinement and the front end's frame registers added about 8,700 cells since the third version (design review S10) |
 | Hold check cannot fail on this design | nextpnr-ecp5 0.11.1 uses the Trellis hold times, but it gives every global net zero delay and the largest hold time at grade 8 (0.323 ns) is below the smallest clock-to-Q (0.329 ns), so no path on one global clock can fail. Clock crossings between PLL outputs and the pad interfaces are not hold-checked, and for clocks derived through logic the installed version adds the clock-to-clock delay with the wrong sign (runs/hold-01.md) |
 | sys reset past its global buffer is not timed | nextpnr gives global nets zero delay; the margin is argued in doc/clock_reset.rst, not measured |
