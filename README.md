@@ -78,14 +78,14 @@ documents and run records only, unless the table says otherwise.
 | Frame sequencer and network unit testbenches | 4 and 11,164 checks passed; 23 and 25 planted faults caught | commit 8d0aab3 |
 | Top-level testbench, short frames | 125 passed, 0 failed, with an image and an edge-map readback, a refined part and a memory reset during refinement, built with assertions on | commit 1d7b78a |
 | Whole-design synthesis and pack | 36,433 LUT4, 6,036 CCU2C, 865 DPR16X4, 48,583 registers, 185 of 208 EBR, 70 of 156 multipliers; 57,972 of 83,640 logic cells (69%) | runs/pnr-13 (commit 1d7b78a) |
-@@NETLIST@@
+| Netlist smoke test | 29 passed, 0 failed on the synthesized netlist | runs/netlist-smoke-02.md (commit 1d7b78a) |
 | Four-state reset run (Icarus) | 15 rewritten copies proved equal to the RTL with Yosys's equivalence commands, then 8 passed | commit 1d7b78a |
 | Line coverage of the RTL by `make -C sim/tb ci` | 93.8% (target 90%); accumulator 99.7%, readback 92.4%, refinement 91.9% | runs/coverage-03.md (commit 1d7b78a) |
 | Out-of-context Fmax (120 MHz target for clk_sys units) | accumulator group 122.7, 123.4 and 126.7 MHz (runs/pnr-13); refinement unit 129.0, 124.6 and 128.0; solver 143.2 to 145.8; peak search 144.3; lane 174.7 | group: runs/pnr-13 (commit 1d7b78a); others: commit 4f52c40 (run outputs outside the repository) |
 | Hold | nextpnr-ecp5 checks hold with the Trellis hold times; the check fired on two planted designs, and no routed seed of pnr-09 to pnr-13 printed a hold line, but on a design whose clocks are all global it cannot fail (see Known issues) | runs/hold-01.md |
 | Place and route, floorplanned, commit 1d7b78a | every seed routes (517 to 589 s of router1); clk_sys 95.2 MHz on seed 1 (the committed seed) and 91.7 MHz on seed 2 with clk_mem, clk_tx, phy_rxc and sen_pixclk met, 86.7 and 87.9 MHz on seeds 3 and 4; 8 clock crossings within their bound on every seed | runs/pnr-13 |
 | Earlier closure runs of the fifth version | pnr-09 (77.7 to 84.4 MHz, first version that routes on all seeds), pnr-10 to pnr-12 (up to 89.5 MHz), each with the cause of its late paths and the fix that followed | runs/pnr-09 to runs/pnr-12 |
-@@CI@@
+| CI rehearsal in a fresh clone, empty HOME | `.ci/run` passed, `make test` in 433 s (units, top-level testbench 125 of 125, synthesis, pack at 69%, 5 planted faults caught) | commit feb5aac |
 
 ### Known issues
 

@@ -17,3 +17,18 @@ refined poses compared with `ght_locate --refine`. The planted netlist
 (`make -C sim/netlist smoke-planted`) was not rerun on this commit, and the set
 still leaves out the PLL-unlock resets and the sensor setup replay, as in
 netlist-smoke-01.
+
+## Repeated on commit 1d7b78a
+
+`make netlist-smoke` in a clean worktree of commit 1d7b78a, the netlist of place and
+route 13 (the same RTL hash, 36,433 LUT4, 6,036 CCU2C, 865 DPR16X4, 48,583
+registers), with the fifth vote path. It took 17 min 27 s, most of it synthesis and
+the netlist's Verilator build:
+
+```
+5 passed, 0 failed        (block models against the cells)
+29 passed, 0 failed
+simulated 2.288 ms in 187 s
+```
+
+The planted netlist was not rerun here either.
