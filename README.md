@@ -85,7 +85,7 @@ documents and run records only, unless the table says otherwise.
 | Hold | nextpnr-ecp5 checks hold with the Trellis hold times; the check fired on two planted designs, and no routed seed of pnr-09 to pnr-13 printed a hold line, but on a design whose clocks are all global it cannot fail (see Known issues) | runs/hold-01.md |
 | Place and route, floorplanned, commit 1d7b78a | every seed routes (517 to 589 s of router1); clk_sys 95.2 MHz on seed 1 (the committed seed) and 91.7 MHz on seed 2 with clk_mem, clk_tx, phy_rxc and sen_pixclk met, 86.7 and 87.9 MHz on seeds 3 and 4; 8 clock crossings within their bound on every seed | runs/pnr-13 |
 | Earlier closure runs of the fifth version | pnr-09 (77.7 to 84.4 MHz, first version that routes on all seeds), pnr-10 to pnr-12 (up to 89.5 MHz), each with the cause of its late paths and the fix that followed | runs/pnr-09 to runs/pnr-12 |
-| CI rehearsal in a fresh clone, empty HOME | `.ci/run` passed, `make test` in 433 s (units, top-level testbench 125 of 125, synthesis, pack at 69%, 5 planted faults caught) | commit f41faf8 |
+| CI rehearsal in a fresh clone, empty HOME | `.ci/run` passed, `make test` in 395 s (units, top-level testbench 125 of 125, synthesis, pack at 69%, 5 planted faults caught); 433 s on commit f41faf8 | commit 2c372f6 |
 
 ### Known issues
 
