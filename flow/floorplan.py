@@ -1,6 +1,7 @@
 # Accumulator floorplan: each scale group's 48 bank EBR fill one EBR row, bank b in
 # the b-th block of four from the left, so the three banks of a cluster sit side by
-# side and a group's queues and bank pipelines gather along that row. Run by nextpnr-ecp5 with --pre-place.
+# side and a group's queues and bank pipelines gather along that row. Run by
+# nextpnr-ecp5 with --pre-place.
 
 EBR_ROWS = (22, 46, 70)
 BLOCK_COLUMNS = (4, 13, 22, 31, 40, 49, 58, 69, 78, 87, 96, 105, 114)

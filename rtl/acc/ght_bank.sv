@@ -5,7 +5,7 @@
 // one update a clock and never stalls. A granted entry is in flight for one clock, and
 // S0 takes it from its queue's read port at the end of that clock. The stages are S0
 // (update register), S1 (EBR read), S2 (EBR output register), S3 (saturating add) and
-// S4 (write), and the old value of each update is chosen once, as it enters S0: the
+// S4 (write), and the old value of each update is chosen once, while it is in S0: the
 // newest matching write, caught from S4 in the stage where it goes by, or the EBR.
 module ght_bank (
     input  logic                 clk,

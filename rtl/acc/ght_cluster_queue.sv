@@ -95,6 +95,9 @@ module ght_cluster_queue #(
 
     assign {head_bank, head_word, head_field, head_weight} = entries[first];
 
+    // second is always first + 1. It is a register of its own so that the bank-field
+    // read sits right behind a register, in the cluster's one-clock arbitration loop.
+
     // Request with the oldest entry, or with the next one while the oldest is in flight
     assign request      = !(empty || (single && in_flight));
     assign request_bank = in_flight ? banks[second] : head_bank;
@@ -135,6 +138,8 @@ module ght_cluster_queue #(
                 else $error("queue of lane %0d at cluster %0d: push into a full queue", LANE, CLUSTER);
             assert (!(in_flight && empty))
                 else $error("queue of lane %0d at cluster %0d: grant of an empty queue", LANE, CLUSTER);
+            assert (second == first + AddressBits'(1))
+                else $error("queue of lane %0d at cluster %0d: second pointer apart from first", LANE, CLUSTER);
         end
     end
 `endif

@@ -550,9 +550,10 @@ module ght_vote_lane #(
     end
 
     // Held set and spare
-    // The held set waits for the ready copies of its banks. The spare catches the one
-    // set that arrives in the clock after the held set stops, and the pipeline stops
-    // while it is full. Sets with no vote are not passed on.
+    // The held set waits for the ready copies of its votes' clusters, decoded from the
+    // banks as the set loads so that send is a four-to-one select from registers. The
+    // spare catches the one set that arrives in the clock after the held set stops, and
+    // the pipeline stops while it is full. Sets with no vote are not passed on.
     logic [2:0][3:0]  ready_copy;
     vote_set_t        held;
     vote_set_t        spare;
