@@ -59,7 +59,9 @@ Figures below name the commit or run record they come from. The RTL of commit
 lanes, the fifth version of the accumulator input side (a queue for every lane at
 every cluster of three banks) with the diagonal bank mapping, peak search,
 refinement, SRAM controller, network and readback. Later commits change tests,
-documents and run records only, unless the table says otherwise.
+documents and run records only, unless the table says otherwise, apart from commit
+e1da043, which changes RTL comments and adds a simulation-only assertion on the
+cluster queue's pointers.
 
 | Item | Figure | Source |
 | --- | --- | --- |
