@@ -24,19 +24,21 @@ clk_tx90  pll_tx CLKOS      125 MHz     derived from ``clk25``    TXC output cel
 clk_rx    RXC, PCLKT2_0     125 MHz     125 MHz on ``phy_rxc``    RGMII input cells, MAC receive, write side of the receive FIFO, RXC divider of the activity monitor
 ========  ================  ==========  ========================  =================================================================================================================================================================================================================================
 
-The PLL settings were computed with ecppll.
+pll_sys was computed with ecppll. pll_mem and pll_tx use even output dividers, so
+clk_mem and clk_tx have a 50% duty by construction for their DDR interfaces.
 
-=========  ====================  ========  ==============  ========
+=========  ====================  ========  ==============  ==========
 PLL        Input divider         Feedback  Output divider  VCO
-=========  ====================  ========  ==============  ========
+=========  ====================  ========  ==============  ==========
 pll_sys    5                     18        7               630 MHz
-pll_mem    3                     16        5               667 MHz
-pll_tx     1                     5         5 (both)        625 MHz
-=========  ====================  ========  ==============  ========
+pll_mem    3                     16        4               533.33 MHz
+pll_tx     1                     5         4 (both)        500 MHz
+=========  ====================  ========  ==============  ==========
 
 clk_tx90 comes from the same PLL as clk_tx, so its phase to clk_tx is fixed, and the
-two never exchange data. In the netlist clk_pix and clk_rx are the nets
-``sen_pixclk`` and ``phy_rxc``.
+two never exchange data. Its CLKOS_CPHASE is 4 against CLKOP_CPHASE 3, one VCO
+period later, which puts clk_tx90 2.0 ns (90 degrees) after clk_tx. In the netlist
+clk_pix and clk_rx are the nets ``sen_pixclk`` and ``phy_rxc``.
 
 ``constraints/ght_top.lpf`` constrains the three clock pins, ``clk25`` at 25 MHz,
 ``sen_pixclk`` at the sensor's maximum of 25 MHz and ``phy_rxc`` at 125 MHz. nextpnr

@@ -263,12 +263,12 @@ spacers are added. At 90% (pnr-08) no seed routed, and nothing between 69% and
 90% has been tried, so where routing starts to fail is not known. A larger unit
 needs a closure run of its own.
 
-The 32-table mode is not built (bit 4 of ``TABLE_SELECT`` has no user in
-``ght_top``). Its tables need no EBR as long as they stay in SRAM, where the map
-already holds 32 slots of 512 words, and the trigger-selected slot already reaches
-all 32. The template store keeps one table in its single staging EBR (512 x 36),
-and each lane one copy of the active table, whatever the number of slots. Holding
-32 tables on the device would take 32 EBR, nine more than are free.
+The 32 table slots take no EBR, because they stay in SRAM, where the map holds 32
+slots of 512 words. ``TABLE_SELECT`` reaches slots 0 to 15 and the trigger code, with
+CONTROL's table-from-trigger bit, all 32. The template store keeps one table in its
+single staging EBR (512 x 36), and each lane one copy of the active table, whatever
+the number of slots. Holding 32 tables on the device would take 32 EBR, nine more
+than are free.
 
 The floorplan script itself needs a change only for these reasons:
 

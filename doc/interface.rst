@@ -17,7 +17,7 @@ Port                Dir     Standard     Function
 ==================  ======  ===========  ==============================================
 clk25               in      LVCMOS33     25 MHz reference, PLL input
 reset_n             in      LVCMOS33     board reset, low active
-led[1:0]            out     LVCMOS33     led[0] frames running, led[1] Ethernet link up
+led[1:0]            out     LVCMOS33     led[0] lit while a frame is captured, voted or searched, led[1] Ethernet link up
 sen_d[9:0]          in      LVCMOS18     pixel data, sampled on the rising PIXCLK edge
 sen_pixclk          in      LVCMOS18     pixel clock, 21 MHz
 sen_fv              in      LVCMOS18     FRAME_VALID
@@ -58,16 +58,19 @@ Network
 -------
 
 The PHY runs 1000BASE-T in RGMII mode with its transmit and receive delays off, set
-by the board's straps (doc/rgmii_timing.rst gives the reason). The locator answers ARP requests for
-``LOCAL_IP`` and takes IPv4 UDP packets to ``LOCAL_IP`` and ``LOCAL_PORT``. Packets
-with IPv4 options, fragments, a bad IPv4 header checksum or a bad frame check
-sequence are dropped. The UDP checksum of received packets is not checked, and sent
-packets carry a UDP checksum of zero. Other frames are dropped, and so are a UDP
-payload of less than 8 bytes and a frame of more than 2,046 bytes before its frame
-check sequence. Replies go to the MAC, IP address and port that the command came
-from. Result packets go to ``HOST_MAC``, ``HOST_IP`` and ``HOST_PORT`` and leave from
-``LOCAL_PORT``. The ARP reply is padded with zeros to 60 bytes, and an ARP request
-that arrives while the reply to an earlier one still waits to be sent gets no reply.
+by the board's straps (doc/rgmii_timing.rst gives the reason). The locator answers
+ARP requests for ``LOCAL_IP`` and takes IPv4 UDP packets to ``LOCAL_IP`` and
+``LOCAL_PORT``. Frames to ``LOCAL_MAC`` or to the broadcast address are taken. A
+received frame may have any number of preamble bytes before its SFD. Packets with
+IPv4 options, fragments, a bad IPv4 header checksum, a bad frame check sequence or a
+receive error (RX_ER) during the frame are dropped. The UDP checksum of received
+packets is not checked, and sent packets carry a UDP checksum of zero. Other frames
+are dropped, and so are a UDP payload of less than 8 bytes and a frame of more than
+2,046 bytes before its frame check sequence. Replies go to the MAC, IP address and
+port that the command came from. Result packets go to ``HOST_MAC``, ``HOST_IP`` and
+``HOST_PORT`` and leave from ``LOCAL_PORT``. Every frame sent is padded with zeros
+to 60 bytes before its frame check sequence. An ARP request that arrives while the
+reply to an earlier one still waits to be sent gets no reply.
 
 Every packet payload starts with the same eight bytes.
 
@@ -108,7 +111,7 @@ Opcode      Name          Body after the header
 0x02        REG_WRITE     ``count`` pairs of address (2 bytes) and value (4 bytes)
 0x03        TABLE_DATA    first point (2 bytes), then ``count`` points of 6 bytes
 0x04        TABLE_COMMIT  slot (1), reserved (1), points (2), CRC-32 (4); count is 0
-0x05        READBACK      buffer (1), reserved (1), first line (2), lines (2)
+0x05        READBACK      buffer (1), reserved (1), first line (2), lines (2); count is 0
 ==========  ============  ==========================================================
 
 REG_READ replies with status, then ``count`` pairs of address and value. REG_WRITE
@@ -143,8 +146,8 @@ every         version 1 (1), known opcode (1), length matches count (2)
 REG_READ      count at most 243, so that the reply fits one packet (2), every address mapped (3)
 REG_WRITE     every address mapped (3)
 TABLE_DATA    no commit pending (5), every index below 384, angle at most 479, dx and dy in -2048 to 2047 (6)
-TABLE_COMMIT  no commit pending (5), slot at most 31 (6), points 1 to 384 (4), CRC (4)
-READBACK      no readback running and a completed frame to bind to (5), buffer 0 or 1, lines 1 or more, last line at most 479 (6)
+TABLE_COMMIT  another count fails the length check (2), no commit pending (5), slot at most 31 (6), points 1 to 384 (4), CRC (4)
+READBACK      another count fails the length check (2), no readback running and a completed frame to bind to (5), buffer 0 or 1, lines 1 or more, last line at most 479 (6)
 ============  ================================================================================
 
 Result packet
@@ -254,21 +257,20 @@ Address  Name               Type  Reset        Meaning
 0x0058   LAST_FLAGS         RO    0            flags of the last result, sent or not
 0x005C   TABLE_VALID        RO    0            bit n set when slot n holds a committed table
 0x0060   ENCODER            RO    0            live encoder count, signed
-0x0064   SETUP_COUNT        RW    0            sensor setup entries to replay, 0 to 64, a larger value is kept as 64
+0x0064   SETUP_COUNT        RW    0            sensor setup entries to replay, 0 to 64, any written value above 64 is kept as 64
 0x0068   SENSOR_ADDR        RW    0x48         7-bit I2C address of the sensor
 0x0070   MDIO_CMD           RW    0            bit 31 start (reads 0, ignored while busy), 30 read, 29:25 PHY, 24:20 register, 15:0 write data
 0x0074   MDIO_DATA          RO    0            bit 31 busy, 15:0 data of the last read
 0x0100   SETUP[0..63]       RW    0            sensor setup list, bits 31:16 register, 15:0 value
 =======  =================  ====  ===========  ============================================================
 
-A write keeps these bits and the others read back as zero: CONTROL 3:0,
-FRAME_WIDTH 9:0, FRAME_HEIGHT 8:0, TABLE_SELECT 4:0, SETUP_COUNT and SENSOR_ADDR
-6:0, MDIO_CMD 30:0, bits 15:0 of the thresholds, DETECT_THRESHOLD, LOCAL_PORT,
-HOST_PORT and the two MAC high halves, and all 32 bits of the other read-write
-registers. A value outside a register's stated range is otherwise kept as written.
-The geometry check compares the frames with it, so a frame that does not match is
-dropped, and a frame that matches a geometry outside the stated range is processed
-with unspecified results.
+A write keeps these bits and the others read back as zero: CONTROL 3:0, FRAME_WIDTH
+9:0, FRAME_HEIGHT 8:0, TABLE_SELECT 4:0, SENSOR_ADDR 6:0, MDIO_CMD 30:0, bits 15:0
+of the thresholds, DETECT_THRESHOLD, LOCAL_PORT, HOST_PORT and the two MAC high
+halves, and all 32 bits of the other read-write registers. A value outside a
+register's stated range is otherwise kept as written. The geometry check compares
+the frames with it, so a frame that does not match is dropped, and a frame that
+matches a geometry outside the stated range is processed with unspecified results.
 
 A write to a read-only register is accepted with status 0 and changes nothing. No
 bit is cleared by the host. STATUS, the counters, ``LAST_FLAGS``, ``TABLE_VALID`` and
@@ -451,8 +453,9 @@ Sensor setup
 The host writes the sensor's setup list into ``SETUP`` and sets ``SETUP_COUNT``.
 The I2C master writes the list (register, then value, 16 bits each, to
 ``SENSOR_ADDR``) after every frame that the front end drops (failed geometry check,
-PIXCLK loss or a full capture FIFO), and every 100 ms while no frame has passed the
-geometry check, whether or not PIXCLK runs. Before each replay it clocks SCL nine
+PIXCLK loss or a full capture FIFO), and every 100 ms in which no frame has passed the
+geometry check, whether or not PIXCLK runs. A FRAME_VALID pulse with no line in it
+is ignored. Before each replay it clocks SCL nine
 times with SDA released to free a stuck bus. A transfer that gets no acknowledge
 stops that replay. A replay takes ``SETUP_COUNT`` when it starts and each entry and
 ``SENSOR_ADDR`` when it begins that entry's write, so a list changed during a replay

@@ -96,6 +96,7 @@ whose RTL differs from 1117edc only in the refinement accumulator.
 | Out-of-context Fmax, every unit alone (targets 120 MHz for clk_sys, 178 for clk_mem, 167 for clk_tx and clk_rx, 33.3 for clk_pix) | 33 of 33 clocks met on 25 units; closest are the SRAM controller's clk_mem at 180.4 MHz, the accumulator group at 127.9, 124.0 and 126.6 on seeds 1 to 3, and the refinement at 129.0; MAC receive 206.9 against 167 | runs/ooc-02.md (commit 61acbaa) |
 | Clock crossings by signal | 24 rows of the clock and reset plan, every timed one within its bound, on every seed of release-01 and pnr-17 | runs/release-01, runs/pnr-17 |
 | Hold | nextpnr-ecp5 checks hold with the Trellis hold times; the check fired on two planted designs, and no routed seed of pnr-09 to pnr-13 printed a hold line, but on a design whose clocks are all global it cannot fail (see Known issues) | runs/hold-01.md |
+| Template store of 32 slots, the frame's slot taken from its latched trigger code when CONTROL's table-from-trigger bit is set | built; the CI testbench commits a table to slot 2 and selects it by trigger code (trigger_slot); no CI case uses a slot above 15 | `make -C sim/tb ci` |
 | Place and route, floorplanned, commit 1117edc | clk_sys 94.2 MHz on seed 1 (the committed seed), 98.0 and 95.6 on seeds 3 and 4 with every other clock met, 83.5 on seed 2; 24 of 24 crossings of the clock and reset plan within bound and no hold line on every seed; release rule met | runs/pnr-17 |
 | Earlier closure runs of the fifth version | pnr-09 to pnr-12 (up to 89.5 MHz), pnr-13 (two seeds), pnr-14 (all four seeds before the interface work), pnr-15 and pnr-16 (misses found and fixed), each with its causes and fixes | runs/pnr-09 to runs/pnr-16 |
 | CI rehearsal in a fresh clone, empty HOME | `.ci/run` passed, `make test` in 388 s (units, top-level testbench 178 of 178, synthesis, pack at 69%, 5 planted faults caught) | commit 1dd2c21; later commits change documents and run records only |
@@ -121,5 +122,4 @@ whose RTL differs from 1117edc only in the refinement accumulator.
 | Netlist smoke test leaves out the PLL-unlock resets and the sensor setup replay | the PLLs sit under flattened names, and the replay is too long at gate level |
 | DEADLINE below 2 acts as 2 | the deadline compare is registered; the specification states it |
 | HOST_MAC written in halves | a result packet formed between the two writes goes to a mixed address; stated in doc/interface.rst, not tested |
-| 32-table mode | not built |
 | Planted fault M03 is listed as equivalent | argued in tests/mutations/table.csv, not proved; M06 was drawn in its place |
