@@ -61,6 +61,11 @@ middle of a frame. After a stop in blanking the clock runs 1,000 cycles before t
 next frame. After a stop in a frame the sensor ends that frame, and the next FV
 rises after 800 cycles, one nominal line.
 
+A second task sends a frame with its own porches, the clocks from FV rising to the
+first pixel and from the last pixel to FV falling, and its own horizontal blanking.
+The short-blanking and result-burst cases use it to place frames closer together
+than the sensor ever does.
+
 SRAM
 ~~~~
 
@@ -85,7 +90,8 @@ the address, so stale words never look like a zero the design meant to write.
 
 The model counts the reads of the one-bit maps (0x5A000 to 0x67FFF), which only the
 refinement unit makes, so the scenario can place a fault inside a refinement from
-the pins.
+the pins. It also keeps the time of the last write to every word, so the scenario
+can tell whether a frame's words were written before its result packet.
 
 The checker flags these, and ``sram_protocol`` fails on the first:
 
@@ -256,7 +262,8 @@ Plusarg                Effect
 +plant=NAME            wrong expectation for a directed case (``standby``, ``truncated``,
                        ``recovery``, ``thresh``, ``select``, ``readback``, ``refine``,
                        ``early``, ``inflight``, ``ranges``, ``run``, ``midframe``, ``newer``,
-                       ``trigger``, ``exposure``, ``rbreset``, ``txqueue``) or ``all``, or
+                       ``trigger``, ``exposure``, ``rbreset``, ``txqueue``, ``blanking``,
+                       ``burst``) or ``all``, or
                        ``rates`` for the rates checks. ``rgmii`` moves the hold corners'
                        clock 0.25 ns past the budget
 =====================  ===================================================================
@@ -265,10 +272,9 @@ Each check prints one line, ``PASS name: detail`` or ``FAIL name: detail``, and 
 run ends with ``N passed, N failed`` and a non-zero exit on any failure. Every check is
 planned at the start, so a check that is never reached fails with the reason (the
 simulated-time limit, the wall-clock limit or an early end). The ``ci`` run stops at
-80 ms of simulated time or 420 s of wall-clock time. It takes about 45 ms of
+80 ms of simulated time or 420 s of wall-clock time. It takes about 51 ms of
 simulated time and 3 to 5 minutes here, depending on the machine's load, plus
-1.5 minutes to build. In this tree the 171 checks took 219 s of simulation, where
-the 128 checks before the cases of the interface rules took 195 s.
+1.5 to 2 minutes to build. In this tree the 188 checks took 264 s of simulation.
 
 Checks of the ci run
 --------------------
@@ -353,6 +359,11 @@ trigger_slot ...                     with ``CONTROL`` at 7 and the trigger code 
 exposure_in_frame flag               an EXPOSURE edge 5 us into a frame leaves that frame with flag 3 and the previous latch
 exposure_in_frame next frame ...     the next frame, with no edge before it, has that edge's encoder count and code and is good in all three checks
 readback_memory_reset reply, lines   the mem PLL unlocked for 2 us while an image readback fetches its second line: all six lines arrive once and right
+short_blanking first frame ...       two 92x31 frames with a 60-point table in slot 3 and FV low for 8 PIXCLK between them: the first one's result either has the dropped flag and all-zero poses, or equals the model (``result``) and every word of its image, maps and edge list was written after its first pixel and before its result packet, with the values of the model (``stored whole``)
+short_blanking second frame          the frame behind it, with a long blanking after it, meets the same rule
+short_blanking_90 ...                the same three checks with FV low for 90 PIXCLK
+result_burst sequence                24 frames of 16x16 with a 40-point table, one every 32 us, and one frame after them: every frame has exactly one result packet, in frame order, and every dropped one has all-zero poses
+result_burst next frame ...          the frame after the burst is good in all three checks
 strobe_follows_exposure              STROBE rises and falls within 1 us of EXPOSURE, once per pulse
 sram_protocol                        no protocol violation in the whole run, with reads and writes seen
 rgmii_integrity                      every frame received was well formed, outside the tx reset
@@ -494,6 +505,9 @@ The specification leaves a few things open, and the testbench takes them as foll
   check alone would pass a frame truncated by mistake.
 * A mid-frame register write counts only when its reply has arrived while the frame
   is still being sent. Otherwise the running frame's checks fail.
+* The pins do not show when a frame's result is formed. A stored frame's words count
+  as written before its result when their last write comes before the first byte of
+  its result packet on TXD.
 * The pins do not show when a register write lands. The ``LOCAL_MAC_LO`` write of
   ``local_mac_change`` lands about 0.8 us after the end of its packet, as the
   network unit testbench measures, which is about 0.7 us into the 2.1 us frame

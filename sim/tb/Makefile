@@ -127,7 +127,12 @@ PLANTED_CHECKS := sensor_standby truncated_frame.counts truncated_frame.packet \
     registers_mid_frame.next.frame.counts registers_mid_frame.next.frame.packet \
     readback_newer_frame.refused readback_newer_frame.lines trigger_slot.packet \
     exposure_in_frame.flag exposure_in_frame.next.frame.packet readback_memory_reset.lines \
-    tx_reset.queued.reply
+    tx_reset.queued.reply \
+    short_blanking.first.frame.result short_blanking.first.frame.stored.whole \
+    short_blanking.second.frame short_blanking_90.first.frame.result \
+    short_blanking_90.first.frame.stored.whole short_blanking_90.second.frame \
+    result_burst.sequence result_burst.next.frame.packet result_burst.next.frame.edge.list \
+    result_burst.next.frame.maps
 
 ci-planted: sim scenes-ci $(BUILD)/part.rtab
 	cd $(ROOT) && $(BUILD)/tb_sim +mode=ci +model=$(MODEL_BUILD) +out=$(BUILD) \

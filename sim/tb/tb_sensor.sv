@@ -87,6 +87,32 @@ module tb_sensor (
         frames_sent++;
     endtask
 
+    // One frame with the given porches: LV rises `front` clocks after FV, LV is low for
+    // `hblank` clocks between lines and FV falls `back` clocks after the last pixel
+    task automatic send_frame_porches(input int width, input int lines, input int hblank,
+                                      input int front, input int back);
+        @(negedge pixclk);
+        fv = 1'b1;
+        idle(front - 1);
+        for (int y = 0; y < lines; y++) begin
+            if (y > 0) idle(hblank - 1);
+            line = y;
+            for (int x = 0; x < width; x++) begin
+                @(negedge pixclk);
+                lv = 1'b1;
+                d = 10'(tb_scene_pixel(x, y));
+                last_pixel_time = $realtime;
+            end
+            @(negedge pixclk);
+            lv = 1'b0;
+            d = '0;
+        end
+        idle(back - 1);
+        fv = 1'b0;
+        line = -1;
+        frames_sent++;
+    endtask
+
     task automatic expose(input realtime length);
         exposure = 1'b1;
         #(length);

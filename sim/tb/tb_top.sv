@@ -1296,6 +1296,8 @@ module tb_top #(
         exposure_in_frame_checks();
         readback_memory_reset_checks();
         tx_reset_queued_checks();
+        short_blanking_checks();
+        result_burst_checks();
 
         tb_report("strobe_follows_exposure",
                   (strobe_errors == 0 && strobe_pulses == exposure_pulses) ? 1 : 0,
@@ -2032,6 +2034,347 @@ module tb_top #(
         tb_expect_u32('h47485431);
         void'(tb_expect_check("tx_reset queued reply", queued));
         tb_reply_flush();
+    endtask
+
+    // The first `points` staged points committed into `slot`, and written to `path` for
+    // the model
+    task automatic commit_table_prefix(input int slot, input int points, input string path);
+        int which, crc;
+        crc = tb_table_prefix(path, points);
+        which = next_sequence();
+        tb_payload_begin('h04, which, 0);
+        tb_payload_u8(slot);
+        tb_payload_u8(0);
+        tb_payload_u16(points);
+        tb_payload_u32(crc);
+        tb_send_command(0);
+        expect_status("table_download", which, 'h04, 0, 0);
+    endtask
+
+    // Words of a frame's image, edge map, bit maps and edge list whose last write is not
+    // in (from, to]. The detail names each region with such words and where they lie.
+    function automatic int frame_words_missing(input int frame, input int width,
+                                               input int height, input int edges,
+                                               input bit with_image, input realtime from,
+                                               input realtime to, output string detail);
+        string names[5] = '{"image", "edge map", "row map", "column map", "edge list"};
+        int bases[5], strides[5], words[5], rows[5], missing[5], first[5], last[5];
+        int odd, address, total;
+
+        odd = frame & 1;
+        bases = '{odd ? 'h1A000 : 'h00000, odd ? 'h47000 : 'h34000, odd ? 'h5E800 : 'h5A000,
+                  (odd ? 'h5E800 : 'h5A000) + 'h21C0, odd ? 'h70000 : 'h68000};
+        strides = '{214, 160, 18, 14, 1};
+        words = '{(width + 2) / 3, width / 4, (width + 35) / 36, (height + 35) / 36, 1};
+        rows = '{with_image ? height : 0, height, height, width, edges};
+        total = 0;
+        detail = "";
+        for (int region = 0; region < 5; region++) begin
+            missing[region] = 0;
+            for (int row = 0; row < rows[region]; row++)
+                for (int word = 0; word < words[region]; word++) begin
+                    address = bases[region] + strides[region] * row + word;
+                    if (!(sram.write_time[address] > from && sram.write_time[address] <= to)) begin
+                        if (missing[region] == 0) first[region] = address - bases[region];
+                        last[region] = address - bases[region];
+                        missing[region]++;
+                    end
+                end
+            total += missing[region];
+            if (missing[region] > 0)
+                detail = {detail, detail == "" ? string'("") : string'(", "),
+                          $sformatf("%s %0d of %0d words (", names[region], missing[region],
+                                    rows[region] * words[region]),
+                          region == 3 ? $sformatf("x %0d to %0d)", first[region] / 14,
+                                                  last[region] / 14)
+                          : region == 4 ? $sformatf("entries %0d to %0d)", first[region],
+                                                    last[region])
+                          : $sformatf("line %0d word %0d to line %0d word %0d)",
+                                      first[region] / strides[region],
+                                      first[region] % strides[region],
+                                      last[region] / strides[region],
+                                      last[region] % strides[region])};
+        end
+        if (total == 0)
+            detail = $sformatf("every word of %sedge map, bit maps and %0d edge list entries %s",
+                               with_image ? string'("image, ") : string'(""), edges,
+                               "written after the first pixel and before the result packet");
+        else
+            detail = {"not written between the first pixel and the result packet: ", detail};
+        return total;
+    endfunction
+
+    // Two 92x31 frames with FV low for `gap` PIXCLK between them. The first one's result
+    // must come from complete maps, or carry the dropped flag and all-zero poses. The
+    // second one, with a long blanking behind it, is held to the same rule.
+    task automatic short_blanking_pair(input string name, input int gap);
+        string scenes[2] = '{"ci_part_92x31_a", "ci_part_92x31_b"};
+        string result_checks[2], whole_checks[2];
+        int encoders[2], triggers[2], numbers[2], flags[2], missing[2];
+        int base, index, received, bad_pose;
+        string words[2], problem;
+        realtime first_pixel[2], start;
+
+        result_checks[0] = {name, " first frame result"};
+        whole_checks[0] = {name, " first frame stored whole"};
+        result_checks[1] = {name, " second frame"};
+        whole_checks[1] = result_checks[1];
+        for (int k = 0; k < 2; k++) begin
+            tb_plan(result_checks[k]);
+            tb_plan(whole_checks[k]);
+        end
+        reg_read(REG_FRAME_COUNT, base);
+        index = tb_result_count();
+
+        // The first frame's exposure is before it and the second one's in its line 10
+        encoder_move(int'($urandom_range(0, 12)) - 4);
+        triggers[0] = int'($urandom_range(0, 31));
+        trig = 5'(triggers[0]);
+        #2000;
+        encoders[0] = encoder_count;
+        sensor.expose(3000);
+        #2000;
+        trig = ~trig;
+        fork
+            for (int k = 0; k < 2; k++) begin
+                realtime pixel_time;
+                if (tb_scene_load(scene_file(scenes[k])) == 0)
+                    tb_report(result_checks[k], 0, {"scene ", scenes[k], " missing"});
+                if (k > 0) sensor.idle(gap - 1);
+                fork
+                    sensor.send_frame_porches(92, 31, 40, 8, 8);
+                    begin
+                        wait (sen_lv);
+                        pixel_time = $realtime;
+                    end
+                join
+                first_pixel[k] = pixel_time;
+            end
+            begin
+                wait (sensor.line == 10);
+                encoder_move(3);
+                triggers[1] = int'($urandom_range(0, 31));
+                trig = 5'(triggers[1]);
+                #2000;
+                encoders[1] = encoder_count;
+                sensor.expose(3000);
+                #2000;
+                trig = ~trig;
+            end
+        join
+        frames_started += 2;
+        latched_encoder = encoders[1];
+        latched_trigger = triggers[1];
+
+        // The words of a stored frame are taken as its result packet arrives
+        received = 0;
+        for (int k = 0; k < 2; k++) begin
+            realtime result_time;
+            start = $realtime;
+            while (tb_result_count() <= index + k && $realtime - start < 4_000_000.0) #500;
+            if (tb_result_count() <= index + k) break;
+            received++;
+            numbers[k] = tb_result_u32(index + k, 8);
+            flags[k] = tb_result_u16(index + k, 18);
+            result_time = planted("blanking") ? first_pixel[k] + 1000.0
+                                              : tb_result_time(index + k);
+            if ((flags[k] & FLAG_DROPPED) == 0)
+                missing[k] = frame_words_missing(base + k, 92, 31, tb_result_u32(index + k, 20),
+                                                 (flags[k] & (1 << 9)) == 0, first_pixel[k],
+                                                 result_time, words[k]);
+        end
+        result_next = index + received;
+        wait_sram_quiet();
+
+        for (int k = 0; k < 2; k++) begin
+            if (k >= received) begin
+                tb_report(result_checks[k], 0,
+                          $sformatf("no result packet for frame %0d within 4 ms", base + k));
+                tb_report(whole_checks[k], 0, "no result packet");
+                continue;
+            end
+            if (numbers[k] != base + k) begin
+                tb_report(result_checks[k], 0, $sformatf("result %0d is frame %0d, expected %0d",
+                                                         k, numbers[k], base + k));
+                tb_report(whole_checks[k], 0, $sformatf("no result for frame %0d", base + k));
+                continue;
+            end
+
+            // Dropped: the flag and all-zero poses
+            if (flags[k] & FLAG_DROPPED) begin
+                bad_pose = 0;
+                for (int i = 28; i < 124; i++) if (tb_result_u8(index + k, i) != 0) bad_pose++;
+                problem = "";
+                if ((bad_pose != 0) != planted("blanking"))
+                    problem = $sformatf(", %0d non-zero pose bytes", bad_pose);
+                else if (flags[k] & FLAG_FOUND)
+                    problem = ", found flag set";
+                tb_report(result_checks[k], problem == "" ? 1 : 0,
+                          $sformatf("frame %0d dropped, flags 0x%04x%s", numbers[k], flags[k],
+                                    problem == "" ? string'(", poses zero") : problem));
+                if (k == 0)
+                    tb_report(whole_checks[k], problem == "" ? 1 : 0,
+                              $sformatf("frame %0d dropped, flags 0x%04x%s", numbers[k],
+                                        flags[k], problem == "" ? string'(", nothing to compare")
+                                                                : problem));
+                continue;
+            end
+
+            // Stored: its words in place before the result, and the model on its own scene
+            tb_report(whole_checks[k], missing[k] == 0 ? 1 : 0,
+                      $sformatf("frame %0d stored, flags 0x%04x, %s", numbers[k], flags[k],
+                                words[k]));
+            void'(tb_golden(result_checks[k], scene_file(scenes[k]), table_path,
+                            tb_result_u32(index + k, 24), numbers[k], encoders[k], triggers[k],
+                            table_slot, planted("blanking") ? FLAG_NO_EXPOSURE : 0,
+                            detect_threshold, thresh_low, thresh_high));
+            void'(tb_check_result_packet(result_checks[k], index + k));
+            void'(tb_check_edge_list(whole_checks[k], numbers[k]));
+            void'(tb_check_maps(whole_checks[k], numbers[k], 92, 31));
+        end
+    endtask
+
+    // A frame followed closely by the next one, with a 60-point table in slot 3
+    task automatic short_blanking_checks();
+        string full_table, short_table;
+
+        full_table = table_path;
+        short_table = {output_path, "/part_60.rtab"};
+        commit_table_prefix(3, 60, short_table);
+        reg_write(REG_TABLE_SELECT, 3);
+        table_slot = 3;
+        table_path = short_table;
+        if (tb_render_scene(scene_file("ci_part_92x31_a"), 111, 92, 31, "") == 0
+            || tb_render_scene(scene_file("ci_part_92x31_b"), 112, 92, 31, "") == 0)
+            tb_report("short_blanking first frame result", 0, "cannot render the 92x31 scenes");
+        set_geometry(92, 31);
+        sensor.idle(200);
+
+        short_blanking_pair("short_blanking", 8);
+        sensor.idle(200);
+        short_blanking_pair("short_blanking_90", 90);
+        sensor.idle(200);
+
+        set_geometry(64, 48);
+        reg_write(REG_TABLE_SELECT, 0);
+        table_slot = 0;
+        table_path = full_table;
+    endtask
+
+    // Twenty-four 16x16 frames 32 us apart, far more often than a peak search ends, so
+    // that most are dropped at their start and their results are formed in bursts. Then
+    // one frame after them. Every frame has exactly one result packet, in frame order.
+    task automatic result_burst_checks();
+        localparam int BURST = 24;
+        string full_table, burst_table, noise, next_noise, missing, repeated;
+        string checks[4] = '{"result_burst sequence", "result_burst next frame packet",
+                             "result_burst next frame edge list", "result_burst next frame maps"};
+        int base, first, index, received, count, misplaced, dropped, bad_pose, next_index;
+        int next_result;
+        realtime last_change, start;
+
+        foreach (checks[i]) tb_plan(checks[i]);
+        full_table = table_path;
+        burst_table = {output_path, "/part_40.rtab"};
+        noise = "ci_noise_16x16_a";
+        next_noise = "ci_noise_16x16_b";
+        if (tb_scene_noise(scene_file(noise), 16, 16, 5) == 0
+            || tb_scene_noise(scene_file(next_noise), 16, 16, 6) == 0)
+            tb_report(checks[0], 0, "cannot write the noise scenes");
+        commit_table_prefix(3, 40, burst_table);
+        reg_write(REG_TABLE_SELECT, 3);
+        table_slot = 3;
+        table_path = burst_table;
+        set_geometry(16, 16);
+        reg_read(REG_FRAME_COUNT, base);
+        first = planted("burst") ? base + 1 : base;
+        index = tb_result_count();
+
+        // FV 2 clocks around the lines, LV low 8 clocks, FV low 250 to 290 clocks
+        if (tb_scene_load(scene_file(noise)) == 0) tb_report(checks[0], 0, "scene missing");
+        for (int k = 0; k < BURST; k++) begin
+            if (k > 0) sensor.idle(int'($urandom_range(250, 290)) - 1);
+            sensor.send_frame_porches(16, 16, 8, 2, 2);
+        end
+        frames_started += BURST;
+
+        // Results until every frame has one, or none has come for 2 ms
+        received = tb_result_count();
+        last_change = $realtime;
+        while (tb_result_count() < index + BURST && $realtime - last_change < 2_000_000.0) begin
+            #1000;
+            if (tb_result_count() != received) begin
+                received = tb_result_count();
+                last_change = $realtime;
+            end
+        end
+
+        // The frame after the burst must be stored and good
+        next_index = tb_result_count();
+        expose_and_send(next_noise, frame_height, -1, 0, 1'b1, int'($urandom_range(0, 31)));
+        start = $realtime;
+        while (tb_result_count() <= next_index && $realtime - start < 4_000_000.0) #1000;
+        #5000;
+
+        // Every frame of the burst and the one after it, each once and in order
+        count = tb_result_count() - index;
+        missing = "";
+        repeated = "";
+        misplaced = 0;
+        dropped = 0;
+        bad_pose = 0;
+        for (int n = first; n <= first + BURST; n++) begin
+            int seen;
+            seen = 0;
+            for (int i = index; i < tb_result_count(); i++) if (tb_result_u32(i, 8) == n) seen++;
+            if (seen == 0) missing = {missing, $sformatf(" %0d", n)};
+            if (seen > 1) repeated = {repeated, $sformatf(" %0d (%0d times)", n, seen)};
+        end
+        for (int i = index; i < tb_result_count(); i++) begin
+            if (tb_result_u32(i, 8) != first + i - index) misplaced++;
+            if (tb_result_u16(i, 18) & FLAG_DROPPED) begin
+                dropped++;
+                for (int j = 28; j < 124; j++) if (tb_result_u8(i, j) != 0) begin
+                    bad_pose++;
+                    break;
+                end
+            end
+        end
+        tb_report(checks[0], (count == BURST + 1 && missing == "" && repeated == ""
+                              && misplaced == 0 && bad_pose == 0) ? 1 : 0,
+                  $sformatf("%0d result packets for frames %0d to %0d, missing:%s, repeated:%s, %s",
+                            count, first, first + BURST,
+                            missing == "" ? string'(" none") : missing,
+                            repeated == "" ? string'(" none") : repeated,
+                            $sformatf("%0d out of place, %0d dropped, %0d of them with pose bytes",
+                                      misplaced, dropped, bad_pose)));
+        result_next = tb_result_count();
+
+        // The next frame against the model, found by its number
+        next_result = -1;
+        for (int i = index; i < tb_result_count(); i++)
+            if (tb_result_u32(i, 8) == base + BURST) next_result = i;
+        if (next_result < 0) begin
+            tb_report(checks[1], 0, $sformatf("no result packet for frame %0d", base + BURST));
+            tb_report(checks[2], 0, "no result packet");
+            tb_report(checks[3], 0, "no result packet");
+        end else begin
+            wait_sram_quiet();
+            void'(tb_golden("result_burst next frame",
+                            scene_file(planted("burst") ? noise : next_noise), table_path,
+                            tb_result_u32(next_result, 24), base + BURST, latched_encoder,
+                            latched_trigger, table_slot, 0, detect_threshold, thresh_low,
+                            thresh_high));
+            void'(tb_check_result_packet(checks[1], next_result));
+            void'(tb_check_edge_list(checks[2], base + BURST));
+            void'(tb_check_maps(checks[3], base + BURST, 16, 16));
+        end
+        sensor.idle(200);
+
+        set_geometry(64, 48);
+        reg_write(REG_TABLE_SELECT, 0);
+        table_slot = 0;
+        table_path = full_table;
     endtask
 
     // Smoke run for the synthesized netlist: network and registers, the table, then two

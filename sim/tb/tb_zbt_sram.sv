@@ -68,6 +68,8 @@ module tb_zbt_sram #(
     // Reads of the one-bit maps, which only refinement makes
     longint map_reads = 0;
     realtime last_write_time = 0;
+    // Time of the last write to each word, so a case can tell when a frame's words landed
+    realtime write_time [0:(1 << 19) - 1];
     int errors = 0;
     string first_error = "";
 
@@ -111,6 +113,7 @@ module tb_zbt_sram #(
             memory[address_2] = dq_setup;
             writes++;
             last_write_time = $realtime;
+            write_time[address_2] = $realtime;
             if (monitor) tb_sram_access($realtime, int'(address_2), 1);
         end else if (operation_2 == READ) begin
             if (oe_n_setup !== 1'b0) protocol_error("oe_n high in a read data cycle");
