@@ -90,8 +90,11 @@ the address, so stale words never look like a zero the design meant to write.
 
 The model counts the reads of the one-bit maps (0x5A000 to 0x67FFF), which only the
 refinement unit makes, so the scenario can place a fault inside a refinement from
-the pins. It also keeps the time of the last write to every word, so the scenario
-can tell whether a frame's words were written before its result packet.
+the pins. It also counts the reads of the edge lists (0x68000 to 0x77FFF) and keeps
+the time of the last one. Only the edge reader reads them, one entry for each edge
+it hands out, so they show from the pins whether a frame is still voting. It keeps
+the time of the last write to every word as well, so the scenario can tell whether a
+frame's words were written before its result packet.
 
 The checker flags these, and ``sram_protocol`` fails on the first:
 
@@ -346,6 +349,10 @@ tx_reset ...                         tx PLL unlocked 300 ns into a reply for 2 u
 tx_reset queued reply                the same with a REG_READ received behind the long reply: the long reply is cut and the short one arrives whole after the reset
 mem_reset ...                        mem PLL unlocked for 2 us during the commit copy at frame start: the frame is dropped with flag 6, slot 1 is then complete and valid, the next frame uses it and is good
 sys_reset ...                        ``reset_n`` low for 1 us in line 24: reset values, then after setup the next frame is good
+command_burst reads                  seven REG_READs of ``ENCODER`` and ``VERSION``, in alternating order, sent back to back with the encoder moving: every reply answers one of them, none twice, in order and the first two always, and names its own registers with ``VERSION`` right and ``ENCODER`` rising within the count's range
+command_burst writes                 seven REG_WRITEs of two ``SETUP`` entries each, sent the same way: the replies as for the reads, and the entries of an answered command hold its values while those of a dropped one are unchanged
+reset_in_voting ...                  ``reset_n`` low for 5 us from 10 us after the last pixel of a 64x32 noise frame that votes with 384 points from slot 2 (``placed``: fewer of its edges read from the list than it has). After setup, the first frame, another noise scene with the table in slot 3, is good in all three checks
+reset_in_peak_search ...             the same with 128 points and the reset 80 us after the frame's last list read (``placed``: every edge read and no one-bit map read yet), the first frame after it using slot 0
 run_cleared running frame ...        ``CONTROL.run`` cleared in line 20: that frame is good in all three checks
 run_cleared frame not started        a frame sent while run is clear leaves ``FRAME_COUNT`` unchanged
 results_cleared no packet            with ``CONTROL`` at 1, a frame without exposure forms its result (``LAST_FLAGS`` bit 3) and sends no packet

@@ -43,6 +43,10 @@ package tb_pkg;
     import "DPI-C" function int tb_reply_present(input int sequence_number);
     import "DPI-C" function void tb_reply_flush();
     import "DPI-C" function int tb_reply_u32(input int sequence_number, input int offset);
+    import "DPI-C" function int tb_reply_held();
+    import "DPI-C" function int tb_reply_held_size(input int index);
+    import "DPI-C" function int tb_reply_held_field(input int index, input int offset,
+                                                    input int bytes);
     import "DPI-C" function void tb_expect_begin(input int opcode, input int sequence_number,
                                                  input int count, input int status);
     import "DPI-C" function void tb_expect_u16(input int value);

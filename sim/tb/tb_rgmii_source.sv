@@ -92,7 +92,8 @@ module tb_rgmii_source (
             sending = 1'b0;
             frames_sent++;
 
-            repeat (12) @(posedge clock);
+            // Twelve idle bytes, the last of them at the loop's first edge
+            repeat (11) @(posedge clock);
         end
     end
 

@@ -683,6 +683,23 @@ int tb_reply_u32(int sequence, int offset) {
     return 0;
 }
 
+// Replies held since the last flush, in arrival order, so that a burst's replies can be
+// checked for repeats and order. A field is big-endian, 1 to 4 bytes, zero past the end.
+int tb_reply_held() { return replies.size(); }
+
+int tb_reply_held_size(int index) {
+    return index < int(replies.size()) ? int(replies[index].payload.size()) : 0;
+}
+
+int tb_reply_held_field(int index, int offset, int bytes) {
+    if (index >= int(replies.size())) return 0;
+    const Bytes &payload = replies[index].payload;
+    uint32_t value = 0;
+    for (int i = offset; i < offset + bytes; i++)
+        value = (value << 8) | (i < int(payload.size()) ? payload[i] : 0);
+    return value;
+}
+
 void tb_expect_begin(int opcode, int sequence, int count, int status) {
     expected.clear();
     put16(expected, 0x4748);

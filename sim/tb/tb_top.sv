@@ -1288,6 +1288,8 @@ module tb_top #(
         end
 
         reset_checks();
+        command_burst_checks();
+        accumulator_reset_checks();
 
         run_results_checks();
         frame_register_checks();
@@ -1531,6 +1533,299 @@ module tb_top #(
     endtask
 
     // Interface meeting points and refusals
+
+    // Burst index of held reply `held`, or a problem with its header
+    function automatic string burst_reply_header(input int held, input int first,
+                                                 input int opcode, input int count,
+                                                 input int size, output int index);
+        index = (tb_reply_held_field(held, 4, 2) - first) & 'hFFFF;
+        if (index > 6)
+            return $sformatf("reply to sequence %0d, outside the burst",
+                             tb_reply_held_field(held, 4, 2));
+        if (tb_reply_held_size(held) != size
+            || tb_reply_held_field(held, 0, 4) != ('h47480100 | opcode)
+            || tb_reply_held_field(held, 6, 2) != count || tb_reply_held_field(held, 8, 1) != 0)
+            return $sformatf("reply to command %0d is %0d bytes, header %08x %08x %02x", index,
+                             tb_reply_held_size(held), tb_reply_held_field(held, 0, 4),
+                             tb_reply_held_field(held, 4, 4), tb_reply_held_field(held, 8, 1));
+        return "";
+    endfunction
+
+    // SETUP entries from 2 on, read in one command
+    task automatic setup_entries_read(input int count, output int values[]);
+        int which;
+        bit present;
+        which = next_sequence();
+        tb_payload_begin('h01, which, count);
+        for (int i = 0; i < count; i++) tb_payload_u16(REG_SETUP + 4 * (2 + i));
+        tb_send_command(0);
+        wait_reply(which, 100_000, present);
+        values = new[count];
+        tb_expect_begin('h81, which, count, 0);
+        for (int i = 0; i < count; i++) begin
+            values[i] = tb_reply_u32(which, 11 + 6 * i);
+            tb_expect_u16(REG_SETUP + 4 * (2 + i));
+            tb_expect_u32(values[i]);
+        end
+        void'(tb_expect_check("register_access", which));
+    endtask
+
+    // Each command of the write burst sets two SETUP entries, so that an address and its
+    // value can come from two commands
+    localparam int BURST_PAIRS = 2;
+
+    function automatic int burst_value(input int command, input int pair);
+        return 'h5E70_0000 + 'h100 * (command + 1) + pair + 1;
+    endfunction
+
+    // Seven short commands back to back with the minimum gap. The receiver holds two, so
+    // some of them arrive while both places are taken, and a place can free while one of
+    // those arrives. Each must be answered at most once, in order and with its own
+    // registers, and the first two always.
+    task automatic command_burst_checks();
+        int first, which, index, previous, low, high, encoder, last_encoder, dropped, entries;
+        int earlier[], later[], wrong;
+        bit answered[7];
+        string seen, problem, header, registers;
+
+        tb_plan("command_burst reads");
+        tb_plan("command_burst writes");
+
+        // REG_READs of ENCODER and VERSION, in turn in both orders, with the encoder
+        // moving, so that a reply made of two commands shows
+        tb_reply_flush();
+        first = (sequence_number + 1) & 'hFFFF;
+        for (int i = 0; i < 7; i++) begin
+            which = next_sequence();
+            tb_payload_begin('h01, which, 2);
+            tb_payload_u16(i % 2 ? REG_VERSION : REG_ENCODER);
+            tb_payload_u16(i % 2 ? REG_ENCODER : REG_VERSION);
+            tb_send_command(0);
+        end
+        low = encoder_count;
+        encoder_move(40);
+        #20_000;
+        high = encoder_count;
+
+        answered = '{default: 1'b0};
+        previous = -1;
+        last_encoder = low;
+        seen = "";
+        problem = "";
+        for (int held = 0; held < tb_reply_held(); held++) begin
+            int encoder_at, version_at;
+            header = burst_reply_header(held, first, 'h01 | 'h80, 2, 21, index);
+            seen = {seen, $sformatf(" %0d", index)};
+            if (header != "") begin
+                if (problem == "") problem = header;
+                continue;
+            end
+            if (index <= previous && problem == "")
+                problem = $sformatf("reply to command %0d after the one to %0d", index, previous);
+            encoder_at = index % 2 ? 15 : 9;
+            version_at = index % 2 ? 9 : 15;
+            encoder = tb_reply_held_field(held, encoder_at + 2, 4);
+            seen = {seen, $sformatf(" (ENCODER %0d)", encoder)};
+            if (problem == ""
+                && (tb_reply_held_field(held, encoder_at, 2) != REG_ENCODER
+                    || tb_reply_held_field(held, version_at, 2) != REG_VERSION))
+                problem = $sformatf("reply to command %0d names 0x%04x then 0x%04x", index,
+                                    tb_reply_held_field(held, 9, 2),
+                                    tb_reply_held_field(held, 15, 2));
+            else if (problem == "" && tb_reply_held_field(held, version_at + 2, 4) != 'h00010000)
+                problem = $sformatf("reply to command %0d reads VERSION as 0x%08x", index,
+                                    tb_reply_held_field(held, version_at + 2, 4));
+            else if (problem == "" && (encoder < last_encoder || encoder > high))
+                problem = $sformatf("reply to command %0d reads ENCODER %0d, %s %0d to %0d",
+                                    index, encoder, "expected", last_encoder, high);
+            answered[index] = 1'b1;
+            if (index > previous) previous = index;
+            if (encoder > last_encoder) last_encoder = encoder;
+        end
+        if (problem == "" && !(answered[0] && answered[1]))
+            problem = "the first two commands were not both answered";
+        dropped = 0;
+        foreach (answered[i]) if (!answered[i]) dropped++;
+        tb_report("command_burst reads", problem == "" ? 1 : 0,
+                  $sformatf("sequences %0d to %0d, replies to%s, %0d dropped, ENCODER %0d to %0d%s",
+                            first, (first + 6) & 'hFFFF, seen, dropped, low, high,
+                            problem == "" ? string'("") : {": ", problem}));
+        tb_reply_flush();
+
+        // REG_WRITEs of SETUP entries from 2 on, each with its own values. A command that
+        // got a place writes its values, and a dropped one writes nothing.
+        entries = 7 * BURST_PAIRS;
+        setup_entries_read(entries, earlier);
+        first = (sequence_number + 1) & 'hFFFF;
+        for (int i = 0; i < 7; i++) begin
+            which = next_sequence();
+            tb_payload_begin('h02, which, BURST_PAIRS);
+            for (int j = 0; j < BURST_PAIRS; j++) begin
+                tb_payload_u16(REG_SETUP + 4 * (2 + BURST_PAIRS * i + j));
+                tb_payload_u32(burst_value(i, j));
+            end
+            tb_send_command(0);
+        end
+        #30_000;
+
+        answered = '{default: 1'b0};
+        previous = -1;
+        seen = "";
+        problem = "";
+        for (int held = 0; held < tb_reply_held(); held++) begin
+            header = burst_reply_header(held, first, 'h02 | 'h80, BURST_PAIRS, 9, index);
+            seen = {seen, $sformatf(" %0d", index)};
+            if (header != "") begin
+                if (problem == "") problem = header;
+                continue;
+            end
+            if (index <= previous && problem == "")
+                problem = $sformatf("reply to command %0d after the one to %0d", index, previous);
+            answered[index] = 1'b1;
+            if (index > previous) previous = index;
+        end
+        tb_reply_flush();
+        setup_entries_read(entries, later);
+        wrong = 0;
+        registers = "";
+        for (int e = 0; e < entries; e++) begin
+            int wanted;
+            wanted = answered[e / BURST_PAIRS] ? burst_value(e / BURST_PAIRS, e % BURST_PAIRS)
+                                               : earlier[e];
+            if (later[e] != wanted) begin
+                if (wrong == 0)
+                    registers = $sformatf(", first SETUP[%0d] 0x%08x, expected 0x%08x (%s %0d)",
+                                          2 + e, later[e], wanted,
+                                          answered[e / BURST_PAIRS] ? string'("answered")
+                                                                    : string'("dropped"),
+                                          e / BURST_PAIRS);
+                wrong++;
+            end
+        end
+        if (problem == "" && !(answered[0] && answered[1]))
+            problem = "the first two commands were not both answered";
+        dropped = 0;
+        foreach (answered[i]) if (!answered[i]) dropped++;
+        tb_report("command_burst writes", (problem == "" && wrong == 0) ? 1 : 0,
+                  $sformatf("sequences %0d to %0d, replies to%s, %0d dropped, %s%s%s", first,
+                            (first + 6) & 'hFFFF, seen, dropped,
+                            $sformatf("%0d of SETUP 2 to %0d wrong", wrong, entries + 1),
+                            registers, problem == "" ? string'("") : {": ", problem}));
+
+        // SETUP entries back as they were
+        which = next_sequence();
+        tb_payload_begin('h02, which, entries);
+        for (int e = 0; e < entries; e++) begin
+            tb_payload_u16(REG_SETUP + 4 * (2 + e));
+            tb_payload_u32(earlier[e]);
+        end
+        tb_send_command(0);
+        expect_status("register_access", which, 'h02, entries, 0);
+        tb_reply_flush();
+    endtask
+
+    // reset_n low behind a frame, while it votes or while its peaks are searched, then
+    // the first frame after the reset against the model
+    task automatic sys_reset_behind_frame(input string name, input string scene,
+                                          input string next_scene, input bit in_search,
+                                          input int next_slot);
+        string names[5] = '{{name, " placed"}, {name, " restart"}, {name, " first frame packet"},
+                            {name, " first frame edge list"}, {name, " first frame maps"}};
+        longint list_reads_before, map_reads_before, list_reads;
+        realtime last_pixel, reset_at;
+        int found;
+        bit placed;
+
+        foreach (names[i]) tb_plan(names[i]);
+        void'(tb_golden({name, " frame behind"}, scene_file(scene), table_path, 0, 0, 0, 0, 0,
+                        0, detect_threshold, thresh_low, thresh_high));
+        found = tb_golden_found();
+        list_reads_before = sram.list_reads;
+        map_reads_before = sram.map_reads;
+        expose_and_send(scene, frame_height, -1, 0, 1'b1, 27);
+        last_pixel = sensor.last_pixel_time;
+
+        // The edge reader reads each edge from the list as it hands it out, so voting goes
+        // on while fewer than the frame's edges have been read. The search starts once the
+        // whole list has been read, and refinement, with its map reads, after it.
+        if (!in_search) begin
+            if (last_pixel + 10_000.0 > $realtime) #(last_pixel + 10_000.0 - $realtime);
+        end else begin
+            while ($realtime - sram.last_list_read_time < 20_000.0
+                   && $realtime - last_pixel < 2_000_000.0)
+                #1000;
+            #60_000;
+        end
+        reset_at = $realtime;
+        list_reads = sram.list_reads - list_reads_before;
+        if (!in_search) placed = found > 0 && list_reads > 0 && list_reads < found;
+        else placed = found > 0 && list_reads >= found && sram.map_reads == map_reads_before
+                      && reset_at - sram.last_list_read_time >= 70_000.0;
+        tb_report(names[0], placed ? 1 : 0,
+                  $sformatf("reset_n low %0.1f us after the last pixel, %0d of %0d edges read, %s",
+                            (reset_at - last_pixel) / 1000.0, list_reads, found,
+                            $sformatf("the last %0.1f us before, %0d map reads",
+                                      (reset_at - sram.last_list_read_time) / 1000.0,
+                                      sram.map_reads - map_reads_before)));
+
+        reset_n = 1'b0;
+        encoder_count = 0;
+        #5000;
+        reset_n = 1'b1;
+        tb_set_result_target(48'hFFFFFFFFFFFF, 32'hFFFFFFFF, 18249);
+        wait_ready(names[1]);
+
+        // Everything again from reset values, with the table in another slot
+        frames_started = 0;
+        result_next = tb_result_count();
+        set_result_target();
+        set_geometry(64, 32);
+        download_table("table_download", next_slot);
+        reg_write(REG_TABLE_SELECT, next_slot);
+        table_slot = next_slot;
+        sensor.idle(200);
+        good_frame({name, " first frame"}, next_scene);
+    endtask
+
+    // A sys reset must leave no votes in the accumulator, so the first frame after a reset
+    // during voting, and after one during the peak search, equals the model on its own
+    // edges. The 64x32 noise frames have about 540 edges each.
+    task automatic accumulator_reset_checks();
+        string noise_a, noise_b;
+        int which, short_points, short_crc;
+
+        noise_a = "ci_noise_64x32_a";
+        noise_b = "ci_noise_64x32_b";
+        if (tb_scene_noise(scene_file(noise_a), 64, 32, 21) == 0
+            || tb_scene_noise(scene_file(noise_b), 64, 32, 22) == 0)
+            tb_report("reset_in_voting placed", 0, "cannot write the noise scenes");
+        set_geometry(64, 32);
+
+        // 384 points in slot 2, so the frame votes long after its last pixel
+        download_table("table_download", 2);
+        reg_write(REG_TABLE_SELECT, 2);
+        sensor.idle(200);
+        sys_reset_behind_frame("reset_in_voting", noise_a, noise_b, 1'b0, 3);
+        sensor.idle(200);
+
+        // 128 points in slot 2, which the lanes vote as the lines arrive, then a reset in
+        // the search. The frame after it uses slot 0, as before these cases.
+        short_points = 128;
+        short_crc = tb_table_prefix({output_path, "/part_128.rtab"}, short_points);
+        which = next_sequence();
+        tb_payload_begin('h04, which, 0);
+        tb_payload_u8(2);
+        tb_payload_u8(0);
+        tb_payload_u16(short_points);
+        tb_payload_u32(short_crc);
+        tb_send_command(0);
+        expect_status("table_download", which, 'h04, 0, 0);
+        reg_write(REG_TABLE_SELECT, 2);
+        sys_reset_behind_frame("reset_in_peak_search", noise_b, noise_a, 1'b1, 0);
+        sensor.idle(200);
+
+        set_geometry(64, 48);
+    endtask
 
     // Before the first frame: the commit made in standby is still pending, a READBACK has
     // nothing to bind to, writes to read-only registers change nothing, a write keeps only

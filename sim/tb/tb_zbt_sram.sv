@@ -67,6 +67,9 @@ module tb_zbt_sram #(
     longint writes = 0;
     // Reads of the one-bit maps, which only refinement makes
     longint map_reads = 0;
+    // Reads of the edge lists, which only the edge reader makes
+    longint list_reads = 0;
+    realtime last_list_read_time = 0;
     realtime last_write_time = 0;
     // Time of the last write to each word, so a case can tell when a frame's words landed
     realtime write_time [0:(1 << 19) - 1];
@@ -119,6 +122,10 @@ module tb_zbt_sram #(
             if (oe_n_setup !== 1'b0) protocol_error("oe_n high in a read data cycle");
             reads++;
             if (address_2 >= 19'h5A000 && address_2 < 19'h68000) map_reads++;
+            if (address_2 >= 19'h68000 && address_2 < 19'h78000) begin
+                list_reads++;
+                last_list_read_time = $realtime;
+            end
             if (monitor) tb_sram_access($realtime, int'(address_2), 0);
         end else if (oe_n_setup !== 1'b0) begin
             protocol_error("oe_n high without write data");
