@@ -155,9 +155,11 @@ Result packet
 
 A frame starts when its first pixel arrives while ``CONTROL.run`` is set. Started
 frames are numbered from 0 after a sys reset, and each has one result, whether it
-was dropped or not, formed in frame order after its refinement. The result is sent
-as a result packet (opcode 0x10) when ``CONTROL.results`` is set at the time it is
-formed. The packet's count field is 4, the number of pose records.
+was dropped or not, formed in frame order after its refinement. A result is formed
+when the result formatter has room for it, so results that follow each other closely
+wait and none is lost. The result is sent as a result packet (opcode 0x10) when
+``CONTROL.results`` is set at the time it is formed. The packet's count field is 4,
+the number of pose records.
 
 ======  =====  ==============================================================
 Offset  Size   Field
@@ -177,7 +179,7 @@ The payload is 124 bytes.
 ====  ===============================================================
 Flag  Meaning
 ====  ===============================================================
-0     dropped: the frame failed the geometry check, PIXCLK stopped, the capture FIFO or the frame writer fell behind, the memory domain was reset or a refinement read was lost, or the frame found the buffers of its parity or all four frame records in use at its start
+0     dropped: the frame failed the geometry check, PIXCLK stopped, the capture FIFO or the frame writer fell behind, the memory domain was reset or a refinement read was lost, or the frame found the buffers of its parity, all four frame records or the frame writer in use at its start
 1     truncated: the voting deadline stopped the edge reader
 2     edge overflow: more than 32,768 edges
 3     no exposure: no EXPOSURE edge since the previous frame
@@ -188,6 +190,11 @@ Flag  Meaning
 8     found: at least one pose has its found bit set
 9     image not stored: a readback held the image buffer when the frame started
 ====  ===============================================================
+
+When a frame starts before the frame writer has written every word of the previous
+stored frame, as after a very short vertical blanking, the new frame is dropped at
+its start and the previous frame keeps all its words. A result without the dropped
+flag therefore comes from a complete image, edge map, one-bit maps and edge list.
 
 A frame dropped at its start because all four frame records were in use carries
 encoder, trigger and slot zero. The edge counts of a dropped frame are those it had

@@ -251,44 +251,57 @@ A frame goes through these steps in clk_sys.
 A dropped frame still runs step 5, so its partial votes are cleared, but its peaks
 are discarded and its result carries the dropped flag.
 
-Frames overlap: frame N votes and scans while frame N+1 is captured and written.
-The sequencer keeps a record for each frame in a ring of four, takes them for
-voting and then for refinement in frame order and sends their results in the same
-order. A frame is stored only when no stored frame whose result has not been sent
-uses the SRAM buffers of its parity
-(even or odd frame number). Otherwise it is dropped at its start and reported, so a
-sensor running faster than the specification can never overwrite a frame that is
-still in use. With the sensor's timing this never happens, because each frame's
-result leaves within 2.7 ms of its last pixel, long before the next frame of its
-parity starts. A frame that finds all four records busy, or
-that starts while such a frame still waits, is numbered and dropped at its start.
-It takes the record of its number in the clock after that frees, so its result
-(dropped flag, encoder and trigger zero) still leaves in frame order.
+Frames overlap: frame N votes and scans while frame N+1 is captured and written. The
+sequencer keeps a record for each frame in a ring of four, takes them for voting and
+then for refinement in frame order and sends their results in the same order. A
+frame is stored only when no stored frame whose result has not been sent uses the
+SRAM buffers of its parity (even or odd frame number), and when the frame writer has
+written every word of the previous stored frame. Otherwise it is dropped at its
+start and reported, so a sensor running faster than the specification can never
+overwrite a frame that is still in use or cut short the writes of the frame before.
+With the sensor's timing the buffers are never in use, because each frame's result
+leaves within 2.7 ms of its last pixel, long before the next frame of its parity
+starts. After a frame's last pixel the writer is still busy with the column-map
+flush of the last band and the words it has queued, so a vertical blanking shorter
+than that (for example 8 PIXCLK) drops the next frame. A frame that finds all four
+records busy, or that starts while such a frame still waits, is numbered and dropped
+at its start. It takes the record of its number in the clock after that frees, so
+its result (dropped flag, encoder and trigger zero) still leaves in frame order. Any
+number of frames can wait for a record this way.
 
-The sequencer decides at a frame start from the RUN bit, the ring and the buffers
-as they stood one clock earlier, so the decision is a register and not a path
-through the ring's state into every record and the frame writer. Between frame
-starts the ring and the buffers can only free, so the one-clock-old state differs
-from the current one only when a record or a buffer freed in the clock before the
-frame start. That frame is then dropped at its start like any frame that finds the
-ring full or its buffers in use. A write of RUN takes effect for a frame start at
-least two clocks after the write reaches the register.
+A result waits in the sequencer until the result formatter has room for it, and the
+next refinement starts only after the formatter has taken it, because the formatter
+takes the poses from the refinement unit's outputs. Results that come faster than
+their packets leave therefore hold back the refinement and then the ring, so later
+frames are dropped at their start, but no result is lost.
+
+The sequencer decides at a frame start from the RUN bit, the ring, the buffers and
+the writer as they stood one clock earlier, so the decision is a register and not a
+path through the ring's state into every record and the frame writer. Between frame
+starts the ring, the buffers and the writer can only free, so the one-clock-old
+state differs from the current one only when one of them freed in the clock before
+the frame start. That frame is then dropped at its start like any frame that finds
+the ring full or its buffers in use. A write of RUN takes effect for a frame start
+at least two clocks after the write reaches the register.
 
 The template store reports the end of a load with levels that still describe the
-previous load for two clocks after a new load starts, so the sequencer ignores
-them in those clocks. The edge reader sees the writer's count of completed edge
-writes until every edge write of its frame has completed, never the frame's total
-before that. The truncated flag is decided against the frame's final edge count,
-so a deadline that passes before the front end has finished does not flag a frame
-whose edges were all voted.
+previous load for two clocks after a new load starts, so the sequencer ignores them
+in those clocks. The edge reader sees the writer's count of completed edge writes
+until every edge write of its frame has completed, never the frame's total before
+that. The truncated flag is decided against the frame's final edge count, so a
+deadline that passes before the front end has finished does not flag a frame whose
+edges were all voted. A stored frame goes to refinement only after the writer has
+written its last word, so refinement never reads a map word that is still queued.
 
 A memory reset during voting also resets the edge reader, since its outstanding
 reads would never return. The lanes finish the edges they hold, the accumulator is
 drained and cleared by a discarded scan, and the frame is reported with the dropped
 and memory-reset flags. A memory reset during refinement resets the refinement unit
 in the same way, and the refining frame is reported with the same two flags without
-waiting for the unit. A refinement that ends with ``timed_out`` is reported the
-same way.
+waiting for the unit. A refinement that ends with ``timed_out`` is reported the same
+way. A memory reset while the writer still holds words of its frame, during the
+capture or after it, loses those words and reports that frame with the same two
+flags.
 
 Units and internal interfaces
 -----------------------------

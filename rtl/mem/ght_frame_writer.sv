@@ -2,7 +2,9 @@
 // Each stream packs its words as the pixels and results arrive and queues them,
 // and one request register takes the queues in a fixed order. The column map goes
 // through a 36-row transpose RAM that is read, updated and written back for every
-// result, and a band's words are queued as its last row passes.
+// result, and a band's words are queued as its last row passes. The writer stays
+// busy until every word of its frame has been written, and it must not be given a
+// new frame before then, because the queues and the column flush belong to one frame.
 `default_nettype none
 
 module ght_frame_writer (
@@ -40,7 +42,8 @@ module ght_frame_writer (
     output logic      [15:0] edges_total,
     output logic             edges_final,
     output logic             edge_overflow,
-    output logic             writer_overrun
+    output logic             writer_overrun,
+    output logic             busy
 );
 
     localparam int EDGE_CAP = 32768;
@@ -322,44 +325,38 @@ module ght_frame_writer (
     logic [27:0] list_head;
     logic [4:0]  image_level, edge_map_level, row_level;
     logic [9:0]  list_level;
-    logic        queue_clear;
-
-    // A frame that starts with words still queued loses them, since the
-    // queued column and list words take their address from the new frame.
-    assign queue_clear = rst || (frame_start && (image_ready || edge_map_ready || row_ready
-                                                 || column_ready || list_ready));
 
     ght_sync_fifo #(.WIDTH(55), .DEPTH_LOG2(4)) image_queue (
-        .clk, .rst (queue_clear), .push (image_push), .push_data (image_entry), .full (image_full),
+        .clk, .rst, .push (image_push), .push_data (image_entry), .full (image_full),
         .out_valid (image_ready), .pop (image_pop), .out_data (image_head), .level (image_level)
     );
 
     ght_sync_fifo #(.WIDTH(55), .DEPTH_LOG2(4)) edge_map_queue (
-        .clk, .rst (queue_clear), .push (edge_map_push), .push_data (edge_map_entry),
+        .clk, .rst, .push (edge_map_push), .push_data (edge_map_entry),
         .full (edge_map_full), .out_valid (edge_map_ready), .pop (edge_map_pop),
         .out_data (edge_map_head), .level (edge_map_level)
     );
 
     ght_sync_fifo #(.WIDTH(55), .DEPTH_LOG2(4)) row_queue (
-        .clk, .rst (queue_clear), .push (row_push), .push_data (row_entry), .full (row_full),
+        .clk, .rst, .push (row_push), .push_data (row_entry), .full (row_full),
         .out_valid (row_ready), .pop (row_pop), .out_data (row_head), .level (row_level)
     );
 
     ght_sync_fifo #(.WIDTH(36), .DEPTH_LOG2(9)) column_queue (
-        .clk, .rst (queue_clear), .push (column_push), .push_data (column_entry),
+        .clk, .rst, .push (column_push), .push_data (column_entry),
         .full (column_full), .out_valid (column_ready), .pop (column_pop),
         .out_data (column_head), .level (column_level)
     );
 
     ght_sync_fifo #(.WIDTH(28), .DEPTH_LOG2(9)) list_queue (
-        .clk, .rst (queue_clear), .push (list_push), .push_data ({res_angle, res_y, res_x}),
+        .clk, .rst, .push (list_push), .push_data ({res_angle, res_y, res_x}),
         .full (list_full), .out_valid (list_ready), .pop (list_pop), .out_data (list_head),
         .level (list_level)
     );
 
     always_ff @(posedge clk) begin
         if (rst || frame_start) begin
-            overrun <= queue_clear && !rst;
+            overrun <= 1'b0;
         end else if ((image_push && image_full) || (edge_map_push && edge_map_full)
                      || (row_push && row_full) || (column_push && column_full)
                      || (list_push && list_full)) begin
@@ -479,6 +476,19 @@ module ght_frame_writer (
         end
     end
 
+    // Words of the frame not yet written: in the pipelines, the queues, the
+    // request register or in flight. A queue's level misses the word in its head
+    // register, so that is checked as well.
+    logic holding;
+
+    assign holding = active || flushing || flush_read || update_valid || column_push
+                     || image_ready || edge_map_ready || row_ready || column_ready || list_ready
+                     || image_level != '0 || edge_map_level != '0 || row_level != '0
+                     || column_level != '0 || list_level != '0
+                     || request_valid || tag_write != tag_read;
+
+    always_ff @(posedge clk) busy <= holding && !rst;
+
     assign req_valid       = request_valid;
     assign req_write       = 1'b1;
     assign req_addr        = request_address;
@@ -491,13 +501,18 @@ module ght_frame_writer (
 
     logic unused_inputs;
 
-    assign unused_inputs = ^{rsp_valid, rsp_data, image_level, edge_map_level, row_level, list_level};
+    assign unused_inputs = ^{rsp_valid, rsp_data};
 
 `ifndef SYNTHESIS
     always_ff @(posedge clk)
         if (!rst)
             assert (7'(tag_write - tag_read) <= 7'd63)
                 else $error("frame writer: more than 63 writes in flight");
+
+    always_ff @(posedge clk)
+        if (!rst)
+            assert (!(frame_start && holding))
+                else $error("frame writer: frame started with words of the last frame unwritten");
 `endif
 
 endmodule

@@ -1,10 +1,11 @@
 // Result formatter
 //
-// On result_valid we take the frame descriptor, the four peaks and their refined
-// poses and write the 62 payload words into one of four queue entries in block
-// RAM. The poses stay as captured and an index picks the one being written, which
-// costs far fewer LUTs than shifting them. A result that finds the queue full, or
-// that comes within 64 clocks of the previous one, is lost.
+// When result_valid meets result_ready we take the frame descriptor, the four peaks
+// and their refined poses and write the 62 payload words into one of four queue
+// entries in block RAM. The poses stay as captured and an index picks the one being
+// written, which costs far fewer LUTs than shifting them. result_ready is a register
+// that is high only while no payload is being written and an entry is free, so the
+// sequencer holds its result until we can store it.
 `default_nettype none
 
 module ght_result (
@@ -15,6 +16,7 @@ module ght_result (
     // Frame descriptor, peaks and refined poses. A peak that is not valid gives an
     // all-zero record.
     input  wire logic             result_valid,
+    output logic                  result_ready,
     input  wire logic [31:0]      frame_number,
     input  wire logic [31:0]      encoder,
     input  wire logic [4:0]       trigger,
@@ -166,13 +168,17 @@ module ght_result (
 
     // Capture and write
     logic [15:0] frame_flags;
+    logic        take;
+    logic [2:0]  used_next;
 
     assign frame_flags = flags | ((detected != 4'd0) ? 16'h0100 : 16'h0000);
+    assign take        = result_valid && result_ready;
+    assign used_next   = used + 3'(store && store_addr[5:0] == LAST_WORD) - 3'(result_done);
 
     always_ff @(posedge clk) begin
-        if (result_valid && !writing && !store) begin
+        if (take) begin
             last_flags <= frame_flags;
-            if (results_enable && used != 3'd4) begin
+            if (results_enable) begin
                 held_frame   <= frame_number;
                 held_encoder <= encoder;
                 held_trigger <= trigger;
@@ -202,10 +208,15 @@ module ght_result (
 
         // Queue fill, an entry counts once its last word is stored
         if (store && store_addr[5:0] == LAST_WORD) tail <= tail + 2'd1;
-        used <= used + 3'(store && store_addr[5:0] == LAST_WORD) - 3'(result_done);
+        used <= used_next;
         if (result_done) head <= head + 2'd1;
 
+        // Ready in the next clock. A result taken now is still being written then,
+        // and a word stored now has cleared the pipeline.
+        result_ready <= !take && !writing && used_next != 3'd4;
+
         if (rst) begin
+            result_ready <= 1'b0;
             writing    <= 1'b0;
             head       <= '0;
             tail       <= '0;

@@ -6,8 +6,10 @@
 // deadline, drain and peak search. The refine side then takes them in the same
 // order, refines the peaks while the next frame votes and sends one result. A
 // frame is stored only when no frame that holds the SRAM buffers of its parity
-// has sent its result; otherwise it is dropped at once, so the sensor running
-// fast can never overwrite a frame in use.
+// is still waiting for its result and the writer has finished the last stored
+// frame. Otherwise it is dropped at once, so the sensor running fast can never
+// overwrite a frame in use or cut the previous one short. A result waits here
+// until the formatter takes it, so none is lost however closely results follow.
 `default_nettype none
 
 module ght_frame_ctrl (
@@ -45,6 +47,7 @@ module ght_frame_ctrl (
     input  wire logic        writer_edges_final,
     input  wire logic        writer_overflow,
     input  wire logic        writer_overrun,
+    input  wire logic        writer_busy,
 
     // Template store
     output logic             table_start,
@@ -97,8 +100,9 @@ module ght_frame_ctrl (
     output logic             last_done_valid,
     output logic             last_done_parity,
 
-    // Result
+    // Result, held until the formatter is ready
     output logic             result_valid,
+    input  wire logic        result_ready,
     output logic [31:0]      result_frame,
     output logic [31:0]      result_encoder,
     output logic [4:0]       result_trigger,
@@ -172,13 +176,14 @@ module ght_frame_ctrl (
     logic        parity_in_use;
     logic        ring_full;
 
-    // Frames that started while the ring was full, waiting for a record in order
+    // Frames that started while the ring was full wait for a record in order. They
+    // are the numbers from overflow_number to next_number - 1, so any count can wait.
     logic [31:0] overflow_number;
-    logic [7:0]  overflow_count;
+    logic        overflow_waiting;
 
     assign start_index = next_number[1:0];
 
-    assign ring_full = rec_busy[start_index] || overflow_count != '0;
+    assign ring_full = rec_busy[start_index] || overflow_waiting;
 
     // A stored frame of the same parity that has not sent its result blocks the buffers
     always_comb begin
@@ -189,17 +194,22 @@ module ght_frame_ctrl (
     end
 
     // Frame start decision, from the state one clock back. Between frame starts
-    // the ring and the buffers only free, so a stale flag can only refuse a
-    // record that freed in the last clock, and that frame is dropped in order.
+    // the ring, the buffers and the writer only free, so a stale flag can only
+    // refuse what freed in the last clock, and that frame is dropped in order.
     logic start_run;
     logic start_full;
     logic start_shared;
+    logic start_writing;
+    logic start_refused;
 
     always_ff @(posedge clk) begin
-        start_run    <= cfg_run && !rst;
-        start_full   <= ring_full;
-        start_shared <= parity_in_use;
+        start_run     <= cfg_run && !rst;
+        start_full    <= ring_full;
+        start_shared  <= parity_in_use;
+        start_writing <= writer_busy;
     end
+
+    assign start_refused = start_shared || start_writing;
 
     // The front end takes the geometry in the clock before the first pixel, two clocks
     // before frame_start, so the record for the refinement takes it from the same clock.
@@ -211,14 +221,14 @@ module ght_frame_ctrl (
         geometry_held   <= geometry_sample;
     end
 
-    assign writer_frame_start  = frame_start && start_run && !start_full && !start_shared;
+    assign writer_frame_start  = frame_start && start_run && !start_full && !start_refused;
     assign writer_start_parity = next_number[0];
     assign writer_store_image  = !(readback_active && readback_parity == next_number[0]);
 
     // Overflow frames take their records in number order as the slots free
     logic overflow_take;
 
-    assign overflow_take = overflow_count != '0 && !rec_busy[overflow_number[1:0]] && !frame_start;
+    assign overflow_take = overflow_waiting && !rec_busy[overflow_number[1:0]] && !frame_start;
 
     // Vote side states
     typedef enum logic [2:0] {
@@ -237,7 +247,6 @@ module ght_frame_ctrl (
     logic        stop_reader;
     logic        truncated_by_deadline;
     logic        scanned;
-    logic [6:0]  result_spacing;
     logic        reader_aborted;
     logic        latch_pending;
     logic [1:0]  latch_index;
@@ -311,7 +320,7 @@ module ght_frame_ctrl (
         reader_start  <= 1'b0;
         scan_start    <= 1'b0;
         refine_start  <= 1'b0;
-        result_valid  <= 1'b0;
+        if (result_ready) result_valid <= 1'b0;
 
         if (rst) begin
             for (int i = 0; i < 4; i++) begin
@@ -328,7 +337,7 @@ module ght_frame_ctrl (
             now           <= '0;
             next_number   <= '0;
             overflow_number <= '0;
-            overflow_count  <= '0;
+            overflow_waiting <= 1'b0;
             capture_index <= '0;
             capturing     <= 1'b0;
             writer_index  <= '0;
@@ -342,7 +351,7 @@ module ght_frame_ctrl (
             reader_aborted <= 1'b0;
             latch_pending <= 1'b0;
             voted_count   <= '0;
-            result_spacing <= '0;
+            result_valid  <= 1'b0;
             frame_count   <= '0;
             drop_count    <= '0;
             last_flags    <= '0;
@@ -350,14 +359,13 @@ module ght_frame_ctrl (
             last_done_parity <= 1'b0;
         end else begin
             now <= now + 32'd1;
-            if (result_spacing != '0) result_spacing <= result_spacing - 7'd1;
 
             // Capture side: a new frame
             if (frame_start) begin
                 writer_store <= 1'b0;
                 if (start_run && !start_full) begin
                     rec_busy[start_index]      <= 1'b1;
-                    rec_stored[start_index]    <= !start_shared;
+                    rec_stored[start_index]    <= !start_refused;
                     rec_captured[start_index]  <= 1'b0;
                     rec_final[start_index]     <= 1'b0;
                     rec_last_seen[start_index] <= 1'b0;
@@ -374,20 +382,14 @@ module ght_frame_ctrl (
                     rec_voted[start_index]     <= 1'b0;
                     rec_scanned[start_index]   <= 1'b0;
                     rec_flags[start_index]     <= '0;
-                    rec_flags[start_index][FLAG_DROPPED]   <= start_shared;
-                    rec_flags[start_index][FLAG_NO_IMAGE]  <= !start_shared && !writer_store_image;
+                    rec_flags[start_index][FLAG_DROPPED]   <= start_refused;
+                    rec_flags[start_index][FLAG_NO_IMAGE]  <= !start_refused && !writer_store_image;
                     capture_index <= start_index;
                     capturing     <= 1'b1;
-                    if (!start_shared) begin
+                    if (!start_refused) begin
                         // The buffers of the last completed frame are being overwritten,
                         // so a readback must not bind to them until the next result
                         if (writer_start_parity == last_done_parity) last_done_valid <= 1'b0;
-
-                        // The writer restarts its counts, so a frame whose edge
-                        // writes have not all completed can no longer be voted
-                        if (rec_busy[writer_index] && rec_stored[writer_index]
-                            && writer_edges_available != writer_edges_total)
-                            rec_flags[writer_index][FLAG_DROPPED] <= 1'b1;
                         writer_index  <= start_index;
                         writer_store  <= 1'b1;
                     end
@@ -397,8 +399,8 @@ module ght_frame_ctrl (
                     // Ring full: the frame is numbered and dropped, and gets its
                     // record when the slot of its number frees, so results stay
                     // in frame order
-                    if (overflow_count == '0) overflow_number <= next_number;
-                    if (overflow_count != '1) overflow_count <= overflow_count + 8'd1;
+                    if (!overflow_waiting) overflow_number <= next_number;
+                    overflow_waiting <= 1'b1;
                     next_number <= next_number + 32'd1;
                     frame_count <= frame_count + 32'd1;
                     capturing   <= 1'b0;
@@ -434,6 +436,10 @@ module ght_frame_ctrl (
                 capturing <= 1'b0;
             end
 
+            // An overrun can also come after the capture, from the words queued at its end
+            if (writer_overrun && rec_busy[writer_index] && rec_stored[writer_index])
+                rec_flags[writer_index][FLAG_DROPPED] <= 1'b1;
+
             // Writer totals belong to the last stored frame
             if (rec_busy[writer_index] && rec_stored[writer_index] && !rec_final[writer_index]) begin
                 rec_total[writer_index] <= writer_edges_total;
@@ -450,9 +456,13 @@ module ght_frame_ctrl (
                     rec_flags[vote_index][FLAG_DROPPED]   <= 1'b1;
                     rec_flags[vote_index][FLAG_MEM_RESET] <= 1'b1;
                 end
-                if (capturing && rec_stored[capture_index]) begin
-                    rec_flags[capture_index][FLAG_DROPPED]   <= 1'b1;
-                    rec_flags[capture_index][FLAG_MEM_RESET] <= 1'b1;
+
+                // The writer's frame loses the words it has in flight, during the capture
+                // and after it until the writer is idle
+                if (((capturing && capture_index == writer_index) || writer_busy)
+                    && rec_busy[writer_index] && rec_stored[writer_index]) begin
+                    rec_flags[writer_index][FLAG_DROPPED]   <= 1'b1;
+                    rec_flags[writer_index][FLAG_MEM_RESET] <= 1'b1;
                 end
             end
 
@@ -519,11 +529,12 @@ module ght_frame_ctrl (
                     end
                 end
 
+                // The result waits for the capture to end and, when stored, for the final
+                // count and the writer's last word, so refinement reads complete maps
                 VOTE_WAIT: begin
-                    // The result waits for the capture to end and, when stored, for the final count
                     if (rec_captured[vote_index]
-                        && (rec_final[vote_index] || !rec_stored[vote_index]
-                            || rec_flags[vote_index][FLAG_DROPPED])) begin
+                        && ((rec_final[vote_index] && !(writer_busy && vote_index == writer_index))
+                            || !rec_stored[vote_index] || rec_flags[vote_index][FLAG_DROPPED])) begin
                         if (truncated_by_deadline && voted_count < rec_total[vote_index])
                             rec_flags[vote_index][FLAG_TRUNCATED] <= 1'b1;
                         vote_state <= VOTE_HANDOVER;
@@ -547,7 +558,9 @@ module ght_frame_ctrl (
                     if (rec_busy[refine_index] && rec_voted[refine_index]) begin
                         if (!refine_wanted) begin
                             refine_state <= REFINE_RESULT;
-                        end else if (!mem_reset_event) begin
+                        end else if (!mem_reset_event && !result_valid) begin
+                            // The formatter takes the poses from the refinement unit's
+                            // outputs, so a result still waiting must be taken first
                             refine_start <= 1'b1;
                             refine_state <= REFINE_RUN;
                         end
@@ -564,9 +577,8 @@ module ght_frame_ctrl (
                     end
                 end
 
-                // The result formatter needs 64 clocks to store a result
-                default: if (result_spacing == '0) begin
-                    result_spacing     <= 7'd80;
+                // One result waits for the formatter at a time
+                default: if (!result_valid) begin
                     result_valid       <= 1'b1;
                     result_frame       <= rec_number[refine_index];
                     result_encoder     <= rec_encoder[refine_index];
@@ -610,7 +622,7 @@ module ght_frame_ctrl (
                 rec_slot[overflow_number[1:0]]      <= '0;
                 rec_flags[overflow_number[1:0]]     <= 16'h0001;
                 overflow_number <= overflow_number + 32'd1;
-                overflow_count  <= overflow_count - 8'd1;
+                if (overflow_number + 32'd1 == next_number) overflow_waiting <= 1'b0;
             end
         end
     end

@@ -353,14 +353,14 @@ module ght_top #(
     logic        writer_frame_start, writer_start_parity, writer_store, writer_store_image;
     logic        readback_active, readback_parity, last_done_valid, last_done_parity;
     logic [15:0] writer_edges_available, writer_edges_total;
-    logic        writer_edges_final, writer_overflow, writer_overrun;
+    logic        writer_edges_final, writer_overflow, writer_overrun, writer_busy;
     logic        table_start, table_load_done, table_load_bad;
     logic [4:0]  table_slot;
     logic        reader_start, reader_parity, reader_edges_final, reader_deadline_hit;
     logic [15:0] reader_edges_available, reader_edges_total, reader_edges_voted;
     logic        reader_vote_done;
     logic        acc_idle, scan_start, scan_done;
-    logic        result_valid;
+    logic        result_valid, result_ready;
     logic [31:0] result_frame, result_encoder;
     logic [4:0]  result_trigger, result_slot;
     logic [15:0] result_flags, result_edges_found, result_edges_voted;
@@ -417,6 +417,7 @@ module ght_top #(
         .writer_edges_final     (writer_edges_final),
         .writer_overflow        (writer_overflow),
         .writer_overrun         (writer_overrun),
+        .writer_busy            (writer_busy),
         .table_start            (table_start),
         .table_slot             (table_slot),
         .table_load_done        (table_load_done),
@@ -457,6 +458,7 @@ module ght_top #(
         .last_done_valid        (last_done_valid),
         .last_done_parity       (last_done_parity),
         .result_valid           (result_valid),
+        .result_ready           (result_ready),
         .result_frame           (result_frame),
         .result_encoder         (result_encoder),
         .result_trigger         (result_trigger),
@@ -508,7 +510,8 @@ module ght_top #(
         .edges_total     (writer_edges_total),
         .edges_final     (writer_edges_final),
         .edge_overflow   (writer_overflow),
-        .writer_overrun  (writer_overrun)
+        .writer_overrun  (writer_overrun),
+        .busy            (writer_busy)
     );
 
     // Template store
@@ -686,6 +689,7 @@ module ght_top #(
         .rst              (rst_sys),
         .results_enable   (control[1]),
         .result_valid     (result_valid),
+        .result_ready     (result_ready),
         .frame_number     (result_frame),
         .encoder          (result_encoder),
         .trigger          (result_trigger),

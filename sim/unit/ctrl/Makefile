@@ -10,8 +10,9 @@ JOBS    ?= 3
 VERILATE := verilator --binary --timing -O2 -j $(JOBS) \
             -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD
 
-# seed:store_levels:crowded, where store_levels=1 is the ght_table_store behaviour
-RUNS := 1:1:0 2:1:0 1:0:0 1:1:1
+# seed:store_levels:crowded[:stall], where store_levels=1 is the ght_table_store behaviour and
+# stall holds the result formatter off for that many frames
+RUNS := 1:1:0 2:1:0 1:0:0 1:1:1 3:1:1:300
 
 # Frame start in the clock in which a result frees a record or buffers, and one and two clocks
 # later: record and buffers of a stored frame, buffers alone, record of a dropped frame, and
@@ -25,10 +26,11 @@ CASES := ring_same ring_next ring_second buffers_same buffers_next buffers_secon
 test: build
 	@rm -f $(BUILD)/results.txt
 	@for run in $(RUNS); do \
-	    IFS=: read seed levels crowded <<< "$$run"; \
-	    ../common/run.sh "frame_ctrl seed=$$seed store_levels=$$levels crowded=$$crowded" \
-	        $(BUILD)/frame_ctrl_$${seed}_$${levels}_$${crowded}.log \
-	        $(BUILD)/sim/Vtb_frame_ctrl +seed=$$seed +store_levels=$$levels +crowded=$$crowded +frames=$(FRAMES); \
+	    IFS=: read seed levels crowded stall <<< "$$run"; stall=$${stall:-0}; \
+	    ../common/run.sh "frame_ctrl seed=$$seed store_levels=$$levels crowded=$$crowded stall=$$stall" \
+	        $(BUILD)/frame_ctrl_$${seed}_$${levels}_$${crowded}_$${stall}.log \
+	        $(BUILD)/sim/Vtb_frame_ctrl +seed=$$seed +store_levels=$$levels +crowded=$$crowded +stall=$$stall \
+	        +frames=$(FRAMES); \
 	done | tee -a $(BUILD)/results.txt
 	@for name in $(CASES); do \
 	    ../common/run.sh "frame_ctrl_race case=$$name" $(BUILD)/frame_ctrl_race_$$name.log \

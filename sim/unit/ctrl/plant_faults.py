@@ -17,8 +17,9 @@ faults = [
     ("deadline one cycle early",
      ">= rec_deadline[vote_index]);", ">= rec_deadline[vote_index] - 32'd1);"),
     ("buffer parity ignored", "rec_number[i][0] == next_number[0]", "1'b0"),
-    ("memory reset misses the capturing frame",
-     "if (capturing && rec_stored[capture_index]) begin", "if (1'b0) begin"),
+    ("memory reset misses the writer's frame",
+     "if (((capturing && capture_index == writer_index) || writer_busy)",
+     "if (1'b0 && ((capturing && capture_index == writer_index) || writer_busy)"),
     ("slot taken from the live registers",
      "assign table_slot          = rec_slot[vote_index];",
      "assign table_slot          = cfg_table_from_trigger ? latch_trigger : {1'b0, cfg_table_select};"),
@@ -65,8 +66,10 @@ faults = [
      "if (rec_busy[refine_index] && rec_voted[refine_index]) begin", "if (rec_busy[refine_index]) begin"),
     ("frame of a full ring not dropped",
      "rec_flags[overflow_number[1:0]]     <= 16'h0001;", "rec_flags[overflow_number[1:0]]     <= 16'h0000;"),
-    ("frame of a full ring never queued",
-     "if (overflow_count != '1) overflow_count <= overflow_count + 8'd1;", ""),
+    ("frame of a full ring never queued", "overflow_waiting <= 1'b1;\n", "\n"),
+    ("waiting frames counted in eight bits",
+     "if (overflow_number + 32'd1 == next_number) overflow_waiting <= 1'b0;",
+     "if (overflow_number[7:0] + 8'd1 == next_number[7:0]) overflow_waiting <= 1'b0;"),
     ("refinement geometry from the frame-start clock",
      "rec_width[start_index]     <= geometry_held[9:0];", "rec_width[start_index]     <= cfg_width;"),
     ("last completed frame offered while its buffers are rewritten",
@@ -77,13 +80,27 @@ faults = [
     ("frame of a full ring takes its record as a frame starts",
      "&& !rec_busy[overflow_number[1:0]] && !frame_start;", "&& !rec_busy[overflow_number[1:0]];"),
     ("frame start sees a record that freed in the clock before",
-     [("        start_full   <= ring_full;\n", ""),
+     [("        start_full    <= ring_full;\n", ""),
       ("assign writer_start_parity = next_number[0];",
        "assign writer_start_parity = next_number[0];\n    assign start_full = ring_full;")]),
     ("frame start sees buffers that freed in the clock before",
-     [("        start_shared <= parity_in_use;\n", ""),
+     [("        start_shared  <= parity_in_use;\n", ""),
       ("assign writer_start_parity = next_number[0];",
        "assign writer_start_parity = next_number[0];\n    assign start_shared = parity_in_use;")]),
+    ("frame started while the writer is busy",
+     "assign start_refused = start_shared || start_writing;", "assign start_refused = start_shared;"),
+    ("result formed before the writer's last word",
+     "(rec_final[vote_index] && !(writer_busy && vote_index == writer_index))", "rec_final[vote_index]"),
+    ("overrun after the capture ignored",
+     "if (writer_overrun && rec_busy[writer_index] && rec_stored[writer_index])\n"
+     "                rec_flags[writer_index][FLAG_DROPPED] <= 1'b1;", ""),
+    ("memory reset misses the writer after the capture",
+     "if (((capturing && capture_index == writer_index) || writer_busy)",
+     "if (((capturing && capture_index == writer_index))"),
+    ("result not held for the formatter", "if (result_ready) result_valid <= 1'b0;", "result_valid <= 1'b0;"),
+    ("result replaced while it waits", "default: if (!result_valid) begin", "default: begin"),
+    ("refinement started under a waiting result",
+     "end else if (!mem_reset_event && !result_valid) begin", "end else if (!mem_reset_event) begin"),
 ]
 
 
@@ -114,7 +131,7 @@ def run(name, text, runs):
 
 
 shutil.rmtree(work, ignore_errors=True)
-status, summary, errors = run("unchanged", source, "1:1:0 2:1:0 1:0:0 1:1:1")
+status, summary, errors = run("unchanged", source, "1:1:0 2:1:0 1:0:0 1:1:1 3:1:1:300")
 print(f"unchanged copy: {summary}")
 for line in errors[:3]:
     print("    " + line)
@@ -122,7 +139,7 @@ failed = status != 0
 
 for fault in faults:
     name = fault[0]
-    status, summary, errors = run(name, apply(source, fault), "1:1:0 1:0:0 1:1:1")
+    status, summary, errors = run(name, apply(source, fault), "1:1:0 1:0:0 1:1:1 3:1:1:300")
     if status != 0 and summary.endswith(" failed") and not summary.endswith(" 0 failed"):
         print(f"caught: {name} ({summary})")
         for line in errors[:2]:

@@ -1,4 +1,4 @@
-// ght_frame_ctrl against behavioural front end, writer, template store, edge reader, accumulator and refinement unit
+// ght_frame_ctrl against behavioural front end, writer, template store, edge reader, accumulator, refinement unit and result formatter
 `timescale 1ns/1ps
 `default_nettype none
 
@@ -59,6 +59,7 @@ module tb_frame_ctrl;
     logic        writer_edges_final = 1'b0;
     logic        writer_overflow = 1'b0;
     logic        writer_overrun = 1'b0;
+    logic        writer_busy = 1'b0;
 
     logic        table_start;
     logic [4:0]  table_slot;
@@ -106,6 +107,7 @@ module tb_frame_ctrl;
     logic        last_done_parity;
 
     logic        result_valid;
+    logic        result_ready = 1'b1;
     logic [31:0] result_frame;
     logic [31:0] result_encoder;
     logic [4:0]  result_trigger;
@@ -135,6 +137,7 @@ module tb_frame_ctrl;
     int frames_target = 300;
     bit store_levels = 1'b1;
     bit crowded = 1'b0;
+    int stall = 0;
     longint trace_frame = -1;
 
     logic [63:0] random_state = 64'h9E37_79B9_7F4A_7C15;
@@ -189,6 +192,8 @@ module tb_frame_ctrl;
         bit          memory_must;
         bit          memory_may;
         bit          parity_conflict;
+        bit          writer_conflict;
+        bit          writer_idle;
         bit          image_blocked;
         bit          reader_aborted;
         longint      t_start;
@@ -239,6 +244,8 @@ module tb_frame_ctrl;
         frame.memory_must = 1'b0;
         frame.memory_may = 1'b0;
         frame.parity_conflict = 1'b0;
+        frame.writer_conflict = 1'b0;
+        frame.writer_idle = 1'b0;
         frame.image_blocked = 1'b0;
         frame.reader_aborted = 1'b0;
         frame.t_start = cycle;
@@ -291,6 +298,12 @@ module tb_frame_ctrl;
     int refine_timeouts = 0;
     int good_after_refine_drop = 0;
     bit last_refine_drop = 1'b0;
+    int writer_conflicts = 0;
+    int late_overruns = 0;
+    int writer_memory_drops = 0;
+    int held_results = 0;
+    int longest_wait = 0;
+    int most_in_flight = 0;
 
     // Front end
     typedef enum {FRONT_BLANK, FRONT_ACTIVE, FRONT_TAIL} front_state_t;
@@ -302,11 +315,24 @@ module tb_frame_ctrl;
     int     edge_percent = 5;
     int     active_cycles = 3000;
 
-    // Writer
+    // Writer, busy from its frame start until its tail after the frame's end has passed
     longint writer_frame = -1;
     bit     writer_active = 1'b0;
     int     writer_cap = 30000;
     longint completions[$];
+    int     writer_tail = 0;
+    longint writer_tail_until = -1;
+    longint late_overrun_at = -1;
+    bit     writer_busy_last = 1'b0;
+    bit     run_last = 1'b0;
+
+    // Result formatter: busy for a while after taking a result, and held off
+    // throughout a stall run's stall
+    longint formatter_busy_until = 0;
+    bit     result_waiting = 1'b0;
+    logic [31:0] waiting_frame;
+    logic [15:0] waiting_flags;
+    longint result_formed = 0;
 
     // Template store
     bit     store_loading = 1'b0;
@@ -453,6 +479,8 @@ module tb_frame_ctrl;
             fail("scan", $sformatf("frame %0d voted but its result came before a peak search", frame.number));
         if (frame.stored && !dropped && frame.t_table_start < 0)
             fail("vote", $sformatf("frame %0d stored and not dropped but never loaded a table", frame.number));
+        if (frame.stored && !dropped && !frame.writer_idle)
+            fail("writer", $sformatf("frame %0d reported stored before the writer finished it", frame.number));
 
         // Refinement
         if (result_refined != (voted && scanned && !dropped))
@@ -482,6 +510,7 @@ module tb_frame_ctrl;
             fail("image flag", $sformatf("frame %0d image-not-stored flag %0d, expected %0d",
                                          frame.number, result_flags[FLAG_NO_IMAGE], frame.image_blocked));
         if (dropped) dropped_results++;
+        if (frame.writer_conflict) writer_conflicts++;
         if (frame.reader_aborted) aborted_readers++;
         if (result_flags[FLAG_TRUNCATED]) truncated++;
         if (result_flags[FLAG_BAD_TABLE]) bad_tables++;
@@ -509,6 +538,10 @@ module tb_frame_ctrl;
             if (frames[n].stored && frames[n].t_start < cycle) begin
                 if (frames[n].drop_expected) may = 1'b1;
                 else if (frames[n].t_capture_end < 0 || cycle < frames[n].t_capture_end) must = 1'b1;
+                else if (n == writer_frame && writer_busy) begin
+                    must = 1'b1;
+                    writer_memory_drops++;
+                end
                 else if (frames[n].available < frames[n].total || cycle <= frames[n].t_capture_end + 1) may = 1'b1;
             end
             if (frames[n].t_start == cycle) may = 1'b1;
@@ -564,6 +597,8 @@ module tb_frame_ctrl;
     peaks_t      peaks_seen;
     logic        refine_done_next;
     logic        refine_timed_out_next;
+    logic        writer_busy_next;
+    logic        result_ready_next;
 
     frame_t frame;
     frame_t deadline_frame;
@@ -596,6 +631,7 @@ module tb_frame_ctrl;
             reader_edges_voted_next = reader_edges_voted;
             acc_idle_next = acc_idle;
             scan_done_next = scan_done;
+            result_ready_next = result_ready;
 
             // Trace of one frame's interfaces
             if (trace_frame >= 0 && (front_frame == trace_frame || writer_frame == trace_frame
@@ -621,14 +657,43 @@ module tb_frame_ctrl;
             traced_vote_done = reader_vote_done;
             traced_hit = reader_deadline_hit;
 
-            // A frame start is decided from the ring and buffers of one clock earlier,
-            // so the result seen in this clock has not freed them for it
+            // A frame start is decided from RUN, the ring, the buffers and the writer of one
+            // clock earlier, so the result seen in this clock has not freed them for it
             start_ring_taken  = ring_slot_taken(next_number);
             start_parity_busy = unfinished_stored_of_parity(next_number[0]);
 
-            // Results and status
+            // The writer's frame is finished once the writer is seen idle after its capture
+            if (!writer_busy && frames.exists(writer_frame))
+                if (frames[writer_frame].t_capture_end >= 0) frames[writer_frame].writer_idle = 1'b1;
+
+            // Results and status. A result is checked in the clock it appears, when its
+            // record frees, and must then stay unchanged until the formatter takes it.
             oldest = first_frame();
-            if (result_valid) check_result();
+            if (result_waiting) begin
+                if (!result_valid)
+                    fail("result hold", $sformatf("result of frame %0d withdrawn before the formatter took it",
+                                                  waiting_frame));
+                else if (result_frame != waiting_frame || result_flags != waiting_flags)
+                    fail("result hold", $sformatf("result of frame %0d changed to frame %0d while it waited",
+                                                  waiting_frame, result_frame));
+            end else if (result_valid) begin
+                check_result();
+                result_formed = cycle;
+            end
+            if (result_valid && result_ready) begin
+                if (cycle > result_formed) held_results++;
+                if (int'(cycle - result_formed) > longest_wait) longest_wait = int'(cycle - result_formed);
+                formatter_busy_until = cycle + 64 + (chance(3) ? random_below(15000) : random_below(8));
+            end
+            if (refine_start && result_valid && !result_ready)
+                fail("result hold", $sformatf("refinement started while the result of frame %0d waits for its poses",
+                                              result_frame));
+            result_waiting = result_valid && !result_ready;
+            if (frames.num() > most_in_flight) most_in_flight = frames.num();
+            waiting_frame = result_frame;
+            waiting_flags = result_flags;
+            result_ready_next = cycle + 1 >= formatter_busy_until && !(stall > 0 && frames_begun >= 20
+                                                                      && frames_begun < 20 + stall);
             if (frame_count != 32'(next_number) && !frame_start)
                 fail("frame count", $sformatf("FRAME_COUNT %0d, %0d frames started", frame_count, next_number));
 
@@ -810,7 +875,7 @@ module tb_frame_ctrl;
 
             // New frame
             if (frame_start) begin
-                if (cfg_run && start_ring_taken) begin
+                if (run_last && start_ring_taken) begin
                     // Dropped at its start, with a result in order and no exposure latch
                     frame = new_frame(next_number);
                     frame.drop_expected = 1'b1;
@@ -825,11 +890,12 @@ module tb_frame_ctrl;
                     ring_full_frames++;
                     front_frame = -1;
                     next_number++;
-                end else if (cfg_run) begin
+                end else if (run_last) begin
                     frame = new_frame(next_number);
                     frame.parity_conflict = start_parity_busy;
-                    frame.stored   = !frame.parity_conflict;
-                    frame.drop_expected = frame.parity_conflict;
+                    frame.writer_conflict = writer_busy_last;
+                    frame.stored   = !frame.parity_conflict && !frame.writer_conflict;
+                    frame.drop_expected = !frame.stored;
                     frame.encoder  = pending_encoder;
                     frame.trigger  = pending_trigger;
                     frame.slot     = cfg_table_from_trigger ? pending_trigger : {1'b0, cfg_table_select};
@@ -851,8 +917,9 @@ module tb_frame_ctrl;
                         fail("readback", $sformatf("frame %0d writer_store_image %0d with a readback of parity %0d running %0d",
                                                    next_number, writer_store_image, readback_parity, readback_active));
                     if (writer_frame_start != frame.stored)
-                        fail("storage", $sformatf("frame %0d writer_frame_start %0d, expected %0d (parity conflict %0d)",
-                                                  next_number, writer_frame_start, frame.stored, frame.parity_conflict));
+                        fail("storage", $sformatf("frame %0d writer_frame_start %0d, expected %0d (parity conflict %0d, writer busy %0d)",
+                                                  next_number, writer_frame_start, frame.stored, frame.parity_conflict,
+                                                  frame.writer_conflict));
                     if (writer_frame_start && writer_start_parity != next_number[0])
                         fail("storage", $sformatf("frame %0d written with parity %0d", next_number, writer_start_parity));
                     frames[next_number] = frame;
@@ -902,9 +969,21 @@ module tb_frame_ctrl;
                     if (frames.exists(writer_frame)) frames[writer_frame].available++;
                 end
                 if (writer_active && (frame_done || frame_drop)) begin
+                    writer_tail = chance(5) ? 1000 + random_below(5000) : random_below(crowded ? 400 : 150);
                     writer_active = 1'b0;
                     writer_edges_final_next = 1'b1;
                     if (frames.exists(writer_frame)) frames[writer_frame].final_count = 1'b1;
+                    writer_tail_until = cycle + writer_tail;
+                    late_overrun_at = writer_tail > 4 && chance(6) ? cycle + 1 + random_below(writer_tail - 3) : -1;
+                end
+
+                // Words queued at the frame's end can overrun after the capture
+                if (!writer_active && cycle == late_overrun_at) begin
+                    writer_overrun_next = 1'b1;
+                    if (frames.exists(writer_frame)) begin
+                        frames[writer_frame].drop_expected = 1'b1;
+                        late_overruns++;
+                    end
                 end
                 if (writer_active && overrun_timer == 0 && front_frame == writer_frame) begin
                     writer_overrun_next = 1'b1;
@@ -914,6 +993,10 @@ module tb_frame_ctrl;
                     end
                 end
             end
+
+            writer_busy_next = writer_active || completions.size() != 0 || cycle < writer_tail_until;
+            writer_busy_last = writer_busy;
+            run_last = cfg_run;
 
             // Template store model
             if (!store_levels) begin
@@ -1088,6 +1171,8 @@ module tb_frame_ctrl;
             {peak_valid, peak_count, peak_scale, peak_rb, peak_yc, peak_xc} = peaks_next;
             refine_done = refine_done_next;
             refine_timed_out = refine_timed_out_next;
+            writer_busy = writer_busy_next;
+            result_ready = result_ready_next;
             frame_start = next_frame_start;
 
             // Geometry written in the frame_start clock itself belongs to the next frame
@@ -1144,22 +1229,30 @@ module tb_frame_ctrl;
         end
     end
 
-    // Status after a result
+    // Status in the clock after a result appears
     logic [15:0] last_result_flags;
     bit          last_result_completed;
     bit          last_result_parity;
+    bit          status_due = 1'b0;
+    bit          status_waiting = 1'b0;
 
     always @(posedge clk) begin
-        if (!rst && result_valid) begin
-            last_result_flags = result_flags;
-            last_result_completed = !result_flags[FLAG_DROPPED] && result_edges_found != 0;
-            last_result_parity = result_frame[0];
-            @(posedge clk);
-            if (last_flags != last_result_flags)
-                fail("last flags", $sformatf("LAST_FLAGS %h after a result with %h", last_flags, last_result_flags));
-            if (last_result_completed && (!last_done_valid || last_done_parity != last_result_parity))
-                fail("last done", $sformatf("last completed frame valid %0d parity %0d after a good frame of parity %0d",
-                                            last_done_valid, last_done_parity, last_result_parity));
+        if (!rst) begin
+            if (status_due) begin
+                if (last_flags != last_result_flags)
+                    fail("last flags", $sformatf("LAST_FLAGS %h after a result with %h", last_flags, last_result_flags));
+                if (last_result_completed && (!last_done_valid || last_done_parity != last_result_parity))
+                    fail("last done", $sformatf("last completed frame valid %0d parity %0d after a good frame of parity %0d",
+                                                last_done_valid, last_done_parity, last_result_parity));
+                status_due = 1'b0;
+            end
+            if (result_valid && !status_waiting) begin
+                last_result_flags = result_flags;
+                last_result_completed = !result_flags[FLAG_DROPPED] && result_edges_found != 0;
+                last_result_parity = result_frame[0];
+                status_due = 1'b1;
+            end
+            status_waiting = result_valid && !result_ready;
         end
     end
 
@@ -1170,6 +1263,8 @@ module tb_frame_ctrl;
         void'($value$plusargs("frames=%d", frames_target));
         void'($value$plusargs("store_levels=%d", store_levels));
         void'($value$plusargs("crowded=%d", crowded));
+        void'($value$plusargs("stall=%d", stall));
+        if (stall > 0 && frames_target < 20 + stall + 40) frames_target = 20 + stall + 40;
         void'($value$plusargs("trace_frame=%d", trace_frame));
         random_state ^= 64'(seed);
         foreach (bad_slots[i]) bad_slots[i] = chance(15);
@@ -1195,24 +1290,30 @@ module tb_frame_ctrl;
         $display("frames %0d, results %0d, without run %0d, drops in capture %0d, of them by overrun %0d, parity conflicts %0d, memory-reset drops %0d, truncated %0d, bad tables %0d, overflows %0d, dropped after voting %0d, refined %0d",
                  next_number, results, frames_without_run, dropped_in_capture, dropped_by_overrun, parity_conflicts,
                  memory_drops, truncated, bad_tables, overflows, dropped_and_scanned, refined_results);
-        $display("frames dropped with the ring full %0d", ring_full_frames);
+        $display("frames dropped with the ring full %0d, dropped for a busy writer %0d, overruns after the capture %0d, writer tails cut by a memory reset %0d",
+                 ring_full_frames, writer_conflicts, late_overruns, writer_memory_drops);
+        $display("results that waited for the formatter %0d, longest wait %0d cycles, most frames without a result %0d",
+                 held_results, longest_wait, most_in_flight);
         $display("readbacks %0d, frames without their image %0d, readers stopped by a memory reset %0d",
                  readbacks, images_blocked, aborted_readers);
         $display("refinements overlapping the next vote %0d, frame starts two after a refining frame %0d, frames blocked by a refining frame %0d, refinements cut by a memory reset %0d, timed out %0d, refined frames right after one of those %0d",
                  refine_overlaps, starts_while_refining, blocked_by_refining, refine_resets, refine_timeouts,
                  good_after_refine_drop);
         // A crowded run drops most frames that follow a failed refinement, so only it
-        // must fill the ring and only the others must refine a frame after such a drop
-        if (results < frames_target / 2 || frames_without_run == 0 || dropped_in_capture == 0 || parity_conflicts == 0
-            || memory_drops == 0 || truncated == 0 || bad_tables == 0 || overflows == 0 || dropped_and_scanned == 0
-            || refined_results == 0 || images_blocked == 0 || aborted_readers == 0 || refine_overlaps == 0
-            || starts_while_refining == 0 || blocked_by_refining == 0 || refine_resets == 0 || refine_timeouts == 0
-            || (good_after_refine_drop == 0 && !crowded) || (ring_full_frames == 0 && crowded))
+        // must fill the ring and only the others must refine a frame after such a drop.
+        // A stall run covers the frames that wait for a record while results cannot leave.
+        if (stall > 0 ? most_in_flight <= 256 || held_results < stall
+            : results < frames_target / 2 || frames_without_run == 0 || dropped_in_capture == 0 || parity_conflicts == 0
+              || memory_drops == 0 || truncated == 0 || bad_tables == 0 || overflows == 0 || dropped_and_scanned == 0
+              || refined_results == 0 || images_blocked == 0 || aborted_readers == 0 || refine_overlaps == 0
+              || starts_while_refining == 0 || blocked_by_refining == 0 || refine_resets == 0 || refine_timeouts == 0
+              || (good_after_refine_drop == 0 && !crowded) || (ring_full_frames == 0 && crowded)
+              || writer_conflicts == 0 || late_overruns == 0 || held_results == 0)
             fail("coverage", "a case above was never reached");
 
         foreach (error_kinds[kind]) $display("  %0d errors of kind '%s'", error_kinds[kind], kind);
-        if (errors == 0) $display("PASS frame_ctrl seed=%0d store_levels=%0d crowded=%0d", seed, store_levels, crowded);
-        else             $display("FAIL frame_ctrl seed=%0d store_levels=%0d crowded=%0d: %0d errors", seed, store_levels, crowded, errors);
+        if (errors == 0) $display("PASS frame_ctrl seed=%0d store_levels=%0d crowded=%0d stall=%0d", seed, store_levels, crowded, stall);
+        else             $display("FAIL frame_ctrl seed=%0d store_levels=%0d crowded=%0d stall=%0d: %0d errors", seed, store_levels, crowded, stall, errors);
         $finish;
     end
 

@@ -36,6 +36,7 @@ module tb_frame_ctrl_race;
     logic        writer_edges_final = 1'b0;
     logic        writer_overflow = 1'b0;
     logic        writer_overrun = 1'b0;
+    logic        writer_busy = 1'b0;
 
     logic        table_start;
     logic [4:0]  table_slot;
@@ -83,6 +84,7 @@ module tb_frame_ctrl_race;
     logic        last_done_parity;
 
     logic        result_valid;
+    logic        result_ready = 1'b1;
     logic [31:0] result_frame;
     logic [31:0] result_encoder;
     logic [4:0]  result_trigger;

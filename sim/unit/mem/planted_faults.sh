@@ -57,6 +57,8 @@ plant row_tail_lost frame_writer ght_frame_writer.sv \
     "end else if (frame_end && row_open) begin
             row_push = 1'b1;" "end else if (frame_end && row_open) begin
             row_push = 1'b0;"
+plant busy_before_last_write frame_writer ght_frame_writer.sv \
+    "                     || request_valid || tag_write != tag_read;" "                     || request_valid;"
 plant dx_unsigned table_store ght_table_store.sv \
     "2'd2:    half = {{4{record[20]}}, record[20:9]};" "2'd2:    half = {4'd0, record[20:9]};"
 plant copy_not_restarted table_store ght_table_store.sv \

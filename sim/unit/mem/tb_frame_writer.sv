@@ -39,7 +39,7 @@ module tb_frame_writer;
     logic        res_edge = 1'b0;
     logic [8:0]  res_angle = '0;
     logic [15:0] edges_available, edges_total;
-    logic        edges_final, edge_overflow, writer_overrun;
+    logic        edges_final, edge_overflow, writer_overrun, busy;
 
     logic        writer_valid, writer_write;
     logic [18:0] writer_addr;
@@ -53,7 +53,7 @@ module tb_frame_writer;
         .req_valid (writer_valid), .req_ready (req_ready[0]), .req_write (writer_write),
         .req_addr (writer_addr), .req_wdata (writer_wdata),
         .rsp_valid (rsp_valid[0]), .rsp_data (rsp_data[35:0]), .wr_done (wr_done[0]),
-        .edges_available, .edges_total, .edges_final, .edge_overflow, .writer_overrun
+        .edges_available, .edges_total, .edges_final, .edge_overflow, .writer_overrun, .busy
     );
 
     assign req_valid = {4'b0000, writer_valid};
@@ -73,10 +73,10 @@ module tb_frame_writer;
         if (errors <= 12) $display("%t %s", $realtime, message);
     endtask
 
-    // Frame contents, as sent
-    logic [9:0] pixel [480][640];
-    logic       is_edge [480][640];
-    logic [8:0] angle [480][640];
+    // Frame contents of each parity, as sent
+    logic [9:0] pixel [2][480][640];
+    logic       is_edge [2][480][640];
+    logic [8:0] angle [2][480][640];
 
     localparam logic [35:0] UNTOUCHED = 36'hC0FFEE123;
 
@@ -87,7 +87,8 @@ module tb_frame_writer;
     // Send one frame: pixels at about a quarter of the clocks, results LAG lines
     // behind, then the rest of the results one a clock. Inputs change on the falling
     // edge, because Verilator runs these assignments of a task as blocking ones, and
-    // on the rising edge they would race the writer's flops.
+    // on the rising edge they would race the writer's flops. Like the sequencer, the
+    // frame starts only when the writer is not busy, and here in the first clock it can.
     task automatic send_frame(input int width, input int height, input bit frame_parity,
                               input bit with_image, input int edge_percent,
                               input int flush_percent);
@@ -95,16 +96,18 @@ module tb_frame_writer;
         int total = width * height;
         int pix_count = 0;
         int res_count = 0;
+        int p = int'(frame_parity);
 
         for (int y = 0; y < height; y++) begin
             for (int x = 0; x < width; x++) begin
-                pixel[y][x] = 10'($urandom);
-                angle[y][x] = 9'($urandom_range(0, 479));
-                is_edge[y][x] = $urandom_range(0, 99) < (y >= height - LAG ? flush_percent : edge_percent);
+                pixel[p][y][x] = 10'($urandom);
+                angle[p][y][x] = 9'($urandom_range(0, 479));
+                is_edge[p][y][x] = $urandom_range(0, 99) < (y >= height - LAG ? flush_percent : edge_percent);
             end
         end
 
         @(negedge clk_sys);
+        while (busy) @(negedge clk_sys);
         parity <= frame_parity;
         store_image <= with_image;
         frame_start <= 1'b1;
@@ -121,7 +124,7 @@ module tb_frame_writer;
                 pix_valid <= 1'b1;
                 pix_x <= 10'(pix_count % width);
                 pix_y <= 9'(pix_count / width);
-                pix_value <= pixel[pix_count / width][pix_count % width];
+                pix_value <= pixel[p][pix_count / width][pix_count % width];
                 pix_count++;
             end
             if (res_count < pix_count - LAG * width
@@ -129,9 +132,9 @@ module tb_frame_writer;
                 res_valid <= 1'b1;
                 res_x <= 10'(res_count % width);
                 res_y <= 9'(res_count / width);
-                res_edge <= is_edge[res_count / width][res_count % width];
-                res_angle <= is_edge[res_count / width][res_count % width]
-                             ? angle[res_count / width][res_count % width] : 9'($urandom);
+                res_edge <= is_edge[p][res_count / width][res_count % width];
+                res_angle <= is_edge[p][res_count / width][res_count % width]
+                             ? angle[p][res_count / width][res_count % width] : 9'($urandom);
                 res_count++;
             end
         end
@@ -144,28 +147,20 @@ module tb_frame_writer;
         frame_done <= 1'b0;
     endtask
 
-    // Wait for the writes and compare the SRAM with the map
-    task automatic check_frame(input int width, input int height, input bit frame_parity,
-                               input bit with_image);
+    // Wait until the writer is no longer busy, then check the counts of its frame
+    task automatic wait_idle(input int width, input int height, input bit frame_parity);
         int edges = 0;
         int cycles = 0;
-        int image = frame_parity ? 'h1A000 : 'h00000;
-        int edge_map = frame_parity ? 'h47000 : 'h34000;
-        int row_map = frame_parity ? 'h5E800 : 'h5A000;
-        int column_map = row_map + 'h21C0;
-        int list = frame_parity ? 'h70000 : 'h68000;
-        logic [35:0] expect_word;
 
         for (int y = 0; y < height; y++)
             for (int x = 0; x < width; x++)
-                if (is_edge[y][x]) edges++;
+                if (is_edge[int'(frame_parity)][y][x]) edges++;
 
-        while (!(edges_final && edges_available == edges_total && !writer_valid
-                 && writer.tag_write == writer.tag_read) && cycles < 200000) begin
-            @(posedge clk_sys);
+        if (!busy) fail("writer not busy right after frame_done");
+        while (busy && cycles < 200000) begin
+            @(negedge clk_sys);
             cycles++;
         end
-        repeat (200) @(posedge clk_sys);
 
         if (!edges_final) fail("edges_final never came");
         if (edges_total != 16'(edges)) fail($sformatf("edges_total %0d, expected %0d", edges_total, edges));
@@ -173,6 +168,21 @@ module tb_frame_writer;
             fail($sformatf("edges_available %0d, expected %0d", edges_available, edges));
         if (writer_overrun) fail("writer_overrun");
         if (edge_overflow) fail("edge_overflow");
+        $display("frame %0dx%0d parity %0d: %0d edges, idle %0d clocks after frame_done",
+                 width, height, frame_parity, edges, cycles);
+    endtask
+
+    // Compare the SRAM with the map of a frame
+    task automatic check_frame(input int width, input int height, input bit frame_parity,
+                               input bit with_image, input string when);
+        int p = int'(frame_parity);
+        int image = frame_parity ? 'h1A000 : 'h00000;
+        int edge_map = frame_parity ? 'h47000 : 'h34000;
+        int row_map = frame_parity ? 'h5E800 : 'h5A000;
+        int column_map = row_map + 'h21C0;
+        int list = frame_parity ? 'h70000 : 'h68000;
+        logic [35:0] expect_word;
+        int          errors_before = errors;
 
         // Image
         for (int y = 0; y < height; y++) begin
@@ -181,7 +191,7 @@ module tb_frame_writer;
                 if (with_image && 3 * w < width) begin
                     expect_word = '0;
                     for (int s = 0; s < 3; s++)
-                        if (3 * w + s < width) expect_word[10*s +: 10] = pixel[y][3*w + s];
+                        if (3 * w + s < width) expect_word[10*s +: 10] = pixel[p][y][3*w + s];
                 end
                 if (word_at(image + 214 * y + w) !== expect_word)
                     fail($sformatf("image y %0d word %0d: %h, expected %h", y, w,
@@ -196,7 +206,7 @@ module tb_frame_writer;
                 if (4 * w < width) begin
                     expect_word = '0;
                     for (int s = 0; s < 4; s++)
-                        expect_word[9*s +: 9] = is_edge[y][4*w + s] ? angle[y][4*w + s] : 9'h1FF;
+                        expect_word[9*s +: 9] = is_edge[p][y][4*w + s] ? angle[p][y][4*w + s] : 9'h1FF;
                 end
                 if (word_at(edge_map + 160 * y + w) !== expect_word)
                     fail($sformatf("edge map y %0d word %0d: %h, expected %h", y, w,
@@ -211,7 +221,7 @@ module tb_frame_writer;
                 if (36 * w < width) begin
                     expect_word = '0;
                     for (int s = 0; s < 36; s++)
-                        if (36 * w + s < width) expect_word[s] = is_edge[y][36*w + s];
+                        if (36 * w + s < width) expect_word[s] = is_edge[p][y][36*w + s];
                 end
                 if (word_at(row_map + 18 * y + w) !== expect_word)
                     fail($sformatf("row map y %0d word %0d: %h, expected %h", y, w,
@@ -226,7 +236,7 @@ module tb_frame_writer;
                 if (x < width && 36 * w < height) begin
                     expect_word = '0;
                     for (int s = 0; s < 36; s++)
-                        if (36 * w + s < height) expect_word[s] = is_edge[36*w + s][x];
+                        if (36 * w + s < height) expect_word[s] = is_edge[p][36*w + s][x];
                 end
                 if (word_at(column_map + 14 * x + w) !== expect_word)
                     fail($sformatf("column map x %0d word %0d: %h, expected %h", x, w,
@@ -239,8 +249,8 @@ module tb_frame_writer;
             int n = 0;
             for (int y = 0; y < height; y++) begin
                 for (int x = 0; x < width; x++) begin
-                    if (is_edge[y][x]) begin
-                        expect_word = {8'd0, angle[y][x], 9'(y), 10'(x)};
+                    if (is_edge[p][y][x]) begin
+                        expect_word = {8'd0, angle[p][y][x], 9'(y), 10'(x)};
                         if (word_at(list + n) !== expect_word)
                             fail($sformatf("edge list entry %0d: %h, expected %h", n,
                                            word_at(list + n), expect_word));
@@ -250,8 +260,9 @@ module tb_frame_writer;
             end
             if (word_at(list + n) !== UNTOUCHED) fail("edge list written past its end");
         end
-        $display("frame %0dx%0d parity %0d: %0d edges, done %0d clocks after frame_done",
-                 width, height, frame_parity, edges, cycles);
+        if (errors != errors_before)
+            $display("frame %0dx%0d parity %0d: %0d words wrong %s", width, height, frame_parity,
+                     errors - errors_before, when);
     endtask
 
     initial begin
@@ -265,10 +276,15 @@ module tb_frame_writer;
         rst = 1'b0;
         repeat (40) @(posedge clk_sys);
 
+        // Each frame is checked as soon as the writer is idle, and the first again after
+        // the second, which starts in the first clock that the writer allows
         send_frame(64, 40, 1'b0, 1'b1, 20, 70);
-        check_frame(64, 40, 1'b0, 1'b1);
+        wait_idle(64, 40, 1'b0);
+        check_frame(64, 40, 1'b0, 1'b1, "when the writer went idle");
         send_frame(48, 76, 1'b1, 1'b0, 35, 100);
-        check_frame(48, 76, 1'b1, 1'b0);
+        wait_idle(48, 76, 1'b1);
+        check_frame(48, 76, 1'b1, 1'b0, "when the writer went idle");
+        check_frame(64, 40, 1'b0, 1'b1, "after the next frame");
 
         $display("sram model: %0d writes, %0d errors", system.model_writes, sram_errors);
         errors += sram_errors;

@@ -40,6 +40,7 @@ MUTANTS = {
     "readback_parity_base": ("ght_readback.sv", "2'b01:   buffer_base = 19'h1A000;", "2'b01:   buffer_base = 19'h00000;"),
     "readback_no_restart": ("ght_readback.sv", "if (restart) begin", "if (1'b0) begin"),
     "result_pose_stuck": ("ght_result.sv", "pose_index <= pose_index + 2'd1;", "pose_index <= pose_index;"),
+    "result_ready_queue_full": ("ght_result.sv", "used_next != 3'd4", "1'b1"),
     "readback_short_line": ("ght_readback.sv", "LAST_PIXEL  = 10'd643", "LAST_PIXEL  = 10'd642"),
     "mac_high_live": ("ght_regs.sv", "LOCAL_MAC_HI:     local_mac_high   <= value[15:0];",
                       "LOCAL_MAC_HI:     local_mac[47:32] <= value[15:0];"),

@@ -1121,6 +1121,20 @@ void test_results(Bench &bench) {
     drive_result(bench, make_result(1004, 3));
     no_frame(bench, 10000, "no result while CONTROL.results is clear");
     write_registers(bench, {{0x0008, 3}}, 52);
+
+    // A burst given as fast as the formatter is ready, past its four queue entries,
+    // leaves whole and in order
+    std::vector<ResultCase> burst;
+    for (int i = 0; i < 12; ++i) burst.push_back(make_result(1010 + i, 10 + i));
+    for (const ResultCase &c : burst) {
+        for (int wait = 0; !bench.top.result_ready && wait < 20000; ++wait) bench.run_sys(1);
+        check(bench.top.result_ready, "result formatter ready again");
+        drive_result(bench, c);
+    }
+    for (const ResultCase &c : burst) {
+        check(bench.wait_frame(20000), "burst result sent");
+        if (!bench.tx_frames.empty()) check_result(bench.take_frame(), c, "burst result in frame order");
+    }
 }
 
 void test_order(Bench &bench) {

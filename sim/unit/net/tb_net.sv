@@ -33,6 +33,7 @@ module tb_net (
 
     // Frame results
     input  wire logic             result_valid,
+    output logic                  result_ready,
     input  wire logic [31:0]      frame_number,
     input  wire logic [31:0]      descriptor_encoder,
     input  wire logic [4:0]       descriptor_trigger,
@@ -237,6 +238,7 @@ module tb_net (
         .rst              (rst_sys),
         .results_enable   (control[1]),
         .result_valid     (result_valid),
+        .result_ready     (result_ready),
         .frame_number     (frame_number),
         .encoder          (descriptor_encoder),
         .trigger          (descriptor_trigger),
