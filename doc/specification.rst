@@ -203,7 +203,9 @@ word from each of the 12 banks of a group in a clock (36 cells, a 4 x 3 x 3 bloc
 of ``xc``, ``yc`` and ``rb``), group by group and word by word, 6,144 clocks a pass.
 Pass ``n`` picks the cell with the largest count among the cells that are not
 suppressed by peaks 0 to n-1. The fourth pass writes zero to every word behind its
-read, so the search also clears the accumulator. Because the bank rows of a word are
+read, so the search also clears the accumulator. After every sys reset the search
+runs the fourth pass alone, because the reset can cut a frame's votes or its clear
+and leave counts behind. Because the bank rows of a word are
 turned (see "Accumulator layout"), the bank order within a word is not the cell
 order. The search recovers ``yc`` of each bank row from the word address for the
 suppression and for the tie rule below.

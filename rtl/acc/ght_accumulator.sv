@@ -1,9 +1,11 @@
 `default_nettype none
 
 // Vote accumulator of the three scale groups and the peak search that reads and
-// finally clears it. Lane inputs are packed arrays indexed [lane][group], so the
-// word of lane l, group k is vote_word[l][k], bits 11 (3 l + k) to 11 (3 l + k) + 10
-// of the flat vector. A vote is taken in every clock in which it is valid, and the
+// finally clears it. A reset can cut a frame's votes or its clearing pass, so the
+// search clears every bank once more after reset and acc_idle stays low until it
+// has. Lane inputs are packed arrays indexed [lane][group], so the word of lane l,
+// group k is vote_word[l][k], bits 11 (3 l + k) to 11 (3 l + k) + 10 of the flat
+// vector. A vote is taken in every clock in which it is valid, and the
 // lane sends it only while its copy of queue_ready[l][k][c] is high for the cluster c
 // of its bank (banks 3 c to 3 c + 2). queue_ready is a register at each cluster that
 // looks at the fill of lane l's queue there and never at vote_valid.

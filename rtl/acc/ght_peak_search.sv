@@ -4,8 +4,10 @@
 // group at one word a clock, masks the cells that earlier peaks suppress, picks
 // the largest of the 36 counts (the lower cell index on a tie) and keeps the
 // best of the pass. Reads enter the bank pipelines at S0, and those of the fourth
-// pass also write zero there. The bank rows of a word hold its three yc rows
-// turned by (xc div 4) mod 3, and the tree turns them back after its second level.
+// pass also write zero there. After reset the search runs the fourth pass alone,
+// which clears the banks of whatever a cut frame left, and shows no peaks or done
+// for it. The bank rows of a word hold its three yc rows turned by (xc div 4) mod 3,
+// and the tree turns them back after its second level.
 module ght_peak_search (
     input  logic                 clk,
     input  logic                 rst,
@@ -55,6 +57,7 @@ module ght_peak_search (
     } state_t;
 
     state_t      state;
+    logic        clearing;
     logic [1:0]  pass;
     logic [1:0]  group;
     logic [10:0] word;
@@ -71,7 +74,7 @@ module ght_peak_search (
     end
 
     // Read issue
-    assign busy       = state != Idle;
+    assign busy       = state != Idle || clearing;
     assign read_valid = state == Read;
     assign read_clear = read_valid && pass == 2'd3;
     assign read_group = group;
@@ -100,9 +103,9 @@ module ght_peak_search (
         restart <= 1'b0;
         case (state)
             Idle: begin
-                if (start) begin
+                if (start || clearing) begin
                     state      <= Read;
-                    pass       <= 2'd0;
+                    pass       <= clearing ? 2'd3 : 2'd0;
                     group      <= 2'd0;
                     word       <= '0;
                     peak_valid <= '0;
@@ -116,7 +119,7 @@ module ght_peak_search (
             end
             Drain: begin
                 if (pipeline_empty) begin
-                    peak_valid[pass] <= best_valid;
+                    peak_valid[pass] <= best_valid && !clearing;
                     peak_count[pass] <= best_count;
                     peak_scale[pass] <= best.group;
                     peak_rb[pass]    <= 5'({best.rb_word, 1'b0}) + 5'(best.rb_word) + 5'(best.field);
@@ -127,8 +130,9 @@ module ght_peak_search (
                     word             <= '0;
                     pass             <= pass + 2'd1;
                     if (pass == 2'd3) begin
-                        state <= Idle;
-                        done  <= 1'b1;
+                        state    <= Idle;
+                        done     <= !clearing;
+                        clearing <= 1'b0;
                     end else begin
                         state <= Read;
                     end
@@ -138,6 +142,7 @@ module ght_peak_search (
         endcase
         if (rst) begin
             state      <= Idle;
+            clearing   <= 1'b1;
             peak_valid <= '0;
         end
     end

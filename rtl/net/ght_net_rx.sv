@@ -3,9 +3,10 @@
 // Words from the MAC cross into clk_sys and are parsed as they arrive, with
 // no backpressure, since clk_sys reads a word a clock and the MAC writes one
 // every other clk_rx cycle. ARP requests for our address raise an ARP reply.
-// Every frame is written whole into one of two buffer slots, and a UDP packet
-// to our port hands its slot to the command unit once the end marker says
-// that the frame was good.
+// A frame whose first word finds the tail of the two buffer slots free is
+// written whole into it, and any other frame is dropped whole. A UDP packet to
+// our port hands its slot to the command unit once the end marker says that
+// the frame was good.
 `default_nettype none
 
 module ght_net_rx (
@@ -143,12 +144,16 @@ module ght_net_rx (
     logic [16:0] sum_partial;
     logic [15:0] sum_folded;
 
-    // Slot queue
+    // Slot queue. A frame takes the tail slot only if it is free at the first word,
+    // because a slot that frees later would receive the rest of the frame over the
+    // start of the command that has just left it.
     logic [1:0]  slot_full;
     logic        tail;
     logic        head;
+    logic        slot_taken;
 
-    assign buffer_we      = word_data && (word_start || (active && !index[10])) && !slot_full[tail];
+    assign buffer_we      = word_data && (word_start ? !slot_full[tail]
+                                                 : active && slot_taken && !index[10]);
     assign buffer_wr_addr = {tail, word_start ? 10'd0 : index[9:0]};
 
     // End of frame checks
@@ -160,7 +165,7 @@ module ght_net_rx (
     // lengths also bound the command inside the slot.
     assign udp_good = is_ip && header_ok && lengths_ok && header_seen && !index[10]
                       && sum_folded == 16'hFFFF && {4'd0, bytes} >= frame_bytes_needed
-                      && !slot_full[tail];
+                      && slot_taken;
 
     // Header words are found by a one-hot position, bit n set while word n
     // is on the input, which keeps an 11-bit index compare out of every check
@@ -182,6 +187,7 @@ module ght_net_rx (
                 is_ip       <= 1'b0;
                 header_ok   <= 1'b1;
                 sum         <= '0;
+                slot_taken  <= !slot_full[tail];
             end else begin
                 if (index != 11'h7FF) index <= index + 11'd1;
                 position <= position << 1;

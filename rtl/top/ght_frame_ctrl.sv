@@ -472,7 +472,8 @@ module ght_frame_ctrl (
                     scanned <= 1'b0;
                     reader_aborted <= 1'b0;
                     truncated_by_deadline <= 1'b0;
-                    if (rec_busy[vote_index] && !rec_voted[vote_index] && !latch_pending) begin
+                    // After a reset the accumulator is idle only once it has been cleared
+                    if (rec_busy[vote_index] && !rec_voted[vote_index] && !latch_pending && acc_idle) begin
                         if (rec_stored[vote_index] && !rec_flags[vote_index][FLAG_DROPPED]) begin
                             table_start <= 1'b1;
                             vote_state  <= VOTE_LOAD;

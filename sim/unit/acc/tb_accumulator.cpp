@@ -28,6 +28,9 @@ constexpr int kWeightMax = 31;
 constexpr int kPipelineStages = 5;
 constexpr uint64_t kIdleTimeout = 200000;
 constexpr uint64_t kScanTimeout = 4 * 6144 + 1000;
+// Clearing pass after reset, from the first clock out of reset to acc_idle, as the
+// interface specification gives it for a sys reset
+constexpr uint64_t kResetClear = 6156;
 constexpr uint64_t kSearchDataDelay = 4;
 
 struct GroupVote {
@@ -284,14 +287,12 @@ class Bench {
   public:
     Bench(uint32_t seed, int depth) : random_(seed), model_(depth) {
         dut_.clk = 0;
-        dut_.rst = 1;
         dut_.scan_start = 0;
         clear_inputs();
-        for (int i = 0; i < 5; ++i) tick();
-        dut_.rst = 0;
-        tick();
-        // The idle registers leave reset low and take three clocks to catch up
-        idle_exact_from_ = cycle_ + 3;
+        case_name_ = "reset";
+        reset_and_clear();
+        if (failures_) std::printf("%-24s FAILED\n", case_name_.c_str());
+        reset_failures_ = failures_;
     }
 
     // Streams the cases one after another, each from an idle path, and checks the sum
@@ -365,6 +366,37 @@ class Bench {
         return finish(case_name_, 0, 0);
     }
 
+    // Streams a case and resets the accumulator part way: after the given number of
+    // stream clocks, or that many reads into the given pass of the search that follows.
+    // The next batch then finds out whether the reset left any vote behind.
+    int interrupt(const std::string &name, const Case &test, int pass, uint64_t clocks) {
+        failures_ = 0;
+        case_name_ = name;
+        if (pass < 0) {
+            stream(test, clocks);
+        } else {
+            stream(test);
+            if (!wait_idle()) return finish(name, 0, 0);
+            scan_start_clock_ = cycle_;
+            scanning_ = true;
+            dut_.scan_start = 1;
+            tick();
+            dut_.scan_start = 0;
+            uint64_t start = cycle_, reads = 0;
+            while (reads < clocks && cycle_ - start < kScanTimeout) {
+                dut_.clk = 0;
+                dut_.eval();
+                if (dut_.debug_scan_valid && dut_.debug_scan_pass == pass) ++reads;
+                tick();
+            }
+            if (reads < clocks) fail("reset", "the search never got that far into the pass");
+        }
+        reset_and_clear();
+        return finish(name, 0, 0);
+    }
+
+    int reset_failures() const { return reset_failures_; }
+    uint64_t clear_clocks() const { return clear_clocks_; }
     uint64_t last_scan_clocks() const { return last_scan_clocks_; }
     bool stuck() const { return stuck_; }
     uint64_t held_back() const { return held_back_; }
@@ -386,6 +418,49 @@ class Bench {
         Pair next{};
         ReadyBits::value_type copy{};
     };
+
+    // Reset, and the clearing pass after it: the fourth pass alone, every word of every
+    // group read once, without scan_done or a peak, and acc_idle low until it ends
+    void reset_and_clear() {
+        dut_.rst = 1;
+        dut_.scan_start = 0;
+        for (Lane &lane : lanes_) lane = Lane{};
+        scanning_ = false;
+        vote_taken_ = false;
+        idle_exact_from_ = UINT64_MAX;
+        for (int i = 0; i < 5; ++i) tick();
+        dut_.rst = 0;
+        std::vector<int> seen(size_t(kGroups) * ght::kBankWords, 0);
+        uint64_t start = cycle_, other_pass = 0;
+        bool done = false, peak = false;
+        do {
+            dut_.clk = 0;
+            dut_.eval();
+            if (dut_.debug_scan_valid) {
+                if (dut_.debug_scan_pass != 3) ++other_pass;
+                ++seen[size_t(dut_.debug_scan_group) * ght::kBankWords + dut_.debug_scan_word];
+            }
+            tick();
+            done = done || dut_.scan_done;
+            peak = peak || dut_.peak_valid != 0;
+        } while (!dut_.acc_idle && cycle_ - start < kScanTimeout);
+        clear_clocks_ = cycle_ - start;
+        idle_exact_from_ = cycle_;
+        if (!dut_.acc_idle) {
+            fail("reset", "acc_idle not high after the reset");
+            stuck_ = true;
+        }
+        if (clear_clocks_ > kResetClear)
+            fail("reset", "acc_idle high " + std::to_string(clear_clocks_) + " clocks after the reset, "
+                          "more than " + std::to_string(kResetClear));
+        size_t missed = std::count_if(seen.begin(), seen.end(), [](int n) { return n != 1; });
+        if (missed)
+            fail("reset", std::to_string(missed) + " group words not read exactly once before acc_idle "
+                          "after the reset");
+        if (other_pass) fail("reset", "reads after the reset outside the clearing pass");
+        if (done) fail("reset", "scan_done after the reset");
+        if (peak) fail("reset", "peak_valid after the reset");
+    }
 
     void clear_inputs() {
         dut_.vote_valid = 0;
@@ -534,11 +609,11 @@ class Bench {
 
     // Each lane moves its next pair into O when its copy of queue_ready is high for the
     // cluster of each of the pair's votes. A pair without votes moves on at once.
-    void stream(const Case &test) {
+    void stream(const Case &test, uint64_t limit = UINT64_MAX) {
         std::array<size_t, kLanes> next{};
         std::bernoulli_distribution gap(test.gap);
-        uint64_t last_sent = cycle_;
-        for (;;) {
+        uint64_t last_sent = cycle_, start = cycle_;
+        while (cycle_ - start < limit) {
             bool presented = false;
             bool pending = false;
             for (int l = 0; l < kLanes; ++l) {
@@ -706,6 +781,8 @@ class Bench {
     uint64_t busy_history_ = 0;
     uint64_t held_back_ = 0, ready_low_ = 0;
     int failures_ = 0;
+    int reset_failures_ = 0;
+    uint64_t clear_clocks_ = 0;
     bool overflow_reported_ = false;
     bool stuck_ = false;
     bool vote_taken_ = false;
@@ -1020,16 +1097,37 @@ int main(int argc, char **argv) {
     }
 
     Bench bench(seed, depth);
-    int failures = 0, failed_batches = 0;
+    int failures = bench.reset_failures(), failed_batches = failures != 0, scans = 0;
     for (const auto &batch : batches) {
         int result = bench.run(batch.first, batch.second);
         failures += result;
         failed_batches += result != 0;
+        ++scans;
         if (bench.stuck()) {
             std::printf("accumulator stuck, remaining cases skipped\n");
             break;
         }
     }
+
+    // A reset while votes stream in, in the first pass of the search and in its
+    // clearing pass, each followed by a case of its own
+    struct Cut {
+        std::string name;
+        int pass;
+        uint64_t clocks;
+    };
+    if (only.empty())
+        for (const Cut &cut : {Cut{"reset while voting", -1, 300}, Cut{"reset in search pass 0", 0, 3000},
+                               Cut{"reset in the clearing pass", 3, 3000}}) {
+            if (bench.stuck()) break;
+            int result = bench.interrupt(cut.name, random_case(random), cut.pass, cut.clocks);
+            Case next = random_case(random);
+            next.name = "after " + cut.name;
+            if (!bench.stuck()) result += bench.run(next.name, {next});
+            failures += result;
+            failed_batches += result != 0;
+            ++scans;
+        }
     if (!bench.stuck()) {
         int result = bench.check_cleared();
         failures += result;
@@ -1052,7 +1150,8 @@ int main(int argc, char **argv) {
         std::printf("  FAIL [coverage] no lane was held back by its queue_ready copy\n");
         ++failures;
     }
-    std::printf("seed %u: %zu scans, %d failed, scan %llu clocks\n", seed, batches.size() + 1,
-                failed_batches, (unsigned long long)bench.last_scan_clocks());
+    std::printf("seed %u: %d scans, %d failed, scan %llu clocks, clear after reset %llu clocks\n", seed,
+                scans + 1, failed_batches, (unsigned long long)bench.last_scan_clocks(),
+                (unsigned long long)bench.clear_clocks());
     return failures ? 1 : 0;
 }

@@ -14,6 +14,8 @@ faults = [
     ("reader started without waiting for the table",
      "end else if (table_load_done && !table_start && !table_start_last) begin", "end else begin"),
     ("peak search without an idle accumulator", "if (acc_idle) begin", "if (1'b1) begin"),
+    ("frame taken before the accumulator is cleared after reset",
+     "!rec_voted[vote_index] && !latch_pending && acc_idle) begin", "!rec_voted[vote_index] && !latch_pending) begin"),
     ("deadline one cycle early",
      ">= rec_deadline[vote_index]);", ">= rec_deadline[vote_index] - 32'd1);"),
     ("buffer parity ignored", "rec_number[i][0] == next_number[0]", "1'b0"),

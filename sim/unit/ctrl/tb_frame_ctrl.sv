@@ -297,6 +297,7 @@ module tb_frame_ctrl;
     int refine_resets = 0;
     int refine_timeouts = 0;
     int good_after_refine_drop = 0;
+    int starts_in_clear = 0;
     bit last_refine_drop = 1'b0;
     int writer_conflicts = 0;
     int late_overruns = 0;
@@ -362,9 +363,10 @@ module tb_frame_ctrl;
     bit     refine_fail = 1'b0;
     longint refine_frame = -1;
 
-    // Accumulator
-    bit     acc_dirty = 1'b0;
-    longint acc_busy_until = 0;
+    // Accumulator, which the search clears after reset in 6,156 cycles
+    bit     acc_dirty = 1'b1;
+    bit     acc_clearing = 1'b1;
+    longint acc_busy_until = 6156;
     bit     scan_active = 1'b0;
     int     scan_timer = 0;
     longint scan_frame = -1;
@@ -920,6 +922,7 @@ module tb_frame_ctrl;
                         fail("storage", $sformatf("frame %0d writer_frame_start %0d, expected %0d (parity conflict %0d, writer busy %0d)",
                                                   next_number, writer_frame_start, frame.stored, frame.parity_conflict,
                                                   frame.writer_conflict));
+                    if (writer_frame_start && acc_clearing) starts_in_clear++;
                     if (writer_frame_start && writer_start_parity != next_number[0])
                         fail("storage", $sformatf("frame %0d written with parity %0d", next_number, writer_start_parity));
                     frames[next_number] = frame;
@@ -1069,6 +1072,10 @@ module tb_frame_ctrl;
                 end else begin
                     scan_timer--;
                 end
+            end
+            if (acc_clearing && acc_quiet()) begin
+                acc_clearing = 1'b0;
+                acc_dirty = 1'b0;
             end
             acc_idle_next = acc_quiet();
             scan_done_next = next_scan_done;
@@ -1294,6 +1301,7 @@ module tb_frame_ctrl;
                  ring_full_frames, writer_conflicts, late_overruns, writer_memory_drops);
         $display("results that waited for the formatter %0d, longest wait %0d cycles, most frames without a result %0d",
                  held_results, longest_wait, most_in_flight);
+        $display("frames started while the accumulator was cleared after reset %0d", starts_in_clear);
         $display("readbacks %0d, frames without their image %0d, readers stopped by a memory reset %0d",
                  readbacks, images_blocked, aborted_readers);
         $display("refinements overlapping the next vote %0d, frame starts two after a refining frame %0d, frames blocked by a refining frame %0d, refinements cut by a memory reset %0d, timed out %0d, refined frames right after one of those %0d",
@@ -1308,7 +1316,7 @@ module tb_frame_ctrl;
               || refined_results == 0 || images_blocked == 0 || aborted_readers == 0 || refine_overlaps == 0
               || starts_while_refining == 0 || blocked_by_refining == 0 || refine_resets == 0 || refine_timeouts == 0
               || (good_after_refine_drop == 0 && !crowded) || (ring_full_frames == 0 && crowded)
-              || writer_conflicts == 0 || late_overruns == 0 || held_results == 0)
+              || writer_conflicts == 0 || late_overruns == 0 || held_results == 0 || starts_in_clear == 0)
             fail("coverage", "a case above was never reached");
 
         foreach (error_kinds[kind]) $display("  %0d errors of kind '%s'", error_kinds[kind], kind);

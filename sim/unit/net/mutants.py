@@ -15,6 +15,7 @@ MUTANTS = {
     "fcs_ignored": ("ght_mac_rx.sv", "(crc == CRC_RESIDUE)", "1'b1"),
     "options_taken": ("ght_net_rx.sv", "word[15:8] != 8'h45", "word[15:12] != 4'h4"),
     "ip_checksum_ignored": ("ght_net_rx.sv", "sum_folded == 16'hFFFF", "1'b1"),
+    "slot_free_at_end": ("ght_net_rx.sv", "&& slot_taken;", "&& !slot_full[tail];"),
     "arp_first": ("ght_net_tx.sv", "if (result_valid) begin", "if (result_valid && !arp_valid) begin"),
     "short_padding": ("ght_mac_tx.sv", "(length < 6'd59) ? PAD : FCS", "(length < 6'd55) ? PAD : FCS"),
     "write_unchecked": ("ght_cmd.sv", "resume <= CHECK_ADDRESS;\n                                state  <= FETCH;",

@@ -296,6 +296,18 @@ struct Bench {
     uint16_t phy_read_value = 0x0141;
     int phy_last_phy = -1, phy_last_reg = -1, phy_last_data = -1;
 
+    // Command slots: every release of a slot and every change of the full flags
+    std::vector<uint64_t> done_times;
+    std::vector<std::pair<uint64_t, int>> slot_changes;
+    int slots_last = 0;
+
+    int slots_at(uint64_t time) const {
+        int held = 0;
+        for (const auto &[when, value] : slot_changes)
+            if (when <= time) held = value;
+        return held;
+    }
+
     // Encoder and trigger pins from the test, applied on clk_sys
     std::function<void(uint64_t)> on_sys_cycle;
     uint64_t sys_cycles = 0;
@@ -369,6 +381,11 @@ struct Bench {
             mac_change_time = now;
         }
         mac_values.insert(top.mac_in_use);
+        if (top.command_done) done_times.push_back(now);
+        if (top.slots_held != slots_last) {
+            slots_last = top.slots_held;
+            slot_changes.push_back({now, slots_last});
+        }
 
         top.mem_reset_event = sram_reset_pulse;
         sram_reset_pulse = false;
@@ -823,6 +840,76 @@ void test_bad_magic(Bench &bench) {
     reply(bench, 0x01, 212, 0, payload, "first later command answered first");
     reply(bench, 0x01, 213, 0, payload, "second later command answered second");
     no_frame(bench, 15000, "nothing more after a bad magic");
+}
+
+// Sequences of the replies that arrive within the time, in their order
+std::vector<uint16_t> reply_order(Bench &bench, uint64_t ns) {
+    bench.run_ns(ns);
+    std::vector<uint16_t> order;
+    while (!bench.tx_frames.empty()) {
+        Bytes payload;
+        if (unwrap_udp(bench.take_frame(), payload, kHostMac, kHostIp, kHostPort) && payload.size() >= 9)
+            order.push_back(uint16_t(get(payload, 4, 2)));
+    }
+    return order;
+}
+
+// A command whose frame begins while both slots are held is dropped whole, even if
+// the running command frees its slot before the frame ends. A first run times a
+// long command alone, and the second places the frame across the moment that the
+// same command, with another held behind it, frees its slot.
+void test_slots(Bench &bench) {
+    std::printf("command slots\n");
+    constexpr uint64_t kByte = 4 * Bench::kRxQuarter;
+    Bytes long_body, other_body, read;
+    for (int i = 0; i < 243; ++i) put(long_body, 0x0000, 2);
+    for (int i = 0; i < 243; ++i) put(other_body, 0x0004, 2);
+    put(read, 0x0028, 2);
+    Bytes payload;
+
+    bench.done_times.clear();
+    bench.send(udp_frame(command(0x01, 300, 243, long_body)), false, 300);
+    reply(bench, 0x01, 300, 0, payload, "long REG_READ answered");
+    const Bench::RxFrame *alone = bench.tagged(300);
+    if (!alone || bench.done_times.empty() || bench.done_times.front() < alone->end_time) {
+        check(false, "long REG_READ timed");
+        return;
+    }
+    uint64_t busy = bench.done_times.front() - alone->end_time;
+
+    // The frame right behind the long one has 72 bytes on the wire, and every frame is
+    // followed by 12 idle bytes
+    Bytes late = udp_frame(command(0x01, 303, 243, other_body));
+    uint64_t late_length = (8 + late.size() + 4) * kByte;
+    int64_t gap = (int64_t(busy) - int64_t(late_length / 2)) / int64_t(kByte) - (12 + 72 + 12);
+    bench.done_times.clear();
+    bench.send(udp_frame(command(0x01, 301, 243, long_body)), false, 301);
+    bench.send(udp_frame(command(0x01, 302, 1, read)));
+    bench.idle(int(std::max<int64_t>(gap, 0)));
+    bench.send(late, false, 303);
+    std::vector<uint16_t> order = reply_order(bench, 200000);
+
+    const Bench::RxFrame *first = bench.tagged(301), *frame = bench.tagged(303);
+    bool placed = first && frame && !bench.done_times.empty() &&
+                  bench.done_times.front() > frame->start_time + 500000 &&
+                  bench.done_times.front() + 500000 < frame->end_time &&
+                  bench.slots_at(frame->start_time + 500000) == 3;
+    if (first && frame && !bench.done_times.empty())
+        std::printf("  long command busy %.2f us, third frame %.2f to %.2f us after the first ends, "
+                    "slot freed at %.2f us\n", busy * 1e-6, (frame->start_time - first->end_time) * 1e-6,
+                    (frame->end_time - first->end_time) * 1e-6,
+                    (bench.done_times.front() - first->end_time) * 1e-6);
+    check(placed, "third command begins while both slots are held and a slot frees during it");
+    bool answered = order == std::vector<uint16_t>({301, 302});
+    if (!answered) {
+        std::printf("  replies to");
+        for (uint16_t sequence : order) std::printf(" %d", sequence);
+        std::printf("\n");
+    }
+    check(answered, "command that began with both slots held dropped whole, the two held answered once");
+
+    auto values = read_registers(bench, {0x0028}, 304);
+    check(values == std::vector<uint32_t>({123}), "next command answered after the dropped one");
 }
 
 Bytes table_data(uint16_t first, const std::vector<Point> &points) {
@@ -1795,6 +1882,7 @@ int main(int argc, char **argv) {
     test_registers(bench);
     test_drops(bench);
     test_bad_magic(bench);
+    test_slots(bench);
     test_table(bench);
     test_results(bench);
     test_order(bench);

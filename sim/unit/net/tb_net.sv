@@ -97,7 +97,9 @@ module tb_net (
     output logic [47:0]           mac_in_use,
     output logic [47:0]           mac_held,
     output logic [47:0]           mac_at_rx,
-    output logic                  mac_rx_free
+    output logic                  mac_rx_free,
+    output logic [1:0]            slots_held,
+    output logic                  command_done
 );
 
     // Probes for the transmit order checks and the end of a readback
@@ -110,6 +112,10 @@ module tb_net (
     assign mac_held    = net.local_mac_to_rx.hold;
     assign mac_at_rx   = net.rx_local_mac;
     assign mac_rx_free = net.mac_rx.between_frames;
+
+    // Probes for the command slots: the receiver's full flags and the release of a slot
+    assign slots_held   = net.net_rx.slot_full;
+    assign command_done = net.command_done;
 
     logic        bus_ready;
     logic [15:0] bus_addr;
