@@ -277,7 +277,7 @@ planned at the start, so a check that is never reached fails with the reason (th
 simulated-time limit, the wall-clock limit or an early end). The ``ci`` run stops at
 80 ms of simulated time or 420 s of wall-clock time. It takes about 51 ms of
 simulated time and 3 to 5 minutes here, depending on the machine's load, plus
-1.5 to 2 minutes to build. In this tree the 188 checks took 264 s of simulation.
+1.5 to 2 minutes to build. In this tree the 200 checks took 245 s of simulation.
 
 Checks of the ci run
 --------------------
