@@ -194,7 +194,8 @@ Flag  Meaning
 When a frame starts before the frame writer has written every word of the previous
 stored frame, as after a very short vertical blanking, the new frame is dropped at
 its start and the previous frame keeps all its words. A result without the dropped
-flag therefore comes from a complete image, edge map, one-bit maps and edge list.
+flag therefore comes from a complete image, edge map, one-bit maps and edge list,
+apart from what flags 2 and 9 report.
 
 A frame dropped at its start because all four frame records were in use carries
 encoder, trigger and slot zero. The edge counts of a dropped frame are those it had

@@ -282,7 +282,8 @@ the writer as they stood one clock earlier, so the decision is a register and no
 path through the ring's state into every record and the frame writer. Between frame
 starts the ring, the buffers and the writer can only free, so the one-clock-old
 state differs from the current one only when one of them freed in the clock before
-the frame start. That frame is then dropped at its start like any frame that finds
+the frame start, or in the two clocks before it for the writer, whose busy flag is
+itself a register. That frame is then dropped at its start like any frame that finds
 the ring full or its buffers in use. A write of RUN takes effect for a frame start
 at least two clocks after the write reaches the register.
 
@@ -302,8 +303,8 @@ and memory-reset flags. A memory reset during refinement resets the refinement u
 in the same way, and the refining frame is reported with the same two flags without
 waiting for the unit. A refinement that ends with ``timed_out`` is reported the same
 way. A memory reset while the writer still holds words of its frame, during the
-capture or after it, loses those words and reports that frame with the same two
-flags.
+capture or after it, loses those words, and the frame is reported with the same two
+flags unless its result has already been formed as dropped.
 
 Units and internal interfaces
 -----------------------------

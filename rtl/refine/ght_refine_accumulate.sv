@@ -216,9 +216,14 @@ module ght_refine_accumulate (
         assign right[i] = ring1[3 + i];
     end
 
+    // The count is a clock late, because its register sits by its reader across the
+    // device. The row that follows runs eight clocks, so idle still covers it.
+    logic counted;
+
     always_ff @(posedge clk) begin
-        if (leave && start) match_count <= match_count + 1'b1;
-        if (rst || clear)   match_count <= '0;
+        counted <= leave && start && !rst && !clear;
+        if (counted)      match_count <= match_count + 1'b1;
+        if (rst || clear) match_count <= '0;
     end
 
     assign idle = !running && residual_due == '0 && add_due == '0;

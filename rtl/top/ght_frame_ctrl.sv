@@ -360,6 +360,9 @@ module ght_frame_ctrl (
         end else begin
             now <= now + 32'd1;
 
+            // DROP_COUNT follows the formatter's LAST_FLAGS, both at the take
+            if (result_valid && result_ready && result_flags[FLAG_DROPPED]) drop_count <= drop_count + 32'd1;
+
             // Capture side: a new frame
             if (frame_start) begin
                 writer_store <= 1'b0;
@@ -596,7 +599,6 @@ module ght_frame_ctrl (
                     result_peak_yc     <= rec_peak_yc[refine_index];
                     result_peak_xc     <= rec_peak_xc[refine_index];
                     last_flags         <= rec_flags[refine_index];
-                    if (rec_flags[refine_index][FLAG_DROPPED]) drop_count <= drop_count + 32'd1;
                     if (rec_stored[refine_index] && !rec_flags[refine_index][FLAG_DROPPED]) begin
                         last_done_valid  <= 1'b1;
                         last_done_parity <= rec_number[refine_index][0];

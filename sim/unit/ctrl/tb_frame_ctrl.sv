@@ -300,6 +300,7 @@ module tb_frame_ctrl;
     int starts_in_clear = 0;
     bit last_refine_drop = 1'b0;
     int writer_conflicts = 0;
+    int taken_drops = 0;
     int late_overruns = 0;
     int writer_memory_drops = 0;
     int held_results = 0;
@@ -682,6 +683,9 @@ module tb_frame_ctrl;
                 check_result();
                 result_formed = cycle;
             end
+            if (drop_count != 32'(taken_drops))
+                fail("drop count", $sformatf("DROP_COUNT %0d with %0d dropped results taken", drop_count, taken_drops));
+            if (result_valid && result_ready && result_flags[FLAG_DROPPED]) taken_drops++;
             if (result_valid && result_ready) begin
                 if (cycle > result_formed) held_results++;
                 if (int'(cycle - result_formed) > longest_wait) longest_wait = int'(cycle - result_formed);
