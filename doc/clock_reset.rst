@@ -131,37 +131,37 @@ The routed delay of a crossing arc is the clock-to-Q of its source, its routing 
 the setup time of the register that takes it. It must stay below one period of the
 faster of the two clocks, so that a Gray-coded pointer never shows two changes to
 one capture edge. Inputs from pins have no launch clock and so no bound. The figures
-are the latest arc of each row on seed 1 of the third release attempt (commit
-b96938b, runs/release-01), read with ``tools/cdc_report.py --plan``.
+are the latest arc of each row on seed 1 of release run 02 (commit 3b0a3c4,
+runs/release-02), read with ``tools/cdc_report.py --plan``.
 
 =======================================================  ====  ===  ==========================================================================================================  ===========  ==========
 Signal                                                   From  To   Method                                                                                                      Routed (ns)  Bound (ns)
 =======================================================  ====  ===  ==========================================================================================================  ===========  ==========
-capture FIFO write pointer and reset handshake           pix   sys  ``ght_cdc_fifo`` of pixels and line, frame and abort markers, 16 x 12 bits                                  1.02         11.11
-capture FIFO read pointer and reset handshake            sys   pix  the same FIFO                                                                                               1.32         11.11
-SRAM request FIFOs, write pointers and reset handshakes  sys   mem  ``ght_cdc_fifo`` a port, 16 x 56 bits (write flag, address, data)                                           1.73         7.50
-SRAM request FIFOs, read pointers and reset handshakes   mem   sys  the same FIFOs                                                                                              1.62         7.50
-SRAM return FIFOs, write pointers and reset handshakes   mem   sys  ``ght_cdc_fifo`` a port, 16 x 37 bits (read data, or a write's done token)                                  1.62         7.50
-SRAM return FIFOs, read pointers and reset handshakes    sys   mem  the same FIFOs                                                                                              1.62         7.50
-receive FIFO write pointer and reset handshake           rx    sys  ``ght_cdc_fifo`` of MAC words with start and end marks, 16 x 19 bits                                        1.57         8.00
-receive FIFO read pointer and reset handshake            sys   rx   the same FIFO                                                                                               1.64         8.00
-transmit FIFO write pointer and reset handshake          sys   tx   ``ght_cdc_fifo`` of packet words with start and end marks, 16 x 19 bits                                     1.02         8.00
-transmit FIFO read pointer and reset handshake           tx    sys  the same FIFO                                                                                               2.37         8.00
-memory reset                                             mem   sys  level through ``ght_sync``, its rise taken in clk_sys                                                       2.42         7.50
-PIXCLK activity                                          pix   sys  PIXCLK divided by two, through ``ght_sync``                                                                 0.94         11.11
+capture FIFO write pointer and reset handshake           pix   sys  ``ght_cdc_fifo`` of pixels and line, frame and abort markers, 16 x 12 bits                                  0.97         11.11
+capture FIFO read pointer and reset handshake            sys   pix  the same FIFO                                                                                               1.06         11.11
+SRAM request FIFOs, write pointers and reset handshakes  sys   mem  ``ght_cdc_fifo`` a port, 16 x 56 bits (write flag, address, data)                                           1.46         7.50
+SRAM request FIFOs, read pointers and reset handshakes   mem   sys  the same FIFOs                                                                                              2.65         7.50
+SRAM return FIFOs, write pointers and reset handshakes   mem   sys  ``ght_cdc_fifo`` a port, 16 x 37 bits (read data, or a write's done token)                                  1.68         7.50
+SRAM return FIFOs, read pointers and reset handshakes    sys   mem  the same FIFOs                                                                                              1.57         7.50
+receive FIFO write pointer and reset handshake           rx    sys  ``ght_cdc_fifo`` of MAC words with start and end marks, 16 x 19 bits                                        1.47         8.00
+receive FIFO read pointer and reset handshake            sys   rx   the same FIFO                                                                                               1.20         8.00
+transmit FIFO write pointer and reset handshake          sys   tx   ``ght_cdc_fifo`` of packet words with start and end marks, 16 x 19 bits                                     1.14         8.00
+transmit FIFO read pointer and reset handshake           tx    sys  the same FIFO                                                                                               1.20         8.00
+memory reset                                             mem   sys  level through ``ght_sync``, its rise taken in clk_sys                                                       2.61         7.50
+PIXCLK activity                                          pix   sys  PIXCLK divided by two, through ``ght_sync``                                                                 0.77         11.11
 RXC activity                                             rx    sys  RXC divided by eight, through ``ght_sync``                                                                  0.92         8.00
-link status                                              rx    sys  ``ght_sync``                                                                                                0.96         8.00
-LOCAL_MAC                                                sys   rx   request and acknowledge handshake carrying the 48-bit value, taken by the receive side only between frames  1.66         8.00
-LOCAL_MAC acknowledge                                    rx    sys  toggle back to the source side through ``ght_sync``, which frees the hold register                          1.38         8.00
-pix reset request and sys reset                          sys   pix  asynchronous reset of ``ght_reset_sync``                                                                    2.67         11.11
-rx reset request and sys reset                           sys   rx   asynchronous reset of ``ght_reset_sync``                                                                    2.18         8.00
-reset_n and sys PLL lock                                 pin   sys  ``ght_reset_sync``                                                                                          5.90         \-
-reset_n and mem PLL lock                                 pin   mem  ``ght_reset_sync``                                                                                          5.61         \-
-reset_n and tx PLL lock                                  pin   tx   ``ght_reset_sync``                                                                                          7.26         \-
+link status                                              rx    sys  ``ght_sync``                                                                                                0.98         8.00
+LOCAL_MAC                                                sys   rx   request and acknowledge handshake carrying the 48-bit value, taken by the receive side only between frames  1.58         8.00
+LOCAL_MAC acknowledge                                    rx    sys  toggle back to the source side through ``ght_sync``, which frees the hold register                          2.30         8.00
+pix reset request and sys reset                          sys   pix  asynchronous reset of ``ght_reset_sync``                                                                    3.22         11.11
+rx reset request and sys reset                           sys   rx   asynchronous reset of ``ght_reset_sync``                                                                    2.06         8.00
+reset_n and sys PLL lock                                 pin   sys  ``ght_reset_sync``                                                                                          5.51         \-
+reset_n and mem PLL lock                                 pin   mem  ``ght_reset_sync``                                                                                          3.98         \-
+reset_n and tx PLL lock                                  pin   tx   ``ght_reset_sync``                                                                                          6.78         \-
 mem and tx PLL lock bits                                 pin   sys  ``ght_sync``                                                                                                \-           \-
-EXPOSURE, ENC_A, ENC_B, TRIG                             pin   sys  ``ght_sync``                                                                                                2.49         \-
-SCL and SDA                                              pin   sys  ``ght_sync``                                                                                                0.90         \-
-MDIO                                                     pin   sys  ``ght_sync``                                                                                                2.96         \-
+EXPOSURE, ENC_A, ENC_B, TRIG                             pin   sys  ``ght_sync``                                                                                                2.58         \-
+SCL and SDA                                              pin   sys  ``ght_sync``                                                                                                1.33         \-
+MDIO                                                     pin   sys  ``ght_sync``                                                                                                3.73         \-
 =======================================================  ====  ===  ==========================================================================================================  ===========  ==========
 
 The mem and tx PLL lock bits go into the

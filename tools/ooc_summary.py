@@ -63,6 +63,8 @@ NOT_RUN = {
     "ght_sync": "synchronizer inside the units that cross clocks",
     "ght_reset_sync": "reset synchronizer, instantiated only in the top level",
     "ght_cdc_fifo": "inside the capture, the SRAM controller and the network units",
+    "ght_cdc_word": "inside ght_net only, between clk_sys and clk_rx; its arcs are the LOCAL_MAC rows of the crossing report",
+    "ght_sram_clock_delay": "one DELAYG cell, placed inside the SRAM controller's own run",
     "ght_sync_fifo": "inside the frame writer and the table store",
     "ght_pulse_sync": "not instantiated in the design",
 }
