@@ -9,7 +9,8 @@ receive timing) added S4 to S6. A reading of the vote path's fourth version
 (queues at the banks) added S7 to S9, and one of the fifth (queues at bank clusters)
 S10 and S11. A reading of the changes that closed the external interfaces and the
 clocks (frame start, SRAM and RGMII capture, ``LOCAL_MAC`` crossing, sensor clock
-tolerance) added S12. The last column names the test or run that covers the finding
+tolerance) added S12, and one of the frame-sequencing mends (frame writer busy,
+result hold, command slot, clear after reset) S13 to S15. The last column names the test or run that covers the finding
 in this tree, and says plainly where none does.
 
 .. list-table::
@@ -141,6 +142,22 @@ in this tree, and says plainly where none does.
      - minor
      - The random testbench's model decides a frame start before it handles a result seen in the same clock, as the specification says, and a directed testbench places frame starts in the clock that frees a record or a buffer, one clock after and two after (12 cases). Planted faults that decide the ring or the buffers from the current flags fail, and so does the RTL before the change (6 of the 12 cases, among them the stall of every later result)
      - Sequencer unit testbench, directed cases ``ring_*``, ``buffers_*``, ``dropped_frame_*`` and ``waiting_frame_*`` in ``make -C sim/unit/ctrl`` (CI). Seed 5 with crowded frames now fails only the testbench's own coverage check at 80 frames, not on the decision
+
+   * - S13
+     - A memory reset while a stored frame is in its peak search or waits for refinement clears the refinement's table counts (``ght_refine`` is reset by the sys reset or the memory reset), and no table load follows before that frame is refined. A 192x160 part frame with the mem PLL unlocked for 2 us at 65 us or 187 us after its last edge-list read gives flags 0x0000 and pose 0 not found, where the same frame undisturbed gives flags 0x0100 and pose 0 found. The frame had no SRAM client active, so it must be refined normally
+     - serious
+     - None yet. Clearing the counts with the sys reset only gave the undisturbed result in both cases of a scratch testbench. Listed in the README's known issues
+     - None in the tree; the scratch case was not added to the testbench
+   * - S14
+     - With the result held for the formatter, ``DROP_COUNT`` counted a dropped result when the sequencer raised it and ``LAST_FLAGS`` when the formatter took it, so with four payloads queued a register read in the following 1.4 us showed a drop that ``LAST_FLAGS`` did not
+     - minor
+     - ``DROP_COUNT`` counts at the take
+     - Sequencer unit testbench, ``DROP_COUNT`` against the dropped results taken in every clock (the earlier frame control fails it 15 times in one run)
+   * - S15
+     - Three sentences of the new specification text were not true of the RTL: a result without the dropped flag was said to come from complete maps and edge list, which flags 2 and 9 contradict; a memory reset after a dropped frame's result was formed was said to flag that frame; and the writer's state at a frame start is two clocks old, not one
+     - minor
+     - The interface and design specifications say it as the RTL does
+     - None (documents)
 
 The SRAM and RGMII interface timing at speed grade 8 had no budget when the plan
 was read. Both budgets are now written (SRAM interface timing, RGMII interface
@@ -312,3 +329,24 @@ Not checked in this reading: the I/O budgets, whose document was not yet readabl
 the sys reset figure and the clock and reset document, which are still being
 written, and the interface specification beyond its ``LOCAL_MAC`` section. No place
 and route was run.
+
+Frame-sequencing mends
+----------------------
+
+S13 to S15 come from a reading of the four mends that a top-level simulation asked
+for: the frame writer's busy flag and the refused frame start, the result held until
+the formatter takes it, the command slot decided at a frame's first word, and the
+accumulator cleared after every sys reset. We worked each through clock by clock,
+with a scratch top-level case for S13. The writer's busy flag can stay high only
+while the memory PLL stays unlocked, the held result's poses stay stable because no
+refinement starts under it, the overflow range survives a frame start, an overflow
+take and a freed record in one clock and the wrap of the frame number, and the
+command slot decision holds against a slot freed in the same clock, one-word frames,
+back-to-back frames, an ARP request between commands and an rx reset. A second reset
+during the clear restarts it, and votes still in the bank pipelines at the reset
+land before the clear reaches their words. S13 is older than the mends, which make
+its window longer.
+
+Not checked in this reading: the unit testbenches and their planted faults, the
+asynchronous FIFO's reset handshake, the MAC receive, the edge reader, the lanes and
+the template store.
