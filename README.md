@@ -96,7 +96,7 @@ source.
 | Template store of 32 slots, the frame's slot taken from its latched trigger code when CONTROL's table-from-trigger bit is set | built; the CI testbench commits a table to slot 2 and selects it by trigger code (trigger_slot); no CI case uses a slot above 15 | `make -C sim/tb ci` |
 | Place and route, floorplanned | clk_sys 90.7 MHz on seed 1 (the committed seed), 93.5 and 90.1 on seeds 3 and 4 with every other clock met, 88.2 on seed 2; release rule met | runs/release-02 |
 | Earlier closure runs of the fifth version | pnr-09 to pnr-12 (up to 89.5 MHz), pnr-13 (two seeds), pnr-14 (all four seeds before the interface work), pnr-15 to pnr-18 and release-01 (misses found and fixed), each with its causes and fixes | runs/pnr-09 to runs/pnr-18, runs/release-01 |
-| CI rehearsal in a fresh clone, empty HOME | `.ci/run` passed, `make test` in 501 s beside the release run (top-level testbench 200 of 200, pack at 69%, 5 planted faults caught) | commit 3349b59 |
+| CI rehearsal in a fresh clone, empty HOME | `.ci/run` passed, `make test` in 572 s (top-level testbench 200 of 200, pack at 69%, 5 planted faults caught) | commit 4da65c8 |
 
 ### Known issues
 
