@@ -685,8 +685,8 @@ module tb_frame_ctrl;
             end
             if (drop_count != 32'(taken_drops))
                 fail("drop count", $sformatf("DROP_COUNT %0d with %0d dropped results taken", drop_count, taken_drops));
-            if (result_valid && result_ready && result_flags[FLAG_DROPPED]) taken_drops++;
             if (result_valid && result_ready) begin
+                if (result_flags[FLAG_DROPPED]) taken_drops++;
                 if (cycle > result_formed) held_results++;
                 if (int'(cycle - result_formed) > longest_wait) longest_wait = int'(cycle - result_formed);
                 formatter_busy_until = cycle + 64 + (chance(3) ? random_below(15000) : random_below(8));
