@@ -442,7 +442,7 @@ Domain   Reset by                                    Effect
 =======  ==========================================  ==============================================================
 pix      PIXCLK loss (no edge for 76 us), until      the frame in progress is dropped and reported, capture resumes at the next FRAME_VALID rise, so a frame that began before is ignored whole
          PIXCLK has run 800 cycles
-sys      reset_n, sys PLL lock                       everything restarts with reset values, the other domains follow through their FIFOs. ``TABLE_VALID`` is clear, frames are numbered from 0 and ``phy_reset_n`` is low for 10 ms. A command that arrives while the receive side leaves reset is dropped whole, and later ones wait for the register file's 128-cycle clear. The peak search then clears the accumulator in 6,156 clk_sys cycles (68 us), and the vote side takes no frame before that. A frame that starts in that time waits for the clear and, since ``TABLE_VALID`` is clear, votes nothing and carries the bad-table flag
+sys      reset_n, sys PLL lock                       everything restarts with reset values, the other domains follow through their FIFOs. ``TABLE_VALID`` is clear, frames are numbered from 0 and ``phy_reset_n`` is low for 10 ms. A command that arrives while the receive side leaves reset is dropped whole, and later ones wait for the register file's 128-cycle clear. The peak search then clears the accumulator in 6,156 clk_sys cycles (68 us), and the vote side takes no frame before that. A frame that starts in that time waits for the clear
 mem      mem PLL lock, sys reset                     frames with an SRAM client active (up to two) are dropped with the memory-reset flag, a table copy restarts, a readback reads its current line again, and SRAM requests wait until the controller is back
 tx       tx PLL lock, sys reset                      the packet being sent is cut, or lost whole if it had not reached the wire, and the rest of it is never sent. Packets not yet begun are sent after the reset, and nothing is counted
 rx       RXC loss (no edge for 64 clk_sys cycles),   a packet in progress is dropped whole, commands already queued are kept, the receive filter keeps its ``LOCAL_MAC``
