@@ -10,8 +10,8 @@ receive timing) added S4 to S6. A reading of the vote path's fourth version
 S10 and S11. A reading of the changes that closed the external interfaces and the
 clocks (frame start, SRAM and RGMII capture, ``LOCAL_MAC`` crossing, sensor clock
 tolerance) added S12, and one of the frame-sequencing mends (frame writer busy,
-result hold, command slot, clear after reset) S13 to S15. The last column names the test or run that covers the finding
-in this tree, and says plainly where none does.
+result hold, command slot, clear after reset) S13 to S15. The last column names the
+test or run that covers the finding in this tree, and says plainly where none does.
 
 .. list-table::
    :header-rows: 1
